@@ -1,0 +1,511 @@
+Kenai-ifd specification
+=======================
+
+Kenai-ifd is the co-channel interference detector of the payload monitor
+ASIC. It accumulates an 8x8 Hermitian covariance matrix for each of 24
+channels from the channelizer's beam-port snapshots, decomposes each matrix
+into eigenvalues and eigenvectors with a Jacobi array, and reports every
+residual eigenvalue that stands above the noise floor, together with the
+beam it came from. It is built as one flat level (top module ``ifd``) on
+IHP SG13G2 at 155 MHz, with 12 SRAM macros, full scan and spare cells for a
+metal-only respin.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench follow. Port, register and report formats
+are tabulated in :doc:`interface`. The floorplan and supply plan are in
+:doc:`integration`.
+
+Data flow
+---------
+
+A snapshot vector holds one 12-bit complex sample for each of the eight
+beam ports of one channel. Vectors arrive with channels interleaved, one
+vector every 9 cycles, so a round of 24 channels takes 216 cycles.
+
+1. Ingest checks the channel tag and hands the vector to the accumulator
+   lanes, two samples a lane in each of the 9 cycles of the vector.
+2. Four accumulator lanes form the 36 unique products x_i conj(x_j)
+   (i <= j) and add them to 32-bit running sums held in eight two-port
+   macros.
+3. When a channel's window closes, the final sums are written to the
+   snapshot buffer together with a block-floating exponent and a
+   saturated bit.
+4. The Jacobi array loads one channel's snapshot into the working matrix
+   A, sets the eigenvector matrix V to the identity and runs a fixed
+   number of sweeps of complex Jacobi rotations.
+5. The excess test sorts the eigenvalues, compares the residual ones with
+   the noise floor and queues a 64-bit report for each flagged eigenvalue.
+
+Every channel is decomposed once per window. The windows of all channels
+close in the same round, and the 24 decompositions that follow finish
+inside the shortest window.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 6.45 ns (155 MHz)
+     - everything but the register-port front end
+   * - ``reg_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - ``ifd_reg_port`` and its synchronizers
+
+In mode ``shift`` both clocks run at 40 ns, ``scan_mode`` and ``scan_en``
+are 1, and the 16 scan chains shift. In mode ``func`` both are 0.
+
+Each domain has an active-low reset pin (``rst_n``, ``reg_rst_n``) that
+passes a two-flop synchronizer (``ifd_reset_sync``) in its own domain. All
+flops use the synchronized reset synchronously. A reset therefore takes
+effect on the second rising clock edge after the pin falls, and ends on
+the second edge after it rises. A reset of one domain alone does exactly
+this:
+
+- Core reset: clears the accumulator control, window counts, snapshot
+  flags, the Jacobi array, the excess test, the report FIFO, all
+  registers of the map and the core side of the register handshake
+  (with the exception below). ``chn_ready`` and ``rpt_valid`` are 0 while
+  the core is in reset. SRAM contents are not cleared; the first vector
+  of every window overwrites them. The register domain keeps its state,
+  and an access that it has already passed to the core is completed
+  after the core reset ends.
+- Register reset: clears the register-domain handshake level, ``reg_ack``
+  and ``reg_rdata``. The configuration lives in the core domain and is
+  kept. Vectors and reports flow on.
+
+No port accepts a transfer while the logic behind it is in reset:
+``chn_ready`` and ``rpt_valid`` are 0 during a core reset, and no access is
+acknowledged while either domain is in reset.
+
+Ingest
+------
+
+``chn_data[191:0]`` holds beam b in bits 24b+23 to 24b, with I in the low
+12 bits and Q in the high 12 bits, both two's complement.
+``chn_data[196:192]`` is the channel tag and ``chn_data[199:197]`` are
+ignored.
+
+- The first flop stage sits at the west pins. ``chn_ready`` comes from a
+  flop. Two vector buffers let a vector be accepted every 9 cycles. A
+  source that offers vectors faster sees ``chn_ready`` fall until a buffer
+  is free.
+- A tag above 23 is a range error. The vector is dropped, the range
+  counter counts it and the range flag is set.
+- Otherwise a tag that is not the previous accepted in-range tag plus one
+  (modulo 24) is a sequence error. It is counted and flagged, and the
+  vector is accumulated under its own tag. The first in-range vector after
+  a core reset sets the reference and is never a sequence error.
+- While ``CONTROL.enable`` is 0, vectors are accepted and discarded, and
+  every channel's window count is held at zero, so the first vector of
+  each channel after enable starts a new window. Tag checks and counters
+  run whether or not the block is enabled.
+
+Covariance accumulator
+----------------------
+
+Entries are numbered e = 0 to 35 in row-major order of the upper triangle:
+(0,0), (0,1), ..., (0,7), (1,1), ..., (7,7). Lane L (0 to 3) owns entries
+9L to 9L+8, and slot s (0 to 8) of a vector's 9 cycles processes entry
+9L+s.
+
+For entry (i, j) the product is
+
+    p = x_i conj(x_j) = (I_i I_j + Q_i Q_j) + j (Q_i I_j - I_i Q_j)
+
+Both components fit in 25 bits. The running sum of each component is a
+32-bit two's complement value, updated as
+
+- first vector of a window: sum = p (nothing is added, because SRAM
+  contents are never reset);
+- every other vector: sum = sat32(sum + p), where sat32 clips to
+  [-2^31, 2^31 - 1].
+
+Sums live in two two-port 256x32 macros per lane (real and imaginary), at
+word address channel x 9 + slot. Port A reads, port B writes, and the
+read-to-write loop of one word is at most 8 cycles, so that two vectors of
+one channel in consecutive slots of 9 cycles each see the other's sum.
+Port A never reads the word that port B writes in the same cycle.
+
+Each lane registers the overflow of each component (``ovf_re_q``,
+``ovf_im_q``): 1 in the cycle after a sum that is written saturated, 0 in
+every other cycle, including cycles whose slot writes no sum. The product
+written alone at a window's first vector never sets it. A lane's clock
+runs for at least two cycles after its last write so that these registers
+clear.
+
+The window length N (256 to 4096 vectors per channel) is kept per channel
+as a 12-bit count (0 to N-1). A window length is taken up at the start of
+each channel's window. The last vector of a window also writes the final
+sums to the snapshot buffer.
+
+Saturation is part of normal operation. The diagonal sums saturate first,
+at these input levels (rms magnitude of one beam's complex samples,
+relative to the complex full scale 2048 sqrt(2)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window N (vectors)
+     - highest rms magnitude without saturation
+     - dBFS
+   * - 256
+     - 2896 (full scale)
+     - 0.0
+   * - 512
+     - 2048
+     - -3.0
+   * - 1024
+     - 1448
+     - -6.0
+   * - 2048
+     - 1024
+     - -9.0
+   * - 4096
+     - 724
+     - -12.0
+
+A full-scale corner sample (-2048, -2048) saturates even a 256-vector
+window. Each channel's snapshot carries a saturated bit, set when any of
+its 72 sums was written saturated during that window. Every report of the
+channel and the diagnostic window show it.
+
+Snapshot buffer
+---------------
+
+Four single-port 256x64 macros, one per lane, hold one snapshot of every
+channel, at the lane's word address channel x 9 + slot, with the real sum
+in bits 31:0 and the imaginary sum in bits 63:32.
+
+The block-floating exponent of a channel is computed from the 72 values
+written at its window's last vector. With M the largest magnitude among
+them (|-2^31| = 2^31) and lead(M) the position of its leading one, the
+exponent is
+
+    e = lead(M) - 18 for M > 0, and e = 0 for M = 0,
+
+a signed value from -18 to 13, kept with the saturated bit in flops for
+each of the 24 channels. The exponent scales the snapshot so that its
+largest component lies in [2^18, 2^19), leaving a sign bit and four bits
+of headroom in the 24-bit working matrix.
+
+Lane writes take priority over loader reads. During the closing round every
+snapshot macro is written in every cycle, so the first load waits up to
+about 207 cycles. A channel whose snapshot has not been loaded when its
+next window closes is overwritten. This is counted as an overrun and
+flagged. With window lengths that the block accepts it does not happen.
+
+Jacobi array
+------------
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - A element, real and imaginary
+     - 24-bit two's complement integer, the snapshot's scale
+   * - V element, real and imaginary
+     - 24-bit two's complement, 1.0 = 2^22
+   * - rotation coefficients c, s, u, v
+     - 20-bit two's complement, 1.0 = 2^18
+   * - phase vectoring registers
+     - 28-bit two's complement, element value x 4
+   * - angle vectoring registers
+     - 32-bit two's complement, element value x 4
+   * - coefficient generator registers
+     - 26-bit two's complement, 1.0 = 2^24
+
+In this section x >> k is an arithmetic shift right (rounding towards minus
+infinity), sat24 clips to [-2^23, 2^23 - 1], and rnd_k(z) =
+floor((z + 2^(k-1)) / 2^k).
+
+Load
+~~~~
+
+The loader reads the 36 entries of one channel in 9 cycles (one word of
+each snapshot macro a cycle). Each 32-bit component v becomes
+
+- rnd_e(v) for e > 0, v for e = 0, and v x 2^(-e) for e < 0,
+
+which always fits in 24 bits. Entry (i, j) is written to A[i][j], and its
+conjugate to A[j][i]. Diagonal entries have a zero imaginary part. V is
+set to the identity (2^22 on the diagonal). Loading takes 12 cycles.
+
+Pair order and turns
+~~~~~~~~~~~~~~~~~~~~
+
+A sweep visits the 28 pairs (p, q), p < q, in the parallel cyclic order.
+Step k (0 to 6) places 0 at position 0 and 1 + ((m - 1 + k) mod 7) at
+position m (1 to 7), and pairs positions m and 7 - m for m = 0 to 3, in
+that order. Step 0 is (0,7), (1,6), (2,5), (3,4), and step 1 is (0,1),
+(2,7), (3,6), (4,5).
+
+The pair list is SWEEPS sweeps long and runs on across steps and sweeps.
+Each turn takes pairs from the head of the list, skipping any pair that
+shares an index with a pair already taken for the turn, until it has
+ROT_UNITS pairs or the list is exhausted. Skipped pairs stay at the head,
+in order, for the next turn. Rotation unit u takes the turn's pair u.
+With four units each turn is one step, and a decomposition has 42 turns.
+With three units every turn but possibly the last is full (56 turns).
+
+A turn has two passes, separated by a barrier.
+
+- Row pass: each unit reads its two rows of A (all 8 columns) and writes
+  them back rotated.
+- Column pass: after the last row write of every unit, each unit reads its
+  two columns of A and of V and writes them back rotated.
+
+No element is written by two units in one pass. An element that lies in
+the rows of one pair and the columns of another gets both rotations, the
+row rotation first. The value of every element after a turn therefore
+does not depend on the order of issue within a pass, and the reference
+model computes turns as whole matrix operations.
+
+Rotation parameters
+~~~~~~~~~~~~~~~~~~~
+
+For its pair (p, q) a unit reads a = A[p][q] = (ar, ai), Re A[p][p] and
+Re A[q][q] at the start of the turn.
+
+*Phase vectoring.* The unit forms x = 4 ar, y = 4 ai and pre-rotates:
+if ar < 0 and ai >= 0, (x, y) becomes (4 ai, -4 ar) and q0 = +1; if ar < 0
+and ai < 0, (x, y) becomes (-4 ai, 4 ar) and q0 = -1; otherwise q0 = 0.
+Then for i = 0 to 17 (two micro-rotations a cycle):
+
+    sigma_i = +1 if y >= 0 else -1
+    x, y = x + sigma_i (y >> i), y - sigma_i (x >> i)
+
+The final x is r = K18 |a| x 4, where Kn is the product of
+sqrt(1 + 2^(-2i)) for i < n (K18 = K12 = 1.646760). The unit registers
+``rot_mag_q`` = r >> 2 (26 bits). The rotation is the identity, and
+``rot_skip_q`` is set, when ``rot_mag_q`` is zero. This happens exactly
+when a = 0. The zero test is kept as two nets, bits 25:13 zero and bits
+12:0 zero, for the respin (see Spare cells and the respin).
+
+*Angle vectoring.* With X = Re A[q][q] - Re A[p][p] (25 bits) the unit forms
+
+    XK = floor(X x 107922 / 2^14)     (107922 = round(K18 x 2^16))
+
+so that XK is X x K18 x 4 like r. It sets g = 1 if X < 0, else 0, and
+vectors (x, y) = (|XK|, 2 r) with double micro-rotations, one a cycle,
+for i = 0 to 11:
+
+    d_i = +1 if y >= 0 else -1
+    x, y = x + d_i (y >> i), y - d_i (x >> i)      (twice, same i and d_i)
+
+The double rotation turns the vector by 2 d_i atan(2^-i), so the rotation
+angle is theta = (1 - 2g) sum of d_i atan(2^-i), which satisfies
+tan 2 theta = 2|a| / X to within the angle resolution. theta lies in
+[-pi/4, pi/4].
+
+*Coefficient generators.* The phase generator starts from (G0, 0) with
+G0 = round(2^24 / (K18 K12)) = 6186701, rotated by q0 x 90 degrees
+((0, G0) for q0 = +1, (0, -G0) for q0 = -1), and applies, one cycle behind
+the phase vectoring,
+
+    x, y = x - sigma_i (y >> i), y + sigma_i (x >> i)     i = 0 to 17
+
+giving (cp, sp) = (cos phi, sin phi) / K12 in generator units, where phi
+is the phase of a. The angle generator applies, for i = 0 to 11 with
+tau_i = (1 - 2g) d_i, one micro-rotation a cycle,
+
+    x, y = x - tau_i (y >> i), y + tau_i (x >> i)
+
+to three vectors that start at (G1, 0), (cp, 0) and (sp, 0), with
+G1 = round(2^24 / K12) = 10188014. Their results give the coefficients,
+each rounded as rnd_6 to 20 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vector
+     - x result
+     - y result
+   * - from (G1, 0)
+     - c = cos theta
+     - s = sin theta
+   * - from (cp, 0)
+     - v_r = c cos phi
+     - u_r = s cos phi
+   * - from (sp, 0)
+     - v_i = c sin phi
+     - u_i = s sin phi
+
+so that u = s e^(j phi) and v = c e^(j phi).
+
+Element update
+~~~~~~~~~~~~~~
+
+Every element pair (x, y) of a rotation is updated with four sums of three
+products each, rounded and clipped:
+
+    x'_r = sat24(rnd_18(c x_r - u_r y_r + u_i y_i))
+    x'_i = sat24(rnd_18(c x_i - u_r y_i - u_i y_r))
+    y'_r = sat24(rnd_18(s x_r + v_r y_r - v_i y_i))
+    y'_i = sat24(rnd_18(s x_i + v_r y_i + v_i y_r))
+
+- Row pass, column k = 0 to 7: x = A[p][k], y = A[q][k], with u and v as
+  above.
+- Column pass, row k = 0 to 7: x = A[k][p], y = A[k][q], and x = V[k][p],
+  y = V[k][q], with u_i and v_i negated (u and v conjugated).
+
+These are x' = c x - u y and y' = s x + v y, the product of the phase
+removal diag(1, e^(-j phi)) and the real rotation by theta in the (p, q)
+plane, applied from the left in the row pass and from the right in the
+column pass. A rotation whose ``rot_skip_q`` is set writes none of its
+elements, in either pass, to A or V. The rotations are applied with
+multipliers rather than micro-rotation pipelines, because the write-back
+latency enters every turn twice (see Throughput).
+
+Sweeps and accuracy
+~~~~~~~~~~~~~~~~~~~
+
+SWEEPS = 6. The eigenvalues are the real parts of the diagonal of A after
+the last turn, and eigenvector j is column j of V.
+
+The reference model checks the fixed-point eigenvalues against a
+double-precision eigendecomposition of the same scaled matrix (the A that
+the loader writes). The tolerance is
+
+    |lambda_fixed - lambda_ref| <= 2^-15 x max |lambda_ref| + 32
+
+for every sorted eigenvalue, over the model's test set of covariances,
+including saturated and rank-deficient ones. SWEEPS is the smallest sweep
+count that meets it in every case of that set.
+
+Turn schedule
+~~~~~~~~~~~~~
+
+All units run one static schedule of TURN_CYCLES = 44 cycles, counted from
+the turn's first read. Each unit has one read path for x and one for y,
+each of which reads any element of A or V into the unit's operand register
+in one cycle, and one write-back path from the unit's result registers to
+the element flops, also one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - step
+   * - 0
+     - read A[p][q] (x path) and A[p][p] (y path)
+   * - 1
+     - read A[q][q] (y path); pre-rotation
+   * - 2 to 10
+     - phase vectoring, two micro-rotations a cycle; X and XK
+   * - 3 to 11
+     - phase generator
+   * - 11
+     - ``rot_mag_q`` and ``rot_skip_q`` registered; angle vectoring set up
+   * - 12 to 23
+     - angle vectoring, one double micro-rotation a cycle
+   * - 13 to 24
+     - angle generator; coefficients registered at the end of 24
+   * - 25 to 32
+     - row pass issue, columns 0 to 7; products at issue + 1, rounding at
+       issue + 2, write-back at issue + 3
+   * - 33 to 35
+     - last row writes; u_i and v_i negated
+   * - 36 to 43
+     - column pass issue on A, the rows that the next turn's vectorings
+       read first (the unit's own two rows, then any row p' of a next
+       pair (p', q') whose q' is one of the unit's columns), the others
+       in ascending order
+   * - 46 to 53 (offsets 2 to 9 of the next turn)
+     - column pass issue on V, rows 0 to 7
+
+The next turn's reads at its offsets 0 and 1 find every element that they
+need already written, because those elements were issued at offsets 36 to
+39. The V issue of one turn overlaps the vectoring of the next, and uses
+the coefficients and the skip flag of its own rotation: both registers are
+loaded again only at offsets 24 and 11 of the following turn.
+
+A decomposition is LOAD (12 cycles), NTURNS turns of 44 cycles, and the
+tail: the last V writes end 12 cycles after the last turn, and the excess
+test follows. channel_cycles is counted from the first loader read to the
+last report of the channel entering the report FIFO (or to the end of the
+test, if there is none).
+
+Excess test and reports
+-----------------------
+
+The eight eigenvalues lambda_j (24 bits, signed) are sorted in descending
+order, with ties in ascending column order, into ranks 0 to 7. With K from
+``CONTROL``, the floor is
+
+    floor = max(lambda at rank 7, F)
+
+and the eigenvalue at rank r, for K <= r <= 6, is flagged when
+
+    16 lambda_r > M x floor
+
+with M from ``THRESHOLD`` (unsigned, 4 fraction bits) and F from ``FLOOR``,
+both compared exactly. Rank 7 is never flagged for M >= 1, and with K = 7
+nothing is flagged. With F = 0 and a smallest eigenvalue of zero or below,
+every positive residual eigenvalue is flagged.
+
+The beam of the eigenvalue at column j is the row b of V whose component
+has the largest magnitude
+
+    mag(b) = (V[b][j]_r >> 10)^2 + (V[b][j]_i >> 10)^2
+
+with ties going to the lower row. Beams are found for all eight columns,
+because the diagnostic window shows them.
+
+Each flagged eigenvalue gives one report, in ascending rank order (format
+in :doc:`interface`). Reports enter a 16-entry FIFO that feeds the report
+link. When the FIFO is full the report is dropped, counted and flagged,
+and the Jacobi array never waits.
+
+The reset value of F is the model's worst rounding residue for a
+noise-free (rank-one) matrix, doubled, and is given in :doc:`interface`.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+   * - vector_cycles
+     - the longest gap between accepted vectors while the source holds
+       ``chn_valid``, at most 9
+   * - channel_cycles x ROT_UNITS
+     - at most 8,800
+
+With four units a decomposition takes 12 + 42 x 44 + tail cycles, which
+is well inside the budget of 2,200. The model prints the count for each
+ROT_UNITS from 1 to 4. The shortest window is 256 x 4 / ROT_UNITS vectors
+(rounded up), and a shorter programmed window is raised to it.
+
+The turn is short because the two write-back latencies that it contains
+are four cycles each. A micro-rotation pipeline for 18 phase and 12 angle
+micro-rotations at three a cycle would have made each 12 cycles, and the
+turn about 60 cycles, which misses the budget.
+
+Spare cells and the respin
+--------------------------
+
+The base revision provides these kept registers and nets:
+
+- in every rotation unit, ``rot_mag_q`` and the two halves of its zero test,
+  and ``rot_skip_q``, which gates all writes of its rotation;
+- in every lane, ``ovf_re_q`` and ``ovf_im_q``;
+- in the register block, the reserved control bit ``CONTROL[4]``, the
+  reserved status bit ``STATUS[5]`` and the status clear-on-read strobe.
+
+The rotation skip of the respin makes a rotation the identity when the
+upper 6 of the 19 significant magnitude bits are zero (``rot_mag_q``
+below 2^13) and ``CONTROL[4]`` is set. It ORs ``CONTROL[4]`` into the
+low-half zero net, so the skip decision still lands in ``rot_skip_q`` and
+A and V stay consistent. The overflow flag sets ``STATUS[5]`` from any
+``ovf_*_q`` and clears it on a read of ``STATUS``.
