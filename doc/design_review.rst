@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked only from the requirements and the plan. Each row below is a
+fault that they showed with a failing case, the fix that went into the
+specification, and the test or run that covers it. A second reading of the
+plan added the rows S1 to S4. The change of the rotation arithmetic in the
+specification (rows A1 onwards) had its own review.
+
+A row whose test does not exist yet, or does not pass yet, is marked open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With pairs (0,1), (2,3), (4,5), (6,7) in one step, a_02 lies in the
+       rows of one unit and the columns of another; both read it at the
+       start of the step and the later write wins, so 48 of 64 elements
+       lose a rotation.
+     - high
+     - Each turn has a row pass and then a column pass, with a barrier
+       between them (Jacobi array, Pair order and turns).
+     - bench run ``workload`` against the bit-exact model;
+       ``model/convergence.py`` against double precision (open)
+   * - R2
+     - Four pairs a step on three units took two turns a step, so
+       channel_cycles x 3 reached 10,836 to 12,936 against 8,800.
+     - high
+     - One pair list across steps and sweeps, each turn taking up to
+       ROT_UNITS pairs that share no index.
+     - cycle table of ``model/convergence.py``; bench figures
+       ``channel_cycles`` and ``rotation_units`` (open)
+   * - R3
+     - Three vectoring micro-rotations a cycle need 7.8 ns against 5.1 ns
+       at the slow corner, and 6 sweeps at 50 cycles a turn came to 2,212
+       cycles.
+     - high
+     - Two phase micro-rotations a cycle, one double angle micro-rotation
+       a cycle, rotations applied by multiplication, a 44-cycle turn.
+     - placed timing of the rotation unit (runs record); bench figure
+       ``channel_cycles`` against the goal (open)
+   * - R4
+     - V's write-back of one rotation overlapped the next rotation's
+       vectoring, which reloaded the magnitude, so a skipped rotation left
+       V rotated and A not.
+     - high
+     - ``rot_skip_q`` is decided once a rotation and carried with every
+       issued element of that rotation, in both passes and for V.
+     - bench run ``zero_offdiag``; the respin's bench patch (open)
+   * - R5
+     - All beams at magnitude 2,000 with a 4,096-vector window clip nearly
+       every sum; the largest eigenvalue of the clipped matrix is 9.93
+       times the clip level and wrapped with 3 bits of headroom.
+     - high
+     - Four bits of headroom and saturating rotation arithmetic.
+     - bench run ``saturation`` (open)
+   * - R6
+     - At 4,096 vectors a beam above -12 dBFS rms saturates, and a -10 dBFS
+       carrier gave false reports.
+     - medium
+     - The input range is stated for each window length; each snapshot
+       carries a saturated bit; the overflow registers ignore the product
+       written alone at a window's first vector.
+     - bench run ``saturation`` (open)
+   * - R7
+     - A register reset cleared the held address and data while the core
+       sampled them; a stale acknowledge returned old read data; a core
+       reset during ``reg_ack`` repeated a clear-on-read.
+     - medium
+     - Holding registers without reset, loaded only at a capture; the
+       capture waits for the acknowledge level to fall; each reset clears
+       only its own side (with the corrections of S2 and S3).
+     - bench runs ``core_reset``, ``reg_reset`` and ``reset_edges`` (open)
+   * - R8
+     - One strong carrier, K = 1: the floor clamped to 1 LSB and rounding
+       residue of 4 LSB was reported in every window.
+     - medium
+     - floor = max(smallest eigenvalue, F), F programmable with a default
+       from the model's worst rounding residue.
+     - bench run ``single_carrier`` (open)
+   * - R9
+     - About 560 snapshot nets had 166 vertical tracks in a 37 um gap.
+     - high
+     - A 230 um loader gap and a 100 um lane-write strip.
+     - global route with no overflow, congestion map in the runs record
+       (open)
+   * - R10
+     - The Jacobi region held 66% of the cells in 51% of the free area.
+     - high
+     - Each region sized from its own estimate at 62%.
+     - region utilization from ``scripts/check_floorplan.py`` (open)
+   * - R11
+     - The monitor keep-out sat 20 to 25 um from the centre of the matrix
+       store.
+     - medium
+     - The store is centred about 350 um south of the keep-out.
+     - keep-out check of ``scripts/check_floorplan.py`` and the placed
+       picture (open)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The respin tested the upper 6 bits of a 24-bit magnitude, which are
+       headroom: a12 = 120,000 with diagonals of 300,000 and 100,000 had
+       its only useful rotation skipped, and a false report followed.
+     - high
+     - The skip tests the upper 6 of the 19 significant magnitude bits.
+       The base keeps the zero test of ``rot_mag_q`` as two nets (bits
+       25:13 and 12:0), and the respin ORs the control bit into the low one.
+     - the respin's bench patch with that matrix (open, not built yet)
+   * - S2
+     - The core wrote K, acknowledged, and was reset before ``reg_ack``
+       rose; the stale level then acknowledged during the reset, or a
+       short reset let the core perform the access again.
+     - high
+     - A core reset keeps the acknowledge level while the request level
+       is high; a core-ready level crosses to the register domain, which
+       gives no acknowledge while the core is in reset.
+     - bench run ``reset_edges`` (open)
+   * - S3
+     - A short register reset during ``reg_ack`` made the block capture
+       the same access again and hand its acknowledge to the next one.
+     - high
+     - A served flag without reset, set at a capture and cleared only
+       while ``reg_req`` is low; no capture while it is set.
+     - bench runs ``reg_reset`` and ``reset_edges`` (open)
+   * - S4
+     - An overflow on the last write before a pause left ``ovf_re_q`` at 1
+       behind a stopped lane clock, so the respin's sticky flag would set
+       again after every clearing read.
+     - medium
+     - ``ovf_*_q`` load 0 in every cycle whose slot writes no sum, and the
+       lane clock runs two cycles past the last write.
+     - assertion in ``ifd_acc_lane``, exercised by the bench run
+       ``saturation`` (open)
