@@ -1,0 +1,49 @@
+# Commands and rules that name the team's synthesis, layout and equivalence tools. The Makefile includes this
+# file and names none of them.
+
+SYNTH_THREADS ?= 4
+ROT_UNITS ?= 4
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# One layout step
+LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) laypnr -exit
+
+# SYNTHESIS
+$(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(BUILD)
+	gatesyn tools/synth.tcl out=$(BUILD) rot_units=$(ROT_UNITS) threads=$(SYNTH_THREADS) sdc=$(FUNC_SDC) \
+	    2>&1 | tee $(BUILD)/synth.log
+	test -s $@
+
+# Cell counts for each number of rotation units, for the choice of ROT_UNITS
+sizes: $(RTL) $(FUNC_SDC) tools/synth.tcl
+	for units in 4 3 2; do \
+	    gatesyn tools/synth.tcl out=$(BUILD)/size_$$units rot_units=$$units threads=$(SYNTH_THREADS) \
+	        sdc=$(FUNC_SDC) > $(BUILD)/size_$$units.log 2>&1 || exit 1; \
+	    echo "ROT_UNITS=$$units: `grep -o 'FLOW-040\] [0-9]* cells' $(BUILD)/size_$$units.log`"; \
+	done
+
+# EQUIVALENCE
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real build folder with
+# copies of its inputs one folder below
+EQUIV_DIR = $(BUILD)/equiv
+
+$(EQUIV_DIR)/pass: $(BUILD)/synth.v tools/equiv.yaml
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top ifd -G ROT_UNITS=$(ROT_UNITS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(sort $(RTL))
+	cp $(BUILD)/synth.v $(EQUIV_DIR)/in/synth.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd `realpath $(EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
+comma := ,
+space := $(subst ,, )
