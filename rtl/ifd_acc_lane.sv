@@ -1,0 +1,153 @@
+// Covariance accumulator lane: complex product, read-add-saturate-write of the running sums.
+module ifd_acc_lane (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        valid,
+  input  logic        first,
+  input  logic [7:0]  addr,
+  input  logic [47:0] samples,
+  output logic [63:0] sum_data,
+  output logic        overflow_re,
+  output logic        overflow_im
+);
+
+  // LANE CLOCK
+  // The clock runs two cycles past the last write so that the overflow flags clear.
+  logic       lane_clk;
+  logic [5:1] valid_q;
+  logic       lane_enable;
+
+  assign lane_enable = valid | (|valid_q) | rst;
+
+  ifd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
+  // CONTROL PIPELINE
+  logic       first_q [1:2];
+  logic [7:0] addr_q [1:3];
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      valid_q <= 5'd0;
+    end else begin
+      valid_q <= {valid_q[4:1], valid};
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    first_q[1] <= first;
+    first_q[2] <= first_q[1];
+    addr_q[1] <= addr;
+    addr_q[2] <= addr_q[1];
+    addr_q[3] <= addr_q[2];
+  end
+
+  // PRODUCTS
+  logic signed [11:0] i_row;
+  logic signed [11:0] q_row;
+  logic signed [11:0] i_column;
+  logic signed [11:0] q_column;
+  logic signed [23:0] ii_q;
+  logic signed [23:0] qq_q;
+  logic signed [23:0] qi_q;
+  logic signed [23:0] iq_q;
+  logic signed [24:0] product_re_q;
+  logic signed [24:0] product_im_q;
+
+  assign i_row = samples[11:0];
+  assign q_row = samples[23:12];
+  assign i_column = samples[35:24];
+  assign q_column = samples[47:36];
+
+  always_ff @(posedge lane_clk) begin
+    ii_q <= i_row * i_column;
+    qq_q <= q_row * q_column;
+    qi_q <= q_row * i_column;
+    iq_q <= i_row * q_column;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    product_re_q <= 25'(ii_q) + 25'(qq_q);
+    product_im_q <= 25'(qi_q) - 25'(iq_q);
+  end
+
+  // SUM MEMORIES
+  logic [31:0] read_re;
+  logic [31:0] read_im;
+  logic [31:0] read_re_q;
+  logic [31:0] read_im_q;
+  logic [31:0] write_re;
+  logic [31:0] write_im;
+
+  ifd_sram_2p_256x32 u_sum_re (
+    .clk          (clk),
+    .read_enable  (valid & ~first),
+    .read_addr    (addr),
+    .read_data    (read_re),
+    .write_enable (valid_q[3]),
+    .write_addr   (addr_q[3]),
+    .write_data   (write_re)
+  );
+
+  ifd_sram_2p_256x32 u_sum_im (
+    .clk          (clk),
+    .read_enable  (valid & ~first),
+    .read_addr    (addr),
+    .read_data    (read_im),
+    .write_enable (valid_q[3]),
+    .write_addr   (addr_q[3]),
+    .write_data   (write_im)
+  );
+
+  // Read data goes straight into flops because the macro output arrives late in the cycle.
+  always_ff @(posedge lane_clk) begin
+    read_re_q <= read_re;
+    read_im_q <= read_im;
+  end
+
+  // ADD
+  // The first vector of a window writes its product alone, because the
+  // memories are never cleared.
+  logic signed [32:0] base_re;
+  logic signed [32:0] base_im;
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
+  logic signed [32:0] sum_re_q;
+  logic signed [32:0] sum_im_q;
+  logic               ovf_re_q;
+  logic               ovf_im_q;
+
+  assign base_re = first_q[2] ? 33'sd0 : 33'(signed'(read_re_q));
+  assign base_im = first_q[2] ? 33'sd0 : 33'(signed'(read_im_q));
+  assign sum_re = base_re + 33'(product_re_q);
+  assign sum_im = base_im + 33'(product_im_q);
+
+  always_ff @(posedge lane_clk) begin
+    sum_re_q <= sum_re;
+    sum_im_q <= sum_im;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      ovf_re_q <= 1'b0;
+      ovf_im_q <= 1'b0;
+    end else begin
+      ovf_re_q <= valid_q[2] & (sum_re[32] ^ sum_re[31]);
+      ovf_im_q <= valid_q[2] & (sum_im[32] ^ sum_im[31]);
+    end
+  end
+
+  // SATURATE
+  assign write_re = ovf_re_q ? {sum_re_q[32], {31{~sum_re_q[32]}}} : sum_re_q[31:0];
+  assign write_im = ovf_im_q ? {sum_im_q[32], {31{~sum_im_q[32]}}} : sum_im_q[31:0];
+
+  assign sum_data = {write_im, write_re};
+  assign overflow_re = ovf_re_q;
+  assign overflow_im = ovf_im_q;
+
+endmodule

@@ -1,0 +1,326 @@
+// Snapshot buffer: closed-window sums, block-floating exponents and the scaling loader.
+module ifd_snapshot (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [255:0] lane_sums,
+  input  logic         write,
+  input  logic [7:0]   write_addr,
+  input  logic [4:0]   write_channel,
+  input  logic         close,
+  input  logic         close_saturated,
+  output logic         load_pending,
+  input  logic         load_start,
+  output logic         load_valid,
+  output logic [3:0]   load_slot,
+  output logic [191:0] load_entry,
+  output logic [4:0]   load_channel,
+  output logic [5:0]   load_exponent,
+  output logic         load_saturated,
+  output logic [11:0]  load_sequence,
+  output logic         event_overrun,
+  output logic         event_saturated
+);
+
+  localparam int LANES = 4;
+  localparam int CHANNELS = 24;
+  localparam int SLOTS = 9;
+
+  // WRITE STAGE
+  // These flops sit in the lane-write strip, halfway between the lanes and the macros.
+  logic [255:0] strip_sums_q;
+  logic         strip_write_q;
+  logic [7:0]   strip_addr_q;
+  logic [4:0]   strip_channel_q;
+  logic         strip_close_q;
+
+  always_ff @(posedge clk) begin
+    strip_sums_q <= lane_sums;
+    strip_addr_q <= write_addr;
+    strip_channel_q <= write_channel;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      strip_write_q <= 1'b0;
+      strip_close_q <= 1'b0;
+    end else begin
+      strip_write_q <= write;
+      strip_close_q <= close;
+    end
+  end
+
+  // MACROS
+  logic         read_issue;
+  logic [7:0]   read_addr_q;
+  logic [7:0]   macro_addr;
+  logic [255:0] macro_read_data;
+
+  assign macro_addr = strip_write_q ? strip_addr_q : read_addr_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_macro
+    ifd_sram_1p_256x64 u_macro (
+      .clk        (clk),
+      .enable     (strip_write_q | read_issue),
+      .write      (strip_write_q),
+      .addr       (macro_addr),
+      .write_data (strip_sums_q[64*lane +: 64]),
+      .read_data  (macro_read_data[64*lane +: 64])
+    );
+  end
+
+  // EXPONENT
+  // The leading one of the OR of all magnitudes is the leading one of the largest.
+  logic [31:0] magnitude_or;
+  logic [31:0] running_or_q;
+  logic [31:0] final_or_q;
+  logic        final_valid_q;
+  logic [4:0]  final_channel_q;
+  logic        final_saturated_q;
+
+  always_comb begin
+    magnitude_or = 32'd0;
+    for (int value = 0; value < 2 * LANES; value++) begin
+      logic [31:0] component;
+      component = strip_sums_q[32*value +: 32];
+      magnitude_or = magnitude_or | (component[31] ? 32'd0 - component : component);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_or_q <= 32'd0;
+      final_valid_q <= 1'b0;
+    end else begin
+      final_valid_q <= strip_close_q;
+      if (strip_close_q) begin
+        running_or_q <= 32'd0;
+      end else if (strip_write_q) begin
+        running_or_q <= running_or_q | magnitude_or;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    final_or_q <= running_or_q | magnitude_or;
+    final_channel_q <= strip_channel_q;
+    final_saturated_q <= close_saturated;
+  end
+
+  logic [5:0] exponent;
+  logic [5:0] exponent_q;
+  logic       commit_q;
+  logic [4:0] commit_channel_q;
+  logic       commit_saturated_q;
+
+  always_comb begin
+    exponent = 6'd0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (final_or_q[bit_index]) begin
+        exponent = 6'(bit_index - 18);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exponent_q <= exponent;
+    commit_channel_q <= final_channel_q;
+    commit_saturated_q <= final_saturated_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_q <= 1'b0;
+    end else begin
+      commit_q <= final_valid_q;
+    end
+  end
+
+  // CHANNEL RECORDS
+  logic [5:0]          exponent_table_q [CHANNELS];
+  logic [11:0]         sequence_table_q [CHANNELS];
+  logic [CHANNELS-1:0] saturated_table_q;
+  logic [CHANNELS-1:0] waiting_q;
+  logic                overrun;
+  logic                queue_push;
+
+  assign overrun = commit_q & waiting_q[commit_channel_q];
+  assign queue_push = commit_q & ~waiting_q[commit_channel_q];
+
+  always_ff @(posedge clk) begin
+    if (commit_q) begin
+      exponent_table_q[commit_channel_q] <= exponent_q;
+      saturated_table_q[commit_channel_q] <= commit_saturated_q;
+    end
+  end
+
+  // The sequence of the first window after reset is zero.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        sequence_table_q[channel] <= 12'hfff;
+      end
+    end else if (commit_q) begin
+      sequence_table_q[commit_channel_q] <= sequence_table_q[commit_channel_q] + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_overrun <= 1'b0;
+      event_saturated <= 1'b0;
+    end else begin
+      event_overrun <= overrun;
+      event_saturated <= commit_q & commit_saturated_q;
+    end
+  end
+
+  // LOAD QUEUE
+  // Channels wait in the order their windows closed.
+  logic [4:0] queue_q [CHANNELS];
+  logic [4:0] queue_head_q;
+  logic [4:0] queue_tail_q;
+  logic [4:0] queue_count_q;
+  logic       queue_pop;
+  logic [4:0] queue_count_next;
+  logic [4:0] head_channel;
+
+  assign queue_pop = load_start & load_pending;
+  assign head_channel = queue_q[queue_head_q];
+  assign queue_count_next = queue_count_q + 5'(queue_push) - 5'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_q[queue_tail_q] <= commit_channel_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head_q <= 5'd0;
+      queue_tail_q <= 5'd0;
+      queue_count_q <= 5'd0;
+      load_pending <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_tail_q <= (queue_tail_q == 5'(CHANNELS - 1)) ? 5'd0 : queue_tail_q + 5'd1;
+      end
+      if (queue_pop) begin
+        queue_head_q <= (queue_head_q == 5'(CHANNELS - 1)) ? 5'd0 : queue_head_q + 5'd1;
+      end
+      queue_count_q <= queue_count_next;
+      load_pending <= queue_count_next != 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_q <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (queue_push & (commit_channel_q == 5'(channel))) begin
+          waiting_q[channel] <= 1'b1;
+        end else if (queue_pop & (head_channel == 5'(channel))) begin
+          waiting_q[channel] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // LOADER
+  // Lane writes take the macros first, so a read waits for a free cycle.
+  logic       reading_q;
+  logic [3:0] read_slot_q;
+  logic [4:0] shift_q;
+  logic       issued_q;
+  logic [3:0] issued_slot_q;
+  logic       captured_q;
+  logic [3:0] captured_slot_q;
+  logic [7:0] head_base;
+
+  assign read_issue = reading_q & ~strip_write_q;
+  assign head_base = {head_channel, 3'b000} + {3'b000, head_channel};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading_q <= 1'b0;
+      read_slot_q <= 4'd0;
+      read_addr_q <= 8'd0;
+      load_channel <= 5'd0;
+      load_exponent <= 6'd0;
+      load_saturated <= 1'b0;
+      load_sequence <= 12'd0;
+      shift_q <= 5'd0;
+    end else if (queue_pop) begin
+      reading_q <= 1'b1;
+      read_slot_q <= 4'd0;
+      read_addr_q <= head_base;
+      load_channel <= head_channel;
+      load_exponent <= exponent_table_q[head_channel];
+      load_saturated <= saturated_table_q[head_channel];
+      load_sequence <= sequence_table_q[head_channel];
+      shift_q <= 5'(exponent_table_q[head_channel] + 6'd18);
+    end else if (read_issue) begin
+      reading_q <= read_slot_q != 4'(SLOTS - 1);
+      read_slot_q <= read_slot_q + 4'd1;
+      read_addr_q <= read_addr_q + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_q <= 1'b0;
+      captured_q <= 1'b0;
+      load_valid <= 1'b0;
+    end else begin
+      issued_q <= read_issue;
+      captured_q <= issued_q;
+      load_valid <= captured_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_slot_q <= read_slot_q;
+    captured_slot_q <= issued_slot_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_slot <= 4'd0;
+    end else begin
+      load_slot <= captured_slot_q;
+    end
+  end
+
+  // Read data goes straight into flops because the macro output arrives late in the cycle.
+  logic [255:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    read_data_q <= macro_read_data;
+  end
+
+  // SCALING
+  // A value is shifted right by e + 18 out of a copy placed 18 bits up with one
+  // fraction bit, then rounded, which gives rnd_e for e > 0 and a left shift for e < 0.
+  logic [191:0] scaled;
+
+  always_comb begin
+    for (int value = 0; value < 2 * LANES; value++) begin
+      logic signed [50:0] placed;
+      logic signed [50:0] shifted;
+      logic signed [25:0] rounded;
+      placed = {read_data_q[32*value +: 32], 19'd0};
+      shifted = placed >>> shift_q;
+      rounded = shifted[25:0] + 26'sd1;
+      scaled[24*value +: 24] = rounded[24:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_entry <= '0;
+    end else begin
+      load_entry <= scaled;
+    end
+  end
+
+endmodule
