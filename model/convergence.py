@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+import numpy as np
+
+import ifd_model
+import reference
+import signals
+
+SWEEP_RANGE = range(3, 8)
+
+
+# TEST SET
+def window_length(rng):
+    return int(rng.choice([256, 512, 1024, 2048, 4096]))
+
+
+def safe_rms(length):
+    # largest per-beam rms magnitude that keeps a diagonal sum below 2^31
+    return math.sqrt(2 ** 31 / length)
+
+
+def full_rank(rng):
+    length = window_length(rng)
+    mixing = signals.complex_gaussian(rng, (8, 8), 1.0)
+    samples = signals.complex_gaussian(rng, (length, 8), 1.0) @ mixing.T
+    samples *= rng.uniform(0.05, 0.6) * safe_rms(length) / np.sqrt(np.mean(np.abs(samples) ** 2, axis=0)).max()
+    return samples
+
+
+def carriers(rng, count):
+    length = window_length(rng)
+    noise_rms = rng.uniform(2, 40)
+    samples = signals.complex_gaussian(rng, (length, 8), noise_rms)
+    for _ in range(count):
+        rms = noise_rms * 10 ** (rng.uniform(10, 60) / 20)
+        samples += signals.carrier(rng, length, int(rng.integers(8)), rms)
+    peak = np.sqrt(np.mean(np.abs(samples) ** 2, axis=0)).max()
+    if peak > 0.7 * safe_rms(length):
+        samples *= 0.7 * safe_rms(length) / peak
+    return samples
+
+
+def near_degenerate(rng):
+    length = 4096
+    samples = signals.complex_gaussian(rng, (length, 8), rng.uniform(20, 300))
+    if rng.uniform() < 0.5:
+        samples += signals.carrier(rng, length, int(rng.integers(8)), rng.uniform(20, 200))
+    return samples
+
+
+def saturated(rng):
+    length = 4096
+    samples = signals.complex_gaussian(rng, (length, 8), rng.uniform(100, 400))
+    for _ in range(int(rng.integers(1, 4))):
+        samples += signals.carrier(rng, length, int(rng.integers(8)), rng.uniform(800, 2500))
+    return samples
+
+
+def equal_carriers(rng):
+    length = window_length(rng)
+    noise_rms = rng.uniform(2, 40)
+    samples = signals.complex_gaussian(rng, (length, 8), noise_rms)
+    rms = noise_rms * 10 ** (rng.uniform(20, 50) / 20)
+    for beam in rng.choice(8, size=int(rng.integers(2, 4)), replace=False):
+        samples += signals.carrier(rng, length, int(beam), rms * 10 ** (rng.uniform(-0.1, 0.1) / 20))
+    peak = np.sqrt(np.mean(np.abs(samples) ** 2, axis=0)).max()
+    if peak > 0.7 * safe_rms(length):
+        samples *= 0.7 * safe_rms(length) / peak
+    return samples
+
+
+def full_scale(rng):
+    # corner samples of random sign on every beam, the worst saturation
+    length = 4096
+    signs = rng.choice([-1, 1], size=(length, 8)) + 1j * rng.choice([-1, 1], size=(length, 8))
+    common = rng.choice([-1, 1], size=(length, 1))
+    mix = rng.uniform(0, 1)
+    samples = np.where(rng.uniform(size=(length, 1)) < mix, common * (1 + 1j), signs) * 2048
+    return samples
+
+
+def zero_rows(rng):
+    samples = full_rank(rng) if rng.uniform() < 0.5 else carriers(rng, int(rng.integers(1, 3)))
+    dead = rng.choice(8, size=int(rng.integers(1, 6)), replace=False)
+    samples[:, dead] = 0
+    return samples
+
+
+def rank_one_exact(rng):
+    # one integer vector repeated, so the window sum is exactly rank one
+    length = window_length(rng)
+    amplitude = 10 ** rng.uniform(0.3, math.log10(0.9 * safe_rms(length)))
+    vector = signals.carrier(rng, 1, int(rng.integers(8)), amplitude)
+    peak = np.abs(vector).max() * math.sqrt(2)
+    if peak > safe_rms(length):
+        vector *= safe_rms(length) / peak
+    real, imag = signals.quantize(vector)
+    return np.repeat(real, length, axis=0), np.repeat(imag, length, axis=0)
+
+
+def test_set(seed, size, rank_one):
+    rng = np.random.default_rng(seed)
+    kinds = [
+        ("full rank", full_rank, size),
+        ("rank one", lambda r: carriers(r, 1), size),
+        ("rank two", lambda r: carriers(r, 2), size),
+        ("near degenerate", near_degenerate, size // 2),
+        ("saturated", saturated, size // 2),
+        ("equal carriers", equal_carriers, size // 2),
+        ("full scale", full_scale, size // 4),
+        ("zero rows", zero_rows, size // 2),
+        ("rank one exact", rank_one_exact, rank_one),
+    ]
+    cases = []
+    for kind, make, count in kinds:
+        for _ in range(count):
+            made = make(rng)
+            real, imag = made if isinstance(made, tuple) else signals.quantize(made)
+            sums, clipped = signals.window_sums(real, imag)
+            exponent = ifd_model.block_exponent(sums)
+            cases.append((kind, ifd_model.load_matrix(sums, exponent), clipped))
+    return cases
+
+
+# FIXED-POINT RUNS
+def fixed_results(matrix, rot_units, sweep_counts):
+    results = {}
+    if rot_units == 4:
+        # with four units every sweep is exactly 7 turns, so one run gives every sweep count
+        def observe(turn, work, vectors, rotations):
+            if (turn + 1) % 7 == 0 and (turn + 1) // 7 in sweep_counts:
+                values = ifd_model.eigenvalues(work)
+                beams = [ifd_model.beam_of(vectors, column) for column in range(8)]
+                results[(turn + 1) // 7] = (values, beams)
+        ifd_model.decompose([row[:] for row in matrix], 4, max(sweep_counts), observe)
+        return results
+    for sweeps in sweep_counts:
+        work, vectors = ifd_model.decompose([row[:] for row in matrix], rot_units, sweeps)
+        results[sweeps] = (ifd_model.eigenvalues(work), [ifd_model.beam_of(vectors, column) for column in range(8)])
+    return results
+
+
+def tolerance(reference_values):
+    return 2 ** -15 * np.abs(reference_values).max() + 32
+
+
+def clear_beams(reference_values, reference_vectors):
+    # ranks whose eigenvalue and largest eigenvector component are both well separated
+    scale = max(np.abs(reference_values).max(), 1.0)
+    clear = {}
+    for rank in range(8):
+        gaps = [abs(reference_values[rank] - reference_values[other]) for other in range(8) if other != rank]
+        if min(gaps) < 2 ** -6 * scale:
+            continue
+        magnitude = np.sort(np.abs(reference_vectors[:, rank]) ** 2)
+        if magnitude[-1] - magnitude[-2] < 0.02:
+            continue
+        clear[rank] = int(np.argmax(np.abs(reference_vectors[:, rank])))
+    return clear
+
+
+def evaluate(cases, rot_units, sweep_counts):
+    summary = {sweeps: {"pass": 0, "worst": 0.0, "worst_ratio": 0.0, "beams": 0, "agree": 0, "kinds": {}}
+               for sweeps in sweep_counts}
+    residue = []
+    for kind, matrix, clipped in cases:
+        reference_values, reference_vectors = reference.reference_decomposition(matrix)
+        allowed = tolerance(reference_values)
+        clear = clear_beams(reference_values, reference_vectors)
+        for sweeps, (values, beams) in fixed_results(matrix, rot_units, sweep_counts).items():
+            ranks = ifd_model.sort_ranks(values)
+            fixed_sorted = np.array([values[column] for column in ranks], dtype=float)
+            error = np.abs(fixed_sorted - reference_values).max()
+            entry = summary[sweeps]
+            entry["pass"] += error <= allowed
+            entry["worst"] = max(entry["worst"], error)
+            entry["worst_ratio"] = max(entry["worst_ratio"], error / allowed)
+            failed = entry["kinds"].setdefault(kind, [0, 0])
+            failed[0] += error > allowed
+            failed[1] += 1
+            for rank, beam in clear.items():
+                entry["beams"] += 1
+                entry["agree"] += beams[ranks[rank]] == beam
+            if kind == "rank one exact" and sweeps == ifd_model.SWEEPS:
+                residue.extend(fixed_sorted[1:])
+    return summary, residue
+
+
+def double_precision(cases, rot_units):
+    below = {sweeps: 0 for sweeps in SWEEP_RANGE}
+    worst = {sweeps: 0.0 for sweeps in SWEEP_RANGE}
+    turns_per_sweep = len(ifd_model.turn_schedule(rot_units, 1))
+    for _, matrix, _ in cases:
+        reference_values, _ = reference.reference_decomposition(matrix)
+        allowed = tolerance(reference_values)
+        trace = max(abs(np.trace(reference.complex_matrix(matrix)).real), 1.0)
+
+        def observe(turn, work, vectors):
+            sweeps = (turn + 1) // turns_per_sweep
+            if (turn + 1) % turns_per_sweep == 0 and sweeps in below:
+                below[sweeps] += reference.off_diagonal_norm(work) < 2 ** -21 * trace
+                values = np.sort(np.real(np.diag(work)))[::-1]
+                worst[sweeps] = max(worst[sweeps], np.abs(values - reference_values).max() / allowed)
+        reference.double_jacobi(matrix, rot_units, max(SWEEP_RANGE), observe)
+    return below, worst
+
+
+# REPORT
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--size", type=int, default=40, help="cases of each main kind")
+    parser.add_argument("--rank-one", type=int, default=400, help="noise-free rank-one cases")
+    arguments = parser.parse_args()
+
+    cases = test_set(arguments.seed, arguments.size, arguments.rank_one)
+    print(f"test set: {len(cases)} covariances, {sum(clipped for _, _, clipped in cases)} of them saturated")
+
+    below, worst = double_precision([case for case in cases if case[0] != "rank one exact"], 4)
+    print("\ndouble-precision Jacobi, same order, four units")
+    print(f"{'sweeps':>6} {'off-norm < 2^-21 trace':>24} {'worst error / tolerance':>24}")
+    for sweeps in SWEEP_RANGE:
+        print(f"{sweeps:>6} {below[sweeps]:>24} {worst[sweeps]:>24.3g}")
+
+    summary, residue = evaluate(cases, 4, list(SWEEP_RANGE))
+    print("\nfixed point against eigh of the loaded matrix, four units")
+    print(f"{'sweeps':>6} {'pass':>9} {'worst (LSB)':>12} {'worst / tolerance':>18} {'beams agree':>12}")
+    chosen = None
+    for sweeps in SWEEP_RANGE:
+        entry = summary[sweeps]
+        print(f"{sweeps:>6} {entry['pass']:>4}/{len(cases):<4} {entry['worst']:>12.1f} {entry['worst_ratio']:>18.3f} "
+              f"{entry['agree']:>6}/{entry['beams']:<5}")
+        if chosen is None and entry["pass"] == len(cases):
+            chosen = sweeps
+    for sweeps in SWEEP_RANGE:
+        failing = {kind: f"{count[0]}/{count[1]}" for kind, count in summary[sweeps]["kinds"].items() if count[0]}
+        if failing:
+            print(f"  failing at {sweeps} sweeps: {failing}")
+    print(f"smallest passing SWEEPS: {chosen}")
+
+    print(f"\nother ROT_UNITS at SWEEPS = {ifd_model.SWEEPS}")
+    residues = {4: residue}
+    all_pass = chosen is not None and chosen <= ifd_model.SWEEPS
+    for rot_units in (1, 2, 3):
+        result, residues[rot_units] = evaluate(cases, rot_units, [ifd_model.SWEEPS])
+        entry = result[ifd_model.SWEEPS]
+        all_pass &= entry["pass"] == len(cases)
+        print(f"  ROT_UNITS {rot_units}: {entry['pass']}/{len(cases)} pass, worst {entry['worst']:.1f} LSB, "
+              f"worst / tolerance {entry['worst_ratio']:.3f}, beams {entry['agree']}/{entry['beams']}")
+
+    print(f"\nnoise-free rank-one residue at SWEEPS = {ifd_model.SWEEPS}")
+    for rot_units in (1, 2, 3, 4):
+        print(f"  ROT_UNITS {rot_units}: {min(residues[rot_units]):.0f} to {max(residues[rot_units]):.0f} LSB")
+    worst_residue = max(abs(value) for values in residues.values() for value in values)
+    floor_default = math.ceil(2 * worst_residue)
+    print(f"FLOOR_DEFAULT = 2 x {worst_residue:.0f} = {floor_default} (model constant {ifd_model.FLOOR_DEFAULT})")
+
+    print("\nchannel_cycles = 12 + NTURNS x 44 + 120")
+    print(f"{'ROT_UNITS':>9} {'NTURNS':>7} {'channel_cycles':>15} {'x ROT_UNITS':>12} {'limit':>6}")
+    for rot_units in (1, 2, 3, 4):
+        turns = len(ifd_model.turn_schedule(rot_units, ifd_model.SWEEPS))
+        cycles = ifd_model.channel_cycles(rot_units)
+        print(f"{rot_units:>9} {turns:>7} {cycles:>15} {cycles * rot_units:>12} {8800:>6}")
+
+    return 0 if all_pass and floor_default == ifd_model.FLOOR_DEFAULT else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
