@@ -1,0 +1,58 @@
+BUILD := build/ifd
+RTL := $(wildcard rtl/*.sv)
+FUNC_SDC := constraints/ifd_func.sdc
+SHIFT_SDC := constraints/ifd_shift.sdc
+FLOW_COMMON := flow/setup.tcl flow/config.tcl
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place image check early equiv signoff-ci ci sizes
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/placed.def
+image: $(BUILD)/placed.png
+equiv: $(EQUIV_DIR)/pass
+
+# LAYOUT STEPS
+# Each step reads the database of the one before and writes its own, so a change restarts the flow there
+define layout_step
+	@mkdir -p $(BUILD)
+	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
+	    grep -E "^(cells|lane channel|scan flops|core flops|worst slack|tns)" $(BUILD)/$(2).log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
+endef
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
+        flow/keepout.tcl flow/pins.tcl flow/pdn.tcl
+	$(call layout_step,flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl
+	$(call layout_step,flow/scan_swap.tcl,3_scan)
+
+$(BUILD)/4_1_global.odb: $(BUILD)/3_scan.odb flow/place_global.tcl
+	$(call layout_step,flow/place_global.tcl,4_1_global)
+
+$(BUILD)/4_2_stitched.odb: $(BUILD)/4_1_global.odb flow/scan_stitch.tcl
+	$(call layout_step,flow/scan_stitch.tcl,4_2_stitched)
+
+$(BUILD)/placed.def: $(BUILD)/4_2_stitched.odb flow/place.tcl
+	$(call layout_step,flow/place.tcl,4_3_placed)
+
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1
+	test -s $@
+
+# CHECKS
+check: $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --config flow/config.tcl --start $(BUILD)/3_scan.def $(BUILD)/placed.def
+
+early: $(BUILD)/placed.def
+	signoff run signoff/ifd.toml --early $(BUILD)/placed.def --out build/signoff-early
+
+signoff-ci:
+	signoff run signoff/ifd.toml --only lock,design,bench --out build/signoff-ci
+
+ci: signoff-ci place image check early equiv

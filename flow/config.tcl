@@ -1,0 +1,48 @@
+# OUTLINE
+set core_margin 15.0
+set target_utilization 0.62
+set max_die_area 7.0e6
+
+# MACROS
+set macro_halo 5.0
+set accumulator_x 100.0
+set accumulator_y 345.0
+set sandwich_gap 20.0
+set lane_channel_least 120.0
+set snapshot_y 15.0
+set snapshot_channel 70.0
+set snapshot_x {100.0 1114.0}
+set lane_write_strip 100.0
+set east_strip 135.0
+
+# MONITOR KEEP-OUT
+set monitor_box {1400.0 1350.0 1550.0 1500.0}
+set monitor_halo 10.0
+set monitor_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# ROUTING
+set signal_layers Metal1-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 4.2
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 60.48
+
+# SCAN
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# REGIONS
+set lane_cells {lane}
+
+# PLACEMENT
+set place_density 0.68
+set sync_first_stage {meta_q}
+set region_utilization_max 0.85

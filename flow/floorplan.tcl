@@ -1,0 +1,108 @@
+source flow/setup.tcl
+source flow/config.tcl
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_verilog $build/synth.v
+link_design ifd
+read_constraints
+
+set block [ord::get_db_block]
+set site [[ord::get_db] findMaster sg13g2_inv_1]
+set site_width [microns [[$site getSite] getWidth]]
+set row_height [microns [[$site getSite] getHeight]]
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# CELL AREA
+# Flops are counted at the area of their scan twins, which the swap puts in after this step
+set cell_area 0.0
+set lane_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
+    }
+    set name [$master getName]
+    if {[dict exists $scan_twins $name]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp $lane_cells [$inst getName]]} {
+        set lane_area [expr {$lane_area + $area}]
+    }
+}
+
+# MACRO SIZES
+set dual [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set single [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set dual_width [microns [$dual getWidth]]
+set dual_height [microns [$dual getHeight]]
+set single_width [microns [$single getWidth]]
+set single_height [microns [$single getHeight]]
+
+# LANE CHANNELS
+# Each lane fills the channel between its two macros at the target utilization, with the halos kept free
+set lane_channel [expr {$lane_area / 4.0 / $target_utilization / $dual_width + 2 * $macro_halo}]
+set lane_channel [snap [expr {max($lane_channel, $lane_channel_least)}] $row_height]
+set sandwich [expr {2 * $dual_height + $lane_channel}]
+set column_top [expr {$accumulator_y + 4 * $sandwich + 3 * $sandwich_gap}]
+
+# OUTLINE
+# The column of sandwiches sets the height. The width follows from the free area that the cells need at the
+# target utilization, beside the macros with their halos, the gaps between sandwiches and the monitor keep-out.
+set core_bottom [snap $core_margin $row_height]
+set core_left [snap $core_margin $site_width]
+set core_top [expr {$core_bottom + [snap [expr {$column_top + $macro_halo - $core_bottom}] $row_height]}]
+set core_height [expr {$core_top - $core_bottom}]
+lassign $monitor_box monitor_left monitor_bottom monitor_right monitor_top
+set monitor_area [expr {($monitor_right - $monitor_left + 2 * $monitor_halo) * ($monitor_top - $monitor_bottom + 2 * $monitor_halo)}]
+set halo_area 0.0
+foreach {width height} [list $dual_width $dual_height $single_width $single_height] count {8 4} {
+    set halo_area [expr {$halo_area + $count * (($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height)}]
+}
+set gap_area [expr {3 * $dual_width * ($sandwich_gap - 2 * $macro_halo)}]
+set blocked [expr {$macro_area + $halo_area + $gap_area + $monitor_area}]
+set core_width [snap [expr {($cell_area / $target_utilization + $blocked) / $core_height}] $site_width]
+set snapshot_right [expr {[lindex $snapshot_x end] + $single_width}]
+set least_width [expr {max($monitor_right + $monitor_halo, $snapshot_right) + $east_strip + 20.0 - $core_left}]
+set core_width [expr {max($core_width, [snap $least_width $site_width])}]
+set die_width [expr {$core_left + $core_width + $core_margin}]
+set die_height [expr {$core_top + $core_margin}]
+set die_width [snap $die_width $site_width]
+set die_height [snap $die_height $row_height]
+
+puts [format "cells %.0f um2 (lanes %.0f), macros %.0f um2, blocked %.0f um2" $cell_area $lane_area $macro_area $blocked]
+puts [format "lane channel %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
+    $lane_channel $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+if {$die_width * $die_height > $max_die_area} {
+    error "the outline exceeds [expr {$max_die_area / 1e6}] mm2"
+}
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] $core_top]
+
+# TRACKS
+# Every routing layer gets tracks on the cells' grid, 0.48 um across and 0.42 um along the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+source flow/macros.tcl
+source flow/keepout.tcl
+source flow/pins.tcl
+source flow/pdn.tcl
+
+write_stage 2_floorplan

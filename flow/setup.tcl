@@ -1,0 +1,44 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(BUILD_DIR)
+set corner slow_1p08V_125C
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+foreach master $macro_masters {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+}
+
+# TIMING LIBRARIES
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+}
+
+# Gating cells and latches stay where the RTL put them, and scan flops come from the swap alone
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+
+# The flow leaves the test controls free: repair then buffers the scan enable like any other net, and the
+# shift paths get their hold repair. Sign-off holds them by each mode's case analysis.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    source $::platform/setRC.tcl
+}
+
+proc read_stage {name} {
+    read_db $::build/$name.odb
+    read_constraints
+}
+
+proc write_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+proc microns {dbu} {
+    expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
