@@ -1,0 +1,407 @@
+// One rotation unit of the Jacobi array: vectorings, coefficient generators and the element update.
+module ifd_rotation_unit (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        unit_enable,
+  input  logic        turn_active,
+  input  logic [5:0]  turn_offset,
+
+  input  logic [47:0] read_data_x,
+  input  logic [47:0] read_data_y,
+  output logic [47:0] operand_x,
+  output logic [47:0] operand_y,
+
+  input  logic        issue_valid,
+  input  logic [10:0] issue_tag,
+  output logic        write_enable,
+  output logic [10:0] write_tag,
+  output logic [47:0] write_x,
+  output logic [47:0] write_y
+);
+
+  localparam logic signed [25:0] G0 = 26'sd6186701;     // 2^24 / (K18 K12)
+  localparam logic signed [25:0] G1 = 26'sd10188014;    // 2^24 / K12
+  localparam logic signed [17:0] XK_GAIN = 18'sd107922; // K18 x 2^16
+
+  logic gclk;
+
+  ifd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // MICRO-ROTATIONS
+  function automatic logic [55:0] phase_step(input logic signed [27:0] x, input logic signed [27:0] y, input logic [4:0] shift);
+    logic signed [27:0] x_shifted;
+    logic signed [27:0] y_shifted;
+    x_shifted = x >>> shift;
+    y_shifted = y >>> shift;
+    if (!y[27]) begin
+      phase_step = {x + y_shifted, y - x_shifted};
+    end else begin
+      phase_step = {x - y_shifted, y + x_shifted};
+    end
+  endfunction
+
+  function automatic logic [63:0] angle_step(input logic signed [31:0] x, input logic signed [31:0] y, input logic positive, input logic [3:0] shift);
+    logic signed [31:0] x_shifted;
+    logic signed [31:0] y_shifted;
+    x_shifted = x >>> shift;
+    y_shifted = y >>> shift;
+    if (positive) begin
+      angle_step = {x + y_shifted, y - x_shifted};
+    end else begin
+      angle_step = {x - y_shifted, y + x_shifted};
+    end
+  endfunction
+
+  function automatic logic [51:0] generator_step(input logic signed [25:0] x, input logic signed [25:0] y, input logic positive, input logic [4:0] shift);
+    logic signed [25:0] x_shifted;
+    logic signed [25:0] y_shifted;
+    x_shifted = x >>> shift;
+    y_shifted = y >>> shift;
+    if (positive) begin
+      generator_step = {x - y_shifted, y + x_shifted};
+    end else begin
+      generator_step = {x + y_shifted, y - x_shifted};
+    end
+  endfunction
+
+  function automatic logic [19:0] round_coefficient(input logic signed [25:0] value);
+    logic [26:0] biased;
+    biased = {value[25], value} + 27'd32;
+    round_coefficient = biased[25:6];
+  endfunction
+
+  function automatic logic [23:0] round_saturate(input logic [28:0] upper);
+    logic [29:0] incremented;
+    logic [28:0] rounded;
+    incremented = {upper[28], upper} + 30'd1;
+    rounded = incremented[29:1];
+    if (rounded[28:23] == 6'b000000 || rounded[28:23] == 6'b111111) begin
+      round_saturate = rounded[23:0];
+    end else if (rounded[28]) begin
+      round_saturate = 24'h800000;
+    end else begin
+      round_saturate = 24'h7FFFFF;
+    end
+  endfunction
+
+  // OFFSET DECODE
+  logic at_prerotation;
+  logic at_difference;
+  logic at_gain;
+  logic at_angle_setup;
+  logic at_generator_setup;
+  logic at_coefficients;
+  logic at_conjugate;
+  logic phase_running;
+  logic phase_generator_running;
+  logic angle_running;
+  logic angle_generator_running;
+  logic [3:0] phase_index;
+  logic [3:0] phase_generator_index;
+  logic [3:0] angle_index;
+  logic [3:0] angle_generator_index;
+
+  assign at_prerotation = turn_offset == 6'd1;
+  assign at_difference = turn_offset == 6'd2;
+  assign at_gain = turn_offset == 6'd3;
+  assign at_angle_setup = turn_offset == 6'd11;
+  assign at_generator_setup = turn_offset == 6'd12;
+  assign at_coefficients = turn_offset == 6'd24;
+  assign at_conjugate = turn_offset == 6'd34;
+  assign phase_running = turn_offset >= 6'd2 && turn_offset <= 6'd10;
+  assign phase_generator_running = turn_offset >= 6'd3 && turn_offset <= 6'd11;
+  assign angle_running = turn_offset >= 6'd12 && turn_offset <= 6'd23;
+  assign angle_generator_running = turn_offset >= 6'd13 && turn_offset <= 6'd24;
+  assign phase_index = 4'(turn_offset - 6'd2);
+  assign phase_generator_index = 4'(turn_offset - 6'd3);
+  assign angle_index = 4'(turn_offset - 6'd12);
+  assign angle_generator_index = 4'(turn_offset - 6'd13);
+
+  // OPERANDS
+  logic [47:0] operand_x_q;
+  logic [47:0] operand_y_q;
+
+  always_ff @(posedge gclk) begin
+    operand_x_q <= read_data_x;
+    operand_y_q <= read_data_y;
+  end
+
+  assign operand_x = operand_x_q;
+  assign operand_y = operand_y_q;
+
+  // PRE-ROTATION
+  logic signed [23:0] pq_re;
+  logic signed [23:0] pq_im;
+  logic signed [27:0] scaled_re;
+  logic signed [27:0] scaled_im;
+  logic signed [27:0] start_x;
+  logic signed [27:0] start_y;
+  logic quadrant_plus;
+  logic quadrant_minus;
+
+  assign pq_re = operand_x_q[23:0];
+  assign pq_im = operand_x_q[47:24];
+  assign scaled_re = {{2{pq_re[23]}}, pq_re, 2'b00};
+  assign scaled_im = {{2{pq_im[23]}}, pq_im, 2'b00};
+  assign quadrant_plus = pq_re[23] && !pq_im[23];
+  assign quadrant_minus = pq_re[23] && pq_im[23];
+
+  always_comb begin
+    if (quadrant_plus) begin
+      start_x = scaled_im;
+      start_y = -scaled_re;
+    end else if (quadrant_minus) begin
+      start_x = -scaled_im;
+      start_y = scaled_re;
+    end else begin
+      start_x = scaled_re;
+      start_y = scaled_im;
+    end
+  end
+
+  // PHASE VECTORING
+  logic signed [27:0] phase_x_q;
+  logic signed [27:0] phase_y_q;
+  logic quadrant_plus_q;
+  logic quadrant_minus_q;
+  logic [1:0] phase_sigma_q;                        // 1 for sigma = +1, bit 0 first
+  logic [55:0] phase_first;
+  logic [55:0] phase_second;
+  logic [4:0] phase_shift;
+
+  assign phase_shift = {phase_index, 1'b0};
+  assign phase_first = phase_step(phase_x_q, phase_y_q, phase_shift);
+  assign phase_second = phase_step(phase_first[55:28], phase_first[27:0], phase_shift | 5'd1);
+
+  always_ff @(posedge gclk) begin
+    if (at_prerotation) begin
+      phase_x_q <= start_x;
+      phase_y_q <= start_y;
+      quadrant_plus_q <= quadrant_plus;
+      quadrant_minus_q <= quadrant_minus;
+    end else if (phase_running) begin
+      phase_x_q <= phase_second[55:28];
+      phase_y_q <= phase_second[27:0];
+      phase_sigma_q <= {!phase_first[27], !phase_y_q[27]};
+    end
+  end
+
+  // ROTATION MAGNITUDE AND SKIP
+  logic [25:0] rot_mag_d;
+  logic rot_mag_high_zero;
+  logic rot_mag_low_zero;
+  logic [25:0] rot_mag_q;
+  logic rot_skip_q;
+
+  assign rot_mag_d = phase_x_q[27:2];
+  assign rot_mag_high_zero = rot_mag_d[25:13] == 13'd0;
+  assign rot_mag_low_zero = rot_mag_d[12:0] == 13'd0;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rot_mag_q <= '0;
+      rot_skip_q <= 1'b0;
+    end else if (at_angle_setup && turn_active) begin
+      rot_mag_q <= rot_mag_d;
+      rot_skip_q <= rot_mag_high_zero && rot_mag_low_zero;
+    end
+  end
+
+  // DIAGONAL DIFFERENCE
+  logic signed [23:0] pp_re_q;
+  logic signed [24:0] difference_q;
+  logic signed [28:0] gain_q;
+  logic signed [42:0] gain_product;
+
+  assign gain_product = difference_q * XK_GAIN;
+
+  always_ff @(posedge gclk) begin
+    if (at_prerotation) begin
+      pp_re_q <= operand_y_q[23:0];
+    end
+    if (at_difference) begin
+      difference_q <= $signed(operand_y_q[23:0]) - pp_re_q;
+    end
+    if (at_gain) begin
+      gain_q <= gain_product[42:14];
+    end
+  end
+
+  // ANGLE VECTORING
+  logic signed [31:0] angle_x_q;
+  logic signed [31:0] angle_y_q;
+  logic negative_q;
+  logic angle_positive_q;
+  logic [63:0] angle_first;
+  logic [63:0] angle_second;
+  logic signed [28:0] gain_magnitude;
+
+  assign gain_magnitude = gain_q[28] ? -gain_q : gain_q;
+  assign angle_first = angle_step(angle_x_q, angle_y_q, !angle_y_q[31], angle_index);
+  assign angle_second = angle_step(angle_first[63:32], angle_first[31:0], !angle_y_q[31], angle_index);
+
+  always_ff @(posedge gclk) begin
+    if (at_angle_setup) begin
+      angle_x_q <= 32'(gain_magnitude);
+      angle_y_q <= {{3{phase_x_q[27]}}, phase_x_q, 1'b0};
+      negative_q <= difference_q[24];
+    end else if (angle_running) begin
+      angle_x_q <= angle_second[63:32];
+      angle_y_q <= angle_second[31:0];
+      angle_positive_q <= !angle_y_q[31];
+    end
+  end
+
+  // COEFFICIENT GENERATORS
+  // The phase generator's pair (cos phi, sin phi) / K12 is kept in place and
+  // becomes the x parts of the second and third angle vectors.
+  logic signed [25:0] phase_generator_x_q;
+  logic signed [25:0] phase_generator_y_q;
+  logic signed [25:0] unit_x_q;
+  logic signed [25:0] unit_y_q;
+  logic signed [25:0] cos_y_q;
+  logic signed [25:0] sin_y_q;
+  logic [51:0] generator_first;
+  logic [51:0] generator_second;
+  logic [4:0] generator_shift;
+  logic tau_positive;
+  logic [51:0] unit_next;
+  logic [51:0] cos_next;
+  logic [51:0] sin_next;
+
+  assign generator_shift = {phase_generator_index, 1'b0};
+  assign generator_first = generator_step(phase_generator_x_q, phase_generator_y_q, phase_sigma_q[0], generator_shift);
+  assign generator_second = generator_step(generator_first[51:26], generator_first[25:0], phase_sigma_q[1], generator_shift | 5'd1);
+
+  assign tau_positive = angle_positive_q ^ negative_q;
+  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, angle_generator_index});
+  assign cos_next = generator_step(phase_generator_x_q, cos_y_q, tau_positive, {1'b0, angle_generator_index});
+  assign sin_next = generator_step(phase_generator_y_q, sin_y_q, tau_positive, {1'b0, angle_generator_index});
+
+  always_ff @(posedge gclk) begin
+    if (at_difference) begin
+      phase_generator_x_q <= (quadrant_plus_q || quadrant_minus_q) ? 26'sd0 : G0;
+      phase_generator_y_q <= quadrant_plus_q ? G0 : (quadrant_minus_q ? -G0 : 26'sd0);
+    end else if (phase_generator_running) begin
+      phase_generator_x_q <= generator_second[51:26];
+      phase_generator_y_q <= generator_second[25:0];
+    end else if (angle_generator_running) begin
+      phase_generator_x_q <= cos_next[51:26];
+      phase_generator_y_q <= sin_next[51:26];
+    end
+    if (at_generator_setup) begin
+      unit_x_q <= G1;
+      unit_y_q <= '0;
+      cos_y_q <= '0;
+      sin_y_q <= '0;
+    end else if (angle_generator_running) begin
+      unit_x_q <= unit_next[51:26];
+      unit_y_q <= unit_next[25:0];
+      cos_y_q <= cos_next[25:0];
+      sin_y_q <= sin_next[25:0];
+    end
+  end
+
+  // COEFFICIENTS
+  logic signed [19:0] c_q;
+  logic signed [19:0] s_q;
+  logic signed [19:0] u_re_q;
+  logic signed [19:0] u_im_q;
+  logic signed [19:0] v_re_q;
+  logic signed [19:0] v_im_q;
+
+  // u and v are conjugated after the last row product, for both column passes.
+  always_ff @(posedge gclk) begin
+    if (at_coefficients) begin
+      c_q <= round_coefficient(unit_next[51:26]);
+      s_q <= round_coefficient(unit_next[25:0]);
+      v_re_q <= round_coefficient(cos_next[51:26]);
+      u_re_q <= round_coefficient(cos_next[25:0]);
+      v_im_q <= round_coefficient(sin_next[51:26]);
+      u_im_q <= round_coefficient(sin_next[25:0]);
+    end else if (at_conjugate) begin
+      u_im_q <= -u_im_q;
+      v_im_q <= -v_im_q;
+    end
+  end
+
+  // ELEMENT PRODUCTS
+  logic signed [23:0] x_re;
+  logic signed [23:0] x_im;
+  logic signed [23:0] y_re;
+  logic signed [23:0] y_im;
+  logic signed [45:0] sum_x_re;
+  logic signed [45:0] sum_x_im;
+  logic signed [45:0] sum_y_re;
+  logic signed [45:0] sum_y_im;
+  logic [28:0] sum_x_re_q;
+  logic [28:0] sum_x_im_q;
+  logic [28:0] sum_y_re_q;
+  logic [28:0] sum_y_im_q;
+
+  assign x_re = operand_x_q[23:0];
+  assign x_im = operand_x_q[47:24];
+  assign y_re = operand_y_q[23:0];
+  assign y_im = operand_y_q[47:24];
+  assign sum_x_re = c_q * x_re - u_re_q * y_re + u_im_q * y_im;
+  assign sum_x_im = c_q * x_im - u_re_q * y_im - u_im_q * y_re;
+  assign sum_y_re = s_q * x_re + v_re_q * y_re - v_im_q * y_im;
+  assign sum_y_im = s_q * x_im + v_re_q * y_im + v_im_q * y_re;
+
+  // Bits below 17 only carry into the rounding of rnd_18, so they are not kept.
+  always_ff @(posedge gclk) begin
+    sum_x_re_q <= sum_x_re[45:17];
+    sum_x_im_q <= sum_x_im[45:17];
+    sum_y_re_q <= sum_y_re[45:17];
+    sum_y_im_q <= sum_y_im[45:17];
+  end
+
+  // ROUNDING AND SATURATION
+  logic [47:0] result_x_q;
+  logic [47:0] result_y_q;
+
+  always_ff @(posedge gclk) begin
+    result_x_q <= {round_saturate(sum_x_im_q), round_saturate(sum_x_re_q)};
+    result_y_q <= {round_saturate(sum_y_im_q), round_saturate(sum_y_re_q)};
+  end
+
+  // WRITE PIPELINE
+  // The skip flag is sampled at issue, so that the V pass of one rotation,
+  // which overlaps the next vectoring, keeps its own decision.
+  logic product_valid_q;
+  logic round_valid_q;
+  logic write_valid_q;
+  logic [10:0] product_tag_q;
+  logic [10:0] round_tag_q;
+  logic [10:0] write_tag_q;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      product_valid_q <= 1'b0;
+      round_valid_q <= 1'b0;
+      write_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= issue_valid && !rot_skip_q;
+      round_valid_q <= product_valid_q;
+      write_valid_q <= round_valid_q;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    product_tag_q <= issue_tag;
+    round_tag_q <= product_tag_q;
+    write_tag_q <= round_tag_q;
+  end
+
+  assign write_enable = write_valid_q;
+  assign write_tag = write_tag_q;
+  assign write_x = result_x_q;
+  assign write_y = result_y_q;
+
+endmodule
