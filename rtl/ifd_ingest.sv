@@ -172,7 +172,7 @@ module ifd_ingest (
   assign active_vector = read_pointer_q ? g_buffer[1].data_q : g_buffer[0].data_q;
   assign slot_valid = active;
   assign slot_index = slot_q;
-  assign slot_channel = active_vector[196:192];
+  assign slot_channel = active ? active_vector[196:192] : 5'd0;
 
   always_comb begin
     lane_samples_next = '0;
