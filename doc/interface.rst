@@ -268,10 +268,11 @@ Reserved bits read 0 unless marked read-write.
    * - 0x01
      - WINDOW
      - rw
-     - 0x0000_0100
+     - Nmin
      - [12:0] window length N in vectors; a write is clipped to the
-       range [Nmin, 4096], with Nmin = 256 x 4 / ROT_UNITS rounded up, and
-       reads back clipped
+       range [Nmin, 4096], with Nmin = 256 x 4 / ROT_UNITS rounded up (256,
+       342, 512 or 1,024 for 4 to 1 units), and reads back clipped; the
+       reset value is Nmin
    * - 0x02
      - THRESHOLD
      - rw

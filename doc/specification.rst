@@ -60,11 +60,11 @@ In mode ``shift`` both clocks run at 40 ns, ``scan_mode`` and ``scan_en``
 are 1, and the 16 scan chains shift. In mode ``func`` both are 0.
 
 Each domain has an active-low reset pin (``rst_n``, ``reg_rst_n``) that
-passes a two-flop synchronizer (``ifd_reset_sync``) in its own domain. All
-flops use the synchronized reset synchronously. A reset therefore takes
-effect on the second rising clock edge after the pin falls, and ends on
-the second edge after it rises. A reset of one domain alone does exactly
-this:
+passes a two-flop synchronizer (``ifd_reset_sync``) in its own domain.
+Control flops use the synchronized reset synchronously. A reset therefore
+takes effect on the second rising clock edge after the pin falls, and ends
+on the second edge after it rises. A reset of one domain alone does
+exactly this:
 
 - Core reset: clears the accumulator control, window counts, snapshot
   flags, the Jacobi array, the excess test, the report FIFO, all
@@ -79,8 +79,46 @@ this:
   kept. Vectors and reports flow on.
 
 No port accepts a transfer while the logic behind it is in reset:
-``chn_ready`` and ``rpt_valid`` are 0 during a core reset, and no access is
-acknowledged while either domain is in reset.
+``chn_ready`` and ``rpt_valid`` are 0 during a core reset, and ``reg_ack``
+does not rise while the register domain is in reset, nor while the core
+domain's reset has been seen by the register domain (three ``reg_clk``
+edges after it takes effect, see :doc:`interface`).
+
+These flops of the register handshake have no reset, because a reset of
+one domain must not make the other side repeat or lose an access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - domain
+     - rule
+   * - held address, direction and write data
+     - register
+     - loaded only at a capture
+   * - served flag
+     - register
+     - set at a capture, cleared in any cycle (in reset too) in which
+       ``reg_req`` is low; no capture while it is set
+   * - request-level synchronizer
+     - core
+     - two plain flops
+   * - read-data hold
+     - core
+     - loaded only when the core performs an access
+   * - acknowledge level
+     - core
+     - cleared by a core reset only while the synchronized request level is
+       low, so an access that the core has performed is never performed
+       again after a core reset
+
+Datapath registers without a control function (operands, products, matrix
+elements) have no reset either. None of them reaches an output before the
+logic that uses it has written it.
+
+At power-up ``reg_rst_n`` must be held low for at least three ``reg_clk``
+cycles with the clock running before ``rst_n`` rises, so that the request
+level is known before the core leaves reset.
 
 Ingest
 ------
@@ -215,7 +253,7 @@ Number formats
    * - V element, real and imaginary
      - 24-bit two's complement, 1.0 = 2^22
    * - rotation coefficients c, s, u, v
-     - 20-bit two's complement, 1.0 = 2^18
+     - 22-bit two's complement, 1.0 = 2^20
    * - phase vectoring registers
      - 28-bit two's complement, element value x 4
    * - angle vectoring registers
@@ -225,7 +263,7 @@ Number formats
 
 In this section x >> k is an arithmetic shift right (rounding towards minus
 infinity), sat24 clips to [-2^23, 2^23 - 1], and rnd_k(z) =
-floor((z + 2^(k-1)) / 2^k).
+floor((z + 2^(k-1)) / 2^k) for k >= 1, with rnd_0(z) = z.
 
 Load
 ~~~~
@@ -237,7 +275,9 @@ each snapshot macro a cycle). Each 32-bit component v becomes
 
 which always fits in 24 bits. Entry (i, j) is written to A[i][j], and its
 conjugate to A[j][i]. Diagonal entries have a zero imaginary part. V is
-set to the identity (2^22 on the diagonal). Loading takes 12 cycles.
+set to the identity (2^22 on the diagonal). Loading takes 12 cycles when
+the snapshot macros are free. Lane writes can delay a beat, and the first
+turn starts in the cycle after the last load write, whenever that is.
 
 Pair order and turns
 ~~~~~~~~~~~~~~~~~~~~
@@ -311,17 +351,17 @@ G0 = round(2^24 / (K18 K12)) = 6186701, rotated by q0 x 90 degrees
 ((0, G0) for q0 = +1, (0, -G0) for q0 = -1), and applies, one cycle behind
 the phase vectoring,
 
-    x, y = x - sigma_i (y >> i), y + sigma_i (x >> i)     i = 0 to 17
+    x, y = x - sigma_i rnd_i(y), y + sigma_i rnd_i(x)     i = 0 to 17
 
 giving (cp, sp) = (cos phi, sin phi) / K12 in generator units, where phi
 is the phase of a. The angle generator applies, for i = 0 to 11 with
 tau_i = (1 - 2g) d_i, one micro-rotation a cycle,
 
-    x, y = x - tau_i (y >> i), y + tau_i (x >> i)
+    x, y = x - tau_i rnd_i(y), y + tau_i rnd_i(x)
 
 to three vectors that start at (G1, 0), (cp, 0) and (sp, 0), with
 G1 = round(2^24 / K12) = 10188014. Their results give the coefficients,
-each rounded as rnd_6 to 20 bits:
+each rounded as rnd_4 to 22 bits:
 
 .. list-table::
    :header-rows: 1
@@ -347,21 +387,29 @@ Element update
 Every element pair (x, y) of a rotation is updated with four sums of three
 products each, rounded and clipped:
 
-    x'_r = sat24(rnd_18(c x_r - u_r y_r + u_i y_i))
-    x'_i = sat24(rnd_18(c x_i - u_r y_i - u_i y_r))
-    y'_r = sat24(rnd_18(s x_r + v_r y_r - v_i y_i))
-    y'_i = sat24(rnd_18(s x_i + v_r y_i + v_i y_r))
+    x'_r = sat24(rnd_20(c x_r - u_r y_r + u_i y_i))
+    x'_i = sat24(rnd_20(c x_i - u_r y_i - u_i y_r))
+    y'_r = sat24(rnd_20(s x_r + v_r y_r - v_i y_i))
+    y'_i = sat24(rnd_20(s x_i + v_r y_i + v_i y_r))
 
 - Row pass, column k = 0 to 7: x = A[p][k], y = A[q][k], with u and v as
   above.
 - Column pass, row k = 0 to 7: x = A[k][p], y = A[k][q], and x = V[k][p],
   y = V[k][q], with u_i and v_i negated (u and v conjugated).
 
-These are x' = c x - u y and y' = s x + v y, the product of the phase
-removal diag(1, e^(-j phi)) and the real rotation by theta in the (p, q)
-plane, applied from the left in the row pass and from the right in the
-column pass. A rotation whose ``rot_skip_q`` is set writes none of its
-elements, in either pass, to A or V. The rotations are applied with
+These are x' = c x - u y and y' = s x + v y, the real rotation by theta in
+the (p, q) plane times the phase factor diag(1, e^(j phi)), applied from
+the left in the row pass, and their conjugate transpose from the right in
+the column pass. A rotation whose ``rot_skip_q`` is set writes none of its
+elements, in either pass, to A or V. The skip flag is sampled when an
+element is issued and travels with it to its write-back, so a later load
+of ``rot_skip_q`` cannot change the write of an element already issued.
+
+The generators round their shifted operands (rnd_i rather than a plain
+shift) and the coefficients have 22 bits, because with plain shifts and
+20-bit coefficients the rotations shrank |v| by about 7e-7 each on
+average, and the largest eigenvalue of a strong 4,096-vector carrier
+drifted past the tolerance below as the sweeps went on. The rotations are applied with
 multipliers rather than micro-rotation pipelines, because the write-back
 latency enters every turn twice (see Throughput).
 
@@ -424,9 +472,13 @@ the element flops, also one cycle.
 
 The next turn's reads at its offsets 0 and 1 find every element that they
 need already written, because those elements were issued at offsets 36 to
-39. The V issue of one turn overlaps the vectoring of the next, and uses
-the coefficients and the skip flag of its own rotation: both registers are
-loaded again only at offsets 24 and 11 of the following turn.
+39. The V issue of one turn overlaps the vectoring of the next. Its
+products use the coefficients of its own rotation, which are loaded again
+only at offset 24 of the following turn, and each issued element carries
+its own write enable (the skip flag sampled at issue), because
+``rot_skip_q`` is loaded again at offset 11, before the last V write at
+offset 12. The first turn of a channel issues no V, and the next load
+waits for the excess test.
 
 A decomposition is LOAD (12 cycles), NTURNS turns of 44 cycles, and the
 tail: the last V writes end 12 cycles after the last turn, and the excess
