@@ -153,3 +153,86 @@ Second reading
        lane clock runs two cycles past the last write.
      - assertion in ``ifd_acc_lane``, exercised by the bench run
        ``saturation`` (open)
+
+Review of the rotation change
+-----------------------------
+
+The specification replaced the plan's micro-rotation pipelines by
+multiplication with coefficients that CORDIC generators make, and changed
+the register handshake for resets. Both changes were reviewed in the same
+way before the RTL was trusted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Beams 4 to 7 dead: the skipped rotation (0,7) of turn 0 had its last
+       V write at offset 12 enabled by turn 1's skip flag, loaded at offset
+       11, and V[7][7] became (-719,856, -4,132,064).
+     - high
+     - Each issued element carries the skip flag sampled at issue to its
+       write-back.
+     - bench run ``zero_offdiag`` with dead beams (open)
+   * - A2
+     - One unit's twelve 24x20 products synthesized to 27,206 cells at
+       6.45 ns, so four units need about 200,000 cells in all, past what
+       sign-off handles on this machine.
+     - high
+     - ROT_UNITS is set from the first synthesis (the count nearest
+       110,000). Micro-rotation application was not taken back: a turn of
+       micro-rotation pipelines is about 60 cycles, and channel_cycles x
+       ROT_UNITS is about 168 turns' worth at any unit count, so it misses
+       8,800 for every ROT_UNITS.
+     - run record of the first synthesis (open)
+   * - A3
+     - A 4,096-vector window with one carrier of amplitude 421: the largest
+       eigenvalue was 119.5 below the reference at 6 sweeps (tolerance
+       118.7), and 143.5 below at 10, because floor shifts in the
+       generators and 20-bit coefficients shrank |v| by 6.6e-7 a rotation.
+     - medium
+     - Rounded shifts in both generators and 22-bit coefficients (error
+       -1.5 at 6 sweeps in the same case).
+     - ``model/convergence.py`` (open)
+   * - A4
+     - ROT_UNITS = 3 and WINDOW left at 256 after reset: 24 decompositions
+       of at least 2,519 cycles overran channels 22 and 23 every window.
+     - medium
+     - WINDOW resets to the minimum for the unit count.
+     - bench run ``registers`` (open)
+   * - A5
+     - The two-step phase vectoring, the double angle step and the
+       one-stage products had 0.04, 0.02 and 0.008 ns of estimated slack
+       before OCV.
+     - medium
+     - Timed from placement first; the products split into two stages if
+       placement misses (turn of 46 cycles).
+     - placed timing in the runs record (open)
+   * - A6
+     - A core reset of two cycles or more after the core performed an access
+       reset the request synchronizer, cleared the kept acknowledge and
+       repeated the access; a served flag that changes only outside reset
+       could hang the port after a random power-up.
+     - low
+     - The specification lists the reset-free flops and their rules, and
+       the power-up order of the two resets.
+     - bench runs ``reset_edges`` and ``reg_reset`` (open)
+   * - A7
+     - A repeated tag closed channel 5's window 100 rounds early, during the
+       decompositions, and its closing writes stalled a load that the
+       static schedule did not wait for.
+     - low
+     - The first turn starts after the last load write.
+     - bench run ``tag_errors`` (open)
+   * - A8
+     - The FLOOR reset value was given nowhere, and the respin's threshold
+       did not allow for the CORDIC gain in ``rot_mag_q``.
+     - low
+     - The model gives FLOOR_DEFAULT; the respin threshold is stated in A
+       units.
+     - ``doc/model.rst``; the respin's bench patch (open)
