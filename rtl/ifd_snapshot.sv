@@ -2,6 +2,7 @@
 module ifd_snapshot (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [255:0] lane_sums,
   input  logic         write,
   input  logic [7:0]   write_addr,
@@ -315,7 +316,16 @@ module ifd_snapshot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  ifd_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (captured_q | rst),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (rst) begin
       load_entry <= '0;
     end else begin
