@@ -178,9 +178,10 @@ def evaluate(cases, rot_units, sweep_counts):
             entry["pass"] += error <= allowed
             entry["worst"] = max(entry["worst"], error)
             entry["worst_ratio"] = max(entry["worst_ratio"], error / allowed)
-            failed = entry["kinds"].setdefault(kind, [0, 0])
+            failed = entry["kinds"].setdefault(kind, [0, 0, 0.0])
             failed[0] += error > allowed
             failed[1] += 1
+            failed[2] = max(failed[2], error / allowed)
             for rank, beam in clear.items():
                 entry["beams"] += 1
                 entry["agree"] += beams[ranks[rank]] == beam
@@ -208,15 +209,45 @@ def double_precision(cases, rot_units):
     return below, worst
 
 
+# PRECISION VARIANTS
+def gain(steps):
+    return math.prod(math.sqrt(1 + 2 ** (-2 * i)) for i in range(steps))
+
+
+def set_precision(angle_steps, coefficient_fraction):
+    ifd_model.ANGLE_STEPS = angle_steps
+    ifd_model.COEFFICIENT_FRACTION = coefficient_fraction
+    ifd_model.G0 = round(2 ** 24 / (gain(ifd_model.PHASE_STEPS) * gain(angle_steps)))
+    ifd_model.G1 = round(2 ** 24 / gain(angle_steps))
+
+
+def variants(cases):
+    hard = [case for case in cases if case[0] != "rank one exact"]
+    print(f"\nprecision variants, {len(hard)} covariances without the noise-free ones")
+    print(f"{'angle steps':>11} {'coefficient bits':>16} {'ROT_UNITS':>9} "
+          + " ".join(f"{'worst/tol at ' + str(s):>15}" for s in (5, 6, 7)))
+    for angle_steps, coefficient_fraction in ((12, 18), (14, 18), (16, 18), (12, 20), (16, 20)):
+        set_precision(angle_steps, coefficient_fraction)
+        for rot_units in (3, 4):
+            summary = evaluate(hard, rot_units, [5, 6, 7])[0]
+            ratios = " ".join(f"{summary[s]['worst_ratio']:>15.3f}" for s in (5, 6, 7))
+            print(f"{angle_steps:>11} {coefficient_fraction + 2:>16} {rot_units:>9} {ratios}")
+    set_precision(12, 18)
+
+
 # REPORT
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=40, help="cases of each main kind")
     parser.add_argument("--rank-one", type=int, default=400, help="noise-free rank-one cases")
+    parser.add_argument("--variants", action="store_true", help="only compare angle steps and coefficient widths")
     arguments = parser.parse_args()
 
     cases = test_set(arguments.seed, arguments.size, arguments.rank_one)
+    if arguments.variants:
+        variants(cases)
+        return 0
     print(f"test set: {len(cases)} covariances, {sum(clipped for _, _, clipped in cases)} of them saturated")
 
     below, worst = double_precision([case for case in cases if case[0] != "rank one exact"], 4)
@@ -240,6 +271,9 @@ def main():
         if failing:
             print(f"  failing at {sweeps} sweeps: {failing}")
     print(f"smallest passing SWEEPS: {chosen}")
+    print(f"worst error / tolerance by kind at SWEEPS = {ifd_model.SWEEPS}:")
+    for kind, count in summary[ifd_model.SWEEPS]["kinds"].items():
+        print(f"  {kind:<16} {count[1]:>4} cases {count[2]:>7.3f}")
 
     print(f"\nother ROT_UNITS at SWEEPS = {ifd_model.SWEEPS}")
     residues = {4: residue}

@@ -12,6 +12,8 @@ PHASE_STEPS = 18
 ANGLE_STEPS = 12
 G0 = 6186701                # 2^24 / (K18 K12)
 G1 = 10188014               # 2^24 / K12
+GENERATOR_FRACTION = 24
+COEFFICIENT_FRACTION = 18
 XK_GAIN = 107922            # K18 x 2^16
 V_ONE = 1 << 22
 TURN_CYCLES = 44
@@ -251,7 +253,9 @@ def rotation_parameters(matrix, p, q):
     c, s = angle_generator(negative, angle_directions, G1)
     v_r, u_r = angle_generator(negative, angle_directions, phase_cos)
     v_i, u_i = angle_generator(negative, angle_directions, phase_sin)
-    coefficients = tuple(fits(rnd(value, 6), 20, "coefficient") for value in (c, s, u_r, u_i, v_r, v_i))
+    shift = GENERATOR_FRACTION - COEFFICIENT_FRACTION
+    coefficients = tuple(fits(rnd(value, shift), COEFFICIENT_FRACTION + 2, "coefficient")
+                         for value in (c, s, u_r, u_i, v_r, v_i))
     return Rotation(p, q, magnitude, coefficients)
 
 
@@ -262,10 +266,11 @@ def rotate_elements(x, y, coefficients, conjugate):
         u_i, v_i = -u_i, -v_i
     x_r, x_i = x
     y_r, y_i = y
-    new_x = (sat24(rnd(c * x_r - u_r * y_r + u_i * y_i, 18)),
-             sat24(rnd(c * x_i - u_r * y_i - u_i * y_r, 18)))
-    new_y = (sat24(rnd(s * x_r + v_r * y_r - v_i * y_i, 18)),
-             sat24(rnd(s * x_i + v_r * y_i + v_i * y_r, 18)))
+    k = COEFFICIENT_FRACTION
+    new_x = (sat24(rnd(c * x_r - u_r * y_r + u_i * y_i, k)),
+             sat24(rnd(c * x_i - u_r * y_i - u_i * y_r, k)))
+    new_y = (sat24(rnd(s * x_r + v_r * y_r - v_i * y_i, k)),
+             sat24(rnd(s * x_i + v_r * y_i + v_i * y_r, k)))
     return new_x, new_y
 
 
