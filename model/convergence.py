@@ -72,6 +72,16 @@ def equal_carriers(rng):
     return samples
 
 
+def strong_flat(rng):
+    # one carrier of nearly equal gain on every beam just below the clip of a 4,096-vector
+    # window, so its eigenvalue is close to eight times the largest entry
+    length = 4096
+    gains = rng.uniform(0.9, 1.0, 8) * np.exp(2j * np.pi * rng.uniform(size=8))
+    symbols = np.exp(2j * np.pi * rng.uniform(size=length)) * rng.uniform(0.8, 0.99) * safe_rms(length)
+    samples = symbols[:, None] * gains[None, :]
+    return samples + signals.complex_gaussian(rng, (length, 8), rng.uniform(0, 8))
+
+
 def full_scale(rng):
     # corner samples of random sign on every beam, the worst saturation
     length = 4096
@@ -110,6 +120,7 @@ def test_set(seed, size, rank_one):
         ("near degenerate", near_degenerate, size // 2),
         ("saturated", saturated, size // 2),
         ("equal carriers", equal_carriers, size // 2),
+        ("strong flat", strong_flat, size // 2),
         ("full scale", full_scale, size // 4),
         ("zero rows", zero_rows, size // 2),
         ("rank one exact", rank_one_exact, rank_one),
@@ -214,9 +225,10 @@ def gain(steps):
     return math.prod(math.sqrt(1 + 2 ** (-2 * i)) for i in range(steps))
 
 
-def set_precision(angle_steps, coefficient_fraction):
+def set_precision(angle_steps, coefficient_fraction, rounding):
     ifd_model.ANGLE_STEPS = angle_steps
     ifd_model.COEFFICIENT_FRACTION = coefficient_fraction
+    ifd_model.GENERATOR_ROUNDING = rounding
     ifd_model.G0 = round(2 ** 24 / (gain(ifd_model.PHASE_STEPS) * gain(angle_steps)))
     ifd_model.G1 = round(2 ** 24 / gain(angle_steps))
 
@@ -224,15 +236,17 @@ def set_precision(angle_steps, coefficient_fraction):
 def variants(cases):
     hard = [case for case in cases if case[0] != "rank one exact"]
     print(f"\nprecision variants, {len(hard)} covariances without the noise-free ones")
-    print(f"{'angle steps':>11} {'coefficient bits':>16} {'ROT_UNITS':>9} "
+    print(f"{'generator':>9} {'angle steps':>11} {'coefficient bits':>16} {'ROT_UNITS':>9} "
           + " ".join(f"{'worst/tol at ' + str(s):>15}" for s in (5, 6, 7)))
-    for angle_steps, coefficient_fraction in ((12, 18), (14, 18), (16, 18), (12, 20), (16, 20)):
-        set_precision(angle_steps, coefficient_fraction)
+    for rounding, angle_steps, coefficient_fraction in ((False, 12, 18), (True, 12, 18), (False, 12, 20),
+                                                         (True, 12, 20), (True, 16, 20)):
+        set_precision(angle_steps, coefficient_fraction, rounding)
         for rot_units in (3, 4):
             summary = evaluate(hard, rot_units, [5, 6, 7])[0]
             ratios = " ".join(f"{summary[s]['worst_ratio']:>15.3f}" for s in (5, 6, 7))
-            print(f"{angle_steps:>11} {coefficient_fraction + 2:>16} {rot_units:>9} {ratios}")
-    set_precision(12, 18)
+            print(f"{'rnd_i' if rounding else 'shift':>9} {angle_steps:>11} {coefficient_fraction + 2:>16} "
+                  f"{rot_units:>9} {ratios}")
+    set_precision(12, 20, True)
 
 
 # REPORT

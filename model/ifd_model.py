@@ -5,7 +5,7 @@ ENTRY_INDEX = {pair: e for e, pair in enumerate(ENTRIES)}
 
 # SPECIFICATION CONSTANTS
 SWEEPS = 6
-FLOOR_DEFAULT = 24
+FLOOR_DEFAULT = 26
 REVISION = 0x01
 WINDOW_MAX = 4096
 PHASE_STEPS = 18
@@ -13,7 +13,8 @@ ANGLE_STEPS = 12
 G0 = 6186701                # 2^24 / (K18 K12)
 G1 = 10188014               # 2^24 / K12
 GENERATOR_FRACTION = 24
-COEFFICIENT_FRACTION = 18
+COEFFICIENT_FRACTION = 20
+GENERATOR_ROUNDING = True
 XK_GAIN = 107922            # K18 x 2^16
 V_ONE = 1 << 22
 TURN_CYCLES = 44
@@ -54,7 +55,13 @@ def sat24(value):
 
 
 def rnd(value, k):
+    if k == 0:
+        return value
     return (value + (1 << (k - 1))) >> k
+
+
+def generator_shift(value, i):
+    return rnd(value, i) if GENERATOR_ROUNDING else value >> i
 
 
 def signed(value, bits):
@@ -214,7 +221,7 @@ def angle_vectoring(difference, magnitude):
 def phase_generator(quadrant, directions):
     x, y = (G0, 0) if quadrant == 0 else (0, quadrant * G0)
     for i, sigma in enumerate(directions):
-        x, y = x - sigma * (y >> i), y + sigma * (x >> i)
+        x, y = x - sigma * generator_shift(y, i), y + sigma * generator_shift(x, i)
         fits(x, 26, "phase generator")
         fits(y, 26, "phase generator")
     return x, y
@@ -224,7 +231,7 @@ def angle_generator(negative, directions, start):
     x, y = start, 0
     for i, d in enumerate(directions):
         tau = (1 - 2 * negative) * d
-        x, y = x - tau * (y >> i), y + tau * (x >> i)
+        x, y = x - tau * generator_shift(y, i), y + tau * generator_shift(x, i)
         fits(x, 26, "angle generator")
         fits(y, 26, "angle generator")
     return x, y

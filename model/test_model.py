@@ -75,11 +75,12 @@ def test_known_two_by_two_rotation():
     c, s, u_r, u_i, v_r, v_i = rotation.coefficients
     theta = 0.5 * math.atan(2 * 100000 / (100000 - 300000))
     phase = math.atan2(80000, 60000)
-    one = 2 ** 18
-    assert abs(c - one * math.cos(theta)) < 160
-    assert abs(s - one * math.sin(theta)) < 160
-    assert abs(u_r - one * math.sin(theta) * math.cos(phase)) < 160
-    assert abs(v_i - one * math.cos(theta) * math.sin(phase)) < 160
+    one = 2 ** ifd_model.COEFFICIENT_FRACTION
+    resolution = one * math.atan(2 ** -(ifd_model.ANGLE_STEPS - 1)) + 4
+    assert abs(c - one * math.cos(theta)) < resolution
+    assert abs(s - one * math.sin(theta)) < resolution
+    assert abs(u_r - one * math.sin(theta) * math.cos(phase)) < resolution
+    assert abs(v_i - one * math.cos(theta) * math.sin(phase)) < resolution
     vectors = ifd_model.identity()
     ifd_model.run_turn(matrix, vectors, [(0, 1)])
     exact = np.linalg.eigvalsh(values[:2, :2])
