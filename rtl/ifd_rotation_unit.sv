@@ -6,6 +6,7 @@ module ifd_rotation_unit (
   input  logic        unit_enable,
   input  logic        turn_active,
   input  logic [5:0]  turn_offset,
+  input  logic [3:0]  micro_step,
 
   input  logic [47:0] read_data_x,
   input  logic [47:0] read_data_y,
@@ -58,22 +59,32 @@ module ifd_rotation_unit (
     end
   endfunction
 
+  // Generator micro-rotation with rounded shifts: rnd_i(v) is (v >> i) plus
+  // bit i - 1 of v, which enters the adder as its carry.
   function automatic logic [51:0] generator_step(input logic signed [25:0] x, input logic signed [25:0] y, input logic positive, input logic [4:0] shift);
-    logic signed [25:0] x_shifted;
-    logic signed [25:0] y_shifted;
-    x_shifted = x >>> shift;
-    y_shifted = y >>> shift;
+    logic [26:0] x_extended;
+    logic [26:0] y_extended;
+    logic [25:0] x_shifted;
+    logic [25:0] y_shifted;
+    logic x_round;
+    logic y_round;
+    x_extended = $signed({x, 1'b0}) >>> shift;
+    y_extended = $signed({y, 1'b0}) >>> shift;
+    x_shifted = x_extended[26:1];
+    y_shifted = y_extended[26:1];
+    x_round = x_extended[0];
+    y_round = y_extended[0];
     if (positive) begin
-      generator_step = {x - y_shifted, y + x_shifted};
+      generator_step = {x + ~y_shifted + 26'(!y_round), y + x_shifted + 26'(x_round)};
     end else begin
-      generator_step = {x + y_shifted, y - x_shifted};
+      generator_step = {x + y_shifted + 26'(y_round), y + ~x_shifted + 26'(!x_round)};
     end
   endfunction
 
-  function automatic logic [19:0] round_coefficient(input logic signed [25:0] value);
+  function automatic logic [21:0] round_coefficient(input logic signed [25:0] value);
     logic [26:0] biased;
-    biased = {value[25], value} + 27'd32;
-    round_coefficient = biased[25:6];
+    biased = {value[25], value} + 27'd8;
+    round_coefficient = biased[25:4];
   endfunction
 
   function automatic logic [23:0] round_saturate(input logic [28:0] upper);
@@ -102,10 +113,7 @@ module ifd_rotation_unit (
   logic phase_generator_running;
   logic angle_running;
   logic angle_generator_running;
-  logic [3:0] phase_index;
-  logic [3:0] phase_generator_index;
-  logic [3:0] angle_index;
-  logic [3:0] angle_generator_index;
+  logic [3:0] generator_step_q;
 
   assign at_prerotation = turn_offset == 6'd1;
   assign at_difference = turn_offset == 6'd2;
@@ -118,10 +126,11 @@ module ifd_rotation_unit (
   assign phase_generator_running = turn_offset >= 6'd3 && turn_offset <= 6'd11;
   assign angle_running = turn_offset >= 6'd12 && turn_offset <= 6'd23;
   assign angle_generator_running = turn_offset >= 6'd13 && turn_offset <= 6'd24;
-  assign phase_index = 4'(turn_offset - 6'd2);
-  assign phase_generator_index = 4'(turn_offset - 6'd3);
-  assign angle_index = 4'(turn_offset - 6'd12);
-  assign angle_generator_index = 4'(turn_offset - 6'd13);
+
+  // The generators run one cycle behind the vectorings, on the step before.
+  always_ff @(posedge gclk) begin
+    generator_step_q <= micro_step;
+  end
 
   // OPERANDS
   logic [47:0] operand_x_q;
@@ -175,7 +184,7 @@ module ifd_rotation_unit (
   logic [55:0] phase_second;
   logic [4:0] phase_shift;
 
-  assign phase_shift = {phase_index, 1'b0};
+  assign phase_shift = {micro_step, 1'b0};
   assign phase_first = phase_step(phase_x_q, phase_y_q, phase_shift);
   assign phase_second = phase_step(phase_first[55:28], phase_first[27:0], phase_shift | 5'd1);
 
@@ -243,8 +252,8 @@ module ifd_rotation_unit (
   logic signed [28:0] gain_magnitude;
 
   assign gain_magnitude = gain_q[28] ? -gain_q : gain_q;
-  assign angle_first = angle_step(angle_x_q, angle_y_q, !angle_y_q[31], angle_index);
-  assign angle_second = angle_step(angle_first[63:32], angle_first[31:0], !angle_y_q[31], angle_index);
+  assign angle_first = angle_step(angle_x_q, angle_y_q, !angle_y_q[31], micro_step);
+  assign angle_second = angle_step(angle_first[63:32], angle_first[31:0], !angle_y_q[31], micro_step);
 
   always_ff @(posedge gclk) begin
     if (at_angle_setup) begin
@@ -275,14 +284,14 @@ module ifd_rotation_unit (
   logic [51:0] cos_next;
   logic [51:0] sin_next;
 
-  assign generator_shift = {phase_generator_index, 1'b0};
+  assign generator_shift = {generator_step_q, 1'b0};
   assign generator_first = generator_step(phase_generator_x_q, phase_generator_y_q, phase_sigma_q[0], generator_shift);
   assign generator_second = generator_step(generator_first[51:26], generator_first[25:0], phase_sigma_q[1], generator_shift | 5'd1);
 
   assign tau_positive = angle_positive_q ^ negative_q;
-  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, angle_generator_index});
-  assign cos_next = generator_step(phase_generator_x_q, cos_y_q, tau_positive, {1'b0, angle_generator_index});
-  assign sin_next = generator_step(phase_generator_y_q, sin_y_q, tau_positive, {1'b0, angle_generator_index});
+  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, generator_step_q});
+  assign cos_next = generator_step(phase_generator_x_q, cos_y_q, tau_positive, {1'b0, generator_step_q});
+  assign sin_next = generator_step(phase_generator_y_q, sin_y_q, tau_positive, {1'b0, generator_step_q});
 
   always_ff @(posedge gclk) begin
     if (at_difference) begin
@@ -309,12 +318,12 @@ module ifd_rotation_unit (
   end
 
   // COEFFICIENTS
-  logic signed [19:0] c_q;
-  logic signed [19:0] s_q;
-  logic signed [19:0] u_re_q;
-  logic signed [19:0] u_im_q;
-  logic signed [19:0] v_re_q;
-  logic signed [19:0] v_im_q;
+  logic signed [21:0] c_q;
+  logic signed [21:0] s_q;
+  logic signed [21:0] u_re_q;
+  logic signed [21:0] u_im_q;
+  logic signed [21:0] v_re_q;
+  logic signed [21:0] v_im_q;
 
   // u and v are conjugated after the last row product, for both column passes.
   always_ff @(posedge gclk) begin
@@ -336,10 +345,10 @@ module ifd_rotation_unit (
   logic signed [23:0] x_im;
   logic signed [23:0] y_re;
   logic signed [23:0] y_im;
-  logic signed [45:0] sum_x_re;
-  logic signed [45:0] sum_x_im;
-  logic signed [45:0] sum_y_re;
-  logic signed [45:0] sum_y_im;
+  logic signed [47:0] sum_x_re;
+  logic signed [47:0] sum_x_im;
+  logic signed [47:0] sum_y_re;
+  logic signed [47:0] sum_y_im;
   logic [28:0] sum_x_re_q;
   logic [28:0] sum_x_im_q;
   logic [28:0] sum_y_re_q;
@@ -354,12 +363,12 @@ module ifd_rotation_unit (
   assign sum_y_re = s_q * x_re + v_re_q * y_re - v_im_q * y_im;
   assign sum_y_im = s_q * x_im + v_re_q * y_im + v_im_q * y_re;
 
-  // Bits below 17 only carry into the rounding of rnd_18, so they are not kept.
+  // Bits below 19 only carry into the rounding of rnd_20, so they are not kept.
   always_ff @(posedge gclk) begin
-    sum_x_re_q <= sum_x_re[45:17];
-    sum_x_im_q <= sum_x_im[45:17];
-    sum_y_re_q <= sum_y_re[45:17];
-    sum_y_im_q <= sum_y_im[45:17];
+    sum_x_re_q <= sum_x_re[47:19];
+    sum_x_im_q <= sum_x_im[47:19];
+    sum_y_re_q <= sum_y_re[47:19];
+    sum_y_im_q <= sum_y_im[47:19];
   end
 
   // ROUNDING AND SATURATION
