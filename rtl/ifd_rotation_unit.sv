@@ -113,7 +113,8 @@ module ifd_rotation_unit (
   logic phase_generator_running;
   logic angle_running;
   logic angle_generator_running;
-  logic [3:0] generator_step_q;
+  logic [3:0] phase_generator_step_q;
+  logic [3:0] angle_generator_step_q;
 
   assign at_prerotation = turn_offset == 6'd1;
   assign at_difference = turn_offset == 6'd2;
@@ -128,8 +129,10 @@ module ifd_rotation_unit (
   assign angle_generator_running = turn_offset >= 6'd13 && turn_offset <= 6'd24;
 
   // The generators run one cycle behind the vectorings, on the step before.
+  // Each generator has its own copy to keep the shifter selects short.
   always_ff @(posedge gclk) begin
-    generator_step_q <= micro_step;
+    phase_generator_step_q <= micro_step;
+    angle_generator_step_q <= micro_step;
   end
 
   // OPERANDS
@@ -268,13 +271,13 @@ module ifd_rotation_unit (
   end
 
   // COEFFICIENT GENERATORS
-  // The phase generator's pair (cos phi, sin phi) / K12 is kept in place and
-  // becomes the x parts of the second and third angle vectors.
   logic signed [25:0] phase_generator_x_q;
   logic signed [25:0] phase_generator_y_q;
   logic signed [25:0] unit_x_q;
   logic signed [25:0] unit_y_q;
+  logic signed [25:0] cos_x_q;
   logic signed [25:0] cos_y_q;
+  logic signed [25:0] sin_x_q;
   logic signed [25:0] sin_y_q;
   logic [51:0] generator_first;
   logic [51:0] generator_second;
@@ -284,14 +287,14 @@ module ifd_rotation_unit (
   logic [51:0] cos_next;
   logic [51:0] sin_next;
 
-  assign generator_shift = {generator_step_q, 1'b0};
+  assign generator_shift = {phase_generator_step_q, 1'b0};
   assign generator_first = generator_step(phase_generator_x_q, phase_generator_y_q, phase_sigma_q[0], generator_shift);
   assign generator_second = generator_step(generator_first[51:26], generator_first[25:0], phase_sigma_q[1], generator_shift | 5'd1);
 
   assign tau_positive = angle_positive_q ^ negative_q;
-  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, generator_step_q});
-  assign cos_next = generator_step(phase_generator_x_q, cos_y_q, tau_positive, {1'b0, generator_step_q});
-  assign sin_next = generator_step(phase_generator_y_q, sin_y_q, tau_positive, {1'b0, generator_step_q});
+  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, angle_generator_step_q});
+  assign cos_next = generator_step(cos_x_q, cos_y_q, tau_positive, {1'b0, angle_generator_step_q});
+  assign sin_next = generator_step(sin_x_q, sin_y_q, tau_positive, {1'b0, angle_generator_step_q});
 
   always_ff @(posedge gclk) begin
     if (at_difference) begin
@@ -300,19 +303,20 @@ module ifd_rotation_unit (
     end else if (phase_generator_running) begin
       phase_generator_x_q <= generator_second[51:26];
       phase_generator_y_q <= generator_second[25:0];
-    end else if (angle_generator_running) begin
-      phase_generator_x_q <= cos_next[51:26];
-      phase_generator_y_q <= sin_next[51:26];
     end
     if (at_generator_setup) begin
       unit_x_q <= G1;
       unit_y_q <= '0;
+      cos_x_q <= phase_generator_x_q;
       cos_y_q <= '0;
+      sin_x_q <= phase_generator_y_q;
       sin_y_q <= '0;
     end else if (angle_generator_running) begin
       unit_x_q <= unit_next[51:26];
       unit_y_q <= unit_next[25:0];
+      cos_x_q <= cos_next[51:26];
       cos_y_q <= cos_next[25:0];
+      sin_x_q <= sin_next[51:26];
       sin_y_q <= sin_next[25:0];
     end
   end
