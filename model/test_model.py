@@ -1,10 +1,13 @@
 import math
+import pathlib
 
 import numpy as np
 import pytest
 
 import ifd_model
+import make_cases
 import reference
+import signals
 
 
 def rank_one_sums(vector, count):
@@ -144,3 +147,30 @@ def test_tag_checks():
     assert block.channels[10].count == 1
     assert block.read(ifd_model.STATUS) == 0x3
     assert block.read(ifd_model.STATUS) == 0
+
+
+# GENERATED FILES
+def test_fast_window_sums_match_the_lanes():
+    rng = np.random.default_rng(5)
+    real = rng.integers(-2048, 2048, (1000, 8))
+    imag = rng.integers(-2048, 2048, (1000, 8))
+    for scale in (1, 16):
+        fast, clipped = signals.window_sums(real // scale, imag // scale)
+        sums = [[0, 0] for _ in ifd_model.ENTRIES]
+        lane_clipped = False
+        for n, samples in enumerate(signals.sample_lists(real // scale, imag // scale)):
+            lane_clipped |= ifd_model.accumulate(sums, samples, n == 0)
+        assert fast == sums
+        assert clipped == lane_clipped == (scale == 1)
+
+
+def test_committed_cases_are_current(tmp_path):
+    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    rot_units = int((cases / "workload.hdr").read_text().split()[4], 16)
+    for make in make_cases.CASES:
+        case = make(rot_units)
+        block = make_cases.write_case(case, rot_units, tmp_path)
+        assert make_cases.check(case, block) == []
+        for suffix in ("hdr", "reg", "vec", "rpt", "dia", "cnt"):
+            name = f"{case.name}.{suffix}"
+            assert (tmp_path / name).read_text() == (cases / name).read_text(), name
