@@ -29,7 +29,7 @@ it: the sweep count, the reset value of FLOOR and the turn count behind
    * - ``python3 model/convergence.py --variants``
      - the comparison of generator rounding, angle steps and coefficient
        widths
-     - 80 s
+     - 90 s
    * - ``python3 -m pytest model/test_model.py``
      - checks of the model itself
      - 1 s

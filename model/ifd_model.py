@@ -433,7 +433,7 @@ class Channel:
 
 class Block:
     """Register map, ingest, accumulation and the decomposition of every closed window, in
-    the order of closing. Timing, back-pressure and the report FIFO's drops are not modelled."""
+    the order of closing. Timing, back-pressure and the report FIFO's drops are not modeled."""
 
     def __init__(self, rot_units=4, sweeps=SWEEPS):
         self.rot_units = rot_units
