@@ -191,8 +191,25 @@ module ifd_matrix_store #(
       end
     end
 
-    assign a_row_enable = (a_hit_row | a_hit_column) != 8'd0;
-    assign v_row_enable = v_hit != 8'd0;
+    // Row clocks run for every load beat and for any rotation write that the
+    // unit ports name, so that the gate enables do not wait for the slot decode.
+    always_comb begin
+      a_row_enable = beat_valid_q;
+      v_row_enable = init_identity;
+      for (int u = 0; u < ROT_UNITS; u++) begin
+        logic [10:0] tag;
+        tag = write_tag[11*u +: 11];
+        if (write_enable[u] && !tag[9] && (tag[8:6] == 3'(i) || tag[5:3] == 3'(i))) begin
+          a_row_enable = 1'b1;
+        end
+        if (write_enable[u] && tag[9] && !tag[10] && tag[2:0] == 3'(i)) begin
+          a_row_enable = 1'b1;
+        end
+        if (write_enable[u] && tag[9] && tag[10] && tag[2:0] == 3'(i)) begin
+          v_row_enable = 1'b1;
+        end
+      end
+    end
 
     ifd_clock_gate u_a_gate (
       .clk         (clk),
