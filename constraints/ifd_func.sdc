@@ -28,6 +28,20 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
+# SCAN CHAINS
+# Chains 0 to 14 shift on the core clock and chain 15 on the register clock; a quarter of the period is left
+# outside the block
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 1.62 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 1.62 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$register_clock -max 5.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_clock -max 5.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[15]}]
+
 # CHANNELIZER LINK
 set channel_inputs [get_ports {chn_valid chn_data[*]}]
 set_input_delay {*}$core_clock -max 2.9 $channel_inputs
@@ -64,8 +78,3 @@ set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-
-# SCAN PORTS
-# The chains carry no functional data, and the shift mode times them
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

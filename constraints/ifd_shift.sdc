@@ -29,7 +29,8 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
 # SCAN CHAINS
-# Chains 0 to 14 shift on the core clock and chain 15 on the register clock
+# Chains 0 to 14 shift on the core clock and chain 15 on the register clock; a quarter of the period is left
+# outside the block
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_clock -max 10.0 $core_scan_inputs
