@@ -9,21 +9,28 @@ set out $option(out)
 file mkdir $out/synth
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner slow_1p08V_125C
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Sign-off reads the platform's views of the cells, and of a memory where the platform has one
+proc platform_view {folder file} {
+    if {[file exists $::platform/$folder/$file]} { return $::platform/$folder/$file }
+    return $::kit/sg13g2_sram/$folder/$file
+}
 
 set_thread_count $option(threads)
 
 # LIBRARIES
 # The cell library comes first, because it sets the time unit, and the macros after it
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+    read_liberty [platform_view lib ${macro}_$corner.lib]
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+    read_lef -library [platform_view lef $macro.lef]
 }
 
 # Scan flops come in at layout, and the gating cells only where the RTL places them
