@@ -1,8 +1,8 @@
 source flow/setup.tcl
 source flow/config.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $tech_lef
+read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
@@ -57,12 +57,9 @@ set sandwich [expr {2 * $dual_height + $lane_channel}]
 set column_top [expr {$accumulator_y + 4 * $sandwich + 3 * $sandwich_gap}]
 
 # OUTLINE
-# The column of sandwiches sets the height. The width follows from the free area that the cells need at the
-# target utilization, beside the macros with their halos, the gaps between sandwiches and the monitor keep-out.
-set core_bottom [snap $core_margin $row_height]
-set core_left [snap $core_margin $site_width]
-set core_top [expr {$core_bottom + [snap [expr {$column_top + $macro_halo - $core_bottom}] $row_height]}]
-set core_height [expr {$core_top - $core_bottom}]
+# The column of sandwiches sets the least height. The core area follows from the free area that the cells need
+# at the target utilization, beside the macros with their halos, the gaps between sandwiches and the monitor
+# keep-out. Where that area is larger than the column's height allows in a square, the core grows upwards too.
 lassign $monitor_box monitor_left monitor_bottom monitor_right monitor_top
 set monitor_area [expr {($monitor_right - $monitor_left + 2 * $monitor_halo) * ($monitor_top - $monitor_bottom + 2 * $monitor_halo)}]
 set halo_area 0.0
@@ -71,14 +68,19 @@ foreach {width height} [list $dual_width $dual_height $single_width $single_heig
 }
 set gap_area [expr {3 * $dual_width * ($sandwich_gap - 2 * $macro_halo)}]
 set blocked [expr {$macro_area + $halo_area + $gap_area + $monitor_area}]
-set core_width [snap [expr {($cell_area / $target_utilization + $blocked) / $core_height}] $site_width]
+set core_area [expr {$cell_area / $target_utilization + $blocked}]
+
+set core_bottom [snap $core_margin $row_height]
+set core_left [snap $core_margin $site_width]
+set least_height [expr {$column_top + $macro_halo - $core_bottom}]
+set core_height [snap [expr {max($least_height, sqrt($core_area))}] $row_height]
+set core_top [expr {$core_bottom + $core_height}]
+set core_width [snap [expr {$core_area / $core_height}] $site_width]
 set snapshot_right [expr {[lindex $snapshot_x end] + $single_width}]
 set least_width [expr {max($monitor_right + $monitor_halo, $snapshot_right) + $east_strip + 20.0 - $core_left}]
 set core_width [expr {max($core_width, [snap $least_width $site_width])}]
-set die_width [expr {$core_left + $core_width + $core_margin}]
-set die_height [expr {$core_top + $core_margin}]
-set die_width [snap $die_width $site_width]
-set die_height [snap $die_height $row_height]
+set die_width [snap [expr {$core_left + $core_width + $core_margin}] $site_width]
+set die_height [snap [expr {$core_top + $core_margin}] $row_height]
 
 puts [format "cells %.0f um2 (lanes %.0f), macros %.0f um2, blocked %.0f um2" $cell_area $lane_area $macro_area $blocked]
 puts [format "lane channel %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
@@ -96,7 +98,7 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers
 

@@ -4,14 +4,20 @@ set build $::env(BUILD_DIR)
 set corner slow_1p08V_125C
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-foreach master $macro_masters {
-    lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+# VIEWS
+# Sign-off reads the platform's views of the cells, and of a memory where the platform has one, so the layout
+# is made with the same
+proc platform_view {folder file} {
+    if {[file exists $::platform/$folder/$file]} { return $::platform/$folder/$file }
+    return $::kit/sg13g2_sram/$folder/$file
 }
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lefs [lmap master $macro_masters { platform_view lef $master.lef }]
 
-# TIMING LIBRARIES
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+    read_liberty [platform_view lib ${master}_$corner.lib]
 }
 
 # Gating cells and latches stay where the RTL put them, and scan flops come from the swap alone

@@ -7,11 +7,12 @@ import re
 import sys
 from collections import defaultdict
 
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 LEFS = [
-    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"),
     os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+    os.path.join(PLATFORM, "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
 ]
 DUAL = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SINGLE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
