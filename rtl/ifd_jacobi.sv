@@ -35,7 +35,7 @@ module ifd_jacobi #(
 );
 
   logic [5:0] turn_offset;
-  logic [3:0] micro_step;
+  logic [4*ROT_UNITS-1:0] micro_step;
   logic [ROT_UNITS-1:0] unit_enable;
   logic [ROT_UNITS-1:0] turn_active;
   logic [ROT_UNITS-1:0] issue_valid;
@@ -108,7 +108,7 @@ module ifd_jacobi #(
       .unit_enable  (unit_enable[u]),
       .turn_active  (turn_active[u]),
       .turn_offset  (turn_offset),
-      .micro_step   (micro_step),
+      .micro_step   (micro_step[4*u +: 4]),
       .read_data_x  (read_data_x[48*u +: 48]),
       .read_data_y  (read_data_y[48*u +: 48]),
       .operand_x    (operand_x[48*u +: 48]),

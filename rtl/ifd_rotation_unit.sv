@@ -345,43 +345,81 @@ module ifd_rotation_unit (
   end
 
   // ELEMENT PRODUCTS
+  // The three products of each sum are compressed to carry-save form, and the
+  // carry-propagating add moves to the rounding cycle. Bits below 19 only
+  // carry into the rounding of rnd_20, so only their carry is kept.
+  function automatic logic [58:0] compress(input logic [45:0] first, input logic [45:0] second, input logic [45:0] third);
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] c;
+    logic [47:0] sum;
+    logic [47:0] carry;
+    logic [19:0] low;
+    a = {{2{first[45]}}, first};
+    b = {{2{second[45]}}, second};
+    c = {{2{third[45]}}, third};
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    low = {1'b0, sum[18:0]} + {1'b0, carry[18:0]};
+    compress = {sum[47:19], carry[47:19], low[19]};
+  endfunction
+
   logic signed [23:0] x_re;
   logic signed [23:0] x_im;
   logic signed [23:0] y_re;
   logic signed [23:0] y_im;
-  logic signed [47:0] sum_x_re;
-  logic signed [47:0] sum_x_im;
-  logic signed [47:0] sum_y_re;
-  logic signed [47:0] sum_y_im;
-  logic [28:0] sum_x_re_q;
-  logic [28:0] sum_x_im_q;
-  logic [28:0] sum_y_re_q;
-  logic [28:0] sum_y_im_q;
+  logic signed [45:0] c_x_re;
+  logic signed [45:0] c_x_im;
+  logic signed [45:0] s_x_re;
+  logic signed [45:0] s_x_im;
+  logic signed [45:0] u_re_y_re;
+  logic signed [45:0] u_re_y_im;
+  logic signed [45:0] u_im_y_re;
+  logic signed [45:0] u_im_y_im;
+  logic signed [45:0] v_re_y_re;
+  logic signed [45:0] v_re_y_im;
+  logic signed [45:0] v_im_y_re;
+  logic signed [45:0] v_im_y_im;
+  logic [58:0] sum_x_re_q;
+  logic [58:0] sum_x_im_q;
+  logic [58:0] sum_y_re_q;
+  logic [58:0] sum_y_im_q;
 
   assign x_re = operand_x_q[23:0];
   assign x_im = operand_x_q[47:24];
   assign y_re = operand_y_q[23:0];
   assign y_im = operand_y_q[47:24];
-  assign sum_x_re = c_q * x_re - u_re_q * y_re + u_im_q * y_im;
-  assign sum_x_im = c_q * x_im - u_re_q * y_im - u_im_q * y_re;
-  assign sum_y_re = s_q * x_re + v_re_q * y_re - v_im_q * y_im;
-  assign sum_y_im = s_q * x_im + v_re_q * y_im + v_im_q * y_re;
+  assign c_x_re = c_q * x_re;
+  assign c_x_im = c_q * x_im;
+  assign s_x_re = s_q * x_re;
+  assign s_x_im = s_q * x_im;
+  assign u_re_y_re = u_re_q * y_re;
+  assign u_re_y_im = u_re_q * y_im;
+  assign u_im_y_re = u_im_q * y_re;
+  assign u_im_y_im = u_im_q * y_im;
+  assign v_re_y_re = v_re_q * y_re;
+  assign v_re_y_im = v_re_q * y_im;
+  assign v_im_y_re = v_im_q * y_re;
+  assign v_im_y_im = v_im_q * y_im;
 
-  // Bits below 19 only carry into the rounding of rnd_20, so they are not kept.
   always_ff @(posedge gclk) begin
-    sum_x_re_q <= sum_x_re[47:19];
-    sum_x_im_q <= sum_x_im[47:19];
-    sum_y_re_q <= sum_y_re[47:19];
-    sum_y_im_q <= sum_y_im[47:19];
+    sum_x_re_q <= compress(c_x_re, -u_re_y_re, u_im_y_im);
+    sum_x_im_q <= compress(c_x_im, -u_re_y_im, -u_im_y_re);
+    sum_y_re_q <= compress(s_x_re, v_re_y_re, -v_im_y_im);
+    sum_y_im_q <= compress(s_x_im, v_re_y_im, v_im_y_re);
   end
 
   // ROUNDING AND SATURATION
+  function automatic logic [28:0] resolve(input logic [58:0] carry_save);
+    resolve = carry_save[58:30] + carry_save[29:1] + 29'(carry_save[0]);
+  endfunction
+
   logic [47:0] result_x_q;
   logic [47:0] result_y_q;
 
   always_ff @(posedge gclk) begin
-    result_x_q <= {round_saturate(sum_x_im_q), round_saturate(sum_x_re_q)};
-    result_y_q <= {round_saturate(sum_y_im_q), round_saturate(sum_y_re_q)};
+    result_x_q <= {round_saturate(resolve(sum_x_im_q)), round_saturate(resolve(sum_x_re_q))};
+    result_y_q <= {round_saturate(resolve(sum_y_im_q)), round_saturate(resolve(sum_y_re_q))};
   end
 
   // WRITE PIPELINE
