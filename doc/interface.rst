@@ -281,7 +281,7 @@ Reserved bits read 0 unless marked read-write.
    * - 0x03
      - FLOOR
      - rw
-     - FLOOR_DEFAULT
+     - 0x0000_0016
      - [23:0] F, unsigned, in scaled eigenvalue units
    * - 0x04
      - STATUS
@@ -347,5 +347,5 @@ Where two events meet on one register in one cycle:
   after the access; WINDOW is taken up by each channel at the start of
   its next window, and K, M and F at each channel's test.
 
-FLOOR_DEFAULT is given by the reference model and stated in
-:doc:`specification`.
+The reset value of FLOOR (22) comes from the reference model, as
+:doc:`specification` explains.

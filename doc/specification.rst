@@ -228,7 +228,8 @@ exponent is
 
 a signed value from -18 to 13, kept with the saturated bit in flops for
 each of the 24 channels. The exponent scales the snapshot so that its
-largest component lies in [2^18, 2^19), leaving a sign bit and four bits
+largest component lies in [2^18, 2^19] (rounding can reach 2^19 exactly),
+leaving a sign bit and four bits
 of headroom in the 24-bit working matrix.
 
 Lane writes take priority over loader reads. During the closing round every
@@ -293,8 +294,8 @@ Each turn takes pairs from the head of the list, skipping any pair that
 shares an index with a pair already taken for the turn, until it has
 ROT_UNITS pairs or the list is exhausted. Skipped pairs stay at the head,
 in order, for the next turn. Rotation unit u takes the turn's pair u.
-With four units each turn is one step, and a decomposition has 42 turns.
-With three units every turn but possibly the last is full (56 turns).
+With four units each turn is one step, and a decomposition has 28 turns.
+With three units every turn but the last is full (38 turns).
 
 A turn has two passes, separated by a barrier.
 
@@ -416,7 +417,7 @@ latency enters every turn twice (see Throughput).
 Sweeps and accuracy
 ~~~~~~~~~~~~~~~~~~~
 
-SWEEPS = 6. The eigenvalues are the real parts of the diagonal of A after
+SWEEPS = 4. The eigenvalues are the real parts of the diagonal of A after
 the last turn, and eigenvector j is column j of V.
 
 The reference model checks the fixed-point eigenvalues against a
@@ -427,7 +428,13 @@ the loader writes). The tolerance is
 
 for every sorted eigenvalue, over the model's test set of covariances,
 including saturated and rank-deficient ones. SWEEPS is the smallest sweep
-count that meets it in every case of that set.
+count that meets it in every case of that set. The model's set of 630
+covariances fails at 3 sweeps (worst error 98 times the tolerance) and
+passes at 4 (worst 0.22 times), for every ROT_UNITS from 1 to 4
+(:doc:`model`). The schedule was budgeted for 6 sweeps. Note that more
+sweeps do not make the eigenvalues more accurate here: the angle vectoring
+never produces an exactly zero angle, so each further sweep adds a little
+rounding error (0.37 times the tolerance at 6 sweeps).
 
 Turn schedule
 ~~~~~~~~~~~~~
@@ -502,7 +509,8 @@ and the eigenvalue at rank r, for K <= r <= 6, is flagged when
 with M from ``THRESHOLD`` (unsigned, 4 fraction bits) and F from ``FLOOR``,
 both compared exactly. Rank 7 is never flagged for M >= 1, and with K = 7
 nothing is flagged. With F = 0 and a smallest eigenvalue of zero or below,
-every positive residual eigenvalue is flagged.
+the floor is not positive, and every residual eigenvalue with 16 lambda
+above M x floor is flagged, which includes every positive one.
 
 The beam of the eigenvalue at column j is the row b of V whose component
 has the largest magnitude
@@ -517,8 +525,9 @@ in :doc:`interface`). Reports enter a 16-entry FIFO that feeds the report
 link. When the FIFO is full the report is dropped, counted and flagged,
 and the Jacobi array never waits.
 
-The reset value of F is the model's worst rounding residue for a
-noise-free (rank-one) matrix, doubled, and is given in :doc:`interface`.
+The reset value of F, FLOOR_DEFAULT = 22, is twice the worst rounding
+residue (11) that the model finds for noise-free rank-one matrices at
+SWEEPS = 4.
 
 Throughput
 ----------
@@ -534,15 +543,19 @@ Throughput
    * - channel_cycles x ROT_UNITS
      - at most 8,800
 
-With four units a decomposition takes 12 + 42 x 44 + tail cycles, which
-is well inside the budget of 2,200. The model prints the count for each
-ROT_UNITS from 1 to 4. The shortest window is 256 x 4 / ROT_UNITS vectors
-(rounded up), and a shorter programmed window is raised to it.
+A decomposition takes 12 + NTURNS x 44 cycles plus the tail. With
+SWEEPS = 4 that is 28, 38, 56 and 112 turns for 4, 3, 2 and 1 units, so
+channel_cycles x ROT_UNITS is about 5,500 at any unit count, against
+8,800 (:doc:`model` gives the table). The shortest window is
+256 x 4 / ROT_UNITS vectors (rounded up), and a shorter programmed window
+is raised to it.
 
 The turn is short because the two write-back latencies that it contains
 are four cycles each. A micro-rotation pipeline for 18 phase and 12 angle
-micro-rotations at three a cycle would have made each 12 cycles, and the
-turn about 60 cycles, which misses the budget.
+micro-rotations at three a cycle would have made each 12 cycles and the
+turn about 60. Because channel_cycles x ROT_UNITS is close to the total
+number of rotations (168 at 6 sweeps) times the turn length whatever the
+unit count, such a turn would have missed 8,800 at every ROT_UNITS.
 
 Spare cells and the respin
 --------------------------
@@ -555,9 +568,10 @@ The base revision provides these kept registers and nets:
 - in the register block, the reserved control bit ``CONTROL[4]``, the
   reserved status bit ``STATUS[5]`` and the status clear-on-read strobe.
 
-The rotation skip of the respin makes a rotation the identity when the
-upper 6 of the 19 significant magnitude bits are zero (``rot_mag_q``
-below 2^13) and ``CONTROL[4]`` is set. It ORs ``CONTROL[4]`` into the
-low-half zero net, so the skip decision still lands in ``rot_skip_q`` and
-A and V stay consistent. The overflow flag sets ``STATUS[5]`` from any
-``ovf_*_q`` and clears it on a read of ``STATUS``.
+The rotation skip of the respin makes a rotation the identity when
+``rot_mag_q`` is below 2^13 (bits 25:13 zero) and ``CONTROL[4]`` is set.
+Because ``rot_mag_q`` carries the CORDIC gain K18, this is |a| below
+2^13 / K18 = 4,975 in A units. The matrix's largest component lies in
+[2^18, 2^19], so these are the upper 6 of its 19 significant bits. The
+respin ORs ``CONTROL[4]`` into the low-half zero net, so the skip
+decision still lands in ``rot_skip_q`` and A and V stay consistent.

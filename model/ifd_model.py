@@ -4,8 +4,8 @@ ENTRIES = [(i, j) for i in range(BEAMS) for j in range(i, BEAMS)]
 ENTRY_INDEX = {pair: e for e, pair in enumerate(ENTRIES)}
 
 # SPECIFICATION CONSTANTS
-SWEEPS = 6
-FLOOR_DEFAULT = 26
+SWEEPS = 4
+FLOOR_DEFAULT = 22
 REVISION = 0x01
 WINDOW_MAX = 4096
 PHASE_STEPS = 18
