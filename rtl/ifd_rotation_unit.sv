@@ -205,10 +205,12 @@ module ifd_rotation_unit (
   end
 
   // ROTATION MAGNITUDE AND SKIP
+  // The zero test is taken on the value that rot_mag_q loads, so that both
+  // registers land at offset 11. Its two halves stay as nets for the respin.
   logic [25:0] rot_mag_d;
-  logic rot_mag_high_zero;
-  logic rot_mag_low_zero;
-  logic [25:0] rot_mag_q;
+  (* keep *) logic rot_mag_high_zero;
+  (* keep *) logic rot_mag_low_zero;
+  (* keep *) logic [25:0] rot_mag_q;
   logic rot_skip_q;
 
   assign rot_mag_d = phase_x_q[27:2];
