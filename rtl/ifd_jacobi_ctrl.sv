@@ -28,7 +28,7 @@ module ifd_jacobi_ctrl #(
 );
 
   // SCHEDULE CONSTANTS
-  localparam int SWEEPS = 6;
+  localparam int SWEEPS = 4;
   localparam int TURN_CYCLES = 44;
   localparam int LIST_PAIRS = 28 * SWEEPS;
   localparam int PAIR_BITS = 7;                          // valid, p, q
