@@ -35,12 +35,11 @@ module ifd_regs #(
   input  logic [255:0] diag_ranks
 );
 
-  localparam int          SWEEPS        = 6;
+  localparam int          SWEEPS        = 4;
   localparam logic [7:0]  REVISION      = 8'h01;
-  localparam logic [23:0] FLOOR_DEFAULT = 24'd64;
+  localparam logic [23:0] FLOOR_DEFAULT = 24'd22;
   localparam logic [12:0] WINDOW_MIN    = 13'((1024 + ROT_UNITS - 1) / ROT_UNITS);
   localparam logic [12:0] WINDOW_MAX    = 13'd4096;
-  localparam logic [12:0] WINDOW_RESET  = (WINDOW_MIN > 13'd256) ? WINDOW_MIN : 13'd256;
 
   localparam logic [7:0] ADDR_CONTROL            = 8'h00;
   localparam logic [7:0] ADDR_WINDOW             = 8'h01;
@@ -158,7 +157,7 @@ module ifd_regs #(
       enable           <= 1'b0;
       k                <= 3'd1;
       control_reserved <= 4'd0;
-      window_length    <= WINDOW_RESET;
+      window_length    <= WINDOW_MIN;
       threshold        <= 16'h0040;
       floor            <= FLOOR_DEFAULT;
     end else if (write_strobe) begin
