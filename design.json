@@ -1,0 +1,82 @@
+{
+  "top": "ifd",
+  "files": [
+    "rtl/ifd_sync.sv",
+    "rtl/ifd_reset_sync.sv",
+    "rtl/ifd_clock_gate.sv",
+    "rtl/ifd_sram_2p_256x32.sv",
+    "rtl/ifd_sram_1p_256x64.sv",
+    "rtl/ifd_ingest.sv",
+    "rtl/ifd_acc_ctrl.sv",
+    "rtl/ifd_acc_lane.sv",
+    "rtl/ifd_snapshot.sv",
+    "rtl/ifd_rotation_unit.sv",
+    "rtl/ifd_matrix_store.sv",
+    "rtl/ifd_jacobi_ctrl.sv",
+    "rtl/ifd_jacobi.sv",
+    "rtl/ifd_excess.sv",
+    "rtl/ifd_report_fifo.sv",
+    "rtl/ifd_reg_port.sv",
+    "rtl/ifd_regs.sv",
+    "rtl/ifd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ifd_tb",
+    "files": [
+      "tb/ifd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ifd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/ifd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
