@@ -1,0 +1,1432 @@
+`timescale 1ns/1ps
+
+module ifd_tb;
+
+  // REGISTER MAP
+  localparam logic [7:0] CONTROL            = 8'h00;
+  localparam logic [7:0] WINDOW             = 8'h01;
+  localparam logic [7:0] THRESHOLD          = 8'h02;
+  localparam logic [7:0] FLOOR              = 8'h03;
+  localparam logic [7:0] STATUS             = 8'h04;
+  localparam logic [7:0] TAG_RANGE_COUNT    = 8'h05;
+  localparam logic [7:0] TAG_SEQUENCE_COUNT = 8'h06;
+  localparam logic [7:0] DROP_COUNT         = 8'h07;
+  localparam logic [7:0] OVERRUN_COUNT      = 8'h08;
+  localparam logic [7:0] CONFIG             = 8'h09;
+  localparam logic [7:0] CHANNEL_CYCLES     = 8'h0A;
+  localparam logic [7:0] DIAG_HEAD          = 8'h10;
+  localparam logic [7:0] DIAG_RANK0         = 8'h11;
+
+  localparam logic [31:0] CONTROL_RESET   = 32'h0000_0002;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0040;
+  localparam logic [31:0] FLOOR_RESET     = 32'h0000_0016;
+  localparam int          SWEEPS          = 4;
+
+  // BENCH LIMITS
+  localparam real REG_PERIOD   = 20.0;
+  localparam real REG_OFFSET   = 3.302;  // keeps reg_clk edges off every clk edge at 6.45 ns
+  localparam int  ACCESS_LIMIT = 400;    // reg_clk cycles for one handshake phase
+  localparam int  VEC_MAX      = 16384;
+  localparam int  RPT_MAX      = 32768;
+  localparam int  REG_MAX      = 1024;
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         chn_valid;
+  logic         chn_ready;
+  logic [199:0] chn_data;
+  logic         rpt_valid;
+  logic         rpt_ready;
+  logic [63:0]  rpt_data;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [15:0]  scan_out;
+
+  ifd dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .chn_valid (chn_valid),
+    .chn_ready (chn_ready),
+    .chn_data  (chn_data),
+    .rpt_valid (rpt_valid),
+    .rpt_ready (rpt_ready),
+    .rpt_data  (rpt_data),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (1'b0),
+    .scan_mode (1'b0),
+    .scan_in   (16'h0000),
+    .scan_out  (scan_out)
+  );
+
+  // CLOCKS
+  real clk_period;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 6.45;
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(REG_OFFSET);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  // FAILURES
+  int     errors;
+  longint cycle;
+  longint watchdog_limit;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d)", message, cycle);
+    $error("%s", message);
+  endfunction
+
+  task automatic fatal(input string message);
+    fail(message);
+    $finish;
+  endtask
+
+  // CASE FILES
+  logic [31:0]  case_hdr [0:4];
+  logic [199:0] case_vec [0:VEC_MAX-1];
+  logic [39:0]  case_reg [0:REG_MAX-1];
+  logic [63:0]  case_rpt [0:RPT_MAX-1];
+  logic [31:0]  case_dia [0:8];
+  logic [31:0]  case_cnt [0:4];
+  int           case_vectors;
+  int           case_repeats;
+  int           case_writes;
+  int           case_reports;
+  int           case_units;
+
+  // CONFIGURATION SHADOW
+  logic [31:0] config_word;
+  int          rot_units;
+  int          window_min;
+  logic [31:0] control_shadow;
+  logic [31:0] window_shadow;
+  logic [31:0] threshold_shadow;
+  logic [31:0] floor_shadow;
+
+  // REPORT CHECKER STATE
+  int          rpt_mode;                   // 0 none expected, 1 exact, 2 in order with gaps
+  int          rpt_next;
+  int          rpt_taken;
+  int          rpt_skipped;
+  logic [63:0] rpt_got [0:RPT_MAX-1];
+  longint      rpt_cycle [0:RPT_MAX-1];
+
+  function automatic string describe(input logic [63:0] r);
+    return $sformatf("%016h (channel %0d rank %0d beam %0d exponent %0d eigenvalue %0d saturated %0d window %0d)",
+                     r, r[4:0], r[7:5], r[10:8], $signed(r[16:11]), $signed(r[40:17]), r[41], r[53:42]);
+  endfunction
+
+  function automatic void take_report(input logic [63:0] r);
+    int j;
+    if (r[63:54] != 10'd0 || r[4:0] > 5'd23 || r[7:5] == 3'd7 || r[7:5] < control_shadow[3:1])
+      fail({"malformed report ", describe(r)});
+    if (rpt_taken < RPT_MAX) begin
+      rpt_got[rpt_taken] = r;
+      rpt_cycle[rpt_taken] = cycle;
+    end
+    rpt_taken++;
+    case (rpt_mode)
+      1: begin
+        if (rpt_next >= case_reports)
+          fail({"unexpected report ", describe(r)});
+        else if (r != case_rpt[rpt_next])
+          fail($sformatf("report %0d: expected %s, got %s", rpt_next, describe(case_rpt[rpt_next]), describe(r)));
+        rpt_next++;
+      end
+      2: begin
+        j = rpt_next;
+        while (j < case_reports && case_rpt[j] != r)
+          j++;
+        if (j >= case_reports)
+          fail($sformatf("report %s is not among the expected reports from %0d on", describe(r), rpt_next));
+        else begin
+          rpt_skipped += j - rpt_next;
+          rpt_next = j + 1;
+        end
+      end
+      default: fail({"report where none is expected ", describe(r)});
+    endcase
+  endfunction
+
+  // CORE DOMAIN MONITOR
+  // Ports are sampled before the edge, so a transfer is seen in the cycle it happens. The pin
+  // history models the two-flop reset synchronizer: flops are cleared by the edge two edges after
+  // one that saw the pin low, and that clear shows in the sample one edge later still.
+  bit          monitors_on;
+  logic [3:0]  core_pin;
+  real         core_effect_time;
+  real         core_end_time;
+  longint      vectors_accepted;
+  longint      last_accept_cycle;
+  bit          valid_held;
+  int          vector_gap_max;
+  longint      stall_cycles;
+  bit          rpt_hold;
+  logic [63:0] rpt_hold_data;
+
+  always @(posedge clk) begin
+    cycle++;
+    core_pin = {core_pin[2:0], rst_n};
+    if (core_pin[2:0] == 3'b100) begin
+      core_effect_time = $realtime;
+      core_end_time = 1.0e30;
+    end
+    if (core_pin[2:0] == 3'b011)
+      core_end_time = $realtime;
+    if (cycle > watchdog_limit)
+      fatal($sformatf("watchdog: the run exceeded %0d cycles", watchdog_limit));
+
+    if (monitors_on) begin
+      if (!core_pin[3] && chn_ready)
+        fail("chn_ready is 1 while the core is in reset");
+      if (!core_pin[3] && rpt_valid)
+        fail("rpt_valid is 1 while the core is in reset");
+
+      // vector link
+      if (chn_valid && chn_ready) begin
+        if (valid_held && cycle - last_accept_cycle > longint'(vector_gap_max))
+          vector_gap_max = int'(cycle - last_accept_cycle);
+        last_accept_cycle = cycle;
+        valid_held = 1'b1;
+        vectors_accepted++;
+      end else if (chn_valid)
+        stall_cycles++;
+      if (!chn_valid || !rst_n)
+        valid_held = 1'b0;
+
+      // report link
+      if (rpt_hold && &core_pin) begin
+        if (!rpt_valid)
+          fail("rpt_valid fell before the report was taken");
+        else if (rpt_data != rpt_hold_data)
+          fail($sformatf("rpt_data changed from %016h to %016h while the report waited", rpt_hold_data, rpt_data));
+      end
+      if (rpt_valid && rpt_ready)
+        take_report(rpt_data);
+      rpt_hold = rpt_valid && !rpt_ready;
+      rpt_hold_data = rpt_data;
+    end
+  end
+
+  // REGISTER DOMAIN MONITOR
+  // Sampled just after each reg_clk edge, so every value is the one that edge produced.
+  logic [2:0]  reg_pin;
+  bit          ack_q;
+  logic [31:0] rdata_q;
+  bit          req_cut;
+  int          req_acks;
+  longint      reg_acks_total;
+  real         ack_rise_time;
+
+  always @(posedge reg_clk) begin
+    real edge_time;
+    bit  rise;
+    bit  fall;
+    edge_time = $realtime;
+    #(0.5);
+    reg_pin = {reg_pin[1:0], reg_rst_n};
+    rise = reg_ack && !ack_q;
+    fall = !reg_ack && ack_q;
+    if (monitors_on) begin
+      if (!reg_pin[2] && reg_ack)
+        fail("reg_ack is 1 while the register domain is in reset");
+      if (!reg_pin[2] && reg_rdata != 32'd0)
+        fail($sformatf("reg_rdata is %08h while the register domain is in reset", reg_rdata));
+      if (!reg_rst_n && reg_req)
+        req_cut = 1'b1;
+      if (rise) begin
+        reg_acks_total++;
+        if (ack_rise_time > 1.0e29)
+          ack_rise_time = edge_time;
+        if (!reg_req)
+          fail("reg_ack rose while reg_req was 0");
+        if (req_acks > 0)
+          fail("a second reg_ack for one request");
+        if (req_cut)
+          fail("reg_ack for a request that a register reset cut off");
+        if (edge_time > core_effect_time + 2.0 * REG_PERIOD && edge_time <= core_end_time)
+          fail("reg_ack rose while the core was in reset");
+        req_acks++;
+      end
+      if (fall && reg_req && reg_pin[1] && reg_pin[2])
+        fail("reg_ack fell while reg_req was still 1");
+      if (reg_rdata != rdata_q && !rise && !(reg_rdata == 32'd0 && !(reg_pin[1] && reg_pin[2])))
+        fail($sformatf("reg_rdata changed from %08h to %08h without an acknowledge", rdata_q, reg_rdata));
+      if (!reg_req) begin
+        req_acks = 0;
+        req_cut = 1'b0;
+      end
+    end
+    ack_q = reg_ack;
+    rdata_q = reg_rdata;
+  end
+
+  // REGISTER ACCESS
+  bit reg_busy;
+  bit trace;
+
+  task automatic reg_claim();
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+  endtask
+
+  task automatic reg_raise(input bit we, input logic [7:0] addr, input logic [31:0] wdata);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+  endtask
+
+  task automatic reg_wait_ack(output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    while (!reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACCESS_LIMIT)
+        fatal($sformatf("no reg_ack for the access to %02h", reg_addr));
+    end
+    rdata = reg_rdata;
+  endtask
+
+  // The fields are scrambled once the request drops, because the block must not sample them again.
+  task automatic reg_drop_now();
+    reg_req = 1'b0;
+    reg_we = 1'($urandom);
+    reg_addr = 8'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  task automatic reg_drop();
+    int waited;
+    reg_drop_now();
+    waited = 0;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACCESS_LIMIT)
+        fatal("reg_ack stays 1 after reg_req fell");
+    end
+  endtask
+
+  task automatic reg_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(we, addr, wdata);
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+    if (trace)
+      $display("%t register %s %02h %08h", $realtime, we ? "write" : "read", addr, we ? wdata : rdata);
+    if (we && rdata != 32'd0)
+      fail($sformatf("reg_rdata is %08h for a write to %02h", rdata, addr));
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    reg_access(1'b1, addr, wdata, rdata);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, $urandom, rdata);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    if (rdata != expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr, rdata, expected));
+  endtask
+
+  // CONFIGURATION
+  function automatic logic [31:0] window_clip(input logic [31:0] value);
+    int length;
+    length = int'(value[12:0]);
+    if (length < window_min)
+      length = window_min;
+    if (length > 4096)
+      length = 4096;
+    return 32'(length);
+  endfunction
+
+  function automatic void shadow_write(input logic [7:0] addr, input logic [31:0] data);
+    case (addr)
+      CONTROL:   control_shadow = data & 32'h0000_00FF;
+      WINDOW:    window_shadow = window_clip(data);
+      THRESHOLD: threshold_shadow = data & 32'h0000_FFFF;
+      FLOOR:     floor_shadow = data & 32'h00FF_FFFF;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    control_shadow = CONTROL_RESET;
+    window_shadow = 32'(window_min);
+    threshold_shadow = THRESHOLD_RESET;
+    floor_shadow = FLOOR_RESET;
+  endfunction
+
+  task automatic check_config();
+    reg_read(CONFIG, config_word);
+    rot_units = int'(config_word[2:0]);
+    if (rot_units < 1 || rot_units > 4)
+      fail($sformatf("CONFIG gives %0d rotation units", rot_units));
+    if (int'(config_word[7:4]) != SWEEPS)
+      fail($sformatf("CONFIG gives %0d sweeps, expected %0d", config_word[7:4], SWEEPS));
+    if (config_word[15:8] != 8'h01)
+      fail($sformatf("CONFIG gives revision %02h, expected 01", config_word[15:8]));
+    if (config_word[31:16] != 16'd0 || config_word[3])
+      fail($sformatf("CONFIG reserved bits are set in %08h", config_word));
+    if (rot_units < 1)
+      rot_units = 1;
+    window_min = (1024 + rot_units - 1) / rot_units;
+  endtask
+
+  task automatic expect_configuration(input string what);
+    reg_expect(CONTROL, control_shadow, {what, ", CONTROL"});
+    reg_expect(WINDOW, window_shadow, {what, ", WINDOW"});
+    reg_expect(THRESHOLD, threshold_shadow, {what, ", THRESHOLD"});
+    reg_expect(FLOOR, floor_shadow, {what, ", FLOOR"});
+  endtask
+
+  task automatic expect_core_reset_values(input string what);
+    expect_configuration(what);
+    reg_expect(STATUS, 32'd0, {what, ", STATUS"});
+    reg_expect(TAG_RANGE_COUNT, 32'd0, {what, ", TAG_RANGE_COUNT"});
+    reg_expect(TAG_SEQUENCE_COUNT, 32'd0, {what, ", TAG_SEQUENCE_COUNT"});
+    reg_expect(DROP_COUNT, 32'd0, {what, ", DROP_COUNT"});
+    reg_expect(OVERRUN_COUNT, 32'd0, {what, ", OVERRUN_COUNT"});
+    reg_expect(CONFIG, config_word, {what, ", CONFIG"});
+    reg_expect(CHANNEL_CYCLES, 32'd0, {what, ", CHANNEL_CYCLES"});
+    reg_expect(DIAG_HEAD, 32'd0, {what, ", DIAG_HEAD"});
+    for (int r = 0; r < 8; r++)
+      reg_expect(DIAG_RANK0 + 8'(r), 32'd0, {what, $sformatf(", DIAG_RANK%0d", r)});
+  endtask
+
+  // VECTOR SOURCE
+  bit feed_busy;
+  bit feed_abort;
+  int feed_inject;
+
+  function automatic logic [199:0] random_bits();
+    logic [199:0] v;
+    for (int w = 0; w < 6; w++)
+      v[32*w +: 32] = $urandom;
+    v[199:192] = 8'($urandom);
+    return v;
+  endfunction
+
+  function automatic logic [199:0] range_vector();
+    logic [199:0] v;
+    v = random_bits();
+    v[196:192] = 5'(24 + $urandom_range(7, 0));
+    return v;
+  endfunction
+
+  function automatic logic [199:0] case_vector(input int index);
+    logic [199:0] v;
+    v = case_vec[index % case_vectors];
+    v[199:197] = 3'($urandom);
+    return v;
+  endfunction
+
+  // Offers one vector from a falling clk edge and returns at the falling edge after its transfer.
+  task automatic offer(input logic [199:0] data, input bit probe, output bit taken);
+    longint target;
+    bit     ready;
+    target = vectors_accepted + 1;
+    chn_data = data;
+    chn_valid = 1'b1;
+    taken = 1'b0;
+    forever begin
+      if (probe) begin
+        #(0.1);
+        ready = chn_ready;
+        chn_valid = 1'b0;
+        #(0.1);
+        if (chn_ready != ready)
+          fail("chn_ready follows chn_valid within the cycle");
+        chn_data = random_bits();
+        #(0.1);
+        if (chn_ready != ready)
+          fail("chn_ready follows chn_data within the cycle");
+        chn_valid = 1'b1;
+        chn_data = data;
+        #(0.1);
+        if (chn_ready != ready)
+          fail("chn_ready follows chn_valid within the cycle");
+      end
+      @(negedge clk);
+      if (vectors_accepted >= target) begin
+        taken = 1'b1;
+        break;
+      end
+      if (feed_abort)
+        break;
+    end
+  endtask
+
+  task automatic idle_link();
+    chn_valid = 1'b0;
+    chn_data = random_bits();
+  endtask
+
+  // Sends case vectors first to first+count-1, slipping in range-error vectors on request.
+  task automatic feed_case(input int first, input int count);
+    int i;
+    bit taken;
+    feed_busy = 1'b1;
+    feed_abort = 1'b0;
+    @(negedge clk);
+    i = first;
+    while (i < first + count && !feed_abort) begin
+      if (feed_inject > 0) begin
+        offer(range_vector(), 1'b0, taken);
+        if (taken)
+          feed_inject--;
+      end else begin
+        offer(case_vector(i), 1'b0, taken);
+        if (taken)
+          i++;
+      end
+    end
+    while (feed_inject > 0 && !feed_abort) begin
+      offer(range_vector(), 1'b0, taken);
+      if (taken)
+        feed_inject--;
+    end
+    idle_link();
+    feed_busy = 1'b0;
+  endtask
+
+  // Range-error vectors are dropped and counted, and leave the tag reference and all sums alone.
+  task automatic inject(input int count);
+    bit taken;
+    if (feed_busy) begin
+      feed_inject += count;
+      while (feed_inject > 0)
+        @(negedge clk);
+    end else begin
+      @(negedge clk);
+      for (int n = 0; n < count; n++) begin
+        offer(range_vector(), 1'b0, taken);
+      end
+      idle_link();
+    end
+    repeat (16) @(negedge clk);
+  endtask
+
+  task automatic feed_tags(input int tags [], input bit probe);
+    bit taken;
+    @(negedge clk);
+    foreach (tags[n]) begin
+      logic [199:0] v;
+      v = random_bits();
+      v[196:192] = 5'(tags[n]);
+      offer(v, probe, taken);
+    end
+    idle_link();
+    repeat (16) @(negedge clk);
+  endtask
+
+  // RESETS
+  task automatic start_bench();
+    errors = 0;
+    cycle = 0;
+    watchdog_limit = 400000;
+    monitors_on = 1'b0;
+    core_pin = 4'b0000;
+    reg_pin = 3'b000;
+    core_effect_time = -1.0e30;
+    core_end_time = -1.0e30;
+    vectors_accepted = 0;
+    last_accept_cycle = 0;
+    valid_held = 1'b0;
+    vector_gap_max = 0;
+    stall_cycles = 0;
+    rpt_hold = 1'b0;
+    rpt_hold_data = 64'd0;
+    rpt_mode = 0;
+    rpt_next = 0;
+    rpt_taken = 0;
+    rpt_skipped = 0;
+    ack_q = 1'b0;
+    rdata_q = 32'd0;
+    req_cut = 1'b0;
+    req_acks = 0;
+    reg_acks_total = 0;
+    ack_rise_time = 1.0e30;
+    reg_busy = 1'b0;
+    feed_busy = 1'b0;
+    feed_abort = 1'b0;
+    feed_inject = 0;
+    rot_units = 4;
+    window_min = 256;
+    config_word = 32'd0;
+    shadow_reset();
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    idle_link();
+    rpt_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'd0;
+    reg_wdata = 32'd0;
+
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge reg_clk);
+    ack_q = reg_ack;
+    rdata_q = reg_rdata;
+    monitors_on = 1'b1;
+  endtask
+
+  // Pulls rst_n low at a falling clk edge for the given number of cycles, with vectors still offered.
+  task automatic core_reset_pulse(input int length, output real rise_time);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    feed_abort = 1'b1;
+    rst_n = 1'b1;
+    rise_time = $realtime;
+  endtask
+
+  task automatic wait_core_reset_end(input real rise_time);
+    wait (core_end_time > rise_time && core_end_time < 1.0e29);
+  endtask
+
+  // CASE RUNS
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/", name};
+    for (int n = 0; n < 5; n++)
+      case_hdr[n] = 32'd0;
+    $readmemh({base, ".hdr"}, case_hdr);
+    case_vectors = int'(case_hdr[0]);
+    case_repeats = int'(case_hdr[1]);
+    case_writes = int'(case_hdr[2]);
+    case_reports = int'(case_hdr[3]);
+    case_units = int'(case_hdr[4]);
+    if (case_vectors < 1 || case_vectors > VEC_MAX || case_repeats < 1)
+      fatal($sformatf("case %s: %0d vectors sent %0d times cannot be run", name, case_vectors, case_repeats));
+    if (case_writes > REG_MAX || case_reports > RPT_MAX)
+      fatal($sformatf("case %s: %0d writes and %0d reports exceed the bench's tables", name, case_writes, case_reports));
+    $readmemh({base, ".vec"}, case_vec, 0, case_vectors - 1);
+    if (case_writes > 0)
+      $readmemh({base, ".reg"}, case_reg, 0, case_writes - 1);
+    if (case_reports > 0)
+      $readmemh({base, ".rpt"}, case_rpt, 0, case_reports - 1);
+    $readmemh({base, ".dia"}, case_dia);
+    $readmemh({base, ".cnt"}, case_cnt);
+    $display("case %s: %0d vectors sent %0d times, %0d register writes, %0d reports, %0d rotation units",
+             name, case_vectors, case_repeats, case_writes, case_reports, case_units);
+  endtask
+
+  function automatic longint drain_cycles();
+    int length;
+    length = 24 * (8800 / rot_units) * 2 + 20000;
+    return longint'(length);
+  endfunction
+
+  task automatic start_case(input string name);
+    load_case(name);
+    check_config();
+    if (rot_units != case_units)
+      fail($sformatf("CONFIG gives %0d rotation units, the case was made for %0d", rot_units, case_units));
+    watchdog_limit = cycle + longint'(case_vectors) * case_repeats * 12 + 3 * drain_cycles() + 400000;
+    for (int n = 0; n < case_writes; n++) begin
+      reg_write(case_reg[n][39:32], case_reg[n][31:0]);
+      shadow_write(case_reg[n][39:32], case_reg[n][31:0]);
+    end
+  endtask
+
+  task automatic reprogram_case();
+    shadow_reset();
+    for (int n = 0; n < case_writes; n++) begin
+      reg_write(case_reg[n][39:32], case_reg[n][31:0]);
+      shadow_write(case_reg[n][39:32], case_reg[n][31:0]);
+    end
+  endtask
+
+  task automatic wait_feed_done();
+    while (feed_busy)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_reports(input int count, input longint limit);
+    while (rpt_next < count && cycle < limit)
+      @(negedge clk);
+    if (rpt_next < count)
+      fatal($sformatf("%0d of %0d reports arrived", rpt_next, count));
+  endtask
+
+  // Waits for the diagnostic head that closes the case, which marks the last decomposition done.
+  task automatic wait_diag(input logic [31:0] head, input logic [31:0] mask, input longint limit);
+    logic [31:0] value;
+    reg_read(DIAG_HEAD, value);
+    while ((value & mask) != (head & mask) && cycle < limit) begin
+      repeat (50) @(negedge clk);
+      reg_read(DIAG_HEAD, value);
+    end
+    if ((value & mask) != (head & mask))
+      fatal($sformatf("DIAG_HEAD reads %08h, expected %08h", value, head));
+  endtask
+
+  task automatic check_diag();
+    for (int r = 0; r < 8; r++)
+      reg_expect(DIAG_RANK0 + 8'(r), case_dia[r + 1], $sformatf("diagnostic rank %0d", r));
+  endtask
+
+  task automatic check_counters(input bit range_too, input logic [31:0] drops);
+    if (range_too)
+      reg_expect(TAG_RANGE_COUNT, case_cnt[0], "TAG_RANGE_COUNT");
+    reg_expect(TAG_SEQUENCE_COUNT, case_cnt[1], "TAG_SEQUENCE_COUNT");
+    reg_expect(DROP_COUNT, drops, "DROP_COUNT");
+    reg_expect(OVERRUN_COUNT, case_cnt[3], "OVERRUN_COUNT");
+  endtask
+
+  task automatic check_status(input logic [31:0] expected);
+    reg_expect(STATUS, expected, "STATUS at the end of the run");
+    reg_expect(STATUS, 32'd0, "STATUS read a second time");
+  endtask
+
+  task automatic finish_exact_case();
+    longint limit;
+    wait_feed_done();
+    limit = cycle + drain_cycles();
+    wait_reports(case_reports, limit);
+    wait_diag(case_dia[0], 32'hFFFF_FFFF, limit);
+    repeat (300) @(negedge clk);
+    if (rpt_next != case_reports)
+      fail($sformatf("%0d reports arrived, %0d expected", rpt_next, case_reports));
+    check_diag();
+  endtask
+
+  task automatic port_channel_cycles(output int spacing, output int pairs);
+    int  count;
+    bit  have_previous;
+    int  previous_channel;
+    int  previous_window;
+    longint previous_end;
+    count = rpt_taken < RPT_MAX ? rpt_taken : RPT_MAX;
+    spacing = 0;
+    pairs = 0;
+    have_previous = 1'b0;
+    previous_channel = 0;
+    previous_window = 0;
+    previous_end = 0;
+    for (int n = 0; n < count; n++) begin
+      if (n + 1 < count && rpt_got[n + 1][4:0] == rpt_got[n][4:0] && rpt_got[n + 1][53:42] == rpt_got[n][53:42])
+        continue;
+      if (have_previous && int'(rpt_got[n][4:0]) == previous_channel + 1 && int'(rpt_got[n][53:42]) == previous_window) begin
+        if (rpt_cycle[n] - previous_end > longint'(spacing))
+          spacing = int'(rpt_cycle[n] - previous_end);
+        pairs++;
+      end
+      have_previous = 1'b1;
+      previous_channel = int'(rpt_got[n][4:0]);
+      previous_window = int'(rpt_got[n][53:42]);
+      previous_end = rpt_cycle[n];
+    end
+  endtask
+
+  // RUN: WORKLOAD AND OTHER PLAIN CASES
+  task automatic run_plain_case(input string name, input bit figures);
+    logic [31:0] cycles_register;
+    int          spacing;
+    int          pairs;
+    start_case(name);
+    rpt_mode = 1;
+    rpt_next = 0;
+    vector_gap_max = 0;
+    fork
+      feed_case(0, case_vectors * case_repeats);
+    join_none
+    #(1.0);
+    finish_exact_case();
+    check_counters(1'b1, case_cnt[2]);
+    check_status(case_cnt[4]);
+    reg_read(CHANNEL_CYCLES, cycles_register);
+    if (cycles_register[31:16] != 16'd0)
+      fail($sformatf("CHANNEL_CYCLES reserved bits are set in %08h", cycles_register));
+    if (vectors_accepted != longint'(case_vectors) * case_repeats)
+      fail($sformatf("%0d vectors accepted, %0d sent", vectors_accepted, case_vectors * case_repeats));
+    if (figures) begin
+      port_channel_cycles(spacing, pairs);
+      $display("FIGURE vector_cycles %0d", vector_gap_max);
+      $display("FIGURE channel_cycles %0d", cycles_register);
+      if (pairs > 0)
+        $display("FIGURE channel_cycles_ports %0d", spacing);
+      else
+        $display("no two consecutive channels reported in one window, so channel_cycles was not measured at the ports");
+      $display("FIGURE rotation_units %0d", rot_units);
+    end
+  endtask
+
+  // RUN: BACKPRESSURE
+  // rpt_ready is held at 0 from the close of the window until reports have been dropped, and then
+  // toggles at random while the FIFO drains.
+  task automatic hold_reports(input longint limit);
+    logic [31:0] drops;
+    int          taken_start;
+    wait_feed_done();
+    @(negedge clk);
+    rpt_ready = 1'b0;
+    drops = 32'd0;
+    while (drops < 32'd2 && cycle < limit) begin
+      repeat (400) @(negedge clk);
+      reg_read(DROP_COUNT, drops);
+    end
+    $display("rpt_ready held at 0 until cycle %0d, %0d reports dropped by then", cycle, drops);
+    @(negedge clk);
+    taken_start = rpt_taken;
+    repeat (3000) begin
+      rpt_ready = 1'($urandom_range(1, 0));
+      @(negedge clk);
+    end
+    rpt_ready = 1'b1;
+    if (drops != 32'd0 && rpt_taken - taken_start < 16)
+      fail($sformatf("only %0d reports followed the stretch with drops, so the FIFO held fewer than 16",
+                     rpt_taken - taken_start));
+  endtask
+
+  task automatic run_backpressure();
+    longint limit;
+    int     idle;
+    start_case("workload");
+    rpt_mode = 2;
+    rpt_next = 0;
+    fork
+      feed_case(0, case_vectors * case_repeats);
+    join_none
+    #(1.0);
+    wait_feed_done();
+    limit = cycle + drain_cycles();
+    hold_reports(limit);
+    wait_diag(case_dia[0], 32'hFFFF_FFFF, limit);
+    idle = 0;
+    while (idle < 100 && cycle < limit) begin
+      @(negedge clk);
+      idle = rpt_valid ? 0 : idle + 1;
+    end
+    rpt_skipped += case_reports - rpt_next;
+    $display("%0d of %0d reports arrived, %0d missing", rpt_taken, case_reports, rpt_skipped);
+    if (rpt_skipped == 0)
+      fail("no report was dropped, so the FIFO never filled");
+    if (rpt_taken + rpt_skipped != case_reports)
+      fail("reports taken and missing do not add up to the expected list");
+    check_diag();
+    check_counters(1'b1, 32'(rpt_skipped));
+    check_status(case_cnt[4] | 32'h0000_0004);
+  endtask
+
+  // RUN: SINGLE CORE RESET IN MID-TRAFFIC
+  task automatic run_core_reset();
+    real         rise_time;
+    int          window_vectors;
+    int          first_window_reports;
+    longint      base;
+    longint      limit;
+    logic [31:0] rdata;
+    bit          raised;
+    bit          finished;
+
+    start_case("workload");
+    window_vectors = 24 * int'(window_shadow);
+    if (window_vectors > case_vectors * case_repeats)
+      window_vectors = case_vectors * case_repeats;
+    first_window_reports = 0;
+    while (first_window_reports < case_reports && case_rpt[first_window_reports][53:42] == 12'd0)
+      first_window_reports++;
+    rpt_mode = 1;
+    rpt_next = 0;
+
+    // reset while vectors flow, then an access in the first cycle after it
+    base = vectors_accepted;
+    fork
+      feed_case(0, case_vectors * case_repeats);
+    join_none
+    while (vectors_accepted < base + 24 * 20)
+      @(negedge clk);
+    core_reset_pulse(40, rise_time);
+    wait_core_reset_end(rise_time);
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b1, THRESHOLD, 32'h0000_0055);
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+    if (rdata != 32'd0)
+      fail("reg_rdata is not 0 for the write in the first cycle after the core reset");
+    shadow_reset();
+    threshold_shadow = 32'h0000_0055;
+    expect_core_reset_values("after a core reset with vectors flowing and a write in the first cycle after it");
+    if (feed_busy)
+      fail("the vector source did not stop at the core reset");
+    if (rpt_taken != 0)
+      fail("reports before any window closed");
+
+    // reset while decompositions run and an access is in flight
+    reprogram_case();
+    rpt_next = 0;
+    base = vectors_accepted;
+    fork
+      feed_case(0, window_vectors + 24 * 200);
+    join_none
+    #(1.0);
+    while (vectors_accepted < base + longint'(window_vectors) + 2400 && feed_busy)
+      @(negedge clk);
+    $display("core reset after %0d of the first window's %0d reports", rpt_next, first_window_reports);
+    raised = 1'b0;
+    finished = 1'b0;
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_claim();
+        reg_raise(1'b0, CONFIG, $urandom);
+        raised = 1'b1;
+        reg_wait_ack(rdata);
+        reg_drop();
+        reg_busy = 1'b0;
+        if (rdata != config_word)
+          fail($sformatf("access in flight at a core reset read %08h from CONFIG", rdata));
+        finished = 1'b1;
+      end
+      begin
+        wait (raised);
+        @(negedge reg_clk);
+        core_reset_pulse(60, rise_time);
+        rpt_next = 0;
+      end
+    join
+    wait_feed_done();
+    shadow_reset();
+    expect_core_reset_values("after a core reset in mid-decomposition");
+
+    // the case again from its start, up to the end of its first window
+    reprogram_case();
+    fork
+      feed_case(0, window_vectors);
+    join_none
+    #(1.0);
+    wait_feed_done();
+    limit = cycle + drain_cycles();
+    wait_reports(first_window_reports, limit);
+    wait_diag(32'h0000_1017, 32'h0FFF_101F, limit);
+    repeat (300) @(negedge clk);
+    if (rpt_next != first_window_reports)
+      fail($sformatf("%0d reports in the first window after the core reset, expected %0d",
+                     rpt_next, first_window_reports));
+    $display("first window after the core reset gave its %0d reports", first_window_reports);
+  endtask
+
+  // RUN: SINGLE REGISTER RESET IN MID-TRAFFIC
+  task automatic run_reg_reset();
+    logic [31:0] rdata;
+    logic [31:0] count;
+    int          window_vectors;
+    int          taken_in_reset;
+
+    start_case("workload");
+    if (case_cnt[0] != 32'd0)
+      fatal("the workload case has range errors of its own, which the counter checks of this run cannot tell apart");
+    window_vectors = 24 * int'(window_shadow);
+    rpt_mode = 1;
+    rpt_next = 0;
+    fork
+      feed_case(0, window_vectors + 24 * 200);
+    join_none
+    #(1.0);
+    while (vectors_accepted < longint'(window_vectors) + 480 && feed_busy)
+      @(negedge clk);
+    taken_in_reset = 0;
+
+    // cut off before reg_ack, then an access in the first cycle after the reset
+    reg_write(TAG_RANGE_COUNT, $urandom);
+    inject(3);
+    reg_expect(TAG_RANGE_COUNT, 32'd3, "range errors before the register reset");
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b1, TAG_RANGE_COUNT, $urandom);
+    @(negedge reg_clk);
+    if (reg_ack)
+      fail("reg_ack one cycle after the request, so the access could not be cut off");
+    reg_rst_n = 1'b0;
+    taken_in_reset = rpt_taken;
+    repeat (2) @(negedge reg_clk);
+    reg_drop_now();
+    feed_inject += 2;
+    repeat (14) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    if (feed_inject != 0)
+      fail("vectors stopped during the register reset");
+    repeat (2) @(negedge reg_clk);
+    reg_raise(1'b0, CONTROL, $urandom);
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+    if (rdata != control_shadow)
+      fail($sformatf("CONTROL reads %08h in the first cycle after the register reset, expected %08h",
+                     rdata, control_shadow));
+    expect_configuration("after a register reset");
+    inject(2);
+    reg_read(TAG_RANGE_COUNT, count);
+    if (count != 32'd4 && count != 32'd7)
+      fail($sformatf("TAG_RANGE_COUNT reads %0d after a cut-off clearing write, expected 4 or 7", count));
+
+    // reset while reg_ack is 1 on a counter write, reg_req held
+    reg_read(TAG_RANGE_COUNT, count);
+    if (count == 32'd0)
+      fail("TAG_RANGE_COUNT lost its count");
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b1, TAG_RANGE_COUNT, $urandom);
+    reg_wait_ack(rdata);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    feed_inject += 2;
+    repeat (12) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (10) @(negedge reg_clk);
+    reg_drop_now();
+    reg_busy = 1'b0;
+    while (feed_inject > 0)
+      @(negedge clk);
+    inject(2);
+    reg_expect(TAG_RANGE_COUNT, 32'd4, "counter write acknowledged before a register reset");
+
+    // reset while reg_ack is 1 on a STATUS read, reg_req held
+    inject(1);
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b0, STATUS, $urandom);
+    reg_wait_ack(rdata);
+    if (!rdata[0])
+      fail($sformatf("STATUS reads %08h after a range error", rdata));
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    feed_inject += 1;
+    repeat (12) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (10) @(negedge reg_clk);
+    reg_drop_now();
+    reg_busy = 1'b0;
+    while (feed_inject > 0)
+      @(negedge clk);
+    repeat (16) @(negedge clk);
+    reg_read(STATUS, rdata);
+    if (!rdata[0])
+      fail("STATUS[0] was cleared again after the register reset, so the read was repeated");
+    expect_configuration("after three register resets");
+    $display("%0d reports arrived during the register resets", rpt_taken - taken_in_reset);
+
+    finish_exact_case();
+    check_counters(1'b0, case_cnt[2]);
+  endtask
+
+  // RUN: RESET EDGES
+  // A write or read is timed against the rising reg_clk edges after its request.
+  task automatic timed_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                              output int edges, output logic [31:0] rdata);
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(we, addr, wdata);
+    edges = 0;
+    while (!reg_ack && edges < ACCESS_LIMIT) begin
+      @(posedge reg_clk);
+      #(0.2);
+      edges++;
+    end
+    @(negedge reg_clk);
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic run_reset_edges();
+    int          edges;
+    int          edges_max [0:1];
+    int          edges_min [0:1];
+    int          kind;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    real         rise_time;
+    real         fall_time;
+    real         raise_time;
+    real         offset;
+    real         phase;
+    bit          performed;
+    bit          hold;
+    int          performed_count;
+    int          before_ack_count;
+    int          trials;
+
+    check_config();
+
+    // acknowledge latency of undisturbed writes and reads
+    for (int k = 0; k < 2; k++) begin
+      edges_max[k] = 0;
+      edges_min[k] = ACCESS_LIMIT;
+    end
+    for (int n = 0; n < 64; n++) begin
+      kind = n % 2;
+      value = 32'h0000_0100 + 32'(n);
+      timed_access(kind == 0, THRESHOLD, value, edges, rdata);
+      if (kind == 1 && rdata != 32'h0000_0100 + 32'(n - 1))
+        fail($sformatf("THRESHOLD reads %08h", rdata));
+      if (edges > edges_max[kind])
+        edges_max[kind] = edges;
+      if (edges < edges_min[kind])
+        edges_min[kind] = edges;
+    end
+    $display("reg_ack %0d to %0d edges after a write request, %0d to %0d after a read",
+             edges_min[0], edges_max[0], edges_min[1], edges_max[1]);
+
+    // core reset at every point of an access
+    // An access is known to be performed before the reset when reg_ack rose first, or when the reset
+    // took effect after the edge before the latest one that reg_ack rises on undisturbed: the
+    // acknowledge level has then already left the core. Other accesses may go either way.
+    performed_count = 0;
+    before_ack_count = 0;
+    trials = 4 * ((edges_max[0] > edges_max[1] ? edges_max[0] : edges_max[1]) + 3) * 20 / 3;
+    for (int n = 0; n < trials; n++) begin
+      kind = n % 2;
+      hold = (n / 2) % 2 == 1;
+      offset = 1.1 + 3.7 * real'(n / 4);
+      value = 32'h0000_0200 + 32'(n);
+      if (kind == 1)
+        reg_write(THRESHOLD, 32'h0000_0321);
+      @(negedge reg_clk);
+      reg_claim();
+      raise_time = $realtime;
+      ack_rise_time = 1.0e30;
+      fork
+        begin
+          reg_raise(kind == 0, THRESHOLD, value);
+          reg_wait_ack(rdata);
+          if (hold)
+            repeat (30) @(negedge reg_clk);
+          reg_drop();
+        end
+        begin
+          #(offset);
+          phase = $realtime - clk_period / 2.0;
+          phase = phase - clk_period * $floor(phase / clk_period);
+          if (phase < 0.05 || phase > clk_period - 0.05)
+            #(0.1);
+          fall_time = $realtime;
+          rst_n = 1'b0;
+          repeat (20) @(negedge clk);
+          rst_n = 1'b1;
+          rise_time = $realtime;
+          wait_core_reset_end(rise_time);
+        end
+      join
+      reg_busy = 1'b0;
+      if (core_effect_time < fall_time)
+        fatal("the core reset did not take effect");
+      performed = ack_rise_time < core_effect_time ||
+                  core_effect_time > raise_time + REG_PERIOD / 2.0 + REG_PERIOD * real'(edges_max[kind] - 2);
+      if (performed)
+        performed_count++;
+      if (performed && ack_rise_time > core_effect_time)
+        before_ack_count++;
+      if (kind == 0) begin
+        reg_read(THRESHOLD, rdata);
+        if (performed && rdata != THRESHOLD_RESET)
+          fail($sformatf("a write performed before a core reset %0.1f ns after its request was repeated after it", offset));
+        if (rdata != THRESHOLD_RESET && rdata != value)
+          fail($sformatf("THRESHOLD reads %08h after a write cut by a core reset", rdata));
+      end else begin
+        if (performed && rdata != 32'h0000_0321)
+          fail($sformatf("a read performed before a core reset %0.1f ns after its request returned %08h, expected 00000321",
+                         offset, rdata));
+        if (rdata != 32'h0000_0321 && rdata != THRESHOLD_RESET)
+          fail($sformatf("a read cut by a core reset returned %08h", rdata));
+        reg_expect(THRESHOLD, THRESHOLD_RESET, "THRESHOLD after a core reset");
+      end
+    end
+    $display("%0d accesses with a core reset: %0d performed before it, %0d of them before reg_ack",
+             trials, performed_count, before_ack_count);
+    if (before_ack_count < 2)
+      fail("too few accesses were hit by a core reset between their execution and reg_ack");
+
+    // core reset while an access waits for the core
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b1, THRESHOLD, 32'h0000_0777);
+    repeat (12) @(negedge reg_clk);
+    if (reg_ack)
+      fail("reg_ack during a core reset for an access that waits for the core");
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+    reg_expect(THRESHOLD, 32'h0000_0777, "access that waited for the end of a core reset");
+    reg_expect(CONTROL, CONTROL_RESET, "CONTROL after a core reset");
+
+    // short register reset while reg_ack is 1 and reg_req held, then access B
+    for (int d = 0; d < 3; d++) begin
+      reg_write(THRESHOLD, 32'h0000_0123 + 32'(d));
+      reg_write(FLOOR, 32'h0000_ABC0 + 32'(d));
+      @(negedge reg_clk);
+      reg_claim();
+      reg_raise(1'b0, THRESHOLD, $urandom);
+      reg_wait_ack(rdata);
+      if (rdata != 32'h0000_0123 + 32'(d))
+        fail($sformatf("access A read %08h", rdata));
+      repeat (d) @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      repeat (3) @(negedge reg_clk);
+      if (reg_ack || reg_rdata != 32'd0)
+        fail("reg_ack and reg_rdata were not cleared by a one-cycle register reset");
+      repeat (8) @(negedge reg_clk);
+      reg_drop_now();
+      @(negedge reg_clk);
+      reg_raise(1'b0, FLOOR, $urandom);
+      reg_wait_ack(rdata);
+      reg_drop();
+      reg_busy = 1'b0;
+      if (rdata != 32'h0000_ABC0 + 32'(d))
+        fail($sformatf("access B after a short register reset read %08h, expected %08h", rdata, 32'h0000_ABC0 + 32'(d)));
+    end
+
+    // the same with a counter write as access A, so that a repeat shows
+    reg_write(TAG_RANGE_COUNT, $urandom);
+    inject(3);
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b1, TAG_RANGE_COUNT, $urandom);
+    reg_wait_ack(rdata);
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    inject(2);
+    @(negedge reg_clk);
+    reg_drop_now();
+    @(negedge reg_clk);
+    reg_raise(1'b0, TAG_RANGE_COUNT, $urandom);
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+    if (rdata != 32'd2)
+      fail($sformatf("TAG_RANGE_COUNT reads %0d after a short register reset, expected 2", rdata));
+
+    // short register reset before reg_ack, then access B
+    reg_write(FLOOR, 32'h0000_4321);
+    @(negedge reg_clk);
+    reg_claim();
+    reg_raise(1'b0, THRESHOLD, $urandom);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (8) @(negedge reg_clk);
+    reg_drop_now();
+    @(negedge reg_clk);
+    reg_raise(1'b0, FLOOR, $urandom);
+    reg_wait_ack(rdata);
+    reg_drop();
+    reg_busy = 1'b0;
+    if (rdata != 32'h0000_4321)
+      fail($sformatf("access B after a register reset that cut off a read returned %08h", rdata));
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    logic [31:0] rdata;
+    logic [31:0] patterns [0:4];
+    int          lengths [0:9];
+    bit          mapped [0:255];
+    longint      stalls_start;
+    longint      accepted_start;
+    int          tags [];
+
+    check_config();
+
+    // reset values
+    shadow_reset();
+    expect_core_reset_values("reset value");
+
+    // unmapped addresses
+    for (int a = 0; a < 256; a++)
+      mapped[a] = (a <= 8'h0A) || (a >= 8'h10 && a <= 8'h18);
+    for (int a = 0; a < 256; a++)
+      if (!mapped[a])
+        reg_expect(8'(a), 32'd0, "unmapped address");
+    for (int a = 0; a < 256; a++)
+      if (!mapped[a])
+        reg_write(8'(a), 32'hFFFF_FFFF);
+    for (int a = 0; a < 256; a++)
+      if (!mapped[a])
+        reg_expect(8'(a), 32'd0, "unmapped address after a write");
+    expect_core_reset_values("after writes to unmapped addresses");
+
+    // read-write bits
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hA5A5_A5A5;
+    patterns[3] = 32'h5A5A_5A5A;
+    patterns[4] = 32'h0F0F_F0F0;
+    for (int p = 0; p < 5; p++) begin
+      reg_write(CONTROL, patterns[p] & 32'hFFFF_FFFE);
+      reg_write(THRESHOLD, patterns[p]);
+      reg_write(FLOOR, patterns[p]);
+      reg_expect(CONTROL, patterns[p] & 32'h0000_00FE, "CONTROL read-write bits");
+      reg_expect(THRESHOLD, patterns[p] & 32'h0000_FFFF, "THRESHOLD read-write bits");
+      reg_expect(FLOOR, patterns[p] & 32'h00FF_FFFF, "FLOOR read-write bits");
+    end
+    reg_write(CONTROL, CONTROL_RESET);
+    reg_write(THRESHOLD, THRESHOLD_RESET);
+    reg_write(FLOOR, FLOOR_RESET);
+
+    // window clipping
+    lengths[0] = 0;
+    lengths[1] = 1;
+    lengths[2] = window_min - 1;
+    lengths[3] = window_min;
+    lengths[4] = window_min + 1;
+    lengths[5] = 1000;
+    lengths[6] = 4095;
+    lengths[7] = 4096;
+    lengths[8] = 4097;
+    lengths[9] = 8191;
+    for (int n = 0; n < 10; n++) begin
+      reg_write(WINDOW, 32'(lengths[n]));
+      reg_expect(WINDOW, window_clip(32'(lengths[n])), $sformatf("WINDOW written with %0d", lengths[n]));
+    end
+    reg_write(WINDOW, 32'(window_min));
+
+    // read-only registers
+    for (int a = 9; a <= 24; a++) begin
+      if (a > 10 && a < 16)
+        continue;
+      reg_write(8'(a), 32'hFFFF_FFFF);
+    end
+    expect_core_reset_values("after writes to read-only registers");
+
+    // tag counters and clear-on-read flags, with chn_ready probed within every cycle
+    stalls_start = stall_cycles;
+    accepted_start = vectors_accepted;
+    tags = new[41];
+    for (int n = 0; n < 41; n++)
+      tags[n] = (n + 7) % 24;
+    feed_tags(tags, 1'b1);
+    if (vectors_accepted - accepted_start != 41)
+      fail($sformatf("%0d of 41 vectors offered back to back were accepted", vectors_accepted - accepted_start));
+    if (stall_cycles == stalls_start)
+      fail("vectors offered every cycle never saw chn_ready fall");
+    reg_expect(TAG_SEQUENCE_COUNT, 32'd0, "sequence errors for tags in order from the first after reset");
+    reg_expect(TAG_RANGE_COUNT, 32'd0, "range errors for tags in range");
+    reg_expect(STATUS, 32'd0, "STATUS after tags in order");
+
+    tags = new[30];
+    for (int n = 0; n < 30; n++)
+      tags[n] = 24 + n % 8;
+    feed_tags(tags, 1'b1);
+    reg_expect(TAG_RANGE_COUNT, 32'd30, "range errors for 30 vectors offered back to back");
+    reg_expect(TAG_SEQUENCE_COUNT, 32'd0, "sequence errors for range errors");
+    reg_expect(STATUS, 32'h0000_0001, "STATUS after range errors");
+    reg_expect(STATUS, 32'd0, "STATUS read a second time");
+
+    tags = new[6];
+    tags[0] = 0;
+    tags[1] = 5;
+    tags[2] = 5;
+    tags[3] = 6;
+    tags[4] = 31;
+    tags[5] = 7;
+    feed_tags(tags, 1'b0);
+    reg_expect(TAG_SEQUENCE_COUNT, 32'd2, "sequence errors for tags 23 0 5 5 6 31 7");
+    reg_expect(TAG_RANGE_COUNT, 32'd31, "range errors");
+    reg_expect(STATUS, 32'h0000_0003, "STATUS after range and sequence errors");
+    reg_expect(STATUS, 32'd0, "STATUS read a second time");
+
+    // counters clear on any write
+    reg_write(TAG_RANGE_COUNT, 32'h0000_1234);
+    reg_expect(TAG_RANGE_COUNT, 32'd0, "TAG_RANGE_COUNT after a write");
+    reg_expect(TAG_SEQUENCE_COUNT, 32'd2, "TAG_SEQUENCE_COUNT after a write to TAG_RANGE_COUNT");
+    reg_write(TAG_SEQUENCE_COUNT, 32'hFFFF_FFFF);
+    reg_expect(TAG_SEQUENCE_COUNT, 32'd0, "TAG_SEQUENCE_COUNT after a write");
+    reg_write(DROP_COUNT, 32'h0000_00FF);
+    reg_expect(DROP_COUNT, 32'd0, "DROP_COUNT after a write");
+    reg_write(OVERRUN_COUNT, 32'h0000_FFFF);
+    reg_expect(OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after a write");
+    reg_expect(STATUS, 32'd0, "STATUS after counter writes");
+    $display("%0d stall cycles while vectors were offered back to back", stall_cycles - stalls_start);
+  endtask
+
+  // RUN SELECTION
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    start_bench();
+    case (test_name)
+      "workload":       run_plain_case("workload", 1'b1);
+      "core_reset":     run_core_reset();
+      "reg_reset":      run_reg_reset();
+      "reset_edges":    run_reset_edges();
+      "tag_errors":     run_plain_case("tag_errors", 1'b0);
+      "backpressure":   run_backpressure();
+      "saturation":     run_plain_case("saturation", 1'b0);
+      "zero_offdiag":   run_plain_case("zero_offdiag", 1'b0);
+      "single_carrier": run_plain_case("single_carrier", 1'b0);
+      "registers":      run_registers();
+      default:          fatal({"unknown run ", test_name});
+    endcase
+    repeat (20) @(negedge clk);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", errors);
+    $finish;
+  end
+
+endmodule
