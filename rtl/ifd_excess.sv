@@ -174,8 +174,6 @@ module ifd_excess (
   logic [27:0]        magnitude_b_q;
   logic [27:0]        best_magnitude_q;
   logic [2:0]         best_row_q;
-  logic [27:0]        magnitude_a;
-  logic [27:0]        magnitude_b;
 
   // Magnitude of a V element from its real and imaginary parts, each shifted right by 10
   function automatic logic [27:0] element_magnitude(input logic [47:0] element);
@@ -226,19 +224,17 @@ module ifd_excess (
   assign pair_first = squared_index_q[1:0] == 2'd0;
   assign row_a = {squared_index_q[1:0], 1'b0};
   assign row_b = {squared_index_q[1:0], 1'b1};
-  assign magnitude_a = magnitude_a_q;
-  assign magnitude_b = magnitude_b_q;
 
   always_comb begin
-    if (pair_first | (magnitude_a > best_magnitude_q)) begin
-      lead_magnitude = magnitude_a;
+    if (pair_first | (magnitude_a_q > best_magnitude_q)) begin
+      lead_magnitude = magnitude_a_q;
       lead_row = row_a;
     end else begin
       lead_magnitude = best_magnitude_q;
       lead_row = best_row_q;
     end
-    if (magnitude_b > lead_magnitude) begin
-      chosen_magnitude = magnitude_b;
+    if (magnitude_b_q > lead_magnitude) begin
+      chosen_magnitude = magnitude_b_q;
       chosen_row = row_b;
     end else begin
       chosen_magnitude = lead_magnitude;
