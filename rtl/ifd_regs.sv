@@ -119,12 +119,10 @@ module ifd_regs #(
       cross_ack <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      cross_ready <= 1'b0;
-    else
-      cross_ready <= 1'b1;
-  end
+  // Core ready level
+  // Taken from the reset synchronizer's output flop rather than a flop of its own, so that the
+  // register side sees a core reset one core cycle sooner.
+  assign cross_ready = ~rst;
 
   // Read data hold, no reset, sampled by the register side while the acknowledge level is high
   always_ff @(posedge clk) begin
