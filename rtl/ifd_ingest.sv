@@ -80,16 +80,18 @@ module ifd_ingest (
   end
 
   // VECTOR BUFFERS
-  logic [1:0]             buffer_full_q;
-  logic [1:0]             buffer_full_next;
-  logic                   write_pointer_q;
-  logic                   read_pointer_q;
-  logic                   read_pointer_next;
-  logic                   buffer_write;
-  logic [1:0]             buffer_load;
-  logic [1:0]             buffer_clk;
+  // A vector taken while the block is disabled passes the buffers like any
+  // other, so the source sees the same flow control, and is marked discarded.
+  logic [1:0] buffer_full_q;
+  logic [1:0] buffer_full_next;
+  logic       write_pointer_q;
+  logic       read_pointer_q;
+  logic       read_pointer_next;
+  logic       buffer_write;
+  logic [1:0] buffer_load;
+  logic [1:0] buffer_clk;
 
-  assign buffer_write = pin_valid_q & tag_in_range & enable;
+  assign buffer_write = pin_valid_q & tag_in_range;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     assign buffer_load[b] = buffer_write & (write_pointer_q == b[0]);
@@ -102,9 +104,11 @@ module ifd_ingest (
     );
 
     logic [BUFFER_BITS-1:0] data_q;
+    logic                   enabled_q;
 
     always_ff @(posedge buffer_clk[b]) begin
       data_q <= pin_data_q;
+      enabled_q <= enable;
     end
   end
 
@@ -167,12 +171,14 @@ module ifd_ingest (
 
   // LANE BUSES
   logic [BUFFER_BITS-1:0] active_vector;
+  logic                   active_enabled;
   logic [191:0]           lane_samples_next;
 
   assign active_vector = read_pointer_q ? g_buffer[1].data_q : g_buffer[0].data_q;
-  assign slot_valid = active;
+  assign active_enabled = read_pointer_q ? g_buffer[1].enabled_q : g_buffer[0].enabled_q;
+  assign slot_valid = active & active_enabled;
   assign slot_index = slot_q;
-  assign slot_channel = active ? active_vector[196:192] : 5'd0;
+  assign slot_channel = slot_valid ? active_vector[196:192] : 5'd0;
 
   always_comb begin
     lane_samples_next = '0;
