@@ -710,6 +710,41 @@ module ifd_tb;
       fatal($sformatf("DIAG_HEAD reads %08h, expected %08h", value, head));
   endtask
 
+  // Reads the window of a decomposition in progress twice around later decompositions: it must stay
+  // latched, be sorted, and name every column once.
+  task automatic check_diag_latch();
+    logic [31:0] head_first;
+    logic [31:0] head_later;
+    logic [31:0] ranks [0:7];
+    logic [31:0] rdata;
+    logic [7:0]  columns;
+    reg_read(DIAG_HEAD, head_first);
+    for (int r = 0; r < 8; r++)
+      reg_read(DIAG_RANK0 + 8'(r), ranks[r]);
+    repeat (3 * 8800 / rot_units) @(negedge clk);
+    reg_read(DIAG_HEAD, head_later);
+    if (!head_first[12] || head_later[4:0] == head_first[4:0])
+      fail($sformatf("DIAG_HEAD reads %08h and then %08h during the decompositions", head_first, head_later));
+    reg_read(DIAG_HEAD, head_first);
+    for (int r = 0; r < 8; r++)
+      reg_read(DIAG_RANK0 + 8'(r), ranks[r]);
+    repeat (2 * 8800 / rot_units) @(negedge clk);
+    columns = 8'd0;
+    for (int r = 0; r < 8; r++) begin
+      reg_read(DIAG_RANK0 + 8'(r), rdata);
+      if (rdata != ranks[r])
+        fail($sformatf("DIAG_RANK%0d changed from %08h to %08h without a read of DIAG_HEAD", r, ranks[r], rdata));
+      if (rdata[31:30] != 2'd0)
+        fail($sformatf("DIAG_RANK%0d reserved bits are set in %08h", r, rdata));
+      columns[rdata[29:27]] = 1'b1;
+      if (r > 0 && ($signed(ranks[r][23:0]) > $signed(ranks[r - 1][23:0]) ||
+                    (ranks[r][23:0] == ranks[r - 1][23:0] && ranks[r][29:27] < ranks[r - 1][29:27])))
+        fail($sformatf("DIAG_RANK%0d %08h is out of order after %08h", r, ranks[r], ranks[r - 1]));
+    end
+    if (columns != 8'hFF)
+      fail("the diagnostic window does not name each column once");
+  endtask
+
   task automatic check_diag();
     for (int r = 0; r < 8; r++)
       reg_expect(DIAG_RANK0 + 8'(r), case_dia[r + 1], $sformatf("diagnostic rank %0d", r));
@@ -781,6 +816,11 @@ module ifd_tb;
       feed_case(0, case_vectors * case_repeats);
     join_none
     #(1.0);
+    if (figures) begin
+      wait_feed_done();
+      repeat (6 * 8800 / rot_units) @(negedge clk);
+      check_diag_latch();
+    end
     finish_exact_case();
     check_counters(1'b1, case_cnt[2]);
     check_status(case_cnt[4]);
