@@ -248,7 +248,6 @@ module ifd_tb;
   logic [31:0] rdata_q;
   bit          req_cut;
   int          req_acks;
-  longint      reg_acks_total;
   real         ack_rise_time;
 
   always @(posedge reg_clk) begin
@@ -268,7 +267,6 @@ module ifd_tb;
       if (!reg_rst_n && reg_req)
         req_cut = 1'b1;
       if (rise) begin
-        reg_acks_total++;
         if (ack_rise_time > 1.0e29)
           ack_rise_time = edge_time;
         if (!reg_req)
@@ -589,7 +587,6 @@ module ifd_tb;
     rdata_q = 32'd0;
     req_cut = 1'b0;
     req_acks = 0;
-    reg_acks_total = 0;
     ack_rise_time = 1.0e30;
     reg_busy = 1'b0;
     feed_busy = 1'b0;
