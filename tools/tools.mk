@@ -2,7 +2,9 @@
 # file and names none of them.
 
 SYNTH_THREADS ?= 4
-ROT_UNITS ?= 4
+
+# Empty: the RTL's own default, which sign-off also reads
+ROT_UNITS ?=
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -13,9 +15,14 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) laypnr -exit
 
 # SYNTHESIS
-$(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl
+# The options file changes only with ROT_UNITS, so that a new value builds the netlist again
+$(BUILD)/synth.options: FORCE
+	@mkdir -p $(BUILD)
+	@echo 'ROT_UNITS=$(ROT_UNITS)' | cmp -s - $@ || echo 'ROT_UNITS=$(ROT_UNITS)' > $@
+
+$(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl $(BUILD)/synth.options
 	mkdir -p $(BUILD)
-	gatesyn tools/synth.tcl out=$(BUILD) rot_units=$(ROT_UNITS) threads=$(SYNTH_THREADS) sdc=$(FUNC_SDC) \
+	gatesyn tools/synth.tcl out=$(BUILD) $(if $(ROT_UNITS),rot_units=$(ROT_UNITS)) threads=$(SYNTH_THREADS) sdc=$(FUNC_SDC) \
 	    2>&1 | tee $(BUILD)/synth.log
 	test -s $@
 
@@ -35,7 +42,7 @@ EQUIV_DIR = $(BUILD)/equiv
 $(EQUIV_DIR)/pass: $(BUILD)/synth.v tools/equiv.yaml
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top ifd -G ROT_UNITS=$(ROT_UNITS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	gatesyn ref --top ifd $(if $(ROT_UNITS),-G ROT_UNITS=$(ROT_UNITS)) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(sort $(RTL))
 	cp $(BUILD)/synth.v $(EQUIV_DIR)/in/synth.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
@@ -44,6 +51,8 @@ $(EQUIV_DIR)/pass: $(BUILD)/synth.v tools/equiv.yaml
 	cd `realpath $(EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
+
+FORCE:
 
 comma := ,
 space := $(subst ,, )
