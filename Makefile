@@ -21,7 +21,7 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|scan flops|core flops|worst slack|tns)" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|scan flops|core flops|worst slack|tns|before timing|placed$$|Design area)" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 

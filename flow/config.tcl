@@ -8,6 +8,8 @@ set macro_halo 5.0
 set accumulator_x 100.0
 set accumulator_y 345.0
 set sandwich_gap 20.0
+# A lane channel carries the read and write buses of both its macros under Metal5 alone, so it is never
+# narrower than this, however few cells the lane has
 set lane_channel_least 120.0
 set snapshot_y 15.0
 set snapshot_channel 70.0
@@ -44,5 +46,6 @@ set lane_cells {lane}
 
 # PLACEMENT
 set place_density 0.68
+set setup_margin 0.1
 set sync_first_stage {meta_q}
 set region_utilization_max 0.85

@@ -6,18 +6,28 @@ read_stage 4_2_stitched
 # The scan enable reaches every flop and clock gate, so the fanout limit gives it a buffer tree
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+puts "before timing repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
 
-# LEGAL PLACEMENT
+# TIMING REPAIR
+# Setup is repaired here with a margin, since it reads worse at global routing than after the tree, and
+# repair there is slow. Hold waits for the tree.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
 # TIMING
 estimate_parasitics -placement
+puts "placed"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -group_path_count 10 -format end -digits 3
 report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
 
 write_stage 4_3_placed
 write_def $build/placed.def
