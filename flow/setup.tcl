@@ -4,6 +4,8 @@ set build $::env(BUILD_DIR)
 set corner slow_1p08V_125C
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
 # VIEWS
 # Sign-off reads the platform's views of the cells, and of a memory where the platform has one, so the layout
 # is made with the same
