@@ -1,6 +1,6 @@
 // Co-channel interference detector: top level.
 module ifd #(
-  parameter int ROT_UNITS = 4
+  parameter int ROT_UNITS = 1
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,
