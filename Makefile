@@ -21,12 +21,12 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|scan flops|core flops|worst slack|tns|before timing|placed$$|Design area)" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|scan flops|core flops|worst slack|tns|before timing|placed$$|Design area|region)" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-        flow/keepout.tcl flow/pins.tcl flow/pdn.tcl
+        flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
 	$(call layout_step,flow/floorplan.tcl,2_floorplan)
 
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl
