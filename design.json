@@ -55,7 +55,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_edges",
+      "+test=tag_errors",
+      "+test=backpressure",
+      "+test=saturation",
+      "+test=zero_offdiag",
+      "+test=single_carrier",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
