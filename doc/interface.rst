@@ -208,9 +208,17 @@ The register port is a four-phase handshake on ``reg_clk``.
 
 ``reg_rdata`` holds its value until the next acknowledge. The inputs are
 sampled only while the block captures an access, so they may change after
-``reg_ack`` rises. An access takes about 6 ``reg_clk`` and 4 ``clk``
-cycles. A new request is taken no earlier than the cycle after
-``reg_ack`` falls.
+``reg_ack`` rises. Only ``reg_wdata[23:0]`` is used, because no register
+has more than 24 writable bits. An access takes about 6 ``reg_clk`` and 4
+``clk`` cycles. A new request is taken no earlier than the cycle after
+``reg_ack`` falls. A controller that drops ``reg_req`` before ``reg_ack``
+rises gets no acknowledge for that access, which may or may not have been
+performed.
+
+The handshake needs ``clk`` to run at least twice as fast as ``reg_clk``
+(155 against 50 MHz in ``func``), because after a register reset a capture
+waits two further ``reg_clk`` cycles for an acknowledge level of the
+interrupted access to settle. The register port is not used in ``shift``.
 
 Each access is performed exactly once in the core domain, and its
 acknowledge is given exactly once, for that access.
@@ -271,8 +279,8 @@ Reserved bits read 0 unless marked read-write.
      - Nmin
      - [12:0] window length N in vectors; a write is clipped to the
        range [Nmin, 4096], with Nmin = 256 x 4 / ROT_UNITS rounded up (256,
-       342, 512 or 1,024 for 4 to 1 units), and reads back clipped; the
-       reset value is Nmin
+       342, 512 or 1,024 for 4 to 1 units), and reads back clipped; bits
+       above 12 of the write are ignored; the reset value is Nmin
    * - 0x02
      - THRESHOLD
      - rw

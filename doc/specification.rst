@@ -98,8 +98,9 @@ one domain must not make the other side repeat or lose an access:
      - loaded only at a capture
    * - served flag
      - register
-     - set at a capture, cleared in any cycle (in reset too) in which
-       ``reg_req`` is low; no capture while it is set
+     - set at a capture, and set by a register reset while ``reg_req`` is
+       high; cleared in any cycle (in reset too) in which ``reg_req`` is
+       low; no capture while it is set
    * - request-level synchronizer
      - core
      - two plain flops
@@ -141,7 +142,13 @@ ignored.
 - While ``CONTROL.enable`` is 0, vectors are accepted and discarded, and
   every channel's window count is held at zero, so the first vector of
   each channel after enable starts a new window. Tag checks and counters
-  run whether or not the block is enabled.
+  run whether or not the block is enabled, and ``chn_ready`` throttles
+  the same way.
+- A vector is accumulated only if enable is 1 both when it enters the
+  vector buffers and when its first slot starts. A vector that is accepted
+  in the last cycles before a disable is therefore dropped. The reference
+  model samples enable once per vector and differs from the block only
+  there.
 
 Covariance accumulator
 ----------------------
@@ -522,8 +529,10 @@ because the diagnostic window shows them.
 
 Each flagged eigenvalue gives one report, in ascending rank order (format
 in :doc:`interface`). Reports enter a 16-entry FIFO that feeds the report
-link. When the FIFO is full the report is dropped, counted and flagged,
-and the Jacobi array never waits.
+link. When the FIFO holds 16 reports the next one is dropped, even if the
+oldest leaves in the same cycle (so ``rpt_ready`` stays out of the drop
+decision). A dropped report is counted and flagged, and the Jacobi array
+never waits.
 
 The reset value of F, FLOOR_DEFAULT = 22, is twice the worst rounding
 residue (11) that the model finds for noise-free rank-one matrices at
