@@ -220,8 +220,10 @@ The handshake needs ``clk`` to run at least twice as fast as ``reg_clk``
 waits two further ``reg_clk`` cycles for an acknowledge level of the
 interrupted access to settle. The register port is not used in ``shift``.
 
-Each access is performed exactly once in the core domain, and its
-acknowledge is given exactly once, for that access.
+Each access is performed at most once in the core domain, and
+acknowledged at most once, for that access only. Without a register reset
+and with ``reg_req`` held until ``reg_ack``, it is performed and
+acknowledged exactly once.
 
 .. list-table::
    :header-rows: 1
