@@ -26,7 +26,7 @@ define layout_step
 endef
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-        flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
+        flow/keepout.tcl flow/pins.tcl flow/pdn.tcl
 	$(call layout_step,flow/floorplan.tcl,2_floorplan)
 
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl

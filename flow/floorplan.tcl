@@ -104,7 +104,6 @@ set_routing_layers -signal $signal_layers
 
 source flow/macros.tcl
 source flow/keepout.tcl
-source flow/regions.tcl
 source flow/pins.tcl
 source flow/pdn.tcl
 

@@ -19,8 +19,6 @@ foreach inst [$block getInsts] {
         [$twin findITerm [[$iterm getMTerm] getName]] connect $net
     }
     [$twin findITerm SCE] connect $scan_enable
-    set group [$inst getGroup]
-    if {$group ne "NULL"} { $group addInst $twin }
     odb::dbInst_destroy $inst
     $twin rename $name
     incr swapped
