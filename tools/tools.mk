@@ -52,6 +52,12 @@ $(EQUIV_DIR)/pass: $(BUILD)/synth.v tools/equiv.yaml
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
+# RESET CHECK
+# Four-state run of the top from unknown flops and memories, outside sign-off
+.PHONY: xcheck
+xcheck:
+	tools/xcheck/xcheck.sh build/xcheck
+
 FORCE:
 
 comma := ,
