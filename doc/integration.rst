@@ -29,7 +29,7 @@ Port budgets
 
 The block is timed with these external delays, counted from the mean
 arrival of its own clock at the registers that face the port. The chip
-must meet them.
+must meet them. In ``shift`` the functional ports keep their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -54,10 +54,15 @@ must meet them.
      - 8 ns
      - 8 ns
      - ``sg13g2_buf_4``, 20 fF
-   * - scan ports
-     - both, 40 ns in ``shift``
-     -
-     -
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - a quarter of the period: 1.62 ns in ``func``, 10 ns in ``shift``
+     - the same
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - a quarter of the period: 5 ns in ``func``, 10 ns in ``shift``
+     - the same
      - ``sg13g2_buf_4``, 10 fF
 
 ``reg_clk`` is asynchronous to ``clk``. The only paths between them are the
