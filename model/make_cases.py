@@ -207,7 +207,23 @@ def tag_errors(rot_units):
     return Case("tag_errors", words, length // count, writes, None)
 
 
-CASES = [workload, saturation, zero_offdiag, single_carrier, tag_errors]
+# Seven carriers flag ranks 5 and 6 at K = 5, six flag rank 5 alone, and fewer flag none. The counts
+# reach 11 reports at channel 9 and 16 more at channel 20, where the bench stalls the report link.
+HIGH_K_CARRIERS = [7, 6, 4, 7, 7, 5, 6, 7, 3, 6, 7, 7, 6, 4, 7, 7, 6, 7, 5, 7, 7, 6, 4, 7]
+
+
+def high_k(rot_units):
+    rng = case_rng("high_k", rot_units)
+    length = ifd_model.nmin(rot_units)
+    count = distinct_count(length, 128)
+    per_channel = [carrier_channel(rng, count, HIGH_K_CARRIERS[ch], rng.uniform(6, 20), (25, 35), (13, 20))
+                   for ch in range(CHANNELS)]
+    writes = [(ifd_model.WINDOW, length), (ifd_model.THRESHOLD, 0x40), (ifd_model.CONTROL, control_word(5))]
+    expected = {ch for ch in range(CHANNELS) if HIGH_K_CARRIERS[ch] > 5}
+    return Case("high_k", interleave(per_channel), length // count, writes, expected)
+
+
+CASES = [workload, saturation, zero_offdiag, single_carrier, tag_errors, high_k]
 
 
 # FILES
@@ -259,6 +275,11 @@ def check(case, block):
                 problems.append(f"channel {ch} skipped {by_channel[ch].skipped} of {rotations} rotations")
     if case.name == "tag_errors" and not (block.range_count and block.sequence_count):
         problems.append("no tag errors")
+    if case.name == "high_k":
+        for ch, result in by_channel.items():
+            wanted = [rank for rank in (5, 6) if rank < HIGH_K_CARRIERS[ch]]
+            if result.flagged != wanted:
+                problems.append(f"channel {ch} flags ranks {result.flagged}, expected {wanted}")
     return problems
 
 
