@@ -142,6 +142,10 @@ module ifd_acc_lane (
     end
   end
 
+  // The respin's sticky overflow flag reads these registers in every cycle, so they must be 0 in any cycle
+  // whose slot writes no sum, also after the last write before a pause in traffic
+  overflow_with_write: assert property (@(posedge clk) disable iff (rst) (ovf_re_q | ovf_im_q) |-> valid_q[3]);
+
   // SATURATE
   assign write_re = ovf_re_q ? {sum_re_q[32], {31{~sum_re_q[32]}}} : sum_re_q[31:0];
   assign write_im = ovf_im_q ? {sum_im_q[32], {31{~sum_im_q[32]}}} : sum_im_q[31:0];
