@@ -64,7 +64,9 @@
       "+test=saturation",
       "+test=zero_offdiag",
       "+test=single_carrier",
-      "+test=registers"
+      "+test=registers",
+      "+test=overrun",
+      "+test=high_k"
     ]
   },
   "spec": "doc/specification.rst",

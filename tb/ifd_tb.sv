@@ -21,6 +21,7 @@ module ifd_tb;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0040;
   localparam logic [31:0] FLOOR_RESET     = 32'h0000_0016;
   localparam int          SWEEPS          = 4;
+  localparam int          CHANNELS        = 24;
 
   // BENCH LIMITS
   localparam real REG_PERIOD   = 20.0;
@@ -547,6 +548,22 @@ module ifd_tb;
       idle_link();
     end
     repeat (16) @(negedge clk);
+  endtask
+
+  // Sends one channel's vectors of the case again, in window order, all under its own tag.
+  task automatic feed_channel(input int channel, input int count);
+    logic [199:0] v;
+    bit           taken;
+    @(negedge clk);
+    for (int n = 0; n < count; n++) begin
+      v = case_vector(CHANNELS * n + channel);
+      if (int'(v[196:192]) != channel)
+        fatal($sformatf("case vector %0d has tag %0d, expected %0d", CHANNELS * n + channel, v[196:192], channel));
+      taken = 1'b0;
+      while (!taken)
+        offer(v, 1'b0, taken);
+    end
+    idle_link();
   endtask
 
   task automatic feed_tags(input int tags [], input bit probe);
@@ -1436,6 +1453,163 @@ module ifd_tb;
     $display("%0d stall cycles while vectors were offered back to back", stall_cycles - stalls_start);
   endtask
 
+  // RUN: OVERRUN
+  // After one full round of windows, channel 5's own vectors are sent again with tag 5, so its
+  // window closes a second time while its first snapshot still waits behind channels 0 to 4.
+  // That load cannot start before five decompositions of at least 12 + 112 x 44 = 4,940 cycles
+  // (24,700 with one unit), and the burst closes the window about 9 x 1,024 = 9,216 cycles after
+  // the round, which leaves a margin of three decompositions. The burst sums equal the first
+  // window's, so the model's reports of channel 5 still hold with window sequence 1. Channel 0,
+  // loaded about 200 cycles after the round, then closes again without an overrun and is
+  // decomposed a second time after channel 23.
+  localparam int OVERRUN_CHANNEL = 5;
+  localparam int REQUEUE_CHANNEL = 0;
+
+  task automatic run_overrun();
+    int          window;
+    int          expected_reports;
+    bit          seen_overrun;
+    bit          seen_requeue;
+    logic [31:0] head;
+    longint      limit;
+
+    start_case("workload");
+    window = int'(window_shadow);
+    if (case_vectors * case_repeats != CHANNELS * window)
+      fatal("the workload case does not send exactly one window of every channel");
+
+    // expected reports
+    expected_reports = case_reports;
+    seen_overrun = 1'b0;
+    seen_requeue = 1'b0;
+    for (int n = 0; n < case_reports; n++) begin
+      if (int'(case_rpt[n][4:0]) == OVERRUN_CHANNEL) begin
+        case_rpt[n][53:42] = 12'd1;
+        seen_overrun = 1'b1;
+      end
+      if (int'(case_rpt[n][4:0]) == REQUEUE_CHANNEL && expected_reports < RPT_MAX) begin
+        case_rpt[expected_reports] = case_rpt[n];
+        case_rpt[expected_reports][53:42] = 12'd1;
+        expected_reports++;
+        seen_requeue = 1'b1;
+      end
+    end
+    if (!seen_overrun || !seen_requeue)
+      fatal($sformatf("the workload case has no report of channel %0d or %0d", OVERRUN_CHANNEL, REQUEUE_CHANNEL));
+    case_reports = expected_reports;
+    rpt_mode = 1;
+    rpt_next = 0;
+
+    // one round, then the burst that overruns
+    feed_case(0, case_vectors * case_repeats);
+    feed_channel(OVERRUN_CHANNEL, window);
+    repeat (100) @(negedge clk);
+    reg_read(DIAG_HEAD, head);
+    $display("channel %0d closed again with DIAG_HEAD at %08h", OVERRUN_CHANNEL, head);
+    if (head[12] && int'(head[4:0]) >= OVERRUN_CHANNEL - 1)
+      fail($sformatf("channel %0d closed again only after channel %0d was decomposed, so its load may have started",
+                     OVERRUN_CHANNEL, head[4:0]));
+    reg_expect(OVERRUN_COUNT, 32'd1, "OVERRUN_COUNT after a window closed twice before its load");
+    reg_expect(STATUS, case_cnt[4] | 32'h0000_000A, "STATUS after the overrun");
+
+    // a loaded channel closes again and is queued
+    feed_channel(REQUEUE_CHANNEL, window);
+    limit = cycle + drain_cycles();
+    wait_reports(case_reports, limit);
+    wait_diag(32'h0001_1000 | 32'(REQUEUE_CHANNEL), 32'h0FFF_101F, limit);
+    repeat (300) @(negedge clk);
+    if (rpt_next != case_reports)
+      fail($sformatf("%0d reports arrived, %0d expected", rpt_next, case_reports));
+
+    reg_expect(TAG_RANGE_COUNT, case_cnt[0], "TAG_RANGE_COUNT");
+    reg_expect(TAG_SEQUENCE_COUNT, case_cnt[1] + 32'(2 * window), "sequence errors of two bursts");
+    reg_expect(DROP_COUNT, case_cnt[2], "DROP_COUNT");
+    reg_expect(OVERRUN_COUNT, 32'd1, "OVERRUN_COUNT after a loaded channel closed again");
+    check_status(case_cnt[4] | 32'h0000_0002);
+    reg_write(OVERRUN_COUNT, $urandom);
+    reg_expect(OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after a write");
+  endtask
+
+  // RUN: HIGH K
+  // K = 5, and rpt_ready is held at 0 twice at decomposition boundaries: while the first 11
+  // reports arrive, so that 10 pass the FIFO's store and move its pointers ten entries on, and
+  // while the next 16 fill the head and all 15 stored entries. The last columns of that
+  // decomposition then pass a full FIFO whose oldest stored report lies at entry 10, where the
+  // backpressure run fills it at entry 0.
+  localparam int STORE_SHIFT   = 10;
+  localparam int FIFO_ENTRIES  = 16;
+
+  // Channel whose reports end the list's first count reports, or -1 where a channel goes on.
+  function automatic int channel_ending(input int count);
+    if (count < 1 || count >= case_reports)
+      return -1;
+    if (case_rpt[count][4:0] == case_rpt[count - 1][4:0])
+      return -1;
+    return int'(case_rpt[count - 1][4:0]);
+  endfunction
+
+  task automatic wait_channel_done(input int channel, input longint limit);
+    logic [31:0] value;
+    reg_read(DIAG_HEAD, value);
+    while (!(value[12] && int'(value[4:0]) >= channel) && cycle < limit) begin
+      repeat (50) @(negedge clk);
+      reg_read(DIAG_HEAD, value);
+    end
+    if (!value[12] || int'(value[4:0]) != channel)
+      fatal($sformatf("DIAG_HEAD reads %08h, expected channel %0d as the last decomposed", value, channel));
+  endtask
+
+  task automatic run_high_k();
+    int          first_stop;
+    int          second_stop;
+    int          taken_start;
+    longint      limit;
+    logic [31:0] drops;
+
+    start_case("high_k");
+    if (control_shadow[3:1] < 3'd4)
+      fatal($sformatf("the high_k case sets K = %0d", control_shadow[3:1]));
+    first_stop = channel_ending(STORE_SHIFT + 1);
+    second_stop = channel_ending(STORE_SHIFT + 1 + FIFO_ENTRIES);
+    if (first_stop < 0 || second_stop < 0)
+      fatal("the high_k case has no decomposition boundary after 11 and 27 reports");
+    rpt_mode = 1;
+    rpt_next = 0;
+    rpt_ready = 1'b0;
+    fork
+      feed_case(0, case_vectors * case_repeats);
+    join_none
+    #(1.0);
+    wait_feed_done();
+    limit = cycle + drain_cycles();
+
+    // store pointers moved ten entries on
+    wait_channel_done(first_stop, limit);
+    if (rpt_taken != 0 || !rpt_valid)
+      fail($sformatf("%0d reports taken and rpt_valid %0d while rpt_ready was 0", rpt_taken, rpt_valid));
+    rpt_ready = 1'b1;
+    repeat (100) @(negedge clk);
+    rpt_ready = 1'b0;
+    if (rpt_taken != STORE_SHIFT + 1)
+      fail($sformatf("%0d reports drained after channel %0d, expected %0d", rpt_taken, first_stop, STORE_SHIFT + 1));
+
+    // FIFO filled from entry 10
+    wait_channel_done(second_stop, limit);
+    reg_read(DROP_COUNT, drops);
+    if (drops != 32'd0)
+      fail($sformatf("%0d reports dropped while the FIFO filled to %0d", drops, FIFO_ENTRIES));
+    taken_start = rpt_taken;
+    rpt_ready = 1'b1;
+    repeat (100) @(negedge clk);
+    if (rpt_taken - taken_start != FIFO_ENTRIES)
+      fail($sformatf("%0d reports drained after channel %0d, expected %0d", rpt_taken - taken_start, second_stop,
+                     FIFO_ENTRIES));
+
+    finish_exact_case();
+    check_counters(1'b1, case_cnt[2]);
+    check_status(case_cnt[4]);
+  endtask
+
   // RUN SELECTION
   string test_name;
 
@@ -1455,6 +1629,8 @@ module ifd_tb;
       "zero_offdiag":   run_plain_case("zero_offdiag", 1'b0);
       "single_carrier": run_plain_case("single_carrier", 1'b0);
       "registers":      run_registers();
+      "overrun":        run_overrun();
+      "high_k":         run_high_k();
       default:          fatal({"unknown run ", test_name});
     endcase
     repeat (20) @(negedge clk);
