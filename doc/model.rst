@@ -179,19 +179,19 @@ eigenvector has a clear largest component.
      - 230
      - 5.8e-11
 
-At 6 sweeps every case passes with every number of rotation units. The
-worst ratio is 0.362, 0.384, 0.384 and 0.371 for 1 to 4 units, and the
-worst kind is the strong flat carrier. A longer run with another seed and
-1,500 noise-free cases (``--seed 2 --rank-one 1500``) gave at most 0.430.
+At 4 sweeps every case passes with every number of rotation units. The
+worst ratio is 0.236, 0.218, 0.232 and 0.220 for 1 to 4 units
+(``python3 model/convergence.py``).
 
-The smallest passing sweep count is 4, but we keep SWEEPS = 6. At 4
-sweeps the ordering itself has not converged (only 165 of 230 cases reach
-2^-21 of the trace in double precision), and the pass rests on the width
-of the tolerance. Six sweeps meet the throughput limit at every unit
-count (see Cycles). Note that the fixed-point error grows slowly with
-each sweep past convergence, because the angle vectoring cannot produce a
-zero angle. Every converged rotation still turns by up to atan(2^-11),
-and its coefficients are rounded again.
+The smallest passing sweep count is 4, and the specification takes it:
+SWEEPS = 4. At 4 sweeps the ordering itself has not fully converged (165
+of 230 cases reach 2^-21 of the trace in double precision), but the
+eigenvalues meet the tolerance with a margin of four and a half, which is
+what the specification's rule asks. The fixed-point error grows slowly
+with each sweep past convergence, because the angle vectoring cannot
+produce a zero angle. Every converged rotation still turns by up to
+atan(2^-11), and its coefficients are rounded again, so more sweeps would
+not buy accuracy.
 
 Arithmetic width
 ~~~~~~~~~~~~~~~~
@@ -259,14 +259,12 @@ Noise floor minimum
 -------------------
 
 For the noise-free rank-one matrices every eigenvalue but the largest
-should be 0. At 6 sweeps the residue is -13 to 13 LSB over 1 to 4 units
-(-12 to 13 in the default run, 1,600 decompositions, and -13 to 12 in the
-longer run of 6,000). Values beyond 10 LSB are rare (7 of 10,500 residual
-eigenvalues in one run of 1,500 matrices at four units). We therefore set
+should be 0. At 4 sweeps the residue is -9 to 11 LSB over 1 to 4 units
+(1,600 decompositions in the default run). We therefore set
 
-    FLOOR_DEFAULT = 2 x 13 = 26 (0x1A)
+    FLOOR_DEFAULT = 2 x 11 = 22 (0x16)
 
-With M = 4.0 the smallest threshold is then 104, eight times the worst
+With M = 4.0 the smallest threshold is then 88, eight times the worst
 residue. The ``single_carrier`` case, with carriers 30 to 70 dB above the
 noise and the reset values of THRESHOLD and FLOOR, gives no report.
 
@@ -275,9 +273,11 @@ Cycles
 
 The turn rule never has to skip a pair for 1 to 4 units, because any
 ROT_UNITS consecutive pairs of the list share no index. Each turn is
-therefore the next ROT_UNITS pairs of the list, and every turn is full.
-The table uses channel_cycles = 12 + NTURNS x 44 + 120, where 120 is the
-budget for the tail (the last V writes, sort, beams and test).
+therefore the next ROT_UNITS pairs of the list, and every turn but the
+last is full. The table uses channel_cycles = 12 + NTURNS x 44 + 120,
+where 120 is the budget for the tail (the last V writes, sort, beams and
+test). The RTL's tail is 13 + 38 = 51 cycles, and the bench measured
+4,993 cycles with one unit.
 
 .. list-table::
    :header-rows: 1
@@ -288,28 +288,25 @@ budget for the tail (the last V writes, sort, beams and test).
      - channel_cycles x ROT_UNITS
      - limit
    * - 1
-     - 168
-     - 7,524
-     - 7,524
+     - 112
+     - 5,060
+     - 5,060
      - 8,800
    * - 2
-     - 84
-     - 3,828
-     - 7,656
-     - 8,800
-   * - 3
      - 56
      - 2,596
-     - 7,788
+     - 5,192
+     - 8,800
+   * - 3
+     - 38
+     - 1,804
+     - 5,412
      - 8,800
    * - 4
-     - 42
-     - 1,980
-     - 7,920
+     - 28
+     - 1,364
+     - 5,456
      - 8,800
-
-At four units this leaves 220 cycles of the 2,200 for a longer tail or
-for waits at the load.
 
 Choices of the model
 --------------------
