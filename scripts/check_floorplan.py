@@ -22,11 +22,14 @@ FLOP = re.compile(r"sg13g2_sdfrbp")
 
 class Result:
     def __init__(self):
+        self.passes = 0
         self.failures = 0
 
     def check(self, ok, text):
         print(("pass  " if ok else "FAIL  ") + text)
-        if not ok:
+        if ok:
+            self.passes += 1
+        else:
             self.failures += 1
 
 
@@ -499,7 +502,7 @@ def main():
     check_layers(result, layout, config)
     check_utilization(result, layout, config, start)
     check_scan(result, layout, directions, config)
-    print("%d failed" % result.failures)
+    print("%d passed, %d failed" % (result.passes, result.failures))
     return 1 if result.failures else 0
 
 
