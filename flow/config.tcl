@@ -40,6 +40,7 @@ set scan_twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+set sync_first_stage {meta_q}
 
 # REGIONS
 set lane_cells {lane}
@@ -47,5 +48,6 @@ set lane_cells {lane}
 # PLACEMENT
 set place_density 0.68
 set setup_margin 0.1
-set sync_first_stage {meta_q}
+
+# CHECKS
 set region_utilization_max 0.85
