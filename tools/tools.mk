@@ -58,6 +58,15 @@ $(EQUIV_DIR)/pass: $(BUILD)/synth.v tools/equiv.yaml
 xcheck:
 	tools/xcheck/xcheck.sh build/xcheck
 
+# SCAN SHIFT
+# Chains traced in the netlist of the stitched layout and a pattern shifted through each, outside sign-off.
+# SCAN_LAYOUT can name the placed DEF instead, once it is built.
+SCAN_LAYOUT ?= $(BUILD)/4_2_stitched.def
+
+.PHONY: scan-sim
+scan-sim: $(BUILD)/4_2_stitched.odb
+	tools/scan/scan_sim.sh $(SCAN_LAYOUT) build/scan
+
 FORCE:
 
 comma := ,
