@@ -52,7 +52,9 @@ check: $(BUILD)/placed.def
 early: $(BUILD)/placed.def
 	signoff run signoff/ifd.toml --early $(BUILD)/placed.def --out build/signoff-early
 
+CI_CHECKS ?= lock,design,bench
+
 signoff-ci:
-	signoff run signoff/ifd.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/ifd.toml --only $(CI_CHECKS) --out build/signoff-ci
 
 ci: signoff-ci place image check early equiv
