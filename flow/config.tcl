@@ -46,6 +46,7 @@ set sync_first_stage {meta_q}
 set lane_cells {lane}
 
 # PLACEMENT
+# A little above the starting utilization, so that each unit packs together and repair still finds room
 set place_density 0.68
 set setup_margin 0.1
 
