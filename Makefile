@@ -6,7 +6,7 @@ FLOW_COMMON := flow/setup.tcl flow/config.tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place image check early equiv signoff-ci ci sizes
+.PHONY: synth floorplan place image check early equiv signoff-ci ci sizes model-check
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -52,9 +52,16 @@ check: $(BUILD)/placed.def
 early: $(BUILD)/placed.def
 	signoff run signoff/ifd.toml --early $(BUILD)/placed.def --out build/signoff-early
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	signoff run signoff/ifd.toml --only $(CI_CHECKS) --out build/signoff-ci
 
-ci: signoff-ci place image check early equiv
+# MODEL
+model-check:
+	mkdir -p build
+	python3 -m pytest -q model/test_model.py
+	python3 model/convergence.py > build/convergence.txt
+	tail -12 build/convergence.txt
+
+ci: model-check signoff-ci xcheck place image check scan-sim early equiv

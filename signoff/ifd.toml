@@ -63,3 +63,26 @@ name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# REGISTER PORT CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_request*", "u_regs.cross_ack*", "u_core_reset_sync.rst*"]
+reason = "the handshake's request and acknowledge levels and the core's ready level, each a single level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_we*", "u_reg_port.cross_addr*", "u_reg_port.cross_wdata*", "u_regs.cross_rdata*"]
+reason = "held fields and read data, loaded only while the other side's level is low and read once the level has crossed"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has more than 24 writable bits, so the register port holds only reg_wdata[23:0]"
