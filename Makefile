@@ -6,7 +6,7 @@ FLOW_COMMON := flow/setup.tcl flow/config.tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place image check early equiv signoff-ci ci sizes model-check
+.PHONY: synth floorplan place image check early equiv signoff-ci ci sizes model-check doc-image
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -44,6 +44,12 @@ $(BUILD)/placed.def: $(BUILD)/4_2_stitched.odb flow/place.tcl
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1
 	test -s $@
+
+# The README's picture, committed with this rule as its generator
+doc-image: $(BUILD)/placed.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=doc/images/placed.png IMAGE_WIDTH=600 \
+	    openroad -exit -no_init flow/image.tcl > $(BUILD)/doc_image.log 2>&1
+	test -s doc/images/placed.png
 
 # CHECKS
 check: $(BUILD)/placed.def

@@ -10,4 +10,6 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
     }
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 1600 $::env(IMAGE_FILE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} { set width $::env(IMAGE_WIDTH) }
+save_image -width $width $::env(IMAGE_FILE)
