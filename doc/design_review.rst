@@ -8,7 +8,9 @@ specification, and the test or run that covers it. A second reading of the
 plan added the rows S1 to S4. The change of the rotation arithmetic in the
 specification (rows A1 onwards) had its own review.
 
-A row whose test does not exist yet, or does not pass yet, is marked open.
+A row whose test does not exist yet, or does not pass yet, is marked
+open. The bench runs named below pass in ``signoff run --only
+lock,design,bench`` on the RTL with ROT_UNITS = 1.
 
 First review
 ------------
@@ -31,7 +33,7 @@ First review
      - Each turn has a row pass and then a column pass, with a barrier
        between them (Jacobi array, Pair order and turns).
      - bench run ``workload`` against the bit-exact model;
-       ``model/convergence.py`` against double precision (open)
+       ``model/convergence.py`` against double precision
    * - R2
      - Four pairs a step on three units took two turns a step, so
        channel_cycles x 3 reached 10,836 to 12,936 against 8,800.
@@ -39,7 +41,7 @@ First review
      - One pair list across steps and sweeps, each turn taking up to
        ROT_UNITS pairs that share no index.
      - cycle table of ``model/convergence.py``; bench figures
-       ``channel_cycles`` and ``rotation_units`` (open)
+       ``channel_cycles`` (4,993) and ``rotation_units`` (1)
    * - R3
      - Three vectoring micro-rotations a cycle need 7.8 ns against 5.1 ns
        at the slow corner, and 6 sweeps at 50 cycles a turn came to 2,212
@@ -47,8 +49,9 @@ First review
      - high
      - Two phase micro-rotations a cycle, one double angle micro-rotation
        a cycle, rotations applied by multiplication, a 44-cycle turn.
-     - placed timing of the rotation unit (runs record); bench figure
-       ``channel_cycles`` against the goal (open)
+     - bench figure ``channel_cycles`` against the goal; placed timing
+       in ``runs/placement.rst`` (the rotation unit meets 6.45 ns after
+       repair); routed timing (open)
    * - R4
      - V's write-back of one rotation overlapped the next rotation's
        vectoring, which reloaded the magnitude, so a skipped rotation left
@@ -56,14 +59,15 @@ First review
      - high
      - ``rot_skip_q`` is decided once a rotation and carried with every
        issued element of that rotation, in both passes and for V.
-     - bench run ``zero_offdiag``; the respin's bench patch (open)
+     - bench run ``zero_offdiag``; the respin's bench patch (open, not
+       built yet)
    * - R5
      - All beams at magnitude 2,000 with a 4,096-vector window clip nearly
        every sum; the largest eigenvalue of the clipped matrix is 9.93
        times the clip level and wrapped with 3 bits of headroom.
      - high
      - Four bits of headroom and saturating rotation arithmetic.
-     - bench run ``saturation`` (open)
+     - bench run ``saturation``
    * - R6
      - At 4,096 vectors a beam above -12 dBFS rms saturates, and a -10 dBFS
        carrier gave false reports.
@@ -71,7 +75,7 @@ First review
      - The input range is stated for each window length; each snapshot
        carries a saturated bit; the overflow registers ignore the product
        written alone at a window's first vector.
-     - bench run ``saturation`` (open)
+     - bench run ``saturation``
    * - R7
      - A register reset cleared the held address and data while the core
        sampled them; a stale acknowledge returned old read data; a core
@@ -80,14 +84,14 @@ First review
      - Holding registers without reset, loaded only at a capture; the
        capture waits for the acknowledge level to fall; each reset clears
        only its own side (with the corrections of S2 and S3).
-     - bench runs ``core_reset``, ``reg_reset`` and ``reset_edges`` (open)
+     - bench runs ``core_reset``, ``reg_reset`` and ``reset_edges``
    * - R8
      - One strong carrier, K = 1: the floor clamped to 1 LSB and rounding
        residue of 4 LSB was reported in every window.
      - medium
      - floor = max(smallest eigenvalue, F), F programmable with a default
        from the model's worst rounding residue.
-     - bench run ``single_carrier`` (open)
+     - bench run ``single_carrier``
    * - R9
      - About 560 snapshot nets had 166 vertical tracks in a 37 um gap.
      - high
@@ -98,14 +102,16 @@ First review
      - The Jacobi region held 66% of the cells in 51% of the free area.
      - high
      - Each region sized from its own estimate at 62%.
-     - region utilization from ``scripts/check_floorplan.py`` (open)
+     - region utilization from ``scripts/check_floorplan.py``, in
+       ``runs/placement.rst`` (Jacobi array 67.0%, lane channels 67.6 to
+       73.0%)
    * - R11
      - The monitor keep-out sat 20 to 25 um from the centre of the matrix
        store.
      - medium
      - The store is centred about 350 um south of the keep-out.
      - keep-out check of ``scripts/check_floorplan.py`` and the placed
-       picture (open)
+       picture
 
 Second reading
 --------------
@@ -136,14 +142,14 @@ Second reading
      - A core reset keeps the acknowledge level while the request level
        is high; a core-ready level crosses to the register domain, which
        gives no acknowledge while the core is in reset.
-     - bench run ``reset_edges`` (open)
+     - bench run ``reset_edges``
    * - S3
      - A short register reset during ``reg_ack`` made the block capture
        the same access again and hand its acknowledge to the next one.
      - high
      - A served flag without reset, set at a capture and cleared only
        while ``reg_req`` is low; no capture while it is set.
-     - bench runs ``reg_reset`` and ``reset_edges`` (open)
+     - bench runs ``reg_reset`` and ``reset_edges``
    * - S4
      - An overflow on the last write before a pause left ``ovf_re_q`` at 1
        behind a stopped lane clock, so the respin's sticky flag would set
@@ -151,8 +157,9 @@ Second reading
      - medium
      - ``ovf_*_q`` load 0 in every cycle whose slot writes no sum, and the
        lane clock runs two cycles past the last write.
-     - assertion in ``ifd_acc_lane``, exercised by the bench run
-       ``saturation`` (open)
+     - assertion ``overflow_with_write`` in ``ifd_acc_lane``, exercised by
+       the bench run ``saturation`` (seen to fail when an overflow register
+       was made sticky)
 
 Review of the rotation change
 -----------------------------
@@ -178,7 +185,7 @@ way before the RTL was trusted.
      - high
      - Each issued element carries the skip flag sampled at issue to its
        write-back.
-     - bench run ``zero_offdiag`` with dead beams (open)
+     - bench run ``zero_offdiag``, whose channels include dead beams
    * - A2
      - One unit's twelve 24x20 products synthesized to 27,206 cells at
        6.45 ns, so four units need about 200,000 cells in all, past what
@@ -189,7 +196,7 @@ way before the RTL was trusted.
        micro-rotation pipelines is about 60 cycles, and channel_cycles x
        ROT_UNITS is about 168 turns' worth at any unit count, so it misses
        8,800 for every ROT_UNITS.
-     - run record of the first synthesis (open)
+     - ``runs/first_synthesis.rst`` (ROT_UNITS = 1, 125,930 cells)
    * - A3
      - A 4,096-vector window with one carrier of amplitude 421: the largest
        eigenvalue was 119.5 below the reference at 6 sweeps (tolerance
@@ -198,13 +205,13 @@ way before the RTL was trusted.
      - medium
      - Rounded shifts in both generators and 22-bit coefficients (error
        -1.5 at 6 sweeps in the same case).
-     - ``model/convergence.py`` (open)
+     - ``model/convergence.py`` (worst 0.22 of the tolerance at 4 sweeps)
    * - A4
      - ROT_UNITS = 3 and WINDOW left at 256 after reset: 24 decompositions
        of at least 2,519 cycles overran channels 22 and 23 every window.
      - medium
      - WINDOW resets to the minimum for the unit count.
-     - bench run ``registers`` (open)
+     - bench run ``registers``
    * - A5
      - The two-step phase vectoring, the double angle step and the
        one-stage products had 0.04, 0.02 and 0.008 ns of estimated slack
@@ -212,7 +219,9 @@ way before the RTL was trusted.
      - medium
      - Timed from placement first; the products split into two stages if
        placement misses (turn of 46 cycles).
-     - placed timing in the runs record (open)
+     - ``runs/placement.rst`` (the products and vectoring stages meet
+       after placement; the worst paths are SRAM reads); routed timing
+       (open)
    * - A6
      - A core reset of two cycles or more after the core performed an access
        reset the request synchronizer, cleared the kept acknowledge and
@@ -221,18 +230,19 @@ way before the RTL was trusted.
      - low
      - The specification lists the reset-free flops and their rules, and
        the power-up order of the two resets.
-     - bench runs ``reset_edges`` and ``reg_reset`` (open)
+     - bench runs ``reset_edges`` and ``reg_reset``
    * - A7
      - A repeated tag closed channel 5's window 100 rounds early, during the
        decompositions, and its closing writes stalled a load that the
        static schedule did not wait for.
      - low
      - The first turn starts after the last load write.
-     - bench run ``tag_errors`` (open)
+     - bench runs ``tag_errors`` and ``overrun``
    * - A8
      - The FLOOR reset value was given nowhere, and the respin's threshold
        did not allow for the CORDIC gain in ``rot_mag_q``.
      - low
      - The model gives FLOOR_DEFAULT; the respin threshold is stated in A
        units.
-     - ``doc/model.rst``; the respin's bench patch (open)
+     - ``doc/model.rst`` (22); the respin's bench patch (open, not built
+       yet)
