@@ -566,6 +566,76 @@ turn about 60. Because channel_cycles x ROT_UNITS is close to the total
 number of rotations (168 at 6 sweeps) times the turn length whatever the
 unit count, such a turn would have missed 8,800 at every ROT_UNITS.
 
+Floorplan
+---------
+
+The outline is square and is computed from the synthesized cell area, so
+that standard cells fill 62% of the core after macros, halos and the
+keep-out. With ROT_UNITS = 1 the cells (each flop counted at its scan
+flop's area) take 1,973,421 um2, which needs 3,182,937 um2 at 62%. Macros,
+their 5 um halos, the gaps between lane sandwiches and the monitor
+keep-out take 1,297,354 um2. The core is therefore about 4.48 mm2, and
+since its side (2,117 um) is larger than the 1,990 um that the macro
+column needs, it is made square: die 2,146.08 x 2,147.04 um (4.608 mm2),
+core 2,116.32 x 2,116.80 um. ``flow/floorplan.tcl`` does this computation,
+and ``flow/config.tcl`` holds its settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - west corridor
+     - x 15 to 100 um, beside the accumulator column
+     - ingest; ``chn_*`` pins in beam order along the middle of the west
+       edge, ``clk`` and ``rst_n`` at its centre
+   * - accumulator column
+     - x 100 to 803 um, from y 345 um up
+     - four sandwiches, each an imaginary macro (mirrored), a lane channel
+       and a real macro, 20 um apart; the channels are at least 120 um
+       high because each carries both macros' buses
+   * - snapshot band
+     - y 15 to 325 um, two pairs of macros at x 100 and 1,114 um
+     - lower macros mirrored, upper macros upright, a 70 um channel
+       between them with the loader's capture flops
+   * - loader gap and lane-write strip
+     - x 884 to 1,114 um in the band; x 803 to 903 um beside the column
+     - the loader's reads up to the Jacobi array; the lanes' snapshot
+       writes
+   * - Jacobi array
+     - the rest of the core east of the strip
+     - matrix store and rotation unit, south of the monitor keep-out
+   * - east strip
+     - 135 um wide along the east edge
+     - excess test and report FIFO in the lower half by the ``rpt_*``
+       pins; register port and registers in the upper half by the
+       ``reg_*`` pins
+   * - monitor keep-out
+     - 150 um square at (1,400, 1,350) um plus a 10 um halo
+     - nothing of the block on Metal1 to TopMetal1
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+straps over the memories (crossing their Metal4 supply pins) and TopMetal1
+vertical straps, which are the block's supply pins. TopMetal2 is the
+chip's.
+
+Clock structure
+---------------
+
+``clk`` enters at the middle of the west edge and is balanced over the
+whole block, with at most 8 loads on any net. Register groups sit behind
+``ifd_clock_gate`` cells: each lane, each row of A and of V, the rotation
+unit, the snapshot load entry, the excess test, the report FIFO and the
+register groups. The SRAMs' clock pins are taken from an earlier point of
+the tree than the registers, because their clock-to-output delay (5.25 to
+5.44 ns at the slow corner) leaves their read data about 1 ns to reach
+its capture flop. ``reg_clk`` enters at the east edge and clocks only the
+register port and its synchronizers. In ``shift`` both clocks run at
+40 ns, every clock gate is open through its test enable, and the 16 scan
+chains shift: 15 chains of 924 or 925 flops on ``clk`` and one of 76
+flops on ``reg_clk``.
+
 Spare cells and the respin
 --------------------------
 
