@@ -1454,78 +1454,122 @@ module ifd_tb;
   endtask
 
   // RUN: OVERRUN
-  // After one full round of windows, channel 5's own vectors are sent again with tag 5, so its
-  // window closes a second time while its first snapshot still waits behind channels 0 to 4.
-  // That load cannot start before five decompositions of at least 12 + 112 x 44 = 4,940 cycles
-  // (24,700 with one unit), and the burst closes the window about 9 x 1,024 = 9,216 cycles after
-  // the round, which leaves a margin of three decompositions. The burst sums equal the first
-  // window's, so the model's reports of channel 5 still hold with window sequence 1. Channel 0,
-  // loaded about 200 cycles after the round, then closes again without an overrun and is
-  // decomposed a second time after channel 23.
-  localparam int OVERRUN_CHANNEL = 5;
-  localparam int REQUEUE_CHANNEL = 0;
+  // Two rounds of windows, each followed by bursts that send one channel's own vectors again under
+  // its own tag, so that its window closes a second time while its first snapshot still waits in
+  // the load queue. The bursts go to queue positions 5, 11, 17 and 23, and the k-th burst of a
+  // round closes its window about k x 9 x 1,024 = 9,216 k cycles after the round, while the load at
+  // position p cannot start before p decompositions of at least 12 + 112 x 44 = 4,940 cycles with
+  // one unit. Each burst thus closes in less than 1/2.6 of the time its load needs. The second
+  // round starts at channel 3 and closes every window after its load, so it must count no overrun,
+  // and it puts other channels at the burst positions. Burst sums equal the first window's, so the
+  // model's reports hold, with the window sequence counting every close.
+  localparam int BURST_SPACING      = 6;   // queue positions 5, 11, 17 and 23
+  localparam int SECOND_ROUND_START = 3;
 
   task automatic run_overrun();
     int          window;
-    int          expected_reports;
-    bit          seen_overrun;
-    bit          seen_requeue;
+    int          shift [0:1];
+    int          closes [CHANNELS];
+    int          round_sequence [0:1][CHANNELS];
+    int          count;
+    int          channel;
+    int          position;
+    int          last_tag;
+    int          overruns;
+    int          sequence_errors;
+    int          errors_read;
+    logic [63:0] single [];
     logic [31:0] head;
     longint      limit;
 
     start_case("workload");
     window = int'(window_shadow);
-    if (case_vectors * case_repeats != CHANNELS * window)
-      fatal("the workload case does not send exactly one window of every channel");
-
-    // expected reports
-    expected_reports = case_reports;
-    seen_overrun = 1'b0;
-    seen_requeue = 1'b0;
+    if (case_vectors * case_repeats != CHANNELS * window || case_cnt[0] != 32'd0 || case_cnt[1] != 32'd0)
+      fatal("the workload case does not send exactly one window of every channel with clean tags");
+    if (2 * case_reports > RPT_MAX)
+      fatal("the workload case has too many reports for two rounds");
+    single = new[case_reports];
     for (int n = 0; n < case_reports; n++) begin
-      if (int'(case_rpt[n][4:0]) == OVERRUN_CHANNEL) begin
-        case_rpt[n][53:42] = 12'd1;
-        seen_overrun = 1'b1;
-      end
-      if (int'(case_rpt[n][4:0]) == REQUEUE_CHANNEL && expected_reports < RPT_MAX) begin
-        case_rpt[expected_reports] = case_rpt[n];
-        case_rpt[expected_reports][53:42] = 12'd1;
-        expected_reports++;
-        seen_requeue = 1'b1;
+      single[n] = case_rpt[n];
+      if (single[n][53:42] != 12'd0 || (n > 0 && single[n][4:0] < single[n - 1][4:0]))
+        fatal("the workload case's reports are not one window in channel order");
+    end
+
+    // expected reports, each round in its queue order
+    shift[0] = 0;
+    shift[1] = SECOND_ROUND_START;
+    for (int c = 0; c < CHANNELS; c++)
+      closes[c] = 0;
+    count = 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int p = 0; p < CHANNELS; p++) begin
+        channel = (p + shift[r]) % CHANNELS;
+        closes[channel] += p % BURST_SPACING == BURST_SPACING - 1 ? 2 : 1;
+        round_sequence[r][channel] = closes[channel] - 1;
+        for (int n = 0; n < case_reports; n++) begin
+          if (int'(single[n][4:0]) == channel) begin
+            case_rpt[count] = single[n];
+            case_rpt[count][53:42] = 12'(closes[channel] - 1);
+            count++;
+          end
+        end
       end
     end
-    if (!seen_overrun || !seen_requeue)
-      fatal($sformatf("the workload case has no report of channel %0d or %0d", OVERRUN_CHANNEL, REQUEUE_CHANNEL));
-    case_reports = expected_reports;
+    case_reports = count;
     rpt_mode = 1;
     rpt_next = 0;
 
-    // one round, then the burst that overruns
-    feed_case(0, case_vectors * case_repeats);
-    feed_channel(OVERRUN_CHANNEL, window);
-    repeat (100) @(negedge clk);
-    reg_read(DIAG_HEAD, head);
-    $display("channel %0d closed again with DIAG_HEAD at %08h", OVERRUN_CHANNEL, head);
-    if (head[12] && int'(head[4:0]) >= OVERRUN_CHANNEL - 1)
-      fail($sformatf("channel %0d closed again only after channel %0d was decomposed, so its load may have started",
-                     OVERRUN_CHANNEL, head[4:0]));
-    reg_expect(OVERRUN_COUNT, 32'd1, "OVERRUN_COUNT after a window closed twice before its load");
-    reg_expect(STATUS, case_cnt[4] | 32'h0000_000A, "STATUS after the overrun");
+    last_tag = -1;
+    overruns = 0;
+    sequence_errors = 0;
+    errors_read = 0;
+    for (int r = 0; r < 2; r++) begin
+      // a round of windows, closed after every earlier load
+      feed_case(shift[r], case_vectors * case_repeats);
+      if (last_tag >= 0 && shift[r] != (last_tag + 1) % CHANNELS)
+        sequence_errors++;
+      last_tag = (shift[r] + CHANNELS - 1) % CHANNELS;
+      repeat (100) @(negedge clk);
+      reg_expect(OVERRUN_COUNT, 32'(overruns), $sformatf("OVERRUN_COUNT after round %0d closed", r));
+      reg_expect(STATUS, case_cnt[4] | (sequence_errors > errors_read ? 32'h0000_0002 : 32'h0000_0000),
+                 $sformatf("STATUS after round %0d closed", r));
+      errors_read = sequence_errors;
 
-    // a loaded channel closes again and is queued
-    feed_channel(REQUEUE_CHANNEL, window);
+      // bursts that close a waiting window again
+      for (int p = BURST_SPACING - 1; p < CHANNELS; p += BURST_SPACING) begin
+        channel = (p + shift[r]) % CHANNELS;
+        feed_channel(channel, window);
+        sequence_errors += window - 1 + int'(channel != (last_tag + 1) % CHANNELS);
+        last_tag = channel;
+        overruns++;
+        repeat (100) @(negedge clk);
+        reg_read(DIAG_HEAD, head);
+        $display("channel %0d closed again at queue position %0d, cycle %0d, DIAG_HEAD %08h", channel, p, cycle, head);
+        position = (int'(head[4:0]) + CHANNELS - shift[r]) % CHANNELS;
+        if (head[12] && int'(head[27:16]) == round_sequence[r][head[4:0]] && position >= p - 1)
+          fail($sformatf("channel %0d closed again after the decomposition at queue position %0d, so its load may have begun",
+                         channel, position));
+      end
+      reg_expect(OVERRUN_COUNT, 32'(overruns), $sformatf("OVERRUN_COUNT after the bursts of round %0d", r));
+      reg_expect(STATUS, case_cnt[4] | 32'h0000_000A, $sformatf("STATUS after the bursts of round %0d", r));
+      errors_read = sequence_errors;
+    end
+
+    // every decomposition of both rounds
+    channel = (CHANNELS - 1 + shift[1]) % CHANNELS;
     limit = cycle + drain_cycles();
     wait_reports(case_reports, limit);
-    wait_diag(32'h0001_1000 | 32'(REQUEUE_CHANNEL), 32'h0FFF_101F, limit);
+    wait_diag({4'd0, 12'(round_sequence[1][channel]), 3'd0, 1'b1, 7'd0, 5'(channel)}, 32'h0FFF_101F, limit);
     repeat (300) @(negedge clk);
     if (rpt_next != case_reports)
       fail($sformatf("%0d reports arrived, %0d expected", rpt_next, case_reports));
+    $display("%0d overruns, %0d sequence errors, %0d reports", overruns, sequence_errors, rpt_taken);
 
-    reg_expect(TAG_RANGE_COUNT, case_cnt[0], "TAG_RANGE_COUNT");
-    reg_expect(TAG_SEQUENCE_COUNT, case_cnt[1] + 32'(2 * window), "sequence errors of two bursts");
-    reg_expect(DROP_COUNT, case_cnt[2], "DROP_COUNT");
-    reg_expect(OVERRUN_COUNT, 32'd1, "OVERRUN_COUNT after a loaded channel closed again");
-    check_status(case_cnt[4] | 32'h0000_0002);
+    reg_expect(TAG_RANGE_COUNT, 32'd0, "TAG_RANGE_COUNT");
+    reg_expect(TAG_SEQUENCE_COUNT, 32'(sequence_errors), "TAG_SEQUENCE_COUNT after the bursts");
+    reg_expect(DROP_COUNT, 32'd0, "DROP_COUNT");
+    reg_expect(OVERRUN_COUNT, 32'(overruns), "OVERRUN_COUNT at the end of the run");
+    check_status(32'd0);
     reg_write(OVERRUN_COUNT, $urandom);
     reg_expect(OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after a write");
   endtask
