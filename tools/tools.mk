@@ -61,10 +61,12 @@ xcheck:
 # SCAN SHIFT
 # Chains traced in the netlist of the stitched layout and a pattern shifted through each, outside sign-off.
 # SCAN_LAYOUT can name the placed DEF instead, once it is built.
-SCAN_LAYOUT ?= $(BUILD)/4_2_stitched.def
+# STITCHED names the layout step that stitches the chains; the Makefile sets it.
+STITCHED ?= 4_2_stitched
+SCAN_LAYOUT ?= $(BUILD)/$(STITCHED).def
 
 .PHONY: scan-sim
-scan-sim: $(BUILD)/4_2_stitched.odb
+scan-sim: $(BUILD)/$(STITCHED).odb
 	tools/scan/scan_sim.sh $(SCAN_LAYOUT) build/scan
 
 FORCE:
