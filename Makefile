@@ -3,10 +3,11 @@ RTL := $(wildcard rtl/*.sv)
 FUNC_SDC := constraints/ifd_func.sdc
 SHIFT_SDC := constraints/ifd_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/config.tcl
+STITCHED := 4_3_stitched
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place image check early equiv signoff-ci ci sizes model-check doc-image
+.PHONY: synth floorplan place image check spares early equiv signoff-ci ci sizes model-check doc-image stage-check
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -21,7 +22,7 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|scan flops|core flops|worst slack|tns|before timing|placed$$|Design area|region)" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region)" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 
@@ -35,11 +36,14 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl
 $(BUILD)/4_1_global.odb: $(BUILD)/3_scan.odb flow/place_global.tcl
 	$(call layout_step,flow/place_global.tcl,4_1_global)
 
-$(BUILD)/4_2_stitched.odb: $(BUILD)/4_1_global.odb flow/scan_stitch.tcl
-	$(call layout_step,flow/scan_stitch.tcl,4_2_stitched)
+$(BUILD)/4_2_spares.odb: $(BUILD)/4_1_global.odb flow/spares.tcl
+	$(call layout_step,flow/spares.tcl,4_2_spares)
 
-$(BUILD)/placed.def: $(BUILD)/4_2_stitched.odb flow/place.tcl
-	$(call layout_step,flow/place.tcl,4_3_placed)
+$(BUILD)/4_3_stitched.odb: $(BUILD)/4_2_spares.odb flow/scan_stitch.tcl
+	$(call layout_step,flow/scan_stitch.tcl,4_3_stitched)
+
+$(BUILD)/placed.def: $(BUILD)/4_3_stitched.odb flow/place.tcl
+	$(call layout_step,flow/place.tcl,4_4_placed)
 
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1
@@ -54,6 +58,9 @@ doc-image: $(BUILD)/placed.def flow/image.tcl
 # CHECKS
 check: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --config flow/config.tcl --start $(BUILD)/3_scan.def $(BUILD)/placed.def
+
+spares: $(BUILD)/placed.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(BUILD)/spares.csv $(BUILD)/placed.def
 
 early: $(BUILD)/placed.def
 	signoff run signoff/ifd.toml --early $(BUILD)/placed.def --out build/signoff-early
@@ -70,4 +77,8 @@ model-check:
 	python3 model/convergence.py > build/convergence.txt
 	tail -12 build/convergence.txt
 
-ci: model-check signoff-ci xcheck place image check scan-sim early equiv
+# A stage's negative slack fails unless signoff/pending lists it under the stage's key
+stage-check: $(BUILD)/placed.def
+	python3 scripts/check_stage.py $(BUILD)/4_3_placed.log placed_setup
+
+ci: model-check signoff-ci xcheck place image check stage-check scan-sim early equiv
