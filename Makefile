@@ -79,6 +79,6 @@ model-check:
 
 # A stage's negative slack fails unless signoff/pending lists it under the stage's key
 stage-check: $(BUILD)/placed.def
-	python3 scripts/check_stage.py $(BUILD)/4_3_placed.log placed_setup
+	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
 
-ci: model-check signoff-ci xcheck place image check stage-check scan-sim early equiv
+ci: model-check signoff-ci xcheck place image check spares stage-check scan-sim early equiv

@@ -42,6 +42,17 @@ set scan_twins {
 }
 set sync_first_stage {meta_q}
 
+# SPARE CELLS
+# The respin may use any spare within the reach of a cell. The grid pitch leaves room for a point that moves
+# off a macro, and the share is taken before the tree and repair add their cells.
+set spare_gates {sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_nor3_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_buf_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_pitch 140.0
+set spare_reach 150.0
+set spare_margin 30.0
+set spare_share 0.025
+set spare_footprint 24.0
+
 # REGIONS
 set lane_cells {lane}
 
@@ -52,3 +63,4 @@ set setup_margin 0.1
 
 # CHECKS
 set region_utilization_max 0.85
+set spare_share_least 0.02

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/config.tcl
-read_stage 4_2_stitched
+read_stage 4_3_stitched
 
 # DESIGN REPAIR
 # The scan enable reaches every flop and clock gate, so the fanout limit gives it a buffer tree
@@ -29,5 +29,5 @@ report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_stage 4_3_placed
+write_stage 4_4_placed
 write_def $build/placed.def

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/config.tcl
-read_stage 4_1_global
+read_stage 4_2_spares
 
 # SCAN STITCH
 # Sixteen chains by location: fifteen core chains, each over its own stripe of the die, and one chain for the
@@ -150,4 +150,4 @@ while {[llength $constant_drivers]} {
     odb::dbInst_destroy $inst
 }
 
-write_stage 4_2_stitched
+write_stage 4_3_stitched

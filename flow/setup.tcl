@@ -1,7 +1,6 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(BUILD_DIR)
-set corner slow_1p08V_125C
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
@@ -17,9 +16,14 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_lefs [lmap master $macro_masters { platform_view lef $master.lef }]
 
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-foreach master $macro_masters {
-    read_liberty [platform_view lib ${master}_$corner.lib]
+# Both corners that sign-off times. The memories have their fast view at -55 C.
+set corners {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C}
+define_corners {*}[lmap {name cells memories} $corners { set name }]
+foreach {name cells memories} $corners {
+    read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach master $macro_masters {
+        read_liberty -corner $name [platform_view lib ${master}_$memories.lib]
+    }
 }
 
 # Gating cells and latches stay where the RTL put them, and scan flops come from the swap alone
