@@ -1,0 +1,153 @@
+Verification
+============
+
+The RTL is checked against the specification by a self-checking top-level
+testbench, written from the specification and the interface by an author
+other than the RTL's, and by the bit-exact reference model, which makes
+the stimulus and the expected results. The sign-off command runs the
+bench, coverage and mutants. The project's own checks cover what the
+command does not: the reset behaviour in four states, the scan chains, the
+floorplan, the spare cells and each layout stage's slack.
+
+Testbench
+---------
+
+``tb/ifd_tb.sv`` instantiates ``ifd`` with its default parameters and picks
+its run by ``+test=NAME``. Every run has a watchdog and ends with
+``BENCH PASS`` only when every check passed. The case files in
+``tests/cases/`` give register writes, vectors and expected reports,
+diagnostic words and counters (``tests/cases/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - every report, the diagnostic window and the counters of a full
+       window of 24 channels, word for word; figures ``vector_cycles``,
+       ``channel_cycles`` and ``rotation_units``; the activity for power
+   * - ``core_reset``
+     - a core reset alone in mid-traffic with an access in flight; ports
+       quiet in reset; configuration back to reset values; an access in
+       the first cycle after the reset; traffic and reports after it
+   * - ``reg_reset``
+     - a register reset alone in mid-transfer and while ``reg_ack`` is 1;
+       configuration kept, no repeated access, reports flowing
+   * - ``reset_edges``
+     - a core reset just after the core performed an access (one
+       acknowledge, no repeat, none in reset); a short register reset
+       while ``reg_ack`` is 1 and ``reg_req`` is held
+   * - ``tag_errors``
+     - range and sequence errors, counters and flags, exact reports
+   * - ``backpressure``
+     - a full report FIFO: stable ``rpt_valid`` and ``rpt_data``, the
+       received reports in order, DROP_COUNT equal to the missing ones
+   * - ``saturation``
+     - a 4,096-vector window with saturated sums; saturated bits in the
+       reports and the window; the lanes' overflow assertion
+   * - ``zero_offdiag``
+     - dead and uncorrelated beams, so rotations are skipped
+   * - ``single_carrier``
+     - strong carriers alone: no report at the reset values of THRESHOLD
+       and FLOOR
+   * - ``registers``
+     - reset values, read-write and read-only bits, WINDOW clipping,
+       clear-on-read, unmapped addresses, ``chn_ready`` throttling
+   * - ``overrun``
+     - channels closed twice before their load by repeated tags:
+       OVERRUN_COUNT, STATUS[3], later reports exact
+   * - ``high_k``
+     - K = 5 with six and seven carriers, and the report FIFO filled at a
+       chosen entry without a drop
+
+With ROT_UNITS = 1 the twelve runs take 20.4 s of simulation in sign-off
+(``signoff run signoff/ifd.toml --only lock,design,bench``, commit
+aeab8e3). The workload gives ``vector_cycles`` 9 and ``channel_cycles``
+4,993 (4,999 measured at the ports from the spacing of two channels'
+reports). Each check of the bench was seen to fail once on a deliberately
+wrong expectation in a scratch copy.
+
+Coverage and mutants
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - line coverage
+     - 99.0% (1,039 of 1,049)
+     - ``--only coverage`` at commit 631e7e3 (ten runs)
+   * - branch coverage
+     - 98.1% (363 of 370)
+     - same
+   * - mutants, all modules
+     - 29 of 30 caught, 2 more proved equivalent
+     - ``--only mutants`` at commit aeab8e3
+   * - mutants, control logic
+     - 20 of 20 caught
+     - same
+
+The first mutant run left five survivors. Three were answered by the runs
+``overrun`` and ``high_k``: the load queue's waiting flags (overruns had
+never happened) and the third bit of K (no run used K of 4 or more). The
+report FIFO's entry enable, stuck on, turned out not to be equivalent: at
+a full FIFO the entry at the write pointer holds the oldest report, which
+an enable stuck on would overwrite, and ``high_k`` now fills the FIFO at
+that entry.
+
+The one survivor left, ``turn_offset <= 24`` in the rotation unit's angle
+generator with bit 2 stuck at 1, is equivalent. At offset 24 the
+coefficients load from the generators' next values, so the generator
+update at the end of offset 24 is never read. Only offsets 13 to 24 read
+those registers, and offset 12 of the next turn loads them again. The
+turn offset passes 24 only while the array runs, and it is held during
+the excess test and in reset, so the mutant changes no output. The
+sign-off command's proof did not settle it within its time, so it counts
+as a survivor.
+
+Known weak spots of the bench:
+
+- the load queue's waiting flags are set by a test for 8 of the 24
+  channels, and the full FIFO is tested at entries 0 and 10 only;
+- counter saturation at 0xFFFF, a STATUS flag set in the cycle of its
+  clearing read, and a count in the cycle of a clearing write are
+  checked in a unit bench of the register block, not at the top;
+- a repeat of an access after a core reset that clears the core's
+  acknowledge level before the register side has sampled it cannot be
+  told from the ports, because the reset clears every register the
+  access could change.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - four-state run from unknown flops: no control output unknown after
+       reset, ports quiet in reset
+     - ``make xcheck``
+     - pass; fails when the report FIFO's valid flag loses its reset
+   * - scan shift through every chain on the stitched netlist
+     - ``make scan-sim``
+     - pass, 16 chains; fails on a cut or skipped chain
+   * - floorplan, keep-out, pins, macro orientation, regions, chains
+     - ``make check``
+     - 104 items pass; fails on a flipped macro and a cell in the
+       keep-out
+   * - a stage's slack against ``signoff/pending``
+     - ``make stage-check``
+     - the placed -0.059 ns is listed; fails on an unlisted miss
+   * - model against double precision, and the model's own tests
+     - ``make model-check``
+     - pass at SWEEPS = 4 (worst 0.22 of the tolerance)
+   * - equivalence of the synthesized netlist and the RTL
+     - ``make equiv``
+     - equivalent, about 2 minutes
+
+The block is one flat level, so no timing across a hierarchy is needed.
