@@ -7,12 +7,13 @@ STITCHED := 4_3_stitched
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place image check spares early equiv signoff-ci ci sizes model-check doc-image stage-check
+.PHONY: synth floorplan place cts image check spares early equiv signoff-ci ci sizes model-check doc-image stage-check
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/placed.def
+cts: $(BUILD)/5_cts.odb
 image: $(BUILD)/placed.png
 equiv: $(EQUIV_DIR)/pass
 
@@ -22,7 +23,7 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region)" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources)|GRT-9011|ANT-000|DRT-9903|DRT-9910" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 
@@ -44,6 +45,9 @@ $(BUILD)/4_3_stitched.odb: $(BUILD)/4_2_spares.odb flow/scan_stitch.tcl
 
 $(BUILD)/placed.def: $(BUILD)/4_3_stitched.odb flow/place.tcl
 	$(call layout_step,flow/place.tcl,4_4_placed)
+
+$(BUILD)/5_cts.odb: $(BUILD)/placed.def flow/cts.tcl flow/clock_report.tcl
+	$(call layout_step,flow/cts.tcl,5_cts)
 
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1

@@ -28,10 +28,22 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_pitch 4.2
 
+# Global routes use every track, and setup is repaired on them with a margin for extraction
+set route_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_setup_margin 0.05
+set antenna_margin 10
+set routed_setup_margin 0.02
+set routed_hold_margin 0.03
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # POWER GRID
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 60.48
+
+# The chip's TopMetal2 straps cross the block horizontally, VDD and VSS in turn, each net every 200 um
+set chip_strap_pitch 200.0
+set chip_strap_offset 100.0
 
 # SCAN
 set scan_twins {
@@ -60,6 +72,16 @@ set lane_cells {lane}
 # A little above the starting utilization, so that each unit packs together and repair still finds room
 set place_density 0.68
 set setup_margin 0.1
+
+# CLOCK TREE
+# The memories' clock leads the registers', so that their reads of over 5.25 ns meet the capture flops
+set clock_fanout 8
+set clock_max_skew 0.1
+set macro_clock_lead 0.5
+set macro_tap_reach 450.0
+set macro_tap_buffer sg13g2_buf_8
+set macro_tap_inverter sg13g2_inv_8
+set hold_margin 0.1
 
 # CHECKS
 set region_utilization_max 0.85
