@@ -7,13 +7,15 @@ STITCHED := 4_3_stitched
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts image check spares early equiv signoff-ci ci sizes model-check doc-image stage-check
+.PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check doc-image stage-check
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/placed.def
 cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 image: $(BUILD)/placed.png
 equiv: $(EQUIV_DIR)/pass
 
@@ -49,6 +51,26 @@ $(BUILD)/placed.def: $(BUILD)/4_3_stitched.odb flow/place.tcl
 $(BUILD)/5_cts.odb: $(BUILD)/placed.def flow/cts.tcl flow/clock_report.tcl
 	$(call layout_step,flow/cts.tcl,5_cts)
 
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl
+	$(call layout_step,flow/groute.tcl,6_1_groute)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
+	$(call layout_step,flow/route.tcl,6_2_route)
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/route_eco.tcl
+	$(call layout_step,flow/route_eco.tcl,6_3_eco)
+
+$(BUILD)/final.def: $(BUILD)/6_3_eco.odb flow/finish.tcl flow/clock_report.tcl
+	$(call layout_step,flow/finish.tcl,6_4_final)
+
+# The cells' and memories' drawn layouts merged under the routed DEF
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ > $(BUILD)/gds.log 2>&1; status=$$?; tail -3 $(BUILD)/gds.log; exit $$status
+
+# Sign-off's supply sources, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+$(BUILD)/power_sources.toml: $(BUILD)/final.def flow/power_sources.tcl
+	$(call layout_step,flow/power_sources.tcl,power_sources)
+
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1
 	test -s $@
@@ -63,8 +85,17 @@ doc-image: $(BUILD)/placed.def flow/image.tcl
 check: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --config flow/config.tcl --start $(BUILD)/3_scan.def $(BUILD)/placed.def
 
-spares: $(BUILD)/placed.def
-	python3 scripts/check_spares.py --config flow/config.tcl --map $(BUILD)/spares.csv $(BUILD)/placed.def
+spares: $(BUILD)/final.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(BUILD)/spares.csv $(BUILD)/final.def
+
+# The routed layout fails on a router violation or negative hold slack, and on negative setup slack that
+# signoff/pending does not list
+route-check: $(BUILD)/final.def
+	python3 scripts/check_stage.py $(BUILD)/6_4_final.log routed_setup
+	@if [ -s $(BUILD)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(BUILD)/6_4_final_drc.rpt"; exit 1; fi
+	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
+	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' \
+	    $(BUILD)/6_4_final.log
 
 early: $(BUILD)/placed.def
 	signoff run signoff/ifd.toml --early $(BUILD)/placed.def --out build/signoff-early
@@ -85,4 +116,4 @@ model-check:
 stage-check: $(BUILD)/placed.def
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
 
-ci: model-check signoff-ci xcheck place image check spares stage-check scan-sim early equiv
+ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv

@@ -7,8 +7,14 @@ set keepout [list [expr {$left - $monitor_halo}] [expr {$bottom - $monitor_halo}
 lassign [lmap value $keepout { dbu $value }] x1 y1 x2 y2
 
 set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+
+# The grid generator cuts its TopMetal1 straps at the obstruction without leaving the layer's spacing to it,
+# so that layer's obstruction is one spacing wider than the keep-out
 foreach name $monitor_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2
+    set layer [[ord::get_db_tech] findLayer $name]
+    set margin [expr {$name eq "TopMetal1" ? [$layer getSpacing] : 0}]
+    odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+        [expr {$x2 + $margin}] [expr {$y2 + $margin}]
 }
 
 # Rows that cross the keep-out are split, so that no rail is drawn inside it

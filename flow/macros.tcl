@@ -63,3 +63,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set bottom [expr {$accumulator_y + $lane * ($sandwich + $sandwich_gap)}]
     odb::dbBlockage_create $block [dbu $accumulator_x] [dbu [expr {$bottom - $sandwich_gap}]] [dbu $column_right] [dbu $bottom]
 }
+
+# SNAPSHOT BAND CORNERS
+# Every net between the snapshot band and the rest of the core crosses the band's top edge beside the macro
+# rows, where the vertical tracks barely suffice. The corners beside the rows hold no cells, so that their
+# tracks serve the snapshot channels and the loader rather than logic from above.
+set band_top [dbu $accumulator_y]
+set core_box [$block getCoreArea]
+odb::dbBlockage_create $block [$core_box xMin] [$core_box yMin] [dbu $band_west_edge] $band_top
+odb::dbBlockage_create $block [dbu $band_east_edge] [$core_box yMin] [$core_box xMax] $band_top
