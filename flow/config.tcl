@@ -34,6 +34,7 @@ set route_setup_margin 0.05
 set antenna_margin 10
 set routed_setup_margin 0.02
 set routed_hold_margin 0.03
+set routed_capacitance_share 0.12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID

@@ -55,7 +55,7 @@ proc sta_pin {iterm} {
 }
 
 proc place_tap {name net parity output pins x y} {
-    set cell [odb::dbInst_create $::block [lindex $::tap_masters $parity] ${name}_clock_tap]
+    set cell [odb::dbInst_create $::block [lindex $::tap_masters $parity] ${name}_tap]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
@@ -90,8 +90,11 @@ puts "tree nets before any gate [llength $taps]"
 set tap_masters [list [[ord::get_db] findMaster $macro_tap_buffer] [[ord::get_db] findMaster $macro_tap_inverter]]
 set by_macro [dict create]
 foreach iterm $memory_pins { dict lappend by_macro [$iterm getInst] $iterm }
+# Taps and their nets are numbered, since a memory's name holds brackets that DEF and SPEF would read as a bus
+set index 0
 dict for {macro pins} $by_macro {
-    set name [string map {\\ ""} [$macro getName]]
+    set name memory_clock_$index
+    incr index
     lassign [pin_center [lindex $pins 0]] x y
 
     # Nets near the pins that arrive early enough for a tap cell and its wire, latest first
@@ -108,10 +111,10 @@ dict for {macro pins} $by_macro {
         if {$distance <= [dbu $macro_tap_reach]} { lappend near $tap }
     }
     set near [lrange [lsort -real -decreasing -index 2 $near] 0 7]
-    if {![llength $near]} { error "no tree net within $macro_tap_reach um of $name arrives early enough" }
+    if {![llength $near]} { error "no tree net within $macro_tap_reach um of [$macro getName] arrives early enough" }
 
     # Each is tried, and the tap stays on the one that brings the pins nearest the target
-    set output [odb::dbNet_create $block ${name}_clock]
+    set output [odb::dbNet_create $block $name]
     set best ""
     set best_error 1e9
     foreach entry $near {
@@ -130,7 +133,8 @@ dict for {macro pins} $by_macro {
     }
     lassign $best net parity
     set cell [place_tap $name $net $parity $output $pins $x $y]
-    puts [format "%s on %s through %s, %.3f ns" $name [$net getName] [[$cell getMaster] getName] $best_arrival]
+    puts [format "%s on %s through %s (%s), %.3f ns" [$macro getName] [$net getName] [[$cell getMaster] getName] \
+        [$cell getName] $best_arrival]
 }
 detailed_placement
 estimate_parasitics -placement

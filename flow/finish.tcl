@@ -18,7 +18,7 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners
 puts "final"
 report_clock_tree_summary
 report_worst_slack -max -digits 3

@@ -3,7 +3,9 @@ source flow/config.tcl
 read_stage 4_3_stitched
 
 # DESIGN REPAIR
-# The scan enable reaches every flop and clock gate, so the fanout limit gives it a buffer tree
+# Every switching port gets a buffer of its own, and the scan enable, which reaches every flop and clock gate,
+# gets a buffer tree from the fanout limit
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

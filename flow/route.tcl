@@ -11,7 +11,7 @@ check_antennas
 write_stage 6_2_route
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners
 puts "routed"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

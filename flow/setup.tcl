@@ -35,6 +35,33 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports {scan_en scan_mode}]
     source $::platform/setRC.tcl
+    kit_via_resistance
+}
+
+# PARASITICS
+# Sign-off takes the cuts' resistance from the technology LEF, ten times what the platform's estimates give
+# Via1 to Via4, and spreads the extracted capacitance by 12% up at the slow corner and down at the fast one.
+# The flow does the same, so that its routed slack is sign-off's.
+proc kit_via_resistance {} {
+    foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $via] setResistance $ohms
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/extracted.spef
+    set file [open $::build/extracted.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set file [open $::build/extracted_$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner $::build/extracted_$corner.spef
+    }
+    file delete $::build/extracted.spef
 }
 
 proc read_stage {name} {

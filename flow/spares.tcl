@@ -149,6 +149,7 @@ set clock [$block findNet clk]
 set scan_enable [$block findNet scan_en]
 set fanout_limit 8
 
+# A tie net never takes its cell's name, which a Verilog reader refuses
 proc tie_pins {cluster master port pins} {
     set made {}
     set nets {}
@@ -158,7 +159,7 @@ proc tie_pins {cluster master port pins} {
             set index [llength $made]
             set kind [string map {sg13g2_ ""} $master]
             set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $master] spare_${cluster}_${kind}_$index]
-            set net [odb::dbNet_create $::block spare_${cluster}_${kind}_$index]
+            set net [odb::dbNet_create $::block spare_${cluster}_${kind}_net_$index]
             [$tie findITerm $port] connect $net
             lappend made $tie
             lappend nets $net
@@ -232,7 +233,12 @@ global_connect
 puts "spare cells $spare_count in $cluster_index clusters"
 
 # LEGALIZATION
+# Once legal, the spares are held where they are, because the repairs that follow move cells along late paths
+# and would scatter a cluster
 detailed_placement
 check_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 write_stage 4_2_spares
