@@ -38,3 +38,93 @@ the clock tree the clocks are ideal. Area is the die.
      - not routed
      - 4.608
      - ``placement.rst``
+   * - spare cells, margin 20 um, share 2.2%
+     - bbbd8ff
+     - placement
+     - -0.029
+     - -0.044
+     - not timed
+     - not routed
+     - not routed
+     - 4.608
+     - ``spare_cells.rst``
+   * - plain clock tree (memories on the tree)
+     - trial on b89fa74's placement
+     - clock tree, before repair
+     - -1.173
+     - -6.9
+     - -0.510
+     - not routed
+     - not routed
+     - 4.608
+     - ``clock_tree.rst``
+   * - clock tree with memory taps
+     - a6cedfb
+     - clock tree
+     - +0.226
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 4.721
+     - ``clock_tree.rst``
+   * - routing, snapshot band corners open
+     - trial before a88b177
+     - routed
+     - -0.164
+     - -0.22
+     - +0.054
+     - 0
+     - 0
+     - 4.608
+     - ``routing.rst``
+   * - routing, corners open, routes off the tracks
+     - trial before a88b177
+     - routed
+     - +0.065
+     - 0
+     - +0.064
+     - 1 edge, off the tracks
+     - 0
+     - 4.608
+     - ``routing.rst``
+   * - routing, snapshot channels at 100 um
+     - trial before a88b177
+     - global route
+     - +0.094 (global routes)
+     - 0
+     - +0.100
+     - 0, tightest 125%
+     - not routed
+     - 4.608
+     - ``routing.rst``
+   * - routing, band corners empty
+     - a88b177
+     - GDS
+     - +0.064
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 4.721
+     - ``routing.rst``
+   * - Metal5 straps over the core
+     - trial on a88b177
+     - floorplan (PDN-0179)
+     -
+     -
+     -
+     -
+     -
+     - 4.721
+     - ``metal5_straps.rst``
+   * - routing with sign-off's parasitics, port buffers, held spares
+     - 86f2d44
+     - GDS; sign-off slack, electrical and clocks pass
+     - +0.034 (sign-off +0.041)
+     - 0
+     - +0.063 (sign-off +0.050)
+     - 0
+     - 0
+     - 4.721
+     - ``routing.rst``
