@@ -66,6 +66,12 @@ grew from 4.608 to 4.721 mm2.
      - +0.034 / +0.063
      - 0
 
+The first row's run shared its build folder with an earlier run that was
+still finishing, so its routed-repair figure (-0.164 ns) is not certain;
+its global-route and routed figures come from its own logs. The first
+three rows were timed with the flow's quick extraction, before the change
+below, and read about 0.4 ns better than sign-off would.
+
 Routes off the tracks met timing, but only by putting upper-layer wires
 between the tracks as a last resort (GRT-9013), and one gcell edge stayed
 short of a track. Two other tries did not help. A snapshot channel of
