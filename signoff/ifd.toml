@@ -835,3 +835,13 @@ reason = "scan flops and chains are inserted in the layout; the RTL ties scan_ou
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has more than 24 writable bits, so the register port holds only reg_wdata[23:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["chn_data[197]", "chn_data[198]", "chn_data[199]"]
+reason = "the vector format reserves these bits, and the specification says the block ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test mode has no function beyond scan_en in this block: the clock gates take their test enable from scan_en, and the resets are synchronous, so shift needs no reset bypass"
