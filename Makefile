@@ -7,7 +7,7 @@ STITCHED := 4_3_stitched
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check doc-image stage-check
+.PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check doc-image stage-check signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -117,3 +117,9 @@ stage-check: $(BUILD)/placed.def
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
 
 ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv
+
+# The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
+signoff: gds equiv
+	signoff run signoff/ifd.toml --out build/signoff
+	$(MAKE) check stage-check route-check spares xcheck
+	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
