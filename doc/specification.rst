@@ -576,9 +576,14 @@ flop's area) take 1,973,421 um2, which needs 3,182,937 um2 at 62%. Macros,
 their 5 um halos, the gaps between lane sandwiches and the monitor
 keep-out take 1,297,354 um2. The core is therefore about 4.48 mm2, and
 since its side (2,117 um) is larger than the 1,990 um that the macro
-column needs, it is made square: die 2,146.08 x 2,147.04 um (4.608 mm2),
-core 2,116.32 x 2,116.80 um. ``flow/floorplan.tcl`` does this computation,
-and ``flow/config.tcl`` holds its settings.
+column needs, it is made square. The corners of the snapshot band beside
+the macro rows, from the core's edges to the macros' halos and up to the
+accumulator column, hold no cells: their tracks carry the snapshot
+channels' and the loader's nets across the band, where 2,028 nets cross
+its top edge against 2,184 tracks. The outline counts them as blocked, so
+the die is 2,175.84 x 2,169.72 um (4.721 mm2) and the start stays at
+62.4%. ``flow/floorplan.tcl`` does this computation, and
+``flow/config.tcl`` holds its settings.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +623,10 @@ and ``flow/config.tcl`` holds its settings.
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
 straps over the memories (crossing their Metal4 supply pins) and TopMetal1
 vertical straps, which are the block's supply pins. TopMetal2 is the
-chip's.
+chip's. Spare clusters of one scan flop and one each of NAND2, NAND3,
+NOR2, NOR3, XOR2, MUX2, INV and BUF, then more gates, sit on a 140 um grid
+over every standard-cell region, so that every cell lies within 150 um
+(Manhattan) of one.
 
 Clock structure
 ---------------
@@ -630,7 +638,9 @@ unit, the snapshot load entry, the excess test, the report FIFO and the
 register groups. The SRAMs' clock pins are taken from an earlier point of
 the tree than the registers, because their clock-to-output delay (5.25 to
 5.44 ns at the slow corner) leaves their read data about 1 ns to reach
-its capture flop. ``reg_clk`` enters at the east edge and clocks only the
+its capture flop. Each memory's clock pins take a buffer of their own from
+a tree net chosen to arrive 0.5 ns before the registers' mean latency at
+the slow corner (0.2 ns at the fast corner). ``reg_clk`` enters at the east edge and clocks only the
 register port and its synchronizers. In ``shift`` both clocks run at
 40 ns, every clock gate is open through its test enable, and the 16 scan
 chains shift: 15 chains of 924 or 925 flops on ``clk`` and one of 76
