@@ -11,6 +11,10 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# The layout tool's own messages that each step's summary shows: the tightest global-route area, antenna
+# repair and the detailed router's result
+LAYOUT_MESSAGES := |GRT-9011|ANT-000|DRT-9903|DRT-9910
+
 # One layout step
 LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) laypnr -exit
 
