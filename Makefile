@@ -25,7 +25,7 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources)|GRT-9011|ANT-000|DRT-9903|DRT-9910" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources)$(LAYOUT_MESSAGES)" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 

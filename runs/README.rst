@@ -110,7 +110,7 @@ the clock tree the clocks are ideal. Area is the die.
      - ``routing.rst``
    * - Metal5 straps over the core
      - trial on a88b177
-     - floorplan (PDN-0179)
+     - floorplan (the grid generator stopped)
      -
      -
      -

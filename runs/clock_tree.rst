@@ -72,10 +72,10 @@ sign-off's parasitics (``6_4_final.log``):
 Before repair the tree stage read -1.277 ns of setup (the lane clock
 gates' enables, whose gates sit about 1.1 ns up the tree from their
 registers) and -0.049 ns of hold. The tree has 2,400 buffers and inverters
-on ``clk`` in 10 to 11 levels and 16 on ``reg_clk`` in 3::
-
-    [INFO CTS-0901]  Latency 1866.7 - 1953.5 ps, skew 86.7 ps, largest slew at a register 96.4 ps, wire 460897 um
-    [INFO CTS-0901]  Latency 441.9 - 445.5 ps, skew 3.5 ps, largest slew at a register 35.6 ps, wire 1197 um
+on ``clk`` in 10 to 11 levels and 16 on ``reg_clk`` in 3. The tree builder
+reported a latency of 1,866.7 to 1,953.5 ps, 86.7 ps of skew and at most
+96.4 ps of slew at a register on ``clk``, and 441.9 to 445.5 ps with
+3.5 ps of skew on ``reg_clk`` (``tools/logs/clock_tree.txt``).
 
 The spread of the registers' late latency grows from 0.17 to 0.35 ns in
 the routed repair, which moves the clocks of some late registers.

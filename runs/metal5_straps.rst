@@ -4,8 +4,8 @@ Metal5 straps over the whole core
 The plan's grid has Metal5 horizontal straps over the whole core, with the
 TopMetal1 vertical straps as the supply pins. The grid in use has Metal5
 straps over the memories only, and the rails reach TopMetal1 by via
-stacks. The placement record saw the grid generator stop with PDN-0179
-("Unable to repair all channels") on the whole-core straps, and we tried
+stacks. The placement record saw the grid generator stop, unable to
+repair all channels, on the whole-core straps, and we tried
 again on the floorplan stage alone.
 
 .. list-table::
@@ -16,18 +16,18 @@ again on the floorplan stage alone.
      - result
    * - Metal5 straps, rails joined to Metal5 only
      - Metal5 straps
-     - PDN-0179; channels of Metal1 over the full width of the core beside
+     - stopped: channels of Metal1 over the full width of the core beside
        every memory row, for VDD and VSS
    * - as above, and rails joined to TopMetal1 too
      - Metal5 straps
-     - PDN-0179; 15 um bands of VSS rails east of the east snapshot pair
+     - stopped: 15 um bands of VSS rails east of the east snapshot pair
        and east of the monitor
    * - as above
      - Metal4 to Metal5 joins only
-     - PDN-0179, the same VSS bands
+     - stopped: the same VSS bands
    * - as above, and Metal4 to Metal5 joins in the core grid
      - none
-     - PDN-0112, no Metal4 shapes in the core grid
+     - stopped: no Metal4 shapes in the core grid
 
 The straps run parallel to the rails, so a rail meets a Metal5 strap only
 where the two overlap, and a rail's via stack to TopMetal1 cannot pass a

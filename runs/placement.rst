@@ -93,7 +93,7 @@ them the report FIFO sits in the middle of the east side rather than by
 its pins, and the snapshot capture flops are not at the macro pins.
 
 Metal5 straps across the whole core were also tried. The grid generator
-stopped with "Unable to repair all channels", so Metal5 straps lie only
+stopped, unable to repair all channels, so Metal5 straps lie only
 over the memories, and the rails are fed from TopMetal1 by via stacks.
 
 What was not done

@@ -15,10 +15,9 @@ Cause
 With the first floorplan, global routing found room only by leading nets
 round, and slack on the global routes fell to -3.37 ns, most of it on the
 snapshot reads, whose capture flops sat within 50 um of the macro pins.
-The router named the place::
-
-    [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (2146.1, 309.6) um:
-    2028 nets must cross its edge, and at these settings the router counts 2184 tracks across it.
+The router reported that 2,028 nets must cross the edge of the band from
+(0, 0) to (2,146, 310) um, across which it counts 2,184 tracks (its lines
+are in ``tools/logs/routing.txt``).
 
 Every net between the snapshot band and the rest of the core crosses the
 band's top edge in the three gaps beside the macro rows: the west
@@ -73,12 +72,12 @@ three rows were timed with the flow's quick extraction, before the change
 below, and read about 0.4 ns better than sign-off would.
 
 Routes off the tracks met timing, but only by putting upper-layer wires
-between the tracks as a last resort (GRT-9013), and one gcell edge stayed
+between the tracks as a last resort, and one gcell edge stayed
 short of a track. Two other tries did not help. A snapshot channel of
 100 um in place of 70 um made the tightest area worse (125% of what the
 detailed router can fill, 5.2% of the die above 100%). A partial blockage
 of 50% over the channels pushed the loader's logic out, so placement
-missed by 1.25 ns and global routing ended with congestion (GRT-0116).
+missed by 1.25 ns and global routing ended with congestion.
 
 Sign-off's parasitics
 ---------------------
@@ -109,34 +108,43 @@ Congestion map
 --------------
 
 At the flow's settings the global route ends with no overflow on any
-layer (the last run)::
+layer (the last run; the router's report is in ``tools/logs/routing.txt``):
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal1          156088         14364            9.20%             0 /  0 /  0
-    Metal2          929730        248771           26.76%             0 /  0 /  0
-    Metal3         1137857        310658           27.30%             0 /  0 /  0
-    Metal4          925626        336284           36.33%             0 /  0 /  0
-    Metal5         1410834        354590           25.13%             0 /  0 /  0
-    Total          4560135       1264667           27.73%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (1123.2, 158.4) (1152.0, 187.2) um: 120% of what detailed routing can fill; 2.2% of the die is above 100%.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage
+     - overflow
+   * - Metal1
+     - 9.2%
+     - 0
+   * - Metal2
+     - 26.8%
+     - 0
+   * - Metal3
+     - 27.3%
+     - 0
+   * - Metal4
+     - 36.3%
+     - 0
+   * - Metal5
+     - 25.1%
+     - 0
+
+The tightest area, (1,123.2, 158.4) to (1,152.0, 187.2) um, is at 120% of
+what detailed routing can fill, and 2.2% of the die is above 100%.
 
 The router's running count in its last round reads otherwise
-(``[INFO GRT-9038] Overflow: 6 tracks on 6 gcell edges, 6 edges short of
-tracks.``), and the final report above shows none. We did not find out
+(6 tracks of overflow on 6 gcell edges), and the final report above shows none. We did not find out
 which of the two the detailed router sees; it closed with no violation.
 
 To see where it would overflow first, the tree of the run before was routed once more
 with 10% of the tracks on Metal2 to Metal5 held back. The first overflow is
 at the mouths of the snapshot channels. The loader gap's lines are all on
 its east edge, where the east channel opens into it, and the lane-write
-strip has none::
+strip has none (the router's lines are in ``tools/logs/routing.txt``).
 
-    violation type: Horizontal congestion
-        comment: capacity:36 usage:39 congestion:4
-        bbox = (1108.8000, 194.4000) - (1116.0000, 201.6000) on Layer -
-    violation type: Horizontal congestion
-        comment: capacity:33 usage:37 congestion:4
-        bbox = (1108.8000, 136.8000) - (1116.0000, 144.0000) on Layer -
 
 Of 277 overflowing tracks in that trial, 187 were in the snapshot
 channels, 72 on the loader gap's east edge (37 gcell edges) and none in
