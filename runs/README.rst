@@ -128,3 +128,23 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``routing.rst``
+   * - first whole sign-off run
+     - layout of a88b177 with later flow changes
+     - sign-off
+     - -0.390 (sign-off)
+     - 
+     - +0.028
+     - 0
+     - 0
+     - 4.721
+     - ``signoff_first.rst``
+   * - second whole sign-off run
+     - 86f2d44
+     - sign-off, 28 checks pass
+     - +0.041 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4.721
+     - ``signoff_second.rst``
