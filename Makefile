@@ -100,7 +100,7 @@ route-check: $(BUILD)/final.def
 early: $(BUILD)/placed.def
 	signoff run signoff/ifd.toml --early $(BUILD)/placed.def --out build/signoff-early
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run signoff/ifd.toml --only $(CI_CHECKS) --out build/signoff-ci
