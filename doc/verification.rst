@@ -150,4 +150,10 @@ Project checks
      - ``make equiv``
      - equivalent, about 2 minutes
 
+The sign-off command's gate simulation ran every bench run on the
+synthesized and the final netlists, from three random starts and from all
+ones, and all passed in the second whole run (``runs/signoff_second.rst``),
+as did its proofs of the final netlist against the synthesized one and
+against the RTL.
+
 The block is one flat level, so no timing across a hierarchy is needed.
