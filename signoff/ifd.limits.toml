@@ -61,7 +61,7 @@ load_ff = 10
 # GOALS
 [[goal]]
 figure = "die_area_um2"
-max = 7000000                  # whole outline with macros
+max = 4721000                  # outline at RTL freeze, 2,175.84 x 2,169.72 um (62% starting utilization); under 7 mm2
 
 [[goal]]
 figure = "bench_vector_cycles"
