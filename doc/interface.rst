@@ -274,7 +274,8 @@ Reserved bits read 0 unless marked read-write.
      - rw
      - 0x0000_0002
      - [0] enable; [3:1] K, the number of wanted carriers (0 to 7);
-       [7:4] reserved, read-write (bit 4 is the respin's rotation skip)
+       [4] rotation skip in revision 0x02, reserved in 0x01; [7:5]
+       reserved; bits 7 to 4 are read-write in both revisions
    * - 0x01
      - WINDOW
      - rw
@@ -299,7 +300,7 @@ Reserved bits read 0 unless marked read-write.
      - 0
      - sticky flags, cleared by a read: [0] tag range error; [1] tag
        sequence error; [2] report dropped; [3] overrun; [4] saturated
-       snapshot; [5] reserved, reads 0 (the respin's overflow flag)
+       snapshot; [5] accumulator overflow in revision 0x02, 0 in 0x01
    * - 0x05
      - TAG_RANGE_COUNT
      - rw
@@ -326,7 +327,7 @@ Reserved bits read 0 unless marked read-write.
      - CONFIG
      - r
      -
-     - [2:0] ROT_UNITS; [7:4] SWEEPS; [15:8] revision (0x01 for the base)
+     - [2:0] ROT_UNITS; [7:4] SWEEPS; [15:8] revision (see Revisions)
    * - 0x0A
      - CHANNEL_CYCLES
      - r
@@ -359,3 +360,104 @@ Where two events meet on one register in one cycle:
 
 The reset value of FLOOR (22) comes from the reference model, as
 :doc:`specification` explains.
+
+Revisions
+---------
+
+The metal-only respin adds the rotation skip and the overflow flag to the
+base revision and changes nothing else that the ports show. Firmware tells
+the two apart by the revision field of CONFIG.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``CONFIG[15:8]``
+     - ``CONTROL[4]``
+     - ``STATUS[5]``
+   * - base
+     - 0x01
+     - read-write, no effect
+     - reads 0
+   * - respin
+     - 0x02
+     - rotation skip enable
+     - overflow flag
+
+With ``CONTROL[4]`` at 0 and no accumulator overflow, the respin behaves
+exactly as the base apart from the revision field.
+
+Rotation skip
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - access
+     - reset
+     - function
+   * - ``CONTROL[4]``
+     - rw
+     - 0 (core reset)
+     - 1: a rotation whose off-diagonal element a has a magnitude
+       below 4,975 (2^13 / K18) in the units of the working matrix is the
+       identity and writes nothing to A or V; 0: only a rotation with
+       a = 0 is skipped
+
+Each rotation samples the bit once, at its angle setup, so a write during a
+decomposition acts from the next rotation on. A core reset clears the bit,
+and a register reset keeps it.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - access
+     - reset
+     - function
+   * - ``STATUS[5]``
+     - rc
+     - 0 (core reset)
+     - 1: an accumulator sum was written saturated since the last STATUS
+       read or core reset; sticky, cleared by a STATUS read
+
+The flag is set one cycle after a lane registers the overflow of a sum,
+which can be long before the channel's window closes and sets
+``STATUS[4]``.
+A read of STATUS clears all six flags together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - STATUS read in a cycle without an overflow
+     - the read returns the flag, and the flag is 0 afterwards
+   * - STATUS read in the cycle in which a new overflow reaches the flag
+     - the read returns the old value, and the flag is 1 afterwards
+   * - core reset alone
+     - the flag clears
+   * - register reset alone
+     - the flag is unchanged; a STATUS read that the reset cut off clears
+       it only if the core performed that read (see Register port)
+   * - base revision
+     - ``STATUS[5]`` reads 0 always
+
+Firmware
+~~~~~~~~
+
+Firmware reads CONFIG once after reset and uses the respin's bits only
+where ``CONFIG[15:8]`` is 0x02.
+
+- To enable the skip, write CONTROL with bit 4 set and enable and K as
+  wanted, for example 0x13 for enable with K = 1. A read of CONTROL
+  returns the bit. Writing it between decompositions, or with enable at 0,
+  keeps all rotations of a decomposition on one setting.
+- To watch for overflow, read STATUS and test bit 5. A 1 means that at
+  least one sum saturated since the previous STATUS read, and the read has
+  cleared it together with the other flags, so firmware keeps whatever it
+  needs of all six bits from that one read.

@@ -336,7 +336,8 @@ sqrt(1 + 2^(-2i)) for i < n (K18 = K12 = 1.646760). The unit registers
 ``rot_mag_q`` = r >> 2 (26 bits). The rotation is the identity, and
 ``rot_skip_q`` is set, when ``rot_mag_q`` is zero. This happens exactly
 when a = 0. The zero test is kept as two nets, bits 25:13 zero and bits
-12:0 zero, for the respin (see Spare cells and the respin).
+12:0 zero, because the respin's rotation skip ignores the low half while
+``CONTROL[4]`` is set (see Spare cells and the respin).
 
 *Angle vectoring.* With X = Re A[q][q] - Re A[p][p] (25 bits) the unit forms
 
@@ -649,18 +650,134 @@ flops on ``reg_clk``.
 Spare cells and the respin
 --------------------------
 
-The base revision provides these kept registers and nets:
+The respin is a metal-only change of the routed base revision. Its RTL is
+the frozen RTL with two patches from ``eco/`` applied to a copy, one for
+each change below, and its layout connects spare cells of the base
+without adding, moving or resizing any instance. The base revision
+provides these kept registers and nets, which synthesis keeps by name and
+without buffers:
 
-- in every rotation unit, ``rot_mag_q`` and the two halves of its zero test,
-  and ``rot_skip_q``, which gates all writes of its rotation;
+- in every rotation unit, ``rot_mag_q``, the two halves of its zero test
+  (``rot_mag_high_zero``, ``rot_mag_low_zero``) and ``rot_skip_q``, which
+  gates all writes of its rotation;
 - in every lane, ``ovf_re_q`` and ``ovf_im_q``;
-- in the register block, the reserved control bit ``CONTROL[4]``, the
-  reserved status bit ``STATUS[5]`` and the status clear-on-read strobe.
+- in the register block, the reserved control bit ``CONTROL[4]``
+  (``control_reserved[0]``), the reserved status bit ``STATUS[5]`` and the
+  status clear-on-read strobe ``status_read_strobe``.
 
-The rotation skip of the respin makes a rotation the identity when
-``rot_mag_q`` is below 2^13 (bits 25:13 zero) and ``CONTROL[4]`` is set.
-Because ``rot_mag_q`` carries the CORDIC gain K18, this is |a| below
+The respin identifies itself by the revision field of CONFIG, 0x02 against
+0x01 for the base (see :doc:`interface`). With ``CONTROL[4]`` at 0 and no
+lane overflow, the respin behaves exactly as the base revision apart from
+that field.
+
+Rotation skip
+~~~~~~~~~~~~~
+
+The rotation skip makes a rotation the identity when ``rot_mag_q`` is
+below 2^13 (bits 25:13 zero) and ``CONTROL[4]`` is set. Because
+``rot_mag_q`` carries the CORDIC gain K18, this is |a| below
 2^13 / K18 = 4,975 in A units. The matrix's largest component lies in
 [2^18, 2^19], so these are the upper 6 of its 19 significant bits. The
-respin ORs ``CONTROL[4]`` into the low-half zero net, so the skip
-decision still lands in ``rot_skip_q`` and A and V stay consistent.
+unit loads
+
+    rot_skip_q = rot_mag_high_zero and (rot_mag_low_zero or skip_enable)
+
+at its angle setup (turn offset 11). ``skip_enable`` is
+``CONTROL[4]``, which runs from the register block through ``ifd`` and
+``ifd_jacobi`` (port ``rot_skip_enable``) to every rotation unit. A skipped
+rotation writes none of its elements, in either pass, to A or V, exactly as
+a rotation with a = 0 does in the base. Because ``CONTROL[4]`` is sampled
+once a rotation, a write to it during a decomposition acts from the next
+angle setup on, and a rotation in flight keeps its decision.
+
+A skipped rotation leaves its small off-diagonal element in place, which
+changes the eigenvalues a little. The customer approves the skip against
+false-alarm characterization, and until then firmware leaves
+``CONTROL[4]`` at 0.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+``STATUS[5]`` is one flop (``status_overflow_q`` in ``ifd_regs``) on the
+core clock. Its next state is
+
+    status_overflow_q = not rst and (ovf or (status_overflow_q and not status_read_strobe))
+
+where ovf is the OR of ``ovf_re_q`` and ``ovf_im_q`` of all four lanes.
+A STATUS read returns the value before the read, like the other STATUS
+flags, and an overflow in the cycle of that read keeps the flag set. A core
+reset clears it, and a register reset leaves it as it is. Because
+``ovf_*_q`` is 1 in the cycle after every saturated sum, the flag sets as
+soon as a sum saturates, whereas ``STATUS[4]`` waits for the channel's
+window to close.
+
+The same change raises the revision field of CONFIG to 0x02, so that
+firmware can tell whether ``STATUS[5]`` and ``CONTROL[4]`` are live.
+
+Gate plan
+~~~~~~~~~
+
+Spare clusters hold NAND2, NAND3, NOR2, NOR3, XOR2, MUX2, INV and BUF
+cells and one scan flop, which is already on the core clock and a scan
+chain, with its D input tied low and its reset tied high. Each change may
+use at most 30 spare cells, the flop included. The plan uses these, with
+ROT_UNITS = 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - function
+     - spare cells
+     - count
+   * - rotation skip
+     - low-half zero OR ``CONTROL[4]``, which takes the place of
+       ``rot_mag_low_zero`` at the zero-test AND of each unit
+     - NAND2 of two INVs (or NOR2 and INV)
+     - 3 per unit
+   * - overflow flag
+     - OR of the eight ``ovf_*_q``
+     - NOR3, NOR3, NOR2 into NAND3
+     - 4
+   * -
+     - hold term, flag and not strobe
+     - INV, NOR2
+     - 2
+   * -
+     - next state with the core reset
+     - NOR2, NOR2
+     - 2
+   * -
+     - flag register
+     - scan flop, D tie lifted
+     - 1
+   * -
+     - read: D of ``cross_rdata[5]`` ORed with strobe and flag
+     - INV, NAND2, NAND2
+     - 3
+   * -
+     - a CONFIG read being performed (access valid, address 0x09, not a
+       write, no core reset)
+     - NOR3, NOR3, NOR2, NAND3, NAND3, NOR2
+     - 6
+   * -
+     - revision 0x02: D of ``cross_rdata[9]`` ORed with it, D of
+       ``cross_rdata[8]`` masked by it
+     - INV, INV, NAND2, then INV, NOR2
+     - 5
+
+The rotation skip thus takes 3 cells and the overflow flag 23. While the
+strobe is high the register block loads ``cross_rdata`` from the read
+multiplexer, whose bit 5 is 0 for STATUS in the base, so the OR into its D
+input gives exactly the RTL's read. The revision works the same way on
+bits 9 and 8. Long nets take spare buffers on top of these counts:
+``CONTROL[4]`` from the register block in the east strip to the rotation
+unit, and the OR of the lanes' flags from the accumulator column to the
+register block. The overflow flag can therefore take at most 7 buffers.
+
+The patched RTL elaborates and synthesizes with the base's script. With
+both patches it gives 126,864 cells against the base's 125,954, one
+register more. That difference comes from the synthesis mapping the
+datapath again (each patch alone gives between 352 and 1,729 cells more),
+and not from the change itself, which the layout makes with the cells
+above.
