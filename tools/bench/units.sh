@@ -17,7 +17,7 @@ if [ ! -s "$cases/workload.hdr" ]; then
     echo "FAIL  no cases in $cases"
     exit 1
 fi
-rm -rf "$out/run" "$out/model"
+rm -rf "$out/run" "$out/model" "$out/cases.diff"
 mkdir -p "$out/run/tests" "$out/model"
 out=$(cd "$out" && pwd)
 cases=$(cd "$cases" && pwd)
@@ -27,7 +27,11 @@ ln -s "$cases" "$out/run/tests/cases"
 # Committed cases must equal what the model makes now, or the runs check an old model.
 python3 model/make_cases.py "$units" --out "$out/model" > "$out/make_cases.log" 2>&1 || {
     tail -5 "$out/make_cases.log"; echo "FAIL  the model could not make the cases"; failed=1; }
-if diff -r -q "$out/model" "$cases" > "$out/cases.diff" 2>&1; then
+stale=0
+for made in "$out"/model/*; do
+    cmp "$made" "$cases/${made##*/}" >> "$out/cases.diff" 2>&1 || stale=1
+done
+if [ $stale -eq 0 ] && [ -s "$out/model/workload.hdr" ]; then
     echo "pass  cases in $cases equal the model's at $units units"
 else
     echo "FAIL  cases in $cases differ from the model's at $units units ($out/cases.diff)"
