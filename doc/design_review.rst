@@ -6,11 +6,15 @@ it and worked only from the requirements and the plan. Each row below is a
 fault that they showed with a failing case, the fix that went into the
 specification, and the test or run that covers it. A second reading of the
 plan added the rows S1 to S4. The change of the rotation arithmetic in the
-specification (rows A1 onwards) had its own review.
+specification (rows A1 onwards) had its own review, and the reading of the
+first full pass added P2.
 
 A row whose test does not exist yet, or does not pass yet, is marked
 open. The bench runs named below pass in ``signoff run --only
-lock,design,bench`` on the RTL with ROT_UNITS = 1.
+lock,design,bench`` on the RTL with ROT_UNITS = 1. Runs named "at 2 and 4
+units" are the same bench runs on the RTL with ROT_UNITS set to 2 and 4,
+against cases that the model makes for each count (verification notes,
+section Runs at two and four units).
 
 First review
 ------------
@@ -32,8 +36,12 @@ First review
      - high
      - Each turn has a row pass and then a column pass, with a barrier
        between them (Jacobi array, Pair order and turns).
-     - bench run ``workload`` against the bit-exact model;
-       ``model/convergence.py`` against double precision
+     - bench runs ``workload``, ``zero_offdiag``, ``single_carrier``,
+       ``saturation``, ``high_k`` and six more at 2 and 4 units against the
+       bit-exact model (all pass at commit 6ec5ccc; a store whose column
+       pass reads other units' rows as they were before the row pass fails
+       10 of 11 runs at both counts); ``model/convergence.py`` against
+       double precision
    * - R2
      - Four pairs a step on three units took two turns a step, so
        channel_cycles x 3 reached 10,836 to 12,936 against 8,800.
@@ -246,3 +254,27 @@ way before the RTL was trusted.
        units.
      - ``doc/model.rst`` (22); the respin's bench patch (open, not built
        yet)
+
+Reading of the first full pass
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P2
+     - R1's failing case needs two or more rotation units in one turn,
+       but every bench run was at ROT_UNITS = 1, so the race that R1 names
+       was never simulated. A store whose column pass reads other units'
+       rows as they were before the row pass passes all twelve runs at
+       one unit.
+     - medium
+     - Bench runs on the RTL at ROT_UNITS = 2 and 4 against cases made by
+       the model for each count.
+     - the eleven runs at 2 and 4 units (22 pass at commit 6ec5ccc), which
+       fail 10 of 11 at each count on that store

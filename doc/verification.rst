@@ -68,6 +68,91 @@ aeab8e3). The workload gives ``vector_cycles`` 9 and ``channel_cycles``
 reports). Each check of the bench was seen to fail once on a deliberately
 wrong expectation in a scratch copy.
 
+Runs at two and four units
+--------------------------
+
+Sign-off runs the bench with the block at its default of one rotation unit,
+where no turn holds two pairs, so the race between units that the design
+review's R1 describes cannot occur there. We therefore also run the bench on
+the RTL with ROT_UNITS = 2 and 4, against cases that the model makes for each
+count (``tests/cases/units_2`` and ``units_4``). A second top,
+``tb/ifd_tb_units.sv``, sets the parameter of the bench's instance, so that
+``tb/ifd_tb.sv`` and the sign-off configuration stay as they are. The command
+is
+
+.. code-block:: sh
+
+   tools/bench/units.sh 2
+   tools/bench/units.sh 4
+
+Each call first makes the cases again and fails where they differ from the
+committed ones. It then runs every bench run except ``reset_edges``, which
+sends no vectors and behaves the same at any count, and fails on a run that
+does not end in ``BENCH PASS``, could not start, or shows another unit count
+than asked. Both counts take about 70 s together on one core. At commit
+6ec5ccc all 22 runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles, 2 units
+     - cycles, 4 units
+   * - ``workload``
+     - 172,115
+     - 87,249
+   * - ``core_reset``
+     - 309,385
+     - 169,224
+   * - ``reg_reset``
+     - 172,028
+     - 99,153
+   * - ``tag_errors``
+     - 172,155
+     - 87,259
+   * - ``backpressure``
+     - 171,910
+     - 87,048
+   * - ``saturation``
+     - 946,291
+     - 916,722
+   * - ``zero_offdiag``
+     - 172,093
+     - 87,302
+   * - ``single_carrier``
+     - 172,102
+     - 87,249
+   * - ``registers``
+     - 18,502
+     - 18,502
+   * - ``overrun``
+     - 301,606
+     - 152,217
+   * - ``high_k``
+     - 172,071
+     - 87,206
+
+Every run takes 0.4 to 8.2 s, the build included. The workload reads
+``rotation_units`` 2 and 4 from CONFIG and gives ``channel_cycles`` 2,529 and
+1,297 (2,535 and 1,303 at the ports), with ``vector_cycles`` 9 at both
+counts. ``channel_cycles`` x ROT_UNITS is thus 5,058 and 5,188, against 4,993
+at one unit.
+
+The runs were seen to fail in four ways:
+
+- at 4 units against the cases for 2, 10 of 11 runs fail on CONFIG's count
+  and on eigenvalues a few LSB off, and the comparison of the cases with the
+  model fails too;
+- with one expected report changed in a copy of the cases for 2 units, the
+  five runs that check the workload's reports fail;
+- with a scratch copy of the matrix store whose column pass reads the rows
+  outside its own pair as they were before the turn's row pass, which is
+  R1's race, 10 of 11 runs fail at 2 and at 4 units, while all twelve runs
+  pass at one unit (``registers`` runs no decomposition);
+- with the simulator missing, every run fails as not started.
+
+ROT_UNITS = 3 is not simulated.
+
 Coverage and mutants
 --------------------
 
