@@ -103,3 +103,155 @@ Clocks and test
 front end. In scan shift both clocks run at 40 ns with ``scan_mode`` and
 ``scan_en`` at 1, and the 16 chains shift from ``scan_in`` to
 ``scan_out``. The register domain has its own chain.
+
+Hand-off views
+--------------
+
+Each revision is handed over as one folder of views, built by ``make
+views`` from the revision's final layout. The base comes from
+``build/ifd`` and goes to ``build/views/ifd``. The respin comes from
+``build/ifd_eco`` and goes to ``build/views/ifd_eco``, and it is built as
+soon as its GDS exists. ``REVISIONS`` and ``VIEWS_DIR`` can name other
+folders. The timing views are for ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - made by
+     - read back by
+   * - ``ifd.gds``
+     - layout, the routed DEF merged with the cells' and memories' layouts
+     - ``make gds``, copied
+     - sign-off's DRC and LVS, on the file it is copied from
+   * - ``ifd.lef``
+     - abstract with the signal pins on Metal2 and Metal3 at the edges,
+       VDD and VSS pins on the TopMetal1 straps, and Metal1 to TopMetal1
+       obstructed everywhere but the monitor keep-out
+     - ``flow/views_abstract.tcl`` (``write_abstract_lef``)
+     - ``flow/views_check.tcl`` in OpenROAD (``read_lef``)
+   * - ``ifd_slow.lib``, ``ifd_typ.lib``, ``ifd_fast.lib``
+     - timing views, one cell ``ifd`` in the libraries ``ifd_slow``,
+       ``ifd_typ`` and ``ifd_fast``
+     - ``flow/views_timing.tcl`` (``write_timing_model``), one session
+       for each corner
+     - ``flow/views_check.tcl`` (``read_liberty`` of all three)
+   * - ``ifd.v``
+     - netlist for simulation and timing, without fill cells or supply
+       pins
+     - the final layout step, copied
+     - ``flow/views_netlists.tcl`` in OpenSTA (``link_design``)
+   * - ``ifd_pg.v``
+     - netlist for LVS, every instance with its VDD and VSS pins, fill
+       cells included
+     - ``flow/views_abstract.tcl`` (``write_verilog -include_pwr_gnd``)
+     - ``flow/views_netlists.tcl``
+   * - ``ifd_slow.spef``, ``ifd_typ.spef``, ``ifd_fast.spef``
+     - parasitics of the routed block at each corner
+     - the final layout step's extraction, copied for slow and fast, and
+       with the nominal capacitance unit for typical
+     - the timing session of the same corner (``read_spef``)
+   * - ``ifd_func.sdc``, ``ifd_shift.sdc``
+     - constraints of each mode, as committed
+     - copied
+     - sign-off's timing checks
+   * - ``ifd_func_no_drive.sdc``
+     - ``func`` without its ``set_driving_cell`` line
+     - ``make views``
+     - the timing sessions (``read_sdc``)
+
+The corners use these libraries of the cells and memories, and the one
+extraction of the final layout step with its capacitance scaled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - memories
+     - capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - x 1.12
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - x 1.0
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - x 0.88
+
+Each timing view is written in a layout session that holds only its own
+corner. With both corners loaded, the fast view of the base took the slow
+corner's minimum period (6.42 ns for 2.74 ns). The views are written from
+the ``func`` constraints without ``set_driving_cell``, because the chip
+times its own drivers into the pins and a driving cell must not be
+counted twice. For the base at the slow corner the view came out the same
+with that line. The clock-to-output arcs and the clock tree paths carry
+no derate, so the chip applies its own 5% to them. The setup and hold
+checks of the inputs, the minimum period and the pulse widths already
+hold the block's derates, as a slow view written without them showed.
+The layout tool leaves out exceptions that have ``-to`` or ``-through``,
+which here are the bounds between ``clk`` and ``reg_clk``.
+
+``make views`` fails when any of these is found:
+
+- ``ifd.v`` or ``ifd_pg.v`` does not link, or ``ifd_pg.v`` leaves more
+  than the supply pins unconnected
+- ``ifd_pg.v`` differs from ``ifd.v`` in more than its fill cells and the
+  VDD and VSS ports
+- the macro's size differs from the die of the revision's DEF
+- a port of ``ifd.v`` has no pin, a pin of another direction or one off
+  Metal2 and Metal3, or a pin is not a port
+- VDD or VSS is not a supply pin on TopMetal1 alone
+- an obstruction or pin lies in the monitor keep-out, or a layer is not
+  obstructed over the rest of the die
+- a timing view lacks a port or has another nominal voltage than its
+  corner
+- a clock-to-output, minimum period or pulse width arc is not longest at
+  slow and shortest at fast, with the cell timed at all three corners
+  and 10 fF on every output
+- an output has no clock-to-output arc
+
+The base gave these figures. The arcs are the late ones at 10 fF from an
+ideal clock edge, and the slacks those of the views' own sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack
+     - hold slack
+     - ``clk`` latency
+     - ``clk`` to ``rpt_valid``
+     - ``reg_clk`` to ``reg_ack``
+     - ``clk`` minimum period
+   * - slow
+     - 0.034 ns
+     - 0.062 ns
+     - 1.18 to 1.97 ns
+     - 2.98 ns
+     - 0.91 ns
+     - 6.42 ns
+   * - typ
+     - 1.204 ns
+     - 0.099 ns
+     - 0.78 to 1.26 ns
+     - 1.86 ns
+     - 0.57 ns
+     - 4.06 ns
+   * - fast
+     - 1.747 ns
+     - 0.060 ns
+     - 0.55 to 0.86 ns
+     - 1.23 ns
+     - 0.38 ns
+     - 2.74 ns
+
+The latency is the view's clock tree path to the earliest and the latest
+sink, the memories included. No setup arc reaches ``scan_en`` and
+``scan_mode``, which ``func`` holds at 0, nor the unread bits
+``chn_data[199:197]`` and ``reg_wdata[31:24]``.
