@@ -331,5 +331,9 @@ What the model leaves out
 - Overruns. They cannot occur with the windows that the block accepts,
   and OVERRUN_COUNT stays 0.
 - Resets in mid-run, the register-port handshake and its reset cases.
-- The respin's rotation skip (``CONTROL[4]``) and overflow flag
-  (``STATUS[5]``). The bit reads back, but does not change the model.
+- The respin, unless the block is made with ``respin=True``
+  (``make_cases.py --respin``). Without it ``CONTROL[4]`` reads back but
+  changes nothing, and ``STATUS[5]`` stays 0. With it a rotation whose
+  ``rot_mag_q`` is below 2^13 is skipped while ``CONTROL[4]`` is set,
+  every sum written saturated sets ``STATUS[5]``, and CONFIG gives
+  revision 0x02.

@@ -7,6 +7,7 @@ ENTRY_INDEX = {pair: e for e, pair in enumerate(ENTRIES)}
 SWEEPS = 4
 FLOOR_DEFAULT = 22
 REVISION = 0x01
+RESPIN_REVISION = 0x02
 WINDOW_MAX = 4096
 PHASE_STEPS = 18
 ANGLE_STEPS = 12
@@ -41,6 +42,9 @@ STATUS_TAG_SEQUENCE = 1 << 1
 STATUS_DROP = 1 << 2
 STATUS_OVERRUN = 1 << 3
 STATUS_SATURATED = 1 << 4
+STATUS_OVERFLOW = 1 << 5    # respin
+
+SKIP_LIMIT = 1 << 13        # respin: rot_mag_q below this is skipped while CONTROL[4] is set
 
 
 # ARITHMETIC
@@ -242,16 +246,16 @@ class Rotation:
         self.p = p
         self.q = q
         self.magnitude = magnitude                  # rot_mag_q
-        self.skip = magnitude == 0                  # rot_skip_q
+        self.skip = coefficients is None            # rot_skip_q
         self.coefficients = coefficients            # c, s, u_r, u_i, v_r, v_i
 
 
-def rotation_parameters(matrix, p, q):
+def rotation_parameters(matrix, p, q, skip_enable=False):
     real, imag = matrix[p][q]
     r, quadrant, phase_directions = phase_vectoring(real, imag)
     magnitude = fits(r >> 2, 26, "rot_mag_q")
-    if magnitude == 0:
-        return Rotation(p, q, 0, None)
+    if magnitude == 0 or (skip_enable and magnitude < SKIP_LIMIT):
+        return Rotation(p, q, magnitude, None)
 
     difference = fits(matrix[q][q][0] - matrix[p][p][0], 25, "X")
     negative, angle_directions = angle_vectoring(difference, r)
@@ -299,19 +303,19 @@ def column_pass(matrix, rotations):
             matrix[k][p], matrix[k][q] = rotate_elements(matrix[k][p], matrix[k][q], rotation.coefficients, True)
 
 
-def run_turn(matrix, vectors, pairs):
-    rotations = [rotation_parameters(matrix, p, q) for p, q in pairs]
+def run_turn(matrix, vectors, pairs, skip_enable=False):
+    rotations = [rotation_parameters(matrix, p, q, skip_enable) for p, q in pairs]
     row_pass(matrix, rotations)
     column_pass(matrix, rotations)
     column_pass(vectors, rotations)
     return rotations
 
 
-def decompose(matrix, rot_units=4, sweeps=SWEEPS, observe=None):
+def decompose(matrix, rot_units=4, sweeps=SWEEPS, observe=None, skip_enable=False):
     # observe(turn, matrix, vectors, rotations) sees the state after every turn
     vectors = identity()
     for turn, pairs in enumerate(turn_schedule(rot_units, sweeps)):
-        rotations = run_turn(matrix, vectors, pairs)
+        rotations = run_turn(matrix, vectors, pairs, skip_enable)
         if observe is not None:
             observe(turn, matrix, vectors, rotations)
     return matrix, vectors
@@ -402,11 +406,12 @@ class Decomposition:
         self.reports = reports
 
 
-def process_snapshot(snapshot, rot_units, k, threshold, floor_minimum, sweeps=SWEEPS):
+def process_snapshot(snapshot, rot_units, k, threshold, floor_minimum, sweeps=SWEEPS, skip_enable=False):
     matrix = load_matrix(snapshot.sums, snapshot.exponent)
     skipped = []
     matrix, vectors = decompose(matrix, rot_units, sweeps,
-                                lambda turn, work, vectors, rotations: skipped.extend(r.skip for r in rotations))
+                                lambda turn, work, vectors, rotations: skipped.extend(r.skip for r in rotations),
+                                skip_enable)
     values = eigenvalues(matrix)
     ranks, beams, flagged = excess_test(values, vectors, k, threshold, floor_minimum)
     reports = []
@@ -433,11 +438,13 @@ class Channel:
 
 class Block:
     """Register map, ingest, accumulation and the decomposition of every closed window, in
-    the order of closing. Timing, back-pressure and the report FIFO's drops are not modeled."""
+    the order of closing. Timing, back-pressure and the report FIFO's drops are not modeled.
+    With respin set, CONTROL[4] enables the rotation skip and STATUS[5] records lane overflows."""
 
-    def __init__(self, rot_units=4, sweeps=SWEEPS):
+    def __init__(self, rot_units=4, sweeps=SWEEPS, respin=False):
         self.rot_units = rot_units
         self.sweeps = sweeps
+        self.respin = respin
         self.core_reset()
 
     def core_reset(self):
@@ -503,7 +510,8 @@ class Block:
         if address == OVERRUN_COUNT:
             return self.overrun_count
         if address == CONFIG:
-            return self.rot_units | self.sweeps << 4 | REVISION << 8
+            revision = RESPIN_REVISION if self.respin else REVISION
+            return self.rot_units | self.sweeps << 4 | revision << 8
         if address == CHANNEL_CYCLES:
             return min(channel_cycles(self.rot_units, self.sweeps), 0xFFFF) if self.decompositions else 0
         if address == DIAG_HEAD:
@@ -543,7 +551,10 @@ class Block:
         if first:
             channel.length = self.window
             channel.saturated = False
-        channel.saturated |= accumulate(channel.sums, samples, first)
+        clipped = accumulate(channel.sums, samples, first)
+        channel.saturated |= clipped
+        if clipped and self.respin:
+            self.status |= STATUS_OVERFLOW
         channel.count += 1
         if channel.count == channel.length:
             channel.count = 0
@@ -556,7 +567,9 @@ class Block:
         channel.windows += 1
         if snapshot.saturated:
             self.status |= STATUS_SATURATED
-        result = process_snapshot(snapshot, self.rot_units, self.k, self.threshold, self.floor, self.sweeps)
+        skip_enable = self.respin and bool(self.control_reserved & 1)
+        result = process_snapshot(snapshot, self.rot_units, self.k, self.threshold, self.floor, self.sweeps,
+                                  skip_enable)
         self.decompositions.append(result)
         self.reports.extend(result.reports)
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import pathlib
 import sys
 import zlib
@@ -226,9 +227,91 @@ def high_k(rot_units):
 CASES = [workload, saturation, zero_offdiag, single_carrier, tag_errors, high_k]
 
 
+# RESPIN CASES
+# The skip cases hold exact matrices: with 32 distinct vectors a channel, each sent 32 times, every
+# sum is 32 times a sum of squares, and a largest sum in [2^18, 2^19) loads with exponent 0.
+SKIP_WINDOW = 1024
+SKIP_DISTINCT = 32
+SKIP_DIAGONAL = 300000
+SKIP_THRESHOLD = 0x10                   # M = 1.0
+SKIP_FLOOR = 297000                     # between D - |a| and D for the threshold channels
+
+# channel: beams p and q, diagonals, a_pq in A units, rot_mag_q of the first rotation of (p, q)
+SKIP_MATRICES = {
+    0: (0, 1, 300000, 300000, (120000, 0), None),
+    1: (0, 7, SKIP_DIAGONAL, SKIP_DIAGONAL, (32 * 154, 32 * 21), 8191),
+    2: (0, 7, SKIP_DIAGONAL, SKIP_DIAGONAL, (32 * 155, -32 * 12), 8192),
+    3: (2, 5, SKIP_DIAGONAL, SKIP_DIAGONAL, (-32 * 119, -32 * 100), 8191),
+    4: (2, 5, SKIP_DIAGONAL, SKIP_DIAGONAL, (-32 * 119, 32 * 100), 8192),
+}
+
+
+def squares(value):
+    terms = []
+    while value > 0:
+        root = math.isqrt(value)
+        terms.append(root)
+        value -= root * root
+    return terms
+
+
+def exact_pair(p, q, diagonal_p, diagonal_q, cross):
+    # Vectors whose sums are exactly the given entries of beams p and q, and zero elsewhere
+    rows = []
+    for part, value in enumerate(cross):
+        sign = 1 if value >= 0 else -1
+        for root in squares(abs(value)):
+            row = {p: (root, 0) if part == 0 else (0, root), q: (sign * root, 0)}
+            rows.append(row)
+    used = sum(root * root for value in cross for root in squares(abs(value)))
+    for beam, diagonal in ((p, diagonal_p), (q, diagonal_q)):
+        terms = squares(diagonal - used)
+        for n in range(0, len(terms), 2):
+            pair = terms[n:n + 2] + [0]
+            rows.append({beam: (pair[0], pair[1])})
+    real = np.zeros((SKIP_DISTINCT, BEAMS), dtype=np.int64)
+    imag = np.zeros((SKIP_DISTINCT, BEAMS), dtype=np.int64)
+    if len(rows) > SKIP_DISTINCT:
+        raise ValueError(f"pair ({p}, {q}) needs {len(rows)} vectors")
+    for n, row in enumerate(rows):
+        for beam, (i, q_part) in row.items():
+            real[n, beam], imag[n, beam] = i, q_part
+    return real, imag
+
+
+def rotation_skip(rot_units, skip):
+    rng = case_rng("rotation_skip", rot_units)
+    repeats = SKIP_WINDOW // SKIP_DISTINCT
+    per_channel = []
+    for ch in range(CHANNELS):
+        if ch in SKIP_MATRICES:
+            p, q, diagonal_p, diagonal_q, cross, _ = SKIP_MATRICES[ch]
+            per_channel.append(exact_pair(p, q, diagonal_p // repeats, diagonal_q // repeats,
+                                          tuple(value // repeats for value in cross)))
+        else:
+            carriers = int(rng.integers(2, 5))
+            per_channel.append(carrier_channel(rng, SKIP_DISTINCT, carriers, rng.uniform(6, 20), (25, 30), (22, 28)))
+    control = control_word(1) | (0x10 if skip else 0)
+    writes = [(ifd_model.WINDOW, SKIP_WINDOW), (ifd_model.THRESHOLD, SKIP_THRESHOLD),
+              (ifd_model.FLOOR, SKIP_FLOOR), (ifd_model.CONTROL, control)]
+    name = "skip_set" if skip else "skip_clear"
+    return Case(name, interleave(per_channel), repeats, writes, None)
+
+
+def skip_clear(rot_units):
+    return rotation_skip(rot_units, False)
+
+
+def skip_set(rot_units):
+    return rotation_skip(rot_units, True)
+
+
+RESPIN_CASES = [skip_clear, skip_set]
+
+
 # FILES
-def run_block(case, rot_units):
-    block = ifd_model.Block(rot_units)
+def run_block(case, rot_units, respin=False):
+    block = ifd_model.Block(rot_units, respin=respin)
     for address, data in case.writes:
         block.write(address, data)
     for _ in range(case.repeats):
@@ -242,8 +325,8 @@ def write_words(path, words, digits):
     path.write_text("".join(f"{word:0{digits}x}\n" for word in words))
 
 
-def write_case(case, rot_units, directory):
-    block = run_block(case, rot_units)
+def write_case(case, rot_units, directory, respin=False):
+    block = run_block(case, rot_units, respin)
     header = [len(case.vectors), case.repeats, len(case.writes), len(block.reports), rot_units]
     write_words(directory / f"{case.name}.hdr", header, 8)
     write_words(directory / f"{case.name}.reg", [address << 32 | data for address, data in case.writes], 10)
@@ -280,6 +363,25 @@ def check(case, block):
             wanted = [rank for rank in (5, 6) if rank < HIGH_K_CARRIERS[ch]]
             if result.flagged != wanted:
                 problems.append(f"channel {ch} flags ranks {result.flagged}, expected {wanted}")
+    if case.name in ("skip_clear", "skip_set"):
+        problems += check_skip(case, by_channel)
+    return problems
+
+
+def check_skip(case, by_channel):
+    problems = []
+    for ch, (p, q, diagonal_p, diagonal_q, cross, magnitude) in SKIP_MATRICES.items():
+        result = by_channel[ch]
+        matrix = ifd_model.load_matrix(result.snapshot.sums, result.snapshot.exponent)
+        loaded = (matrix[p][p][0], matrix[q][q][0], matrix[p][q])
+        if loaded != (diagonal_p, diagonal_q, cross):
+            problems.append(f"channel {ch} loads {loaded}")
+        first = ifd_model.rotation_parameters(matrix, p, q)
+        if magnitude is not None and first.magnitude != magnitude:
+            problems.append(f"channel {ch} has rot_mag_q {first.magnitude}, expected {magnitude}")
+        skipped = case.name == "skip_set" and first.magnitude < ifd_model.SKIP_LIMIT
+        if bool(result.flagged) != skipped:
+            problems.append(f"channel {ch} flags ranks {result.flagged} with its rotation {'' if skipped else 'not '}skipped")
     return problems
 
 
@@ -294,18 +396,49 @@ def summary(case, block):
     return "\n".join(lines)
 
 
+def compare_skip(blocks):
+    # The two skip cases hold the same vectors, so every difference comes from CONTROL[4]
+    clear, set_ = blocks["skip_clear"], blocks["skip_set"]
+    if clear.decompositions[0].snapshot.sums != set_.decompositions[0].snapshot.sums:
+        return ["the skip cases hold different vectors"]
+    by_channel = []
+    for block in (clear, set_):
+        reports = {}
+        for word in block.reports:
+            reports.setdefault(ifd_model.report_fields(word)["channel"], []).append(word)
+        by_channel.append(reports)
+    differ = sorted(ch for ch in range(CHANNELS) if by_channel[0].get(ch) != by_channel[1].get(ch))
+    print(f"skip cases: reports differ in channels {differ}, diagnostic window "
+          f"{'differs' if clear.diag_latched != set_.diag_latched else 'equal'}")
+    problems = []
+    if len([ch for ch in differ if ch not in SKIP_MATRICES]) < 4:
+        problems.append(f"reports of the carrier channels differ only in {differ}")
+    if clear.diag_latched == set_.diag_latched:
+        problems.append("the diagnostic windows are equal")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("rot_units", nargs="?", type=int, default=4, choices=[1, 2, 3, 4])
     parser.add_argument("--out", type=pathlib.Path, default=CASE_DIR)
+    parser.add_argument("--respin", action="store_true",
+                        help="model the respin, and add its cases")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     failed = False
-    for make in CASES:
+    blocks = {}
+    for make in CASES + (RESPIN_CASES if arguments.respin else []):
         case = make(arguments.rot_units)
-        block = write_case(case, arguments.rot_units, arguments.out)
+        block = write_case(case, arguments.rot_units, arguments.out, arguments.respin)
+        blocks[case.name] = block
         print(summary(case, block))
         problems = check(case, block)
+        for problem in problems:
+            print(f"  FAILED {problem}")
+        failed |= bool(problems)
+    if arguments.respin:
+        problems = compare_skip(blocks)
         for problem in problems:
             print(f"  FAILED {problem}")
         failed |= bool(problems)

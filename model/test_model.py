@@ -149,6 +149,57 @@ def test_tag_checks():
     assert block.read(ifd_model.STATUS) == 0
 
 
+# RESPIN
+def test_skip_threshold_follows_rot_mag_q():
+    for real, imag, magnitude in ((32 * 154, 32 * 21, 8191), (32 * 155, -32 * 12, 8192)):
+        values = np.diag([300000, 0, 0, 0, 0, 0, 0, 300000]).astype(complex)
+        values[0, 7], values[7, 0] = complex(real, imag), complex(real, -imag)
+        matrix = matrix_from(values)
+        assert ifd_model.rotation_parameters(matrix, 0, 7).magnitude == magnitude
+        assert not ifd_model.rotation_parameters(matrix, 0, 7).skip
+        assert ifd_model.rotation_parameters(matrix, 0, 7, skip_enable=True).skip == (magnitude < 2 ** 13)
+        work, vectors = ifd_model.decompose(matrix_from(values), rot_units=1, skip_enable=True)
+        assert (work == matrix) == (magnitude < 2 ** 13)
+
+
+def saturating_rounds(block, rounds):
+    corner = [(-2048, -2048)] * 8
+    quiet = [(0, 0)] * 8
+    for n in range(rounds):
+        for tag in range(24):
+            block.vector(ifd_model.vector_word(tag, corner if tag == 0 else quiet))
+
+
+def test_overflow_flag_sets_clears_and_resets():
+    block = ifd_model.Block(1, respin=True)
+    block.write(ifd_model.CONTROL, 0x3)
+    saturating_rounds(block, 255)
+    assert block.read(ifd_model.STATUS) == 0
+    saturating_rounds(block, 1)
+    assert block.read(ifd_model.STATUS) == ifd_model.STATUS_OVERFLOW
+    assert block.read(ifd_model.STATUS) == 0
+    saturating_rounds(block, 1)
+    block.core_reset()
+    assert block.read(ifd_model.STATUS) == 0
+
+
+def test_respin_option_off_is_the_base():
+    samples = [(300, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (3, 1)]
+    results = []
+    for respin, control in ((False, 0x3), (False, 0x13), (True, 0x3), (True, 0x13)):
+        block = ifd_model.Block(1, respin=respin)
+        block.write(ifd_model.CONTROL, control)
+        for n in range(ifd_model.nmin(1)):
+            block.vector(ifd_model.vector_word(0, samples))
+        results.append((block.decompositions[0].values, block.decompositions[0].skipped,
+                        block.read(ifd_model.CONFIG) >> 8))
+    rotations = sum(len(turn) for turn in ifd_model.turn_schedule(1, ifd_model.SWEEPS))
+    assert results[0] == results[1]
+    assert results[2][:2] == results[0][:2]
+    assert results[3][0] != results[0][0] and results[3][1] == rotations
+    assert [revision for _, _, revision in results] == [1, 1, 2, 2]
+
+
 # GENERATED FILES
 def test_fast_window_sums_match_the_lanes():
     rng = np.random.default_rng(5)
