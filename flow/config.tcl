@@ -33,7 +33,7 @@ set route_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set route_setup_margin 0.05
 set antenna_margin 10
 set routed_setup_margin 0.02
-set routed_hold_margin 0.03
+set routed_hold_margin 0.05
 set routed_capacitance_share 0.12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -97,21 +97,26 @@ dict for {macro pins} $by_macro {
     incr index
     lassign [pin_center [lindex $pins 0]] x y
 
-    # Nets near the pins that arrive early enough for a tap cell and its wire, latest first
+    # Nets near the pins that arrive early enough for a tap cell and its wire, latest first. Where the tree
+    # has none within reach, the reach grows in steps, because the tap's wire is timed with each candidate.
     set near {}
-    foreach tap $taps {
-        lassign $tap net parity arrival
-        if {$arrival > $memory_target - 0.05 || $arrival < $memory_target - 0.7} continue
-        if {[llength [$net getITerms]] > $clock_fanout} continue
-        set distance 1e12
-        foreach iterm [$net getITerms] {
-            lassign [pin_center $iterm] px py
-            set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+    foreach reach [list $macro_tap_reach [expr {1.5 * $macro_tap_reach}] [expr {2.0 * $macro_tap_reach}]] {
+        foreach tap $taps {
+            lassign $tap net parity arrival
+            if {$arrival > $memory_target - 0.05 || $arrival < $memory_target - 0.7} continue
+            if {[llength [$net getITerms]] > $clock_fanout} continue
+            set distance 1e12
+            foreach iterm [$net getITerms] {
+                lassign [pin_center $iterm] px py
+                set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+            }
+            if {$distance <= [dbu $reach]} { lappend near $tap }
         }
-        if {$distance <= [dbu $macro_tap_reach]} { lappend near $tap }
+        if {[llength $near]} break
+        puts [format "no tree net within %.0f um of %s arrives early enough" $reach [$macro getName]]
     }
     set near [lrange [lsort -real -decreasing -index 2 $near] 0 7]
-    if {![llength $near]} { error "no tree net within $macro_tap_reach um of [$macro getName] arrives early enough" }
+    if {![llength $near]} { error "no tree net within [expr {2.0 * $macro_tap_reach}] um of [$macro getName] arrives early enough" }
 
     # Each is tried, and the tap stays on the one that brings the pins nearest the target
     set output [odb::dbNet_create $block $name]

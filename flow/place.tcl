@@ -2,6 +2,18 @@ source flow/setup.tcl
 source flow/config.tcl
 read_stage 4_3_stitched
 
+# MEMORY CLOCK LEAD
+# The clock stage hangs the memories from an earlier point of the tree than the registers. The ideal clock
+# carries that lead at the memories' clock pins here, so that repair sees the read paths with their gain and
+# the write paths with their loss, as the routed design will have them. The tree builder reads no latency.
+set block [ord::get_db_block]
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set_clock_latency -[expr {$macro_clock_lead}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+}
+
 # DESIGN REPAIR
 # Every switching port gets a buffer of its own, and the scan enable, which reaches every flop and clock gate,
 # gets a buffer tree from the fanout limit
