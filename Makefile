@@ -4,10 +4,17 @@ FUNC_SDC := constraints/ifd_func.sdc
 SHIFT_SDC := constraints/ifd_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/config.tcl
 STITCHED := 4_3_stitched
+STAMPS := $(BUILD)/stamps
+
+# Runs repeat exactly only at a fixed thread count, so the count is a setting of every layout stage
+LAYOUT_THREADS ?= 4
+export LAYOUT_THREADS
+LAYOUT_SETTINGS = LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check doc-image stage-check signoff
+.PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check \
+    doc-image stage-check signoff power-check bench-units views
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -16,8 +23,18 @@ place: $(BUILD)/placed.def
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-image: $(BUILD)/placed.png
+image: $(BUILD)/layout.png
 equiv: $(EQUIV_DIR)/pass
+
+# CONTENT STAMPS
+# A stage's stamp holds the checksums of what it reads (its scripts, the stamp of the stage before and its
+# settings), and is rewritten only when that content changes. Stages depend on stamps, never on dates, so a
+# fresh checkout over a kept build folder redoes nothing, and a changed script redoes its stage and those after.
+define stamp
+	@mkdir -p $(BUILD)/stamps
+	@{ sha256sum $(1); echo "settings $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
 
 # LAYOUT STEPS
 # Each step reads the database of the one before and writes its own, so a change restarts the flow there
@@ -29,57 +46,100 @@ define layout_step
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-        flow/keepout.tcl flow/pins.tcl flow/pdn.tcl
+$(STAMPS)/2_floorplan: $(STAMPS)/synth $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl \
+        flow/pins.tcl flow/pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/3_scan: $(STAMPS)/2_floorplan flow/scan_swap.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/4_1_global: $(STAMPS)/3_scan flow/place_global.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/4_2_spares: $(STAMPS)/4_1_global flow/spares.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/4_3_stitched: $(STAMPS)/4_2_spares flow/scan_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/4_4_placed: $(STAMPS)/4_3_stitched flow/place.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/5_cts: $(STAMPS)/4_4_placed flow/cts.tcl flow/clock_report.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/6_1_groute: $(STAMPS)/5_cts flow/groute.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/6_2_route: $(STAMPS)/6_1_groute flow/route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/6_3_eco: $(STAMPS)/6_2_route flow/route_eco.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/6_4_final: $(STAMPS)/6_3_eco flow/finish.tcl flow/clock_report.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/gds: $(STAMPS)/6_4_final flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(STAMPS)/power_sources: $(STAMPS)/6_4_final flow/power_sources.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan | $(BUILD)/synth.v
 	$(call layout_step,flow/floorplan.tcl,2_floorplan)
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl
+$(BUILD)/3_scan.odb: $(STAMPS)/3_scan | $(BUILD)/2_floorplan.odb
 	$(call layout_step,flow/scan_swap.tcl,3_scan)
 
-$(BUILD)/4_1_global.odb: $(BUILD)/3_scan.odb flow/place_global.tcl
+$(BUILD)/4_1_global.odb: $(STAMPS)/4_1_global | $(BUILD)/3_scan.odb
 	$(call layout_step,flow/place_global.tcl,4_1_global)
 
-$(BUILD)/4_2_spares.odb: $(BUILD)/4_1_global.odb flow/spares.tcl
+$(BUILD)/4_2_spares.odb: $(STAMPS)/4_2_spares | $(BUILD)/4_1_global.odb
 	$(call layout_step,flow/spares.tcl,4_2_spares)
 
-$(BUILD)/4_3_stitched.odb: $(BUILD)/4_2_spares.odb flow/scan_stitch.tcl
+$(BUILD)/4_3_stitched.odb: $(STAMPS)/4_3_stitched | $(BUILD)/4_2_spares.odb
 	$(call layout_step,flow/scan_stitch.tcl,4_3_stitched)
 
-$(BUILD)/placed.def: $(BUILD)/4_3_stitched.odb flow/place.tcl
+$(BUILD)/placed.def: $(STAMPS)/4_4_placed | $(BUILD)/4_3_stitched.odb
 	$(call layout_step,flow/place.tcl,4_4_placed)
 
-$(BUILD)/5_cts.odb: $(BUILD)/placed.def flow/cts.tcl flow/clock_report.tcl
+$(BUILD)/5_cts.odb: $(STAMPS)/5_cts | $(BUILD)/placed.def
 	$(call layout_step,flow/cts.tcl,5_cts)
 
-$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl
+$(BUILD)/6_1_groute.odb: $(STAMPS)/6_1_groute | $(BUILD)/5_cts.odb
 	$(call layout_step,flow/groute.tcl,6_1_groute)
 
-$(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
+$(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route | $(BUILD)/6_1_groute.odb
 	$(call layout_step,flow/route.tcl,6_2_route)
 
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/route_eco.tcl
+$(BUILD)/6_3_eco.odb: $(STAMPS)/6_3_eco | $(BUILD)/6_2_route.odb
 	$(call layout_step,flow/route_eco.tcl,6_3_eco)
 
-$(BUILD)/final.def: $(BUILD)/6_3_eco.odb flow/finish.tcl flow/clock_report.tcl
+$(BUILD)/final.def: $(STAMPS)/6_4_final | $(BUILD)/6_3_eco.odb
 	$(call layout_step,flow/finish.tcl,6_4_final)
 
 # The cells' and memories' drawn layouts merged under the routed DEF
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ > $(BUILD)/gds.log 2>&1; status=$$?; tail -3 $(BUILD)/gds.log; exit $$status
+$(BUILD)/final.gds: $(STAMPS)/gds | $(BUILD)/final.def
+	klayout -zz -r flow/gds.py -rd layout_def=$(BUILD)/final.def -rd out=$@ > $(BUILD)/gds.log 2>&1; status=$$?; tail -3 $(BUILD)/gds.log; exit $$status
 
 # Sign-off's supply sources, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
-$(BUILD)/power_sources.toml: $(BUILD)/final.def flow/power_sources.tcl
+$(BUILD)/power_sources.toml: $(STAMPS)/power_sources | $(BUILD)/final.def
 	$(call layout_step,flow/power_sources.tcl,power_sources)
 
-$(BUILD)/placed.png: $(BUILD)/placed.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1
+# PICTURES
+# Standard cells shaded by unit, with the macros, the monitor keep-out, the spare clusters and the pin sides
+$(STAMPS)/image: $(STAMPS)/6_4_final flow/image_units.py flow/config.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(BUILD)/layout.png: $(STAMPS)/image | $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/image_units.py -rd layout_def=$(BUILD)/final.def \
+	    -rd out=$@ > $(BUILD)/image.log 2>&1
 	test -s $@
 
 # The README's picture, committed with this rule as its generator
-doc-image: $(BUILD)/placed.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=doc/images/placed.png IMAGE_WIDTH=600 \
-	    openroad -exit -no_init flow/image.tcl > $(BUILD)/doc_image.log 2>&1
-	test -s doc/images/placed.png
+doc-image: $(BUILD)/layout.png
+	cp $< doc/images/placed.png
 
 # CHECKS
 check: $(BUILD)/placed.def
@@ -104,6 +164,109 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run signoff/ifd.toml --only $(CI_CHECKS) --out build/signoff-ci
+
+# The supply sources in the sign-off configuration are a copy of the list that the routed layout gives
+power-check: $(BUILD)/power_sources.toml
+	python3 scripts/check_power_sources.py --config signoff/ifd.toml --built $<
+
+# BENCH AT OTHER UNIT COUNTS
+# The testbench at two and four rotation units, against the model's cases for each, outside sign-off
+bench-units:
+	status=0; for units in 2 4; do tools/bench/units.sh $$units build/units/units_$$units || status=1; done; exit $$status
+
+# HAND-OFF VIEWS
+# The views of each revision's final layout, made from build/REVISION in VIEWS_DIR/REVISION: ifd is the base,
+# and ifd_eco the respin
+VIEWS_DIR ?= build/views
+REVISIONS ?= ifd ifd_eco
+VIEW_FILES := ifd.gds ifd.lef ifd.v ifd_pg.v ifd_func.sdc ifd_shift.sdc ifd_func_no_drive.sdc \
+    ifd_slow.lib ifd_typ.lib ifd_fast.lib ifd_slow.spef ifd_typ.spef ifd_fast.spef
+
+views: $(foreach revision,$(REVISIONS),$(addprefix $(VIEWS_DIR)/$(revision)/,$(VIEW_FILES) checked))
+
+# One layout session: LAYOUT reads the revision's folder, and the script writes into the views folder
+define view_step
+	@start=$$(date +%s); VIEWS_DIR=$(@D) $(3) $(LAYOUT) $(1) > $(@D)/$(2).log 2>&1; status=$$?; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(@D)/runtimes.txt; \
+	    grep -E "^(corner|worst slack)" $(@D)/$(2).log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(@D)/$(2).log; exit $$status; fi
+endef
+
+$(VIEWS_DIR)/%/ifd.lef $(VIEWS_DIR)/%/ifd_pg.v $(VIEWS_DIR)/%/ifd_slow.lib $(VIEWS_DIR)/%/ifd_typ.lib \
+    $(VIEWS_DIR)/%/ifd_fast.lib: private BUILD = build/$*
+$(VIEWS_DIR)/%/ifd_slow.lib $(VIEWS_DIR)/%/ifd_typ.lib $(VIEWS_DIR)/%/ifd_fast.lib: \
+    private FUNC_SDC = $(VIEWS_DIR)/$*/ifd_func_no_drive.sdc
+
+# LAYOUT AND NETLISTS
+$(VIEWS_DIR)/%/ifd.gds: build/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%/ifd.v: build/%/final.v build/%/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%/ifd.lef $(VIEWS_DIR)/%/ifd_pg.v: build/%/final.def flow/views_abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call view_step,flow/views_abstract.tcl,abstract)
+
+# CONSTRAINTS
+$(VIEWS_DIR)/%/ifd_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%/ifd_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The chip times its own drivers, so the timing views are written without the block's assumed driving cell
+$(VIEWS_DIR)/%/ifd_func_no_drive.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -n set_driving_cell $@
+
+# PARASITICS
+$(VIEWS_DIR)/%/ifd_slow.spef: build/%/extracted_slow.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%/ifd_fast.spef: build/%/extracted_fast.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The flow writes one extraction for both corners, with only the capacitance unit scaled. Typical is that
+# extraction at the nominal unit.
+$(VIEWS_DIR)/%/ifd_typ.spef: build/%/extracted_slow.spef
+	@mkdir -p $(@D)
+	sed '1,20s/^\*C_UNIT .* PF$$/*C_UNIT 1 PF/' $< > $@
+	head -20 $@ | grep -qx '\*C_UNIT 1 PF'
+
+# TIMING VIEWS
+# Each corner in a session of its own
+$(VIEWS_DIR)/%/ifd_slow.lib: $(VIEWS_DIR)/%/ifd_slow.spef $(VIEWS_DIR)/%/ifd_func_no_drive.sdc build/%/final.def \
+        flow/views_timing.tcl
+	$(call view_step,flow/views_timing.tcl,timing_slow,CORNER=slow)
+
+$(VIEWS_DIR)/%/ifd_typ.lib: $(VIEWS_DIR)/%/ifd_typ.spef $(VIEWS_DIR)/%/ifd_func_no_drive.sdc build/%/final.def \
+        flow/views_timing.tcl
+	$(call view_step,flow/views_timing.tcl,timing_typ,CORNER=typ)
+
+$(VIEWS_DIR)/%/ifd_fast.lib: $(VIEWS_DIR)/%/ifd_fast.spef $(VIEWS_DIR)/%/ifd_func_no_drive.sdc build/%/final.def \
+        flow/views_timing.tcl
+	$(call view_step,flow/views_timing.tcl,timing_fast,CORNER=fast)
+
+# CHECKS
+# Each view is read back: the netlists linked by Liberty, the abstract against the netlist's ports and the die,
+# and the timing views against each other's corners
+$(VIEWS_DIR)/%/checked: $(addprefix $(VIEWS_DIR)/%/,$(VIEW_FILES)) flow/views_check.tcl flow/views_netlists.tcl \
+        flow/config.tcl
+	VIEWS_DIR=$(@D) sta -no_init -exit flow/views_netlists.tcl > $(@D)/check_netlists.log 2>&1; \
+	    status=$$?; grep -E "^(pass|FAIL)" $(@D)/check_netlists.log; \
+	    if [ $$status -ne 0 ]; then tail -3 $(@D)/check_netlists.log; exit $$status; fi
+	VIEWS_DIR=$(@D) BUILD_DIR=build/$* openroad -exit -no_init flow/views_check.tcl > $(@D)/check.log 2>&1; \
+	    status=$$?; grep -E "^(pass|FAIL|note|arc|Reg|period|width)" $(@D)/check.log; \
+	    if [ $$status -ne 0 ]; then tail -3 $(@D)/check.log; exit $$status; fi
+	touch $@
 
 # MODEL
 model-check:
