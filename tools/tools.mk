@@ -19,12 +19,10 @@ LAYOUT_MESSAGES := |GRT-9011|ANT-000|DRT-9903|DRT-9910
 LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) laypnr -exit
 
 # SYNTHESIS
-# The options file changes only with ROT_UNITS, so that a new value builds the netlist again
-$(BUILD)/synth.options: FORCE
-	@mkdir -p $(BUILD)
-	@echo 'ROT_UNITS=$(ROT_UNITS)' | cmp -s - $@ || echo 'ROT_UNITS=$(ROT_UNITS)' > $@
+$(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
 
-$(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl $(BUILD)/synth.options
+$(BUILD)/synth.v: $(STAMPS)/synth
 	mkdir -p $(BUILD)
 	gatesyn tools/synth.tcl out=$(BUILD) $(if $(ROT_UNITS),rot_units=$(ROT_UNITS)) threads=$(SYNTH_THREADS) sdc=$(FUNC_SDC) \
 	    2>&1 | tee $(BUILD)/synth.log
@@ -43,7 +41,10 @@ sizes: $(RTL) $(FUNC_SDC) tools/synth.tcl
 # copies of its inputs one folder below
 EQUIV_DIR = $(BUILD)/equiv
 
-$(EQUIV_DIR)/pass: $(BUILD)/synth.v tools/equiv.yaml
+$(STAMPS)/equiv: $(STAMPS)/synth tools/equiv.yaml FORCE
+	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(EQUIV_DIR)/pass: $(STAMPS)/equiv | $(BUILD)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top ifd $(if $(ROT_UNITS),-G ROT_UNITS=$(ROT_UNITS)) $(addprefix --lib ,$(SLOW_LIBS)) \
