@@ -7,7 +7,7 @@ fault that they showed with a failing case, the fix that went into the
 specification, and the test or run that covers it. A second reading of the
 plan added the rows S1 to S4. The change of the rotation arithmetic in the
 specification (rows A1 onwards) had its own review, and the reading of the
-first full pass added P2.
+first full pass added P1 to P3.
 
 A row whose test does not exist yet, or does not pass yet, is marked
 open. The bench runs named below pass in ``signoff run --only
@@ -267,6 +267,16 @@ Reading of the first full pass
      - severity
      - fix
      - covered by
+   * - P1
+     - The plan's Metal5 straps across the whole core ran parallel to the
+       Metal1 rails, so a rail met a strap only where the two overlapped,
+       and the grid generator could not join them in four variants.
+     - medium
+     - The grid as built: Metal1 rails fed by via stacks from the
+       TopMetal1 straps, and Metal5 straps only over the memories' Metal4
+       supply pins (specification, section Power grid).
+     - sign-off grid and IR drop checks, 0.120% static drop on VDD in the
+       second whole run (``runs/signoff_second.rst``)
    * - P2
      - R1's failing case needs two or more rotation units in one turn,
        but every bench run was at ROT_UNITS = 1, so the race that R1 names
@@ -278,3 +288,14 @@ Reading of the first full pass
        the model for each count.
      - the eleven runs at 2 and 4 units (22 pass at commit 6ec5ccc), which
        fail 10 of 11 at each count on that store
+   * - P3
+     - Placement timed the memories' reads with ideal clocks, so it
+       repaired against a tree without the lead that the clock stage gives
+       the memories, and ended at -0.043 ns on the reads that the routed
+       design meets with room.
+     - low
+     - The ideal clock carries the memories' lead (``macro_clock_lead``)
+       at their clock pins during placement (``flow/place.tcl``, section
+       MEMORY CLOCK LEAD).
+     - the placement stage's own timing, +0.234 ns worst setup slack after
+       repair, in the layout run recorded in ``runs/signoff_third.rst``

@@ -567,6 +567,18 @@ turn about 60. Because channel_cycles x ROT_UNITS is close to the total
 number of rotations (168 at 6 sweeps) times the turn length whatever the
 unit count, such a turn would have missed 8,800 at every ROT_UNITS.
 
+Size
+----
+
+The planned size is about 110,000 standard cells, and ``ROT_UNITS`` is
+the parameter that sets it. At the first synthesis one rotation unit gave
+125,930 cells and two gave 182,760 (``runs/first_synthesis.rst``), so the
+count nearest the plan is one unit, and that is the RTL's default. The
+specification's limit on cells (220,000) is a ceiling for the synthesized
+netlist, set on purpose at twice the planned size because synthesis
+settings alone can move a count by half. It is not the planned size,
+which the first-synthesis count in the README measures.
+
 Floorplan
 ---------
 
@@ -646,6 +658,34 @@ register port and its synchronizers. In ``shift`` both clocks run at
 40 ns, every clock gate is open through its test enable, and the 16 scan
 chains shift: 15 chains of 924 or 925 flops on ``clk`` and one of 76
 flops on ``reg_clk``.
+
+Power grid
+----------
+
+The grid has three layers of metal:
+
+- Metal1 rails along every standard-cell row, fed by via stacks from the
+  TopMetal1 straps;
+- TopMetal1 vertical straps, 2.2 um wide every 60.48 um for each net,
+  which are the block's supply pins;
+- Metal5 horizontal straps over each memory, crossing its Metal4 supply
+  pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and tied to the TopMetal1
+  straps above.
+
+The plan also had Metal5 straps across the whole core. They ran parallel
+to the Metal1 rails, so a rail met a strap only where the two overlapped,
+and the grid generator could not join them in four variants
+(``runs/metal5_straps.rst``). That was a fault of the plan, and the grid
+is kept as built. The rails take their current straight from the TopMetal1
+via stacks, so the core does not need the Metal5 layer for supply.
+
+The chip's TopMetal2 straps cross the block every 200 um, VDD and VSS in
+turn, and their crossings with the TopMetal1 straps are the block's supply
+sources (:doc:`integration` gives the assumed layout). With these sources
+the static drop of the built grid at the workload's power (102.1 mW at the
+typical corner) is 0.120% on VDD and 0.119% on VSS, in the second whole
+sign-off run (``runs/signoff_second.rst``), against the 3% that the
+specification allows the block.
 
 Spare cells and the respin
 --------------------------
