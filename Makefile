@@ -282,7 +282,7 @@ stage-check: $(BUILD)/placed.def
 ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
-signoff: gds equiv
-	signoff run signoff/ifd.toml --out build/signoff
+signoff: gds equiv power-check
 	$(MAKE) check stage-check route-check spares xcheck
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
+	signoff run signoff/ifd.toml --record --out build/signoff
