@@ -10,7 +10,7 @@
      .diag_ranks         (diag_ranks)
 --- a/rtl/ifd_regs.sv
 +++ b/rtl/ifd_regs.sv
-@@ -30,13 +30,14 @@
+@@ -30,6 +30,7 @@
    input  logic         event_drop,
    input  logic         event_overrun,
    input  logic         event_saturated,
@@ -18,14 +18,6 @@
    input  logic [15:0]  channel_cycles,
    input  logic [31:0]  diag_head,
    input  logic [255:0] diag_ranks
- );
- 
-   localparam int          SWEEPS        = 4;
--  localparam logic [7:0]  REVISION      = 8'h01;
-+  localparam logic [7:0]  REVISION      = 8'h02;
-   localparam logic [23:0] FLOOR_DEFAULT = 24'd22;
-   localparam logic [12:0] WINDOW_MIN    = 13'((1024 + ROT_UNITS - 1) / ROT_UNITS);
-   localparam logic [12:0] WINDOW_MAX    = 13'd4096;
 @@ -71,6 +72,7 @@
    logic [12:0]  window_clipped;
    logic [4:0]   status_q;

@@ -66,16 +66,6 @@ proc bind {label net} {
         [[[$source getInst] getMaster] getName] [point_text [center [$source getInst]]] [llength $::pins($label)]]
 }
 
-# The flop of a register bit, and the base net on its D pin, whose load moves to the respin's gate
-proc read_flop {bit label} {
-    set flop [[driver [find_net "u_regs.cross_rdata\[$bit\]"]] getInst]
-    set pin [$flop findITerm D]
-    dict set ::moves $pin ${label}_bit
-    bind ${label}_data [$pin getNet]
-    puts "read flop [$flop getName] ([[$flop getMaster] getName]) at [point_text [center $flop]]"
-    return $flop
-}
-
 # The chain of gates by which one net reaches another, searched backwards through logic only
 proc fanin_path {net target depth} {
     if {$net eq $target} { return [list [$net getName]] }
@@ -127,23 +117,19 @@ foreach unit $units {
 }
 
 # OVERFLOW FLAG NETS
-# Each read flop holds its value through its D mux, and the respin's term is ORed in (or masked out) ahead of
-# that mux's output. A read of STATUS or CONFIG always loads the flop, with a 0 in bit 5 of STATUS and the
-# base revision 0x01 in bits 15:8 of CONFIG.
+# The read flop of bit 5 holds its value through its D mux, and the flag is ORed in ahead of that mux's output.
+# A read of STATUS always loads the flop, with a 0 in bit 5.
 foreach lane {0 1 2 3} {
     foreach part {re im} {
         bind lane${lane}_$part [find_net "g_lane\[$lane\].u_lane.ovf_${part}_q"]
     }
 }
 bind strobe [find_net status_read_strobe]
-set read5_flop [read_flop 5 read5]
-set read8_flop [read_flop 8 read8]
-set read9_flop [read_flop 9 read9]
-bind valid [find_net u_regs.access_valid_q]
-bind write [find_net u_regs.access_we_q]
-for {set bit 0} {$bit < 8} {incr bit} {
-    bind addr$bit [find_net "u_regs.access_addr_q\[$bit\]"]
-}
+set read5_flop [[driver [find_net {u_regs.cross_rdata[5]}]] getInst]
+set read5_pin [$read5_flop findITerm D]
+dict set moves $read5_pin read5_bit
+bind read5_data [$read5_pin getNet]
+puts "read flop [$read5_flop getName] ([[$read5_flop getMaster] getName]) at [point_text [center $read5_flop]]"
 
 # GATE PLAN
 # The rotation skip gates are made once for each unit, with their own labels. Every gate that reads the core
@@ -500,9 +486,7 @@ proc slack_text {value} {
 
 set endpoints [lmap flop $skip_flops { list rot_skip [$flop findITerm D] }]
 lappend endpoints [list flag [$spare(flag) findITerm D]]
-foreach bit {5 8 9} {
-    lappend endpoints [list read$bit [[set read${bit}_flop] findITerm D]]
-}
+lappend endpoints [list read5 $read5_pin]
 
 proc endpoint_slacks {} {
     foreach endpoint $::endpoints {

@@ -7,7 +7,6 @@ ENTRY_INDEX = {pair: e for e, pair in enumerate(ENTRIES)}
 SWEEPS = 4
 FLOOR_DEFAULT = 22
 REVISION = 0x01
-RESPIN_REVISION = 0x02
 WINDOW_MAX = 4096
 PHASE_STEPS = 18
 ANGLE_STEPS = 12
@@ -510,8 +509,7 @@ class Block:
         if address == OVERRUN_COUNT:
             return self.overrun_count
         if address == CONFIG:
-            revision = RESPIN_REVISION if self.respin else REVISION
-            return self.rot_units | self.sweeps << 4 | revision << 8
+            return self.rot_units | self.sweeps << 4 | REVISION << 8
         if address == CHANNEL_CYCLES:
             return min(channel_cycles(self.rot_units, self.sweeps), 0xFFFF) if self.decompositions else 0
         if address == DIAG_HEAD:

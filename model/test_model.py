@@ -197,7 +197,7 @@ def test_respin_option_off_is_the_base():
     assert results[0] == results[1]
     assert results[2][:2] == results[0][:2]
     assert results[3][0] != results[0][0] and results[3][1] == rotations
-    assert [revision for _, _, revision in results] == [1, 1, 2, 2]
+    assert [revision for _, _, revision in results] == [1, 1, 1, 1]
 
 
 # GENERATED FILES
