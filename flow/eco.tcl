@@ -176,17 +176,23 @@ dict for {pin label} $moves {
 
 # SPARE CELLS
 # A spare is free while its inputs hang on tie cells; a flop counts only on a clock leaf of clk, reached through
-# buffers alone
+# buffers and an even number of inverters (the tree's root stages are inverters)
 proc on_tie {iterm} {
     set net [$iterm getNet]
     expr {$net ne "NULL" && [regexp {^spare_\d+_tie(lo|hi)_net_\d+$} [$net getName]]}
 }
 
 proc clock_source {net} {
+    set inverted 0
     for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        foreach bterm [$net getBTerms] { return [expr {$inverted ? "" : [$bterm getName]}] }
         set inst [[driver $net] getInst]
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return "" }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_} $master]} {
+            return ""
+        }
         set net [[$inst findITerm A] getNet]
     }
     return ""
