@@ -274,8 +274,8 @@ Reserved bits read 0 unless marked read-write.
      - rw
      - 0x0000_0002
      - [0] enable; [3:1] K, the number of wanted carriers (0 to 7);
-       [4] rotation skip in revision 0x02, reserved in 0x01; [7:5]
-       reserved; bits 7 to 4 are read-write in both revisions
+       [4] rotation skip in the respin, reserved in the base revision;
+       [7:5] reserved; bits 7 to 4 are read-write in both revisions
    * - 0x01
      - WINDOW
      - rw
@@ -300,7 +300,8 @@ Reserved bits read 0 unless marked read-write.
      - 0
      - sticky flags, cleared by a read: [0] tag range error; [1] tag
        sequence error; [2] report dropped; [3] overrun; [4] saturated
-       snapshot; [5] accumulator overflow in revision 0x02, 0 in 0x01
+       snapshot; [5] accumulator overflow in the respin, 0 in the base
+       revision
    * - 0x05
      - TAG_RANGE_COUNT
      - rw
@@ -327,7 +328,8 @@ Reserved bits read 0 unless marked read-write.
      - CONFIG
      - r
      -
-     - [2:0] ROT_UNITS; [7:4] SWEEPS; [15:8] revision (see Revisions)
+     - [2:0] ROT_UNITS; [7:4] SWEEPS; [15:8] revision, 0x01 in both
+       revisions (see Revisions)
    * - 0x0A
      - CHANNEL_CYCLES
      - r
@@ -365,8 +367,9 @@ Revisions
 ---------
 
 The metal-only respin adds the rotation skip and the overflow flag to the
-base revision and changes nothing else that the ports show. Firmware tells
-the two apart by the revision field of CONFIG.
+base revision and changes nothing else that the ports show. The revision
+field of CONFIG is 0x01 in both. Firmware tells the two apart by the
+chip's stepping register, which lies outside this block.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +383,12 @@ the two apart by the revision field of CONFIG.
      - read-write, no effect
      - reads 0
    * - respin
-     - 0x02
+     - 0x01
      - rotation skip enable
      - overflow flag
 
 With ``CONTROL[4]`` at 0 and no accumulator overflow, the respin behaves
-exactly as the base apart from the revision field.
+exactly as the base.
 
 Rotation skip
 ~~~~~~~~~~~~~
@@ -450,8 +453,9 @@ A read of STATUS clears all six flags together.
 Firmware
 ~~~~~~~~
 
-Firmware reads CONFIG once after reset and uses the respin's bits only
-where ``CONFIG[15:8]`` is 0x02.
+Firmware uses the respin's bits only on a chip whose stepping register
+names the respin. On the base revision a write of ``CONTROL[4]`` has no
+effect and ``STATUS[5]`` reads 0, so the same code does no harm there.
 
 - To enable the skip, write CONTROL with bit 4 set and enable and K as
   wanted, for example 0x13 for enable with K = 1. A read of CONTROL

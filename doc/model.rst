@@ -335,5 +335,5 @@ What the model leaves out
   (``make_cases.py --respin``). Without it ``CONTROL[4]`` reads back but
   changes nothing, and ``STATUS[5]`` stays 0. With it a rotation whose
   ``rot_mag_q`` is below 2^13 is skipped while ``CONTROL[4]`` is set,
-  every sum written saturated sets ``STATUS[5]``, and CONFIG gives
-  revision 0x02.
+  and every sum written saturated sets ``STATUS[5]``. CONFIG gives
+  revision 0x01 either way, as both revisions of the chip do.

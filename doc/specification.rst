@@ -705,10 +705,10 @@ without buffers:
   (``control_reserved[0]``), the reserved status bit ``STATUS[5]`` and the
   status clear-on-read strobe ``status_read_strobe``.
 
-The respin identifies itself by the revision field of CONFIG, 0x02 against
-0x01 for the base (see :doc:`interface`). With ``CONTROL[4]`` at 0 and no
-lane overflow, the respin behaves exactly as the base revision apart from
-that field.
+The revision field of CONFIG stays 0x01 in the respin, because the chip's
+stepping register tells the two revisions apart (see :doc:`interface`).
+With ``CONTROL[4]`` at 0 and no lane overflow, the respin behaves exactly
+as the base revision.
 
 Rotation skip
 ~~~~~~~~~~~~~
@@ -751,9 +751,6 @@ reset clears it, and a register reset leaves it as it is. Because
 soon as a sum saturates, whereas ``STATUS[4]`` waits for the channel's
 window to close.
 
-The same change raises the revision field of CONFIG to 0x02, so that
-firmware can tell whether ``STATUS[5]`` and ``CONTROL[4]`` are live.
-
 Gate plan
 ~~~~~~~~~
 
@@ -795,29 +792,23 @@ ROT_UNITS = 1:
      - read: D of ``cross_rdata[5]`` ORed with strobe and flag
      - INV, NAND2, NAND2
      - 3
-   * -
-     - a CONFIG read being performed (access valid, address 0x09, not a
-       write, no core reset)
-     - NOR3, NOR3, NOR2, NAND3, NAND3, NOR2
-     - 6
-   * -
-     - revision 0x02: D of ``cross_rdata[9]`` ORed with it, D of
-       ``cross_rdata[8]`` masked by it
-     - INV, INV, NAND2, then INV, NOR2
-     - 5
 
-The rotation skip thus takes 3 cells and the overflow flag 23. While the
+The rotation skip thus takes 3 cells and the overflow flag 12. While the
 strobe is high the register block loads ``cross_rdata`` from the read
 multiplexer, whose bit 5 is 0 for STATUS in the base, so the OR into its D
-input gives exactly the RTL's read. The revision works the same way on
-bits 9 and 8. Long nets take spare buffers on top of these counts:
-``CONTROL[4]`` from the register block in the east strip to the rotation
-unit, and the OR of the lanes' flags from the accumulator column to the
-register block. The overflow flag can therefore take at most 7 buffers.
+input gives exactly the RTL's read.
+
+Long nets take spare buffers on top of these counts. The rotation skip
+buffers ``CONTROL[4]`` from the register block in the east strip to the
+rotation unit. The overflow flag buffers the lanes' flags and their OR
+from the accumulator column to the flag flop, and the strobe and the flag
+between that flop and the register block. On the closure layout the
+rotation skip took 5 spare cells and the overflow flag 21 (9 of them
+buffers), against the limit of 30 for each (run record Spare cells,
+section Respin on the closure layout).
 
 The patched RTL elaborates and synthesizes with the base's script. With
-both patches it gives 126,864 cells against the base's 125,954, one
+both patches it gives 126,130 cells against the base's 125,954, one
 register more. That difference comes from the synthesis mapping the
-datapath again (each patch alone gives between 352 and 1,729 cells more),
-and not from the change itself, which the layout makes with the cells
-above.
+datapath again, and not from the change itself, which the layout makes
+with the cells above.
