@@ -58,7 +58,12 @@ set sync_first_stage {meta_q}
 # SPARE CELLS
 # The respin may use any spare within the reach of a cell. The grid pitch leaves room for a point that moves
 # off a macro, and the share is taken before the tree and repair add their cells.
-set spare_gates {sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_nor3_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_buf_1}
+# The mix was set by the respin's margins on the closure layout (spare-cell record, section Margins on the
+# closure layout): the overflow flag's long nets need a strong repeater, so each cluster holds a BUF4, and its
+# register takes three NOR2, so the gate that a cluster holds twice is a NOR2. A kind is the cell's name without
+# its drive, with the drive appended where it is not 1 (buf4).
+set spare_gates {sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_4}
+set spare_repeater buf4
 set spare_flop sg13g2_sdfrbpq_1
 set spare_pitch 140.0
 set spare_reach 150.0

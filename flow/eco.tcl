@@ -428,14 +428,14 @@ foreach label $reset_labels {
 }
 
 # REPEATERS
-# Each buffer is the free one nearest its step
+# Each buffer is the free one of the repeater kind (spare_repeater) nearest its step
 proc repeat {change label from to} {
     set steps [buffer_count [distance $from $to]]
     set previous $label
     for {set step 0} {$step < $steps} {incr step} {
         set buffer ${label}_buffer$step
-        add_gate $change $buffer buf ${label}_$step [list $previous]
-        set ::spare($buffer) [take_spare buf [between $from $to [expr {double($step) / $steps}]]]
+        add_gate $change $buffer $::spare_repeater ${label}_$step [list $previous]
+        set ::spare($buffer) [take_spare $::spare_repeater [between $from $to [expr {double($step) / $steps}]]]
         set ::place($buffer) [center $::spare($buffer)]
         set previous ${label}_$step
     }
@@ -534,7 +534,7 @@ proc connect_pin {iterm net} {
     lappend ::touched $net
 }
 
-set input_pins {inv {A} buf {A} nand2 {A B} nor2 {A B} nand3 {A B C} nor3 {A B C} flop {D}}
+set input_pins {inv {A} buf {A} buf4 {A} nand2 {A B} nor2 {A B} nand3 {A B C} nor3 {A B C} flop {D}}
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

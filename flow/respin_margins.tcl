@@ -326,7 +326,7 @@ proc wire_delay {corner length load} {
 # The load that one new connection puts on its driver: a repeater's input where it is long, else the wire and
 # the pin
 proc first_load {corner length load} {
-    if {$length > $::drive_reach} { return [input_capacitance $corner $::spare_master(buf) A] }
+    if {$length > $::drive_reach} { return [input_capacitance $corner $::spare_master(repeater) A] }
     expr {[wire_load $corner $length] + $load}
 }
 
@@ -334,7 +334,7 @@ proc first_load {corner length load} {
 # its base load and counts only the delay that its new loads add, this one and the others on the same net.
 # Returns the delay to the far pin, the slew there, the delay added at the driver and the repeaters.
 proc connection {corner master slew existing base_load other_load length load} {
-    set buffer $::spare_master(buf)
+    set buffer $::spare_master(repeater)
     set buffers [expr {$length <= $::drive_reach ? 0 : int(ceil($length / $::buffer_span))}]
     set near_length [expr {$buffers ? 0.0 : $length}]
     set near_load [expr {$buffers ? [input_capacitance $corner $buffer A] : $load}]
@@ -427,15 +427,17 @@ foreach inst [$block getInsts] {
 }
 if {!$spare_count} { error "no spare cells (spare_*) in the layout" }
 puts "spare cells $spare_count in [array size cluster_points] clusters, free: [join [lmap kind [lsort [array names free]] { format "%s %d" $kind [llength $free($kind)] }] {, }]"
-foreach kind {inv nand2 nor2 nor3 nand3 buf flop} {
+foreach kind [list inv nand2 nor2 nor3 nand3 $spare_repeater flop] {
     if {![info exists free($kind)]} { error "no free spare $kind" }
 }
 
-# MARGIN_REPEATER names another buffer master for the repeaters, to weigh a change of the spare mix
+# The repeaters are the spare mix's repeater kind (spare_repeater), as in the respin's script. MARGIN_REPEATER
+# names another buffer master for them, to weigh a change of the spare mix.
+set spare_master(repeater) $spare_master($spare_repeater)
 if {[info exists ::env(MARGIN_REPEATER)]} {
-    set spare_master(buf) $::env(MARGIN_REPEATER)
-    puts "repeaters modelled as $spare_master(buf)"
+    set spare_master(repeater) $::env(MARGIN_REPEATER)
 }
+puts "repeaters modelled as $spare_master(repeater)"
 
 proc nearest_spare {kind point {used {}}} {
     set best ""
@@ -637,7 +639,7 @@ set added [report_paths skip $skip_paths]
 report_start skip "CONTROL\[4\]" $control_q [dict get $added $control_q]
 
 # OVERFLOW FLAG
-set flag_kinds {inv nand2 nor2 nor3 nand3 buf flop}
+set flag_kinds [list inv nand2 nor2 nor3 nand3 $spare_repeater flop]
 set lane_flops [lmap net $found(overflow) { [driver $net] getInst }]
 set lane_centroid [mean_point [lmap flop $lane_flops { center $flop }]]
 set strobe_net [lindex $found(strobe) 0]

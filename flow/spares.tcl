@@ -192,6 +192,12 @@ proc place_block {cells x y} {
     }
 }
 
+# A kind is the cell's name without its drive, with the drive appended where it is not 1
+proc spare_kind {master} {
+    regexp {^sg13g2_(.*)_(\d+)$} $master -> name drive
+    expr {$drive eq "1" ? $name : "$name$drive"}
+}
+
 # SPARE CLUSTERS
 set spare_count 0
 set cluster_index 0
@@ -206,7 +212,7 @@ foreach point $clusters {
         } else {
             set master [lindex $spare_gates [expr {($index - [llength $kinds]) % [llength $spare_gates]}]]
         }
-        set kind [expr {$master eq $spare_flop ? "flop" : [regsub {^sg13g2_(.*)_\d+$} $master {\1}]}]
+        set kind [expr {$master eq $spare_flop ? "flop" : [spare_kind $master]}]
         set copy 0
         while {[$block findInst spare_${cluster_index}_${kind}_$copy] ne "NULL"} { incr copy }
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${cluster_index}_${kind}_$copy]

@@ -401,9 +401,70 @@ These base-layout changes would make the flag close plainly:
 - Two NOR2 in each cluster. With one, the flag register's three NOR2 come
   from three clusters, which puts 422 um of wire in the flag's own loop.
 
+The mix was then changed on the base layout, since the respin must not
+depend on a reconvergence credit (see the next section).
+
 Not checked: the estimate is no routed timing, and the respin's routed
 layout decides. The script was given a misspelled net pattern
 (``MARGIN_NETS='low_zero {\.rot_mag_lowzero$}'``) and stopped with exit
 code 1::
 
     Error: respin_margins.tcl, 86 net pattern low_zero (\.rot_mag_lowzero$) matched 0 nets, expected at least one
+
+A BUF4 in every cluster
+-----------------------
+
+Of the fixes above we took the first and the last, which change only the
+spare mix and leave the RTL and the rest of the flow as they were. Each
+cluster now holds a ``sg13g2_buf_4`` as well (kind ``buf4``), which the
+respin's script takes as its repeater (``spare_repeater`` in
+``flow/config.tcl``), and its second gate is a NOR2 in place of a NAND2.
+A kind is the cell's name without its drive, with the drive appended
+where it is not 1. The share is unchanged (11 cells a cluster, 3,641 in
+331 clusters).
+
+The whole layout was rebuilt, since every stage reads the settings file,
+and the margins script was run again on the new routed database. Both
+changes now close plainly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - BUF1 mix (routed at 9a0637a)
+     - BUF4 mix (routed at the commit of this section)
+   * - routed worst setup, hold (layout tool's final report)
+     - +0.059, +0.057 ns
+     - +0.049, +0.041 ns
+   * - rotation skip, worst new path setup, hold
+     - +2.982, +0.494 ns
+     - +2.490, +0.520 ns
+   * - overflow flag, best flag flop and its worst new path
+     - ``spare_118_flop_0``, -0.068 ns (strobe)
+     - ``spare_153_flop_0``, +1.372 ns (strobe)
+   * - overflow flag, worst hold on a new path
+     - +0.340 ns
+     - +0.285 ns
+   * - tightest lane flag after its new load
+     - +0.206 ns
+     - +0.849 ns
+   * - ``status_read_strobe`` arrival at its AND4
+     - 4.719 ns
+     - 5.437 ns
+   * - spare check
+     - 2.28%, worst 125.2 um
+     - 2.29% of 159,084, worst 124.2 um
+
+With BUF4 repeaters every flag flop place tried meets setup, from
++0.422 ns beside the lanes to +1.372 ns beside the register block, so the
+place no longer decides whether the flag closes. The verdicts::
+
+    verdict  skip  rotation skip: spares close (farthest needed kind 74.7 um, reach 150 um, grid 140 um); worst new path setup +2.490 (u_jacobi.gen_unit[0].u_unit low zero to zero test), hold +0.520 (u_jacobi.gen_unit[0].u_unit low zero to zero test); worst start point setup +4.296; margins 0.02 and 0.05 ns: closes
+    verdict  flag  overflow flag: spares close (farthest needed kind 93.1 um, reach 150 um, grid 140 um); worst new path setup +1.372 (strobe to flag D), hold +0.285 (flag Q round to flag D); worst start point setup +0.849; margins 0.02 and 0.05 ns: closes
+
+The new placement came out differently. Placement's own timing ended at
+-0.036 ns, on a chain of about 40 ``sg13g2_buf_16`` that repair strung on
+the broadcast from ``u_jacobi.u_ctrl.load_start_q`` to the matrix store,
+where the BUF1 mix had ended at +0.234 ns. The clock stage repairs it and
+the routed layout meets setup, so the miss is listed in the pending file
+under ``placed_setup`` rather than chased by changing placement settings.

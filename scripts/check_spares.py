@@ -12,6 +12,12 @@ PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 CELL_LEF = os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 TIES = {"tielo", "tiehi"}
+
+
+def spare_kind(master):
+    """A kind is the cell's name without its drive, with the drive appended where it is not 1 (buf4)."""
+    name, drive = re.match(r"^sg13g2_(.*)_(\d+)$", master).groups()
+    return name if drive == "1" else name + drive
 FILLER = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
 
@@ -101,7 +107,7 @@ def main():
     config = read_config(arguments.config)
     reach = float(config["spare_reach"])
     least_share = float(config["spare_share_least"])
-    gate_kinds = {re.sub(r"^sg13g2_(.*)_\d+$", r"\1", master) for master in config["spare_gates"].split()}
+    gate_kinds = {spare_kind(master) for master in config["spare_gates"].split()}
     kinds = gate_kinds | {"flop"}
 
     sizes, inputs = read_lef(CELL_LEF)
