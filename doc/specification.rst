@@ -636,8 +636,9 @@ the die is 2,175.84 x 2,169.72 um (4.721 mm2) and the start stays at
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
 straps over the memories (crossing their Metal4 supply pins) and TopMetal1
 vertical straps, which are the block's supply pins. TopMetal2 is the
-chip's. Spare clusters of one scan flop and one each of NAND2, NAND3,
-NOR2, NOR3, XOR2, MUX2, INV and BUF, then more gates, sit on a 140 um grid
+chip's. Spare clusters of one scan flop and one each of NOR2, NAND2,
+NAND3, NOR3, XOR2, MUX2, INV, BUF and BUF4, then more gates in that order,
+sit on a 140 um grid
 over every standard-cell region, so that every cell lies within 150 um
 (Manhattan) of one.
 
@@ -754,8 +755,8 @@ window to close.
 Gate plan
 ~~~~~~~~~
 
-Spare clusters hold NAND2, NAND3, NOR2, NOR3, XOR2, MUX2, INV and BUF
-cells and one scan flop, which is already on the core clock and a scan
+Spare clusters hold NOR2 (two), NAND2, NAND3, NOR3, XOR2, MUX2, INV,
+BUF and BUF4 cells and one scan flop, which is already on the core clock and a scan
 chain, with its D input tied low and its reset tied high. Each change may
 use at most 30 spare cells, the flop included. The plan uses these, with
 ROT_UNITS = 1:
@@ -798,7 +799,7 @@ strobe is high the register block loads ``cross_rdata`` from the read
 multiplexer, whose bit 5 is 0 for STATUS in the base, so the OR into its D
 input gives exactly the RTL's read.
 
-Long nets take spare buffers on top of these counts. The rotation skip
+Long nets take spare BUF4 cells as repeaters on top of these counts. The rotation skip
 buffers ``CONTROL[4]`` from the register block in the east strip to the
 rotation unit. The overflow flag buffers the lanes' flags and their OR
 from the accumulator column to the flag flop, and the strobe and the flag
