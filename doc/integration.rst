@@ -100,9 +100,72 @@ Clocks and test
 
 ``clk`` enters at the west edge and is balanced over the whole block.
 ``reg_clk`` enters at the east edge and clocks only the register port's
-front end. In scan shift both clocks run at 40 ns with ``scan_mode`` and
-``scan_en`` at 1, and the 16 chains shift from ``scan_in`` to
-``scan_out``. The register domain has its own chain.
+front end. The two clocks are asynchronous, and the chip may run
+``reg_clk`` at any rate up to 50 MHz.
+
+The memories' clock pins are taken from an earlier point of the tree than
+the registers, so that their reads of over 5.25 ns at the slow corner
+still reach the capture flops. On the final layout of the base the
+memories lead the registers by 0.483 ns at the slow corner and 0.192 ns at
+the fast one (mean arrival, the layout tool's final report). The lead lies
+inside the block and is carried by the timing views, so the chip does
+nothing for it, but it must not balance the block's clock pin against the
+memories' own latency.
+
+.. list-table:: Clock arrival at the sinks, final layout of the base
+   :header-rows: 1
+
+   * - clock and sinks
+     - slow corner (ns)
+     - fast corner (ns)
+   * - ``clk``, 14,195 register pins
+     - 2.168 to 2.595, mean 2.302
+     - 0.836 to 0.977, mean 0.897
+   * - ``clk``, 20 memory clock pins
+     - 1.769 to 2.014, mean 1.819
+     - 0.674 to 0.764, mean 0.706
+   * - ``reg_clk``, 76 register pins
+     - 0.299 to 0.305
+     - 0.121 to 0.127
+
+Each domain has its own active-low reset, synchronized inside the block:
+``rst_n`` for the ``clk`` domain and ``reg_rst_n`` for the register port.
+A reset takes effect on the second rising edge of its own clock after the
+pin falls, so the clock must run during reset. Either reset may be
+applied alone. The outcomes for an access that a reset meets are in
+:doc:`interface` (section Register port).
+
+In scan shift both clocks run at 40 ns with ``scan_mode`` and ``scan_en``
+at 1, every clock gate is open, and the 16 chains shift from ``scan_in``
+to ``scan_out``. The spare flops are on the chains.
+
+.. list-table:: Scan chains of the base
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 14
+     - ``clk``
+     - 946 or 947 (14,195 in all)
+   * - 15
+     - ``reg_clk``
+     - 76
+
+The respin keeps the chains as they are. Its flag register is a spare
+flop that was already on a chain, so no chain changes length.
+
+Respin firmware
+---------------
+
+The respin adds the rotation skip (``CONTROL[4]``) and the overflow flag
+(``STATUS[5]``). Firmware tells the revisions apart by the chip's
+stepping register, since ``CONFIG`` reads 0x01 in both. To enable the
+skip, firmware sets bit 4 in the same write of CONTROL that sets the
+enable and K, and the skip acts from the next rotation on. The flag is
+read with the other STATUS flags, and the read clears it. The behaviour
+in every case, the base revision included, is in :doc:`interface`
+(section Revisions).
 
 Hand-off views
 --------------
@@ -216,8 +279,9 @@ which here are the bounds between ``clk`` and ``reg_clk``.
   and 10 fF on every output
 - an output has no clock-to-output arc
 
-The base gave these figures. The arcs are the late ones at 10 fF from an
-ideal clock edge, and the slacks those of the views' own sessions.
+The base gave these figures in ``make views`` on the final layout of
+commit 925cade. The arcs are the late ones at 10 fF from an ideal clock
+edge, and the slacks those of the views' own sessions.
 
 .. list-table::
    :header-rows: 1
@@ -225,33 +289,27 @@ ideal clock edge, and the slacks those of the views' own sessions.
    * - corner
      - setup slack
      - hold slack
-     - ``clk`` latency
      - ``clk`` to ``rpt_valid``
      - ``reg_clk`` to ``reg_ack``
      - ``clk`` minimum period
    * - slow
-     - 0.034 ns
-     - 0.062 ns
-     - 1.18 to 1.97 ns
-     - 2.98 ns
-     - 0.91 ns
-     - 6.42 ns
+     - 0.049 ns
+     - 0.105 ns
+     - 3.11 ns
+     - 0.76 ns
+     - 6.40 ns
    * - typ
-     - 1.204 ns
-     - 0.099 ns
-     - 0.78 to 1.26 ns
-     - 1.86 ns
-     - 0.57 ns
-     - 4.06 ns
+     - 1.173 ns
+     - 0.083 ns
+     - 1.93 ns
+     - 0.48 ns
+     - 4.04 ns
    * - fast
-     - 1.747 ns
-     - 0.060 ns
-     - 0.55 to 0.86 ns
-     - 1.23 ns
-     - 0.38 ns
-     - 2.74 ns
+     - 1.721 ns
+     - 0.039 ns
+     - 1.27 ns
+     - 0.32 ns
+     - 2.71 ns
 
-The latency is the view's clock tree path to the earliest and the latest
-sink, the memories included. No setup arc reaches ``scan_en`` and
-``scan_mode``, which ``func`` holds at 0, nor the unread bits
-``chn_data[199:197]`` and ``reg_wdata[31:24]``.
+No setup arc reaches ``scan_en`` and ``scan_mode``, which ``func`` holds
+at 0, nor the unread bits ``chn_data[199:197]`` and ``reg_wdata[31:24]``.

@@ -657,7 +657,7 @@ a tree net chosen to arrive 0.5 ns before the registers' mean latency at
 the slow corner (0.2 ns at the fast corner). ``reg_clk`` enters at the east edge and clocks only the
 register port and its synchronizers. In ``shift`` both clocks run at
 40 ns, every clock gate is open through its test enable, and the 16 scan
-chains shift: 15 chains of 924 or 925 flops on ``clk`` and one of 76
+chains shift: 15 chains of 946 or 947 flops (the spare flops included) on ``clk`` and one of 76
 flops on ``reg_clk``.
 
 Power grid
