@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--changes", default="eco/changes.toml")
     parser.add_argument("--spares", help="the flow's spare list (CSV); a used cell must be on it")
     parser.add_argument("--map", required=True, help="spare-cell map to write (CSV)")
+    parser.add_argument("--spare-check", help="output of the base's spare check run on the respin's DEF")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -298,6 +299,30 @@ def main():
                              change_of[instance]])
     print("spare-cell map %s: %d spare cells, %d rewired pins, in %.0f s"
           % (arguments.map, len(used), len(rewired), time.time() - start))
+
+    # SPARE CHECK ON THE RESPIN
+    # The base's check counts every spare input that has left its tie, so on the respin it must fail on exactly
+    # the inputs that the used spares took, and on nothing else
+    if arguments.spare_check:
+        taken = sum(1 for instance, pins in used.items() for pin in pins
+                    if is_input(instance, pin) and respin.pins[instance].get(pin) not in tie_nets)
+        with open(arguments.spare_check) as handle:
+            lines = [line.rstrip() for line in handle]
+        verdicts = [line for line in lines if line.startswith(("pass  ", "FAIL  "))]
+        untied = None
+        for line in verdicts:
+            match = re.match(r"FAIL  every spare input is tied \((\d+) are not", line)
+            if match:
+                untied = int(match.group(1))
+            elif line.startswith("FAIL"):
+                fail("spare check: %s" % line[6:])
+        if not verdicts or not any(re.match(r"\d+ failed$", line) for line in lines):
+            fail("spare check: %s holds no complete check" % arguments.spare_check)
+        elif (untied or 0) != taken:
+            fail("spare check: %s spare inputs are off their ties, but the used spares took %d"
+                 % (untied or 0, taken))
+        else:
+            print("spare check: the %d spare inputs off their ties are those of the used spares" % taken)
 
     print("%d failed" % len(failures))
     return 1 if failures else 0
