@@ -74,6 +74,60 @@ SCAN_LAYOUT ?= $(BUILD)/$(STITCHED).def
 scan-sim: $(BUILD)/$(STITCHED).odb
 	tools/scan/scan_sim.sh $(SCAN_LAYOUT) build/scan
 
+# RESPIN SYNTHESIS
+# The patched copy through the base's script and settings, run inside the copy since the script reads rtl/
+$(ECO_STAMPS)/synth: $(ECO_STAMPS)/src $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(ECO)/synth.v: $(ECO_STAMPS)/synth | $(ECO)/design.json
+	cd $(ECO_SRC) && gatesyn $(CURDIR)/tools/synth.tcl out=$(CURDIR)/$(ECO) $(if $(ROT_UNITS),rot_units=$(ROT_UNITS)) \
+	    threads=$(SYNTH_THREADS) sdc=$(CURDIR)/$(FUNC_SDC) > $(CURDIR)/$(ECO)/synth.log 2>&1; \
+	    status=$$?; grep -E "FLOW-040|^kept" $(CURDIR)/$(ECO)/synth.log; tail -3 $(CURDIR)/$(ECO)/synth.log; exit $$status
+	test -s $@
+
+# RESPIN EQUIVALENCE
+# Two proofs: the patched RTL's synthesis against the patched RTL, as for the base, and the respin's final
+# netlist against that synthesis. The final netlist holds the scan chains, so scan is held off there, and
+# scan_out, which the synthesis ties low and the chains drive, becomes a wire on both sides.
+ECO_EQUIV_DIR = $(ECO)/equiv
+ECO_NO_SCAN_OUT = perl -0pe 's/,\s*scan_out\);/);/; s/^\s*output (\[\d+:\d+\] )?scan_out;/  wire $$1scan_out;/m'
+
+$(ECO_STAMPS)/equiv: $(ECO_STAMPS)/synth $(ECO_STAMPS)/route tools/equiv.yaml tools/equiv_respin.yaml FORCE
+	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv | $(ECO)/synth.v $(ECO)/final.def
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/synth/in $(ECO_EQUIV_DIR)/layout/in
+	gatesyn ref --top ifd $(if $(ROT_UNITS),-G ROT_UNITS=$(ROT_UNITS)) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(ECO_EQUIV_DIR)/synth/in/ref.findings -o $(ECO_EQUIV_DIR)/synth/in/ref.v \
+	    $(addprefix $(ECO_SRC)/,$(sort $(RTL)))
+	cp $(ECO)/synth.v $(ECO_EQUIV_DIR)/synth/in/synth.v
+	cp -r $(ECO)/synth/stages $(ECO_EQUIV_DIR)/synth/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/equiv.yaml > $(ECO_EQUIV_DIR)/synth/job.yaml
+	cd `realpath $(ECO_EQUIV_DIR)/synth` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -2 eqcheck.log; exit $$status
+	$(ECO_NO_SCAN_OUT) $(ECO)/synth.v > $(ECO_EQUIV_DIR)/layout/in/synth.v
+	$(ECO_NO_SCAN_OUT) $(ECO)/final.v > $(ECO_EQUIV_DIR)/layout/in/net.v
+	! grep -Eq '^ *output .*scan_out;|scan_out\);' $(ECO_EQUIV_DIR)/layout/in/synth.v $(ECO_EQUIV_DIR)/layout/in/net.v
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/equiv_respin.yaml > $(ECO_EQUIV_DIR)/layout/job.yaml
+	cd `realpath $(ECO_EQUIV_DIR)/layout` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -2 eqcheck.log; exit $$status
+	touch $@
+
+# RESPIN RESET AND SCAN CHECKS
+# The reset check runs inside the patched copy, with its own copy of the check's bench
+.PHONY: eco-xcheck eco-scan-sim
+eco-xcheck: $(ECO)/design.json
+	rm -rf $(ECO_SRC)/tools
+	mkdir -p $(ECO_SRC)/tools
+	cp -R tools/xcheck $(ECO_SRC)/tools/
+	cd $(ECO_SRC) && tools/xcheck/xcheck.sh $(CURDIR)/$(ECO)/xcheck
+
+eco-scan-sim: $(ECO)/final.def
+	tools/scan/scan_sim.sh $(ECO)/final.def $(ECO)/scan
+
 FORCE:
 
 comma := ,
