@@ -5,6 +5,9 @@ SHIFT_SDC := constraints/ifd_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/config.tcl
 STITCHED := 4_3_stitched
 STAMPS := $(BUILD)/stamps
+ECO := build/ifd_eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
 
 # Runs repeat exactly only at a fixed thread count, so the count is a setting of every layout stage
 LAYOUT_THREADS ?= 4
@@ -31,7 +34,7 @@ equiv: $(EQUIV_DIR)/pass
 # settings), and is rewritten only when that content changes. Stages depend on stamps, never on dates, so a
 # fresh checkout over a kept build folder redoes nothing, and a changed script redoes its stage and those after.
 define stamp
-	@mkdir -p $(BUILD)/stamps
+	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo "settings $(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
@@ -268,6 +271,103 @@ $(VIEWS_DIR)/%/checked: $(addprefix $(VIEWS_DIR)/%/,$(VIEW_FILES)) flow/views_ch
 	    if [ $$status -ne 0 ]; then tail -3 $(@D)/check.log; exit $$status; fi
 	touch $@
 
+# RESPIN
+# The metal-only respin is a script on the base's final database, in its own folder. Its sources are the frozen
+# RTL, bench and cases with the patches of eco/ applied to a copy.
+.PHONY: eco eco-src eco-synth eco-route eco-gds eco-xor eco-map eco-equiv eco-bench eco-check eco-spares \
+    eco-power-check eco-signoff
+
+eco: $(ECO)/final.gds $(ECO)/synth.v $(ECO)/design.json
+eco-src: $(ECO)/design.json
+eco-synth: $(ECO)/synth.v
+eco-route: $(ECO)/final.def
+eco-gds: $(ECO)/final.gds
+eco-xor: $(ECO)/xor.csv
+eco-map: $(ECO)/spare_map.csv
+eco-equiv: $(ECO_EQUIV_DIR)/pass
+
+ECO_START := $(BUILD)/6_4_final.odb
+ECO_SOURCES := $(RTL) $(wildcard tb/*.sv) design.json $(sort $(shell find tests/cases -type f)) \
+    $(sort $(wildcard eco/*.patch))
+
+$(ECO_STAMPS)/src: $(ECO_SOURCES) scripts/apply_eco.sh FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+# Sign-off reads the sources from the project's root, so its design description names the copy's files by
+# their paths from there
+$(ECO)/design.json: $(ECO_STAMPS)/src
+	scripts/apply_eco.sh $(ECO_SRC) $@
+
+$(ECO_STAMPS)/route: $(STAMPS)/6_4_final $(FLOW_COMMON) flow/eco.tcl flow/eco_gates.txt flow/clock_report.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(ECO_STAMPS)/gds: $(ECO_STAMPS)/route flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+# ECO LAYOUT
+# One step on the base's final database: the spare cells are rewired and the touched nets routed again. It
+# writes the same final views as the base's last step.
+$(ECO)/final.def: private BUILD = $(ECO)
+$(ECO)/final.def: private LAYOUT_MESSAGES := $(LAYOUT_MESSAGES)|^(change|endpoint|instances|nets|moved|flag flop at|free spares|unit)\b
+$(ECO)/final.def: export ECO_BASE = $(ECO_START)
+$(ECO)/final.def: $(ECO_STAMPS)/route | $(BUILD)/final.def
+	$(call layout_step,flow/eco.tcl,6_4_final)
+
+$(ECO)/final.gds: $(ECO_STAMPS)/gds | $(ECO)/final.def
+	klayout -zz -r flow/gds.py -rd layout_def=$(ECO)/final.def -rd out=$@ > $(ECO)/gds.log 2>&1; status=$$?; tail -3 $(ECO)/gds.log; exit $$status
+
+# RESPIN CHECKS
+# Base layers of the two revisions' GDS, Activ through Cont, must XOR empty
+$(ECO_STAMPS)/xor: $(STAMPS)/gds $(ECO_STAMPS)/gds scripts/xor_base_layers.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(ECO)/xor.csv: $(ECO_STAMPS)/xor | $(BUILD)/final.gds $(ECO)/final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --base $(BUILD)/final.gds --respin $(ECO)/final.gds --top ifd \
+	    --report $@ > $(ECO)/xor.log 2>&1; status=$$?; grep -Ev "^(base layers|read both)" $(ECO)/xor.log; exit $$status
+
+# The spare-cell map, from the two final DEFs, with each change's gate count. A used cell must be on the base's
+# list of spares, which the base's spare check writes.
+$(ECO_STAMPS)/map: $(STAMPS)/6_4_final $(ECO_STAMPS)/route eco/changes.toml scripts/spare_map.py \
+        scripts/check_spares.py flow/config.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(ECO)/spare_map.csv: $(ECO_STAMPS)/map | $(BUILD)/final.def $(ECO)/final.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(ECO)/base_spares.csv $(BUILD)/final.def \
+	    > $(ECO)/base_spares.log 2>&1 || { cat $(ECO)/base_spares.log; exit 1; }
+	python3 scripts/spare_map.py --base $(BUILD)/final.def --respin $(ECO)/final.def --changes eco/changes.toml \
+	    --spares $(ECO)/base_spares.csv --map $@ > $(ECO)/spare_map.log 2>&1; status=$$?; \
+	    grep -Ev "^ +(rewired|removed net)" $(ECO)/spare_map.log; exit $$status
+
+# The base's spare check on the respin, where only the inputs of the spares in the map may have left their ties
+eco-spares: $(ECO)/spare_map.csv
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(ECO)/spares.csv $(ECO)/final.def \
+	    > $(ECO)/spares.log 2>&1; cat $(ECO)/spares.log
+	python3 scripts/spare_map.py --base $(BUILD)/final.def --respin $(ECO)/final.def --changes eco/changes.toml \
+	    --spares $(ECO)/base_spares.csv --map $(ECO)/spare_map_again.csv --spare-check $(ECO)/spares.log \
+	    > $(ECO)/spare_map_again.log 2>&1; status=$$?; grep -E "spare check|^[0-9]+ failed" $(ECO)/spare_map_again.log; \
+	    exit $$status
+
+# The respin's layout fails on a router violation or negative hold slack, and on negative setup slack that
+# signoff/pending does not list. Its supply sources are the base's.
+eco-check: $(ECO)/final.def
+	python3 scripts/check_stage.py $(ECO)/6_4_final.log respin_routed_setup
+	@if [ ! -f $(ECO)/6_4_final_drc.rpt ]; then echo "FAIL  no router report $(ECO)/6_4_final_drc.rpt"; exit 1; fi
+	@if [ -s $(ECO)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(ECO)/6_4_final_drc.rpt"; exit 1; fi
+	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
+	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' $(ECO)/6_4_final.log
+	@grep -E "^instances .* changed 0$$" $(ECO)/6_4_final.log || { echo "FAIL  the respin changed instances"; exit 1; }
+
+eco-power-check: $(BUILD)/power_sources.toml
+	python3 scripts/check_power_sources.py --config signoff/ifd_eco.toml --built $<
+
+# The patched testbench in the simulator, every run that the copy's design.json lists
+eco-bench: $(ECO)/design.json
+	tools/bench/eco.sh $(ECO_SRC) $(ECO)/bench
+
+# The whole sign-off command on the respin, with its own row in runs/signoff.csv
+eco-signoff: eco
+	signoff run signoff/ifd_eco.toml --record --out build/signoff_eco
+
 # MODEL
 model-check:
 	mkdir -p build
@@ -279,10 +379,16 @@ model-check:
 stage-check: $(BUILD)/placed.def
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
 
-ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv
+ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv \
+    eco-check eco-equiv
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
+# The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
+# and the own checks of the respin.
 signoff: gds equiv power-check
 	$(MAKE) check stage-check route-check spares xcheck
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
 	signoff run signoff/ifd.toml --record --out build/signoff
+	$(MAKE) eco eco-check eco-power-check
+	signoff run signoff/ifd_eco.toml --record --out build/signoff_eco
+	$(MAKE) eco-xor eco-map eco-spares eco-equiv eco-bench eco-xcheck eco-scan-sim
