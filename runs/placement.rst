@@ -102,3 +102,30 @@ What was not done
 No clock tree, routing or hold analysis; no IR drop. The scan chains were
 checked by the scan shift simulation (16 chains, 924 or 925 flops on
 ``clk`` and 76 on ``reg_clk``).
+
+The memories' clock lead at placement
+-------------------------------------
+
+Placement timed the memories' reads with ideal clocks, so it repaired
+against a tree without the lead that the clock stage gives the memories,
+and ended at -0.043 ns on reads that the routed design met with room. The
+ideal clock now carries the lead (``macro_clock_lead``, 0.5 ns) as a
+negative latency on the memories' clock pins during placement
+(``flow/place.tcl``, section MEMORY CLOCK LEAD, commit 90b96fe).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without the lead
+     - with the lead (90b96fe)
+   * - placement's own worst setup
+     - -0.043 ns
+     - +0.234 ns
+   * - routed worst setup, hold (layout tool)
+     - +0.034, +0.063 ns
+     - +0.059, +0.057 ns
+
+The spare mix of commit 925cade changed the placement again, and its own
+timing ended at -0.036 ns on a repair chain (``spare_cells.rst``, section
+A BUF4 in every cluster).
