@@ -260,13 +260,16 @@ $(VIEWS_DIR)/%/ifd_fast.lib: $(VIEWS_DIR)/%/ifd_fast.spef $(VIEWS_DIR)/%/ifd_fun
 
 # CHECKS
 # Each view is read back: the netlists linked by Liberty, the abstract against the netlist's ports and the die,
-# and the timing views against each other's corners
+# and the timing views against each other's corners. The netlists are linked in OpenSTA, because the layout
+# tool stops printing link messages after 1,000, and the fill cells' supply pins alone give more, so a fault
+# among them would go unseen.
+$(VIEWS_DIR)/%/checked: private BUILD = build/$*
 $(VIEWS_DIR)/%/checked: $(addprefix $(VIEWS_DIR)/%/,$(VIEW_FILES)) flow/views_check.tcl flow/views_netlists.tcl \
         flow/config.tcl
 	VIEWS_DIR=$(@D) sta -no_init -exit flow/views_netlists.tcl > $(@D)/check_netlists.log 2>&1; \
 	    status=$$?; grep -E "^(pass|FAIL)" $(@D)/check_netlists.log; \
 	    if [ $$status -ne 0 ]; then tail -3 $(@D)/check_netlists.log; exit $$status; fi
-	VIEWS_DIR=$(@D) BUILD_DIR=build/$* openroad -exit -no_init flow/views_check.tcl > $(@D)/check.log 2>&1; \
+	VIEWS_DIR=$(@D) $(LAYOUT) flow/views_check.tcl > $(@D)/check.log 2>&1; \
 	    status=$$?; grep -E "^(pass|FAIL|note|arc|Reg|period|width)" $(@D)/check.log; \
 	    if [ $$status -ne 0 ]; then tail -3 $(@D)/check.log; exit $$status; fi
 	touch $@
