@@ -193,7 +193,7 @@ folders. The timing views are for ``func``.
        VDD and VSS pins on the TopMetal1 straps, and Metal1 to TopMetal1
        obstructed everywhere but the monitor keep-out
      - ``flow/views_abstract.tcl`` (``write_abstract_lef``)
-     - ``flow/views_check.tcl`` in OpenROAD (``read_lef``)
+     - ``flow/views_check.tcl`` in the layout tool (``read_lef``)
    * - ``ifd_slow.lib``, ``ifd_typ.lib``, ``ifd_fast.lib``
      - timing views, one cell ``ifd`` in the libraries ``ifd_slow``,
        ``ifd_typ`` and ``ifd_fast``
