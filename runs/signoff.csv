@@ -1,0 +1,20 @@
+name,figure,value
+ifd,bench_channel_cycles,4993
+ifd,bench_channel_cycles_ports,4999
+ifd,bench_cycles,341870
+ifd,bench_rotation_units,1
+ifd,bench_vector_cycles,9
+ifd,cell_area_um2,2.24394e+06
+ifd,core_area_um2,4.5915e+06
+ifd,decomposition_work,4993
+ifd,die_area_um2,4.72096e+06
+ifd,excepted_endpoints,280
+ifd,exceptions,16
+ifd,hold_slack_ns,0.04254
+ifd,max_delays_ns,9.45
+ifd,period_ns,6.45
+ifd,power_mw,100.116
+ifd,setup_slack_ns,0.035624
+ifd,synth_cells,125942
+ifd,timed_endpoints,58114
+ifd,wire_length_um,9.48826e+06
