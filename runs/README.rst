@@ -148,3 +148,43 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``signoff_second.rst``
+   * - placement with the memories' clock lead as ideal latency
+     - 90b96fe
+     - GDS
+     - +0.059 (placement +0.234)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 4.721
+     - ``placement.rst``
+   * - recorded sign-off run, fresh clone
+     - 9a0637a
+     - sign-off, 26 checks pass, stopped in DRC and LVS
+     - +0.058 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - not reached
+     - 4.721
+     - ``signoff_third.rst``
+   * - spare mix with a BUF4 in every cluster
+     - 925cade
+     - GDS; sign-off slack, electrical, corners and clocks pass
+     - +0.049 (sign-off +0.036; placement -0.036)
+     - 0
+     - +0.041 (sign-off +0.043)
+     - 0
+     - 0
+     - 4.721
+     - ``spare_cells.rst``
+   * - third whole sign-off run, make signoff on a fresh clone
+     - 25e87ee
+     - sign-off, 28 checks pass, record failed on a stale pending row
+     - +0.036 (sign-off)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 4.721
+     - ``signoff_third.rst``
