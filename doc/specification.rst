@@ -803,10 +803,10 @@ Long nets take spare BUF4 cells as repeaters on top of these counts. The rotatio
 buffers ``CONTROL[4]`` from the register block in the east strip to the
 rotation unit. The overflow flag buffers the lanes' flags and their OR
 from the accumulator column to the flag flop, and the strobe and the flag
-between that flop and the register block. On the closure layout the
-rotation skip took 5 spare cells and the overflow flag 21 (9 of them
-buffers), against the limit of 30 for each (run record Spare cells,
-section Respin on the closure layout).
+between that flop and the register block. On the closure layout, with a
+BUF4 in every cluster for these repeaters, the rotation skip took 4 spare
+cells and the overflow flag 22 (10 of them BUF4), against the limit of 30
+for each (run record Respin, section Gate count and spare-cell map).
 
 The patched RTL elaborates and synthesizes with the base's script. With
 both patches it gives 126,130 cells against the base's 125,954, one
