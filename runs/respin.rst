@@ -295,6 +295,30 @@ mismatch::
 
     SCAN SHIFT PASS: 16 chains, 1247 cycles
 
+Hand-off views
+--------------
+
+``make views REVISIONS=ifd_eco VIEWS_DIR=build/ifd_eco/views`` wrote the
+respin's views and read them back, with 30 checks passed and none failed.
+The timing views give these worst slacks (without the block's assumed
+driving cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - hold (ns)
+   * - slow
+     - +0.048
+     - +0.096
+   * - typ
+     - +1.173
+     - +0.077
+   * - fast
+     - +1.721
+     - +0.039
+
 Sign-off
 --------
 
@@ -426,8 +450,7 @@ Not run
   had no supply-source list of the base. The respin's configuration was
   compared with the list that a fresh clone's build of the same flow
   wrote, and both nets matched (382 VDD and 357 VSS points).
-- The respin's hand-off views (``make views``) and the kit's stricter
-  antenna deck were not run.
+- The kit's stricter antenna deck was not run on the respin's GDS.
 - The whole sign-off run of the respin did not reach its verdict (section
   Sign-off), and no run was recorded: ``runs/signoff.csv`` has no row for
   ``ifd_eco`` yet. That row comes from ``make signoff``, and a recorded
