@@ -188,3 +188,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``signoff_third.rst``
+   * - respin, ECO step on the BUF4-mix base
+     - bdcb5ae
+     - GDS of the respin; base-layer XOR empty
+     - +0.048 (sign-off +0.035)
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 4.721
+     - ``respin.rst``

@@ -468,3 +468,8 @@ the broadcast from ``u_jacobi.u_ctrl.load_start_q`` to the matrix store,
 where the BUF1 mix had ended at +0.234 ns. The clock stage repairs it and
 the routed layout meets setup, so the miss is listed in the pending file
 under ``placed_setup`` rather than chased by changing placement settings.
+
+The routed respin (``respin.rst``) put the flag flop at
+``spare_117_flop_0``, and its strobe path met setup by +1.087 ns in the
+ECO step's routed timing, against +0.887 ns in this estimate for that
+place.
