@@ -311,5 +311,11 @@ edge, and the slacks those of the views' own sessions.
      - 0.32 ns
      - 2.71 ns
 
+The respin's views, from ``make views`` on its final layout (commit
+bdcb5ae's rules), differ from the base's by at most 1 ps in these arcs.
+Their slacks are +0.048 ns setup and +0.096 ns hold at the slow corner,
++1.173 and +0.077 ns at the typical corner, and +1.721 and +0.039 ns at
+the fast corner.
+
 No setup arc reaches ``scan_en`` and ``scan_mode``, which ``func`` holds
 at 0, nor the unread bits ``chn_data[199:197]`` and ``reg_wdata[31:24]``.
