@@ -405,6 +405,99 @@ wires the router moved. The three goals of the limits file
 figure in that partial run, so it ended with FAIL on goals, as such a run
 must.
 
+Recorded sign-off run
+---------------------
+
+The recorded run followed, alone on the machine but for the end of the
+base's run: on a fresh clone of fc351b4 whose ``build/`` held the base as
+``make signoff`` had built it at 25e87ee (``make gds equiv power-check``
+rebuilt nothing), we ran the steps of ``make signoff`` that follow the
+base's sign-off: ``make eco eco-check eco-power-check``, then ``signoff
+run signoff/ifd_eco.toml --record``, then ``make eco-xor eco-map
+eco-spares eco-equiv eco-bench eco-xcheck eco-scan-sim``. The sign-off
+command gave ``SIGNOFF PASS ifd_eco`` in 115 minutes (DRC took 6,893 s
+of it), and its row was committed in ``runs/signoff.csv``. Every own
+check after it passed: the XOR (0 of 17 layers failed), the spare map
+(4 and 22 gates), the spare check's comparison, both equivalence proofs
+(EQUIVALENT), the bench (12 of 12), the reset check and the scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (third run, 25e87ee)
+     - respin (this run)
+   * - setup slack, slow corner
+     - +0.036 ns
+     - +0.035 ns
+   * - hold slack, fast corner
+     - +0.043 ns
+     - +0.042 ns
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (130 nets rerouted)
+   * - frozen placement, base layers, ports, pins, pin order, outline,
+       clock tree
+     -
+     - 0 changes each
+   * - static IR drop, VDD and VSS
+     - 0.188% and 0.098%
+     - 0.188% and 0.098%
+   * - power, workload, typical corner
+     - 100.1 mW
+     - 100.1 mW
+   * - line and branch coverage
+     - 99.2% and 98.4%
+     - 99.2% and 98.4% (of the patched RTL)
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - DRC markers, LVS faults
+     - 0, 0
+     - 0, 0 (283,285 instances and 160,107 nets compared)
+
+The lock check had nothing to compare, because the clone has no copy of
+the locked limits beside it. The record check compares nothing in a run
+that writes the record, so it shows N/A there.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  placement    3 of 3 items passed, 101 s
+    PASS  bench        16 of 16 items passed, 109 s
+    PASS  structure    7 of 7 items passed, 180 s
+    PASS  grid         7 of 7 items passed, 230 s
+    PASS  antenna      1 of 1 items passed, 310 s
+    PASS  crossings    5 of 5 items passed, 418 s
+    PASS  coverage     3 of 3 items passed, 426 s
+    PASS  macros       11 of 11 items passed, 568 s
+    PASS  equiv        6 of 6 items passed, 585 s
+    PASS  mutants      2 of 2 items passed, 618 s
+    PASS  parasitics   3 of 3 items passed, 719 s
+    PASS  electrical   19 of 19 items passed, 720 s
+    PASS  slack        30 of 30 items passed, 760 s
+    PASS  corners      12 of 12 items passed, 780 s
+    PASS  frozen       7 of 7 items passed, 1196 s
+    PASS  gatesim      24 of 24 items passed, 1282 s
+    PASS  exceptions   3 of 3 items passed, 1330 s
+    PASS  clocks       16 of 16 items passed, 1333 s
+    PASS  constrained  19 of 19 items passed, 1338 s
+    PASS  sdc          21 of 21 items passed, 1348 s
+    PASS  routing      6 of 6 items passed, 1796 s
+    PASS  power        4 of 4 items passed, 1953 s
+    PASS  rtl          7 of 7 items passed, 2041 s
+    PASS  lvs          11 of 11 items passed, 2589 s
+    PASS  ir           2 of 2 items passed, 2808 s
+    PASS  drc          3 of 3 items passed, 6893 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ifd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
 Failing inputs
 --------------
 
@@ -440,18 +533,14 @@ Each of the respin's own checks was given a bad input once:
 Not run
 -------
 
-- ``make signoff`` and ``make ci`` were not run whole, on a fresh clone or
-  here. Each respin target was run on its own in this build folder, with
-  the base's layout held as it was (another rebuild owned it). The time
-  that CI gains is the sum of the steps as measured: the patches and the
-  synthesis about 50 s, the ECO step 65 s and the equivalence about 3
-  minutes, so about 5.5 minutes on top of about 24.
-- ``make eco-power-check`` was not run here, because this build folder
-  had no supply-source list of the base. The respin's configuration was
-  compared with the list that a fresh clone's build of the same flow
-  wrote, and both nets matched (382 VDD and 357 VSS points).
+- ``make signoff`` was not run whole as one command on a fresh clone:
+  the base's part ran at 25e87ee (``signoff_third.rst``) and the
+  respin's part as its separate steps at fc351b4 (section Recorded
+  sign-off run). ``make ci`` ran whole on a clean clone of e2dad8a and
+  passed in 29 minutes, the respin's ECO step and equivalence included.
+- ``make eco-power-check`` was not run in the build folder of the
+  first runs, which had no supply-source list of the base. In the
+  recorded run it passed (382 VDD and 357 VSS points).
 - The kit's stricter antenna deck was not run on the respin's GDS.
-- The whole sign-off run of the respin did not reach its verdict (section
-  Sign-off), and no run was recorded: ``runs/signoff.csv`` has no row for
-  ``ifd_eco`` yet. That row comes from ``make signoff``, and a recorded
-  run on a fresh clone was under way when this record was written.
+- The first three whole sign-off runs of the respin did not reach their
+  verdict (section Sign-off). The recorded run did.

@@ -18,3 +18,22 @@ ifd,setup_slack_ns,0.035624
 ifd,synth_cells,125942
 ifd,timed_endpoints,58114
 ifd,wire_length_um,9.48826e+06
+ifd_eco,bench_channel_cycles,4993
+ifd_eco,bench_channel_cycles_ports,4999
+ifd_eco,bench_cycles,341870
+ifd_eco,bench_rotation_units,1
+ifd_eco,bench_vector_cycles,9
+ifd_eco,cell_area_um2,2.24394e+06
+ifd_eco,core_area_um2,4.5915e+06
+ifd_eco,decomposition_work,4993
+ifd_eco,die_area_um2,4.72096e+06
+ifd_eco,excepted_endpoints,280
+ifd_eco,exceptions,16
+ifd_eco,hold_slack_ns,0.042283
+ifd_eco,max_delays_ns,9.45
+ifd_eco,period_ns,6.45
+ifd_eco,power_mw,100.131
+ifd_eco,setup_slack_ns,0.034939
+ifd_eco,synth_cells,126118
+ifd_eco,timed_endpoints,58116
+ifd_eco,wire_length_um,9.49602e+06
