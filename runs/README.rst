@@ -198,3 +198,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``respin.rst``
+   * - respin, recorded sign-off run on a fresh clone
+     - fc351b4
+     - sign-off, SIGNOFF PASS ifd_eco
+     - +0.035 (sign-off)
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 4.721
+     - ``respin.rst``
