@@ -67,8 +67,8 @@ First review
      - high
      - ``rot_skip_q`` is decided once a rotation and carried with every
        issued element of that rotation, in both passes and for V.
-     - bench run ``zero_offdiag``; the respin's bench patch (open, not
-       built yet)
+     - bench run ``zero_offdiag``; the respin's bench run
+       ``zero_offdiag,rotation_skip`` on the patched RTL (``runs/respin.rst``)
    * - R5
      - All beams at magnitude 2,000 with a 4,096-vector window clip nearly
        every sum; the largest eigenvalue of the clipped matrix is 9.93
@@ -141,7 +141,8 @@ Second reading
      - The skip tests the upper 6 of the 19 significant magnitude bits.
        The base keeps the zero test of ``rot_mag_q`` as two nets (bits
        25:13 and 12:0), and the respin ORs the control bit into the low one.
-     - the respin's bench patch with that matrix (open, not built yet)
+     - the respin's bench run ``zero_offdiag,rotation_skip``, which holds
+       that matrix (``runs/respin.rst``)
    * - S2
      - The core wrote K, acknowledged, and was reset before ``reg_ack``
        rose; the stale level then acknowledged during the reset, or a
@@ -252,8 +253,9 @@ way before the RTL was trusted.
      - low
      - The model gives FLOOR_DEFAULT; the respin threshold is stated in A
        units.
-     - ``doc/model.rst`` (22); the respin's bench patch (open, not built
-       yet)
+     - ``doc/model.rst`` (22); the respin's bench run
+       ``zero_offdiag,rotation_skip``, with rotations on both sides of the
+       threshold (``runs/respin.rst``)
 
 Reading of the first full pass
 ------------------------------
