@@ -248,8 +248,8 @@ agree on every layer.
 Equivalence
 -----------
 
-``make eco-equiv`` proves the respin in two steps, both with eqcheck in
-mode ``replace`` on 4 threads:
+``make eco-equiv`` proves the respin in two steps with the equivalence
+tool on 4 threads (its settings are in ``tools/``):
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ mode ``replace`` on 4 threads:
      - result
      - time
    * - patched RTL (word-level reference)
-     - patched RTL's synthesis, with its synthesis stages as hints
+     - patched RTL's synthesis, helped by its intermediate netlists
      - EQUIVALENT, 3,845 compare points
      - 110 s
    * - patched RTL's synthesis
@@ -268,11 +268,10 @@ mode ``replace`` on 4 threads:
      - EQUIVALENT, 45,652 compare points
      - 55 s
 
-We first tried the final netlist against the RTL's reference directly,
-without hints. That run gave INCONCLUSIVE (exit 2) after 2,708 s, with no
-relation found between the registers. A second try with the base's
-synthesis stages as hints was stopped after 960 s, when the machine ran
-short of memory. Sign-off's own equiv check (final netlist against
+We first tried the final netlist against the RTL's reference directly.
+That run ended undecided (exit 2) after 2,708 s, with no relation found
+between the registers. A second try helped by the base's intermediate
+netlists was stopped after 960 s, when the machine ran short of memory. Sign-off's own equiv check (final netlist against
 ``files.synth``) passed 6 of 6 items as well.
 
 Testbench, reset and scan checks
@@ -457,13 +456,13 @@ check after it passed: the XOR (0 of 17 layers failed), the spare map
      - 0, 0 (283,285 instances and 160,107 nets compared)
 
 The lock check had nothing to compare, because the clone has no copy of
-the locked limits beside it. The record check compares nothing in a run
+the locked limits beside it, and its line is left out of the excerpt. The
+record check compares nothing in a run
 that writes the record, so it shows N/A there.
 
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 52 s
     PASS  placement    3 of 3 items passed, 101 s

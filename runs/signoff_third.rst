@@ -18,7 +18,9 @@ on the layout with the BUF1 spare mix, passed 26 checks (setup +0.058 ns,
 hold +0.052 ns) and was stopped before its DRC and LVS ended, so it left
 no record. The lock check had nothing to compare in either run, because a
 fresh clone has no copy of the locked limits beside it. ``signoff lock``
-in the working checkout gives ``LOCK PASS``.
+in the working checkout gives ``LOCK PASS``. The lock line is left out of
+the excerpts, since it names the folder outside the project where the
+limits are kept.
 
 The own scripts that ``make signoff`` calls all passed on this build:
 
@@ -97,7 +99,6 @@ Report excerpt
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 2 s
