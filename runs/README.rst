@@ -208,3 +208,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``respin.rst``
+   * - release 1.0, one make signoff on a fresh clone, both revisions
+     - f11d4b5
+     - sign-off, SIGNOFF PASS ifd and SIGNOFF PASS ifd_eco; XOR empty
+     - +0.036 and +0.035 (sign-off)
+     - 0
+     - +0.043 and +0.042
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.0.rst``

@@ -90,9 +90,10 @@ checked and that the memories are black boxes. The LVS compares the
 memories at their edges only.
 
 A confirming run of the sign-off command alone, on the same build from a
-clone of fc351b4 (``make gds equiv power-check`` rebuilt nothing there),
-is to show the verdict with the record committed. Its result is in the
-README.
+clone of fc351b4, was stopped before it ended. The verdict with the
+record committed came from one whole ``make signoff`` on a fresh clone of
+f11d4b5, on the same layout: SIGNOFF PASS for both revisions
+(``release_1.0.rst``).
 
 Report excerpt
 --------------
