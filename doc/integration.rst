@@ -84,16 +84,21 @@ Supply
 The block's grid is Metal1 rails fed by via stacks from TopMetal1 vertical
 straps, with Metal5 straps over the memories, where they cross the SRAMs'
 Metal4 supply pins. The TopMetal1 straps are the block's supply pins. The
-plan also had Metal5 straps across the whole core; the grid generator
-could not place their vias beside the rails' via stacks, and they are not
-built yet (see the runs record on the Metal5 straps). TopMetal2 belongs to the
+plan also had Metal5 straps across the whole core; they ran parallel to
+the Metal1 rails, so the grid generator could not join them, and the
+block is built and signed off without them (the specification, section
+Power grid). TopMetal2 belongs to the
 chip: its VDD and VSS straps cross the block every 200 um, and the block's
 static drop is judged with the crossings of those straps with the block's
 TopMetal1 straps as the only sources. We took the chip's straps as
 horizontal, VDD from y = 100 um and VSS from y = 200 um, each every
-200 um (382 VDD and 357 VSS crossings); the chip must confirm this. The block is one level, so the whole
-3% static drop limit is its own share, and the chip's grid above
-TopMetal1 must be budgeted separately.
+200 um (382 VDD and 357 VSS crossings); the chip must confirm this. The
+block is one level, so the whole 3% static drop limit is its own share,
+and the chip's grid above TopMetal1 must be budgeted separately.
+
+The block holds no metal fill. The sign-off command's DRC of the block
+does not check density (its report notes so), so the chip's fill and its
+density check cover the block's area, the monitor keep-out included.
 
 Clocks and test
 ---------------
