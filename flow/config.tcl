@@ -1,5 +1,8 @@
 # OUTLINE
-set core_margin 15.0
+# The die and core of release 1.0 are fixed, so that the outline the chip holds does not follow the cell area.
+# The starting utilization is reported against them.
+set die_box {0.0 0.0 2175.84 2169.72}
+set core_box {14.88 15.12 2160.96 2154.60}
 set target_utilization 0.62
 set max_die_area 7.0e6
 

@@ -57,9 +57,16 @@ set sandwich [expr {2 * $dual_height + $lane_channel}]
 set column_top [expr {$accumulator_y + 4 * $sandwich + 3 * $sandwich_gap}]
 
 # OUTLINE
-# The column of sandwiches sets the least height. The core area follows from the free area that the cells need
-# at the target utilization, beside the macros with their halos, the gaps between sandwiches and the monitor
-# keep-out. Where that area is larger than the column's height allows in a square, the core grows upwards too.
+# The die and core are fixed settings. The blocked area is the macros with their halos, the gaps between
+# sandwiches, the monitor keep-out and the corners of the snapshot band beside the macro rows, which hold no
+# cells (macros.tcl).
+lassign $die_box die_left die_bottom die_right die_top
+lassign $core_box core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
 lassign $monitor_box monitor_left monitor_bottom monitor_right monitor_top
 set monitor_area [expr {($monitor_right - $monitor_left + 2 * $monitor_halo) * ($monitor_top - $monitor_bottom + 2 * $monitor_halo)}]
 set halo_area 0.0
@@ -67,41 +74,33 @@ foreach {width height} [list $dual_width $dual_height $single_width $single_heig
     set halo_area [expr {$halo_area + $count * (($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height)}]
 }
 set gap_area [expr {3 * $dual_width * ($sandwich_gap - 2 * $macro_halo)}]
-set blocked [expr {$macro_area + $halo_area + $gap_area + $monitor_area}]
-set core_area [expr {$cell_area / $target_utilization + $blocked}]
-
-set core_bottom [snap $core_margin $row_height]
-set core_left [snap $core_margin $site_width]
-set least_height [expr {$column_top + $macro_halo - $core_bottom}]
-
-# The corners of the snapshot band beside the macro rows hold no cells (macros.tcl). The west one is fixed,
-# and the east one grows with the core's width, which is solved for with it.
 set band [expr {$accumulator_y - $core_bottom}]
 set band_west_edge [expr {[lindex $snapshot_x 0] - $macro_halo}]
 set band_east_edge [expr {[lindex $snapshot_x end] + $single_width + $macro_halo}]
-set west_corner [expr {($band_west_edge - $core_left) * $band}]
-set east_corner [expr {max(0.0, ($core_left + sqrt($core_area) - $band_east_edge) * $band)}]
-set core_height [snap [expr {max($least_height, sqrt($core_area + $west_corner + $east_corner))}] $row_height]
-set core_top [expr {$core_bottom + $core_height}]
-set core_width [expr {($core_area + $west_corner + ($core_left - $band_east_edge) * $band) / ($core_height - $band)}]
-set core_width [snap $core_width $site_width]
-set blocked [expr {$blocked + $west_corner + ($core_left + $core_width - $band_east_edge) * $band}]
-set snapshot_right [expr {[lindex $snapshot_x end] + $single_width}]
-set least_width [expr {max($monitor_right + $monitor_halo, $snapshot_right) + $east_strip + 20.0 - $core_left}]
-set core_width [expr {max($core_width, [snap $least_width $site_width])}]
-set die_width [snap [expr {$core_left + $core_width + $core_margin}] $site_width]
-set die_height [snap [expr {$core_top + $core_margin}] $row_height]
+set corner_area [expr {($band_west_edge - $core_left + $core_right - $band_east_edge) * $band}]
+set blocked [expr {$macro_area + $halo_area + $gap_area + $monitor_area + $corner_area}]
+set free_area [expr {$core_width * $core_height - $blocked}]
 
 puts [format "cells %.0f um2 (lanes %.0f), macros %.0f um2, blocked %.0f um2" $cell_area $lane_area $macro_area $blocked]
 puts [format "lane channel %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
     $lane_channel $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+puts [format "starting utilization %.1f%% of %.0f um2 free, target %.0f%%" \
+    [expr {100 * $cell_area / $free_area}] $free_area [expr {100 * $target_utilization}]]
 if {$die_width * $die_height > $max_die_area} {
     error "the outline exceeds [expr {$max_die_area / 1e6}] mm2"
 }
 
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] $core_top]
+# The column of sandwiches and the east strip must fit in the fixed core
+if {$column_top + $macro_halo > $core_top} {
+    error [format "the accumulator column reaches %.2f um, above the core's top at %.2f um" [expr {$column_top + $macro_halo}] $core_top]
+}
+set snapshot_right [expr {[lindex $snapshot_x end] + $single_width}]
+set least_right [expr {max($monitor_right + $monitor_halo, $snapshot_right) + $east_strip + 20.0}]
+if {$least_right > $core_right} {
+    error [format "the snapshot band and the east strip need the core to reach %.2f um, not %.2f um" $least_right $core_right]
+}
+
+initialize_floorplan -site CoreSite -die_area $die_box -core_area $core_box
 
 # TRACKS
 # Every routing layer gets tracks on the cells' grid, 0.48 um across and 0.42 um along the rows

@@ -261,6 +261,11 @@ def check_outline(result, layout, config):
                  "outline %.1f x %.1f um, %.3f mm2, at most %.1f mm2"
                  % (width, height, width * height / 1e6, float(config["max_die_area"]) / 1e6))
     result.check(0.8 <= width / height <= 1.25, "aspect ratio %.2f, near square (0.8 to 1.25)" % (width / height))
+    for name, found in (("die_box", layout.die), ("core_box", layout.core())):
+        fixed = config[name]
+        result.check(all(abs(a - b) < 0.005 for a, b in zip(found, fixed)),
+                     "%s %s, fixed at %s" % (name.replace("_box", ""), " ".join("%.2f" % v for v in found),
+                                             " ".join("%.2f" % v for v in fixed)))
 
 
 def check_macros(result, layout):
