@@ -57,6 +57,27 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv | $(BUILD)/synth.v
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The base's final netlist against its synthesis. The final netlist holds the scan chains, so scan is held off
+# there, and scan_out, which the synthesis ties low and the chains drive, becomes a wire on both sides.
+NO_SCAN_OUT = perl -0pe 's/,\s*scan_out\);/);/; s/^\s*output (\[\d+:\d+\] )?scan_out;/  wire $$1scan_out;/m'
+LAYOUT_EQUIV_DIR = $(BUILD)/equiv_layout
+
+$(STAMPS)/equiv_layout: $(STAMPS)/synth $(STAMPS)/6_4_final tools/equiv_layout.yaml FORCE
+	$(call stamp,$(filter-out FORCE,$^),SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(LAYOUT_EQUIV_DIR)/pass: $(STAMPS)/equiv_layout | $(BUILD)/synth.v $(BUILD)/final.def
+	rm -rf $(LAYOUT_EQUIV_DIR)
+	mkdir -p $(LAYOUT_EQUIV_DIR)/in
+	$(NO_SCAN_OUT) $(BUILD)/synth.v > $(LAYOUT_EQUIV_DIR)/in/synth.v
+	$(NO_SCAN_OUT) $(BUILD)/final.v > $(LAYOUT_EQUIV_DIR)/in/net.v
+	! grep -Eq '^ *output .*scan_out;|scan_out\);' $(LAYOUT_EQUIV_DIR)/in/synth.v $(LAYOUT_EQUIV_DIR)/in/net.v
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/equiv_layout.yaml > $(LAYOUT_EQUIV_DIR)/job.yaml
+	cd `realpath $(LAYOUT_EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -2 eqcheck.log; exit $$status
+	touch $@
+
 # RESET CHECK
 # Four-state run of the top from unknown flops and memories, outside sign-off
 .PHONY: xcheck
@@ -88,11 +109,10 @@ $(ECO)/synth.v: $(ECO_STAMPS)/synth | $(ECO)/design.json
 # RESPIN EQUIVALENCE
 # Two proofs: the patched RTL's synthesis against the patched RTL, as for the base, and the respin's final
 # netlist against that synthesis. The final netlist holds the scan chains, so scan is held off there, and
-# scan_out, which the synthesis ties low and the chains drive, becomes a wire on both sides.
+# scan_out becomes a wire on both sides, as for the base.
 ECO_EQUIV_DIR = $(ECO)/equiv
-ECO_NO_SCAN_OUT = perl -0pe 's/,\s*scan_out\);/);/; s/^\s*output (\[\d+:\d+\] )?scan_out;/  wire $$1scan_out;/m'
 
-$(ECO_STAMPS)/equiv: $(ECO_STAMPS)/synth $(ECO_STAMPS)/route tools/equiv.yaml tools/equiv_respin.yaml FORCE
+$(ECO_STAMPS)/equiv: $(ECO_STAMPS)/synth $(ECO_STAMPS)/route tools/equiv.yaml tools/equiv_layout.yaml FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
 
 $(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv | $(ECO)/synth.v $(ECO)/final.def
@@ -107,11 +127,11 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv | $(ECO)/synth.v $(ECO)/final.def
 	    tools/equiv.yaml > $(ECO_EQUIV_DIR)/synth/job.yaml
 	cd `realpath $(ECO_EQUIV_DIR)/synth` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -2 eqcheck.log; exit $$status
-	$(ECO_NO_SCAN_OUT) $(ECO)/synth.v > $(ECO_EQUIV_DIR)/layout/in/synth.v
-	$(ECO_NO_SCAN_OUT) $(ECO)/final.v > $(ECO_EQUIV_DIR)/layout/in/net.v
+	$(NO_SCAN_OUT) $(ECO)/synth.v > $(ECO_EQUIV_DIR)/layout/in/synth.v
+	$(NO_SCAN_OUT) $(ECO)/final.v > $(ECO_EQUIV_DIR)/layout/in/net.v
 	! grep -Eq '^ *output .*scan_out;|scan_out\);' $(ECO_EQUIV_DIR)/layout/in/synth.v $(ECO_EQUIV_DIR)/layout/in/net.v
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
-	    tools/equiv_respin.yaml > $(ECO_EQUIV_DIR)/layout/job.yaml
+	    tools/equiv_layout.yaml > $(ECO_EQUIV_DIR)/layout/job.yaml
 	cd `realpath $(ECO_EQUIV_DIR)/layout` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -2 eqcheck.log; exit $$status
 	touch $@
