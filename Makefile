@@ -16,7 +16,8 @@ LAYOUT_SETTINGS = LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check \
+.PHONY: synth floorplan place cts route gds image check spares route-check early equiv equiv-layout signoff-ci ci sizes \
+    model-check \
     doc-image stage-check signoff power-check bench-units views
 .DELETE_ON_ERROR:
 
@@ -28,6 +29,7 @@ route: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 image: $(BUILD)/layout.png
 equiv: $(EQUIV_DIR)/pass
+equiv-layout: $(LAYOUT_EQUIV_DIR)/pass
 
 # CONTENT STAMPS
 # A stage's stamp holds the checksums of what it reads (its scripts, the stamp of the stage before and its
@@ -45,7 +47,7 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources)$(LAYOUT_MESSAGES)" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|starting utilization|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources)$(LAYOUT_MESSAGES)" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 
@@ -378,17 +380,19 @@ model-check:
 	python3 model/convergence.py > build/convergence.txt
 	tail -12 build/convergence.txt
 
-# A stage's negative slack fails unless signoff/pending lists it under the stage's key
-stage-check: $(BUILD)/placed.def
+# A stage's negative slack fails unless signoff/pending lists it under the stage's key. Placement and the clock
+# stage are held to it; detailed routing's remainder is closed by the routed repair step, which route-check holds.
+stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
+	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup
 
-ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv \
+ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv equiv-layout \
     eco-check eco-equiv
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
 # and the own checks of the respin.
-signoff: gds equiv power-check
+signoff: gds equiv equiv-layout power-check
 	$(MAKE) check stage-check route-check spares xcheck
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
 	signoff run signoff/ifd.toml --record --out build/signoff
