@@ -193,9 +193,11 @@ area:
 	    for stage in $(AREA_STAGES); do tail -n +2 $(AREA_DIR)/area_$$stage.csv; done; } > $(AREA_DIR)/area.csv
 	@echo "wrote $(AREA_DIR)/area.csv"
 
-# The routed standard-cell area must be at most 0.98 of release 1.0's, with fewer repair buffers
+# The routed standard-cell area must be at most 0.98 of release 1.0's, with fewer repair buffers, unless
+# signoff/pending lists the miss under the key area
 area-check: area
-	python3 scripts/area_table.py --max-area-ratio 0.98 --fewer-repair-buffers $(AREA_BASELINE) $(AREA_DIR)/area.csv
+	python3 scripts/area_table.py --max-area-ratio 0.98 --fewer-repair-buffers --key area \
+	    $(AREA_BASELINE) $(AREA_DIR)/area.csv
 
 # BENCH AT OTHER UNIT COUNTS
 # The testbench at two and four rotation units, against the model's cases for each, outside sign-off
@@ -409,14 +411,15 @@ stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
 	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup
 
-ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check spares gds equiv equiv-layout \
+ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check area-check spares gds equiv \
+    equiv-layout \
     eco-check eco-equiv
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
 # and the own checks of the respin.
 signoff: gds equiv equiv-layout power-check
-	$(MAKE) check stage-check route-check spares xcheck
+	$(MAKE) check stage-check route-check spares xcheck area-check
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
 	signoff run signoff/ifd.toml --record --out build/signoff
 	$(MAKE) eco eco-check eco-power-check

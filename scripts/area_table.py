@@ -77,6 +77,8 @@ def main():
     parser.add_argument("current")
     parser.add_argument("--max-area-ratio", type=float)
     parser.add_argument("--fewer-repair-buffers", action="store_true")
+    parser.add_argument("--key", help="the pending key that may list a miss of the checks")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     baseline = read_table(args.baseline)
     current = read_table(args.current)
@@ -102,6 +104,16 @@ def main():
         good = after < before
         failed += not good
         print(f"{'pass' if good else 'FAIL'}  routed repair buffers {after}, baseline {before}")
+    listed = False
+    if args.key:
+        with open(args.pending) as pending:
+            listed = any(line.split()[:1] == [args.key] for line in pending if not line.startswith("#"))
+    if failed and listed:
+        print(f"open  {args.key}: {failed} failed, listed in {args.pending}")
+        sys.exit(0)
+    if not failed and listed:
+        print(f"FAIL  {args.key} is listed in {args.pending} but nothing fails: remove the row")
+        sys.exit(1)
     sys.exit(1 if failed else 0)
 
 
