@@ -1,13 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and worked only from the requirements and the plan. Each row below is a
-fault that they showed with a failing case, the fix that went into the
-specification, and the test or run that covers it. A second reading of the
-plan added the rows S1 to S4. The change of the rotation arithmetic in the
-specification (rows A1 onwards) had its own review, and the reading of the
-first full pass added P1 to P3.
+The plan was read against the requirements alone before design work. Each
+reading worked concrete cases through the plan (area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards), recomputed its
+budgets, and kept only faults that a failing case showed. The first
+reading found R1 to R11, and a second reading of the fixed plan S1 to S4.
+The change of the rotation arithmetic in the specification was read the
+same way (A1 to A8), as were the first full pass (P1 to P3) and the plan
+of release 1.1 (Q1 to Q5). Every fault's fix went into the specification,
+and each row names the test or run that covers it.
 
 A row whose test does not exist yet, or does not pass yet, is marked
 open. The bench runs named below pass in ``signoff run --only
@@ -59,7 +62,8 @@ First review
        a cycle, rotations applied by multiplication, a 44-cycle turn.
      - bench figure ``channel_cycles`` against the goal; placed timing
        in ``runs/placement.rst`` (the rotation unit meets 6.45 ns after
-       repair); routed timing (open)
+       repair); routed timing in the release 1.0 sign-off run, +0.036 ns
+       worst setup slack at the slow corner (``runs/release_1.0.rst``)
    * - R4
      - V's write-back of one rotation overlapped the next rotation's
        vectoring, which reloaded the magnitude, so a skipped rotation left
@@ -104,8 +108,11 @@ First review
      - About 560 snapshot nets had 166 vertical tracks in a 37 um gap.
      - high
      - A 230 um loader gap and a 100 um lane-write strip.
-     - global route with no overflow, congestion map in the runs record
-       (open)
+     - global route with no overflow on any layer, with usage by layer
+       and the first overflow of a trial with 10% of the tracks held back
+       (``runs/routing.rst``, section Congestion map; the record gives
+       the map as a table, and no picture of it is committed); detailed
+       routing with no violation in the release 1.0 sign-off run
    * - R10
      - The Jacobi region held 66% of the cells in 51% of the free area.
      - high
@@ -230,7 +237,8 @@ way before the RTL was trusted.
        placement misses (turn of 46 cycles).
      - ``runs/placement.rst`` (the products and vectoring stages meet
        after placement; the worst paths are SRAM reads); routed timing
-       (open)
+       in the release 1.0 sign-off run, +0.036 ns worst setup slack at the
+       slow corner (``runs/release_1.0.rst``)
    * - A6
      - A core reset of two cycles or more after the core performed an access
        reset the request synchronizer, cleared the kept acknowledge and
@@ -301,3 +309,67 @@ Reading of the first full pass
        MEMORY CLOCK LEAD).
      - the placement stage's own timing, +0.234 ns worst setup slack after
        repair, in the layout run recorded in ``runs/signoff_third.rst``
+
+Reading of the release 1.1 plan
+-------------------------------
+
+Release 1.1 recovers power and area with the same function, clocks,
+limits and outline. Its plan was read against the requirements, release
+1.0's scripts and its release run's power and stage reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The floorplan solved the core from the synthesized cell area, with
+       36 um2 of headroom under the outline goal. Three duplicated scan
+       flops widened the die to 2,176.32 um (4,722,005 um2), and fewer
+       cells would shrink the outline that the chip holds.
+     - high
+     - The die and core boxes of release 1.0 are fixed settings of the
+       floorplan; the starting utilization is reported against them.
+     - ``make check`` holds both boxes to the settings (seen to fail on a
+       core box one row lower); goal ``die_area_um2``
+   * - Q2
+     - Spare flops were counted as a saving. A gated spare flop is skipped
+       by the ECO script, which takes only a spare reached from ``clk``
+       through buffers, so the overflow flag finds no flop and ``make eco``
+       stops.
+     - high
+     - Spare flops stay on ungated ``clk`` leaves and out of the savings.
+     - ``make eco`` and ``eco-check`` in CI, on every landing
+   * - Q3
+     - Gating the registers' counters edits the trailing context of the
+       overflow flag's patch, which then fails to apply with no fuzz, and
+       ``make eco`` stops.
+     - high
+     - A change to a patch's context rebases the patch in the same
+       commit, keeping the nets that the ECO script finds.
+     - ``make eco`` and ``eco-equiv`` in CI, on every landing
+   * - Q4
+     - "No stage ends negative" cannot be met as written: detailed routing
+       ends at -0.408 ns in release 1.0 and the routed repair step closes
+       it, and only placement was checked.
+     - medium
+     - Placement and the clock stage end with non-negative setup slack and
+       the stage check covers both; routing's remainder is closed by the
+       scripted routed repair, which the route check holds.
+     - ``make stage-check`` (placement, clock stage) and ``make
+       route-check``; placement open (``placed_setup``)
+   * - Q5
+     - Targets of 90 mW and 14 mW lay at or past what the named fixes
+       reach: gating every holding register on an ungated leaf gives
+       100.1 - 9.4 = 90.7 mW and 16.5 - 2.2 = 14.3 mW before the gates'
+       own draw.
+     - medium
+     - 92 mW and 14.5 mW, with gates on registers whose loaded value goes
+       unused and on the tree's fanout-1 chains named, and each fix's
+       ceiling computed first.
+     - goals ``power_mw`` and ``clock_power_mw`` in both sign-off
+       configurations (open)

@@ -595,8 +595,10 @@ accumulator column, hold no cells: their tracks carry the snapshot
 channels' and the loader's nets across the band, where 2,028 nets cross
 its top edge against 2,184 tracks. The outline counts them as blocked, so
 the die is 2,175.84 x 2,169.72 um (4.721 mm2) and the start stays at
-62.4%. ``flow/floorplan.tcl`` does this computation, and
-``flow/config.tcl`` holds its settings.
+62.4%. That outline was frozen at release 1.0: its die and core boxes
+are now fixed settings in ``flow/config.tcl``, so a change of the cell
+count no longer moves the outline, and ``flow/floorplan.tcl`` reports the
+starting utilization against the fixed core.
 
 .. list-table::
    :header-rows: 1

@@ -178,10 +178,12 @@ Respin, report excerpt
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS ifd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The stricter antenna deck
--------------------------
+The stricter antenna deck, a one-off run
+----------------------------------------
 
-The sign-off command's antenna check passed on both layouts. The kit's
+This run is a one-off probe. It cannot be rebuilt from committed files,
+since the project copies no file of the kit, and it is not among the
+closed items. The sign-off command's antenna check passed on both layouts. The kit's
 antenna deck credits a gate's net with a protection diode, or with the
 diffusion of its driver, even where that diffusion joins the net only
 through a metal above the one being checked, and so is not yet joined

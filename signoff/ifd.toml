@@ -755,6 +755,16 @@ sources.VSS = [
     ["TopMetal1", 30.00, 2000.00],
 ]
 
+# POWER GOALS OF RELEASE 1.1
+# The project's own goals at the workload, corner and period of release 1.0 (100.1 mW, clock 16.5 mW)
+[[goal]]
+figure = "power_mw"
+max = 92
+
+[[goal]]
+figure = "clock_power_mw"
+max = 14.5
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
