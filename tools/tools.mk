@@ -57,6 +57,18 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv | $(BUILD)/synth.v
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
+# WORKLOAD ACTIVITY
+# The bench's workload run on the RTL, with the block's toggle counts for the power estimate, outside sign-off
+ACTIVITY_DIR := build/power
+ACTIVITY := $(ACTIVITY_DIR)/workload.saif
+
+$(ACTIVITY_DIR)/stamp: $(RTL) tb/ifd_tb.sv design.json $(wildcard tests/cases/workload.*) tools/power/activity.sh \
+        tools/power/ifd_power_tb.sv FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(ACTIVITY): $(ACTIVITY_DIR)/stamp
+	tools/power/activity.sh $(ACTIVITY_DIR)
+
 # RESET CHECK
 # Four-state run of the top from unknown flops and memories, outside sign-off
 .PHONY: xcheck
