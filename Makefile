@@ -17,7 +17,7 @@ LAYOUT_SETTINGS = LAYOUT_THREADS=$(LAYOUT_THREADS)
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check \
-    doc-image stage-check signoff power-check bench-units views
+    doc-image stage-check signoff power-check bench-units views power-estimate
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -171,6 +171,22 @@ signoff-ci:
 # The supply sources in the sign-off configuration are a copy of the list that the routed layout gives
 power-check: $(BUILD)/power_sources.toml
 	python3 scripts/check_power_sources.py --config signoff/ifd.toml --built $<
+
+# POWER ESTIMATE
+# The workload's activity on one stage's layout at the typical corner, outside CI and sign-off. BUILD may name
+# another build folder, which is only read, and POWER_DIR then names where the report goes.
+STAGE ?= 4_4_placed
+POWER_DIR ?= $(BUILD)
+
+power-estimate: $(ACTIVITY)
+	@mkdir -p $(POWER_DIR)
+	@start=$$(date +%s); STAGE=$(STAGE) ACTIVITY=$(ACTIVITY) POWER_DIR=$(POWER_DIR) $(LAYOUT) flow/power_estimate.tcl \
+	    > $(POWER_DIR)/power_$(STAGE).txt 2>&1; status=$$?; \
+	    echo "power estimate of $(STAGE) $$(( $$(date +%s) - start )) s"; \
+	    grep -E "^(parasitics|activity|annotated|logic evaluated|(total|sequential|combinational|clock|macro) +[0-9.]+ mW)" \
+	        $(POWER_DIR)/power_$(STAGE).txt; \
+	    sed -n '/^class /,/^$$/p' $(POWER_DIR)/power_$(STAGE).txt; \
+	    if [ $$status -ne 0 ]; then tail -5 $(POWER_DIR)/power_$(STAGE).txt; exit $$status; fi
 
 # BENCH AT OTHER UNIT COUNTS
 # The testbench at two and four rotation units, against the model's cases for each, outside sign-off
