@@ -218,3 +218,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``release_1.0.rst``
+   * - power estimate of release 1.0's layout at placement, clock tree and final, against sign-off's power run
+     - f11d4b5's layout, estimate at bc3dc8e
+     - placement, clock tree, final (read only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.721
+     - ``power_estimate.rst``
