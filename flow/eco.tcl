@@ -81,8 +81,9 @@ proc fanin_path {net target depth} {
 }
 
 # ROTATION SKIP NETS
-# Synthesis keeps both zero tests, and a single gate ANDs them on the way to rot_skip_q. That gate's pin on
-# the low half is moved to the OR with the control bit.
+# Synthesis keeps both zero tests, and a single AND or NAND gate, of two inputs or more, joins them on the way
+# to rot_skip_q. That gate's pin on the low half is moved to the OR with the control bit, which ORs the bit into
+# the low test whatever else the gate takes in.
 set nets [dict create]
 set moves [dict create]
 set skip_flops {}
@@ -106,7 +107,7 @@ foreach unit $units {
     if {[llength $zero_pins] != 1} { error "unit $unit: [llength $zero_pins] gates join both zero tests" }
     set zero_pin [lindex $zero_pins 0]
     set zero_master [[[$zero_pin getInst] getMaster] getName]
-    if {![regexp {^sg13g2_n?and2_} $zero_master]} { error "unit $unit: the zero tests meet in $zero_master" }
+    if {![regexp {^sg13g2_n?and[234]_} $zero_master]} { error "unit $unit: the zero tests meet in $zero_master" }
     set skip_flop [[driver [find_net $prefix.rot_skip_q]] getInst]
     lappend skip_flops $skip_flop
     set path [fanin_path [[$skip_flop findITerm D] getNet] [[output_pin [$zero_pin getInst]] getNet] 4]
