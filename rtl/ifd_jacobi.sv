@@ -35,6 +35,7 @@ module ifd_jacobi #(
 );
 
   logic [5:0] turn_offset;
+  logic [7:0] init_identity;
   logic [4*ROT_UNITS-1:0] micro_step;
   logic [ROT_UNITS-1:0] unit_enable;
   logic [ROT_UNITS-1:0] turn_active;
@@ -59,6 +60,7 @@ module ifd_jacobi #(
     .rst                (rst),
     .load_pending       (load_pending),
     .load_start         (load_start),
+    .init_identity      (init_identity),
     .load_valid         (load_valid),
     .load_slot          (load_slot),
     .vread_enable       (vread_enable),
@@ -87,7 +89,7 @@ module ifd_jacobi #(
     .load_valid    (load_valid),
     .load_slot     (load_slot),
     .load_entry    (load_entry),
-    .init_identity (load_start),
+    .init_identity (init_identity),
     .read_addr_x   (read_addr_x),
     .read_addr_y   (read_addr_y),
     .read_data_x   (read_data_x),

@@ -7,6 +7,7 @@ module ifd_jacobi_ctrl #(
 
   input  logic                     load_pending,
   output logic                     load_start,
+  output logic [7:0]               init_identity,
   input  logic                     load_valid,
   input  logic [3:0]               load_slot,
 
@@ -300,7 +301,23 @@ module ifd_jacobi_ctrl #(
       micro_step[4*u +: 4] = micro_step_q[u];
     end
   end
+  // Start of a load, with one copy for each row of the store. The identity
+  // write of V reaches every element flop, so each copy drives one row and
+  // one column bus of it.
+  logic [7:0] init_identity_q;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 8; row++) begin
+      if (rst) begin
+        init_identity_q[row] <= 1'b0;
+      end else begin
+        init_identity_q[row] <= state_q == IDLE && load_pending;
+      end
+    end
+  end
+
   assign load_start = load_start_q;
+  assign init_identity = init_identity_q;
   assign decomposition_done = done_q;
   assign turn_offset = offset_q;
 

@@ -9,7 +9,7 @@ module ifd_matrix_store #(
   input  logic                     load_valid,
   input  logic [3:0]               load_slot,
   input  logic [191:0]             load_entry,
-  input  logic                     init_identity,
+  input  logic [7:0]               init_identity,
 
   input  logic [7*ROT_UNITS-1:0]   read_addr_x,
   input  logic [7*ROT_UNITS-1:0]   read_addr_y,
@@ -162,9 +162,9 @@ module ifd_matrix_store #(
         row_data[i] = bus_data[i];
         row_valid[i] = bus_valid[i] && !bus_column[i];
         row_target[i] = bus_k[i];
-        column_data[i] = init_identity ? 48'd0 : bus_data[i];
+        column_data[i] = init_identity[i] ? 48'd0 : bus_data[i];
         column_valid_a[i] = bus_valid[i] && bus_column[i] && !bus_matrix[i];
-        column_valid_v[i] = init_identity || (bus_valid[i] && bus_column[i] && bus_matrix[i]);
+        column_valid_v[i] = init_identity[i] || (bus_valid[i] && bus_column[i] && bus_matrix[i]);
         column_target[i] = bus_k[i];
       end
     end
@@ -187,7 +187,7 @@ module ifd_matrix_store #(
       for (int j = 0; j < 8; j++) begin
         a_hit_row[j] = row_valid[i] && row_target[i] == 3'(j);
         a_hit_column[j] = column_valid_a[j] && column_target[j] == 3'(i);
-        v_hit[j] = column_valid_v[j] && (init_identity || column_target[j] == 3'(i));
+        v_hit[j] = column_valid_v[j] && (init_identity[i] || column_target[j] == 3'(i));
       end
     end
 
@@ -195,7 +195,7 @@ module ifd_matrix_store #(
     // unit ports name, so that the gate enables do not wait for the slot decode.
     always_comb begin
       a_row_enable = beat_valid_q;
-      v_row_enable = init_identity;
+      v_row_enable = init_identity[i];
       for (int u = 0; u < ROT_UNITS; u++) begin
         logic [10:0] tag;
         tag = write_tag[11*u +: 11];
@@ -239,7 +239,7 @@ module ifd_matrix_store #(
       end
 
       if (i == j) begin : gen_diagonal
-        assign v_column_data = init_identity ? V_ONE : column_data[j];
+        assign v_column_data = init_identity[i] ? V_ONE : column_data[j];
       end else begin : gen_off_diagonal
         assign v_column_data = column_data[j];
       end
