@@ -1,6 +1,6 @@
 --- a/rtl/ifd.sv
 +++ b/rtl/ifd.sv
-@@ -313,6 +313,7 @@
+@@ -314,6 +314,7 @@
      .event_drop         (event_drop),
      .event_overrun      (event_overrun),
      .event_saturated    (event_saturated),

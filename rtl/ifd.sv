@@ -144,6 +144,7 @@ module ifd #(
   ifd_acc_ctrl u_acc_ctrl (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .enable           (enable),
     .window_length    (window_length),
     .slot_valid       (slot_valid),

@@ -2,6 +2,7 @@
 module ifd_acc_ctrl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [12:0] window_length,
   input  logic        slot_valid,
@@ -29,13 +30,21 @@ module ifd_acc_ctrl (
   logic                window_first;
   logic [11:0]         remaining_next;
   logic                window_last;
+  logic                window_clk;
 
   assign vector_start = slot_valid & (slot_index == 4'd0);
   assign window_first = ~window_open_q[slot_channel];
   assign remaining_next = window_first ? 12'(window_length - 13'd1) : remaining_q[slot_channel] - 12'd1;
   assign window_last = remaining_next == 12'd0;
 
-  always_ff @(posedge clk) begin
+  ifd_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (rst | ~enable | vector_start),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (rst) begin
       window_open_q <= '0;
     end else if (~enable) begin
@@ -45,7 +54,7 @@ module ifd_acc_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (vector_start & enable) begin
       remaining_q[slot_channel] <= remaining_next;
     end
@@ -124,6 +133,7 @@ module ifd_acc_ctrl (
   logic                vector_saturated_q;
   logic                window_saturated;
   logic [CHANNELS-1:0] saturated_q;
+  logic                saturation_clk;
 
   assign any_overflow = |lane_overflow;
   assign window_saturated = (~first_q[3] & saturated_q[snapshot_channel]) | vector_saturated_q | any_overflow;
@@ -131,16 +141,27 @@ module ifd_acc_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       vector_saturated_q <= 1'b0;
-      saturated_q <= '0;
       close_saturated <= 1'b0;
     end else begin
       if (valid_q[3]) begin
         vector_saturated_q <= ~slot_last_q[3] & (vector_saturated_q | any_overflow);
       end
-      if (valid_q[3] & slot_last_q[3]) begin
-        saturated_q[snapshot_channel] <= window_saturated;
-      end
       close_saturated <= window_saturated;
+    end
+  end
+
+  ifd_clock_gate u_saturation_gate (
+    .clk         (clk),
+    .enable      (rst | (valid_q[3] & slot_last_q[3])),
+    .test_enable (scan_en),
+    .gclk        (saturation_clk)
+  );
+
+  always_ff @(posedge saturation_clk) begin
+    if (rst) begin
+      saturated_q <= '0;
+    end else if (valid_q[3] & slot_last_q[3]) begin
+      saturated_q[snapshot_channel] <= window_saturated;
     end
   end
 
