@@ -33,8 +33,18 @@ module ifd_snapshot (
   logic [7:0]   strip_addr_q;
   logic [4:0]   strip_channel_q;
   logic         strip_close_q;
+  logic         strip_clk;
 
-  always_ff @(posedge clk) begin
+  // Every reader of these three is qualified by strip_write_q, and a close always comes with a write, so they
+  // load only with a write and hold in between.
+  ifd_clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gclk        (strip_clk)
+  );
+
+  always_ff @(posedge strip_clk) begin
     strip_sums_q <= lane_sums;
     strip_addr_q <= write_addr;
     strip_channel_q <= write_channel;
@@ -77,6 +87,15 @@ module ifd_snapshot (
   logic        final_valid_q;
   logic [4:0]  final_channel_q;
   logic        final_saturated_q;
+  logic        exponent_clk;
+
+  // The final fields are read only at the close, which is a write, so they follow the running OR's clock.
+  ifd_clock_gate u_exponent_gate (
+    .clk         (clk),
+    .enable      (rst | strip_write_q),
+    .test_enable (scan_en),
+    .gclk        (exponent_clk)
+  );
 
   always_comb begin
     magnitude_or = 32'd0;
@@ -89,19 +108,23 @@ module ifd_snapshot (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running_or_q <= 32'd0;
       final_valid_q <= 1'b0;
     end else begin
       final_valid_q <= strip_close_q;
-      if (strip_close_q) begin
-        running_or_q <= 32'd0;
-      end else if (strip_write_q) begin
-        running_or_q <= running_or_q | magnitude_or;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exponent_clk) begin
+    if (rst) begin
+      running_or_q <= 32'd0;
+    end else if (strip_close_q) begin
+      running_or_q <= 32'd0;
+    end else if (strip_write_q) begin
+      running_or_q <= running_or_q | magnitude_or;
+    end
+  end
+
+  always_ff @(posedge exponent_clk) begin
     final_or_q <= running_or_q | magnitude_or;
     final_channel_q <= strip_channel_q;
     final_saturated_q <= close_saturated;
@@ -123,17 +146,32 @@ module ifd_snapshot (
   end
 
   always_ff @(posedge clk) begin
-    exponent_q <= exponent;
-    commit_channel_q <= final_channel_q;
-    commit_saturated_q <= final_saturated_q;
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       commit_q <= 1'b0;
     end else begin
       commit_q <= final_valid_q;
     end
+  end
+
+  // RECORD CLOCK
+  // Records, queue and loader change only at a commit, a pop or a read. The commit fields are read only while
+  // commit_q is set, so they load one cycle ahead, with final_valid_q.
+  logic queue_pop;
+  logic record_clk;
+
+  assign queue_pop = load_start & load_pending;
+
+  ifd_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (rst | final_valid_q | commit_q | queue_pop | read_issue),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    exponent_q <= exponent;
+    commit_channel_q <= final_channel_q;
+    commit_saturated_q <= final_saturated_q;
   end
 
   // CHANNEL RECORDS
@@ -147,7 +185,7 @@ module ifd_snapshot (
   assign overrun = commit_q & waiting_q[commit_channel_q];
   assign queue_push = commit_q & ~waiting_q[commit_channel_q];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (commit_q) begin
       exponent_table_q[commit_channel_q] <= exponent_q;
       saturated_table_q[commit_channel_q] <= commit_saturated_q;
@@ -155,7 +193,7 @@ module ifd_snapshot (
   end
 
   // The sequence of the first window after reset is zero.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (rst) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
         sequence_table_q[channel] <= 12'hfff;
@@ -181,21 +219,19 @@ module ifd_snapshot (
   logic [4:0] queue_head_q;
   logic [4:0] queue_tail_q;
   logic [4:0] queue_count_q;
-  logic       queue_pop;
   logic [4:0] queue_count_next;
   logic [4:0] head_channel;
 
-  assign queue_pop = load_start & load_pending;
   assign head_channel = queue_q[queue_head_q];
   assign queue_count_next = queue_count_q + 5'(queue_push) - 5'(queue_pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (queue_push) begin
       queue_q[queue_tail_q] <= commit_channel_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (rst) begin
       queue_head_q <= 5'd0;
       queue_tail_q <= 5'd0;
@@ -213,7 +249,7 @@ module ifd_snapshot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (rst) begin
       waiting_q <= '0;
     end else begin
@@ -241,7 +277,7 @@ module ifd_snapshot (
   assign read_issue = reading_q & ~strip_write_q;
   assign head_base = {head_channel, 3'b000} + {3'b000, head_channel};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (rst) begin
       reading_q <= 1'b0;
       read_slot_q <= 4'd0;
@@ -292,7 +328,8 @@ module ifd_snapshot (
     end
   end
 
-  // Read data goes straight into flops because the macro output arrives late in the cycle.
+  // Read data goes straight into flops because the macro output arrives late in the cycle. The scaling reads
+  // them only in the cycle after a read's data arrives, so they load only then.
   logic [255:0] read_data_q;
 
   always_ff @(posedge clk) begin
