@@ -36,13 +36,22 @@ module ifd_ingest (
   localparam logic [215:0] ENTRY_PAIRS = entry_table();
 
   // PIN STAGE
+  // The pin data is read only while pin_valid_q is set, so it loads only with a transfer.
   logic [BUFFER_BITS-1:0] pin_data_q;
   logic         pin_valid_q;
   logic         transfer;
+  logic         pin_clk;
 
   assign transfer = chn_valid & chn_ready;
 
-  always_ff @(posedge clk) begin
+  ifd_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gclk        (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_data_q <= chn_data[BUFFER_BITS-1:0];
   end
 
@@ -170,9 +179,12 @@ module ifd_ingest (
   end
 
   // LANE BUSES
+  // A lane reads its samples only in a cycle whose lane_valid is set, which follows a cycle with slot_valid
+  // set, so the samples load only with slot_valid.
   logic [BUFFER_BITS-1:0] active_vector;
   logic                   active_enabled;
   logic [191:0]           lane_samples_next;
+  logic                   samples_clk;
 
   assign active_vector = read_pointer_q ? g_buffer[1].data_q : g_buffer[0].data_q;
   assign active_enabled = read_pointer_q ? g_buffer[1].enabled_q : g_buffer[0].enabled_q;
@@ -192,7 +204,14 @@ module ifd_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ifd_clock_gate u_samples_gate (
+    .clk         (clk),
+    .enable      (slot_valid),
+    .test_enable (scan_en),
+    .gclk        (samples_clk)
+  );
+
+  always_ff @(posedge samples_clk) begin
     lane_samples <= lane_samples_next;
   end
 
