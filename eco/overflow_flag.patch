@@ -26,7 +26,7 @@
    logic [15:0]  tag_range_count_q;
    logic [15:0]  tag_sequence_count_q;
    logic [15:0]  drop_count_q;
-@@ -184,6 +186,14 @@
+@@ -200,6 +202,14 @@
        status_q <= (status_q & ~{5{status_read_strobe}}) | status_events;
    end
  
@@ -40,8 +40,8 @@
 +
    // COUNTERS
    // A write clears a counter and wins over a count in the same cycle.
-   always_ff @(posedge clk) begin
-@@ -243,7 +253,7 @@
+   assign counter_enable = rst | write_strobe | event_tag_range | event_tag_sequence | event_drop | event_overrun;
+@@ -268,7 +278,7 @@
        ADDR_WINDOW:             read_value = {19'd0, window_length};
        ADDR_THRESHOLD:          read_value = {16'd0, threshold};
        ADDR_FLOOR:              read_value = {8'd0, floor};

@@ -82,6 +82,10 @@ module ifd_regs #(
   logic         config_gclk;
   logic         diag_enable;
   logic         diag_gclk;
+  logic         access_gclk;
+  logic         rdata_gclk;
+  logic         counter_enable;
+  logic         counter_gclk;
 
   // HANDSHAKE, CORE SIDE
   // The synchronizer has no reset, so a core reset never drops a request that it has seen.
@@ -94,12 +98,17 @@ module ifd_regs #(
   assign perform = request_sync & ~cross_ack & ~access_valid_q;
 
   // Copy of the held fields, taken while the register side holds them still
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      access_we_q    <= cross_we;
-      access_addr_q  <= cross_addr;
-      access_wdata_q <= cross_wdata;
-    end
+  ifd_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (scan_en),
+    .gclk        (access_gclk)
+  );
+
+  always_ff @(posedge access_gclk) begin
+    access_we_q    <= cross_we;
+    access_addr_q  <= cross_addr;
+    access_wdata_q <= cross_wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -125,7 +134,14 @@ module ifd_regs #(
   assign cross_ready = ~rst;
 
   // Read data hold, no reset, sampled by the register side while the acknowledge level is high
-  always_ff @(posedge clk) begin
+  ifd_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access_valid_q),
+    .test_enable (scan_en),
+    .gclk        (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
     if (access_valid_q && !rst)
       cross_rdata <= access_we_q ? 32'd0 : read_value;
   end
@@ -186,7 +202,16 @@ module ifd_regs #(
 
   // COUNTERS
   // A write clears a counter and wins over a count in the same cycle.
-  always_ff @(posedge clk) begin
+  assign counter_enable = rst | write_strobe | event_tag_range | event_tag_sequence | event_drop | event_overrun;
+
+  ifd_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gclk        (counter_gclk)
+  );
+
+  always_ff @(posedge counter_gclk) begin
     if (rst) begin
       tag_range_count_q    <= 16'd0;
       tag_sequence_count_q <= 16'd0;
