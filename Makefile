@@ -17,7 +17,7 @@ LAYOUT_SETTINGS = LAYOUT_THREADS=$(LAYOUT_THREADS)
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route gds image check spares route-check early equiv signoff-ci ci sizes model-check \
-    doc-image stage-check signoff power-check bench-units views
+    doc-image stage-check signoff power-check bench-units bench-acc-ctrl views
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -176,6 +176,11 @@ power-check: $(BUILD)/power_sources.toml
 # The testbench at two and four rotation units, against the model's cases for each, outside sign-off
 bench-units:
 	status=0; for units in 2 4; do tools/bench/units.sh $$units build/units/units_$$units || status=1; done; exit $$status
+
+# UNIT BENCH OF THE ACCUMULATOR CONTROL
+# Each window's saturated bit with the overflow early, late or absent, outside sign-off
+bench-acc-ctrl:
+	tools/bench/acc_ctrl.sh build/bench_acc_ctrl
 
 # HAND-OFF VIEWS
 # The views of each revision's final layout, made from build/REVISION in VIEWS_DIR/REVISION: ifd is the base,

@@ -163,16 +163,17 @@ Coverage and mutants
      - result
      - run
    * - line coverage
-     - 99.0% (1,039 of 1,049)
-     - ``--only coverage`` at commit 631e7e3 (ten runs)
+     - 99.2% (1,045 of 1,053)
+     - ``--only lock,design,bench,coverage,mutants`` on the clock-gated RTL
+       of commit 5f76a82
    * - branch coverage
-     - 98.1% (363 of 370)
+     - 97.3% (360 of 370)
      - same
    * - mutants, all modules
-     - 29 of 30 caught, 2 more proved equivalent
-     - ``--only mutants`` at commit aeab8e3
+     - 27 of 30 caught, 2 more proved equivalent
+     - same
    * - mutants, control logic
-     - 20 of 20 caught
+     - 19 of 20 caught
      - same
 
 The first mutant run left five survivors. Three were answered by the runs
@@ -192,6 +193,40 @@ turn offset passes 24 only while the array runs, and it is held during
 the excess test and in reset, so the mutant changes no output. The
 sign-off command's proof did not settle it within its time, so it counts
 as a survivor.
+
+The clock gates added for power brought a new draw, in which the
+survivor above came back and three more survived. All three are
+equivalent:
+
+- two mutants widen the rotation unit's vectoring gate, one to open at
+  offset 0 as well and one to open whether or not the unit is enabled.
+  Every register behind that gate still loads only under its own offset
+  condition, and each is written at its first offset of every turn
+  before it is read, so a wider gate changes no value that is used;
+- the Jacobi array's load of ``result_sequence``, inverted, copies
+  ``load_sequence`` in every cycle but the last load beat. The loader
+  changes ``load_sequence`` only at a pop, which comes after the excess
+  test of the channel before has finished, so both registers hold the
+  same value whenever the test reads it.
+
+Branch coverage fell by three branches because a register group behind a
+gate keeps its own load condition, and the branch where that condition is
+false is reached only when the gate is open for another reason.
+
+Unit bench of the accumulator control
+-------------------------------------
+
+The top-level runs cannot tell whether a window's saturated bit comes from
+the flags kept for the channel between its vectors, because every window
+that they saturate saturates again at its last vector. A saturation gate
+opened one stage early, which never writes those flags, passed them.
+``tb/ifd_acc_ctrl_tb.sv`` therefore drives the accumulator control alone,
+with two channels over three windows of four vectors, and raises one
+lane's overflow at the first, the last or no vector of a window. Each
+close must carry the expected saturated bit. ``make bench-acc-ctrl`` runs
+it (``tools/bench/acc_ctrl.sh``). It fails with the gate opened one stage
+early, with the flags read for channel 0 only and with the simulator
+missing.
 
 Known weak spots of the bench:
 
