@@ -646,10 +646,56 @@ Clock structure
 ---------------
 
 ``clk`` enters at the middle of the west edge and is balanced over the
-whole block, with at most 8 loads on any net. Register groups sit behind
-``ifd_clock_gate`` cells: each lane, each row of A and of V, the rotation
-unit, the snapshot load entry, the excess test, the report FIFO and the
-register groups. The SRAMs' clock pins are taken from an earlier point of
+whole block, with at most 8 loads on any net. Every register group that
+loads only at times sits behind an ``ifd_clock_gate`` cell, which opens
+only in the cycles in which the group can load. A group that would load
+in every cycle, but whose value is read only in some cycles, loads only
+in the cycles whose value is read later. The gated groups are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gate open
+   * - ingest
+     - pin stage data; each vector buffer; lane samples
+     - a vector is taken; the buffer is written; a slot is valid
+   * - accumulator lanes
+     - each lane
+     - from a valid slot until two cycles after its last write
+   * - accumulator control
+     - window counts and open flags; saturated flags
+     - a vector starts or the block is disabled; the last slot of a
+       vector is in the write stage
+   * - snapshot buffer
+     - write strip; running OR and final fields
+     - a snapshot write; a write in the strip
+   * - snapshot buffer
+     - exponent and commit fields, channel records, load queue and
+       loader; load entry
+     - a final OR, a commit, a pop or a loader read; captured read data
+   * - Jacobi array
+     - each row of A and of V; load beats
+     - the row is written; a beat arrives
+   * - rotation unit
+     - the unit; vectoring, angle and coefficient registers
+     - the unit is enabled; with it, turn offsets 1 to 11, 11 to 24,
+       and 24 or 34
+   * - excess test
+     - the test; rank stages; diagnostic window
+     - a decomposition is done or under test; a column is done; the
+       test finishes
+   * - report FIFO
+     - the FIFO; each entry
+     - a report is pushed or held; the entry is written
+   * - register block
+     - configuration; access copy; read data; counters; diagnostic ranks
+     - a configuration write; an access is taken; an access is
+       performed; a write or a counted event; a DIAG_HEAD read
+
+Every gate that holds registers with a reset is also open while the core
+reset is asserted. The SRAMs' clock pins are taken from an earlier point of
 the tree than the registers, because their clock-to-output delay (5.25 to
 5.44 ns at the slow corner) leaves their read data about 1 ns to reach
 its capture flop. Each memory's clock pins take a buffer of their own from
