@@ -218,3 +218,43 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``release_1.0.rst``
+   * - clock gates with the snapshot's read data gated
+     - trial on the gated RTL
+     - global route, GRT-0116
+     - +0.348 (placed)
+     - 0
+     - not timed
+     - 8
+     - not routed
+     - 4.693
+     - ``clock_gates.rst``
+   * - clock gates, one read data gate for each macro
+     - trial on the gated RTL
+     - global route, GRT-0116
+     - +0.361 (placed)
+     - 0
+     - not timed
+     - 13
+     - not routed
+     - 4.720
+     - ``clock_gates.rst``
+   * - clock gates without the snapshot's
+     - trial on the gated RTL
+     - global route, GRT-0116
+     - +0.223 (placed)
+     - 0
+     - not timed
+     - 7
+     - not routed
+     - 4.758
+     - ``clock_gates.rst``
+   * - clock gates, read data ungated; sign-off power 78.4 mW
+     - 5f76a82
+     - GDS
+     - +0.042
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 4.707
+     - ``clock_gates.rst``
