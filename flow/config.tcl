@@ -86,11 +86,17 @@ set setup_margin 0.1
 # The memories' clock leads the registers', so that their reads of over 5.25 ns meet the capture flops
 set clock_fanout 8
 set clock_max_skew 0.1
+# The tree builder's own pick on this netlist was buffers alone, with 2.4 ns of latency and 15.5 mW of clock
+# power at sign-off; with inverters allowed the latency is 1.8 ns and the clock power 11.2 mW
+set clock_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_lead 0.5
 set macro_tap_reach 450.0
 set macro_tap_buffer sg13g2_buf_8
 set macro_tap_inverter sg13g2_inv_8
 set hold_margin 0.1
+# Setup is repaired after the tree with more in hand than at placement, because the gated branches' latency
+# and its derate cost the paths out of the matrix store about 0.15 ns more once routed
+set cts_setup_margin 0.2
 
 # CHECKS
 set region_utilization_max 0.85

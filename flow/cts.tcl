@@ -19,7 +19,8 @@ puts "memory clock pins [llength $memory_pins]"
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock nets too, and the tree's root wires keep the default rule
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -apply_ndr none \
+    -buf_list $clock_cells
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -155,7 +156,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

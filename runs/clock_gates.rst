@@ -10,7 +10,7 @@ samples are loaded in every cycle but read only in some. We put these
 groups, and three groups of the rotation unit that load only at a few
 offsets of the turn, behind ``ifd_clock_gate`` cells with ``scan_en`` as
 the test enable. The Jacobi array's control and store were left as they
-are, since another change is being made there.
+are in this step; the load broadcast there was rebuilt separately.
 
 Savings by group
 ----------------
