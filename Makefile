@@ -432,7 +432,7 @@ stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
 	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup
 
-ci: model-check signoff-ci xcheck place image check stage-check scan-sim early route-check area-check spares gds equiv \
+ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv \
     equiv-layout \
     eco-check eco-equiv
 
@@ -440,7 +440,7 @@ ci: model-check signoff-ci xcheck place image check stage-check scan-sim early r
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
 # and the own checks of the respin.
 signoff: gds equiv equiv-layout power-check
-	$(MAKE) check stage-check route-check spares xcheck area-check
+	$(MAKE) check stage-check route-check spares xcheck bench-acc-ctrl area-check
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
 	signoff run signoff/ifd.toml --record --out build/signoff
 	$(MAKE) eco eco-check eco-power-check

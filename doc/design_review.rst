@@ -217,7 +217,7 @@ way before the RTL was trusted.
      - A 4,096-vector window with one carrier of amplitude 421: the largest
        eigenvalue was 119.5 below the reference at 6 sweeps (tolerance
        118.7), and 143.5 below at 10, because floor shifts in the
-       generators and 20-bit coefficients shrank |v| by 6.6e-7 a rotation.
+       generators and 20-bit coefficients shrank ``|v|`` by 6.6e-7 a rotation.
      - medium
      - Rounded shifts in both generators and 22-bit coefficients (error
        -1.5 at 6 sweeps in the same case).

@@ -268,3 +268,53 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.707
      - ``clock_gates.rst``
+   * - load start in eight copies, gates not yet merged
+     - 60844db
+     - GDS
+     - +0.024 (own report)
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - gates merged, tree of buffers alone; sign-off power 82.8 mW, clock 15.5
+     - 41b32a9
+     - GDS, sign-off slack -0.021
+     - -0.021
+     - 
+     - +0.058
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - tree of inverters and buffers, margins of release 1.0
+     - trial on 41b32a9
+     - GDS, sign-off slack -0.017
+     - -0.017
+     - 
+     - +0.066
+     - not read
+     - not read
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - the same, global-route margin 0.15 and routed margin 0.05
+     - trial on 41b32a9
+     - GDS
+     - +0.010 (own report)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - tree of inverters and buffers, clock-stage margin 0.2; power 78.0 mW, clock 11.2
+     - 97ac83b
+     - GDS, sign-off slack, clocks, electrical, power
+     - +0.027
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.1_base.rst``
