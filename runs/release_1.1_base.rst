@@ -184,6 +184,19 @@ which fails. Together with ``make equiv`` it proves the last netlist of
 the flow equal to the RTL in functional mode. CI and ``make signoff`` run
 it.
 
+The respin on this base
+-----------------------
+
+``make eco`` on the base of 97ac83b changed no instance, and both of its
+equivalence proofs and its bench (12 of 12) passed. ``signoff run
+signoff/ifd_eco.toml --only power,slack`` read::
+
+    PASS  slack        30 of 30 items passed
+    figures: power_mw=78.038 period_ns=6.45 setup_slack_ns=0.030653 hold_slack_ns=0.066618
+
+with 11.18 mW of clock power. The respin's power goal rows left
+``signoff/pending`` with the base's.
+
 Not run
 -------
 
