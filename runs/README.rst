@@ -318,3 +318,23 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``release_1.1_base.rst``
+   * - placement margin 0.05 on 97ac83b
+     - trial on 97ac83b
+     - GDS
+     - -0.101 (own report)
+     - -3.052
+     - +0.054
+     - 0
+     - not read
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - placement margin 0 on 97ac83b
+     - trial on 97ac83b
+     - global route, GRT-0116
+     - not routed
+     - 
+     - 
+     - 4 edges
+     - not routed
+     - 4.721
+     - ``release_1.1_base.rst``

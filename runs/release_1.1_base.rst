@@ -173,6 +173,32 @@ gates' enables came on top. Placement's repair left 30,292 repair
 buffers, 2,110 more than in release 1.0; the later stages added 871, as
 against 1,147 then.
 
+A second attempt lowered placement's setup margin, since the clock stage
+now repairs with 0.2 ns in hand. Each trial ran the whole flow from the
+floorplan on the netlist of 97ac83b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement margin
+     - placed area (um2), repair buffers
+     - result
+   * - 0.1 (97ac83b)
+     - 2,221,800, 30,292
+     - routed 2,253,734 um2, setup +0.046 ns
+   * - 0.05
+     - 2,199,018, 27,312
+     - routed 2,316,864 um2 and 35,283 repair buffers, setup -0.101 ns
+   * - 0
+     - 2,217,253, 29,472
+     - global route overflowed on 4 gcell edges (GRT-0116), the tightest
+       area at (1,051.2, 288.0) um in the snapshot band
+
+A smaller margin at placement moves the repair to the clock stage and
+global route, where it costs more area than it saved, so 0.1 stays. The
+area goal has now missed two attempts; the next one is in the RTL (the
+load conditions that a gate's enable already covers).
+
 Equivalence of the routed netlist
 ---------------------------------
 
