@@ -438,11 +438,13 @@ ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check s
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
-# and the own checks of the respin.
+# and the own checks of the respin. Both runs use the release bars (nothing may be open) and renew their rows
+# of runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record --release
 signoff: gds equiv equiv-layout power-check
 	$(MAKE) check stage-check route-check spares xcheck bench-acc-ctrl area-check
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
-	signoff run signoff/ifd.toml --record --out build/signoff
+	signoff run signoff/ifd.toml $(SIGNOFF_FLAGS) --out build/signoff
 	$(MAKE) eco eco-check eco-power-check
-	signoff run signoff/ifd_eco.toml --record --out build/signoff_eco
+	signoff run signoff/ifd_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco
 	$(MAKE) eco-xor eco-map eco-spares eco-equiv eco-bench eco-xcheck eco-scan-sim
