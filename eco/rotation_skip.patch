@@ -18,7 +18,7 @@
    input  logic        turn_active,
    input  logic [5:0]  turn_offset,
    input  logic [3:0]  micro_step,
-@@ -233,7 +234,8 @@
+@@ -206,7 +207,8 @@
  
    // ROTATION MAGNITUDE AND SKIP
    // The zero test is taken on the value that rot_mag_q loads, so that both
@@ -28,7 +28,7 @@
    logic [25:0] rot_mag_d;
    (* keep *) logic rot_mag_high_zero;
    (* keep *) logic rot_mag_low_zero;
-@@ -250,7 +252,7 @@
+@@ -223,7 +225,7 @@
        rot_skip_q <= 1'b0;
      end else if (at_angle_setup && turn_active) begin
        rot_mag_q <= rot_mag_d;

@@ -128,33 +128,6 @@ module ifd_rotation_unit (
   assign angle_running = turn_offset >= 6'd12 && turn_offset <= 6'd23;
   assign angle_generator_running = turn_offset >= 6'd13 && turn_offset <= 6'd24;
 
-  // STAGE CLOCKS
-  // Each group of turn registers loads only within its own offsets of the turn
-  logic vectoring_clk;   // offsets 1 to 11: phase vectoring, diagonal difference, phase generator
-  logic angle_clk;       // offsets 11 to 24: angle vectoring and the angle generators
-  logic coefficient_clk; // offsets 24 and 34
-
-  ifd_clock_gate u_vectoring_gate (
-    .clk         (clk),
-    .enable      (unit_enable && turn_offset >= 6'd1 && turn_offset <= 6'd11),
-    .test_enable (scan_en),
-    .gclk        (vectoring_clk)
-  );
-
-  ifd_clock_gate u_angle_gate (
-    .clk         (clk),
-    .enable      (unit_enable && turn_offset >= 6'd11 && turn_offset <= 6'd24),
-    .test_enable (scan_en),
-    .gclk        (angle_clk)
-  );
-
-  ifd_clock_gate u_coefficient_gate (
-    .clk         (clk),
-    .enable      (unit_enable && (at_coefficients || at_conjugate)),
-    .test_enable (scan_en),
-    .gclk        (coefficient_clk)
-  );
-
   // The generators run one cycle behind the vectorings, on the step before.
   // Each generator has its own copy to keep the shifter selects short.
   always_ff @(posedge gclk) begin
@@ -218,7 +191,7 @@ module ifd_rotation_unit (
   assign phase_first = phase_step(phase_x_q, phase_y_q, phase_shift);
   assign phase_second = phase_step(phase_first[55:28], phase_first[27:0], phase_shift | 5'd1);
 
-  always_ff @(posedge vectoring_clk) begin
+  always_ff @(posedge gclk) begin
     if (at_prerotation) begin
       phase_x_q <= start_x;
       phase_y_q <= start_y;
@@ -262,7 +235,7 @@ module ifd_rotation_unit (
 
   assign gain_product = difference_q * XK_GAIN;
 
-  always_ff @(posedge vectoring_clk) begin
+  always_ff @(posedge gclk) begin
     if (at_prerotation) begin
       pp_re_q <= operand_y_q[23:0];
     end
@@ -287,7 +260,7 @@ module ifd_rotation_unit (
   assign angle_first = angle_step(angle_x_q, angle_y_q, !angle_y_q[31], micro_step);
   assign angle_second = angle_step(angle_first[63:32], angle_first[31:0], !angle_y_q[31], micro_step);
 
-  always_ff @(posedge angle_clk) begin
+  always_ff @(posedge gclk) begin
     if (at_angle_setup) begin
       angle_x_q <= 32'(gain_magnitude);
       angle_y_q <= {{3{phase_x_q[27]}}, phase_x_q, 1'b0};
@@ -325,7 +298,7 @@ module ifd_rotation_unit (
   assign cos_next = generator_step(cos_x_q, cos_y_q, tau_positive, {1'b0, angle_generator_step_q});
   assign sin_next = generator_step(sin_x_q, sin_y_q, tau_positive, {1'b0, angle_generator_step_q});
 
-  always_ff @(posedge vectoring_clk) begin
+  always_ff @(posedge gclk) begin
     if (at_difference) begin
       phase_generator_x_q <= (quadrant_plus_q || quadrant_minus_q) ? 26'sd0 : G0;
       phase_generator_y_q <= quadrant_plus_q ? G0 : (quadrant_minus_q ? -G0 : 26'sd0);
@@ -333,9 +306,6 @@ module ifd_rotation_unit (
       phase_generator_x_q <= generator_second[51:26];
       phase_generator_y_q <= generator_second[25:0];
     end
-  end
-
-  always_ff @(posedge angle_clk) begin
     if (at_generator_setup) begin
       unit_x_q <= G1;
       unit_y_q <= '0;
@@ -362,7 +332,7 @@ module ifd_rotation_unit (
   logic signed [21:0] v_im_q;
 
   // u and v are conjugated after the last row product, for both column passes.
-  always_ff @(posedge coefficient_clk) begin
+  always_ff @(posedge gclk) begin
     if (at_coefficients) begin
       c_q <= round_coefficient(unit_next[51:26]);
       s_q <= round_coefficient(unit_next[25:0]);
