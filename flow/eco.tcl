@@ -567,6 +567,19 @@ dict for {pin label} $moves {
 }
 
 set touched [lsort -unique $touched]
+
+# FANOUT
+# A tap takes a load on a base net, so the net must have one to spare under the library's fanout limit, as
+# the reset branches have. A base whose repair left a tapped net at the limit stops the respin here.
+foreach net $touched {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads > $fanout_limit} {
+        error "net [$net getName] would drive $loads loads after the respin, over the fanout limit of $fanout_limit"
+    }
+}
+puts "rewired nets within the fanout limit of $fanout_limit"
+
 foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
