@@ -681,9 +681,8 @@ in the cycles whose value is read later. The gated groups are these:
      - each row of A and of V; load beats
      - the row is written; a beat arrives
    * - rotation unit
-     - the unit; vectoring, angle and coefficient registers
-     - the unit is enabled; with it, turn offsets 1 to 11, 11 to 24,
-       and 24 or 34
+     - the unit
+     - the unit is enabled
    * - excess test
      - the test; rank stages; diagnostic window
      - a decomposition is done or under test; a column is done; the

@@ -91,7 +91,10 @@ layout of 5f76a82.
      - 1.37
      - 0.50
 
-The gated groups save 15.0 mW, and the 13 new gates draw 0.03 mW. The
+The gated groups save 15.0 mW, and the 13 new gates draw 0.03 mW. (The
+rotation unit's three gates were removed again in 0e11050: they saved
+1.0 mW but cost 18,580 um2 of synthesized area; see
+``release_1.1_base.rst``, section Area, third attempt.) The
 whole block saves 21.7 mW, because logic and memory inputs behind held
 registers stop toggling too. The lane samples are read in every cycle of
 traffic, so their gate saves only the decomposition's share.

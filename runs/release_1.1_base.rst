@@ -199,6 +199,90 @@ global route, where it costs more area than it saved, so 0.1 stays. The
 area goal has now missed two attempts; the next one is in the RTL (the
 load conditions that a gate's enable already covers).
 
+Area, third attempt
+-------------------
+
+Placement's repair takes the netlist from -1.261 ns to +0.242 ns: it
+removed 12,112 buffers, inserted 15,049 and resized 78,268 cells, 51,527
+of them up, most on paths that met. The third attempt first tried to give
+that slack back for area with the repair's own recovery, each trial on the
+full flow from the netlist of 97ac83b; the trial scripts are the patches
+in ``runs/area_attempt3/``, applied to ``flow/``, then ``make route area``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed (um2, repair buffers)
+     - clock stage before repair
+     - routed (um2, repair buffers, setup)
+   * - 97ac83b
+     - 2,221,800, 30,292
+     - -0.769 ns
+     - 2,253,734 (1.004), 31,163, +0.046 ns
+   * - recovery after placement's repair (``place_recovery.patch``)
+     - 2,197,982, 30,292 (+0.254 ns)
+     - -1.631 ns
+     - 2,303,989 (1.027), 36,626, -0.039 ns
+   * - recovery at the clock stage too (``place_cts_recovery.patch``)
+     - 2,221,800, 30,292 (the placement call changed nothing)
+     - -0.769 ns
+     - 2,297,430 (1.024), 35,652, +0.004 ns
+   * - the placer's own slack-for-area setting (``tools/trials/spend_slack.patch``)
+     - 2,163,962, 27,498 (+0.196 ns)
+     - -1.308 ns
+     - 2,284,694 (1.018), 32,673, +0.012 ns
+
+Every cell sized down at placement cost more after the tree: the clock
+stage starts up to 0.86 ns further behind and buys the slack back with
+more buffers than placement saved, as the lower margins of the second
+attempt did. No trial was kept.
+
+The per-unit table then pointed at the rotation unit: 632,669 um2
+synthesized and 11,283 repair buffers, against 610,038 and 9,651 in
+release 1.0. Its three sub-gates (vectoring, angle and coefficient
+registers, 5f76a82) split the registers of its multiply-accumulate paths
+over separate gated clocks, and synthesis's latest path now started at the
+coefficient register ``c_q``. Synthesis of the same RTL with the
+rotation unit of release 1.0 gave 1,771,264 um2 against 1,789,844, so
+the sub-gates cost 18,580 um2 for the 1.0 mW that they saved. They were
+removed (0e11050), and the full flow gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0 (um2, repair buffers)
+     - 97ac83b
+     - 0e11050
+   * - synthesis
+     - 1,771,079
+     - 1,789,844
+     - 1,771,264
+   * - placement
+     - 2,165,378, 28,182
+     - 2,221,800, 30,292
+     - 2,197,449, 26,173
+   * - clock stage
+     - 2,223,163, 28,169
+     - 2,243,019, 30,236
+     - 2,226,848, 27,426
+   * - routed
+     - 2,243,930, 29,329
+     - 2,253,734 (1.004), 31,163
+     - 2,231,220 (0.994), 27,663
+
+The routed rotation unit is 676,445 um2 with 9,219 repair buffers. The
+own reports read placement +0.237 ns, clock stage +0.198 ns, routed
++0.032 ns and hold +0.042 ns. The repair buffers now number fewer than
+release 1.0's, but the area stays 0.6% below it, not 2%. The goal has
+missed three attempts and stays in ``signoff/pending`` with this figure.
+What limits it: the flops are 886,000 um2 (40%) and the spare cells
+63,000 um2, both fixed by the plan; the tie cells on the memories' test
+and mask pins are 20,700 um2, one for each pin; and placement's repair
+turns -1.26 ns into met timing with about 200,000 um2 of buffers and
+larger cells.
+
 Equivalence of the routed netlist
 ---------------------------------
 
