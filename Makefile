@@ -17,7 +17,8 @@ LAYOUT_SETTINGS = LAYOUT_THREADS=$(LAYOUT_THREADS)
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route gds image check spares route-check early equiv equiv-layout signoff-ci ci sizes \
-    model-check doc-image stage-check signoff power-check bench-units bench-acc-ctrl views area area-check power-estimate
+    model-check doc-image stage-check signoff power-check bench-units bench-acc-ctrl views area area-check power-estimate \
+    power-table
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -214,6 +215,18 @@ power-estimate: $(ACTIVITY)
 	        $(POWER_DIR)/power_$(STAGE).txt; \
 	    sed -n '/^class /,/^$$/p' $(POWER_DIR)/power_$(STAGE).txt; \
 	    if [ $$status -ne 0 ]; then tail -5 $(POWER_DIR)/power_$(STAGE).txt; exit $$status; fi
+
+# POWER TABLE
+# Sign-off's power of the final layout by cell class and by unit: the estimate's classes of the final stage
+# joined with the instance list of a sign-off run (SIGNOFF_DIR), outside CI
+SIGNOFF_DIR ?= build/signoff
+POWER_LABEL ?= ifd
+
+power-table:
+	$(MAKE) power-estimate STAGE=6_4_final POWER_DIR=$(BUILD)/power_table
+	python3 scripts/power_table.py "$(POWER_LABEL)=$(BUILD)/power_table/power_6_4_final.tsv,$(SIGNOFF_DIR)/power/instances.tsv" \
+	    > $(BUILD)/power_table.rst
+	@echo "wrote $(BUILD)/power_table.rst"
 
 # BENCH AT OTHER UNIT COUNTS
 # The testbench at two and four rotation units, against the model's cases for each, outside sign-off
