@@ -338,3 +338,63 @@ the clock tree the clocks are ideal. Area is the die.
      - not routed
      - 4.721
      - ``release_1.1_base.rst``
+   * - area recovery after placement's repair (``area_attempt3/place_recovery.patch``); 1.027 of 1.0's area
+     - trial on 97ac83b
+     - GDS
+     - -0.039 (own report)
+     - -0.360
+     - +0.071
+     - 0
+     - not read
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - area recovery at placement and the clock stage (``area_attempt3/place_cts_recovery.patch``); 1.024
+     - trial on 97ac83b
+     - GDS
+     - +0.004 (own report)
+     - 0
+     - +0.064
+     - 0
+     - not read
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - the placer's slack-for-area setting (``tools/trials/spend_slack.patch``); 1.018
+     - trial on 97ac83b
+     - GDS
+     - +0.012 (own report)
+     - 0
+     - +0.063
+     - 0
+     - not read
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - release run of a1595f6: ifd PASS, ifd_eco FAIL electrical (fanout 9)
+     - a1595f6
+     - whole sign-off, both revisions
+     - +0.027
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.1.rst``
+   * - rotation unit without sub-gates; 0.994 of 1.0's area, 27,663 repair buffers
+     - 0e11050
+     - GDS, respin
+     - +0.032 (own report)
+     - 0
+     - +0.042
+     - 0
+     - not read
+     - 4.721
+     - ``release_1.1_base.rst``
+   * - release 1.1: ``make signoff`` on a fresh clone, SIGNOFF PASS ifd and ifd_eco (``--release``)
+     - f6f2de9
+     - whole sign-off, both revisions
+     - +0.020
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.1.rst``

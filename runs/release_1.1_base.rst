@@ -5,8 +5,10 @@ Release 1.1 keeps release 1.0's function, clocks, limits and outline and
 recovers power and area. This record covers the base layout at 97ac83b:
 the fixed outline, the load broadcast rebuilt, the clock gates
 (``clock_gates.rst``), the tree's cells and the clock stage's margin, and
-the second equivalence step. Sign-off ran on it only with ``--only``; the
-whole ``make signoff`` of release 1.1 has not run yet.
+the second equivalence step, and the area attempts, the last of which
+(0e11050) changed the base again. Sign-off ran on 97ac83b only with
+``--only``; the whole ``make signoff`` of release 1.1 ran on f6f2de9
+(``release_1.1.rst``).
 
 Fixed outline
 -------------
