@@ -372,4 +372,5 @@ limits and outline. Its plan was read against the requirements, release
        unused and on the tree's fanout-1 chains named, and each fix's
        ceiling computed first.
      - goals ``power_mw`` and ``clock_power_mw`` in both sign-off
-       configurations (open)
+       configurations; met in the release 1.1 run, 79.1 and 11.3 mW in
+       both revisions
