@@ -284,9 +284,9 @@ which here are the bounds between ``clk`` and ``reg_clk``.
   and 10 fF on every output
 - an output has no clock-to-output arc
 
-The base gave these figures in ``make views`` on the final layout of
-commit 925cade. The arcs are the late ones at 10 fF from an ideal clock
-edge, and the slacks those of the views' own sessions.
+The base of release 1.1 gave these figures in ``make views`` on the final
+layout of the release run at f6f2de9. The arcs are the late ones at 10 fF
+from an ideal clock edge, and the slacks those of the views' own sessions.
 
 .. list-table::
    :header-rows: 1
@@ -298,29 +298,28 @@ edge, and the slacks those of the views' own sessions.
      - ``reg_clk`` to ``reg_ack``
      - ``clk`` minimum period
    * - slow
-     - 0.049 ns
-     - 0.105 ns
-     - 3.11 ns
-     - 0.76 ns
-     - 6.40 ns
+     - 0.032 ns
+     - 0.191 ns
+     - 2.60 ns
+     - 0.77 ns
+     - 6.42 ns
    * - typ
-     - 1.173 ns
-     - 0.083 ns
-     - 1.93 ns
-     - 0.48 ns
+     - 1.157 ns
+     - 0.134 ns
+     - 1.63 ns
+     - 0.49 ns
      - 4.04 ns
    * - fast
-     - 1.721 ns
-     - 0.039 ns
-     - 1.27 ns
-     - 0.32 ns
-     - 2.71 ns
+     - 1.742 ns
+     - 0.042 ns
+     - 1.10 ns
+     - 0.33 ns
+     - 2.68 ns
 
-The respin's views, from ``make views`` on its final layout (commit
-bdcb5ae's rules), differ from the base's by at most 1 ps in these arcs.
-Their slacks are +0.048 ns setup and +0.096 ns hold at the slow corner,
-+1.173 and +0.077 ns at the typical corner, and +1.721 and +0.039 ns at
-the fast corner.
+The respin's views, from the same ``make views``, differ from the base's
+by at most 2 ps in these arcs. Their slacks are +0.032 ns setup and +0.191
+ns hold at the slow corner, +1.156 and +0.136 ns at the typical corner,
+and +1.741 and +0.043 ns at the fast corner.
 
 No setup arc reaches ``scan_en`` and ``scan_mode``, which ``func`` holds
 at 0, nor the unread bits ``chn_data[199:197]`` and ``reg_wdata[31:24]``.
