@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: synth floorplan place cts route gds image check spares route-check early equiv equiv-layout signoff-ci ci sizes \
     model-check doc-image stage-check signoff power-check bench-units bench-acc-ctrl views area area-check power-estimate \
-    power-table
+    power-table path-classes
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -227,6 +227,24 @@ power-table:
 	python3 scripts/power_table.py "$(POWER_LABEL)=$(BUILD)/power_table/power_6_4_final.tsv,$(SIGNOFF_DIR)/power/instances.tsv" \
 	    > $(BUILD)/power_table.rst
 	@echo "wrote $(BUILD)/power_table.rst"
+
+# PATH CLASSES
+# The failing setup endpoints of one stage at a study period of clk, grouped by unit and path class, outside CI
+STUDY_PERIOD ?= 5.88
+STUDY_STAGE ?= 6_4_final
+STUDY_DIR = $(BUILD)/study_$(STUDY_PERIOD)
+
+path-classes:
+	@test -f $(BUILD)/$(STUDY_STAGE).odb || { echo "FAIL  no $(BUILD)/$(STUDY_STAGE).odb"; exit 1; }
+	mkdir -p $(STUDY_DIR)
+	sed -E 's/^(create_clock -name clk -period )[0-9.]+/\1$(STUDY_PERIOD)/' $(FUNC_SDC) > $(STUDY_DIR)/func.sdc
+	grep -q "^create_clock -name clk -period $(STUDY_PERIOD) " $(STUDY_DIR)/func.sdc
+	STUDY_SDC=$(STUDY_DIR)/func.sdc STUDY_STAGE=$(STUDY_STAGE) STUDY_OUT=$(STUDY_DIR)/$(STUDY_STAGE).csv \
+	    $(LAYOUT) flow/path_classes.tcl > $(STUDY_DIR)/$(STUDY_STAGE).log 2>&1 || { tail -20 $(STUDY_DIR)/$(STUDY_STAGE).log; exit 1; }
+	grep -E "^(clk period|worst slack|tns|failing endpoints)" $(STUDY_DIR)/$(STUDY_STAGE).log
+	python3 scripts/path_classes.py $(STUDY_DIR)/$(STUDY_STAGE).csv \
+	    --title "Failing setup endpoints of $(STUDY_STAGE) at $(STUDY_PERIOD) ns" > $(STUDY_DIR)/$(STUDY_STAGE).rst
+	@echo "wrote $(STUDY_DIR)/$(STUDY_STAGE).rst"
 
 # BENCH AT OTHER UNIT COUNTS
 # The testbench at two and four rotation units, against the model's cases for each, outside sign-off

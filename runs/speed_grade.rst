@@ -1,0 +1,217 @@
+The 170 MHz grade
+=================
+
+Release 1.2 closes the block at 5.88 ns, where release 1.1 closed at
+6.45 ns. Before any change we timed release 1.1's own layouts at 5.88 ns
+and grouped the failing endpoints by unit and path class. The study is
+``make path-classes``, which times one stage's database with the
+functional SDC at ``STUDY_PERIOD`` (default 5.88 ns) and writes each
+failing endpoint's worst path to ``build/ifd/study_5.88/STAGE.csv`` and
+the grouped table to ``STAGE.rst`` (``flow/path_classes.tcl``,
+``scripts/path_classes.py``). Only stages with a clock tree can be timed
+there, because the clocks are propagated.
+
+Release 1.1 at 5.88 ns
+----------------------
+
+The layout is release 1.1's, rebuilt by ``make gds`` at 9fa8729 (routed
+setup +0.032 ns and hold +0.042 ns at 6.45 ns, as in the release run).
+The routed stage at 5.88 ns reads -0.538 ns and -391.4 ns of TNS over
+1,671 endpoints; the clock stage reads -0.372 ns and -214.1 ns over
+1,033. A unit is the first level of the hierarchy (the Jacobi array's
+second), and lanes and rotation units are taken together.
+
+.. list-table:: routed stage of release 1.1 (``STUDY_STAGE=6_4_final``)
+   :header-rows: 1
+
+   * - path class
+     - from
+     - to
+     - endpoints
+     - worst (ns)
+     - cells
+   * - register to register
+     - ``u_jacobi.u_ctrl``
+     - ``u_jacobi.gen_unit[*]``
+     - 198
+     - -0.538
+     - 40
+   * - register to register
+     - ``u_jacobi.gen_unit[*]``
+     - ``u_jacobi.gen_unit[*]``
+     - 410
+     - -0.529
+     - 37
+   * - register to register
+     - ``u_jacobi.gen_unit[*]``
+     - ``u_jacobi.u_store``
+     - 46
+     - -0.526
+     - 21
+   * - register to register
+     - ``u_ingest``
+     - ``g_lane[*]``
+     - 86
+     - -0.515
+     - 32
+   * - input port
+     - ``rpt_ready``
+     - ``u_report_fifo``
+     - 80
+     - -0.513
+     - 11
+   * - memory read
+     - ``g_lane[*]``
+     - ``g_lane[*]``
+     - 90
+     - -0.510
+     - 3
+   * - register to register
+     - ``g_lane[*]``
+     - ``g_lane[*]``
+     - 51
+     - -0.509
+     - 29
+   * - register to register
+     - ``u_jacobi.u_store``
+     - ``u_jacobi.u_store``
+     - 420
+     - -0.506
+     - 33
+   * - register to register
+     - ``u_jacobi.u_store``
+     - ``u_excess``
+     - 62
+     - -0.500
+     - 28
+   * - register to register
+     - ``u_excess``
+     - ``u_excess``
+     - 25
+     - -0.463
+     - 35
+   * - register to register
+     - ``u_core_reset_sync``
+     - ``u_snapshot``
+     - 12
+     - -0.456
+     - 20
+   * - register to register
+     - ``u_snapshot``
+     - ``u_snapshot``
+     - 54
+     - -0.399
+     - 21
+   * - memory read
+     - ``u_snapshot``
+     - ``u_snapshot``
+     - 23
+     - -0.345
+     - 3
+   * - register to register
+     - ``u_jacobi.u_ctrl``
+     - ``u_jacobi.u_store``
+     - 84
+     - -0.286
+     - 13
+   * - register to register
+     - ``u_ingest``
+     - ``u_acc_ctrl``
+     - 26
+     - -0.248
+     - 31
+   * - three more classes
+     - 
+     - 
+     - 4
+     - -0.006
+     - 
+
+Release 1.1's repair stopped at its own margins for 6.45 ns, so most
+classes sit near -0.5 ns and the table alone does not tell which of them
+are bound by their logic. A first trial therefore ran the whole flow
+from synthesis with only the period and the settings that follow it
+changed. Placement's repair then ended at -0.236 ns (tns -8.3) and the
+clock stage at -0.430 ns (tns -107.8) over 618 endpoints in 8 classes,
+and global routing overflowed by 4 gcell edges. The classes that
+placement and the tree left are the ones bound by their structure.
+
+.. list-table:: clock stage of the first trial at 5.88 ns, and the plan
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst (ns)
+     - cause in the worst paths
+     - fix planned
+     - gain expected
+   * - rotation unit to itself: element update and phase generator
+     - 267
+     - -0.430
+     - the element update's products and sums in one cycle (36 to 44
+       cells), the phase generator's two micro-rotations a cycle
+     - a pipeline stage where the turn's schedule allows it, shift
+       selects decoded a cycle early
+     - 0.3 to 0.5 ns
+   * - Jacobi control to the rotation unit
+     - 126
+     - -0.409
+     - ``micro_step_q`` reaches every shifter of the vectorings through
+       0.52 ns of buffers before any logic (49 to 54 cells)
+     - copies of the step next to the shifters, loaded from the
+       control's next value
+     - about 0.5 ns
+   * - ingest to the lanes
+     - 35
+     - -0.314
+     - the samples cross the die to the lanes between the macro strips
+       and enter the products in the same cycle (34 cells)
+     - the samples registered at the lanes, the control delayed to match
+     - the wire, about 0.4 ns
+   * - lanes' memory reads
+     - 97
+     - -0.261
+     - the read takes 5.6 ns derated; in release 1.1's routed layout
+       the memories lead their capture registers by 0.16 to 0.39 ns,
+       derates included
+     - each memory's tap set against its own capture registers for a
+       lead of 0.75 ns, the clock report failing any below 0.7 ns
+     - 0.5 ns, paid by the write side
+   * - ``rpt_ready`` to the report FIFO
+     - 72
+     - -0.238
+     - ``rpt_ready`` arrives 3.5 ns in and selects the head's 64 bits
+       through the load decision, and reaches the store's 15 clock gates
+     - the next head chosen before ``rpt_ready``, which then only
+       selects it against the head held; the gates' enables taken off it
+     - about 0.3 ns
+   * - lanes to themselves
+     - 5
+     - -0.167
+     - products to sums (30 cells)
+     - with the lanes' change
+     - 
+   * - snapshot memory reads
+     - 15
+     - -0.078
+     - as the lanes' reads
+     - as the lanes' reads
+     - 
+   * - snapshot to itself
+     - 1
+     - -0.051
+     - exponent search
+     - repair
+     - 
+
+The lead is the capture registers' earliest clock less the memory's
+latest, both at the slow corner with their derates and without the
+common path's credit, as the clock report now prints it. At 5.88 ns the
+2P read (5.294 ns at its load, 5.559 ns derated) with the capture
+register's setup, the uncertainty and the wire needs 6.11 ns, so a read
+fails with a lead below about 0.23 ns; 0.75 ns leaves the tree's spread
+and placement's changes in hand.
+
+The global route overflowed between the second pair of snapshot
+memories (near 907, 288 um), where the read buses leave the snapshot
+channel. It is judged again once the fixes above are in.
