@@ -47,7 +47,7 @@ define layout_step
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); $(LAYOUT) $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
-	    grep -E "^(cells|lane channel|starting utilization|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources)$(LAYOUT_MESSAGES)" $(BUILD)/$(2).log; \
+	    grep -E "^(cells|lane channel|starting utilization|scan flops|core flops|spare|worst slack|tns|before timing|placed$$|Design area|region|clock (clk|reg_clk)|register latency|.* on clknet|global route$$|repaired$$|routed$$|final$$|(VDD|VSS) sources|memory lead .*|slack from .*)$(LAYOUT_MESSAGES)" $(BUILD)/$(2).log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; exit $$status; fi
 endef
 
@@ -156,7 +156,7 @@ spares: $(BUILD)/final.def
 # The routed layout fails on a router violation or negative hold slack, and on negative setup slack that
 # signoff/pending does not list
 route-check: $(BUILD)/final.def
-	python3 scripts/check_stage.py $(BUILD)/6_4_final.log routed_setup
+	python3 scripts/check_stage.py $(BUILD)/6_4_final.log routed_setup --memory-lead --path-from rpt_ready
 	@if [ -s $(BUILD)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(BUILD)/6_4_final_drc.rpt"; exit 1; fi
 	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
 	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' \
@@ -432,7 +432,7 @@ eco-spares: $(ECO)/spare_map.csv
 # The respin's layout fails on a router violation or negative hold slack, and on negative setup slack that
 # signoff/pending does not list. Its supply sources are the base's.
 eco-check: $(ECO)/final.def
-	python3 scripts/check_stage.py $(ECO)/6_4_final.log respin_routed_setup
+	python3 scripts/check_stage.py $(ECO)/6_4_final.log respin_routed_setup --memory-lead --path-from rpt_ready
 	@if [ ! -f $(ECO)/6_4_final_drc.rpt ]; then echo "FAIL  no router report $(ECO)/6_4_final_drc.rpt"; exit 1; fi
 	@if [ -s $(ECO)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(ECO)/6_4_final_drc.rpt"; exit 1; fi
 	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
@@ -460,8 +460,8 @@ model-check:
 # A stage's negative slack fails unless signoff/pending lists it under the stage's key. Placement and the clock
 # stage are held to it; detailed routing's remainder is closed by the routed repair step, which route-check holds.
 stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
-	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup
-	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup
+	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup --path-from rpt_ready
+	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup --memory-lead --path-from rpt_ready
 
 ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv \
     equiv-layout \

@@ -36,4 +36,48 @@ proc report_clock_tree_summary {} {
         }
     }
     report_clock_skew -digits 3
+    report_memory_lead
+}
+
+# MEMORY LEAD
+# A memory's lead is the earliest clock of the registers that capture its read data less the latest clock of
+# the memory, both at the slow corner with their derates, and without the credit of their common path. The
+# early arrival there is the late one scaled by the derates, since both run through the same cells and wires.
+set clock_derate_early 0.95
+set clock_derate_late 1.05
+
+proc capture_clock_pins {macro} {
+    if {[info exists ::capture_pins($macro)]} { return $::capture_pins($macro) }
+    set outputs [get_pins -of_objects [get_cells $macro] -filter "direction == output"]
+    set clock_pins {}
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+        if {[get_property $pin is_port] || [is_block $pin]} continue
+        foreach clock_pin [get_pins -of_objects [get_property $pin instance] -filter "is_clock"] {
+            lappend clock_pins $clock_pin
+        }
+    }
+    set ::capture_pins($macro) [lsort -unique $clock_pins]
+    return $::capture_pins($macro)
+}
+
+proc capture_early {macro} {
+    set pins [capture_clock_pins $macro]
+    if {![llength $pins]} { error "no register captures the read data of $macro" }
+    set late [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    expr {$late * $::clock_derate_early / $::clock_derate_late}
+}
+
+proc memory_lead {macro} {
+    set clock_pins [get_pins -of_objects [get_cells $macro] -filter "is_clock"]
+    set late [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+    expr {[capture_early $macro] - $late}
+}
+
+proc report_memory_lead {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getName]
+        puts [format "memory lead %s %.3f ns over %d registers, least %.3f ns" $macro [memory_lead $macro] \
+            [llength [capture_clock_pins $macro]] $::macro_clock_lead_least]
+    }
 }

@@ -83,16 +83,26 @@ set place_density 0.68
 set setup_margin 0.1
 
 # CLOCK TREE
-# The memories' clock leads the registers', so that their reads of over 5.25 ns meet the capture flops
 set clock_fanout 8
 set clock_max_skew 0.1
 # The tree builder's own pick on this netlist was buffers alone, with 2.4 ns of latency and 15.5 mW of clock
 # power at sign-off; with inverters allowed the latency is 1.8 ns and the clock power 11.2 mW
 set clock_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set macro_clock_lead 0.5
-set macro_tap_reach 450.0
+# Each memory's clock leads its capture registers', derates included, so that reads of up to 5.6 ns derated
+# meet them at 5.88 ns. The write side keeps about 3.3 ns of logic. The clock stage aims 0.1 ns above the
+# least, because routing moved one lead by 0.07 ns.
+set macro_clock_lead 0.8
+set macro_clock_lead_least 0.7
 set macro_tap_buffer sg13g2_buf_8
 set macro_tap_inverter sg13g2_inv_8
+# A memory's tap takes about 0.3 ns at its pins, and a distant source is reached through repeaters of about
+# 0.18 ns each, one every 300 um
+set macro_tap_repeater sg13g2_buf_16
+set macro_tap_step 300.0
+set macro_tap_delay 0.3
+set macro_tap_stage_delay 0.18
+set capture_delay_buffer sg13g2_buf_2
+set capture_delay_rounds 8
 set hold_margin 0.1
 # Setup is repaired after the tree with more in hand than at placement, because the gated branches' latency
 # and its derate cost the paths out of the matrix store about 0.15 ns more once routed

@@ -26,12 +26,15 @@ estimate_parasitics -placement
 
 # MEMORY TAPS
 # Each memory gets a buffer of its own at its clock pins, fed from the tree net before any gate whose arrival
-# brings the pins closest to the registers' mean latency less the lead. The read paths gain the lead, and the
-# write side, whose setup times are negative, pays it.
+# brings the pins nearest its lead on its own capture registers (memory lead in the clock report). A source
+# farther than one repeater step is reached through a chain of repeaters. The read paths gain the lead, and
+# the write side, whose setup times are negative, pays it.
 proc clock_parity {net} {
     set parity 0
     for {set depth 0} {$depth < 40} {incr depth} {
-        if {[llength [$net getBTerms]]} { return $parity }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk" ? $parity : -1}]
+        }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -55,32 +58,61 @@ proc sta_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-proc place_tap {name net parity output pins x y} {
-    set cell [odb::dbInst_create $::block [lindex $::tap_masters $parity] ${name}_tap]
+proc add_cell {master name net output x y} {
+    set cell [odb::dbInst_create $::block $master $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    [$cell findITerm [expr {$parity ? "Y" : "X"}]] connect $output
-    foreach iterm $pins { $iterm connect $output }
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+    }
     return $cell
 }
 
-set registers [lmap pin [all_registers -clock clk -clock_pins] {
-    if {[is_block $pin]} continue
-    get_property $pin arrival_max_rise
-}]
-set register_latency [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-set memory_target [expr {$register_latency - $macro_clock_lead}]
-puts [format "register latency %.3f ns, memory target %.3f ns" $register_latency $memory_target]
+# The chain runs along x from the source and then along y to the pins, with a repeater at every step
+proc place_tap {name source parity output pins x y sx sy} {
+    set length [expr {abs($sx - $x) + abs($sy - $y)}]
+    set stages [expr {int(ceil($length / double([dbu $::macro_tap_step]))) - 1}]
+    set cells {}
+    set nets {}
+    set net $source
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages + 1)}]
+        set run [expr {abs($sx - $x)}]
+        if {$along <= $run} {
+            set px [expr {round($sx + ($x > $sx ? 1 : -1) * $along)}]
+            set py $sy
+        } else {
+            set px $x
+            set py [expr {round($sy + ($y > $sy ? 1 : -1) * ($along - $run))}]
+        }
+        set wire [odb::dbNet_create $::block ${name}_wire_$stage]
+        lappend nets $wire
+        lappend cells [add_cell $::chain_master ${name}_repeater_$stage $net $wire $px $py]
+        set net $wire
+    }
+    lappend cells [add_cell [lindex $::tap_masters $parity] ${name}_tap $net $output $x $y]
+    foreach iterm $pins { $iterm connect $output }
+    return [list $cells $nets]
+}
+
+proc remove_tap {built pins} {
+    lassign $built cells nets
+    foreach iterm $pins { $iterm disconnect }
+    foreach cell $cells { odb::dbInst_destroy $cell }
+    foreach net $nets { odb::dbNet_destroy $net }
+}
 
 set taps {}
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
+    if {[llength [$net getITerms]] > $clock_fanout} continue
     set parity [clock_parity $net]
     if {$parity < 0} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            lappend taps [list $net $parity [get_property [sta_pin $iterm] arrival_max_rise]]
+            lassign [pin_center $iterm] sx sy
+            lappend taps [list $net $parity [get_property [sta_pin $iterm] arrival_max_rise] $sx $sy]
         }
     }
 }
@@ -89,6 +121,7 @@ puts "tree nets before any gate [llength $taps]"
 # The tree mixes buffers and inverters, and a net that carries the clock inverted feeds an inverter in place
 # of the buffer
 set tap_masters [list [[ord::get_db] findMaster $macro_tap_buffer] [[ord::get_db] findMaster $macro_tap_inverter]]
+set chain_master [[ord::get_db] findMaster $macro_tap_repeater]
 set by_macro [dict create]
 foreach iterm $memory_pins { dict lappend by_macro [$iterm getInst] $iterm }
 # Taps and their nets are numbered, since a memory's name holds brackets that DEF and SPEF would read as a bus
@@ -97,53 +130,84 @@ dict for {macro pins} $by_macro {
     set name memory_clock_$index
     incr index
     lassign [pin_center [lindex $pins 0]] x y
+    set capture [capture_early [$macro getName]]
+    set memory_target [expr {$capture - $macro_clock_lead}]
 
-    # Nets near the pins that arrive early enough for a tap cell and its wire, latest first. Where the tree
-    # has none within reach, the reach grows in steps, because the tap's wire is timed with each candidate.
-    set near {}
-    foreach reach [list $macro_tap_reach [expr {1.5 * $macro_tap_reach}] [expr {2.0 * $macro_tap_reach}]] {
-        foreach tap $taps {
-            lassign $tap net parity arrival
-            if {$arrival > $memory_target - 0.05 || $arrival < $memory_target - 0.7} continue
-            if {[llength [$net getITerms]] > $clock_fanout} continue
-            set distance 1e12
-            foreach iterm [$net getITerms] {
-                lassign [pin_center $iterm] px py
-                set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
-            }
-            if {$distance <= [dbu $reach]} { lappend near $tap }
-        }
-        if {[llength $near]} break
-        puts [format "no tree net within %.0f um of %s arrives early enough" $reach [$macro getName]]
+    # Sources are ranked by the arrival that their chain would give, from the tap's and each repeater's
+    # delay, and the 40 nearest the target are tried
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap net parity arrival sx sy
+        set stages [expr {int(ceil((abs($sx - $x) + abs($sy - $y)) / double([dbu $macro_tap_step]))) - 1}]
+        set predicted [expr {$arrival + $macro_tap_delay + max(0, $stages) * $macro_tap_stage_delay}]
+        set miss [expr {$predicted > $memory_target ? 2.0 * ($predicted - $memory_target) : $memory_target - $predicted}]
+        lappend ranked [list $miss {*}$tap]
     }
-    set near [lrange [lsort -real -decreasing -index 2 $near] 0 7]
-    if {![llength $near]} { error "no tree net within [expr {2.0 * $macro_tap_reach}] um of [$macro getName] arrives early enough" }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 39]
 
-    # Each is tried, and the tap stays on the one that brings the pins nearest the target
     set output [odb::dbNet_create $block $name]
     set best ""
     set best_error 1e9
-    foreach entry $near {
-        lassign $entry net parity
-        set cell [place_tap $name $net $parity $output $pins $x $y]
+    foreach entry $ranked {
+        lassign $entry miss net parity arrival sx sy
+        set built [place_tap $name $net $parity $output $pins $x $y $sx $sy]
         estimate_parasitics -placement
-        set arrival [get_property [sta_pin [lindex $pins 0]] arrival_max_rise]
-        set error [expr {abs($arrival - $memory_target)}]
+        set reached [get_property [sta_pin [lindex $pins 0]] arrival_max_rise]
+        # A tap that leaves the lead short counts double, since the reads then miss
+        set error [expr {$reached > $memory_target ? 2.0 * ($reached - $memory_target) : $memory_target - $reached}]
         if {$error < $best_error} {
             set best $entry
             set best_error $error
-            set best_arrival $arrival
+            set best_arrival $reached
         }
-        foreach iterm $pins { $iterm disconnect }
-        odb::dbInst_destroy $cell
+        remove_tap $built $pins
     }
-    lassign $best net parity
-    set cell [place_tap $name $net $parity $output $pins $x $y]
-    puts [format "%s on %s through %s (%s), %.3f ns" [$macro getName] [$net getName] [[$cell getMaster] getName] \
-        [$cell getName] $best_arrival]
+    lassign $best miss net parity arrival sx sy
+    set built [place_tap $name $net $parity $output $pins $x $y $sx $sy]
+    puts [format "%s on %s (%.3f ns) through %d cells, %.3f ns for a target of %.3f ns (capture registers %.3f ns)" \
+        [$macro getName] [$net getName] $arrival [llength [lindex $built 0]] $best_arrival $memory_target $capture]
 }
 detailed_placement
 estimate_parasitics -placement
+
+# CAPTURE DELAY
+# Where no tap gives a memory its lead, its capture registers take their clock through buffers of their own,
+# one on each leaf that they share, added in series until the lead is reached. Their outputs keep the slack
+# that this costs, and hold is repaired after.
+set capture_master [[ord::get_db] findMaster $capture_delay_buffer]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    for {set round 0} {$round < $capture_delay_rounds && [memory_lead $macro] < $macro_clock_lead} {incr round} {
+        set by_leaf [dict create]
+        foreach pin [capture_clock_pins $macro] {
+            set iterm [$block findITerm [get_full_name $pin]]
+            dict lappend by_leaf [[$iterm getNet] getName] $iterm
+        }
+        dict for {leaf iterms} $by_leaf {
+            set xs 0
+            set ys 0
+            foreach iterm $iterms {
+                lassign [pin_center $iterm] px py
+                incr xs $px
+                incr ys $py
+            }
+            set output [odb::dbNet_create $block memory_capture_$index]
+            set cell [add_cell $capture_master memory_capture_${index}_buffer [$block findNet $leaf] $output \
+                [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+            incr index
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "%s capture registers delayed through %d buffers, lead %.3f ns" $macro [dict size $by_leaf] \
+            [memory_lead $macro]]
+    }
+}
 report_clock_tree_summary
 
 # TIMING REPAIR
@@ -167,6 +231,7 @@ puts "clock tree"
 report_clock_tree_summary
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+report_slack_from rpt_ready
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 10 -format end -digits 3

@@ -639,6 +639,7 @@ puts "final"
 report_clock_tree_summary
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+report_slack_from rpt_ready
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 endpoint_slacks

@@ -10,6 +10,14 @@ read_verilog $build/synth.v
 link_design ifd
 read_constraints
 
+# RESPIN NETS
+# The rotation skip's two zero tests stay single nets as synthesis leaves them, so that the respin finds the
+# gate that joins them. Repair would otherwise buffer one of them.
+set respin_nets [get_nets {*.rot_mag_high_zero *.rot_mag_low_zero}]
+if {![llength $respin_nets]} { error "no rotation skip zero tests in the netlist" }
+set_dont_touch $respin_nets
+puts "respin nets kept [llength $respin_nets]"
+
 set block [ord::get_db_block]
 set site [[ord::get_db] findMaster sg13g2_inv_1]
 set site_width [microns [[$site getSite] getWidth]]

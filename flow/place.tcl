@@ -38,6 +38,7 @@ estimate_parasitics -placement
 puts "placed"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+report_slack_from rpt_ready
 report_checks -path_delay max -group_path_count 10 -format end -digits 3
 report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -81,3 +81,9 @@ proc microns {dbu} {
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
+
+proc report_slack_from {port} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
+    if {![llength $paths]} { error "no timed path from $port" }
+    puts [format "slack from %s %.3f" $port [get_property [lindex $paths 0] slack]]
+}
