@@ -471,10 +471,12 @@ the element flops, also one cycle.
    * - 12 to 23
      - angle vectoring, one double micro-rotation a cycle
    * - 13 to 24
-     - angle generator; coefficients registered at the end of 24
+     - angle generator
    * - 25 to 32
      - row pass issue, columns 0 to 7; products at issue + 1, rounding at
-       issue + 2, write-back at issue + 3
+       issue + 2, write-back at issue + 3; at 25 the coefficients are
+       rounded from the generators' registers, in time for the first
+       products
    * - 33 to 35
      - last row writes; u_i and v_i negated
    * - 36 to 43
@@ -489,7 +491,7 @@ The next turn's reads at its offsets 0 and 1 find every element that they
 need already written, because those elements were issued at offsets 36 to
 39. The V issue of one turn overlaps the vectoring of the next. Its
 products use the coefficients of its own rotation, which are loaded again
-only at offset 24 of the following turn, and each issued element carries
+only at offset 25 of the following turn, and each issued element carries
 its own write enable (the skip flag sampled at issue), because
 ``rot_skip_q`` is loaded again at offset 11, before the last V write at
 offset 12. The first turn of a channel issues no V, and the next load

@@ -1,13 +1,13 @@
 --- a/rtl/ifd_jacobi.sv
 +++ b/rtl/ifd_jacobi.sv
-@@ -108,6 +108,7 @@
+@@ -106,6 +106,7 @@
        .rst          (rst),
        .scan_en      (scan_en),
        .unit_enable  (unit_enable[u]),
 +      .skip_enable  (rot_skip_enable),
        .turn_active  (turn_active[u]),
        .turn_offset  (turn_offset),
-       .micro_step   (micro_step[4*u +: 4]),
+       .read_data_x  (read_data_x[48*u +: 48]),
 --- a/rtl/ifd_rotation_unit.sv
 +++ b/rtl/ifd_rotation_unit.sv
 @@ -4,6 +4,7 @@
@@ -17,8 +17,8 @@
 +  input  logic        skip_enable,
    input  logic        turn_active,
    input  logic [5:0]  turn_offset,
-   input  logic [3:0]  micro_step,
-@@ -206,7 +207,8 @@
+ 
+@@ -294,7 +295,8 @@
  
    // ROTATION MAGNITUDE AND SKIP
    // The zero test is taken on the value that rot_mag_q loads, so that both
@@ -28,7 +28,7 @@
    logic [25:0] rot_mag_d;
    (* keep *) logic rot_mag_high_zero;
    (* keep *) logic rot_mag_low_zero;
-@@ -223,7 +225,7 @@
+@@ -311,7 +313,7 @@
        rot_skip_q <= 1'b0;
      end else if (at_angle_setup && turn_active) begin
        rot_mag_q <= rot_mag_d;

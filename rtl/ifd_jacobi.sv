@@ -36,7 +36,6 @@ module ifd_jacobi #(
 
   logic [5:0] turn_offset;
   logic [7:0] init_identity;
-  logic [4*ROT_UNITS-1:0] micro_step;
   logic [ROT_UNITS-1:0] unit_enable;
   logic [ROT_UNITS-1:0] turn_active;
   logic [ROT_UNITS-1:0] issue_valid;
@@ -70,7 +69,6 @@ module ifd_jacobi #(
     .decomposition_done (decomposition_done),
     .channel_cycles     (channel_cycles),
     .turn_offset        (turn_offset),
-    .micro_step         (micro_step),
     .unit_enable        (unit_enable),
     .turn_active        (turn_active),
     .issue_valid        (issue_valid),
@@ -110,7 +108,6 @@ module ifd_jacobi #(
       .unit_enable  (unit_enable[u]),
       .turn_active  (turn_active[u]),
       .turn_offset  (turn_offset),
-      .micro_step   (micro_step[4*u +: 4]),
       .read_data_x  (read_data_x[48*u +: 48]),
       .read_data_y  (read_data_y[48*u +: 48]),
       .operand_x    (operand_x[48*u +: 48]),

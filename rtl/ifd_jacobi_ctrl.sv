@@ -19,7 +19,6 @@ module ifd_jacobi_ctrl #(
   output logic [15:0]              channel_cycles,
 
   output logic [5:0]               turn_offset,
-  output logic [4*ROT_UNITS-1:0]   micro_step,
   output logic [ROT_UNITS-1:0]     unit_enable,
   output logic [ROT_UNITS-1:0]     turn_active,
   output logic [ROT_UNITS-1:0]     issue_valid,
@@ -272,35 +271,6 @@ module ifd_jacobi_ctrl #(
     end
   end
 
-  // Index of the vectoring micro-rotation, registered so that the shifters
-  // of the vectorings select from a flop, with one copy for each unit.
-  logic [3:0] micro_step_d;
-  logic [3:0] micro_step_q [ROT_UNITS];
-
-  always_comb begin
-    micro_step_d = '0;
-    if (offset_d >= 6'd2 && offset_d <= 6'd10) begin
-      micro_step_d = 4'(offset_d - 6'd2);
-    end else if (offset_d >= 6'd12 && offset_d <= 6'd23) begin
-      micro_step_d = 4'(offset_d - 6'd12);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < ROT_UNITS; u++) begin
-      if (rst) begin
-        micro_step_q[u] <= '0;
-      end else begin
-        micro_step_q[u] <= micro_step_d;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int u = 0; u < ROT_UNITS; u++) begin
-      micro_step[4*u +: 4] = micro_step_q[u];
-    end
-  end
   // Start of a load, with one copy for each row of the store. The identity
   // write of V reaches every element flop, so each copy drives one row and
   // one column bus of it.

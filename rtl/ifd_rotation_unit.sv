@@ -6,7 +6,6 @@ module ifd_rotation_unit (
   input  logic        unit_enable,
   input  logic        turn_active,
   input  logic [5:0]  turn_offset,
-  input  logic [3:0]  micro_step,
 
   input  logic [47:0] read_data_x,
   input  logic [47:0] read_data_y,
@@ -35,11 +34,17 @@ module ifd_rotation_unit (
   );
 
   // MICRO-ROTATIONS
-  function automatic logic [55:0] phase_step(input logic signed [27:0] x, input logic signed [27:0] y, input logic [4:0] shift);
+  function automatic logic [55:0] phase_step(input logic signed [27:0] x, input logic signed [27:0] y, input logic [8:0] step, input logic odd);
     logic signed [27:0] x_shifted;
     logic signed [27:0] y_shifted;
-    x_shifted = x >>> shift;
-    y_shifted = y >>> shift;
+    x_shifted = '0;
+    y_shifted = '0;
+    for (int i = 0; i < 9; i++) begin
+      if (step[i]) begin
+        x_shifted = x_shifted | (x >>> (2 * i + int'(odd)));
+        y_shifted = y_shifted | (y >>> (2 * i + int'(odd)));
+      end
+    end
     if (!y[27]) begin
       phase_step = {x + y_shifted, y - x_shifted};
     end else begin
@@ -47,15 +52,39 @@ module ifd_rotation_unit (
     end
   endfunction
 
-  function automatic logic [63:0] angle_step(input logic signed [31:0] x, input logic signed [31:0] y, input logic positive, input logic [3:0] shift);
-    logic signed [31:0] x_shifted;
-    logic signed [31:0] y_shifted;
-    x_shifted = x >>> shift;
-    y_shifted = y >>> shift;
+  // Two micro-rotations by the same i and d in one sum for each component:
+  //   x'' = x + 2d (y >> i) - (x >> 2i) - ex    y'' = y - 2d (x >> i) - (y >> 2i) - ey
+  // ex and ey are the borrows or carries that the low i bits of the first
+  // rotation pass into the second shift. Each is found as the carry out of a
+  // 12-bit sum of two i-bit fields and the complement of the mask 2^i - 1.
+  function automatic logic [63:0] angle_double_step(input logic signed [31:0] x, input logic signed [31:0] y, input logic positive,
+                                                    input logic [3:0] x_step, input logic [3:0] y_step, input logic [11:0] mask);
+    logic signed [31:0] x_once;
+    logic signed [31:0] y_once;
+    logic signed [31:0] x_twice;
+    logic signed [31:0] y_twice;
+    logic [11:0] x_low;
+    logic [11:0] y_low;
+    logic [11:0] x_middle;
+    logic [11:0] y_middle;
+    logic [12:0] x_test;
+    logic [12:0] y_test;
+    x_once = x >>> x_step;
+    y_once = y >>> y_step;
+    x_twice = x >>> {x_step, 1'b0};
+    y_twice = y >>> {y_step, 1'b0};
+    x_low = x[11:0] & mask;
+    y_low = y[11:0] & mask;
+    x_middle = x_once[11:0] & mask;
+    y_middle = y_once[11:0] & mask;
     if (positive) begin
-      angle_step = {x + y_shifted, y - x_shifted};
+      x_test = {1'b0, x_middle} + {1'b0, ~y_low & mask} + {1'b0, ~mask};
+      y_test = {1'b0, x_low} + {1'b0, y_middle} + {1'b0, ~mask};
+      angle_double_step = {x + 32'(y_once <<< 1) - x_twice - 32'(x_test[12]), y - 32'(x_once <<< 1) - y_twice - 32'(y_test[12])};
     end else begin
-      angle_step = {x - y_shifted, y + x_shifted};
+      x_test = {1'b0, x_middle} + {1'b0, y_low} + {1'b0, ~mask};
+      y_test = {1'b0, ~x_low & mask} + {1'b0, y_middle} + {1'b0, ~mask};
+      angle_double_step = {x - 32'(y_once <<< 1) - x_twice - 32'(x_test[12]), y + 32'(x_once <<< 1) - y_twice - 32'(y_test[12])};
     end
   endfunction
 
@@ -78,6 +107,33 @@ module ifd_rotation_unit (
       generator_step = {x + ~y_shifted + 26'(!y_round), y + x_shifted + 26'(x_round)};
     end else begin
       generator_step = {x + y_shifted + 26'(y_round), y + ~x_shifted + 26'(!x_round)};
+    end
+  endfunction
+
+  // The same with the amount 2i + odd for a one-hot i
+  function automatic logic [51:0] phase_generator_step(input logic signed [25:0] x, input logic signed [25:0] y, input logic positive, input logic [8:0] step, input logic odd);
+    logic [26:0] x_extended;
+    logic [26:0] y_extended;
+    logic [25:0] x_shifted;
+    logic [25:0] y_shifted;
+    logic x_round;
+    logic y_round;
+    x_extended = '0;
+    y_extended = '0;
+    for (int i = 0; i < 9; i++) begin
+      if (step[i]) begin
+        x_extended = x_extended | 27'($signed({x, 1'b0}) >>> (2 * i + int'(odd)));
+        y_extended = y_extended | 27'($signed({y, 1'b0}) >>> (2 * i + int'(odd)));
+      end
+    end
+    x_shifted = x_extended[26:1];
+    y_shifted = y_extended[26:1];
+    x_round = x_extended[0];
+    y_round = y_extended[0];
+    if (positive) begin
+      phase_generator_step = {x + ~y_shifted + 26'(!y_round), y + x_shifted + 26'(x_round)};
+    end else begin
+      phase_generator_step = {x + y_shifted + 26'(y_round), y + ~x_shifted + 26'(!x_round)};
     end
   endfunction
 
@@ -113,26 +169,60 @@ module ifd_rotation_unit (
   logic phase_generator_running;
   logic angle_running;
   logic angle_generator_running;
-  logic [3:0] phase_generator_step_q;
-  logic [3:0] angle_generator_step_q;
 
   assign at_prerotation = turn_offset == 6'd1;
   assign at_difference = turn_offset == 6'd2;
   assign at_gain = turn_offset == 6'd3;
   assign at_angle_setup = turn_offset == 6'd11;
   assign at_generator_setup = turn_offset == 6'd12;
-  assign at_coefficients = turn_offset == 6'd24;
+  assign at_coefficients = turn_offset == 6'd25;
   assign at_conjugate = turn_offset == 6'd34;
   assign phase_running = turn_offset >= 6'd2 && turn_offset <= 6'd10;
   assign phase_generator_running = turn_offset >= 6'd3 && turn_offset <= 6'd11;
   assign angle_running = turn_offset >= 6'd12 && turn_offset <= 6'd23;
   assign angle_generator_running = turn_offset >= 6'd13 && turn_offset <= 6'd24;
 
-  // The generators run one cycle behind the vectorings, on the step before.
-  // Each generator has its own copy to keep the shifter selects short.
+  // STEP INDICES
+  // Each vectoring and generator keeps its own micro-rotation index, loaded and
+  // advanced in the cycles that load its registers, so that the index is right
+  // whichever cycles the unit's clock gate leaves out. Every shifter pair reads
+  // a copy of its own, and the phase indices are one-hot for AND-OR shifters.
+  logic [8:0] phase_step_q [2];
+  logic [8:0] phase_generator_step_q [2];
+  logic [3:0] angle_step_q [2];
+  logic [11:0] angle_mask_q;                        // 2^i - 1
+  logic [3:0] angle_generator_step_q [3];
+
   always_ff @(posedge gclk) begin
-    phase_generator_step_q <= micro_step;
-    angle_generator_step_q <= micro_step;
+    for (int copy = 0; copy < 2; copy++) begin
+      if (at_prerotation) begin
+        phase_step_q[copy] <= 9'd1;
+      end else if (phase_running) begin
+        phase_step_q[copy] <= phase_step_q[copy] << 1;
+      end
+      if (at_difference) begin
+        phase_generator_step_q[copy] <= 9'd1;
+      end else if (phase_generator_running) begin
+        phase_generator_step_q[copy] <= phase_generator_step_q[copy] << 1;
+      end
+      if (at_angle_setup) begin
+        angle_step_q[copy] <= 4'd0;
+      end else if (angle_running) begin
+        angle_step_q[copy] <= angle_step_q[copy] + 4'd1;
+      end
+    end
+    if (at_angle_setup) begin
+      angle_mask_q <= '0;
+    end else if (angle_running) begin
+      angle_mask_q <= {angle_mask_q[10:0], 1'b1};
+    end
+    for (int copy = 0; copy < 3; copy++) begin
+      if (at_generator_setup) begin
+        angle_generator_step_q[copy] <= 4'd0;
+      end else if (angle_generator_running) begin
+        angle_generator_step_q[copy] <= angle_generator_step_q[copy] + 4'd1;
+      end
+    end
   end
 
   // OPERANDS
@@ -185,11 +275,9 @@ module ifd_rotation_unit (
   logic [1:0] phase_sigma_q;                        // 1 for sigma = +1, bit 0 first
   logic [55:0] phase_first;
   logic [55:0] phase_second;
-  logic [4:0] phase_shift;
 
-  assign phase_shift = {micro_step, 1'b0};
-  assign phase_first = phase_step(phase_x_q, phase_y_q, phase_shift);
-  assign phase_second = phase_step(phase_first[55:28], phase_first[27:0], phase_shift | 5'd1);
+  assign phase_first = phase_step(phase_x_q, phase_y_q, phase_step_q[0], 1'b0);
+  assign phase_second = phase_step(phase_first[55:28], phase_first[27:0], phase_step_q[1], 1'b1);
 
   always_ff @(posedge gclk) begin
     if (at_prerotation) begin
@@ -252,13 +340,11 @@ module ifd_rotation_unit (
   logic signed [31:0] angle_y_q;
   logic negative_q;
   logic angle_positive_q;
-  logic [63:0] angle_first;
-  logic [63:0] angle_second;
+  logic [63:0] angle_next;
   logic signed [28:0] gain_magnitude;
 
   assign gain_magnitude = gain_q[28] ? -gain_q : gain_q;
-  assign angle_first = angle_step(angle_x_q, angle_y_q, !angle_y_q[31], micro_step);
-  assign angle_second = angle_step(angle_first[63:32], angle_first[31:0], !angle_y_q[31], micro_step);
+  assign angle_next = angle_double_step(angle_x_q, angle_y_q, !angle_y_q[31], angle_step_q[0], angle_step_q[1], angle_mask_q);
 
   always_ff @(posedge gclk) begin
     if (at_angle_setup) begin
@@ -266,8 +352,8 @@ module ifd_rotation_unit (
       angle_y_q <= {{3{phase_x_q[27]}}, phase_x_q, 1'b0};
       negative_q <= difference_q[24];
     end else if (angle_running) begin
-      angle_x_q <= angle_second[63:32];
-      angle_y_q <= angle_second[31:0];
+      angle_x_q <= angle_next[63:32];
+      angle_y_q <= angle_next[31:0];
       angle_positive_q <= !angle_y_q[31];
     end
   end
@@ -283,20 +369,18 @@ module ifd_rotation_unit (
   logic signed [25:0] sin_y_q;
   logic [51:0] generator_first;
   logic [51:0] generator_second;
-  logic [4:0] generator_shift;
   logic tau_positive;
   logic [51:0] unit_next;
   logic [51:0] cos_next;
   logic [51:0] sin_next;
 
-  assign generator_shift = {phase_generator_step_q, 1'b0};
-  assign generator_first = generator_step(phase_generator_x_q, phase_generator_y_q, phase_sigma_q[0], generator_shift);
-  assign generator_second = generator_step(generator_first[51:26], generator_first[25:0], phase_sigma_q[1], generator_shift | 5'd1);
+  assign generator_first = phase_generator_step(phase_generator_x_q, phase_generator_y_q, phase_sigma_q[0], phase_generator_step_q[0], 1'b0);
+  assign generator_second = phase_generator_step(generator_first[51:26], generator_first[25:0], phase_sigma_q[1], phase_generator_step_q[1], 1'b1);
 
   assign tau_positive = angle_positive_q ^ negative_q;
-  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, angle_generator_step_q});
-  assign cos_next = generator_step(cos_x_q, cos_y_q, tau_positive, {1'b0, angle_generator_step_q});
-  assign sin_next = generator_step(sin_x_q, sin_y_q, tau_positive, {1'b0, angle_generator_step_q});
+  assign unit_next = generator_step(unit_x_q, unit_y_q, tau_positive, {1'b0, angle_generator_step_q[0]});
+  assign cos_next = generator_step(cos_x_q, cos_y_q, tau_positive, {1'b0, angle_generator_step_q[1]});
+  assign sin_next = generator_step(sin_x_q, sin_y_q, tau_positive, {1'b0, angle_generator_step_q[2]});
 
   always_ff @(posedge gclk) begin
     if (at_difference) begin
@@ -331,15 +415,17 @@ module ifd_rotation_unit (
   logic signed [21:0] v_re_q;
   logic signed [21:0] v_im_q;
 
+  // The coefficients are rounded from the generators' registers one cycle
+  // after their last micro-rotation, just in time for the first row product.
   // u and v are conjugated after the last row product, for both column passes.
   always_ff @(posedge gclk) begin
     if (at_coefficients) begin
-      c_q <= round_coefficient(unit_next[51:26]);
-      s_q <= round_coefficient(unit_next[25:0]);
-      v_re_q <= round_coefficient(cos_next[51:26]);
-      u_re_q <= round_coefficient(cos_next[25:0]);
-      v_im_q <= round_coefficient(sin_next[51:26]);
-      u_im_q <= round_coefficient(sin_next[25:0]);
+      c_q <= round_coefficient(unit_x_q);
+      s_q <= round_coefficient(unit_y_q);
+      v_re_q <= round_coefficient(cos_x_q);
+      u_re_q <= round_coefficient(cos_y_q);
+      v_im_q <= round_coefficient(sin_x_q);
+      u_im_q <= round_coefficient(sin_y_q);
     end else if (at_conjugate) begin
       u_im_q <= -u_im_q;
       v_im_q <= -v_im_q;
