@@ -1,6 +1,6 @@
 --- a/rtl/ifd_jacobi.sv
 +++ b/rtl/ifd_jacobi.sv
-@@ -106,6 +106,7 @@
+@@ -112,6 +112,7 @@
        .rst          (rst),
        .scan_en      (scan_en),
        .unit_enable  (unit_enable[u]),

@@ -89,8 +89,8 @@ module ifd #(
   logic         result_saturated;
   logic [11:0]  result_sequence;
   logic         vread_enable;
-  logic [5:0]   vread_addr_a;
-  logic [5:0]   vread_addr_b;
+  logic [5:0]   vread_next_a;
+  logic [5:0]   vread_next_b;
   logic [47:0]  vread_data_a;
   logic [47:0]  vread_data_b;
   logic         test_done;
@@ -223,8 +223,8 @@ module ifd #(
     .result_saturated   (result_saturated),
     .result_sequence    (result_sequence),
     .vread_enable       (vread_enable),
-    .vread_addr_a       (vread_addr_a),
-    .vread_addr_b       (vread_addr_b),
+    .vread_next_a       (vread_next_a),
+    .vread_next_b       (vread_next_b),
     .vread_data_a       (vread_data_a),
     .vread_data_b       (vread_data_b),
     .test_done          (test_done),
@@ -247,8 +247,8 @@ module ifd #(
     .result_saturated   (result_saturated),
     .result_sequence    (result_sequence),
     .vread_enable       (vread_enable),
-    .vread_addr_a       (vread_addr_a),
-    .vread_addr_b       (vread_addr_b),
+    .vread_next_a       (vread_next_a),
+    .vread_next_b       (vread_next_b),
     .vread_data_a       (vread_data_a),
     .vread_data_b       (vread_data_b),
     .test_done          (test_done),

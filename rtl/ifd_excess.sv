@@ -13,8 +13,8 @@ module ifd_excess (
   input  logic         result_saturated,
   input  logic [11:0]  result_sequence,
   output logic         vread_enable,
-  output logic [5:0]   vread_addr_a,
-  output logic [5:0]   vread_addr_b,
+  output logic [5:0]   vread_next_a,
+  output logic [5:0]   vread_next_b,
   input  logic [47:0]  vread_data_a,
   input  logic [47:0]  vread_data_b,
   output logic         test_done,
@@ -142,8 +142,6 @@ module ifd_excess (
       reading_q <= 1'b0;
       read_index_q <= 5'd0;
       vread_enable <= 1'b0;
-      vread_addr_a <= 6'd0;
-      vread_addr_b <= 6'd0;
       issued_index_q <= 5'd0;
     end else begin
       if (started_q[2]) begin
@@ -155,11 +153,14 @@ module ifd_excess (
         read_index_q <= read_index_q + 5'd1;
       end
       vread_enable <= started_q[2] | reading_q;
-      vread_addr_a <= {read_index_q[1:0], 1'b0, read_column};
-      vread_addr_b <= {read_index_q[1:0], 1'b1, read_column};
       issued_index_q <= read_index_q;
     end
   end
+
+  // The addresses of the next cycle's reads. The Jacobi array registers them
+  // as its read selects, so that data follow vread_enable by one cycle.
+  assign vread_next_a = {read_index_q[1:0], 1'b0, read_column};
+  assign vread_next_b = {read_index_q[1:0], 1'b1, read_column};
 
   // BEAM SEARCH
   logic [4:0]         arrived_index_q;

@@ -24,8 +24,8 @@ module ifd_jacobi #(
   output logic [11:0]  result_sequence,
 
   input  logic         vread_enable,
-  input  logic [5:0]   vread_addr_a,
-  input  logic [5:0]   vread_addr_b,
+  input  logic [5:0]   vread_next_a,
+  input  logic [5:0]   vread_next_b,
   output logic [47:0]  vread_data_a,
   output logic [47:0]  vread_data_b,
 
@@ -40,8 +40,10 @@ module ifd_jacobi #(
   logic [ROT_UNITS-1:0] turn_active;
   logic [ROT_UNITS-1:0] issue_valid;
   logic [11*ROT_UNITS-1:0] issue_tag;
-  logic [7*ROT_UNITS-1:0] read_addr_x;
-  logic [7*ROT_UNITS-1:0] read_addr_y;
+  logic [8*ROT_UNITS-1:0] read_row_x;
+  logic [16*ROT_UNITS-1:0] read_column_x;
+  logic [8*ROT_UNITS-1:0] read_row_y;
+  logic [16*ROT_UNITS-1:0] read_column_y;
   logic [48*ROT_UNITS-1:0] read_data_x;
   logic [48*ROT_UNITS-1:0] read_data_y;
   logic [48*ROT_UNITS-1:0] operand_x;
@@ -63,8 +65,8 @@ module ifd_jacobi #(
     .load_valid         (load_valid),
     .load_slot          (load_slot),
     .vread_enable       (vread_enable),
-    .vread_addr_a       (vread_addr_a),
-    .vread_addr_b       (vread_addr_b),
+    .vread_next_a       (vread_next_a),
+    .vread_next_b       (vread_next_b),
     .test_done          (test_done),
     .decomposition_done (decomposition_done),
     .channel_cycles     (channel_cycles),
@@ -73,8 +75,10 @@ module ifd_jacobi #(
     .turn_active        (turn_active),
     .issue_valid        (issue_valid),
     .issue_tag          (issue_tag),
-    .read_addr_x        (read_addr_x),
-    .read_addr_y        (read_addr_y)
+    .read_row_x         (read_row_x),
+    .read_column_x      (read_column_x),
+    .read_row_y         (read_row_y),
+    .read_column_y      (read_column_y)
   );
 
   // MATRICES
@@ -88,8 +92,10 @@ module ifd_jacobi #(
     .load_slot     (load_slot),
     .load_entry    (load_entry),
     .init_identity (init_identity),
-    .read_addr_x   (read_addr_x),
-    .read_addr_y   (read_addr_y),
+    .read_row_x    (read_row_x),
+    .read_column_x (read_column_x),
+    .read_row_y    (read_row_y),
+    .read_column_y (read_column_y),
     .read_data_x   (read_data_x),
     .read_data_y   (read_data_y),
     .write_enable  (write_enable),

@@ -12,8 +12,8 @@ module ifd_jacobi_ctrl #(
   input  logic [3:0]               load_slot,
 
   input  logic                     vread_enable,
-  input  logic [5:0]               vread_addr_a,
-  input  logic [5:0]               vread_addr_b,
+  input  logic [5:0]               vread_next_a,
+  input  logic [5:0]               vread_next_b,
   input  logic                     test_done,
   output logic                     decomposition_done,
   output logic [15:0]              channel_cycles,
@@ -23,8 +23,10 @@ module ifd_jacobi_ctrl #(
   output logic [ROT_UNITS-1:0]     turn_active,
   output logic [ROT_UNITS-1:0]     issue_valid,
   output logic [11*ROT_UNITS-1:0]  issue_tag,
-  output logic [7*ROT_UNITS-1:0]   read_addr_x,
-  output logic [7*ROT_UNITS-1:0]   read_addr_y
+  output logic [8*ROT_UNITS-1:0]   read_row_x,
+  output logic [16*ROT_UNITS-1:0]  read_column_x,
+  output logic [8*ROT_UNITS-1:0]   read_row_y,
+  output logic [16*ROT_UNITS-1:0]  read_column_y
 );
 
   // SCHEDULE CONSTANTS
@@ -313,14 +315,19 @@ module ifd_jacobi_ctrl #(
 
   assign channel_cycles = channel_cycles_q;
 
-  // ISSUES AND READ ADDRESSES
-  // Addresses and issues are registered from the next offset, so that the read
-  // multiplexers start from flops. An address is held where no read is due.
-  logic [6:0] address_x_q [ROT_UNITS];
-  logic [6:0] address_y_q [ROT_UNITS];
+  // ISSUES AND READ SELECTS
+  // Selects and issues are registered from the next offset, so that the read
+  // multiplexers start from flops. A read is selected by a one-hot row and a
+  // one-hot column of A (bits 7:0) or V (bits 15:8), held where no read is due.
+  logic [7:0] row_x_q [ROT_UNITS];
+  logic [15:0] column_x_q [ROT_UNITS];
+  logic [7:0] row_y_q [ROT_UNITS];
+  logic [15:0] column_y_q [ROT_UNITS];
   logic issue_valid_q [ROT_UNITS];
   logic [10:0] issue_tag_q [ROT_UNITS];
-  logic [6:0] address_x_d [ROT_UNITS];
+  logic load_x_d [ROT_UNITS];
+  logic load_y_d [ROT_UNITS];
+  logic [6:0] address_x_d [ROT_UNITS];               // matrix, row, column
   logic [6:0] address_y_d [ROT_UNITS];
   logic issue_valid_d [ROT_UNITS];
   logic [10:0] issue_tag_d [ROT_UNITS];
@@ -337,30 +344,41 @@ module ifd_jacobi_ctrl #(
       p_previous = previous_d[u][5:3];
       q_previous = previous_d[u][2:0];
       k = '0;
-      address_x_d[u] = address_x_q[u];
-      address_y_d[u] = address_y_q[u];
+      load_x_d[u] = 1'b0;
+      load_y_d[u] = 1'b0;
+      address_x_d[u] = '0;
+      address_y_d[u] = '0;
       issue_valid_d[u] = 1'b0;
       issue_tag_d[u] = issue_tag_q[u];
       if (state_d == RUN) begin
         if (offset_d == 6'd0) begin
+          load_x_d[u] = 1'b1;
+          load_y_d[u] = 1'b1;
           address_x_d[u] = {1'b0, p, q};
           address_y_d[u] = {1'b0, p, p};
         end else if (offset_d == 6'd1) begin
+          load_y_d[u] = 1'b1;
           address_y_d[u] = {1'b0, q, q};
         end else if (offset_d >= V_FIRST && offset_d <= V_LAST && previous_d[u][6]) begin
           k = 3'(offset_d - V_FIRST);
+          load_x_d[u] = 1'b1;
+          load_y_d[u] = 1'b1;
           address_x_d[u] = {1'b1, k, p_previous};
           address_y_d[u] = {1'b1, k, q_previous};
           issue_valid_d[u] = 1'b1;
           issue_tag_d[u] = {1'b1, 1'b1, p_previous, q_previous, k};
         end else if (offset_d >= ROW_FIRST && offset_d <= ROW_LAST && current_d[u][6]) begin
           k = 3'(offset_d - ROW_FIRST);
+          load_x_d[u] = 1'b1;
+          load_y_d[u] = 1'b1;
           address_x_d[u] = {1'b0, p, k};
           address_y_d[u] = {1'b0, q, k};
           issue_valid_d[u] = 1'b1;
           issue_tag_d[u] = {1'b0, 1'b0, p, q, k};
         end else if (offset_d >= COLUMN_FIRST && offset_d <= COLUMN_LAST && current_d[u][6]) begin
           k = column_row_d[u];
+          load_x_d[u] = 1'b1;
+          load_y_d[u] = 1'b1;
           address_x_d[u] = {1'b0, k, p};
           address_y_d[u] = {1'b0, k, q};
           issue_valid_d[u] = 1'b1;
@@ -370,16 +388,35 @@ module ifd_jacobi_ctrl #(
     end
   end
 
+  // The excess test reads V through unit 0's read paths once the array is
+  // done. Its clock runs in every cycle of that state, so unit 0's selects are
+  // registered from its next addresses and follow its reads cycle by cycle.
   always_ff @(posedge clk) begin
     for (int u = 0; u < ROT_UNITS; u++) begin
       if (rst) begin
-        address_x_q[u] <= '0;
-        address_y_q[u] <= '0;
+        row_x_q[u] <= '0;
+        column_x_q[u] <= '0;
+        row_y_q[u] <= '0;
+        column_y_q[u] <= '0;
+      end else if (u == 0 && state_d == DONE) begin
+        row_x_q[u] <= 8'd1 << vread_next_a[5:3];
+        column_x_q[u] <= 16'd1 << {1'b1, vread_next_a[2:0]};
+        row_y_q[u] <= 8'd1 << vread_next_b[5:3];
+        column_y_q[u] <= 16'd1 << {1'b1, vread_next_b[2:0]};
+      end else begin
+        if (load_x_d[u]) begin
+          row_x_q[u] <= 8'd1 << address_x_d[u][5:3];
+          column_x_q[u] <= 16'd1 << {address_x_d[u][6], address_x_d[u][2:0]};
+        end
+        if (load_y_d[u]) begin
+          row_y_q[u] <= 8'd1 << address_y_d[u][5:3];
+          column_y_q[u] <= 16'd1 << {address_y_d[u][6], address_y_d[u][2:0]};
+        end
+      end
+      if (rst) begin
         issue_valid_q[u] <= 1'b0;
         issue_tag_q[u] <= '0;
       end else begin
-        address_x_q[u] <= address_x_d[u];
-        address_y_q[u] <= address_y_d[u];
         issue_valid_q[u] <= issue_valid_d[u];
         issue_tag_q[u] <= issue_tag_d[u];
       end
@@ -387,21 +424,19 @@ module ifd_jacobi_ctrl #(
   end
 
   // UNIT OUTPUTS
-  // The excess test reads V through unit 0's read paths once the array is
-  // done. Those addresses bypass the register so that data follow in one cycle.
   always_comb begin
     for (int u = 0; u < ROT_UNITS; u++) begin
       turn_active[u] = state_q == RUN && current_q[u][6];
       unit_enable[u] = rst || (state_q == RUN && (current_q[u][6] || (previous_q[u][6] && offset_q <= V_LAST_WRITE)));
       issue_valid[u] = issue_valid_q[u];
       issue_tag[11*u +: 11] = issue_tag_q[u];
-      read_addr_x[7*u +: 7] = address_x_q[u];
-      read_addr_y[7*u +: 7] = address_y_q[u];
+      read_row_x[8*u +: 8] = row_x_q[u];
+      read_column_x[16*u +: 16] = column_x_q[u];
+      read_row_y[8*u +: 8] = row_y_q[u];
+      read_column_y[16*u +: 16] = column_y_q[u];
     end
     if (state_q == DONE) begin
       unit_enable[0] = rst || vread_enable;
-      read_addr_x[6:0] = {1'b1, vread_addr_a};
-      read_addr_y[6:0] = {1'b1, vread_addr_b};
     end
   end
 

@@ -11,8 +11,10 @@ module ifd_matrix_store #(
   input  logic [191:0]             load_entry,
   input  logic [7:0]               init_identity,
 
-  input  logic [7*ROT_UNITS-1:0]   read_addr_x,
-  input  logic [7*ROT_UNITS-1:0]   read_addr_y,
+  input  logic [8*ROT_UNITS-1:0]   read_row_x,
+  input  logic [16*ROT_UNITS-1:0]  read_column_x,
+  input  logic [8*ROT_UNITS-1:0]   read_row_y,
+  input  logic [16*ROT_UNITS-1:0]  read_column_y,
   output logic [48*ROT_UNITS-1:0]  read_data_x,
   output logic [48*ROT_UNITS-1:0]  read_data_y,
 
@@ -258,14 +260,26 @@ module ifd_matrix_store #(
   end
 
   // READ PATHS
+  // Each read takes its column within every row, then its row, by one-hot
+  // selects. The selects reach every bit of the 128 elements, which lie
+  // spread over the store bit by bit, so no select of one element is formed
+  // and sent across it; each row and column select gets a tree of its own.
   always_comb begin
     for (int u = 0; u < ROT_UNITS; u++) begin
-      logic [6:0] address_x;
-      logic [6:0] address_y;
-      address_x = read_addr_x[7*u +: 7];
-      address_y = read_addr_y[7*u +: 7];
-      read_data_x[48*u +: 48] = address_x[6] ? v_element[address_x[5:0]] : a_element[address_x[5:0]];
-      read_data_y[48*u +: 48] = address_y[6] ? v_element[address_y[5:0]] : a_element[address_y[5:0]];
+      logic [47:0] row_x [8];
+      logic [47:0] row_y [8];
+      read_data_x[48*u +: 48] = '0;
+      read_data_y[48*u +: 48] = '0;
+      for (int i = 0; i < 8; i++) begin
+        row_x[i] = '0;
+        row_y[i] = '0;
+        for (int j = 0; j < 8; j++) begin
+          row_x[i] = row_x[i] | ({48{read_column_x[16*u + j]}} & a_element[8*i + j]) | ({48{read_column_x[16*u + 8 + j]}} & v_element[8*i + j]);
+          row_y[i] = row_y[i] | ({48{read_column_y[16*u + j]}} & a_element[8*i + j]) | ({48{read_column_y[16*u + 8 + j]}} & v_element[8*i + j]);
+        end
+        read_data_x[48*u +: 48] = read_data_x[48*u +: 48] | ({48{read_row_x[8*u + i]}} & row_x[i]);
+        read_data_y[48*u +: 48] = read_data_y[48*u +: 48] | ({48{read_row_y[8*u + i]}} & row_y[i]);
+      end
     end
   end
 
