@@ -18,7 +18,7 @@
    input  logic        turn_active,
    input  logic [5:0]  turn_offset,
  
-@@ -294,7 +295,8 @@
+@@ -300,7 +301,8 @@
  
    // ROTATION MAGNITUDE AND SKIP
    // The zero test is taken on the value that rot_mag_q loads, so that both
@@ -28,7 +28,7 @@
    logic [25:0] rot_mag_d;
    (* keep *) logic rot_mag_high_zero;
    (* keep *) logic rot_mag_low_zero;
-@@ -311,7 +313,7 @@
+@@ -317,7 +319,7 @@
        rot_skip_q <= 1'b0;
      end else if (at_angle_setup && turn_active) begin
        rot_mag_q <= rot_mag_d;

@@ -226,12 +226,18 @@ module ifd_rotation_unit (
   end
 
   // OPERANDS
+  // The y operand feeds eight products, so the v products and the diagonal
+  // difference read copies of their own.
   logic [47:0] operand_x_q;
   logic [47:0] operand_y_q;
+  logic [47:0] operand_v_q;
+  logic [23:0] diagonal_q;
 
   always_ff @(posedge gclk) begin
     operand_x_q <= read_data_x;
     operand_y_q <= read_data_y;
+    operand_v_q <= read_data_y;
+    diagonal_q <= read_data_y[23:0];
   end
 
   assign operand_x = operand_x_q;
@@ -325,10 +331,10 @@ module ifd_rotation_unit (
 
   always_ff @(posedge gclk) begin
     if (at_prerotation) begin
-      pp_re_q <= operand_y_q[23:0];
+      pp_re_q <= diagonal_q;
     end
     if (at_difference) begin
-      difference_q <= $signed(operand_y_q[23:0]) - pp_re_q;
+      difference_q <= $signed(diagonal_q) - pp_re_q;
     end
     if (at_gain) begin
       gain_q <= gain_product[42:14];
@@ -408,31 +414,66 @@ module ifd_rotation_unit (
   end
 
   // COEFFICIENTS
-  logic signed [21:0] c_q;
-  logic signed [21:0] s_q;
-  logic signed [21:0] u_re_q;
-  logic signed [21:0] u_im_q;
-  logic signed [21:0] v_re_q;
-  logic signed [21:0] v_im_q;
+  // Each coefficient is held as its 11 radix-4 digits, decoded once when it
+  // is loaded, so that no digit encoder stands in the element update. u_r is
+  // held negated, since both sums that read it subtract its products.
+  function automatic logic [32:0] coefficient_digits(input logic [21:0] value);
+    logic [22:0] bits;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 11; k++) begin
+      coefficient_digits[3*k] = bits[2*k+1] ^ bits[2*k];
+      coefficient_digits[3*k+1] = (bits[2*k+2] & ~bits[2*k+1] & ~bits[2*k]) | (~bits[2*k+2] & bits[2*k+1] & bits[2*k]);
+      coefficient_digits[3*k+2] = bits[2*k+2];
+    end
+  endfunction
+
+  // Every digit is {negative, two, one}, with two and one never both set, so a
+  // negation flips each negative bit.
+  function automatic logic [32:0] negated(input logic [32:0] digits);
+    negated = digits ^ {11{3'b100}};
+  endfunction
+
+  logic [32:0] c_digits_q;
+  logic [32:0] s_digits_q;
+  logic [32:0] u_re_digits_q;                       // -u_r
+  logic [32:0] u_im_digits_q;
+  logic [32:0] v_re_digits_q;
+  logic [32:0] v_im_digits_q;
 
   // The coefficients are rounded from the generators' registers one cycle
   // after their last micro-rotation, just in time for the first row product.
   // u and v are conjugated after the last row product, for both column passes.
   always_ff @(posedge gclk) begin
     if (at_coefficients) begin
-      c_q <= round_coefficient(unit_x_q);
-      s_q <= round_coefficient(unit_y_q);
-      v_re_q <= round_coefficient(cos_x_q);
-      u_re_q <= round_coefficient(cos_y_q);
-      v_im_q <= round_coefficient(sin_x_q);
-      u_im_q <= round_coefficient(sin_y_q);
+      c_digits_q <= coefficient_digits(round_coefficient(unit_x_q));
+      s_digits_q <= coefficient_digits(round_coefficient(unit_y_q));
+      v_re_digits_q <= coefficient_digits(round_coefficient(cos_x_q));
+      u_re_digits_q <= negated(coefficient_digits(round_coefficient(cos_y_q)));
+      v_im_digits_q <= coefficient_digits(round_coefficient(sin_x_q));
+      u_im_digits_q <= coefficient_digits(round_coefficient(sin_y_q));
     end else if (at_conjugate) begin
-      u_im_q <= -u_im_q;
-      v_im_q <= -v_im_q;
+      u_im_digits_q <= negated(u_im_digits_q);
+      v_im_digits_q <= negated(v_im_digits_q);
     end
   end
 
   // ELEMENT PRODUCTS
+  // A product is the sum of one row for each digit of its coefficient. Each
+  // row's sign bit is inverted and the sum of the rows' sign weights added as
+  // a constant, so that no row is sign-extended across the sum.
+  localparam logic [45:0] ROW_SIGNS = 46'h2AAA_AB00_0000; // -2^24 (4^11 - 1) / 3
+
+  function automatic logic [45:0] digit_product(input logic [32:0] digits, input logic signed [23:0] operand);
+    logic [24:0] multiple;
+    logic [24:0] row;
+    digit_product = ROW_SIGNS;
+    for (int k = 0; k < 11; k++) begin
+      multiple = ({25{digits[3*k+1]}} & {operand, 1'b0}) | ({25{digits[3*k]}} & {operand[23], operand});
+      row = digits[3*k+2] ? ~multiple : multiple;
+      digit_product = digit_product + (46'({~row[24], row[23:0]}) << (2 * k)) + (46'(digits[3*k+2]) << (2 * k));
+    end
+  endfunction
+
   // The three products of each sum are compressed to carry-save form, and the
   // carry-propagating add moves to the rounding cycle. Bits below 19 only
   // carry into the rounding of rnd_20, so only their carry is kept.
@@ -456,18 +497,18 @@ module ifd_rotation_unit (
   logic signed [23:0] x_im;
   logic signed [23:0] y_re;
   logic signed [23:0] y_im;
-  logic signed [45:0] c_x_re;
-  logic signed [45:0] c_x_im;
-  logic signed [45:0] s_x_re;
-  logic signed [45:0] s_x_im;
-  logic signed [45:0] u_re_y_re;
-  logic signed [45:0] u_re_y_im;
-  logic signed [45:0] u_im_y_re;
-  logic signed [45:0] u_im_y_im;
-  logic signed [45:0] v_re_y_re;
-  logic signed [45:0] v_re_y_im;
-  logic signed [45:0] v_im_y_re;
-  logic signed [45:0] v_im_y_im;
+  logic [45:0] c_x_re;
+  logic [45:0] c_x_im;
+  logic [45:0] s_x_re;
+  logic [45:0] s_x_im;
+  logic [45:0] negative_u_re_y_re;
+  logic [45:0] negative_u_re_y_im;
+  logic [45:0] negative_u_im_y_re;
+  logic [45:0] u_im_y_im;
+  logic [45:0] v_re_y_re;
+  logic [45:0] v_re_y_im;
+  logic [45:0] v_im_y_re;
+  logic [45:0] negative_v_im_y_im;
   logic [58:0] sum_x_re_q;
   logic [58:0] sum_x_im_q;
   logic [58:0] sum_y_re_q;
@@ -477,23 +518,23 @@ module ifd_rotation_unit (
   assign x_im = operand_x_q[47:24];
   assign y_re = operand_y_q[23:0];
   assign y_im = operand_y_q[47:24];
-  assign c_x_re = c_q * x_re;
-  assign c_x_im = c_q * x_im;
-  assign s_x_re = s_q * x_re;
-  assign s_x_im = s_q * x_im;
-  assign u_re_y_re = u_re_q * y_re;
-  assign u_re_y_im = u_re_q * y_im;
-  assign u_im_y_re = u_im_q * y_re;
-  assign u_im_y_im = u_im_q * y_im;
-  assign v_re_y_re = v_re_q * y_re;
-  assign v_re_y_im = v_re_q * y_im;
-  assign v_im_y_re = v_im_q * y_re;
-  assign v_im_y_im = v_im_q * y_im;
+  assign c_x_re = digit_product(c_digits_q, x_re);
+  assign c_x_im = digit_product(c_digits_q, x_im);
+  assign s_x_re = digit_product(s_digits_q, x_re);
+  assign s_x_im = digit_product(s_digits_q, x_im);
+  assign negative_u_re_y_re = digit_product(u_re_digits_q, y_re);
+  assign negative_u_re_y_im = digit_product(u_re_digits_q, y_im);
+  assign negative_u_im_y_re = digit_product(negated(u_im_digits_q), y_re);
+  assign u_im_y_im = digit_product(u_im_digits_q, y_im);
+  assign v_re_y_re = digit_product(v_re_digits_q, operand_v_q[23:0]);
+  assign v_re_y_im = digit_product(v_re_digits_q, operand_v_q[47:24]);
+  assign v_im_y_re = digit_product(v_im_digits_q, operand_v_q[23:0]);
+  assign negative_v_im_y_im = digit_product(negated(v_im_digits_q), operand_v_q[47:24]);
 
   always_ff @(posedge gclk) begin
-    sum_x_re_q <= compress(c_x_re, -u_re_y_re, u_im_y_im);
-    sum_x_im_q <= compress(c_x_im, -u_re_y_im, -u_im_y_re);
-    sum_y_re_q <= compress(s_x_re, v_re_y_re, -v_im_y_im);
+    sum_x_re_q <= compress(c_x_re, negative_u_re_y_re, u_im_y_im);
+    sum_x_im_q <= compress(c_x_im, negative_u_re_y_im, negative_u_im_y_re);
+    sum_y_re_q <= compress(s_x_re, v_re_y_re, negative_v_im_y_im);
     sum_y_im_q <= compress(s_x_im, v_re_y_im, v_im_y_re);
   end
 
