@@ -398,3 +398,43 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``release_1.1.rst``
+   * - clk at 5.88 ns, trial RTL (rotation unit and controller before their changes)
+     - 8b387ec
+     - clock tree
+     - -0.890
+     - -352.6
+     - +0.041
+     - not routed
+     - not routed
+     - 4.721
+     - ``rotation_5.88.rst``
+   * - 5.88 ns: the unit's own step indices, one sum for the double angle step
+     - f4372f4
+     - clock tree
+     - -0.153
+     - -11.0
+     - +0.100
+     - not routed
+     - not routed
+     - 4.721
+     - ``rotation_5.88.rst``
+   * - 5.88 ns: one-hot read selects, the excess test's next addresses registered
+     - 65d2fc9
+     - clock tree
+     - -0.609
+     - -191.4
+     - +0.100
+     - not routed
+     - not routed
+     - 4.721
+     - ``rotation_5.88.rst``
+   * - 5.88 ns: coefficients in radix-4 digits, copies of the y operand
+     - 596a19f
+     - routed
+     - +0.040
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 4.721
+     - ``rotation_5.88.rst``
