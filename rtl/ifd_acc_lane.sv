@@ -28,7 +28,9 @@ module ifd_acc_lane (
   );
 
   // CONTROL PIPELINE
-  logic       first_q [1:2];
+  logic       first_q;
+  logic       first_re_q;
+  logic       first_im_q;
   logic [7:0] addr_q [1:3];
 
   always_ff @(posedge lane_clk) begin
@@ -40,40 +42,45 @@ module ifd_acc_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    first_q[1] <= first;
-    first_q[2] <= first_q[1];
+    first_q <= first;
+    first_re_q <= first_q;
+    first_im_q <= first_q;
     addr_q[1] <= addr;
     addr_q[2] <= addr_q[1];
     addr_q[3] <= addr_q[2];
   end
 
   // PRODUCTS
+  // The samples are registered here, at the lane, because the ingest unit sits far away. Each component is then
+  // one sum of two products, built as a single tree.
+  logic        [47:0] samples_q;
   logic signed [11:0] i_row;
   logic signed [11:0] q_row;
   logic signed [11:0] i_column;
   logic signed [11:0] q_column;
-  logic signed [23:0] ii_q;
-  logic signed [23:0] qq_q;
-  logic signed [23:0] qi_q;
-  logic signed [23:0] iq_q;
+  logic signed [23:0] ii;
+  logic signed [23:0] qq;
+  logic signed [23:0] qi;
+  logic signed [23:0] iq;
   logic signed [24:0] product_re_q;
   logic signed [24:0] product_im_q;
 
-  assign i_row = samples[11:0];
-  assign q_row = samples[23:12];
-  assign i_column = samples[35:24];
-  assign q_column = samples[47:36];
-
   always_ff @(posedge lane_clk) begin
-    ii_q <= i_row * i_column;
-    qq_q <= q_row * q_column;
-    qi_q <= q_row * i_column;
-    iq_q <= i_row * q_column;
+    samples_q <= samples;
   end
 
+  assign i_row = samples_q[11:0];
+  assign q_row = samples_q[23:12];
+  assign i_column = samples_q[35:24];
+  assign q_column = samples_q[47:36];
+  assign ii = i_row * i_column;
+  assign qq = q_row * q_column;
+  assign qi = q_row * i_column;
+  assign iq = i_row * q_column;
+
   always_ff @(posedge lane_clk) begin
-    product_re_q <= 25'(ii_q) + 25'(qq_q);
-    product_im_q <= 25'(qi_q) - 25'(iq_q);
+    product_re_q <= 25'(ii) + 25'(qq);
+    product_im_q <= 25'(qi) - 25'(iq);
   end
 
   // SUM MEMORIES
@@ -112,7 +119,8 @@ module ifd_acc_lane (
 
   // ADD
   // The first vector of a window writes its product alone, because the
-  // memories are never cleared.
+  // memories are never cleared. Each component reads a copy of the first flag, because one flag would
+  // drive all 66 bits.
   logic signed [32:0] base_re;
   logic signed [32:0] base_im;
   logic signed [32:0] sum_re;
@@ -121,9 +129,13 @@ module ifd_acc_lane (
   logic signed [32:0] sum_im_q;
   logic               ovf_re_q;
   logic               ovf_im_q;
+  logic               saturate_re_q;
+  logic               saturate_im_q;
+  logic               overflow_re_next;
+  logic               overflow_im_next;
 
-  assign base_re = first_q[2] ? 33'sd0 : 33'(signed'(read_re_q));
-  assign base_im = first_q[2] ? 33'sd0 : 33'(signed'(read_im_q));
+  assign base_re = first_re_q ? 33'sd0 : 33'(signed'(read_re_q));
+  assign base_im = first_im_q ? 33'sd0 : 33'(signed'(read_im_q));
   assign sum_re = base_re + 33'(product_re_q);
   assign sum_im = base_im + 33'(product_im_q);
 
@@ -132,13 +144,22 @@ module ifd_acc_lane (
     sum_im_q <= sum_im;
   end
 
+  assign overflow_re_next = valid_q[2] & (sum_re[32] ^ sum_re[31]);
+  assign overflow_im_next = valid_q[2] & (sum_im[32] ^ sum_im[31]);
+
+  // The saturation muxes take copies of the overflow registers, so that the respin's nets drive only the
+  // control's OR and the flag
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       ovf_re_q <= 1'b0;
       ovf_im_q <= 1'b0;
+      saturate_re_q <= 1'b0;
+      saturate_im_q <= 1'b0;
     end else begin
-      ovf_re_q <= valid_q[2] & (sum_re[32] ^ sum_re[31]);
-      ovf_im_q <= valid_q[2] & (sum_im[32] ^ sum_im[31]);
+      ovf_re_q <= overflow_re_next;
+      ovf_im_q <= overflow_im_next;
+      saturate_re_q <= overflow_re_next;
+      saturate_im_q <= overflow_im_next;
     end
   end
 
@@ -147,8 +168,8 @@ module ifd_acc_lane (
   overflow_with_write: assert property (@(posedge clk) disable iff (rst) (ovf_re_q | ovf_im_q) |-> valid_q[3]);
 
   // SATURATE
-  assign write_re = ovf_re_q ? {sum_re_q[32], {31{~sum_re_q[32]}}} : sum_re_q[31:0];
-  assign write_im = ovf_im_q ? {sum_im_q[32], {31{~sum_im_q[32]}}} : sum_im_q[31:0];
+  assign write_re = saturate_re_q ? {sum_re_q[32], {31{~sum_re_q[32]}}} : sum_re_q[31:0];
+  assign write_im = saturate_im_q ? {sum_im_q[32], {31{~sum_im_q[32]}}} : sum_im_q[31:0];
 
   assign sum_data = {write_im, write_re};
   assign overflow_re = ovf_re_q;
