@@ -1,6 +1,6 @@
 --- a/rtl/ifd.sv
 +++ b/rtl/ifd.sv
-@@ -314,6 +314,7 @@
+@@ -318,6 +318,7 @@
      .event_drop         (event_drop),
      .event_overrun      (event_overrun),
      .event_saturated    (event_saturated),

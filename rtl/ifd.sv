@@ -64,6 +64,7 @@ module ifd #(
   logic [7:0]   lane_addr;
   logic [7:0]   lane_overflow;
   logic [255:0] lane_sums;
+  logic [127:0] lane_magnitudes;
   logic         snapshot_write;
   logic [7:0]   snapshot_addr;
   logic [4:0]   snapshot_channel;
@@ -163,16 +164,18 @@ module ifd #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ifd_acc_lane u_lane (
-      .clk         (clk),
-      .rst         (rst),
-      .scan_en     (scan_en),
-      .valid       (lane_valid),
-      .first       (lane_first),
-      .addr        (lane_addr),
-      .samples     (lane_samples[48*lane +: 48]),
-      .sum_data    (lane_sums[64*lane +: 64]),
-      .overflow_re (lane_overflow[2*lane]),
-      .overflow_im (lane_overflow[2*lane+1])
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .valid          (lane_valid),
+      .first          (lane_first),
+      .addr           (lane_addr),
+      .samples        (lane_samples[48*lane +: 48]),
+      .snapshot_write (snapshot_write),
+      .sum_data       (lane_sums[64*lane +: 64]),
+      .magnitude      (lane_magnitudes[32*lane +: 32]),
+      .overflow_re    (lane_overflow[2*lane]),
+      .overflow_im    (lane_overflow[2*lane+1])
     );
   end
 
@@ -182,6 +185,7 @@ module ifd #(
     .rst             (rst),
     .scan_en         (scan_en),
     .lane_sums       (lane_sums),
+    .lane_magnitudes (lane_magnitudes),
     .write           (snapshot_write),
     .write_addr      (snapshot_addr),
     .write_channel   (snapshot_channel),

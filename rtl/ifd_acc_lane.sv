@@ -7,7 +7,9 @@ module ifd_acc_lane (
   input  logic        first,
   input  logic [7:0]  addr,
   input  logic [47:0] samples,
+  input  logic        snapshot_write,
   output logic [63:0] sum_data,
+  output logic [31:0] magnitude,
   output logic        overflow_re,
   output logic        overflow_im
 );
@@ -171,7 +173,31 @@ module ifd_acc_lane (
   assign write_re = saturate_re_q ? {sum_re_q[32], {31{~sum_re_q[32]}}} : sum_re_q[31:0];
   assign write_im = saturate_im_q ? {sum_im_q[32], {31{~sum_im_q[32]}}} : sum_im_q[31:0];
 
+  // MAGNITUDE
+  // The snapshot's exponent needs the OR of all magnitudes written at a window's last vector. The lane forms
+  // the OR of its two in a flop that loads only with a snapshot write, because the strip that registers the
+  // sums can sit far from the snapshot macros.
+  logic [31:0] magnitude_re;
+  logic [31:0] magnitude_im;
+  logic [31:0] magnitude_q;
+  logic        magnitude_clk;
+
+  assign magnitude_re = write_re[31] ? 32'd0 - write_re : write_re;
+  assign magnitude_im = write_im[31] ? 32'd0 - write_im : write_im;
+
+  ifd_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (snapshot_write),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude_q <= magnitude_re | magnitude_im;
+  end
+
   assign sum_data = {write_im, write_re};
+  assign magnitude = magnitude_q;
   assign overflow_re = ovf_re_q;
   assign overflow_im = ovf_im_q;
 

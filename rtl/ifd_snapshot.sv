@@ -4,6 +4,7 @@ module ifd_snapshot (
   input  logic         rst,
   input  logic         scan_en,
   input  logic [255:0] lane_sums,
+  input  logic [127:0] lane_magnitudes,
   input  logic         write,
   input  logic [7:0]   write_addr,
   input  logic [4:0]   write_channel,
@@ -80,7 +81,8 @@ module ifd_snapshot (
   end
 
   // EXPONENT
-  // The leading one of the OR of all magnitudes is the leading one of the largest.
+  // The leading one of the OR of all magnitudes is the leading one of the largest. Each lane sends the OR of
+  // its two magnitudes from a flop loaded with the write, so the words arrive together with the strip.
   logic [31:0] magnitude_or;
   logic [31:0] running_or_q;
   logic [31:0] final_or_q;
@@ -99,10 +101,8 @@ module ifd_snapshot (
 
   always_comb begin
     magnitude_or = 32'd0;
-    for (int value = 0; value < 2 * LANES; value++) begin
-      logic [31:0] component;
-      component = strip_sums_q[32*value +: 32];
-      magnitude_or = magnitude_or | (component[31] ? 32'd0 - component : component);
+    for (int lane = 0; lane < LANES; lane++) begin
+      magnitude_or = magnitude_or | lane_magnitudes[32*lane +: 32];
     end
   end
 
