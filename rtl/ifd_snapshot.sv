@@ -267,7 +267,7 @@ module ifd_snapshot (
   // Lane writes take the macros first, so a read waits for a free cycle.
   logic       reading_q;
   logic [3:0] read_slot_q;
-  logic [4:0] shift_q;
+  logic [4:0] shift_q [2*LANES];  // a copy for each value, for the fan-out of the shifters
   logic       issued_q;
   logic [3:0] issued_slot_q;
   logic       captured_q;
@@ -286,7 +286,6 @@ module ifd_snapshot (
       load_exponent <= 6'd0;
       load_saturated <= 1'b0;
       load_sequence <= 12'd0;
-      shift_q <= 5'd0;
     end else if (queue_pop) begin
       reading_q <= 1'b1;
       read_slot_q <= 4'd0;
@@ -295,11 +294,18 @@ module ifd_snapshot (
       load_exponent <= exponent_table_q[head_channel];
       load_saturated <= saturated_table_q[head_channel];
       load_sequence <= sequence_table_q[head_channel];
-      shift_q <= 5'(exponent_table_q[head_channel] + 6'd18);
     end else if (read_issue) begin
       reading_q <= read_slot_q != 4'(SLOTS - 1);
       read_slot_q <= read_slot_q + 4'd1;
       read_addr_q <= read_addr_q + 8'd1;
+    end
+  end
+
+  // The shift follows the loaded exponent at the next edge of the record clock, the first read's at the latest,
+  // two cycles before that read's data is scaled
+  always_ff @(posedge record_clk) begin
+    for (int value = 0; value < 2 * LANES; value++) begin
+      shift_q[value] <= 5'(load_exponent + 6'd18);
     end
   end
 
@@ -347,7 +353,7 @@ module ifd_snapshot (
       logic signed [50:0] shifted;
       logic signed [25:0] rounded;
       placed = {read_data_q[32*value +: 32], 19'd0};
-      shifted = placed >>> shift_q;
+      shifted = placed >>> shift_q[value];
       rounded = shifted[25:0] + 26'sd1;
       scaled[24*value +: 24] = rounded[24:1];
     end
