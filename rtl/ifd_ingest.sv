@@ -180,11 +180,23 @@ module ifd_ingest (
 
   // LANE BUSES
   // A lane reads its samples only in a cycle whose lane_valid is set, which follows a cycle with slot_valid
-  // set, so the samples load only with slot_valid.
+  // set, so the samples load only with slot_valid. The slot is decoded a cycle early, into a copy for each
+  // lane, because its selects reach the whole pin edge.
   logic [BUFFER_BITS-1:0] active_vector;
   logic                   active_enabled;
   logic [191:0]           lane_samples_next;
   logic                   samples_clk;
+  logic [SLOTS-1:0]       slot_select_q [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        slot_select_q[lane] <= SLOTS'(1);
+      end else begin
+        slot_select_q[lane] <= SLOTS'(1) << slot_next;
+      end
+    end
+  end
 
   assign active_vector = read_pointer_q ? g_buffer[1].data_q : g_buffer[0].data_q;
   assign active_enabled = read_pointer_q ? g_buffer[1].enabled_q : g_buffer[0].enabled_q;
@@ -196,10 +208,10 @@ module ifd_ingest (
     lane_samples_next = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_q == 4'(slot)) begin
-          lane_samples_next[48*lane +: 24] = active_vector[24*ENTRY_PAIRS[6*(SLOTS*lane + slot) +: 3] +: 24];
-          lane_samples_next[48*lane + 24 +: 24] = active_vector[24*ENTRY_PAIRS[6*(SLOTS*lane + slot) + 3 +: 3] +: 24];
-        end
+        lane_samples_next[48*lane +: 24] = lane_samples_next[48*lane +: 24]
+            | ({24{slot_select_q[lane][slot]}} & active_vector[24*ENTRY_PAIRS[6*(SLOTS*lane + slot) +: 3] +: 24]);
+        lane_samples_next[48*lane + 24 +: 24] = lane_samples_next[48*lane + 24 +: 24]
+            | ({24{slot_select_q[lane][slot]}} & active_vector[24*ENTRY_PAIRS[6*(SLOTS*lane + slot) + 3 +: 3] +: 24]);
       end
     end
   end
