@@ -403,6 +403,11 @@ the clock tree the clocks are ideal. Area is the die.
      - clock tree
      - -0.890
      - -352.6
+   * - trial at clk = 5.88 ns, accumulator side before its fixes
+     - 8b387ec
+     - clock tree, with repair
+     - -0.890
+     - -352.3
      - +0.041
      - not routed
      - not routed
@@ -413,6 +418,12 @@ the clock tree the clocks are ideal. Area is the die.
      - clock tree
      - -0.153
      - -11.0
+     - ``accumulator_5.88.rst``
+   * - clk = 5.88 ns, accumulator side fixed but for the lanes' product stage (-0.105)
+     - 9ceac7f
+     - clock tree, with repair
+     - -0.238
+     - -14.9
      - +0.100
      - not routed
      - not routed
@@ -438,3 +449,4 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``rotation_5.88.rst``
+     - ``accumulator_5.88.rst``
