@@ -67,7 +67,7 @@ $(STAMPS)/4_2_spares: $(STAMPS)/4_1_global flow/spares.tcl FORCE
 $(STAMPS)/4_3_stitched: $(STAMPS)/4_2_spares flow/scan_stitch.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 
-$(STAMPS)/4_4_placed: $(STAMPS)/4_3_stitched flow/place.tcl FORCE
+$(STAMPS)/4_4_placed: $(STAMPS)/4_3_stitched flow/place.tcl flow/memory_ties.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/5_cts: $(STAMPS)/4_4_placed flow/cts.tcl flow/clock_report.tcl FORCE

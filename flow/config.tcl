@@ -77,6 +77,13 @@ set spare_footprint 24.0
 # REGIONS
 set lane_cells {lane}
 
+# MEMORY TIES
+# A shared tie's wire runs along the memory's pin edge, on the channel tracks where the data nets turn into the
+# pins, so a tie reaches pins at most 20 um either side of its place. That gives 444 tie cells for the 2,856
+# constant pins; 30 and 40 um give 392 and 372.
+set tie_fanout 8
+set tie_reach 20.0
+
 # PLACEMENT
 # A little above the starting utilization, so that each unit packs together and repair still finds room
 set place_density 0.68

@@ -14,6 +14,8 @@ foreach iterm [[$block findNet clk] getITerms] {
     }
 }
 
+source flow/memory_ties.tcl
+
 # DESIGN REPAIR
 # Every switching port gets a buffer of its own, and the scan enable, which reaches every flop and clock gate,
 # gets a buffer tree from the fanout limit
