@@ -450,3 +450,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 4.721
      - ``rotation_5.88.rst``
      - ``accumulator_5.88.rst``
+   * - memory tie cells shared, 444 for 2,856 pins; four other layouts missed
+     - 1e143bf
+     - GDS; respin with 2 router violations
+     - +0.038 (own report)
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 4.721
+     - ``memory_ties.rst``
