@@ -26,12 +26,13 @@ tools/power/ifd_power_tb.sv
 SOURCES
 
 # WORKLOAD RUN
-# The whole run, reset included, at the signed-off period, as sign-off's power check takes it. Only the block
+# The whole run, reset included, at the design description's period, as sign-off's power check takes it. Only the block
 # is recorded, as toggle counts and times at each level, and its arrays too, since many registers are arrays.
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 start=$(date +%s)
 poppy sim -f "$out/sources.f" --top ifd_power_tb --seed 1 --threads "$threads" --build-threads "$threads" \
     --activity "$out/workload.saif" --activity-scope ifd_power_tb.bench.dut \
-    +vcd_arrays +test=workload +period_ns=6.45 > "$out/workload.log" 2>&1
+    +vcd_arrays +test=workload +period_ns=$period > "$out/workload.log" 2>&1
 status=$?
 echo "workload run $(( $(date +%s) - start )) s" > "$out/runtime.txt"
 

@@ -2,9 +2,9 @@
 
 module ifd_xcheck_tb;
 
-  localparam real CLK_PERIOD   = 6.45;
+  localparam real CLK_PERIOD   = 5.88;
   localparam real REG_PERIOD   = 20.0;
-  localparam real REG_OFFSET   = 2.917; // not a multiple of 25 ps, so no reg_clk edge meets a clk edge
+  localparam real REG_OFFSET   = 2.917; // every reg_clk edge falls 3 ps or more from a clk edge
   localparam int  RESET_CYCLES = 4;     // reg_clk cycles with both resets low
   localparam int  IDLE_CYCLES  = 1000;
   localparam int  TAIL_CYCLES  = 200;
