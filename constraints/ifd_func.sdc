@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 6.45 [get_ports clk]
+create_clock -name clk -period 5.88 [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -33,9 +33,9 @@ set register_clock [at_mean_arrival reg_clk]
 # outside the block
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_clock -max 1.62 $core_scan_inputs
+set_input_delay {*}$core_clock -max 1.47 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 1.62 $core_scan_outputs
+set_output_delay {*}$core_clock -max 1.47 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_input_delay {*}$register_clock -max 5.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[15]}]
@@ -74,7 +74,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The register port and the core exchange request and acknowledge levels through two-flop synchronizers, and the
 # address, data and read data are held from before each level changes until after it is seen. One core period
 # therefore bounds every path between the domains, and hold across them is not checked.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 5.88 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 5.88 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

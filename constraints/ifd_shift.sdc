@@ -73,7 +73,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # CROSSINGS
 # The chains never mix the two clocks, and the functional crossing keeps the bound that it has in operation: the
 # levels pass two-flop synchronizers and the fields they qualify are held, so hold across the domains is not checked
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 5.88 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 5.88 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

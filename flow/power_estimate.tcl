@@ -5,7 +5,7 @@ set stage $::env(STAGE)
 set activity_file $::env(ACTIVITY)
 set activity_scope ifd_power_tb/bench/dut
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set core_period 6.45
+set core_period 5.88
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 
 # Below this share of annotated register outputs the figures would rest on default activity, so the run stops

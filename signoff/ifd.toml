@@ -755,8 +755,16 @@ sources.VSS = [
     ["TopMetal1", 30.00, 2000.00],
 ]
 
-# POWER GOALS OF RELEASE 1.1
-# The project's own goals at the workload, corner and period of release 1.0 (100.1 mW, clock 16.5 mW)
+# SPEED GRADE
+# The project's own goal of release 1.2: the core clock closes at 170 MHz, within the specification's longest
+# period of 6.45 ns, so that one layout serves both grades
+[[goal]]
+figure = "period_ns"
+max = 5.88
+
+# POWER GOALS
+# The project's own goals of release 1.1 at the workload and corner of release 1.0 (100.1 mW, clock 16.5 mW),
+# kept at the core period of release 1.2
 [[goal]]
 figure = "power_mw"
 max = 92
@@ -796,8 +804,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 1.62]
-output_ns = [0.0, 1.62]
+input_ns = [0.0, 1.47]
+output_ns = [0.0, 1.47]
 
 [[timing.port]]
 name = ["scan_*"]

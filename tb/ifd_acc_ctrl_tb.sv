@@ -3,7 +3,7 @@
 
 module ifd_acc_ctrl_tb;
 
-  localparam real CLK_PERIOD     = 6.45;
+  localparam real CLK_PERIOD     = 5.88;
   localparam int  SLOTS          = 9;
   localparam int  WINDOW         = 4;     // vectors per channel and window
   localparam int  WINDOWS        = 3;
