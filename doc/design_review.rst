@@ -8,8 +8,8 @@ clock and power plans, and the design's own hazards), recomputed its
 budgets, and kept only faults that a failing case showed. The first
 reading found R1 to R11, and a second reading of the fixed plan S1 to S4.
 The change of the rotation arithmetic in the specification was read the
-same way (A1 to A8), as were the first full pass (P1 to P3) and the plan
-of release 1.1 (Q1 to Q5). Every fault's fix went into the specification,
+same way (A1 to A8), as were the first full pass (P1 to P3), the plan
+of release 1.1 (Q1 to Q5) and the plan of release 1.2 (G1 to G5). Every fault's fix went into the specification,
 and each row names the test or run that covers it.
 
 A row whose test does not exist yet, or does not pass yet, is marked
@@ -374,3 +374,83 @@ limits and outline. Its plan was read against the requirements, release
      - goals ``power_mw`` and ``clock_power_mw`` in both sign-off
        configurations; met in the release 1.1 run, 79.1 and 11.3 mW in
        both revisions
+
+Reading of the release 1.2 plan
+-------------------------------
+
+Release 1.2 closes the same block at 5.88 ns (170 MHz) with the function,
+limits, outline and respin of release 1.1. The plan was read against the
+requirements, the locked limits, release 1.1's records, SDC and flow
+settings, the RTL and the memories' Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A memory lead of about 0.5 ns does not carry the reads at 5.88 ns.
+       The 2P read is 5.294 ns at its load and 5.559 ns derated; with the
+       capture register's setup, the uncertainty and the wire it needs
+       6.109 ns. Release 1.1's memories lead their capture registers by
+       0.16 to 0.39 ns, derates included, and no repair shortens a path
+       that is the macro itself.
+     - high
+     - Each memory's lead is set against its own capture registers,
+       derates included, at 0.75 ns: its tap is chosen from the tree
+       before any gate, and where no tap reaches the lead the capture
+       registers take their clock through buffers of their own.
+       Placement models the lead as an ideal latency of -0.75 ns at the
+       memories' clock pins, and the write side keeps about 3.3 ns of
+       logic.
+     - the clock report's ``memory lead`` lines, held to 0.7 ns by ``make
+       stage-check`` (clock stage) and ``make route-check`` (final stage);
+       the read paths in ``runs/speed_grade.rst``
+   * - G2
+     - Registering ``rpt_ready`` breaks the report link: it selects the
+       load of the head's 64 bits and ``rpt_valid``, so a registered ready
+       loads the next report one edge late and presents a taken report
+       twice. The path failed by 0.021 ns at 6.45 ns in one release 1.1
+       trial and has about 1.6 ns at 5.88 ns.
+     - medium
+     - ``rpt_ready`` stays unregistered. The next head, the count and the
+       pointers are worked out for a head taken and a head held before it
+       arrives, so that it only selects between them, and the store's
+       clock gates no longer wait for it.
+     - the locked bench (``backpressure``, ``high_k``); ``slack from
+       rpt_ready`` in the placement, clock stage and final logs, printed
+       by ``make stage-check`` and ``make route-check``
+   * - G3
+     - Settings derived from the core period stay at 6.45 ns: the
+       crossings' ``set_max_delay 6.45`` is one core period, and the scan
+       ports' 1.62 ns is a quarter of it, in both SDC files and both
+       sign-off configurations. Cutting one without the other fails
+       sign-off's sdc check.
+     - medium
+     - The crossings' bound is 5.88 ns in both SDC files, and the scan
+       ports' functional budget 1.47 ns in the functional SDC and both
+       configurations, in one commit.
+     - sign-off's sdc and constrained checks in the release 1.2 run
+   * - G4
+     - The bench and the power check read the period from the design
+       description, which says 6.45 ns, and the power estimate stops on any
+       period but 6.45 ns.
+     - medium
+     - The design description, the power estimate and the workload run of
+       the estimate take 5.88 ns.
+     - sign-off's power check and ``make power-estimate`` at 5.88 ns
+   * - G5
+     - A 5% area growth at synthesis breaks the starting utilization: the
+       core is fixed, release 1.1 starts at 62.4%, and the floorplan check
+       holds 62% +/- 2, so about 50,600 um2 of new logic is the most that
+       fits.
+     - medium
+     - Growth at synthesis is bounded by the starting utilization, and the
+       routed area by 1.05 of release 1.1's, which ``make area-check``
+       holds.
+     - ``make check`` (starting utilization) and ``make area-check`` in
+       the release 1.2 run

@@ -7,8 +7,9 @@ channels from the channelizer's beam-port snapshots, decomposes each matrix
 into eigenvalues and eigenvectors with a Jacobi array, and reports every
 residual eigenvalue that stands above the noise floor, together with the
 beam it came from. It is built as one flat level (top module ``ifd``) on
-IHP SG13G2 at 155 MHz, with 12 SRAM macros, full scan and spare cells for a
-metal-only respin.
+IHP SG13G2, with 12 SRAM macros, full scan and spare cells for a metal-only
+respin. The layout closes at 170 MHz, so that it also serves payloads whose
+channelizer runs at 155 MHz.
 
 This document is the specification that the RTL, the reference model
 (``model/``) and the testbench follow. Port, register and report formats
@@ -50,7 +51,7 @@ Clocks, resets and modes
      - period
      - drives
    * - ``clk``
-     - 6.45 ns (155 MHz)
+     - 5.88 ns (170 MHz); any period up to 6.45 ns (155 MHz)
      - everything but the register-port front end
    * - ``reg_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
@@ -58,6 +59,13 @@ Clocks, resets and modes
 
 In mode ``shift`` both clocks run at 40 ns, ``scan_mode`` and ``scan_en``
 are 1, and the 16 scan chains shift. In mode ``func`` both are 0.
+
+Each memory's clock pins lead the registers that capture its read data by
+at least 0.7 ns at the slow corner, derates included, because a read takes
+up to 5.6 ns there and the capture register's setup and the uncertainty
+take the rest of a 5.88 ns cycle. The lead comes from each memory's own
+tap on the clock tree and, where the tree has no tap early enough, from a
+buffer on the capture registers' clock.
 
 Each domain has an active-low reset pin (``rst_n``, ``reg_rst_n``) that
 passes a two-flop synchronizer (``ifd_reset_sync``) in its own domain.
