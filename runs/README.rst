@@ -399,38 +399,27 @@ the clock tree the clocks are ideal. Area is the die.
      - 4.721
      - ``release_1.1.rst``
    * - clk at 5.88 ns, trial RTL (rotation unit and controller before their changes)
-     - 8b387ec
+     - trial 8b387ec
      - clock tree
      - -0.890
      - -352.6
-   * - trial at clk = 5.88 ns, accumulator side before its fixes
-     - 8b387ec
-     - clock tree, with repair
-     - -0.890
-     - -352.3
      - +0.041
      - not routed
      - not routed
      - 4.721
      - ``rotation_5.88.rst``
    * - 5.88 ns: the unit's own step indices, one sum for the double angle step
-     - f4372f4
+     - 16cf967
      - clock tree
      - -0.153
      - -11.0
-     - ``accumulator_5.88.rst``
-   * - clk = 5.88 ns, accumulator side fixed but for the lanes' product stage (-0.105)
-     - 9ceac7f
-     - clock tree, with repair
-     - -0.238
-     - -14.9
      - +0.100
      - not routed
      - not routed
      - 4.721
      - ``rotation_5.88.rst``
    * - 5.88 ns: one-hot read selects, the excess test's next addresses registered
-     - 65d2fc9
+     - 2ccd691
      - clock tree
      - -0.609
      - -191.4
@@ -440,7 +429,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 4.721
      - ``rotation_5.88.rst``
    * - 5.88 ns: coefficients in radix-4 digits, copies of the y operand
-     - 596a19f
+     - 4f6d8d5
      - routed
      - +0.040
      - 0
@@ -449,9 +438,28 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``rotation_5.88.rst``
+   * - trial at clk = 5.88 ns, accumulator side before its fixes
+     - trial 8b387ec
+     - clock tree, with repair
+     - -0.890
+     - -352.3
+     - +0.041
+     - not routed
+     - not routed
+     - 4.721
+     - ``accumulator_5.88.rst``
+   * - clk = 5.88 ns, accumulator side fixed but for the lanes' product stage (-0.105)
+     - b89fe63
+     - clock tree, with repair
+     - -0.238
+     - -14.9
+     - +0.100
+     - not routed
+     - not routed
+     - 4.721
      - ``accumulator_5.88.rst``
    * - memory tie cells shared, 444 for 2,856 pins; four other layouts missed
-     - 1e143bf
+     - 6df3067
      - GDS; respin with 2 router violations
      - +0.038 (own report)
      - 0

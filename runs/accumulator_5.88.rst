@@ -10,6 +10,14 @@ the ingest unit, the accumulator lanes and the snapshot buffer. A run
 repeats exactly at four threads, so each later figure is from the run of
 the commit named.
 
+The runs were made on a working branch whose base is the first trial of
+the 170 MHz grade: release 1.1's RTL with clk at 5.88 ns, the settings
+that follow the period and the first per-memory clock taps, named 8b387ec
+below (``speed_grade.rst``). Each run's RTL is that of the main-line
+commit named for it, but its flow is the trial's, not the one that
+followed (b9145ef), so the main line's layouts differ from these runs;
+``speed_grade.rst`` gives the integrated ones.
+
 Causes
 ------
 
@@ -34,15 +42,15 @@ Causes
 Fixes
 -----
 
-- 73a8043: the lane registers its samples and forms each component as one
+- b6398a4: the lane registers its samples and forms each component as one
   tree of two products, so the latency is unchanged. The sum stage reads a
   copy of the first flag for each component, and the saturation muxes read
   copies of the overflow registers.
-- 2801041: each lane sends the OR of its two written magnitudes from a flop
+- 19b932c: each lane sends the OR of its two written magnitudes from a flop
   loaded with the snapshot write, and the snapshot ORs four words.
-- f3ee536: a shift register for each value, taken from ``load_exponent`` at
+- 563e973: a shift register for each value, taken from ``load_exponent`` at
   the next edge of the record clock.
-- 9ceac7f: the slot is decoded a cycle early, in a copy for each lane.
+- b89fe63: the slot is decoded a cycle early, in a copy for each lane.
 
 Results
 -------
@@ -54,7 +62,7 @@ Worst slack after the clock stage's repair, with failing endpoints:
 
    * - class
      - 8b387ec
-     - 9ceac7f
+     - b89fe63
    * - lane bus to the products
      - -0.646 (103)
      - +4.367 to ``samples_q``
@@ -98,7 +106,7 @@ Worst slack after the clock stage's repair, with failing endpoints:
      - -0.890, -352.3, 959
      - -0.238, -14.9, 249
 
-After placement's repair every accumulator class of 9ceac7f is at +0.041 ns
+After placement's repair every accumulator class of b89fe63 is at +0.041 ns
 or more, and the block at -0.037 ns (-0.273 ns on 8b387ec). Synthesized cell
 area is 2,935,709 um2 against 2,938,040 um2, and the starting utilization
 62.7% against 62.8%. The locked bench passes on every commit (16 of 16,

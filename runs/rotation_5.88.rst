@@ -10,6 +10,14 @@ endpoints with ``make path-classes STUDY_STAGE=5_cts`` at 5.88 ns. The
 last step was also routed (``make route``). Slack is at the slow corner
 with 5% derates and 0.2 ns setup uncertainty.
 
+The runs were made on a working branch whose base is the first trial of
+the 170 MHz grade: release 1.1's RTL with clk at 5.88 ns, the settings
+that follow the period and the first per-memory clock taps, named 8b387ec
+below (``speed_grade.rst``). Each run's RTL is that of the main-line
+commit named for it, but its flow is the trial's, not the one that
+followed (b9145ef), so the main line's layouts differ from these runs;
+``speed_grade.rst`` gives the integrated ones.
+
 Causes
 ------
 
@@ -33,17 +41,17 @@ Causes
 Changes
 -------
 
-- f4372f4: each vectoring and generator keeps its own index on the unit's
+- 16cf967: each vectoring and generator keeps its own index on the unit's
   clock, loaded in the cycles that load its registers (one-hot for the
   phase steps), with a copy for each shifter pair. The angle vectoring's
   two rotations by the same i become one sum per component,
   x + 2d (y >> i) - (x >> 2i) - ex. The coefficients are rounded at offset
   25 from the generators' registers.
-- 65d2fc9: the read selects are registered as a one-hot row and column, the
+- 2ccd691: the read selects are registered as a one-hot row and column, the
   store selects a column within every row and then the row, and the excess
   test hands its next addresses to the controller, which registers them as
   unit 0's selects.
-- 596a19f: the coefficients are held as radix-4 digits, decoded at load,
+- 4f6d8d5: the coefficients are held as radix-4 digits, decoded at load,
   and each product is the sum of its digit rows. The v products and the
   diagonal difference read copies of the y operand.
 
@@ -56,7 +64,7 @@ Results
 -------
 
 Worst slack of each class at the clock stage (ns). A class that does not
-fail is not listed by the study; for 596a19f the figures are the worst
+fail is not listed by the study; for 4f6d8d5 the figures are the worst
 path between the class's registers.
 
 .. list-table::
@@ -64,9 +72,9 @@ path between the class's registers.
 
    * - class
      - 8b387ec
-     - f4372f4
-     - 65d2fc9
-     - 596a19f
+     - 16cf967
+     - 2ccd691
+     - 4f6d8d5
    * - element update
      - -0.761
      - -0.153
@@ -118,9 +126,9 @@ path between the class's registers.
 
    * - figure
      - 8b387ec
-     - f4372f4
-     - 65d2fc9
-     - 596a19f
+     - 16cf967
+     - 2ccd691
+     - 4f6d8d5
    * - synthesized cell area (um2)
      - 2,938,040
      - 2,930,252
@@ -152,12 +160,12 @@ path between the class's registers.
      - 519
      - 0
 
-The run of 65d2fc9 moved the unit's unchanged classes by about 0.45 ns
+The run of 2ccd691 moved the unit's unchanged classes by about 0.45 ns
 against the run before it, so the placement varies that much between
 netlists that differ in one unit. The read select then ended 0.3 to 0.5 ns
 ahead of the unit's classes, where before it had ended level with them.
 
-596a19f, routed::
+4f6d8d5, routed::
 
     global route       worst slack max -0.231   repaired  +0.129
     routed             worst slack max -0.160   tns -1.345
