@@ -515,8 +515,8 @@ report_tns -min -digits 3
 endpoint_slacks
 
 # RECONNECTION
-# Tie nets and spare gates are held against the repairs, so the hold is lifted while they are edited and set
-# again once the nets are routed
+# Tie nets, the rotation skip's zero tests and spare gates are held against the repairs, so the hold is lifted
+# while they are edited and set again once the nets are routed
 set touched {}
 set held_nets {}
 set held_cells {}
@@ -530,6 +530,10 @@ proc connect_pin {iterm net} {
         }
         $iterm disconnect
         lappend ::touched $old
+    }
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend ::held_nets $net
     }
     $iterm connect $net
     lappend ::touched $net
