@@ -215,3 +215,90 @@ and placement's changes in hand.
 The global route overflowed between the second pair of snapshot
 memories (near 907, 288 um), where the read buses leave the snapshot
 channel. It is judged again once the fixes above are in.
+
+The fixes
+---------
+
+Each fix went in at its cause, and each was judged at placement and the
+clock stage before routing.
+
+- Memory reads: the clock stage sets each memory's tap against its own
+  capture registers (``flow/cts.tcl``, b9145ef). Where no tree net before
+  a gate gives the lead, even through repeaters, the capture registers'
+  leaves get buffers of their own, in series until the lead is reached;
+  their outputs keep the slack that this costs. The first working
+  version, aimed at 0.75 ns, still left the snapshot memories at 0.37 to
+  0.67 ns, since the tree's early nets lie far from the south edge and a
+  chain of repeaters costs about 0.2 ns for every 300 um. With the
+  capture buffers every lead reached 0.755 ns or more at the clock stage,
+  and routing then moved one lead from 0.745 to 0.675 ns (trial j1), so
+  the stage now aims at 0.8 ns and the checks hold 0.7 ns.
+- ``rpt_ready``: the report FIFO works out its next head, count and
+  pointers for a head taken and a head held, and ``rpt_ready`` only
+  selects between them (8adc181). Synthesis put the path at +0.654 ns of
+  its own estimate, against +0.494 ns with the select folded into the
+  read mux.
+- Rotation unit and Jacobi control: local step indices, one-hot selects
+  decoded a cycle early, the angle vectoring's double micro-rotation as
+  one sum, coefficients held as radix-4 digits (16cf967, 2ccd691,
+  4f6d8d5; ``rotation_5.88.rst``).
+- Ingest and lanes: samples registered at the lanes, the exponent's OR
+  registered at each lane, copies of the loader's shift register, slot
+  selects decoded a cycle early (b6398a4, 19b932c, 563e973, b89fe63;
+  ``accumulator_5.88.rst``).
+- Global routing overflowed by 3 to 8 gcell edges in the trials, at the
+  corners of the monitor keep-out and between the snapshot memories.
+  Global placement now spreads crowded spots (``-routability_driven``),
+  after which no trial overflowed.
+- The memories' constant pins share 444 tie cells (6df3067,
+  ``memory_ties.rst``).
+
+Integrated layout
+-----------------
+
+Trial j2 carries every fix above; its code is that of the release 1.2
+branch. It ran ``make route`` and ``make ci`` at four layout threads.
+
+.. list-table:: trial j2 at 5.88 ns, the flow's own reports
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - TNS (ns)
+     - from ``rpt_ready`` (ns)
+     - least memory lead (ns)
+   * - placement
+     - +0.245
+     - 0
+     - +0.487
+     - 
+   * - clock stage
+     - +0.305
+     - 0
+     - +0.450
+     - 0.775
+   * - global route, repaired
+     - +0.156
+     - 0
+     - 
+     - 
+   * - detailed route
+     - -0.256
+     - -1.751
+     - 
+     - 
+   * - routed repair, final
+     - +0.055
+     - 0
+     - +0.469
+     - 0.895
+
+Hold ends at +0.072 ns. ``make path-classes STUDY_STAGE=6_4_final``
+finds no failing endpoint at 5.88 ns. Synthesis gives 122,238 cells and
+2,884,155 um2 with the macros (release 1.1: 126,520 cells and
+2,913,360 um2), and the starting utilization is 61.6% (``make check``),
+so the grade adds no area at synthesis. The routed standard-cell area is
+2,261,472 um2, 1.0136 of release 1.1's (``make area-check``, limit
+1.05), with 31,007 repair buffers. On the new RTL the mutant draw
+catches 29 of 30 and 20 of 20 in control, with line and branch coverage
+of 99.3% and 97.8% (``make ci``).
