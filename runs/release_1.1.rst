@@ -96,6 +96,23 @@ so, and release 1.0, run without ``--release``, had them too. The lock
 check had nothing to compare in a fresh clone; ``signoff lock`` in the
 working checkout gives ``LOCK PASS``.
 
+The extra rules were run later on release 1.1's own layouts, rebuilt from
+9fa8729 (the same RTL and flow as f6f2de9, routed setup +0.032 ns as in
+the release run) by ``make gds`` and ``make eco``, with the drc check
+alone and without ``--release`` (``signoff run signoff/ifd.toml --only
+drc``, and the same for ``ifd_eco``):
+
+.. code-block:: text
+
+    ifd      PASS  drc          3 of 3 items passed, 3705 s
+             deck: ran 862 KLayout rules, markers in .../drc
+    ifd_eco  PASS  drc          3 of 3 items passed, 3571 s
+             deck: ran 862 KLayout rules, markers in .../drc
+
+Both revisions have no marker with the extra rules. From release 1.2 on,
+``make signoff`` runs this check on both revisions beside the release
+runs.
+
 Figures
 -------
 
