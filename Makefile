@@ -472,7 +472,8 @@ ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check s
 # it, so each revision's rows are renewed first by a run of the checks that give the recorded figures, on the
 # same layout, and the whole run then follows with the release bars (nothing may be open). The release bars
 # leave the kit's extra DRC rules out on a block of this size, so each revision's GDS also gets a drc run of
-# its own without them, which runs the extra rules, in the background beside the whole runs.
+# its own without them, which runs the extra rules, in the background beside the whole runs. The respin's
+# proofs come last, because their search can take up to its budget.
 SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
 signoff: gds equiv equiv-layout power-check
 	$(MAKE) check stage-check route-check spares xcheck bench-acc-ctrl area-check
@@ -484,9 +485,10 @@ signoff: gds equiv equiv-layout power-check
 	$(call drc_start,signoff/ifd_eco.toml,build/signoff_eco_drc)
 	signoff run signoff/ifd_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_eco_record
 	signoff run signoff/ifd_eco.toml --release --out build/signoff_eco
-	$(MAKE) eco-xor eco-map eco-spares eco-equiv eco-bench eco-xcheck eco-scan-sim
+	$(MAKE) eco-xor eco-map eco-spares eco-bench eco-xcheck eco-scan-sim
 	$(call drc_wait,build/signoff_drc)
 	$(call drc_wait,build/signoff_eco_drc)
+	$(MAKE) eco-equiv
 
 # The drc check alone on one revision's GDS, in the background, and its verdict once it ends
 define drc_start
