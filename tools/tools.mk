@@ -57,6 +57,37 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv | $(BUILD)/synth.v
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
+# MUTANT PROOFS
+# Each surviving mutant that the verification notes argue equivalent is a patch of tools/mutants, applied to a
+# copy of the RTL. The patched RTL is the golden and the synthesized netlist of the unpatched RTL the candidate,
+# so a pass here and make equiv together prove the mutant equal to the RTL at the ports. Scan is held off, as
+# the mutant check of sign-off holds it. MUTANTS=control runs a patch that changes chn_ready, which must fail.
+MUTANTS ?= 27 109
+MUTANT_DIR = $(BUILD)/mutants
+
+.PHONY: mutant-proofs
+.PRECIOUS: $(STAMPS)/mutant_%
+mutant-proofs: $(EQUIV_DIR)/pass $(foreach mutant,$(MUTANTS),$(MUTANT_DIR)/$(mutant)/pass)
+
+$(STAMPS)/mutant_%: $(STAMPS)/synth tools/mutants/%.patch tools/mutants/job.yaml FORCE
+	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(MUTANT_DIR)/%/pass: $(STAMPS)/mutant_% | $(BUILD)/synth.v
+	rm -rf $(@D)
+	mkdir -p $(@D)/src $(@D)/in
+	cp -R rtl $(@D)/src/
+	patch -p1 -F 0 -N -s -d $(@D)/src -i $(CURDIR)/tools/mutants/$*.patch < /dev/null
+	gatesyn ref --top ifd $(if $(ROT_UNITS),-G ROT_UNITS=$(ROT_UNITS)) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(addprefix $(@D)/src/,$(sort $(RTL)))
+	cp $(BUILD)/synth.v $(@D)/in/synth.v
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/mutants/job.yaml > $(@D)/job.yaml
+	cd `realpath $(@D)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep -v 'search is at work' eqcheck.log | tail -4; echo "mutant $*: eqcheck exit $$status"; \
+	    exit $$status
+	touch $@
+
 # EQUIVALENCE OF THE ROUTED NETLIST
 # The base's final netlist against its synthesis. The final netlist holds the scan chains, so scan is held off
 # there, and scan_out, which the synthesis ties low and the chains drive, becomes a wire on both sides.
