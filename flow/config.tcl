@@ -104,11 +104,12 @@ set macro_tap_buffer sg13g2_buf_8
 set macro_tap_inverter sg13g2_inv_8
 # A memory's tap takes about 0.3 ns at its pins, and a distant source is reached through repeaters of about
 # 0.18 ns each, one every 300 um
-set macro_tap_repeater sg13g2_buf_16
+set macro_tap_repeater sg13g2_buf_8
 set macro_tap_step 300.0
 set macro_tap_delay 0.3
 set macro_tap_stage_delay 0.18
 set capture_delay_buffer sg13g2_buf_2
+set capture_trunk_buffer sg13g2_buf_4
 set capture_delay_rounds 8
 set hold_margin 0.1
 # Setup is repaired after the tree with more in hand than at placement, because the gated branches' latency

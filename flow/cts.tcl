@@ -172,40 +172,65 @@ estimate_parasitics -placement
 
 # CAPTURE DELAY
 # Where no tap gives a memory its lead, its capture registers take their clock through buffers of their own,
-# one on each leaf that they share, added in series until the lead is reached. Their outputs keep the slack
-# that this costs, and hold is repaired after.
-set capture_master [[ord::get_db] findMaster $capture_delay_buffer]
+# one on each leaf that they share. Each further step puts one trunk buffer ahead of up to eight of the
+# buffers before it, fed from the first one's source, so that the delay grows without a chain on every leaf.
+# The capture registers' outputs keep the slack that this costs, and hold is repaired after.
+proc centroid {iterms} {
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] px py
+        incr xs $px
+        incr ys $py
+    }
+    list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
+}
+
+set leaf_master [[ord::get_db] findMaster $capture_delay_buffer]
+set trunk_master [[ord::get_db] findMaster $capture_trunk_buffer]
 set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set macro [$inst getName]
+    set heads {}
     for {set round 0} {$round < $capture_delay_rounds && [memory_lead $macro] < $macro_clock_lead} {incr round} {
-        set by_leaf [dict create]
-        foreach pin [capture_clock_pins $macro] {
-            set iterm [$block findITerm [get_full_name $pin]]
-            dict lappend by_leaf [[$iterm getNet] getName] $iterm
-        }
-        dict for {leaf iterms} $by_leaf {
-            set xs 0
-            set ys 0
-            foreach iterm $iterms {
-                lassign [pin_center $iterm] px py
-                incr xs $px
-                incr ys $py
+        set added {}
+        if {$round == 0} {
+            set by_leaf [dict create]
+            foreach pin [capture_clock_pins $macro] {
+                set iterm [$block findITerm [get_full_name $pin]]
+                dict lappend by_leaf [[$iterm getNet] getName] $iterm
             }
-            set output [odb::dbNet_create $block memory_capture_$index]
-            set cell [add_cell $capture_master memory_capture_${index}_buffer [$block findNet $leaf] $output \
-                [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
-            incr index
-            foreach iterm $iterms {
-                $iterm disconnect
-                $iterm connect $output
+            dict for {leaf iterms} $by_leaf {
+                set output [odb::dbNet_create $block memory_capture_$index]
+                lassign [centroid $iterms] x y
+                lappend added [add_cell $leaf_master memory_capture_${index}_buffer [$block findNet $leaf] $output $x $y]
+                incr index
+                foreach iterm $iterms {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+        } else {
+            set inputs [lsort -integer -index 1 [lmap head $heads { list [$head findITerm A] [lindex [pin_center [$head findITerm A]] 0] }]]
+            for {set first 0} {$first < [llength $inputs]} {incr first $clock_fanout} {
+                set group [lmap entry [lrange $inputs $first [expr {$first + $clock_fanout - 1}]] { lindex $entry 0 }]
+                set source [[lindex $group 0] getNet]
+                set output [odb::dbNet_create $block memory_capture_$index]
+                lassign [centroid $group] x y
+                lappend added [add_cell $trunk_master memory_capture_${index}_trunk $source $output $x $y]
+                incr index
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
             }
         }
+        set heads $added
         detailed_placement
         estimate_parasitics -placement
-        puts [format "%s capture registers delayed through %d buffers, lead %.3f ns" $macro [dict size $by_leaf] \
-            [memory_lead $macro]]
+        puts [format "%s capture registers delayed, step %d through %d buffers, lead %.3f ns" $macro $round \
+            [llength $added] [memory_lead $macro]]
     }
 }
 report_clock_tree_summary
