@@ -184,28 +184,49 @@ a full FIFO the entry at the write pointer holds the oldest report, which
 an enable stuck on would overwrite, and ``high_k`` now fills the FIFO at
 that entry.
 
-The one survivor left, ``turn_offset <= 24`` in the rotation unit's angle
-generator with bit 2 stuck at 1, is equivalent. At offset 24 the
-coefficients load from the generators' next values, so the generator
-update at the end of offset 24 is never read. Only offsets 13 to 24 read
-those registers, and offset 12 of the next turn loads them again. The
-turn offset passes 24 only while the array runs, and it is held during
-the excess test and in reset, so the mutant changes no output. The
+The one survivor left was the rotation unit's angle generator comparison
+``turn_offset <= 24`` with bit 2 of the offset stuck at 1 there. The
 sign-off command's proof did not settle it within its time, so it counts
-as a survivor.
+as a survivor. The clock gates added for power brought a new draw
+(5f76a82), in which it came back and three more survived: two widened the
+rotation unit's vectoring gate, and one inverted the Jacobi array's load
+of ``result_sequence``. The rotation unit's three sub-gates were then
+removed for area (0e11050). The draw on that RTL left two survivors,
+and so did the mutant check alone on 9fa8729 (``--only mutants``, 29 of
+30 and 19 of 20 caught, 568 s). We argue that both are equivalent:
 
-The clock gates added for power brought a new draw (5f76a82), in which
-the survivor above came back and three more survived, all argued
-equivalent: two widened the rotation unit's vectoring gate, and one
-inverted the Jacobi array's load of ``result_sequence``. The rotation
-unit's three sub-gates were then removed for area (0e11050), and the draw
-on that RTL left two survivors: the ``turn_offset <= 24`` mutant above
-(27) and the ``result_sequence`` one (109). The second is equivalent: the
-load of ``result_sequence``, inverted, copies ``load_sequence`` in every
-cycle but the last load beat. The loader changes ``load_sequence`` only
-at a pop, which comes after the excess test of the channel before has
-finished, so both registers hold the same value whenever the test reads
-it. The sign-off command did not prove either.
+- Mutant 27, the comparison above. Of the offsets 13 to 24, only 24 goes
+  above 24 with bit 2 set, so the generators skip their update at the end
+  of offset 24 and nothing else changes. At offset 24 the coefficients
+  load from the generators' next values, so that update is never read.
+  The generator registers are read again only from offset 13 of a later
+  turn, and offset 12 of that turn loads them first. Every run starts at
+  offset 0 and counts up without a stop, and with one rotation unit every
+  turn but the last holds a pair, so the unit's clock runs at offset 12.
+  The last turn ends at offset 12, the offset stays there while the excess
+  test reads V, and a core reset sets it to 0.
+- Mutant 109, the load condition of ``result_sequence`` inverted. The
+  register then copies ``load_sequence`` in every cycle but the last load
+  beat. The loader changes ``load_sequence`` only at a pop, and a pop
+  comes at least three cycles after the excess test's last read of
+  ``result_sequence`` (``test_done``, the return to idle and
+  ``load_start`` lie between). The last beat comes after the pop, so from
+  then until the next pop both versions hold the value of the pop, and
+  every read falls in that time.
+
+We tried to prove both with the equivalence checker (``make -k
+mutant-proofs``). The target applies each mutant as a patch from
+``tools/mutants`` to a copy of the RTL and compares it with the
+synthesized netlist of the unchanged RTL, which ``make equiv`` proves
+equal to the RTL, with scan held off as in the mutant check. On 9fa8729
+neither proof was decided. Each run stopped after about 28 minutes on 4
+threads, when its search had used up its share of the 2,400 s budget
+without finding a relation between the registers, and ended without an
+answer, which fails the target (56 minutes for both). Both mutants
+therefore remain survivors, within the bars. The same target with a patch
+that lets ``chn_ready`` rise with two buffers full (``MUTANTS=control``)
+fails as not equivalent in 5.5 minutes. If the argument above holds, no
+test can kill either mutant, so we added no bench for them.
 
 Branch coverage is below release 1.0's (98.1%, 363 of 370) because a
 register group behind a gate keeps its own load condition, and the branch
@@ -268,6 +289,10 @@ Project checks
    * - equivalence of the synthesized netlist and the RTL
      - ``make equiv``
      - equivalent, about 2 minutes
+   * - equivalence of the surviving mutants 27 and 109 and the RTL
+     - ``make -k mutant-proofs``
+     - no answer for either, which fails; fails as not equivalent on a
+       changed ``chn_ready``
 
 The sign-off command's gate simulation ran every bench run on the
 synthesized and the final netlists, from three random starts and from all
