@@ -163,18 +163,30 @@ Coverage and mutants
      - result
      - run
    * - line coverage
-     - 99.2% (1,050 of 1,058)
-     - ``--only lock,design,bench,coverage,mutants`` on the RTL of commit
-       0e11050, whose rotation unit has no sub-gates
+     - 99.3% (1,166 of 1,174)
+     - ``make ci`` on the release 1.2 RTL (trial j2, the RTL of 0a3868a)
    * - branch coverage
-     - 97.6% (363 of 372)
+     - 97.8% (392 of 401)
      - same
    * - mutants, all modules
-     - 29 of 30 caught, 2 more proved equivalent
+     - 29 of 30 caught, 1 more proved equivalent, 2 set aside
      - same
    * - mutants, control logic
-     - 19 of 20 caught
+     - 20 of 20 caught
      - same
+
+On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
+value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's
+x read, with bit 0 set. We argue that it is equivalent. Before its first
+load the select reaches only ``operand_x_q`` of unit 0, whose clock runs
+in reset and in a turn. In a turn the operand is read only at offsets
+that follow a load of the select, and the excess test reads it only after
+the select has been loaded from the test's next addresses. The
+equivalence checker did not decide it (``make mutant-proofs``, undecided
+after 1,639 s on 4 threads), so it stays a survivor, within the bars, and
+no bench was added for it.
+
+The paragraphs below are the history of release 1.0 and 1.1's draws.
 
 The first mutant run left five survivors. Three were answered by the runs
 ``overrun`` and ``high_k``: the load queue's waiting flags (overruns had
@@ -289,9 +301,10 @@ Project checks
    * - equivalence of the synthesized netlist and the RTL
      - ``make equiv``
      - equivalent, about 2 minutes
-   * - equivalence of the surviving mutants 27 and 109 and the RTL
-     - ``make -k mutant-proofs``
-     - no answer for either, which fails; fails as not equivalent on a
+   * - equivalence of the surviving mutant and the RTL
+     - ``make mutant-proofs``
+     - no answer for mutant 32 of the release 1.2 RTL, nor for 27 and 109
+       of release 1.1's, which fails; fails as not equivalent on a
        changed ``chn_ready``
 
 The sign-off command's gate simulation ran every bench run on the
