@@ -27,9 +27,12 @@ Every signal pin is on Metal2 to Metal5, inside the block's signal layers.
 Port budgets
 ------------
 
-The block is timed with these external delays, counted from the mean
-arrival of its own clock at the registers that face the port. The chip
-must meet them. In ``shift`` the functional ports keep their budgets.
+The block is timed with ``clk`` at 5.88 ns (170 MHz), and serves a chip
+that runs it at any period up to 6.45 ns (155 MHz). The budgets below are
+in nanoseconds and do not change with the period, so a slower chip only
+gains. They are external delays, counted from the mean arrival of the
+block's own clock at the registers that face the port, and the chip must
+meet them. In ``shift`` the functional ports keep their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +59,7 @@ must meet them. In ``shift`` the functional ports keep their budgets.
      - ``sg13g2_buf_4``, 20 fF
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - a quarter of the period: 1.62 ns in ``func``, 10 ns in ``shift``
+     - a quarter of the period: 1.47 ns in ``func``, 10 ns in ``shift``
      - the same
      - ``sg13g2_buf_4``, 10 fF
    * - ``scan_in[15]``, ``scan_out[15]``
@@ -108,30 +111,34 @@ Clocks and test
 front end. The two clocks are asynchronous, and the chip may run
 ``reg_clk`` at any rate up to 50 MHz.
 
-The memories' clock pins are taken from an earlier point of the tree than
-the registers, so that their reads of over 5.25 ns at the slow corner
-still reach the capture flops. On the final layout of the base the
-memories lead the registers by 0.483 ns at the slow corner and 0.192 ns at
-the fast one (mean arrival, the layout tool's final report). The lead lies
-inside the block and is carried by the timing views, so the chip does
-nothing for it, but it must not balance the block's clock pin against the
-memories' own latency.
+Each memory's clock pins have a tap of their own on the tree, so that its
+reads of up to 5.6 ns at the slow corner still reach the registers that
+capture them within 5.88 ns. The lead is the capture registers' earliest
+clock less the memory's latest, both at the slow corner with their
+derates, and it is at least 0.7 ns for every memory (the clock report's
+``memory lead`` lines, held by ``make route-check``). Where the tree had no
+tap early enough, the capture registers take their clock through buffers
+of their own; that is why the register pins' latest arrival lies 1.17 ns
+above their mean. On the final layout of trial j3, whose code is the main
+line's, the least lead is 0.881 ns and the largest 1.414 ns. The lead lies inside the block and is
+carried by the timing views, so the chip does nothing for it, but it must
+not balance the block's clock pin against the memories' own latency.
 
-.. list-table:: Clock arrival at the sinks, final layout of the base
+.. list-table:: Clock arrival at the sinks, final layout of trial j3 (the layout tool's final report)
    :header-rows: 1
 
    * - clock and sinks
      - slow corner (ns)
      - fast corner (ns)
-   * - ``clk``, 14,195 register pins
-     - 2.168 to 2.595, mean 2.302
-     - 0.836 to 0.977, mean 0.897
+   * - ``clk``, 14,436 register pins
+     - 2.135 to 3.441, mean 2.276
+     - 0.838 to 1.266, mean 0.908
    * - ``clk``, 20 memory clock pins
-     - 1.769 to 2.014, mean 1.819
-     - 0.674 to 0.764, mean 0.706
+     - 0.634 to 1.888, mean 1.164
+     - 0.279 to 0.751, mean 0.471
    * - ``reg_clk``, 76 register pins
-     - 0.299 to 0.305
-     - 0.121 to 0.127
+     - 0.324 to 0.328
+     - 0.134 to 0.141
 
 Each domain has its own active-low reset, synchronized inside the block:
 ``rst_n`` for the ``clk`` domain and ``reg_rst_n`` for the register port.
@@ -285,7 +292,8 @@ which here are the bounds between ``clk`` and ``reg_clk``.
 - an output has no clock-to-output arc
 
 The base of release 1.1 gave these figures in ``make views`` on the final
-layout of the release run at f6f2de9. The arcs are the late ones at 10 fF
+layout of the release run at f6f2de9, at its period of 6.45 ns; the views
+of the 170 MHz layout have not been made yet. The arcs are the late ones at 10 fF
 from an ideal clock edge, and the slacks those of the views' own sessions.
 
 .. list-table::

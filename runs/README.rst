@@ -468,3 +468,33 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``memory_ties.rst``
+   * - 5.88 ns, every fix integrated (trial j2)
+     - e6534c1
+     - GDS, respin
+     - +0.055
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 4.721
+     - ``speed_grade.rst``
+   * - 5.88 ns, capture delay as trunks, BUF8 repeaters (trial j3)
+     - 0a3868a
+     - GDS
+     - +0.033
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 4.721
+     - ``speed_grade.rst``
+   * - first release run of release 1.2, stopped by the machine's memory
+     - e6534c1
+     - base's whole sign-off run, 12 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.721
+     - ``speed_grade.rst``

@@ -302,3 +302,62 @@ so the grade adds no area at synthesis. The routed standard-cell area is
 1.05), with 31,007 repair buffers. On the new RTL the mutant draw
 catches 29 of 30 and 20 of 20 in control, with line and branch coverage
 of 99.3% and 97.8% (``make ci``).
+
+Clock power
+-----------
+
+The sign-off command's power check alone on trial j2 (``signoff run
+--only power,goals``) gave 89.48 mW in all, within the goal of 92 mW, but
+15.57 mW of clock power against 14.5 mW. The power estimate put 2.4 mW of
+the clock tree in the memories' lead: 323 capture buffers (1.63 mW), most
+of them stages in series on every leaf that drive only the next buffer
+(about 4 uW each), and 17 BUF16 repeaters of the taps (0.80 mW). The
+capture delay now grows by one trunk buffer ahead of up to eight leaf
+buffers at each step, and the repeaters are BUF8 (0a3868a). On trial j3
+the same check gives 88.10 mW and 14.31 mW, with 94 capture buffers, and
+the capture delay reached the lead within three steps for every memory.
+
+.. list-table:: trials j2 and j3 (the flow's reports, and sign-off's power check alone)
+   :header-rows: 1
+
+   * - figure
+     - j2
+     - j3
+   * - placement, clock stage setup (ns)
+     - +0.245, +0.305
+     - +0.245, +0.258
+   * - routed setup, hold (ns)
+     - +0.055, +0.072
+     - +0.033, +0.071
+   * - least memory lead (ns)
+     - 0.895
+     - 0.881
+   * - power, clock power (mW)
+     - 89.48, 15.57
+     - 88.10, 14.31
+   * - routed standard-cell area (um2), of release 1.1's
+     - 2,261,472 (1.0136)
+     - 2,233,989 (1.0012)
+   * - repair buffers
+     - 31,007
+     - 31,268
+
+Release run
+-----------
+
+The first ``make signoff`` on a fresh clone (e6534c1, the code of j2)
+passed its record run of the base and twelve checks of the base's whole
+run (among them bench, coverage, equiv, crossings and antenna) before the
+machine's memory ran out: the whole run, the extra DRC rules beside it
+(four rule sets of 2.4 to 4.8 GB) and three further equivalence runs of
+other work took it all, and the kernel stopped the sign-off command. The
+release run needs the machine to itself.
+
+The respin's layout proof (``make eco-equiv``, its second proof) is
+undecided on j2's respin: the equivalence checker's search for a relation
+between the registers used up its share at 629 s and left 9,447 registers
+of the synthesis unknown, with the flag register and the spare flops
+unpaired. Release 1.1's respin passes the same job in 54 s. The sign-off
+command's own equivalence check of j2's respin against the patched RTL
+passes in 93 s, and the ECO step rewires 58 nets with no instance
+changed. ``signoff/pending`` lists the proof as ``respin_layout_equiv``.
