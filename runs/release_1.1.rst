@@ -415,7 +415,7 @@ Base, report excerpt
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 29 s
@@ -457,7 +457,7 @@ Respin, report excerpt
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 30 s
     PASS  placement    3 of 3 items passed, 69 s
