@@ -389,7 +389,7 @@ $(ECO_STAMPS)/gds: $(ECO_STAMPS)/route flow/gds.py FORCE
 # One step on the base's final database: the spare cells are rewired and the touched nets routed again. It
 # writes the same final views as the base's last step.
 $(ECO)/final.def: private BUILD = $(ECO)
-$(ECO)/final.def: private LAYOUT_MESSAGES := $(LAYOUT_MESSAGES)|^(change|endpoint|instances|nets|moved|flag flop at|free spares|unit)\b
+$(ECO)/final.def: private LAYOUT_MESSAGES := $(LAYOUT_MESSAGES)|^(change|endpoint|instances|nets|moved|flag flop at|tight nets|free spares|unit)\b
 $(ECO)/final.def: export ECO_BASE = $(ECO_START)
 $(ECO)/final.def: $(ECO_STAMPS)/route | $(BUILD)/final.def
 	$(call layout_step,flow/eco.tcl,6_4_final)

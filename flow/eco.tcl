@@ -514,6 +514,25 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 endpoint_slacks
 
+# TIGHT NETS
+# The router may move a neighbour's wire to make room for the rewired nets, and a detour on a tight path costs
+# more than the path has: one of 29 um on an XOR's output took 0.19 ns from the rotation unit's element update.
+# Nets whose driver has less setup slack in the base than a tenth of the period are routed first and give way
+# last, so the rewired nets go round them.
+set tight_share 0.1
+set tight_slack [expr {$tight_share * [get_property [get_clocks clk] period]}]
+set tight_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack [get_property [sta::find_pin [pin_name $iterm]] slack_max]
+        if {$slack ne "INF" && $slack < $tight_slack} { lappend tight_nets [$net getName] }
+        break
+    }
+}
+puts [format "tight nets %d below %.3f ns" [llength $tight_nets] $tight_slack]
+
 # RECONNECTION
 # Tie nets, the rotation skip's zero tests and spare gates are held against the repairs, so the hold is lifted
 # while they are edited and set again once the nets are routed
@@ -591,9 +610,10 @@ puts "nets rewired [llength $touched]"
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Antennas are cured by bridges on upper metal alone, because a diode would add a cell
+# Antennas are cured by bridges on upper metal alone, because a diode would add a cell. The tight nets keep
+# their wires where they can.
 set route_start [clock seconds]
-detailed_route -bridge_antennas -output_drc $build/6_4_route_drc.rpt
+detailed_route -bridge_antennas -first_nets $tight_nets -output_drc $build/6_4_route_drc.rpt
 puts "detailed route [expr {[clock seconds] - $route_start}] s"
 foreach net $held_nets { $net setDoNotTouch 1 }
 foreach inst $held_cells { $inst setDoNotTouch 1 }

@@ -342,6 +342,29 @@ the capture delay reached the lead within three steps for every memory.
      - 31,007
      - 31,268
 
+Respin routing on the current base
+----------------------------------
+
+On j3's base the respin's routed setup was -0.049 ns (tns -0.062 ns)
+where the base ends at +0.033 ns. The path (``make eco`` on j3's final
+database, then ``report_checks`` to
+``u_jacobi.gen_unit[0].u_unit.sum_y_re_q[55]``) is the rotation unit's
+element update, at +0.138 ns in the base. The detailed router had moved
+the wire of the XOR ``_175654_``'s output net, a neighbour of the
+rotation-skip nets, from 60.1 um to 89.2 um to make room: its load rose
+from 19 to 32 fF and the XOR's delay from 0.322 to 0.439 ns, 0.187 ns
+over the path.
+
+The ECO step now gives the router the base's tight nets as first nets:
+every signal net whose driver has less setup slack in the base than a
+tenth of the period (0.588 ns; 57,979 nets on j3's base) is routed first
+and gives way last, so the rewired nets go round them. Trials at 0.3 and
+0.6 ns both kept +0.033 ns; the step itself, with the tenth of the
+period, gives the respin +0.033 ns of setup and +0.072 ns of hold, no
+instance changed, 58 rewired nets and 71 neighbours with new wires, no
+router violation, and the base layers XOR empty (``make eco eco-check
+eco-xor eco-map eco-spares`` on j3's base, 4 threads, 2 min 52 s).
+
 Release run
 -----------
 
