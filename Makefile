@@ -482,6 +482,7 @@ signoff: gds equiv equiv-layout power-check
 	signoff run signoff/ifd.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_record
 	signoff run signoff/ifd.toml --release --out build/signoff
 	$(MAKE) eco eco-check eco-power-check
+	$(call drc_idle,build/signoff_drc)
 	$(call drc_start,signoff/ifd_eco.toml,build/signoff_eco_drc)
 	signoff run signoff/ifd_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_eco_record
 	signoff run signoff/ifd_eco.toml --release --out build/signoff_eco
@@ -490,9 +491,14 @@ signoff: gds equiv equiv-layout power-check
 	$(call drc_wait,build/signoff_eco_drc)
 	$(MAKE) eco-equiv
 
-# The drc check alone on one revision's GDS, in the background, and its verdict once it ends
+# The drc check alone on one revision's GDS, in the background, and its verdict once it ends. The respin's
+# starts once the base's has ended, since two of them beside a whole run take more memory than the machine has.
 define drc_start
 	signoff run $(1) --only drc --out $(2) > $(2).log 2>&1 & echo $$! > $(2).pid
+endef
+
+define drc_idle
+	@while kill -0 $$(cat $(1).pid) 2> /dev/null; do sleep 30; done
 endef
 
 define drc_wait
