@@ -152,13 +152,16 @@ $(ECO)/synth.v: $(ECO_STAMPS)/synth | $(ECO)/design.json
 # RESPIN EQUIVALENCE
 # Two proofs: the patched RTL's synthesis against the patched RTL, as for the base, and the respin's final
 # netlist against that synthesis. The final netlist holds the scan chains, so scan is held off there, and
-# scan_out becomes a wire on both sides, as for the base.
+# scan_out becomes a wire on both sides, as for the base. The second proof's hints pair the synthesis' new
+# register with the spare flop that holds it (tools/respin_hints.py); eqcheck checks its certificate as without
+# them.
 ECO_EQUIV_DIR = $(ECO)/equiv
 
-$(ECO_STAMPS)/equiv: $(ECO_STAMPS)/synth $(ECO_STAMPS)/route tools/equiv.yaml tools/equiv_layout.yaml FORCE
+$(ECO_STAMPS)/equiv: $(ECO_STAMPS)/synth $(ECO_STAMPS)/route $(ECO_STAMPS)/map tools/equiv.yaml tools/equiv_layout.yaml \
+        tools/respin_hints.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
 
-$(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv | $(ECO)/synth.v $(ECO)/final.def
+$(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv | $(ECO)/synth.v $(ECO)/final.def $(ECO)/spare_map.csv
 	rm -rf $(ECO_EQUIV_DIR)
 	mkdir -p $(ECO_EQUIV_DIR)/synth/in $(ECO_EQUIV_DIR)/layout/in
 	gatesyn ref --top ifd $(if $(ROT_UNITS),-G ROT_UNITS=$(ROT_UNITS)) $(addprefix --lib ,$(SLOW_LIBS)) \
@@ -173,8 +176,10 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv | $(ECO)/synth.v $(ECO)/final.def
 	$(NO_SCAN_OUT) $(ECO)/synth.v > $(ECO_EQUIV_DIR)/layout/in/synth.v
 	$(NO_SCAN_OUT) $(ECO)/final.v > $(ECO_EQUIV_DIR)/layout/in/net.v
 	! grep -Eq '^ *output .*scan_out;|scan_out\);' $(ECO_EQUIV_DIR)/layout/in/synth.v $(ECO_EQUIV_DIR)/layout/in/net.v
-	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
-	    tools/equiv_layout.yaml > $(ECO_EQUIV_DIR)/layout/job.yaml
+	python3 tools/respin_hints.py --golden $(ECO_EQUIV_DIR)/layout/in/synth.v --candidate $(ECO_EQUIV_DIR)/layout/in/net.v \
+	    --spare-map $(ECO)/spare_map.csv --liberty $(firstword $(SLOW_LIBS)) --out $(ECO_EQUIV_DIR)/layout/in/hints
+	{ sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/equiv_layout.yaml; echo "hints: ['in/hints']"; } > $(ECO_EQUIV_DIR)/layout/job.yaml
 	cd `realpath $(ECO_EQUIV_DIR)/layout` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -2 eqcheck.log; \
 	    if grep -q '^respin_layout_equiv ' $(CURDIR)/signoff/pending; then \
