@@ -383,4 +383,15 @@ of the synthesis unknown, with the flag register and the spare flops
 unpaired. Release 1.1's respin passes the same job in 54 s. The sign-off
 command's own equivalence check of j2's respin against the patched RTL
 passes in 93 s, and the ECO step rewires 58 nets with no instance
-changed. ``signoff/pending`` lists the proof as ``respin_layout_equiv``.
+changed.
+
+On j3's respin, the proof with ``search: moved`` named the registers it
+could not pair: the synthesis' flag register
+``u_regs.status_overflow_q$_SDFF_PP0_`` and the spare flops; every other
+register pairs by name. The proof's hints now pair the new register with
+the spare flop that the spare map lists as used
+(``tools/respin_hints.py``), and the checker, which believes nothing in a
+hint, accepted its certificate in 5 s (``make eco-equiv`` 58 s on 4
+threads, j3's base with the tight-net routing). The same job failed, as
+it should, with the flag flop's D pin moved to another net in a copy of
+the final netlist (NOT-EQUIVALENT, 181 s).
