@@ -472,33 +472,28 @@ ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check s
 # it, so each revision's rows are renewed first by a run of the checks that give the recorded figures, on the
 # same layout, and the whole run then follows with the release bars (nothing may be open). The release bars
 # leave the kit's extra DRC rules out on a block of this size, so each revision's GDS also gets a drc run of
-# its own without them, which runs the extra rules, in the background beside the whole runs. The respin's
-# proofs come last, because their search can take up to its budget.
+# its own without them. The two drc runs go side by side once both whole runs have ended: one of them (18 GB)
+# beside a whole run (23 GB) took more memory than the machine has, and the kernel stopped the whole run. The
+# respin's proofs come last.
 SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
 signoff: gds equiv equiv-layout power-check
 	$(MAKE) check stage-check route-check spares xcheck bench-acc-ctrl area-check
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
-	$(call drc_start,signoff/ifd.toml,build/signoff_drc)
 	signoff run signoff/ifd.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_record
 	signoff run signoff/ifd.toml --release --out build/signoff
 	$(MAKE) eco eco-check eco-power-check
-	$(call drc_idle,build/signoff_drc)
-	$(call drc_start,signoff/ifd_eco.toml,build/signoff_eco_drc)
 	signoff run signoff/ifd_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_eco_record
 	signoff run signoff/ifd_eco.toml --release --out build/signoff_eco
 	$(MAKE) eco-xor eco-map eco-spares eco-bench eco-xcheck eco-scan-sim
+	$(call drc_start,signoff/ifd.toml,build/signoff_drc)
+	$(call drc_start,signoff/ifd_eco.toml,build/signoff_eco_drc)
 	$(call drc_wait,build/signoff_drc)
 	$(call drc_wait,build/signoff_eco_drc)
 	$(MAKE) eco-equiv
 
-# The drc check alone on one revision's GDS, in the background, and its verdict once it ends. The respin's
-# starts once the base's has ended, since two of them beside a whole run take more memory than the machine has.
+# The drc check alone on one revision's GDS, in the background, and its verdict once it ends
 define drc_start
 	signoff run $(1) --only drc --out $(2) > $(2).log 2>&1 & echo $$! > $(2).pid
-endef
-
-define drc_idle
-	@while kill -0 $$(cat $(1).pid) 2> /dev/null; do sleep 30; done
 endef
 
 define drc_wait

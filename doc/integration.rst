@@ -119,12 +119,13 @@ derates, and it is at least 0.7 ns for every memory (the clock report's
 ``memory lead`` lines, held by ``make route-check``). Where the tree had no
 tap early enough, the capture registers take their clock through buffers
 of their own; that is why the register pins' latest arrival lies 1.17 ns
-above their mean. On the final layout of trial j3, whose code is the main
-line's, the least lead is 0.881 ns and the largest 1.414 ns. The lead lies inside the block and is
+above their mean. On the final layout of release 1.2 (af30828, byte for
+byte the layout of trial j3), the least lead is 0.881 ns and the largest
+1.414 ns. The lead lies inside the block and is
 carried by the timing views, so the chip does nothing for it, but it must
 not balance the block's clock pin against the memories' own latency.
 
-.. list-table:: Clock arrival at the sinks, final layout of trial j3 (the layout tool's final report)
+.. list-table:: Clock arrival at the sinks, final layout of release 1.2 (the layout tool's final report)
    :header-rows: 1
 
    * - clock and sinks
@@ -291,10 +292,11 @@ which here are the bounds between ``clk`` and ``reg_clk``.
   and 10 fF on every output
 - an output has no clock-to-output arc
 
-The base of release 1.1 gave these figures in ``make views`` on the final
-layout of the release run at f6f2de9, at its period of 6.45 ns; the views
-of the 170 MHz layout have not been made yet. The arcs are the late ones at 10 fF
-from an ideal clock edge, and the slacks those of the views' own sessions.
+The base of release 1.2 gave these figures in ``make views`` on its final
+layout (af30828; the release run's final DEF is byte for byte the one the
+views were made from), at its period of 5.88 ns. The arcs are the late
+ones at 10 fF from an ideal clock edge, and the slacks those of the views'
+own sessions.
 
 .. list-table::
    :header-rows: 1
@@ -306,28 +308,37 @@ from an ideal clock edge, and the slacks those of the views' own sessions.
      - ``reg_clk`` to ``reg_ack``
      - ``clk`` minimum period
    * - slow
-     - 0.032 ns
-     - 0.191 ns
-     - 2.60 ns
-     - 0.77 ns
-     - 6.42 ns
+     - 0.033 ns
+     - 0.194 ns
+     - 2.889 ns
+     - 0.749 ns
+     - 5.847 ns
    * - typ
-     - 1.157 ns
-     - 0.134 ns
-     - 1.63 ns
-     - 0.49 ns
-     - 4.04 ns
+     - 1.187 ns
+     - 0.124 ns
+     - 1.837 ns
+     - 0.476 ns
+     - 3.685 ns
    * - fast
-     - 1.742 ns
-     - 0.042 ns
-     - 1.10 ns
-     - 0.33 ns
-     - 2.68 ns
+     - 1.525 ns
+     - 0.066 ns
+     - 1.244 ns
+     - 0.326 ns
+     - 2.465 ns
 
-The respin's views, from the same ``make views``, differ from the base's
-by at most 2 ps in these arcs. Their slacks are +0.032 ns setup and +0.191
-ns hold at the slow corner, +1.156 and +0.136 ns at the typical corner,
-and +1.741 and +0.043 ns at the fast corner.
+The slow view's minimum period of 5.847 ns is the period that the block
+meets; a chip that runs ``clk`` at any period from 5.88 ns to 6.45 ns
+(155 MHz) keeps every budget of :doc:`interface`, since the budgets are
+in ns. Release 1.1's base gave a minimum period of 6.42 ns at the slow
+corner, and ``clk`` to ``rpt_valid`` in 2.60 ns, where release 1.2 takes
+2.889 ns within the same output budget.
+
+The respin's views, from the same ``make views`` on the respin of that
+base, differ from the base's by at most 17 ps in the arcs (``clk`` to
+``chn_ready``, 3.647 ns against 3.630 ns at the slow corner) and 3 ps in
+the minimum period (2.462 ns at the fast corner). Their slacks are
++0.033 ns setup and +0.193 ns hold at the slow corner, +1.186 and +0.124
+ns at the typical corner, and +1.525 and +0.066 ns at the fast corner.
 
 No setup arc reaches ``scan_en`` and ``scan_mode``, which ``func`` holds
 at 0, nor the unread bits ``chn_data[199:197]`` and ``reg_wdata[31:24]``.
