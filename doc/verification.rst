@@ -164,16 +164,17 @@ Coverage and mutants
      - run
    * - line coverage
      - 99.3% (1,166 of 1,174)
-     - ``make ci`` on the release 1.2 RTL (trial j2, the RTL of 0a3868a)
+     - the release 1.2 run (``make signoff`` at 58528fd), base; the
+       respin's patched RTL 99.3% (1,170 of 1,178)
    * - branch coverage
      - 97.8% (392 of 401)
-     - same
+     - same; the respin's 97.8% (394 of 403)
    * - mutants, all modules
      - 29 of 30 caught, 1 more proved equivalent, 2 set aside
-     - same
+     - same, in both revisions
    * - mutants, control logic
      - 20 of 20 caught
-     - same
+     - same, in both revisions
 
 On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
 value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's

@@ -498,3 +498,33 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 4.721
      - ``speed_grade.rst``
+   * - respin with the base's tight nets routed first, on j3's base
+     - 6ce7c04
+     - respin GDS
+     - +0.033
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 4.721
+     - ``speed_grade.rst``
+   * - second release run of release 1.2, stopped by the machine's memory
+     - af30828
+     - base's whole sign-off run, 23 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.721
+     - ``release_1.2.rst``
+   * - release 1.2 (``make signoff`` on a fresh clone)
+     - 58528fd
+     - SIGNOFF PASS ``ifd`` and ``ifd_eco``
+     - +0.049 (respin +0.057)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.2.rst``
