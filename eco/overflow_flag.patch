@@ -1,6 +1,6 @@
 --- a/rtl/ifd.sv
 +++ b/rtl/ifd.sv
-@@ -318,6 +318,7 @@
+@@ -322,6 +322,7 @@
      .event_drop         (event_drop),
      .event_overrun      (event_overrun),
      .event_saturated    (event_saturated),

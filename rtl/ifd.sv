@@ -1,6 +1,10 @@
 // Co-channel interference detector: top level.
+`ifndef ROT_UNITS
+`define ROT_UNITS 1
+`endif
+
 module ifd #(
-  parameter int ROT_UNITS = 1
+  parameter int ROT_UNITS = `ROT_UNITS
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,

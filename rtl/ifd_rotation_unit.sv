@@ -3,7 +3,10 @@ module ifd_rotation_unit (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic [1:0]  scan_in,
+  output logic [1:0]  scan_out,
   input  logic        unit_enable,
+  input  logic        skip_enable,
   input  logic        turn_active,
   input  logic [5:0]  turn_offset,
 
@@ -583,5 +586,8 @@ module ifd_rotation_unit (
   assign write_tag = write_tag_q;
   assign write_x = result_x_q;
   assign write_y = result_y_q;
+
+  // The layout stitches the unit's two chains, which rewires these ports
+  assign scan_out = 2'd0;
 
 endmodule
