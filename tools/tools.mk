@@ -57,6 +57,35 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv | $(BUILD)/synth.v
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
+# EQUIVALENCE WITH RELEASE 1.2
+# The derivative changes RTL that the one-unit product shares, so the one-unit product's function is held to
+# release 1.2's. The golden is the reference of release 1.2's RTL, taken from its commit, and the candidate the
+# synthesized netlist of the current RTL at its default of one rotation unit, which make equiv proves equal to
+# the current RTL.
+RELEASE_1_2 := 58528fd
+RELEASE_EQUIV_DIR = $(BUILD)/equiv_1.2
+
+$(STAMPS)/equiv_1.2: $(STAMPS)/synth tools/equiv.yaml FORCE
+	$(call stamp,$(filter-out FORCE,$^),RELEASE=$(RELEASE_1_2) ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
+
+.PHONY: equiv-1.2
+equiv-1.2: $(RELEASE_EQUIV_DIR)/pass
+
+$(RELEASE_EQUIV_DIR)/pass: $(STAMPS)/equiv_1.2 | $(BUILD)/synth.v
+	@test -z "$(ROT_UNITS)" || { echo "FAIL  release 1.2 has one rotation unit, not $(ROT_UNITS)"; exit 1; }
+	rm -rf $(RELEASE_EQUIV_DIR)
+	mkdir -p $(RELEASE_EQUIV_DIR)/in $(RELEASE_EQUIV_DIR)/release
+	git archive $(RELEASE_1_2) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/release
+	gatesyn ref --top ifd $(addprefix --lib ,$(SLOW_LIBS)) --findings $(RELEASE_EQUIV_DIR)/in/ref.findings \
+	    -o $(RELEASE_EQUIV_DIR)/in/ref.v $(RELEASE_EQUIV_DIR)/release/rtl/*.sv
+	cp $(BUILD)/synth.v $(RELEASE_EQUIV_DIR)/in/synth.v
+	cp -r $(BUILD)/synth/stages $(RELEASE_EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/equiv.yaml > $(RELEASE_EQUIV_DIR)/job.yaml
+	cd `realpath $(RELEASE_EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
 # MUTANT PROOFS
 # Each surviving mutant that the verification notes argue equivalent is a patch of tools/mutants, applied to a
 # copy of the RTL. The patched RTL is the golden and the synthesized netlist of the unpatched RTL the candidate,
