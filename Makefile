@@ -462,7 +462,7 @@ stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup --path-from rpt_ready
 	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup --memory-lead --path-from rpt_ready
 
-ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv \
+ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv equiv-1.2 \
     equiv-layout \
     eco-check eco-equiv
 
@@ -476,7 +476,7 @@ ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check s
 # beside a whole run (23 GB) took more memory than the machine has, and the kernel stopped the whole run. The
 # respin's proofs come last.
 SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
-signoff: gds equiv equiv-layout power-check
+signoff: gds equiv equiv-1.2 equiv-layout power-check
 	$(MAKE) check stage-check route-check spares xcheck bench-acc-ctrl area-check
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
 	signoff run signoff/ifd.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_record
