@@ -9,7 +9,7 @@ budgets, and kept only faults that a failing case showed. The first
 reading found R1 to R11, and a second reading of the fixed plan S1 to S4.
 The change of the rotation arithmetic in the specification was read the
 same way (A1 to A8), as were the first full pass (P1 to P3), the plan
-of release 1.1 (Q1 to Q5) and the plan of release 1.2 (G1 to G5). Every fault's fix went into the specification,
+of release 1.1 (Q1 to Q5), the plan of release 1.2 (G1 to G5) and the plan of release 2.0 (H1 to H5). Every fault's fix went into the specification,
 and each row names the test or run that covers it.
 
 A row whose test does not exist yet, or does not pass yet, is marked
@@ -454,3 +454,85 @@ settings, the RTL and the memories' Liberty.
        holds.
      - ``make check`` (starting utilization) and ``make area-check`` in
        the release 1.2 run
+
+Reading of the release 2.0 plan
+-------------------------------
+
+Release 2.0 adds the two-unit derivative ``ifd_dual`` beside the one-unit
+product, with the rotation unit hardened once and placed twice. The plan
+was read against the requirements, release 1.2's records, RTL, bench,
+respin patches and area by unit, and the kit's Liberty and technology LEF.
+Rows whose test or run has not passed yet are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Budgets split from release 1.2's arrival times leave no margin, and
+       one budget serves two instances placed differently: the
+       control-to-unit class has +0.089 ns at 5.88 ns, ``turn_offset`` is
+       one register for two pin edges about 500 um apart, so the nearer
+       unit gets -0.08 ns and the farther -0.24 ns before the partition's
+       port buffer, and arrival times give no minimum for hold.
+     - high
+     - Every partition input is registered at its pin and every output
+       leaves from a register. The Jacobi control produces the offset,
+       the issue and the enables a cycle early, with a copy for each unit
+       beside it. One set of budgets serves both instances, set for the
+       farther one with a stated margin at the slow corner and a minimum
+       at the fast corner.
+     - open: the budgets in the specification, and the flat timing
+       script's slack for each instance at every corner
+   * - H2
+     - The bench reads cases made for one unit and fails every case whose
+       unit count differs from the block's, so at two units ten of twelve
+       runs fail in sign-off.
+     - high
+     - A bench define names the case folder (``tests/cases/units_2`` for
+       ``ifd_dual``), with the default unchanged, and the one-unit runs
+       are shown unchanged.
+     - open: sign-off's bench, gate simulation, coverage and mutants of
+       ``ifd_dual``
+   * - H3
+     - The derivative changes RTL that the one-unit product shares: the
+       partition's ports and the ``ROT_UNITS`` define, with which the
+       one-unit respin's rotation-skip patch no longer applies.
+     - high
+     - One RTL for both products. Each shared change keeps the one-unit
+       function, and the one-unit patches are rebased in the same commit.
+     - ``make equiv-1.2`` (the one-unit synthesis against release 1.2's
+       RTL), EQUIVALENT on the partition's ports and the define (2c27983),
+       in CI; the one-unit product's sign-off at the release 2.0 commit is
+       open
+   * - H4
+     - Metal1, Metal3 and Metal5 run horizontally and TopMetal1
+       vertically, so the partition's Metal5 straps would run parallel to
+       its rails, and TopMetal1 straps in the partition would meet the
+       top's only where they coincide.
+     - medium
+     - The partition keeps release 1.2's grid, its TopMetal1 straps lie on
+       the top's strap positions and are its supply pins, a mirrored
+       instance is shifted by half a pitch, the top's straps stop at the
+       partition's edges, and the chip's TopMetal2 crossings feed the
+       partition's straps.
+     - open: sign-off's grid and ir checks at both levels
+   * - H5
+     - On a 2,430 um die with release 1.2's column, snapshot band and east
+       strip, the Jacobi region is about 1,377 x 2,070 um with the
+       keep-out near its center: side by side or stacked, the store covers
+       the keep-out, a partition covers the loader gap's 550 nets, and 300
+       operand and result pins at 4.2 um need 1,260 um of edge against 970
+       um on a square partition.
+     - medium
+     - The region is drawn before the outline is computed: a partition of
+       about 1,300 x 725 um with its pins on a long edge, a channel of at
+       least 230 um above the loader gap, the store's flops clear of the
+       keep-out, and the die sized from the drawing under 7 mm2.
+     - open: the drawing in the specification and the first placement's
+       congestion map
