@@ -1,9 +1,9 @@
-# gatesyn tools/synth.tcl out=DIR [top=ifd] [rot_units=N] [threads=N] [sdc=FILE]
+# gatesyn tools/synth.tcl out=DIR [top=ifd] [rot_units=N] [define=NAME=VALUE] [blackbox=MODULE] [threads=N] [sdc=FILE]
 
-array set option {top ifd rot_units "" threads 4 sdc constraints/ifd_func.sdc out build/ifd}
+array set option {top ifd rot_units "" define "" blackbox "" threads 4 sdc constraints/ifd_func.sdc out build/ifd}
 foreach word $argv {
-    lassign [split $word =] key value
-    set option($key) $value
+    set key [lindex [split $word =] 0]
+    set option($key) [string range $word [string length $key]+1 end]
 }
 set out $option(out)
 file mkdir $out/synth
@@ -47,11 +47,12 @@ set_design_rules -same_polarity
 
 # SOURCES
 set sources [lsort [glob rtl/*.sv]]
-if {$option(rot_units) ne ""} {
-    read_rtl -top $option(top) -parameter ROT_UNITS=$option(rot_units) {*}$sources
-} else {
-    read_rtl -top $option(top) {*}$sources
-}
+set read_options [list -top $option(top)]
+if {$option(rot_units) ne ""} { lappend read_options -parameter ROT_UNITS=$option(rot_units) }
+if {$option(define) ne ""} { lappend read_options -define $option(define) }
+# A hardened partition stays an empty instance, so that the level above keeps its pins and nothing inside it
+if {$option(blackbox) ne ""} { lappend read_options -blackbox $option(blackbox) }
+read_rtl {*}$read_options {*}$sources
 link_design $option(top)
 
 read_sdc -read_dir /opt/signoff $option(sdc)

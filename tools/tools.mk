@@ -234,3 +234,6 @@ FORCE:
 
 comma := ,
 space := $(subst ,, )
+
+# TWO-UNIT DERIVATIVE
+include tools/dual.mk
