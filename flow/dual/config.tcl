@@ -1,0 +1,27 @@
+source flow/config.tcl
+
+# OUTLINE
+# From the drawing of the Jacobi region (specification, section Two-unit derivative: outline). Not frozen:
+# the first placement with the partition's own outline decides the height.
+set die_box {0.0 0.0 2624.28 2248.86}
+set core_box {15.0 15.0 2609.28 2233.86}
+
+# PARTITIONS
+# The lower unit is upright with its pin edge north and the upper unit is mirrored about the x axis, so both
+# pin edges face the store band. Mirroring about x keeps every TopMetal1 strap of the partition at its x.
+set partition_master ifd_rotation_unit
+set partition_units {
+    u_jacobi.gen_unit[0].u_unit R0
+    u_jacobi.gen_unit[1].u_unit MX
+}
+set partition_x 1144.0
+set partition_y {375.0 1603.86}
+set partition_halo 10.0
+set loader_channel {902.83 1134.0}
+
+# POWER GRID
+# The top's straps land on VSS at 30.00 + 60.48k um and VDD 30.24 um east of it, the partition's positions
+set strap_offset [expr {30.0 - [lindex $core_box 0]}]
+
+# CHECKS
+set target_utilization_band 0.02
