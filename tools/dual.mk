@@ -28,3 +28,7 @@ $(DUAL_BUILD)/flat/synth.v: $(RTL) $(DUAL_FUNC_SDC) tools/synth.tcl
 	gatesyn tools/synth.tcl out=$(DUAL_BUILD)/flat define=$(DUAL_DEFINE) threads=$(SYNTH_THREADS) \
 	    sdc=$(DUAL_FUNC_SDC) > $(DUAL_BUILD)/flat/synth.log 2>&1
 	test -s $@
+
+# One layout step of the top. The partition's floorplan abstract comes from the partition's own build.
+PARTITION_LEF ?= build/ifd_rotation_unit/ifd_rotation_unit_floorplan.lef
+DUAL_LAYOUT = BUILD_DIR=$(DUAL_BUILD) SDC_FILE=$(DUAL_FUNC_SDC) PARTITION_LEF=$(PARTITION_LEF) laypnr -exit
