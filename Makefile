@@ -16,6 +16,9 @@ LAYOUT_SETTINGS = LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 include tools/tools.mk
 
+# TWO-UNIT DERIVATIVE
+include flow/dual/dual.mk
+
 .PHONY: synth floorplan place cts route gds image check spares route-check early equiv equiv-layout signoff-ci ci sizes \
     model-check doc-image stage-check signoff power-check bench-units bench-acc-ctrl views area area-check power-estimate \
     power-table path-classes
