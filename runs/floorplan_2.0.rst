@@ -45,8 +45,66 @@ arrangement needs no half-pitch shift.
      - 172
      - all shapes connected on VDD and VSS
 
-Not run: scan swap, spares, placement, the congestion map and global
-route. The store band's local density (95% of its area for the Jacobi
-logic) is therefore not yet judged, and the outline stays unfrozen. The
-picture was made from the floorplan DEF with the layout viewer and not
-committed, because it shows the stand-in abstract.
+Placement and global route
+--------------------------
+
+We then ran the one-unit product's scan swap and global placement on the
+top unchanged (``make dual-global``, 13,034 flops swapped, global placement
+36 s on four threads), and a global route of that placement with every
+track available, as a probe that is not part of the flow (40 s). The
+placer reports 61.3% utilization of the movable area after macros,
+partitions and halos::
+
+    [INFO GPL-0019] Utilization:                    61.297 %
+    [INFO GPL-0047] Routing estimate: top 1% at 1.572 of the target, top 5% 1.128 horizontal, 1.490 vertical
+
+The store band did not fill to the 95% of the drawing, because the placer
+spread the Jacobi logic into the free areas around it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cell area (um2)
+     - share of the region
+   * - store band (keep-out removed)
+     - 593,496
+     - 64.8%
+   * - loader channel
+     - 77,662
+     - 52.5%
+   * - north-west corner
+     - 139,943
+     - 70.2%
+   * - west of unit 1
+     - 84,016
+     - 56.8%
+   * - east strip
+     - 180,030
+     - 60.0%
+
+The global route did not converge::
+
+    [INFO GRT-9011] Tightest area (2016.0, 1771.2) (2044.8, 1800.0) um: 261% of what detailed routing can fill; 16.5% of the die is above 100%.
+    Total          4290688       1517411           35.37%             8 /  8 / 12236
+
+Of the 9,710 congested cells of its report, 5,657 lie over the upper unit
+and 2,612 over the lower unit, where the partition leaves no signal track,
+and only 384 in the store band. The nets over the upper unit include the
+store's own flops (for example ``gen_row[7].gen_column[7].a_q[11]``) and
+``clk``. The placer had put 514 store flops and 339 cells of the
+accumulator control in the north-west corner and 93 store flops in the
+20 um channel north of the upper unit, and their nets to the store band
+and to the east strip were routed across the partition. The cause is the
+floorplan: everything that runs east and west in the upper half of the die
+must pass through the store band or the north channel, and the placer does
+not see that a partition takes every signal track.
+
+Not run: the fix, which keeps the store and the control's cells out of the
+north-west corner and the north channel (or widens that channel for the
+register port's nets), and a second global route. Spares, stitching,
+legalization and the clock tree were not run either, and nothing was
+timed, because the partition had no timing view (the placer's worst slack
+of -8.07 ns is not a figure of the design). The outline stays unfrozen.
+The pictures were made from the DEFs with the layout viewer and not
+committed, because they show the stand-in abstract.

@@ -1,7 +1,8 @@
 # LAYOUT OF THE TWO-UNIT TOP
-.PHONY: dual-floorplan
+.PHONY: dual-floorplan dual-global
 
 dual-floorplan: $(DUAL_BUILD)/2_floorplan.odb
+dual-global: $(DUAL_BUILD)/4_1_global.odb
 
 $(DUAL_STAMPS)/2_floorplan: $(DUAL_STAMPS)/synth $(DUAL_FUNC_SDC) flow/setup.tcl flow/config.tcl flow/dual/config.tcl \
         flow/dual/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/dual/pdn.tcl $(wildcard $(PARTITION_LEF)) FORCE
@@ -12,3 +13,23 @@ $(DUAL_BUILD)/2_floorplan.odb: $(DUAL_STAMPS)/2_floorplan | $(DUAL_BUILD)/synth.
 	$(DUAL_LAYOUT) flow/dual/floorplan.tcl > $(DUAL_BUILD)/2_floorplan.log 2>&1; status=$$?; \
 	    grep -E "^(partition|cells|die|partition strap)|PSM-00" $(DUAL_BUILD)/2_floorplan.log; \
 	    if [ $$status -ne 0 ]; then tail -30 $(DUAL_BUILD)/2_floorplan.log; exit $$status; fi
+
+# The one-unit product's scan swap and global placement serve the top unchanged
+define dual_step
+	@start=$$(date +%s); $(DUAL_LAYOUT) $(1) > $(DUAL_BUILD)/$(2).log 2>&1; status=$$?; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(DUAL_BUILD)/runtimes.txt; \
+	    grep -E "^(scan flops|wrote)" $(DUAL_BUILD)/$(2).log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(DUAL_BUILD)/$(2).log; exit $$status; fi
+endef
+
+$(DUAL_STAMPS)/3_scan: $(DUAL_STAMPS)/2_floorplan flow/scan_swap.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(DUAL_STAMPS)/4_1_global: $(DUAL_STAMPS)/3_scan flow/place_global.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(DUAL_BUILD)/3_scan.odb: $(DUAL_STAMPS)/3_scan | $(DUAL_BUILD)/2_floorplan.odb
+	$(call dual_step,flow/scan_swap.tcl,3_scan)
+
+$(DUAL_BUILD)/4_1_global.odb: $(DUAL_STAMPS)/4_1_global | $(DUAL_BUILD)/3_scan.odb
+	$(call dual_step,flow/place_global.tcl,4_1_global)
