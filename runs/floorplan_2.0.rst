@@ -100,6 +100,37 @@ floorplan: everything that runs east and west in the upper half of the die
 must pass through the store band or the north channel, and the placer does
 not see that a partition takes every signal track.
 
+As a second probe, we blocked the north-west corner and the north
+channel for cells and placed again. The congested cells of the global
+route fell from 9,710 to 4,014, those over the upper unit from 5,657 to
+856, while those over the lower unit stayed at 2,775. The placer's
+utilization rose to 67.1%, outside the 62% +/- 2 target, so this is not a
+fix but a confirmation of the cause. The nets over the lower unit are the
+next to trace; they can only run between the snapshot band and the store
+band through the loader channel or the 20 um channel south of the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - placer utilization
+     - congested cells
+     - over unit 1
+     - over unit 0
+     - in the store band
+   * - drawing as it stands
+     - 61.3%
+     - 9,710
+     - 5,657
+     - 2,612
+     - 384
+   * - north-west corner and north channel blocked
+     - 67.1%
+     - 4,014
+     - 856
+     - 2,775
+     - 242
+
 Not run: the fix, which keeps the store and the control's cells out of the
 north-west corner and the north channel (or widens that channel for the
 register port's nets), and a second global route. Spares, stitching,
