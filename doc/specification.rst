@@ -693,8 +693,8 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - y (um)
      - contents
    * - west corridor
-     - 15.00 to 100.00
-     - 345.00 to 2,233.86
+     - 14.88 to 100.00
+     - 345.00 to 2,233.98
      - ingest and the channelizer pins, as in release 1.2
    * - accumulator column
      - 100.00 to 802.83
@@ -710,7 +710,7 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - four snapshot macros and their channel, as in release 1.2
    * - north-west corner
      - 100.00 to 902.83
-     - 1,985.76 to 2,233.86
+     - 1,985.76 to 2,233.98
      - free, given to no region
    * - loader channel
      - 902.83 to 1,134.00
@@ -722,7 +722,7 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - partition, upright, pin edge north
    * - matrix store band
      - 902.83 to 2,474.00
-     - 985.00 to 1,593.86
+     - 985.00 to 1,593.98
      - matrix store, Jacobi control and the unit copies of its registers
    * - monitor keep-out
      - 1,390.00 to 1,560.00
@@ -730,15 +730,15 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - 150 um square and its 10 um halo
    * - west of unit 1
      - 902.83 to 1,134.00
-     - 1,593.86 to 2,233.86
+     - 1,593.98 to 2,233.98
      - free, given to no region
    * - rotation unit 1
      - 1,144.00 to 2,444.00
-     - 1,603.86 to 2,203.86
+     - 1,603.98 to 2,203.98
      - partition, mirrored about the x axis, pin edge south
    * - east strip
      - 2,474.00 to 2,609.28
-     - 15.00 to 2,233.86
+     - 15.12 to 2,233.98
      - excess test, report FIFO, register port, as in release 1.2
 
 .. image:: images/ifd_dual_jacobi_region.svg
@@ -753,15 +753,17 @@ Two-unit derivative: outline
 
 The width is fixed by the drawing: the lower partition starts east of the
 loader channel at 1,144 um, and with its halo, a channel and the 135 um
-east strip the core reaches 2,609.28 um. The height is then chosen so that
+east strip the core reaches 2,609.28 um. The core keeps the one-unit product's
+margins (14.88 um, 31 sites, and 15.12 um, 4 rows), so the die lies on
+the site and row grid. The height is then chosen so that
 the top's standard cells (1,586,772 um2 with scan flops) fill 62% of the
 core after the macros, halos, sandwich gaps, keep-out, both partitions with
 their halos, and the snapshot band's corners, which stay free of cells as
 in release 1.2:
 
 - cells at 62%: 2,559,310 um2;
-- blocked: 3,193,468 um2;
-- core 2,594.28 x 2,218.86 um, die 2,624.28 x 2,248.86 um (5.902 mm2,
+- blocked: 3,193,414 um2;
+- core 2,594.40 x 2,218.86 um, die 2,624.16 x 2,249.10 um (5.902 mm2,
   under the specification's 7 mm2), aspect 1.17;
 - starting utilization 61.9%.
 
@@ -772,7 +774,7 @@ because the free area left over lies in the north-west corner above the
 accumulator column (about 0.20 mm2), west of the upper unit (about 0.15 mm2)
 and in the loader channel. A band that
 holds the Jacobi logic at 62% is 920 um high, and that gives a die of
-2,624.28 x 2,559.82 um (6.718 mm2) and a start of 47.1%, below the target.
+2,624.16 x 2,559.94 um (6.718 mm2) and a start of 47.1%, below the target.
 The outline is therefore not frozen. It is judged at the first placement
 with the partition's real outline, where the store's spread and the
 channel congestion decide between the two. Note that the pin edges lie

@@ -3,8 +3,8 @@ source flow/config.tcl
 # OUTLINE
 # From the drawing of the Jacobi region (specification, section Two-unit derivative: outline). Not frozen:
 # the first placement with the partition's own outline decides the height.
-set die_box {0.0 0.0 2624.28 2248.86}
-set core_box {15.0 15.0 2609.28 2233.86}
+set die_box {0.0 0.0 2624.16 2249.10}
+set core_box {14.88 15.12 2609.28 2233.98}
 
 # PARTITIONS
 # The lower unit is upright with its pin edge north and the upper unit is mirrored about the x axis, so both
@@ -15,7 +15,7 @@ set partition_units {
     u_jacobi.gen_unit[1].u_unit MX
 }
 set partition_x 1144.0
-set partition_y {375.0 1603.86}
+set partition_y {375.0 1603.98}
 set partition_halo 10.0
 set loader_channel {902.83 1134.0}
 

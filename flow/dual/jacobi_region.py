@@ -17,7 +17,9 @@ TARGET_UTILIZATION = 0.62
 PROVISIONAL_PARTITION = (1300.0, 600.0)
 
 # RELEASE 1.2 ARRANGEMENT
-CORE_MARGIN = 15.0
+CORE_X = 14.88             # 31 sites
+CORE_Y = 15.12             # 4 rows
+SNAPSHOT_Y = 15.0
 ACCUMULATOR_X = 100.0
 ACCUMULATOR_Y = 345.0
 DUAL_MACRO = (702.83, 136.97)
@@ -65,19 +67,19 @@ def draw(lef_path):
     column_top = ACCUMULATOR_Y + 4 * (2 * dual_h + LANE_CHANNEL) + 3 * SANDWICH_GAP
     column_right = ACCUMULATOR_X + dual_w
     strip_right = column_right + LANE_WRITE_STRIP
-    band_top = CORE_MARGIN + 2 * single_h + SNAPSHOT_CHANNEL
+    band_top = SNAPSHOT_Y + 2 * single_h + SNAPSHOT_CHANNEL
 
     # Horizontal: loader channel, lower partition, channel, east strip
     loader_right = round(strip_right) + LOADER_CHANNEL
     part_x = loader_right + PARTITION_HALO
     east_x = part_x + part_w + PARTITION_HALO + CHANNEL
     core_right = snap_up(east_x + EAST_STRIP, SITE_WIDTH)
-    die_w = core_right + CORE_MARGIN
+    die_w = core_right + CORE_X
 
     # Vertical: lower partition above the snapshot band, the store band, the mirrored upper partition
     south_y = ACCUMULATOR_Y + CHANNEL + PARTITION_HALO
     store_y = south_y + part_h + PARTITION_HALO
-    core_w = core_right - CORE_MARGIN
+    core_w = core_right - CORE_X
 
     # Blocked area apart from the core height: macros and halos, sandwich gaps, keep-out, partitions and
     # halos, and the snapshot band's corners, which hold no cells as in release 1.2
@@ -90,17 +92,17 @@ def draw(lef_path):
     partition_area = 2 * (part_w + 2 * PARTITION_HALO) * (part_h + 2 * PARTITION_HALO)
     band_west = SNAPSHOT_X[0] - MACRO_HALO
     band_east = SNAPSHOT_X[1] + single_w + MACRO_HALO
-    corner_area = (band_west - CORE_MARGIN + core_right - band_east) * (ACCUMULATOR_Y - CORE_MARGIN)
+    corner_area = (band_west - CORE_X + core_right - band_east) * (ACCUMULATOR_Y - CORE_Y)
     blocked = macro_area + halo_area + gap_area + monitor_area + partition_area + corner_area
 
     # Core height for the target utilization, then the store band between the partitions
     core_h = (TOP_CELL_AREA / TARGET_UTILIZATION + blocked) / core_w
     core_h = snap_up(core_h, ROW_HEIGHT)
-    core_top = CORE_MARGIN + core_h
+    core_top = CORE_Y + core_h
     north_top = core_top - CHANNEL - PARTITION_HALO
     north_y = north_top - part_h
     store_top = north_y - PARTITION_HALO
-    die_h = core_top + CORE_MARGIN
+    die_h = core_top + CORE_Y
 
     free = core_w * core_h - blocked
     utilization = TOP_CELL_AREA / free
@@ -114,13 +116,13 @@ def draw(lef_path):
 
     monitor_box = (left - MONITOR_HALO, bottom - MONITOR_HALO, right + MONITOR_HALO, top + MONITOR_HALO)
     regions = [
-        ("west corridor", (CORE_MARGIN, ACCUMULATOR_Y, ACCUMULATOR_X, core_top),
+        ("west corridor", (CORE_X, ACCUMULATOR_Y, ACCUMULATOR_X, core_top),
          "ingest and the channelizer pins, as in release 1.2"),
         ("accumulator column", (ACCUMULATOR_X, ACCUMULATOR_Y, column_right, column_top),
          "four lane sandwiches, as in release 1.2"),
         ("lane-write strip", (column_right, ACCUMULATOR_Y, strip_right, column_top),
          "the lanes' snapshot writes"),
-        ("snapshot band", (SNAPSHOT_X[0], CORE_MARGIN, band_east - MACRO_HALO, band_top),
+        ("snapshot band", (SNAPSHOT_X[0], SNAPSHOT_Y, band_east - MACRO_HALO, band_top),
          "four snapshot macros and their channel, as in release 1.2"),
         ("north-west corner", (ACCUMULATOR_X, column_top + MACRO_HALO, strip_right, core_top),
          "free, given to no region"),
@@ -135,7 +137,7 @@ def draw(lef_path):
          "free, given to no region"),
         ("rotation unit 1", (part_x, north_y, part_x + part_w, north_top),
          "partition, mirrored about the x axis, pin edge south"),
-        ("east strip", (east_x, CORE_MARGIN, core_right, core_top),
+        ("east strip", (east_x, CORE_Y, core_right, core_top),
          "excess test, report FIFO, register port, as in release 1.2"),
     ]
 
@@ -150,7 +152,7 @@ def draw(lef_path):
         "source": source,
         "partition": (part_w, part_h),
         "die": (die_w, die_h),
-        "core": (CORE_MARGIN, CORE_MARGIN, core_right, core_top),
+        "core": (CORE_X, CORE_Y, core_right, core_top),
         "blocked": blocked,
         "free": free,
         "utilization": utilization,
