@@ -663,10 +663,13 @@ region east of them holds the two rotation unit partitions, the matrix
 store between them and the monitor keep-out. It is drawn first, and the
 die follows from it.
 
-- Each partition has its operand and result pins on one long edge, and
-  that edge faces the store. The lower unit (``gen_unit[0]``) is upright
-  with its pin edge north, and the upper unit (``gen_unit[1]``) is
-  mirrored about the x axis, so its pin edge faces south.
+- Each partition has its operand and result pins on its south edge (323
+  of its 330 pins, 5 more on the west edge), and that edge faces the
+  store. The upper unit (``gen_unit[1]``) is upright, and the lower unit
+  (``gen_unit[0]``) is mirrored about the x axis, so its pin edge faces
+  north. Mirroring about x keeps the partition's TopMetal1 straps at their
+  x positions, and its origin lies on a whole strap pitch (1,149.12 um,
+  19 x 60.48 um), so they fall on the top's strap positions.
 - The loader's 550 registered reads rise from the loader gap through a
   channel of 231 um (about 960 tracks on Metal2 and Metal4) west of the
   lower unit. No partition covers it.
@@ -679,10 +682,10 @@ die follows from it.
 - Every partition has a 10 um halo and a 20 um channel outside it for the
   top's nets, the scan pins' wires on the north side among them.
 
-The partition's floorplan abstract did not exist when the region was
-drawn, so the partition is taken as 1,300 x 600 um (about 0.77 mm2 of core
-for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
-62%). The drawing is redone from the abstract's size when it is available
+The region was first drawn with a provisional partition of 1,300 x 600 um
+(about 0.77 mm2 of core for its 40,342 synthesized cells and 447,085 um2,
+plus scan and spares, at 62%). It is now drawn from the partition's
+floorplan abstract, 1,420.80 x 589.68 um
 (``flow/dual/jacobi_region.py --lef``).
 
 .. list-table::
@@ -694,7 +697,7 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - contents
    * - west corridor
      - 14.88 to 100.00
-     - 345.00 to 2,233.98
+     - 345.00 to 2,192.40
      - ingest and the channelizer pins, as in release 1.2
    * - accumulator column
      - 100.00 to 802.83
@@ -710,19 +713,19 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - four snapshot macros and their channel, as in release 1.2
    * - north-west corner
      - 100.00 to 902.83
-     - 1,985.76 to 2,233.98
+     - 1,985.76 to 2,192.40
      - free, given to no region
    * - loader channel
      - 902.83 to 1,134.00
-     - 345.00 to 985.00
+     - 345.00 to 974.68
      - the loader's registered reads up from the loader gap
    * - rotation unit 0
-     - 1,144.00 to 2,444.00
-     - 375.00 to 975.00
-     - partition, upright, pin edge north
+     - 1,149.12 to 2,569.92
+     - 375.00 to 964.68
+     - partition, mirrored about the x axis, pin edge north
    * - matrix store band
-     - 902.83 to 2,474.00
-     - 985.00 to 1,593.98
+     - 902.83 to 2,599.92
+     - 974.68 to 1,562.72
      - matrix store, Jacobi control and the unit copies of its registers
    * - monitor keep-out
      - 1,390.00 to 1,560.00
@@ -730,15 +733,15 @@ for its 40,342 synthesized cells and 447,085 um2, plus scan and spares, at
      - 150 um square and its 10 um halo
    * - west of unit 1
      - 902.83 to 1,134.00
-     - 1,593.98 to 2,233.98
+     - 1,562.72 to 2,192.40
      - free, given to no region
    * - rotation unit 1
-     - 1,144.00 to 2,444.00
-     - 1,603.98 to 2,203.98
-     - partition, mirrored about the x axis, pin edge south
+     - 1,149.12 to 2,569.92
+     - 1,572.72 to 2,162.40
+     - partition, upright, pin edge south
    * - east strip
-     - 2,474.00 to 2,609.28
-     - 15.12 to 2,233.98
+     - 2,599.92 to 2,735.04
+     - 15.12 to 2,192.40
      - excess test, report FIFO, register port, as in release 1.2
 
 .. image:: images/ifd_dual_jacobi_region.svg
@@ -752,8 +755,8 @@ Two-unit derivative: outline
 ----------------------------
 
 The width is fixed by the drawing: the lower partition starts east of the
-loader channel at 1,144 um, and with its halo, a channel and the 135 um
-east strip the core reaches 2,609.28 um. The core keeps the one-unit product's
+loader channel at 1,149.12 um, and with its halo, a channel and the 135 um
+east strip the core reaches 2,735.04 um. The core keeps the one-unit product's
 margins (14.88 um, 31 sites, and 15.12 um, 4 rows), so the die lies on
 the site and row grid. The height is then chosen so that
 the top's standard cells (1,586,772 um2 with scan flops) fill 62% of the
@@ -762,23 +765,27 @@ their halos, and the snapshot band's corners, which stay free of cells as
 in release 1.2:
 
 - cells at 62%: 2,559,310 um2;
-- blocked: 3,193,414 um2;
-- core 2,594.40 x 2,218.86 um, die 2,624.16 x 2,249.10 um (5.902 mm2,
-  under the specification's 7 mm2), aspect 1.17;
-- starting utilization 61.9%.
+- blocked: 3,354,953 um2;
+- core 2,720.16 x 2,177.28 um, die 2,749.92 x 2,207.52 um (6.071 mm2,
+  under the specification's 7 mm2), aspect 1.25;
+- starting utilization 61.8%.
+
+An aspect of 1.25 is less square than the specification asks for. It
+comes from the partition's long edge, which sets the width, while the
+cell area sets the height.
 
 The outline meets the target on average, but the store band holds the
-Jacobi array's 878,100 um2 in 927,723 um2, which is 95% and more than a
+Jacobi array's 878,100 um2 in 969,057 um2, which is 91% and more than a
 region can be placed at. Its logic has no other room near both pin edges,
 because the free area left over lies in the north-west corner above the
-accumulator column (about 0.20 mm2), west of the upper unit (about 0.15 mm2)
+accumulator column (about 0.17 mm2), west of the upper unit (about 0.15 mm2)
 and in the loader channel. A band that
-holds the Jacobi logic at 62% is 920 um high, and that gives a die of
-2,624.16 x 2,559.94 um (6.718 mm2) and a start of 47.1%, below the target.
+holds the Jacobi logic at 62% is 852 um high, and that gives a die of
+2,749.92 x 2,471.05 um (6.795 mm2) and a start of 48.3%, below the target.
 The outline is therefore not frozen. It is judged at the first placement
 with the partition's real outline, where the store's spread and the
 channel congestion decide between the two. Note that the pin edges lie
-629 um apart in the first outline and about 940 um apart in the second,
+608 um apart in the first outline and about 870 um apart in the second,
 which the boundary budgets must cover for the farther element.
 
 Clock structure

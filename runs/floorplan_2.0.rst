@@ -139,3 +139,43 @@ timed, because the partition had no timing view (the placer's worst slack
 of -8.07 ns is not a figure of the design). The outline stays unfrozen.
 The pictures were made from the DEFs with the layout viewer and not
 committed, because they show the stand-in abstract.
+
+With the partition's abstract
+-----------------------------
+
+The partition's floorplan abstract then arrived (1,420.80 x 589.68 um,
+323 pins on its south edge). The drawing was redone from it, the units'
+orientations were swapped so that both pin edges still face the store (the
+lower unit mirrored, the upper unit upright), and the partitions' origin
+was put on a whole strap pitch (1,149.12 um). The partition's own straps
+begin 14.9 um inside its outline, so the first floorplan failed its grid
+check (``[ERROR PSM-0069] Check connectivity failed on VDD``, both units cut
+off), which also showed that the check stops the flow. The strap ends are
+now drawn on to the partition's straps, 184 ends, and every VDD and VSS
+shape is connected (PSM-0040). The die is 2,749.92 x 2,207.52 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - placer utilization
+     - congested cells
+     - over unit 1
+     - over unit 0
+     - in the store band
+   * - partition's abstract
+     - 61.2%
+     - 4,751
+     - 1,447
+     - 2,900
+     - 199
+
+::
+
+    [INFO GRT-9011] Tightest area (331.2, 662.4) (360.0, 691.2) um: 435% of what detailed routing can fill; 12.3% of the die is above 100%.
+
+The store band holds 66.9% of its area in cells after global placement,
+the north-west corner 67.6%. The global route still overflows, now mostly
+over the lower unit, and its tightest area lies over the lowest lane's
+real macro. Neither was traced further. Global placement took 19 s and the
+probe's global route about 40 s on four threads.

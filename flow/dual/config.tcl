@@ -3,19 +3,20 @@ source flow/config.tcl
 # OUTLINE
 # From the drawing of the Jacobi region (specification, section Two-unit derivative: outline). Not frozen:
 # the first placement with the partition's own outline decides the height.
-set die_box {0.0 0.0 2624.16 2249.10}
-set core_box {14.88 15.12 2609.28 2233.98}
+set die_box {0.0 0.0 2749.92 2207.52}
+set core_box {14.88 15.12 2735.04 2192.40}
 
 # PARTITIONS
-# The lower unit is upright with its pin edge north and the upper unit is mirrored about the x axis, so both
-# pin edges face the store band. Mirroring about x keeps every TopMetal1 strap of the partition at its x.
+# The partition has its pins on its south edge, so the upper unit is upright and the lower unit is mirrored
+# about the x axis, and both pin edges face the store band. Mirroring about x keeps every TopMetal1 strap of the
+# partition at its x, and an origin on a whole strap pitch puts them on the top's positions.
 set partition_master ifd_rotation_unit
 set partition_units {
-    u_jacobi.gen_unit[0].u_unit R0
-    u_jacobi.gen_unit[1].u_unit MX
+    u_jacobi.gen_unit[0].u_unit MX
+    u_jacobi.gen_unit[1].u_unit R0
 }
-set partition_x 1144.0
-set partition_y {375.0 1603.98}
+set partition_x 1149.12
+set partition_y {375.0 1572.72}
 set partition_halo 10.0
 set loader_channel {902.83 1134.0}
 

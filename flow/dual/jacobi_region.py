@@ -15,6 +15,7 @@ TARGET_UTILIZATION = 0.62
 # Provisional outline until the partition's floorplan abstract exists: about 0.77 mm2 of core with its
 # operand and result pins on a long edge of about 1,300 um
 PROVISIONAL_PARTITION = (1300.0, 600.0)
+PARTITION_LEF = "build/ifd_rotation_unit/ifd_rotation_unit_floorplan.lef"
 
 # RELEASE 1.2 ARRANGEMENT
 CORE_X = 14.88             # 31 sites
@@ -38,6 +39,7 @@ MONITOR_HALO = 10.0
 LOADER_CHANNEL = 231.0     # 550 loader nets on Metal2 and Metal4 at 0.48 um
 PARTITION_HALO = 10.0
 CHANNEL = 20.0             # the top's nets around each partition
+STRAP_PITCH = 60.48        # the partition's straps repeat from its origin
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MAX_DIE_AREA = 7.0e6
@@ -51,7 +53,8 @@ def partition_size(lef_path):
     if not match:
         sys.exit(f"no SIZE statement in {lef_path}")
     width, height = float(match.group(1)), float(match.group(2))
-    # The long edge lies horizontally, facing the store
+    # The long edge lies horizontally, with the pins on the south edge as the partition draws them, facing the
+    # store in the upper unit and, mirrored, in the lower one
     return (max(width, height), min(width, height)), lef_path
 
 
@@ -71,7 +74,8 @@ def draw(lef_path):
 
     # Horizontal: loader channel, lower partition, channel, east strip
     loader_right = round(strip_right) + LOADER_CHANNEL
-    part_x = loader_right + PARTITION_HALO
+    # The partition's straps line up with the top's only at a whole number of strap pitches
+    part_x = snap_up(loader_right + PARTITION_HALO, STRAP_PITCH)
     east_x = part_x + part_w + PARTITION_HALO + CHANNEL
     core_right = snap_up(east_x + EAST_STRIP, SITE_WIDTH)
     die_w = core_right + CORE_X
@@ -129,14 +133,14 @@ def draw(lef_path):
         ("loader channel", (strip_right, ACCUMULATOR_Y, loader_right, store_y),
          "the loader's registered reads up from the loader gap"),
         ("rotation unit 0", (part_x, south_y, part_x + part_w, south_y + part_h),
-         "partition, upright, pin edge north"),
+         "partition, mirrored about the x axis, pin edge north"),
         ("matrix store band", (strip_right, store_y, east_x, store_top),
          "matrix store, Jacobi control and the unit copies of its registers"),
         ("monitor keep-out", monitor_box, "150 um square and its 10 um halo"),
         ("west of unit 1", (strip_right, store_top, loader_right, core_top),
          "free, given to no region"),
         ("rotation unit 1", (part_x, north_y, part_x + part_w, north_top),
-         "partition, mirrored about the x axis, pin edge south"),
+         "partition, upright, pin edge south"),
         ("east strip", (east_x, CORE_Y, core_right, core_top),
          "excess test, report FIFO, register port, as in release 1.2"),
     ]

@@ -20,10 +20,27 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 pdngen
 
 # PARTITION STRAPS
-# The generator stops the top's TopMetal1 straps about 3.3 um short of a partition, whose own straps on the same
-# positions are its supply pins. Each such end is drawn on to the partition's edge, so that the two meet.
+# The partition's own TopMetal1 straps, which are its supply pins, begin about 15 um inside its outline, and the
+# generator stops the top's straps on the same positions one spacing short of them. Each end is drawn on to the
+# partition's strap, so that the two overlap.
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set reach [dbu 5.0]
+set master [[ord::get_db] findMaster $partition_master]
+set strap_bottom [$master getHeight]
+set strap_top 0
+foreach net_name {VDD VSS} {
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $top_metal} continue
+            set strap_bottom [expr {min($strap_bottom, [$box yMin])}]
+            set strap_top [expr {max($strap_top, [$box yMax])}]
+        }
+    }
+}
+# The partition's straps begin as far inside its south edge as they end inside its north edge
+set strap_inset [expr {$strap_bottom + 1000}]
+if {$strap_inset != [$master getHeight] - $strap_top + 1000} { error "the partition's straps are not centred in its outline" }
+
 set partition_boxes [lmap {name orientation} $partition_units { [$block findInst $name] getBBox }]
 set joined 0
 foreach net_name {VDD VSS} {
@@ -34,14 +51,14 @@ foreach net_name {VDD VSS} {
                 if {[$box xMin] < [$partition xMin] || [$box xMax] > [$partition xMax]} continue
                 set y1 [$box yMin]
                 set y2 [$box yMax]
-                set gap_below [expr {[$partition yMin] - $y2}]
-                set gap_above [expr {$y1 - [$partition yMax]}]
-                if {$gap_below > 0 && $gap_below <= $reach} {
-                    odb::dbSBox_create $swire $top_metal [$box xMin] $y2 [$box xMax] [$partition yMin] STRIPE
+                set south_strap [expr {[$partition yMin] + $strap_inset}]
+                set north_strap [expr {[$partition yMax] - $strap_inset}]
+                if {$y2 > [$partition yMin] - $reach && $y2 < $south_strap} {
+                    odb::dbSBox_create $swire $top_metal [$box xMin] $y2 [$box xMax] $south_strap STRIPE
                     incr joined
                 }
-                if {$gap_above > 0 && $gap_above <= $reach} {
-                    odb::dbSBox_create $swire $top_metal [$box xMin] [$partition yMax] [$box xMax] $y1 STRIPE
+                if {$y1 < [$partition yMax] + $reach && $y1 > $north_strap} {
+                    odb::dbSBox_create $swire $top_metal [$box xMin] $north_strap [$box xMax] $y1 STRIPE
                     incr joined
                 }
             }
