@@ -68,6 +68,72 @@ aeab8e3). The workload gives ``vector_cycles`` 9 and ``channel_cycles``
 reports). Each check of the bench was seen to fail once on a deliberately
 wrong expectation in a scratch copy.
 
+Case folders
+------------
+
+The bench reads its cases from ``tests/cases`` unless the define
+``CASE_FOLDER`` names another folder, such as ``"tests/cases/units_2"``. The
+derivative's design description sets it for its two-unit cases, and the
+respin's copy of the sources sets it for its own cases. Every run that loads a
+case still compares the case's unit count with CONFIG's and fails on a
+mismatch. With ``ROT_UNITS`` = 2 and ``CASE_FOLDER`` pointing at the cases for
+4 units, sign-off's bench failed 10 of 12 runs on "CONFIG gives 2 rotation
+units, the case was made for 4". The two runs that pass there
+(``registers`` and ``reset_edges``) load no case.
+
+Without the define the bench is unchanged. We ran
+``signoff run signoff/ifd.toml --only design,bench`` on the commit before the
+define and on the commit that adds it, each into its own folder, and compared
+the last BENCH line and every FIGURE line of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict, before and after
+     - ``FIGURE cycles``, before and after
+   * - ``workload``
+     - pass, pass
+     - 341,913, 341,913
+   * - ``core_reset``
+     - pass, pass
+     - 589,825, 589,825
+   * - ``reg_reset``
+     - pass, pass
+     - 341,821, 341,821
+   * - ``reset_edges``
+     - pass, pass
+     - 27,651, 27,651
+   * - ``tag_errors``
+     - pass, pass
+     - 341,920, 341,920
+   * - ``backpressure``
+     - pass, pass
+     - 341,644, 341,644
+   * - ``saturation``
+     - pass, pass
+     - 1,005,437, 1,005,437
+   * - ``zero_offdiag``
+     - pass, pass
+     - 341,862, 341,862
+   * - ``single_carrier``
+     - pass, pass
+     - 341,865, 341,865
+   * - ``registers``
+     - pass, pass
+     - 19,937, 19,937
+   * - ``overrun``
+     - pass, pass
+     - 600,403, 600,403
+   * - ``high_k``
+     - pass, pass
+     - 341,838, 341,838
+
+The workload's other figures are also equal in both runs: ``vector_cycles``
+9, ``channel_cycles`` 4,993, ``channel_cycles_ports`` 4,999 and
+``rotation_units`` 1. Only the simulation time differs (27.5 s and 34.8 s,
+on a shared machine).
+
 Runs at two and four units
 --------------------------
 

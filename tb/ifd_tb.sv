@@ -650,7 +650,12 @@ module ifd_tb;
   // CASE RUNS
   task automatic load_case(input string name);
     string base;
+    // Another case set, such as the two-unit cases or the respin's copy, is named by CASE_FOLDER
+`ifdef CASE_FOLDER
+    base = {`CASE_FOLDER, "/", name};
+`else
     base = {"tests/cases/", name};
+`endif
     for (int n = 0; n < 5; n++)
       case_hdr[n] = 32'd0;
     $readmemh({base, ".hdr"}, case_hdr);
