@@ -1,0 +1,62 @@
+include = "signoff/ifd_dual.limits.toml"
+design = "designs/ifd_dual.json"
+
+[files]
+synth = "build/ifd_dual/synth.v"
+def = "build/ifd_dual/final.def"
+gds = "build/ifd_dual/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ifd_dual_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifd_dual_shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+reason = "reset pins, each through the two-flop reset synchronizer of its own domain"
+
+# REGISTER PORT CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_request*", "u_regs.cross_ack*", "u_core_reset_sync.rst*"]
+reason = "the handshake's request and acknowledge levels and the core's ready level, each a single level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_we*", "u_reg_port.cross_addr*", "u_reg_port.cross_wdata*", "u_regs.cross_rdata*"]
+reason = "held fields and read data, loaded only while the other side's level is low and read once the level has crossed"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; the RTL ties scan_out low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has more than 24 writable bits, so the register port holds only reg_wdata[23:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["chn_data[197]", "chn_data[198]", "chn_data[199]"]
+reason = "the vector format reserves these bits, and the specification says the block ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test mode has no function beyond scan_en in this block: the clock gates take their test enable from scan_en, and the resets are synchronous, so shift needs no reset bypass"
