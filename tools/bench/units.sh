@@ -17,11 +17,10 @@ if [ ! -s "$cases/workload.hdr" ]; then
     echo "FAIL  no cases in $cases"
     exit 1
 fi
-rm -rf "$out/run" "$out/model" "$out/cases.diff"
-mkdir -p "$out/run/tests" "$out/model"
+rm -rf "$out/model" "$out/cases.diff"
+mkdir -p "$out/model"
 out=$(cd "$out" && pwd)
 cases=$(cd "$cases" && pwd)
-ln -s "$cases" "$out/run/tests/cases"
 
 # CASES AGAINST THE MODEL
 # Committed cases must equal what the model makes now, or the runs check an old model.
@@ -39,13 +38,12 @@ else
 fi
 
 # SOURCES
-# The bench reads tests/cases from the folder it runs in.
 python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
     > "$out/design.f" || { echo "FAIL  no source list in design.json"; exit 1; }
 sed "s|^|$root/|" "$out/design.f" > "$out/sources.f"
 cat >> "$out/sources.f" <<SOURCES
-$root/tb/ifd_tb_units.sv
 +define+ROT_UNITS=$units
++define+CASE_FOLDER=\"$cases\"
 -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 -v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 +define+FUNCTIONAL
@@ -63,8 +61,8 @@ missed=0
 for run in $runs; do
     log=$out/$run.log
     start=$(date +%s.%N)
-    (cd "$out/run" && timeout 300 poppy sim -f ../sources.f --top ifd_tb --top ifd_tb_units \
-        --seed 1 --threads 1 --build-threads 1 +test=$run > "$log" 2>&1)
+    timeout 300 poppy sim -f "$out/sources.f" --top ifd_tb --seed 1 --threads 1 --build-threads 1 \
+        +test=$run > "$log" 2>&1
     status=$?
     seconds=$(echo "$start $(date +%s.%N)" | awk '{ printf "%.1f", $2 - $1 }')
 
