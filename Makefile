@@ -167,8 +167,10 @@ early: $(BUILD)/placed.def
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+# Functional checks of the one-unit product and of the derivative
 signoff-ci:
 	signoff run signoff/ifd.toml --only $(CI_CHECKS) --out build/signoff-ci
+	signoff run signoff/ifd_dual.toml --only $(CI_CHECKS) --out build/signoff-ci-dual
 
 # The supply sources in the sign-off configuration are a copy of the list that the routed layout gives
 power-check: $(BUILD)/power_sources.toml

@@ -137,14 +137,13 @@ on a shared machine).
 Runs at two and four units
 --------------------------
 
-Sign-off runs the bench with the block at its default of one rotation unit,
-where no turn holds two pairs, so the race between units that the design
-review's R1 describes cannot occur there. We therefore also run the bench on
-the RTL with ROT_UNITS = 2 and 4, against cases that the model makes for each
-count (``tests/cases/units_2`` and ``units_4``). A second top,
-``tb/ifd_tb_units.sv``, sets the parameter of the bench's instance, so that
-``tb/ifd_tb.sv`` and the sign-off configuration stay as they are. The command
-is
+The one-unit product's sign-off runs the bench at one rotation unit, where
+no turn holds two pairs, so the race between units that the design review's
+R1 describes cannot occur there. The derivative's sign-off runs it at two
+units (below). We also run the bench on the RTL with ROT_UNITS = 2 and 4,
+against cases that the model makes for each count (``tests/cases/units_2``
+and ``units_4``), with ``ROT_UNITS`` and ``CASE_FOLDER`` given as defines.
+The command is
 
 .. code-block:: sh
 
@@ -218,6 +217,68 @@ The runs were seen to fail in four ways:
 - with the simulator missing, every run fails as not started.
 
 ROT_UNITS = 3 is not simulated.
+
+Sign-off at two rotation units
+------------------------------
+
+The derivative ``ifd_dual`` runs the same twelve runs through its own design
+description, with ``ROT_UNITS`` = 2 and the cases of ``tests/cases/units_2``.
+Every run has a case there, so none had to be dropped.
+``signoff run signoff/ifd_dual.toml --only design,bench,coverage,mutants``
+(commit 81ec31c, with the bench of 00e81c7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass, 45 s
+   * - ``bench_rotation_units``
+     - 2
+   * - ``bench_vector_cycles``
+     - 9
+   * - ``bench_channel_cycles``
+     - 2,529 (2,535 at the ports), so 5,058 with two units
+   * - ``bench_cycles``
+     - 172,134
+   * - line coverage
+     - 99.7% (1,170 of 1,174)
+   * - branch coverage
+     - 98.3% (394 of 401)
+   * - mutants, all modules
+     - 28 of 30 caught (2 survivors), 2 more set aside by rule and redrawn
+   * - mutants, control logic
+     - 20 of 20 caught
+
+The design check failed in that run because the derivative's flow
+configuration and SDC (``flow/dual/config.tcl``,
+``constraints/ifd_dual_func.sdc``) were not yet in the tree. With those two
+files added in a scratch copy, it passed 14 of 14.
+
+CI runs the same checks with the lock check added (``make signoff-ci``,
+which runs the one-unit product's checks first). In a scratch copy of
+commit 81ec31c with the derivative's two flow files, the derivative's step
+took about 6 minutes 50 seconds of the target's 11 minutes 36 seconds
+(bench 42 s, coverage 53 s, mutants 281 s), with all four checks passing.
+The lock check was not applicable there, because the copy had no lock
+beside it.
+
+The lines not reached are the two saturating arms of the rotation unit's
+rounding (``round_saturate``), which are not reached at one unit either. We
+have not shown that no input reaches them, so they carry no exclusion.
+
+Two mutants of the draw survived:
+
+- Mutant 14 inverts the test enable of a clock gate in row 5 of the matrix
+  store, which leaves that row's clock running while scan is off. The row's
+  writes are enabled separately, so we expect no output to change, but the
+  proof was not decided and it counts as a survivor.
+- Mutant 18 inverts bit 1 of ``V_LAST_WRITE`` (12 becomes 14) in the
+  clock enable of unit 1, which keeps that unit's clock running for two
+  more offsets after its turn. We expect this to change power alone, but
+  neither a proof nor an analysis of the unit's registers in those two
+  cycles has been made, and no bench run was added for it.
 
 Coverage and mutants
 --------------------
