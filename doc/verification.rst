@@ -368,6 +368,18 @@ that lets ``chn_ready`` rise with two buffers full (``MUTANTS=control``)
 fails as not equivalent in 5.5 minutes. If the argument above holds, no
 test can kill either mutant, so we added no bench for them.
 
+No assertion of these invariants is in the bench. An assertion module
+bound to ``ifd_jacobi`` from the bench's own file fails sign-off's design
+check ("1 places where the bench reaches inside the design", the
+``bind`` line), so such a module can only go in as an extra bench, which
+the bench check does not run. We tried a hold check on
+``result_sequence`` (it may change only at the last load beat) against a
+hand-made copy of mutant 109. In the ``workload`` and ``saturation`` runs
+it passed on both the RTL and the mutant. A trace of the copy showed no
+change of ``result_sequence`` after reset in either run, so the
+assertion was never put to the test. A run in which the sequence number
+advances between channels is still needed before it can catch the mutant.
+
 Branch coverage is below release 1.0's (98.1%, 363 of 370) because a
 register group behind a gate keeps its own load condition, and the branch
 where that condition is false is reached only when the gate is open for
