@@ -68,17 +68,82 @@ aeab8e3). The workload gives ``vector_cycles`` 9 and ``channel_cycles``
 reports). Each check of the bench was seen to fail once on a deliberately
 wrong expectation in a scratch copy.
 
+Case folders
+------------
+
+The bench reads its cases from ``tests/cases`` unless the define
+``CASE_FOLDER`` names another folder, such as ``"tests/cases/units_2"``. The
+derivative's design description sets it for its two-unit cases, and the
+respin's copy of the sources sets it for its own cases. Every run that loads a
+case still compares the case's unit count with CONFIG's and fails on a
+mismatch. With ``ROT_UNITS`` = 2 and ``CASE_FOLDER`` pointing at the cases for
+4 units, sign-off's bench failed 10 of 12 runs on "CONFIG gives 2 rotation
+units, the case was made for 4". The two runs that pass there
+(``registers`` and ``reset_edges``) load no case.
+
+Without the define the bench is unchanged. We ran
+``signoff run signoff/ifd.toml --only design,bench`` on the commit before the
+define and on the commit that adds it, each into its own folder, and compared
+the last BENCH line and every FIGURE line of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict, before and after
+     - ``FIGURE cycles``, before and after
+   * - ``workload``
+     - pass, pass
+     - 341,913, 341,913
+   * - ``core_reset``
+     - pass, pass
+     - 589,825, 589,825
+   * - ``reg_reset``
+     - pass, pass
+     - 341,821, 341,821
+   * - ``reset_edges``
+     - pass, pass
+     - 27,651, 27,651
+   * - ``tag_errors``
+     - pass, pass
+     - 341,920, 341,920
+   * - ``backpressure``
+     - pass, pass
+     - 341,644, 341,644
+   * - ``saturation``
+     - pass, pass
+     - 1,005,437, 1,005,437
+   * - ``zero_offdiag``
+     - pass, pass
+     - 341,862, 341,862
+   * - ``single_carrier``
+     - pass, pass
+     - 341,865, 341,865
+   * - ``registers``
+     - pass, pass
+     - 19,937, 19,937
+   * - ``overrun``
+     - pass, pass
+     - 600,403, 600,403
+   * - ``high_k``
+     - pass, pass
+     - 341,838, 341,838
+
+The workload's other figures are also equal in both runs: ``vector_cycles``
+9, ``channel_cycles`` 4,993, ``channel_cycles_ports`` 4,999 and
+``rotation_units`` 1. Only the simulation time differs (27.5 s and 34.8 s,
+on a shared machine).
+
 Runs at two and four units
 --------------------------
 
-Sign-off runs the bench with the block at its default of one rotation unit,
-where no turn holds two pairs, so the race between units that the design
-review's R1 describes cannot occur there. We therefore also run the bench on
-the RTL with ROT_UNITS = 2 and 4, against cases that the model makes for each
-count (``tests/cases/units_2`` and ``units_4``). A second top,
-``tb/ifd_tb_units.sv``, sets the parameter of the bench's instance, so that
-``tb/ifd_tb.sv`` and the sign-off configuration stay as they are. The command
-is
+The one-unit product's sign-off runs the bench at one rotation unit, where
+no turn holds two pairs, so the race between units that the design review's
+R1 describes cannot occur there. The derivative's sign-off runs it at two
+units (below). We also run the bench on the RTL with ROT_UNITS = 2 and 4,
+against cases that the model makes for each count (``tests/cases/units_2``
+and ``units_4``), with ``ROT_UNITS`` and ``CASE_FOLDER`` given as defines.
+The command is
 
 .. code-block:: sh
 
@@ -152,6 +217,68 @@ The runs were seen to fail in four ways:
 - with the simulator missing, every run fails as not started.
 
 ROT_UNITS = 3 is not simulated.
+
+Sign-off at two rotation units
+------------------------------
+
+The derivative ``ifd_dual`` runs the same twelve runs through its own design
+description, with ``ROT_UNITS`` = 2 and the cases of ``tests/cases/units_2``.
+Every run has a case there, so none had to be dropped.
+``signoff run signoff/ifd_dual.toml --only design,bench,coverage,mutants``
+(commit 81ec31c, with the bench of 00e81c7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass, 45 s
+   * - ``bench_rotation_units``
+     - 2
+   * - ``bench_vector_cycles``
+     - 9
+   * - ``bench_channel_cycles``
+     - 2,529 (2,535 at the ports), so 5,058 with two units
+   * - ``bench_cycles``
+     - 172,134
+   * - line coverage
+     - 99.7% (1,170 of 1,174)
+   * - branch coverage
+     - 98.3% (394 of 401)
+   * - mutants, all modules
+     - 28 of 30 caught (2 survivors), 2 more set aside by rule and redrawn
+   * - mutants, control logic
+     - 20 of 20 caught
+
+The design check failed in that run because the derivative's flow
+configuration and SDC (``flow/dual/config.tcl``,
+``constraints/ifd_dual_func.sdc``) were not yet in the tree. With those two
+files added in a scratch copy, it passed 14 of 14.
+
+CI runs the same checks with the lock check added (``make signoff-ci``,
+which runs the one-unit product's checks first). In a scratch copy of
+commit 81ec31c with the derivative's two flow files, the derivative's step
+took about 6 minutes 50 seconds of the target's 11 minutes 36 seconds
+(bench 42 s, coverage 53 s, mutants 281 s), with all four checks passing.
+The lock check was not applicable there, because the copy had no lock
+beside it.
+
+The lines not reached are the two saturating arms of the rotation unit's
+rounding (``round_saturate``), which are not reached at one unit either. We
+have not shown that no input reaches them, so they carry no exclusion.
+
+Two mutants of the draw survived:
+
+- Mutant 14 inverts the test enable of a clock gate in row 5 of the matrix
+  store, which leaves that row's clock running while scan is off. The row's
+  writes are enabled separately, so we expect no output to change, but the
+  proof was not decided and it counts as a survivor.
+- Mutant 18 inverts bit 1 of ``V_LAST_WRITE`` (12 becomes 14) in the
+  clock enable of unit 1, which keeps that unit's clock running for two
+  more offsets after its turn. We expect this to change power alone, but
+  neither a proof nor an analysis of the unit's registers in those two
+  cycles has been made, and no bench run was added for it.
 
 Coverage and mutants
 --------------------
@@ -240,6 +367,18 @@ therefore remain survivors, within the bars. The same target with a patch
 that lets ``chn_ready`` rise with two buffers full (``MUTANTS=control``)
 fails as not equivalent in 5.5 minutes. If the argument above holds, no
 test can kill either mutant, so we added no bench for them.
+
+No assertion of these invariants is in the bench. An assertion module
+bound to ``ifd_jacobi`` from the bench's own file fails sign-off's design
+check ("1 places where the bench reaches inside the design", the
+``bind`` line), so such a module can only go in as an extra bench, which
+the bench check does not run. We tried a hold check on
+``result_sequence`` (it may change only at the last load beat) against a
+hand-made copy of mutant 109. In the ``workload`` and ``saturation`` runs
+it passed on both the RTL and the mutant. A trace of the copy showed no
+change of ``result_sequence`` after reset in either run, so the
+assertion was never put to the test. A run in which the sequence number
+advances between channels is still needed before it can catch the mutant.
 
 Branch coverage is below release 1.0's (98.1%, 363 of 370) because a
 register group behind a gate keeps its own load condition, and the branch
