@@ -234,3 +234,6 @@ FORCE:
 
 comma := ,
 space := $(subst ,, )
+
+# ROTATION UNIT PARTITION
+include tools/rotation_unit.mk
