@@ -501,3 +501,6 @@ define drc_wait
 	@grep -E "^(PASS|FAIL) +drc|^SIGNOFF" $(1).log || { tail -5 $(1).log; exit 1; }
 	@grep -q "^PASS  drc" $(1).log
 endef
+
+# ROTATION UNIT PARTITION
+include flow/rotation_unit/rotation_unit.mk
