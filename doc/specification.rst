@@ -870,3 +870,120 @@ both patches it gives 126,130 cells against the base's 125,954, one
 register more. That difference comes from the synthesis mapping the
 datapath again, and not from the change itself, which the layout makes
 with the cells above.
+
+Rotation unit partition
+-----------------------
+
+In the two-unit derivative the rotation unit (``ifd_rotation_unit``) is
+hardened once and placed twice, on either side of the matrix store. Its
+operand and result pins lie on the south edge, so the instance under the
+store is placed R0 and the one over it MX.
+
+Outline
+~~~~~~~
+
+The outline is computed from the partition's own synthesis (40,439 cells,
+1,241 registers, 446,649 um2). With every flop counted at its scan twin the
+cells take 464,846 um2, and the spare clusters (2.5% of the instances) add
+about 15,800 um2. The south edge holds 323 pins at 4.2 um, which needs
+1,356 um plus 8 um at each end. The die width is then rounded up to a whole
+number of strap pitches plus 29.76 um, and the core height gives 62% at
+that width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 1,420.80 x 589.68 um (0.838 mm2)
+   * - core
+     - 1,391.04 x 559.44 um, 14.88 um and 15.12 um inside the die
+   * - starting utilization
+     - 61.8%
+   * - pins
+     - 323 on the south edge (Metal2), 5 scan pins on the west edge (Metal3)
+
+The pins along the south edge run from west to east as ``read_data_x``,
+``operand_x``, ``write_x`` (each lowest bit first), the controls with
+``clk`` in their middle, then ``write_y``, ``operand_y`` and
+``read_data_y``. Each 48-bit bus stays together, and each matrix side keeps
+its read data beside its operand copy and write value.
+
+The supply pins are the TopMetal1 straps, 2.2 um wide every 60.48 um for
+each net, with VSS centered at 30.00 um plus a multiple of the pitch from
+the die's lower-left corner and VDD 30.24 um east of it, as at the top.
+An instance at an x that is a multiple of the pitch lines up with the top's
+straps, and so does an MX instance, because mirroring about the horizontal
+axis keeps every x. The die width (23 pitches plus 29.76 um) also lets an
+instance mirrored about its vertical axis line up after a shift of half a
+pitch. The partition has no Metal5 straps, since Metal5 runs parallel to
+the rails, and its signals use Metal1 to Metal5.
+
+Port budgets
+~~~~~~~~~~~~
+
+One set of input and output delays serves both instances, so it is set for
+the instance farther from the store's registers. The budgets count from the
+mean clock arrival at the registers. The figures below come from the
+partition's first layout at 5.88 ns:
+
+- A register's clock-to-output is 0.43 ns at the slow corner and 0.19 ns at
+  the fast corner (``sg13g2_sdfrbpq_2``).
+- The farther instance's pin edge lies about 500 um beyond the nearer one's,
+  across a store of about 1.03 mm2, so a signal from the far side of the
+  store travels up to about 1,000 um. Repeated wire costs about 0.2 ns per
+  300 um, or 0.67 ns.
+- Of the 5.88 ns period, 0.2 ns is uncertainty, which leaves 5.68 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input (min, max)
+     - output (min, max)
+     - reason
+   * - store data and Jacobi controls
+     - 0.1, 3.6 ns
+     - 0.0, 3.6 ns
+     - registered at the pin inside, register, 0.67 ns of wire and the
+       store's logic outside
+   * - ``rst``
+     - 0.1, 2.5 ns
+     -
+     - reaches every register through its own buffer tree
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 0.0, 1.47 ns (``func``), 10.0 ns (``shift``)
+     - the same
+     - a quarter of the period, as for the top's chains
+
+With 3.6 ns outside, the top's path to an input pin spends 0.43 ns in its
+register and 0.67 ns in wire, which leaves 2.5 ns for the store's read
+multiplexer. We keep 0.5 ns of that as the margin at the slow corner, so the
+multiplexer must fit in 2.0 ns. The partition keeps 2.08 ns from pin to
+register, which covers its port buffer (0.13 to 0.24 ns) and setup. Outputs
+are split the same way.
+
+The minimum input delay of 0.1 ns is the fast corner's clock-to-output of
+0.19 ns, less 5% early derate, with 0.08 ns left for the clock skew between
+the top's and the partition's registers. The output minimum of 0.0 ns leaves
+hold at the top's capture registers to the top.
+
+``rst`` is the output of the top's core reset synchronizer and reaches
+all 1,325 flops of the partition, spares included. It cannot be registered
+at the pin without a buffer tree of the same size behind the register, so
+it has a shorter outside budget. That leaves 3.18 ns for the tree inside.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case
+analysis, so it sets no timed path. It still gets the scan ports' budget,
+so that its buffer tree inside the partition is sized like theirs.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The clock tree is balanced over the whole partition with a skew bound of
+0.1 ns and a fanout of 8. The top's tree drives each instance's ``clk`` pin
+early by the partition's insertion delay, which is 0.91 to 0.95 ns over the
+tree's leaves at the clock stage. The partition holds two scan chains,
+stitched by location after global placement, one over each half
+(``scan_in[i]`` to ``scan_out[i]``). The top stitches them into its own
+chains.
