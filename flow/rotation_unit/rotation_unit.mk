@@ -85,3 +85,19 @@ $(UNIT_STAMPS)/6_2_route: $(UNIT_STAMPS)/6_1_groute flow/route.tcl FORCE
 
 $(UNIT_BUILD)/6_2_route.odb: $(UNIT_STAMPS)/6_2_route | $(UNIT_BUILD)/6_1_groute.odb
 	$(call unit_step,flow/route.tcl,6_2_route)
+
+# The flat flow's routed repair serves unchanged, and the partition's finish has no report link to time
+.PHONY: unit-final
+unit-final: $(UNIT_BUILD)/final.def
+
+$(UNIT_STAMPS)/6_3_eco: $(UNIT_STAMPS)/6_2_route flow/route_eco.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/6_3_eco.odb: $(UNIT_STAMPS)/6_3_eco | $(UNIT_BUILD)/6_2_route.odb
+	$(call unit_step,flow/route_eco.tcl,6_3_eco)
+
+$(UNIT_STAMPS)/6_4_final: $(UNIT_STAMPS)/6_3_eco flow/rotation_unit/finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/final.def: $(UNIT_STAMPS)/6_4_final | $(UNIT_BUILD)/6_3_eco.odb
+	$(call unit_step,flow/rotation_unit/finish.tcl,6_4_final)

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+source flow/config.tcl
+source flow/clock_report.tcl
+set clock_tree_built 1
+read_stage 6_3_eco
+
+# FILL
+# Plain fill cells only, because the decap cells break Metal1 spacing (M1.b) beside their neighbours
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/6_4_final_drc.rpt
+check_antennas
+
+# FINAL VIEWS
+write_db $build/6_4_final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# TIMING
+extract_corners
+puts "final"
+report_clock_latency -clock clk
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+report_checks -path_delay min -digits 3 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
