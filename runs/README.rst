@@ -528,3 +528,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 4.721
      - ``release_1.2.rst``
+   * - rotation unit partition, first layout
+     - 7910126
+     - routed repair and fill
+     - +0.031
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_first.rst``
