@@ -101,3 +101,62 @@ $(UNIT_STAMPS)/6_4_final: $(UNIT_STAMPS)/6_3_eco flow/rotation_unit/finish.tcl F
 
 $(UNIT_BUILD)/final.def: $(UNIT_STAMPS)/6_4_final | $(UNIT_BUILD)/6_3_eco.odb
 	$(call unit_step,flow/rotation_unit/finish.tcl,6_4_final)
+
+# VIEWS FOR THE TOP
+UNIT_VIEWS := $(UNIT_BUILD)/views
+UNIT_VIEW_FILES := ifd_rotation_unit.lef ifd_rotation_unit_pg.v ifd_rotation_unit.v ifd_rotation_unit_func.sdc \
+    ifd_rotation_unit_shift.sdc ifd_rotation_unit_func_no_drive.sdc ifd_rotation_unit_slow.spef \
+    ifd_rotation_unit_typ.spef ifd_rotation_unit_fast.spef ifd_rotation_unit_slow.lib ifd_rotation_unit_typ.lib \
+    ifd_rotation_unit_fast.lib
+
+.PHONY: unit-views
+unit-views: $(addprefix $(UNIT_VIEWS)/,$(UNIT_VIEW_FILES))
+
+define unit_view_step
+	@mkdir -p $(UNIT_VIEWS)
+	@start=$$(date +%s); VIEWS_DIR=$(UNIT_VIEWS) $(3) $(UNIT_LAYOUT) $(1) > $(UNIT_VIEWS)/$(2).log 2>&1; status=$$?; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(UNIT_VIEWS)/runtimes.txt; \
+	    grep -E "^(corner|worst slack|pin antennas)" $(UNIT_VIEWS)/$(2).log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(UNIT_VIEWS)/$(2).log; exit $$status; fi
+endef
+
+$(UNIT_VIEWS)/ifd_rotation_unit.lef $(UNIT_VIEWS)/ifd_rotation_unit_pg.v: $(UNIT_BUILD)/final.def \
+        flow/rotation_unit/views_abstract.tcl flow/rotation_unit/antenna.tcl $(UNIT_FLOW_COMMON)
+	$(call unit_view_step,flow/rotation_unit/views_abstract.tcl,abstract)
+
+$(UNIT_VIEWS)/ifd_rotation_unit.v: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(UNIT_BUILD)/final.v $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_func.sdc: $(UNIT_FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_shift.sdc: $(UNIT_SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top times its own drivers, so the timing views are written without the partition's assumed driving cell
+$(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc: $(UNIT_FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -n set_driving_cell $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_slow.spef: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(UNIT_BUILD)/extracted_slow.spef $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_fast.spef: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(UNIT_BUILD)/extracted_fast.spef $@
+
+# Typical is the one extraction at the nominal capacitance unit
+$(UNIT_VIEWS)/ifd_rotation_unit_typ.spef: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	sed '1,20s/^\*C_UNIT .* PF$$/*C_UNIT 1 PF/' $(UNIT_BUILD)/extracted_slow.spef > $@
+	head -20 $@ | grep -qx '\*C_UNIT 1 PF'
+
+# Each corner in a session of its own, so that no view takes another corner's clock-to-output
+$(UNIT_VIEWS)/ifd_rotation_unit_%.lib: $(UNIT_VIEWS)/ifd_rotation_unit_%.spef $(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc \
+        $(UNIT_BUILD)/final.def flow/rotation_unit/views_timing.tcl
+	$(call unit_view_step,flow/rotation_unit/views_timing.tcl,timing_$*,CORNER=$* SDC_FILE=$(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc)
