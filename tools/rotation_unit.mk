@@ -1,6 +1,6 @@
 # Synthesis of the rotation unit partition, with the project's synthesis script and the partition's own
 # functional constraints
-UNIT_BUILD := build/ifd_rotation_unit
+UNIT_BUILD ?= build/ifd_rotation_unit
 UNIT_STAMPS := $(UNIT_BUILD)/stamps
 UNIT_FUNC_SDC := constraints/ifd_rotation_unit_func.sdc
 UNIT_SHIFT_SDC := constraints/ifd_rotation_unit_shift.sdc
