@@ -160,3 +160,27 @@ $(UNIT_VIEWS)/ifd_rotation_unit_typ.spef: $(UNIT_BUILD)/final.def
 $(UNIT_VIEWS)/ifd_rotation_unit_%.lib: $(UNIT_VIEWS)/ifd_rotation_unit_%.spef $(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc \
         $(UNIT_BUILD)/final.def flow/rotation_unit/views_timing.tcl
 	$(call unit_view_step,flow/rotation_unit/views_timing.tcl,timing_$*,CORNER=$* SDC_FILE=$(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc)
+
+# CHECKS
+.PHONY: unit-check unit-early unit-route-check ci-unit
+unit-check: $(UNIT_BUILD)/placed.def
+	python3 scripts/check_unit_floorplan.py --config flow/config.tcl flow/rotation_unit/config.tcl \
+	    --start $(UNIT_BUILD)/3_scan.def --spares $(UNIT_BUILD)/4_2_spares.def $(UNIT_BUILD)/placed.def
+
+$(UNIT_BUILD)/placed.def: $(UNIT_BUILD)/4_4_placed.odb
+
+unit-early: $(UNIT_BUILD)/placed.def
+	signoff run signoff/ifd_rotation_unit.toml --early $(UNIT_BUILD)/placed.def --out $(UNIT_BUILD)/signoff-early
+
+# The routed partition fails on a router violation or negative hold slack, and on negative setup slack that
+# signoff/pending does not list
+unit-route-check: $(UNIT_BUILD)/final.def
+	python3 scripts/check_stage.py $(UNIT_BUILD)/6_4_final.log unit_routed_setup
+	@if [ -s $(UNIT_BUILD)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(UNIT_BUILD)/6_4_final_drc.rpt"; exit 1; fi
+	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
+	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' \
+	    $(UNIT_BUILD)/6_4_final.log
+
+# The partition's part of CI, on 4 threads in its own build folder
+ci-unit:
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views
