@@ -342,3 +342,50 @@ ns at the typical corner, and +1.525 and +0.066 ns at the fast corner.
 
 No setup arc reaches ``scan_en`` and ``scan_mode``, which ``func`` holds
 at 0, nor the unread bits ``chn_data[199:197]`` and ``reg_wdata[31:24]``.
+
+Rotation unit partition
+-----------------------
+
+In the two-unit derivative the top places the hardened rotation unit
+(``ifd_rotation_unit``) twice. These notes are for the top's floorplan and
+timing. The outline, pin order and port budgets are derived in the
+specification's section on the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 1,420.80 x 589.68 um, core 14.88 um and 15.12 um inside
+   * - south edge
+     - 323 pins on Metal2 at 4.2 um on average, from west to east
+       ``read_data_x``, ``operand_x``, ``write_x``, the controls with
+       ``clk``, ``write_y``, ``operand_y``, ``read_data_y``
+   * - west edge
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_en``, ``scan_in[1]``,
+       ``scan_out[1]`` on Metal3
+   * - supply pins
+     - TopMetal1 straps 2.2 um wide every 60.48 um for each net, VSS
+       centered at 30.00 um plus a multiple of the pitch, VDD 30.24 um east
+       of it
+   * - signal layers
+     - Metal1 to Metal5, closed over the die in the abstract
+   * - scan chains
+     - two, ``scan_in[i]`` to ``scan_out[i]``, 662 and 663 flops in the
+       first layout
+
+The instance under the store is placed R0 at an x that is a multiple of
+60.48 um, and the one over it MX at the same kind of x, so that both sets
+of straps lie on the top's. The top's straps stop at the partition's edges,
+and the chip's TopMetal2 crossings feed the partition's straps.
+
+The top's tree drives each instance's ``clk`` pin early by the partition's
+insertion delay. The clock builder gave 0.91 to 0.95 ns over the leaves of
+the first layout, while the final latency report spread from 0.34 to
+0.99 ns, which is still open. The views (``make unit-views``) hold the
+abstract with the pins' antenna gate and diffusion areas, a Liberty view for
+each corner written with only that corner loaded, the netlists, SPEF and
+SDC. The floorplan's abstract (``make unit-abstract-floorplan``) has the
+same outline and pins and lets the top start before the partition is
+routed.
