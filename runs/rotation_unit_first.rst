@@ -96,8 +96,60 @@ to 0.95 ns over the leaves. The final latency report spreads from 0.34 ns
 (``spare_24_flop_0``) to 0.99 ns, a skew of 0.65 ns, which is not yet
 explained: the spare flops on the ungated clock are the earliest sinks.
 
+Checks
+------
+
+Sign-off's timing groups on the routed partition (``signoff run
+signoff/ifd_rotation_unit.toml --only slack,electrical,sdc,constrained
+--out build/so_unit_t``) passed all four (slack 30 of 30, electrical 19
+of 19, sdc 20 of 20, constrained 19 of 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - +0.045
+     - +0.270
+   * - func
+     - typical
+     - +0.810
+     - +0.188
+   * - func
+     - fast
+     - +1.246
+     - +0.107
+   * - shift
+     - slow
+     - +28.159
+     - +0.270
+   * - shift
+     - typical
+     - +28.793
+     - +0.188
+   * - shift
+     - fast
+     - +29.154
+     - +0.107
+
+The worst setup path at the slow corner still runs from ``turn_offset[3]``
+to ``angle_y_q[6]``. The early run on the placed DEF passed sdc,
+constrained and exceptions. The partition's floorplan check
+(``make unit-check``) passed every item, and it failed as it should on a
+settings copy with the straps at 15.12 um and on a DEF copy with one pin
+moved to the north edge.
+
+A clean ``make ci-unit UNIT_BUILD=build/ci_unit`` (synthesis, layout to
+fill, floorplan check, early run, routed check and views, 4 threads) took
+147 s, and its final DEF was byte for byte the one above.
+
 Not run
 -------
 
-The partition's views, its ``--early`` sign-off, the floorplan check and the
-equivalence of its final netlist were not run on this layout.
+The partition's whole sign-off, its bench (which needs the bench's case
+folder define), and the flat timing of both instances at the top were not
+run.
