@@ -19,3 +19,41 @@ $(UNIT_BUILD)/synth.v: $(UNIT_STAMPS)/synth
 
 # The layout step of the partition: laypnr with the partition's build folder, constraints and settings
 UNIT_LAYOUT = BUILD_DIR=$(UNIT_BUILD) SDC_FILE=$(UNIT_FUNC_SDC) LEVEL_CONFIG=flow/rotation_unit/config.tcl laypnr -exit
+
+# EQUIVALENCE
+# The partition's synthesis against its RTL, and its final netlist against its synthesis. The final netlist holds
+# the two chains, so scan is held off there, and scan_out, which the synthesis ties low and the chains drive,
+# becomes a wire on both sides.
+UNIT_EQUIV_DIR = $(UNIT_BUILD)/equiv
+UNIT_LAYOUT_EQUIV_DIR = $(UNIT_BUILD)/equiv_layout
+UNIT_NO_SCAN_OUT = perl -0pe 's/(module ifd_rotation_unit\s*\([^;]*?)\bscan_out,\s*/$$1/; \
+    s/^\s*output (\[\d+:\d+\] )?scan_out;/  wire $$1scan_out;/m'
+
+.PHONY: unit-equiv unit-equiv-layout
+unit-equiv: $(UNIT_EQUIV_DIR)/pass
+unit-equiv-layout: $(UNIT_LAYOUT_EQUIV_DIR)/pass
+
+$(UNIT_EQUIV_DIR)/pass: $(UNIT_BUILD)/synth.v tools/unit_equiv.yaml
+	rm -rf $(UNIT_EQUIV_DIR)
+	mkdir -p $(UNIT_EQUIV_DIR)/in
+	gatesyn ref --top ifd_rotation_unit $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(UNIT_EQUIV_DIR)/in/ref.findings -o $(UNIT_EQUIV_DIR)/in/ref.v $(sort $(RTL))
+	cp $(UNIT_BUILD)/synth.v $(UNIT_EQUIV_DIR)/in/synth.v
+	cp -r $(UNIT_BUILD)/synth/stages $(UNIT_EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/unit_equiv.yaml > $(UNIT_EQUIV_DIR)/job.yaml
+	cd `realpath $(UNIT_EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
+$(UNIT_LAYOUT_EQUIV_DIR)/pass: $(UNIT_BUILD)/synth.v $(UNIT_BUILD)/final.def tools/unit_equiv_layout.yaml
+	rm -rf $(UNIT_LAYOUT_EQUIV_DIR)
+	mkdir -p $(UNIT_LAYOUT_EQUIV_DIR)/in
+	$(UNIT_NO_SCAN_OUT) $(UNIT_BUILD)/synth.v > $(UNIT_LAYOUT_EQUIV_DIR)/in/synth.v
+	$(UNIT_NO_SCAN_OUT) $(UNIT_BUILD)/final.v > $(UNIT_LAYOUT_EQUIV_DIR)/in/net.v
+	! grep -Eq '^ *output .*scan_out;|[(,] *scan_out *[,)]' $(UNIT_LAYOUT_EQUIV_DIR)/in/synth.v $(UNIT_LAYOUT_EQUIV_DIR)/in/net.v
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/unit_equiv_layout.yaml > $(UNIT_LAYOUT_EQUIV_DIR)/job.yaml
+	cd `realpath $(UNIT_LAYOUT_EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -2 eqcheck.log; exit $$status
+	touch $@
