@@ -464,7 +464,7 @@ stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 
 ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv \
     equiv-layout \
-    eco-check eco-equiv
+    eco-check eco-equiv ci-unit
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions

@@ -183,4 +183,4 @@ unit-route-check: $(UNIT_BUILD)/final.def
 
 # The partition's part of CI, on 4 threads in its own build folder
 ci-unit:
-	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout
