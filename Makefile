@@ -469,7 +469,7 @@ stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 
 ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv equiv-1.2 \
     equiv-layout \
-    eco-check eco-equiv
+    eco-check eco-equiv ci-unit
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
@@ -506,3 +506,6 @@ define drc_wait
 	@grep -E "^(PASS|FAIL) +drc|^SIGNOFF" $(1).log || { tail -5 $(1).log; exit 1; }
 	@grep -q "^PASS  drc" $(1).log
 endef
+
+# ROTATION UNIT PARTITION
+include flow/rotation_unit/rotation_unit.mk

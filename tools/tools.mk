@@ -235,5 +235,8 @@ FORCE:
 comma := ,
 space := $(subst ,, )
 
+# ROTATION UNIT PARTITION
+include tools/rotation_unit.mk
+
 # TWO-UNIT DERIVATIVE
 include tools/dual.mk

@@ -1,0 +1,186 @@
+# LAYOUT OF THE ROTATION UNIT PARTITION
+UNIT_FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/rotation_unit/config.tcl
+
+.PHONY: unit-floorplan unit-abstract-floorplan
+unit-floorplan: $(UNIT_BUILD)/2_floorplan.odb
+unit-abstract-floorplan: $(UNIT_BUILD)/ifd_rotation_unit_floorplan.lef
+
+define unit_step
+	@mkdir -p $(UNIT_BUILD)
+	@start=$$(date +%s); $(UNIT_LAYOUT) $(1) > $(UNIT_BUILD)/$(2).log 2>&1; status=$$?; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(UNIT_BUILD)/runtimes.txt; \
+	    grep -E "^(cells|core|starting utilization|respin nets|scan flops|spare|worst slack|tns|pin antennas|placed$$|Design area|clock clk|global route$$|routed$$|final$$)$(LAYOUT_MESSAGES)" $(UNIT_BUILD)/$(2).log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(UNIT_BUILD)/$(2).log; exit $$status; fi
+endef
+
+$(UNIT_STAMPS)/2_floorplan: $(UNIT_STAMPS)/synth $(UNIT_FUNC_SDC) $(UNIT_FLOW_COMMON) flow/rotation_unit/floorplan.tcl \
+        flow/rotation_unit/pins.tcl flow/rotation_unit/pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/2_floorplan.odb: $(UNIT_STAMPS)/2_floorplan | $(UNIT_BUILD)/synth.v
+	$(call unit_step,flow/rotation_unit/floorplan.tcl,2_floorplan)
+
+$(UNIT_BUILD)/ifd_rotation_unit_floorplan.lef: $(UNIT_BUILD)/2_floorplan.odb flow/rotation_unit/abstract_floorplan.tcl \
+        flow/rotation_unit/antenna.tcl
+	$(call unit_step,flow/rotation_unit/abstract_floorplan.tcl,abstract_floorplan)
+
+# The flat flow's scan swap and global placement serve the partition unchanged
+.PHONY: unit-global
+unit-global: $(UNIT_BUILD)/4_1_global.odb
+
+$(UNIT_STAMPS)/3_scan: $(UNIT_STAMPS)/2_floorplan flow/scan_swap.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/3_scan.odb: $(UNIT_STAMPS)/3_scan | $(UNIT_BUILD)/2_floorplan.odb
+	$(call unit_step,flow/scan_swap.tcl,3_scan)
+
+$(UNIT_STAMPS)/4_1_global: $(UNIT_STAMPS)/3_scan flow/place_global.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/4_1_global.odb: $(UNIT_STAMPS)/4_1_global | $(UNIT_BUILD)/3_scan.odb
+	$(call unit_step,flow/place_global.tcl,4_1_global)
+
+# Spare cells and global routing are the flat flow's scripts; the stitch, placement repair and clock tree are
+# the partition's own, since it has two chains and no memories
+.PHONY: unit-place unit-cts unit-groute
+unit-place: $(UNIT_BUILD)/4_4_placed.odb
+unit-cts: $(UNIT_BUILD)/5_cts.odb
+unit-groute: $(UNIT_BUILD)/6_1_groute.odb
+
+$(UNIT_STAMPS)/4_2_spares: $(UNIT_STAMPS)/4_1_global flow/spares.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/4_2_spares.odb: $(UNIT_STAMPS)/4_2_spares | $(UNIT_BUILD)/4_1_global.odb
+	$(call unit_step,flow/spares.tcl,4_2_spares)
+
+$(UNIT_STAMPS)/4_3_stitched: $(UNIT_STAMPS)/4_2_spares flow/rotation_unit/scan_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/4_3_stitched.odb: $(UNIT_STAMPS)/4_3_stitched | $(UNIT_BUILD)/4_2_spares.odb
+	$(call unit_step,flow/rotation_unit/scan_stitch.tcl,4_3_stitched)
+
+$(UNIT_STAMPS)/4_4_placed: $(UNIT_STAMPS)/4_3_stitched flow/rotation_unit/place.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/4_4_placed.odb: $(UNIT_STAMPS)/4_4_placed | $(UNIT_BUILD)/4_3_stitched.odb
+	$(call unit_step,flow/rotation_unit/place.tcl,4_4_placed)
+
+$(UNIT_STAMPS)/5_cts: $(UNIT_STAMPS)/4_4_placed flow/rotation_unit/cts.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/5_cts.odb: $(UNIT_STAMPS)/5_cts | $(UNIT_BUILD)/4_4_placed.odb
+	$(call unit_step,flow/rotation_unit/cts.tcl,5_cts)
+
+$(UNIT_STAMPS)/6_1_groute: $(UNIT_STAMPS)/5_cts flow/groute.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/6_1_groute.odb: $(UNIT_STAMPS)/6_1_groute | $(UNIT_BUILD)/5_cts.odb
+	$(call unit_step,flow/groute.tcl,6_1_groute)
+
+.PHONY: unit-route
+unit-route: $(UNIT_BUILD)/6_2_route.odb
+
+$(UNIT_STAMPS)/6_2_route: $(UNIT_STAMPS)/6_1_groute flow/route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/6_2_route.odb: $(UNIT_STAMPS)/6_2_route | $(UNIT_BUILD)/6_1_groute.odb
+	$(call unit_step,flow/route.tcl,6_2_route)
+
+# The flat flow's routed repair serves unchanged, and the partition's finish has no report link to time
+.PHONY: unit-final
+unit-final: $(UNIT_BUILD)/final.def
+
+$(UNIT_STAMPS)/6_3_eco: $(UNIT_STAMPS)/6_2_route flow/route_eco.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/6_3_eco.odb: $(UNIT_STAMPS)/6_3_eco | $(UNIT_BUILD)/6_2_route.odb
+	$(call unit_step,flow/route_eco.tcl,6_3_eco)
+
+$(UNIT_STAMPS)/6_4_final: $(UNIT_STAMPS)/6_3_eco flow/rotation_unit/finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/final.def: $(UNIT_STAMPS)/6_4_final | $(UNIT_BUILD)/6_3_eco.odb
+	$(call unit_step,flow/rotation_unit/finish.tcl,6_4_final)
+
+# VIEWS FOR THE TOP
+UNIT_VIEWS := $(UNIT_BUILD)/views
+UNIT_VIEW_FILES := ifd_rotation_unit.lef ifd_rotation_unit_pg.v ifd_rotation_unit.v ifd_rotation_unit_func.sdc \
+    ifd_rotation_unit_shift.sdc ifd_rotation_unit_func_no_drive.sdc ifd_rotation_unit_slow.spef \
+    ifd_rotation_unit_typ.spef ifd_rotation_unit_fast.spef ifd_rotation_unit_slow.lib ifd_rotation_unit_typ.lib \
+    ifd_rotation_unit_fast.lib
+
+.PHONY: unit-views
+unit-views: $(addprefix $(UNIT_VIEWS)/,$(UNIT_VIEW_FILES))
+
+define unit_view_step
+	@mkdir -p $(UNIT_VIEWS)
+	@start=$$(date +%s); VIEWS_DIR=$(UNIT_VIEWS) $(3) $(UNIT_LAYOUT) $(1) > $(UNIT_VIEWS)/$(2).log 2>&1; status=$$?; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(UNIT_VIEWS)/runtimes.txt; \
+	    grep -E "^(corner|worst slack|pin antennas)" $(UNIT_VIEWS)/$(2).log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(UNIT_VIEWS)/$(2).log; exit $$status; fi
+endef
+
+$(UNIT_VIEWS)/ifd_rotation_unit.lef $(UNIT_VIEWS)/ifd_rotation_unit_pg.v: $(UNIT_BUILD)/final.def \
+        flow/rotation_unit/views_abstract.tcl flow/rotation_unit/antenna.tcl $(UNIT_FLOW_COMMON)
+	$(call unit_view_step,flow/rotation_unit/views_abstract.tcl,abstract)
+
+$(UNIT_VIEWS)/ifd_rotation_unit.v: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(UNIT_BUILD)/final.v $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_func.sdc: $(UNIT_FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_shift.sdc: $(UNIT_SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top times its own drivers, so the timing views are written without the partition's assumed driving cell
+$(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc: $(UNIT_FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -n set_driving_cell $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_slow.spef: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(UNIT_BUILD)/extracted_slow.spef $@
+
+$(UNIT_VIEWS)/ifd_rotation_unit_fast.spef: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(UNIT_BUILD)/extracted_fast.spef $@
+
+# Typical is the one extraction at the nominal capacitance unit
+$(UNIT_VIEWS)/ifd_rotation_unit_typ.spef: $(UNIT_BUILD)/final.def
+	@mkdir -p $(@D)
+	sed '1,20s/^\*C_UNIT .* PF$$/*C_UNIT 1 PF/' $(UNIT_BUILD)/extracted_slow.spef > $@
+	head -20 $@ | grep -qx '\*C_UNIT 1 PF'
+
+# Each corner in a session of its own, so that no view takes another corner's clock-to-output
+$(UNIT_VIEWS)/ifd_rotation_unit_%.lib: $(UNIT_VIEWS)/ifd_rotation_unit_%.spef $(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc \
+        $(UNIT_BUILD)/final.def flow/rotation_unit/views_timing.tcl
+	$(call unit_view_step,flow/rotation_unit/views_timing.tcl,timing_$*,CORNER=$* SDC_FILE=$(UNIT_VIEWS)/ifd_rotation_unit_func_no_drive.sdc)
+
+# CHECKS
+.PHONY: unit-check unit-early unit-route-check ci-unit
+unit-check: $(UNIT_BUILD)/placed.def
+	python3 scripts/check_unit_floorplan.py --config flow/config.tcl flow/rotation_unit/config.tcl \
+	    --start $(UNIT_BUILD)/3_scan.def --spares $(UNIT_BUILD)/4_2_spares.def $(UNIT_BUILD)/placed.def
+
+$(UNIT_BUILD)/placed.def: $(UNIT_BUILD)/4_4_placed.odb
+
+unit-early: $(UNIT_BUILD)/placed.def
+	signoff run signoff/ifd_rotation_unit.toml --early $(UNIT_BUILD)/placed.def --out $(UNIT_BUILD)/signoff-early
+
+# The routed partition fails on a router violation or negative hold slack, and on negative setup slack that
+# signoff/pending does not list
+unit-route-check: $(UNIT_BUILD)/final.def
+	python3 scripts/check_stage.py $(UNIT_BUILD)/6_4_final.log unit_routed_setup
+	@if [ -s $(UNIT_BUILD)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(UNIT_BUILD)/6_4_final_drc.rpt"; exit 1; fi
+	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
+	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' \
+	    $(UNIT_BUILD)/6_4_final.log
+
+# The partition's part of CI, on 4 threads in its own build folder
+ci-unit:
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout
