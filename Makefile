@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/dual/dual.mk
 
 .PHONY: synth floorplan place cts route gds image check spares route-check early equiv equiv-layout signoff-ci ci sizes \
+    signoff-ci-dual ci-one-unit ci-derivative \
     model-check doc-image stage-check signoff power-check bench-units bench-acc-ctrl views area area-check power-estimate \
     power-table path-classes
 .DELETE_ON_ERROR:
@@ -173,6 +174,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Functional checks of the one-unit product and of the derivative
 signoff-ci:
 	signoff run signoff/ifd.toml --only $(CI_CHECKS) --out build/signoff-ci
+
+signoff-ci-dual:
 	signoff run signoff/ifd_dual.toml --only $(CI_CHECKS) --out build/signoff-ci-dual
 
 # The supply sources in the sign-off configuration are a copy of the list that the routed layout gives
@@ -467,9 +470,19 @@ stage-check: $(BUILD)/placed.def $(BUILD)/5_cts.odb
 	python3 scripts/check_stage.py $(BUILD)/4_4_placed.log placed_setup --path-from rpt_ready
 	python3 scripts/check_stage.py $(BUILD)/5_cts.log cts_setup --memory-lead --path-from rpt_ready
 
-ci: model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check area-check spares gds equiv equiv-1.2 \
-    equiv-layout \
-    eco-check eco-equiv ci-unit
+# The one-unit product and the derivative build side by side. Each keeps its own order, because the stages of
+# one level share their stamps, and the top of the derivative follows its partition, whose views it reads.
+CI_ONE_UNIT := model-check signoff-ci xcheck bench-acc-ctrl place image check stage-check scan-sim early route-check \
+    area-check spares gds equiv equiv-1.2 equiv-layout eco-check eco-equiv
+
+ci:
+	$(MAKE) -j 2 ci-one-unit ci-derivative
+
+ci-one-unit:
+	$(MAKE) -j 1 $(CI_ONE_UNIT)
+
+ci-derivative:
+	$(MAKE) -j 1 signoff-ci-dual ci-unit ci-dual
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions

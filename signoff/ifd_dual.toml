@@ -12,6 +12,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The rotation unit, hardened once and placed twice
+[[macro]]
+name = "ifd_rotation_unit"
+lef = "build/ifd_rotation_unit/views/ifd_rotation_unit.lef"
+gds = "build/ifd_rotation_unit/final.gds"
+lib = { slow = "build/ifd_rotation_unit/views/ifd_rotation_unit_slow.lib", typical = "build/ifd_rotation_unit/views/ifd_rotation_unit_typ.lib", fast = "build/ifd_rotation_unit/views/ifd_rotation_unit_fast.lib" }
+
 # MODES
 [[mode]]
 name = "func"
@@ -60,3 +67,42 @@ reason = "the vector format reserves these bits, and the specification says the 
 what = "unread_input"
 names = ["scan_mode"]
 reason = "test mode has no function beyond scan_en in this block: the clock gates take their test enable from scan_en, and the resets are synchronous, so shift needs no reset bypass"
+
+# PORTS BEYOND THE LOCKED LIMITS
+# The scan ports get a quarter of their chain's clock period in each mode (the specification's scan budget),
+# and in shift the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.47]
+output_ns = [0.0, 1.47]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["chn_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]

@@ -5,7 +5,7 @@ dual-floorplan: $(DUAL_BUILD)/2_floorplan.odb
 dual-global: $(DUAL_BUILD)/4_1_global.odb
 
 $(DUAL_STAMPS)/2_floorplan: $(DUAL_STAMPS)/synth $(DUAL_FUNC_SDC) flow/setup.tcl flow/config.tcl flow/dual/config.tcl \
-        flow/dual/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/dual/pdn.tcl $(wildcard $(PARTITION_LEF)) FORCE
+        flow/dual/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/dual/pdn.tcl $(PARTITION_LEF) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 
 $(DUAL_BUILD)/2_floorplan.odb: $(DUAL_STAMPS)/2_floorplan | $(DUAL_BUILD)/synth.v
@@ -33,3 +33,13 @@ $(DUAL_BUILD)/3_scan.odb: $(DUAL_STAMPS)/3_scan | $(DUAL_BUILD)/2_floorplan.odb
 
 $(DUAL_BUILD)/4_1_global.odb: $(DUAL_STAMPS)/4_1_global | $(DUAL_BUILD)/3_scan.odb
 	$(call dual_step,flow/place_global.tcl,4_1_global)
+
+# CI
+# The top is built as far as it goes, global placement for now, and its constraints are held by the early
+# sign-off on its synthesized netlist, with the partition's views from its routed layout
+.PHONY: ci-dual dual-early
+dual-early: $(DUAL_BUILD)/synth.v unit-views
+	signoff run signoff/ifd_dual.toml --early $(DUAL_BUILD)/synth.v --out build/signoff-early-dual
+
+ci-dual:
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 dual-global dual-early
