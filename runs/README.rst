@@ -538,3 +538,23 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 0.838
      - ``rotation_unit_first.rst``
+   * - two-unit top, first floorplan and global placement on the partition's floorplan abstract
+     - 0061352
+     - global placement, with a probe global route
+     - 
+     - 
+     - 
+     - 12.3% of the die above capacity
+     - 
+     - 6.071
+     - ``floorplan_2.0.rst``
+   * - partition boundary (H1) on the one-unit layout, RTL not on main
+     - e3ec01c
+     - routed repair, route check failed
+     - -0.040
+     - -0.686
+     - +0.071
+     - 0
+     - 
+     - 4.721
+     - ``boundary_one_unit.rst``
