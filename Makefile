@@ -177,6 +177,7 @@ signoff-ci:
 
 signoff-ci-dual:
 	signoff run signoff/ifd_dual.toml --only $(CI_CHECKS) --out build/signoff-ci-dual
+	signoff run signoff/ifd_rotation_unit.toml --only lock,design,bench --out build/signoff-ci-unit
 
 # The supply sources in the sign-off configuration are a copy of the list that the routed layout gives
 power-check: $(BUILD)/power_sources.toml

@@ -13,6 +13,13 @@ gds = "build/ifd_rotation_unit/final.gds"
 figure = "period_ns"
 max = 5.88
 
+# The memories stand in the top's RTL around the unit, which the bench runs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ifd_rotation_unit_func.sdc"]
