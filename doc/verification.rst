@@ -280,6 +280,34 @@ Two mutants of the draw survived:
   neither a proof nor an analysis of the unit's registers in those two
   cycles has been made, and no bench run was added for it.
 
+The partition's own draw
+------------------------
+
+The rotation unit partition is tested where it stands, by the same bench
+at two units (``signoff/ifd_rotation_unit.toml``, both copies of the unit
+exercised). Its bench passes 15 of 15 items. Sign-off draws the
+partition's mutants from ``ifd_rotation_unit`` alone, so they are other
+mutants than the derivative's. ``signoff run
+signoff/ifd_rotation_unit.toml --only coverage,mutants`` at 882a4e3 gave
+coverage 3 of 3 items and mutants 25 of 30 caught (the bar is 26) and 18
+of 20 in control logic (the bar is 14), so the partition's mutant check
+fails and is listed in ``signoff/pending``. The survivors, none answered
+yet:
+
+- 1: the unit's clock gate test enable stuck at 1;
+- 2: bit 1 of the phase vectoring's start value ``start_y`` stuck at 0;
+- 13: one term of a coefficient's radix-4 digit encoding stuck at 1;
+- 22: bit 8 of ``u_re_digits_q`` stuck at 0 in one product;
+- 29: bit 2 of one row sum of the product ``c x_im`` inverted;
+- 101: ``at_gain`` inverted;
+- 105: the upper bound of ``angle_generator_running`` stuck true.
+
+The arithmetic survivors (2, 13, 22, 29) change low-order bits or rare
+digits, which the cases' rounding may hide; each needs a case or a unit
+bench that reaches it, or a decided proof. Mutants 101 and 105 change
+registers in offsets where, by our reading, their value is reloaded before
+it is used; that is not proved.
+
 Coverage and mutants
 --------------------
 
