@@ -44,3 +44,21 @@ one snapshot load register (``load_entry[113]``, -0.033 ns). The run took
 product's layout on main stays byte for byte release 1.2's. What routing
 does to the generator paths has not been traced yet; it is the next step
 before the change can land.
+
+The change also fails its proof against release 1.2. ``make equiv`` (the
+trial's netlist against its own RTL) ended EQUIVALENT, but ``make
+equiv-1.2`` ended undecided (exit 2) after 1,873 s on 4 threads, and after
+1,503 s with ``scan_en`` held at 0 as well; the checker's diagnosis named 19
+registers without a partner. The issue, offset and row copies are exact
+copies of existing registers' next states, but ``turn_active``,
+``unit_enable`` and the excess test's look-ahead were combinational in
+release 1.2, so their new registers have no counterpart. Both benches pass
+on the trial: the locked bench 16 of 16 at one unit (``channel_cycles``
+4,993, a vector every 9 cycles) and ``make bench-units`` 11 of 11 at two and
+at four units. Synthesis gives 122,382 cells for ``ifd`` (122,238 on main)
+and 40,563 for the unit alone.
+
+The trial's whole change, RTL, respin patches and its specification
+section, is ``boundary_trial.patch`` beside this record (a ``git diff``
+against 2c27983's tree, which ``git apply`` takes on main as of this
+record).
