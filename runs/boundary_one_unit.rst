@@ -60,5 +60,5 @@ and 40,563 for the unit alone.
 
 The trial's whole change, RTL, respin patches and its specification
 section, is ``boundary_trial.patch`` beside this record (a ``git diff``
-against 2c27983's tree, which ``git apply`` takes on main as of this
+against e5f6e0f, which ``git apply`` takes on main as of this
 record).
