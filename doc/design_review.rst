@@ -488,7 +488,10 @@ Rows whose test or run has not passed yet are marked open.
        farther one with a stated margin at the slow corner and a minimum
        at the fast corner.
      - open: the budgets in the specification, and the flat timing
-       script's slack for each instance at every corner
+       script's slack for each instance at every corner. A first RTL of
+       the fix missed the one-unit layout's routed setup by 0.040 ns and
+       its proof against release 1.2 was undecided
+       (``runs/boundary_one_unit.rst``)
    * - H2
      - The bench reads cases made for one unit and fails every case whose
        unit count differs from the block's, so at two units ten of twelve
@@ -497,8 +500,10 @@ Rows whose test or run has not passed yet are marked open.
      - A bench define names the case folder (``tests/cases/units_2`` for
        ``ifd_dual``), with the default unchanged, and the one-unit runs
        are shown unchanged.
-     - open: sign-off's bench, gate simulation, coverage and mutants of
-       ``ifd_dual``
+     - sign-off's bench, coverage and mutants of ``ifd_dual`` pass (12 of
+       12 runs, ``channel_cycles`` 2,529, mutants 28 of 30 and 20 of 20),
+       and the one-unit runs are unchanged (verification notes); gate
+       simulation of ``ifd_dual`` is open
    * - H3
      - The derivative changes RTL that the one-unit product shares: the
        partition's ports and the ``ROT_UNITS`` define, with which the
