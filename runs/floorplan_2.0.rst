@@ -179,3 +179,81 @@ the north-west corner 67.6%. The global route still overflows, now mostly
 over the lower unit, and its tightest area lies over the lowest lane's
 real macro. Neither was traced further. Global placement took 19 s and the
 probe's global route about 40 s on four threads.
+
+Cause of the probe's overflow
+-----------------------------
+
+We traced the probe above (4,751 congested cells, 12.3% of the die above
+capacity) from its congestion report and the placed DEF. Of the 4,751
+cells, 4,728 have a capacity of zero, so they lie over a memory or a
+partition, where no signal track is free. Over the units the overflow runs
+mostly vertically (2,126 of the 2,900 cells over the lower unit, 1,246 of
+the 1,447 over the upper unit), and by layer it sits on Metal2 (3,384 of
+6,799 overflowed edges) and Metal4 (1,560). Few nets actually cross a unit:
+only 4 nets have pins both south and north of the lower unit and more than
+100 um inside its x span, and none cross the upper unit.
+
+The nets over the units end on cells that global placement left inside
+the units' outlines. The global placement DEF holds 706 standard cells
+whose origin lies on a block: 275 on the lanes' ``u_sum_re`` memories, 158
+on the ``u_sum_im`` memories, 115 on the snapshot memories and 158 on the
+two partitions (25 of them store flops, for example
+``gen_row[7].gen_column[7].v_q[10]``). Global placement is not legal and
+lets cells overlap fixed blocks, which legalization then moves off. The
+probe routed them where they stood, so every pin of such a cell drew wires
+into a block. The tightest spot, 435% at (331.2, 662.4) um, is over lane
+0's ``u_sum_re`` memory, where cells sat on the memory itself. The cause is therefore the probe, not the partitions' channels or
+the pin side. After legalization no cell is left on a block.
+
+The change is the probe itself. ``flow/dual/probe_route.tcl`` (``make
+dual-probe-route``, outside the flow and CI) legalizes the global placement
+with ``detailed_placement`` and then global-routes it with every track
+offered, as before. The floorplan is unchanged, so its utilization (61.2%
+at the placer) and the die (2,749.92 x 2,207.52 um, 6.07 mm2) stand, and
+``make dual-global`` was rerun and found up to date. Legalization moved
+cells by 2.5 um on average and 309.5 um at most and raised the half-perimeter
+wirelength by 1%. The routed wirelength went from 12,503,047 um to
+12,678,433 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe on the global placement
+     - congested cells
+     - over unit 0
+     - over unit 1
+     - in the store band
+     - overflowed edges
+     - tightest area
+     - die above 100%
+   * - as placed
+     - 4,751
+     - 2,900
+     - 1,447
+     - 199
+     - 6,799
+     - 435%
+     - 12.3%
+   * - legalized
+     - 3
+     - 0
+     - 0
+     - 0
+     - 3
+     - 140%
+     - 11.4%
+
+::
+
+    [INFO GRT-9011] Tightest area (57.6, 1843.2) (86.4, 1872.0) um: 140% of what detailed routing can fill; 11.4% of the die is above 100%.
+    Total          4385957       1375908           31.37%             1 /  0 /  3
+
+What is open. The three remaining cells are horizontal Metal1 edges
+between the west pins and lane 3's memories (x 57.6 um, y 1,843 um).
+The router still reports 11.4% of the die above what detailed routing can
+fill. The congestion report lists only overflowed cells, so we did not map
+where that demand lies, and no floorplan change was tried against it. The
+layout picture of the global placement (made with the layout viewer, not
+committed) shows the blocks and straps but not the spilled cells at that
+scale, so the counts above come from the DEF. Spares, stitching, the clock
+tree and the flow's own global route were not run.

@@ -43,3 +43,11 @@ dual-early: $(DUAL_BUILD)/synth.v unit-views
 
 ci-dual:
 	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 dual-global dual-early
+
+# PROBE ROUTE
+# Not part of the flow: a global route of the legalized global placement, to judge the floorplan
+.PHONY: dual-probe-route
+dual-probe-route: $(DUAL_BUILD)/4_1_global.odb
+	$(DUAL_LAYOUT) flow/dual/probe_route.tcl > $(DUAL_BUILD)/probe_route.log 2>&1; status=$$?; \
+	    grep -E "GRT-9011|GRT-9012|^Total" $(DUAL_BUILD)/probe_route.log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(DUAL_BUILD)/probe_route.log; exit $$status; fi
