@@ -558,3 +558,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 4.721
      - ``boundary_one_unit.rst``
+   * - two-unit top, global placement legalized, probe global route
+     - 5a4295b
+     - global placement, with a probe global route
+     - 
+     - 
+     - 
+     - 3 congested cells, 11.4% of the die above capacity
+     - 
+     - 6.071
+     - ``floorplan_2.0.rst``
