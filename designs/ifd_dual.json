@@ -79,7 +79,8 @@
   "model": "model/ifd_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "ifd_rotation_unit"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
