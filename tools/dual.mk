@@ -29,6 +29,10 @@ $(DUAL_BUILD)/flat/synth.v: $(RTL) $(DUAL_FUNC_SDC) tools/synth.tcl
 	    sdc=$(DUAL_FUNC_SDC) > $(DUAL_BUILD)/flat/synth.log 2>&1
 	test -s $@
 
-# One layout step of the top. The partition's floorplan abstract comes from the partition's own build.
-PARTITION_LEF ?= build/ifd_rotation_unit/ifd_rotation_unit_floorplan.lef
-DUAL_LAYOUT = BUILD_DIR=$(DUAL_BUILD) SDC_FILE=$(DUAL_FUNC_SDC) PARTITION_LEF=$(PARTITION_LEF) laypnr -exit
+# One layout step of the top, with the top's settings over the flat flow's. The partition's abstract and
+# timing views come from its routed layout in its own build.
+PARTITION_VIEWS ?= build/ifd_rotation_unit/views
+PARTITION_LEF ?= $(PARTITION_VIEWS)/ifd_rotation_unit.lef
+PARTITION_LIBS = $(PARTITION_VIEWS)/ifd_rotation_unit_slow.lib $(PARTITION_VIEWS)/ifd_rotation_unit_fast.lib
+DUAL_LAYOUT = BUILD_DIR=$(DUAL_BUILD) SDC_FILE=$(DUAL_FUNC_SDC) LEVEL_SETTINGS=flow/dual/config.tcl \
+    PARTITION_LEF=$(PARTITION_LEF) PARTITION_VIEWS=$(PARTITION_VIEWS) laypnr -exit
