@@ -77,6 +77,12 @@ proc report_memory_lead {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set macro [$inst getName]
+        if {[[$inst getMaster] getName] in $::partition_masters} {
+            set clock_pin [get_pins -of_objects [get_cells $macro] -filter "is_clock"]
+            puts [format "partition clock %s %.3f ns late, %.3f ns early" $macro \
+                [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
+            continue
+        }
         puts [format "memory lead %s %.3f ns over %d registers, least %.3f ns" $macro [memory_lead $macro] \
             [llength [capture_clock_pins $macro]] $::macro_clock_lead_least]
     }

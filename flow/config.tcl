@@ -119,3 +119,8 @@ set cts_setup_margin 0.2
 # CHECKS
 set region_utilization_max 0.85
 set spare_share_least 0.02
+
+# HARDENED PARTITIONS
+# None in the one-unit product. A level's own settings, named by LEVEL_SETTINGS, come last and may list them.
+set partition_masters {}
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS) }

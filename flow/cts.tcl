@@ -10,10 +10,17 @@ set block [ord::get_db_block]
 # hung from an earlier point of it afterwards
 set clock [$block findNet clk]
 set memory_pins {}
+set partition_pins {}
 foreach iterm [$clock getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { lappend memory_pins $iterm }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] in $partition_masters} {
+        lappend partition_pins $iterm
+    } else {
+        lappend memory_pins $iterm
+    }
 }
-foreach iterm $memory_pins { $iterm disconnect }
+foreach iterm [concat $memory_pins $partition_pins] { $iterm disconnect }
 puts "memory clock pins [llength $memory_pins]"
 
 # CLOCK TREE
@@ -167,6 +174,53 @@ dict for {macro pins} $by_macro {
     puts [format "%s on %s (%.3f ns) through %d cells, %.3f ns for a target of %.3f ns (capture registers %.3f ns)" \
         [$macro getName] [$net getName] $arrival [llength [lindex $built 0]] $best_arrival $memory_target $capture]
 }
+
+# PARTITION TAPS
+# A partition's clk pin is hung in the same way, aimed at the mean latency of the top's registers less the
+# partition's own insertion delay, so that its registers are clocked with the top's
+if {[llength $partition_pins]} {
+    set latencies {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![is_block $pin]} { lappend latencies [get_property $pin arrival_max_rise] }
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set partition_target [expr {$register_mean - $partition_clock_lead}]
+}
+set index 0
+foreach iterm $partition_pins {
+    set inst [$iterm getInst]
+    set name partition_clock_$index
+    incr index
+    lassign [pin_center $iterm] x y
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap net parity arrival sx sy
+        set stages [expr {int(ceil((abs($sx - $x) + abs($sy - $y)) / double([dbu $macro_tap_step]))) - 1}]
+        set predicted [expr {$arrival + $macro_tap_delay + max(0, $stages) * $macro_tap_stage_delay}]
+        lappend ranked [list [expr {abs($predicted - $partition_target)}] {*}$tap]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 39]
+    set output [odb::dbNet_create $block $name]
+    set best ""
+    set best_error 1e9
+    foreach entry $ranked {
+        lassign $entry miss net parity arrival sx sy
+        set built [place_tap $name $net $parity $output [list $iterm] $x $y $sx $sy]
+        estimate_parasitics -placement
+        set reached [get_property [sta_pin $iterm] arrival_max_rise]
+        set error [expr {abs($reached - $partition_target)}]
+        if {$error < $best_error} {
+            set best $entry
+            set best_error $error
+            set best_arrival $reached
+        }
+        remove_tap $built [list $iterm]
+    }
+    lassign $best miss net parity arrival sx sy
+    set built [place_tap $name $net $parity $output [list $iterm] $x $y $sx $sy]
+    puts [format "%s on %s (%.3f ns) through %d cells, %.3f ns for a target of %.3f ns (registers %.3f ns)" \
+        [$inst getName] [$net getName] $arrival [llength [lindex $built 0]] $best_arrival $partition_target $register_mean]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -190,7 +244,7 @@ set leaf_master [[ord::get_db] findMaster $capture_delay_buffer]
 set trunk_master [[ord::get_db] findMaster $capture_trunk_buffer]
 set index 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $partition_masters} continue
     set macro [$inst getName]
     set heads {}
     for {set round 0} {$round < $capture_delay_rounds && [memory_lead $macro] < $macro_clock_lead} {incr round} {

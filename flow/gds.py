@@ -1,4 +1,4 @@
-# klayout -zz -r flow/gds.py -rd layout_def=DEF -rd out=GDS
+# klayout -zz -r flow/gds.py -rd layout_def=DEF -rd out=GDS [-rd blocks=LEF:GDS,...]
 import os
 import sys
 
@@ -19,6 +19,12 @@ lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform,
 lefs += [platform_view("lef", name + ".lef") for name in memories]
 layouts = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
 layouts += [platform_view("gds", name + ".gds") for name in memories]
+
+# A hardened partition comes as its own abstract and merged layout (-rd blocks=LEF:GDS,...)
+for entry in filter(None, globals().get("blocks", "").split(",")):
+    block_lef, block_gds = entry.split(":")
+    lefs.append(os.path.abspath(block_lef))
+    layouts.append(os.path.abspath(block_gds))
 
 # DEF AND LEF
 # Wires, vias and pins by the platform's layer map, which puts pin shapes on the kit's pin datatype; cells

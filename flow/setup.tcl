@@ -24,6 +24,10 @@ foreach {name cells memories} $corners {
     foreach master $macro_masters {
         read_liberty -corner $name [platform_view lib ${master}_$memories.lib]
     }
+    # A hardened partition's own view of the corner
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+        read_liberty -corner $name $::env(PARTITION_VIEWS)/ifd_rotation_unit_$name.lib
+    }
 }
 
 # Gating cells and latches stay where the RTL put them, and scan flops come from the swap alone

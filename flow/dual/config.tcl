@@ -1,5 +1,3 @@
-source flow/config.tcl
-
 # OUTLINE
 # From the drawing of the Jacobi region (specification, section Two-unit derivative: outline). Not frozen:
 # the first placement with the partition's own outline decides the height.
@@ -11,6 +9,7 @@ set core_box {14.88 15.12 2735.04 2192.40}
 # about the x axis, and both pin edges face the store band. Mirroring about x keeps every TopMetal1 strap of the
 # partition at its x, and an origin on a whole strap pitch puts them on the top's positions.
 set partition_master ifd_rotation_unit
+set partition_masters [list $partition_master]
 set partition_units {
     u_jacobi.gen_unit[0].u_unit MX
     u_jacobi.gen_unit[1].u_unit R0
@@ -19,6 +18,8 @@ set partition_x 1149.12
 set partition_y {375.0 1572.72}
 set partition_halo 10.0
 set loader_channel {902.83 1134.0}
+# The partition's chains as its layout stitched them, for the balance of the top's chains
+set partition_chain_flops {662 663}
 
 # POWER GRID
 # The top's straps land on VSS at 30.00 + 60.48k um and VDD 30.24 um east of it, the partition's positions
@@ -26,3 +27,8 @@ set strap_offset [expr {30.0 - [lindex $core_box 0]}]
 
 # CHECKS
 set target_utilization_band 0.02
+
+# CLOCK TREE
+# The partition's own tree reaches its registers 0.91 to 0.95 ns after its clk pin at the slow corner, so the
+# top drives that pin earlier than its own registers by the mean
+set partition_clock_lead 0.93

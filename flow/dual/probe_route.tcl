@@ -1,5 +1,5 @@
 source flow/setup.tcl
-source flow/dual/config.tcl
+source flow/config.tcl
 read_stage 4_1_global
 
 # LEGALIZE
