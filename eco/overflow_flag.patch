@@ -1,6 +1,6 @@
 --- a/rtl/ifd.sv
 +++ b/rtl/ifd.sv
-@@ -322,6 +322,7 @@
+@@ -331,6 +331,7 @@
      .event_drop         (event_drop),
      .event_overrun      (event_overrun),
      .event_saturated    (event_saturated),

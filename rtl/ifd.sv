@@ -94,6 +94,9 @@ module ifd #(
   logic         result_saturated;
   logic [11:0]  result_sequence;
   logic         vread_enable;
+  logic         vread_enable_ahead;
+  logic         test_done_next;
+  logic         decomposition_done_next;
   logic [5:0]   vread_next_a;
   logic [5:0]   vread_next_b;
   logic [47:0]  vread_data_a;
@@ -236,6 +239,9 @@ module ifd #(
     .vread_data_a       (vread_data_a),
     .vread_data_b       (vread_data_b),
     .test_done          (test_done),
+    .test_done_next     (test_done_next),
+    .vread_enable_ahead (vread_enable_ahead),
+    .decomposition_done_next (decomposition_done_next),
     .channel_cycles     (channel_cycles),
     .rot_skip_enable    (control_reserved[0])
   );
@@ -249,6 +255,7 @@ module ifd #(
     .threshold          (threshold),
     .floor              (floor),
     .decomposition_done (decomposition_done),
+    .decomposition_done_next (decomposition_done_next),
     .eigenvalues        (eigenvalues),
     .result_channel     (result_channel),
     .result_exponent    (result_exponent),
@@ -260,6 +267,8 @@ module ifd #(
     .vread_data_a       (vread_data_a),
     .vread_data_b       (vread_data_b),
     .test_done          (test_done),
+    .test_done_next     (test_done_next),
+    .vread_enable_ahead (vread_enable_ahead),
     .report_valid       (report_valid),
     .report_data        (report_data),
     .diag_head          (diag_head),

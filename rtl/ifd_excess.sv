@@ -7,6 +7,7 @@ module ifd_excess (
   input  logic [15:0]  threshold,
   input  logic [23:0]  floor,
   input  logic         decomposition_done,
+  input  logic         decomposition_done_next,
   input  logic [191:0] eigenvalues,
   input  logic [4:0]   result_channel,
   input  logic [5:0]   result_exponent,
@@ -18,6 +19,8 @@ module ifd_excess (
   input  logic [47:0]  vread_data_a,
   input  logic [47:0]  vread_data_b,
   output logic         test_done,
+  output logic         test_done_next,
+  output logic         vread_enable_ahead,
   output logic         report_valid,
   output logic [63:0]  report_data,
   output logic [31:0]  diag_head,
@@ -162,6 +165,26 @@ module ifd_excess (
   assign vread_next_a = {read_index_q[1:0], 1'b0, read_column};
   assign vread_next_b = {read_index_q[1:0], 1'b1, read_column};
 
+  // READ ENABLE AHEAD
+  // Where the rotation units are partitions, each registers its clock enable
+  // at its pin, so the Jacobi array needs vread_enable two cycles ahead and
+  // test_done one cycle ahead. Both follow the registers above through the
+  // test clock's own enable. The one-unit product reads neither.
+  logic       test_clock_on;
+  logic       test_clock_on_next;
+  logic       busy_next;
+  logic [2:1] started_next;
+  logic       reading_next;
+  logic       vread_enable_next;
+
+  assign test_clock_on = decomposition_done | busy_q | scan_en;
+  assign busy_next = test_clock_on ? (decomposition_done | (busy_q & ~test_done)) : busy_q;
+  assign started_next = test_clock_on ? {started_q[1], decomposition_done} : started_q;
+  assign reading_next = test_clock_on ? (started_q[2] | (reading_q & (read_index_q != 5'd31))) : reading_q;
+  assign vread_enable_next = test_clock_on ? (started_q[2] | reading_q) : vread_enable;
+  assign test_clock_on_next = decomposition_done_next | busy_next;
+  assign vread_enable_ahead = test_clock_on_next ? (started_next[2] | reading_next) : vread_enable_next;
+
   // BEAM SEARCH
   logic [4:0]         arrived_index_q;
   logic               arrived_q;
@@ -263,6 +286,7 @@ module ifd_excess (
   assign done_eigenvalue = eigenvalues[24*done_column +: 24];
   assign done_flagged = above_q[done_column] & (done_rank >= k_q) & (done_rank != 3'd7);
   assign finish = column_done & (done_rank == 3'd7);
+  assign test_done_next = test_clock_on ? finish : test_done;
 
   always_ff @(posedge test_clk) begin
     if (rst) begin

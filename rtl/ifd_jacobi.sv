@@ -30,11 +30,14 @@ module ifd_jacobi #(
   output logic [47:0]  vread_data_b,
 
   input  logic         test_done,
+  input  logic         test_done_next,
+  input  logic         vread_enable_ahead,
+  output logic         decomposition_done_next,
   output logic [15:0]  channel_cycles,
   input  logic         rot_skip_enable
 );
 
-  logic [5:0] turn_offset;
+  logic [6*ROT_UNITS-1:0] turn_offset;
   logic [7:0] init_identity;
   logic [ROT_UNITS-1:0] unit_enable;
   logic [ROT_UNITS-1:0] turn_active;
@@ -68,6 +71,9 @@ module ifd_jacobi #(
     .vread_next_a       (vread_next_a),
     .vread_next_b       (vread_next_b),
     .test_done          (test_done),
+    .test_done_next     (test_done_next),
+    .vread_enable_ahead (vread_enable_ahead),
+    .decomposition_done_next (decomposition_done_next),
     .decomposition_done (decomposition_done),
     .channel_cycles     (channel_cycles),
     .turn_offset        (turn_offset),
@@ -116,7 +122,7 @@ module ifd_jacobi #(
       .unit_enable  (unit_enable[u]),
       .skip_enable  (rot_skip_enable),
       .turn_active  (turn_active[u]),
-      .turn_offset  (turn_offset),
+      .turn_offset  (turn_offset[6*u +: 6]),
       .read_data_x  (read_data_x[48*u +: 48]),
       .read_data_y  (read_data_y[48*u +: 48]),
       .operand_x    (operand_x[48*u +: 48]),

@@ -15,10 +15,13 @@ module ifd_jacobi_ctrl #(
   input  logic [5:0]               vread_next_a,
   input  logic [5:0]               vread_next_b,
   input  logic                     test_done,
+  input  logic                     test_done_next,
+  input  logic                     vread_enable_ahead,
+  output logic                     decomposition_done_next,
   output logic                     decomposition_done,
   output logic [15:0]              channel_cycles,
 
-  output logic [5:0]               turn_offset,
+  output logic [6*ROT_UNITS-1:0]   turn_offset,
   output logic [ROT_UNITS-1:0]     unit_enable,
   output logic [ROT_UNITS-1:0]     turn_active,
   output logic [ROT_UNITS-1:0]     issue_valid,
@@ -260,7 +263,7 @@ module ifd_jacobi_ctrl #(
       state_q <= state_d;
       load_start_q <= state_q == IDLE && load_pending;
       last_beat_q <= state_q == LOAD && beat_last;
-      done_q <= state_q == RUN && state_d == DONE;
+      done_q <= decomposition_done_next;
       offset_q <= offset_d;
       turn_q <= turn_d;
       for (int u = 0; u < ROT_UNITS; u++) begin
@@ -291,7 +294,7 @@ module ifd_jacobi_ctrl #(
   assign load_start = load_start_q;
   assign init_identity = init_identity_q;
   assign decomposition_done = done_q;
-  assign turn_offset = offset_q;
+  assign decomposition_done_next = state_q == RUN && state_d == DONE;
 
   // CHANNEL CYCLES
   always_ff @(posedge clk) begin
@@ -319,6 +322,7 @@ module ifd_jacobi_ctrl #(
   // Selects and issues are registered from the next offset, so that the read
   // multiplexers start from flops. A read is selected by a one-hot row and a
   // one-hot column of A (bits 7:0) or V (bits 15:8), held where no read is due.
+  // The issue registers here drive the unit only in the one-unit product.
   logic [7:0] row_x_q [ROT_UNITS];
   logic [15:0] column_x_q [ROT_UNITS];
   logic [7:0] row_y_q [ROT_UNITS];
@@ -426,17 +430,162 @@ module ifd_jacobi_ctrl #(
   // UNIT OUTPUTS
   always_comb begin
     for (int u = 0; u < ROT_UNITS; u++) begin
-      turn_active[u] = state_q == RUN && current_q[u][6];
-      unit_enable[u] = rst || (state_q == RUN && (current_q[u][6] || (previous_q[u][6] && offset_q <= V_LAST_WRITE)));
-      issue_valid[u] = issue_valid_q[u];
-      issue_tag[11*u +: 11] = issue_tag_q[u];
       read_row_x[8*u +: 8] = row_x_q[u];
       read_column_x[16*u +: 16] = column_x_q[u];
       read_row_y[8*u +: 8] = row_y_q[u];
       read_column_y[16*u +: 16] = column_y_q[u];
     end
-    if (state_q == DONE) begin
-      unit_enable[0] = rst || vread_enable;
+  end
+
+  // UNIT CONTROLS
+  // With more than one unit every unit is a partition that registers its
+  // controls at its pins. The registers here then hold the values that the
+  // unit uses one cycle later, and their inputs look two cycles ahead. Each
+  // unit has its own copy, which is placed beside it. Issues and column rows
+  // are decoded from the present offset, two below the one they serve: an
+  // issue offset two cycles ahead is reached only from RUN by two steps
+  // within the same turn, so the present pairs, remaining rows and early rows
+  // are those of that cycle too. This keeps their inputs as short as those of
+  // the read selects. The turn end and the finish of the next cycle are found
+  // from the present offset likewise. The one-unit product has no partition
+  // and keeps the issue registers above and decoded enables.
+  if (ROT_UNITS > 1) begin : gen_early_controls
+    logic last_beat_d;
+    logic turn_end_d;
+    logic finish_d;
+    logic run_ahead;
+    logic done_ahead;
+    logic [5:0] offset_ahead;
+    logic [PAIR_BITS-1:0] current_ahead [ROT_UNITS];
+    logic [PAIR_BITS-1:0] previous_ahead [ROT_UNITS];
+    logic [2:0] column_row_ahead [ROT_UNITS];
+    logic [7:0] remaining_ahead [ROT_UNITS];
+    logic unit_enable_ahead [ROT_UNITS];
+    logic issue_valid_ahead [ROT_UNITS];
+    logic [10:0] issue_tag_ahead [ROT_UNITS];
+
+    logic [5:0] offset_next_q [ROT_UNITS];
+    logic turn_active_next_q [ROT_UNITS];
+    logic unit_enable_next_q [ROT_UNITS];
+    logic issue_valid_next_q [ROT_UNITS];
+    logic [10:0] issue_tag_next_q [ROT_UNITS];
+    logic [7:0] remaining_next_q [ROT_UNITS];           // remaining rows of the next cycle
+
+    assign last_beat_d = state_q == LOAD && !last_beat_q && beat_last;
+    assign turn_end_d = state_q == RUN && offset_q == LAST_OFFSET - 6'd1;
+    assign finish_d = state_q == RUN && turn_q == TAIL_TURN && offset_q == V_LAST_WRITE - 6'd1;
+    assign run_ahead = (state_d == LOAD && last_beat_d) || (state_d == RUN && !finish_d);
+    assign done_ahead = finish_d || (state_d == DONE && !test_done_next);
+
+    always_comb begin
+      offset_ahead = offset_d;
+      if (state_d == LOAD && last_beat_d) begin
+        offset_ahead = '0;
+      end else if (state_d == RUN && !finish_d) begin
+        if (offset_d == LAST_OFFSET) begin
+          offset_ahead = '0;
+        end else begin
+          offset_ahead = offset_d + 6'd1;
+        end
+      end
+    end
+
+    always_comb begin
+      for (int u = 0; u < ROT_UNITS; u++) begin
+        // Pairs
+        if (state_d == IDLE) begin
+          current_ahead[u] = TURN_TABLE[u*PAIR_BITS +: PAIR_BITS];
+          previous_ahead[u] = '0;
+        end else if (turn_end_d) begin
+          current_ahead[u] = following_q[u];
+          previous_ahead[u] = current_q[u];
+        end else begin
+          current_ahead[u] = current_d[u];
+          previous_ahead[u] = done_ahead ? '0 : previous_d[u];
+        end
+
+        // Enables
+        unit_enable_ahead[u] = run_ahead && (current_ahead[u][6] || (previous_ahead[u][6] && offset_ahead <= V_LAST_WRITE));
+        if (u == 0 && done_ahead) begin
+          unit_enable_ahead[u] = vread_enable_ahead;
+        end
+
+        // Column rows
+        if (offset_q == COLUMN_FIRST - 6'd2) begin
+          column_row_ahead[u] = current_q[u][5:3];
+        end else if (offset_q == COLUMN_FIRST - 6'd1) begin
+          column_row_ahead[u] = current_q[u][2:0];
+        end else if ((remaining_next_q[u] & early_rows[u]) != 8'd0) begin
+          column_row_ahead[u] = lowest_row(remaining_next_q[u] & early_rows[u]);
+        end else begin
+          column_row_ahead[u] = lowest_row(remaining_next_q[u]);
+        end
+        remaining_ahead[u] = remaining_next_q[u];
+        if (state_q == RUN && offset_q == COLUMN_FIRST - 6'd2) begin
+          remaining_ahead[u] = ~((8'd1 << current_q[u][5:3]) | (8'd1 << current_q[u][2:0]));
+        end else if (state_q == RUN && offset_q >= COLUMN_FIRST && offset_q <= COLUMN_LAST - 6'd2) begin
+          remaining_ahead[u] = remaining_next_q[u] & ~(8'd1 << column_row_ahead[u]);
+        end
+
+        // Issues
+        issue_valid_ahead[u] = 1'b0;
+        issue_tag_ahead[u] = issue_tag_next_q[u];
+        if (state_q == RUN) begin
+          if (offset_q <= V_LAST - 6'd2 && previous_q[u][6]) begin
+            issue_valid_ahead[u] = 1'b1;
+            issue_tag_ahead[u] = {1'b1, 1'b1, previous_q[u][5:0], offset_q[2:0]};
+          end else if (offset_q >= ROW_FIRST - 6'd2 && offset_q <= ROW_LAST - 6'd2 && current_q[u][6]) begin
+            issue_valid_ahead[u] = 1'b1;
+            issue_tag_ahead[u] = {1'b0, 1'b0, current_q[u][5:0], 3'(offset_q - (ROW_FIRST - 6'd2))};
+          end else if (offset_q >= COLUMN_FIRST - 6'd2 && offset_q <= COLUMN_LAST - 6'd2 && current_q[u][6]) begin
+            issue_valid_ahead[u] = 1'b1;
+            issue_tag_ahead[u] = {1'b0, 1'b1, current_q[u][5:0], column_row_ahead[u]};
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int u = 0; u < ROT_UNITS; u++) begin
+        if (rst) begin
+          offset_next_q[u] <= '0;
+          turn_active_next_q[u] <= 1'b0;
+          unit_enable_next_q[u] <= 1'b0;
+          issue_valid_next_q[u] <= 1'b0;
+          issue_tag_next_q[u] <= '0;
+          remaining_next_q[u] <= '0;
+        end else begin
+          offset_next_q[u] <= offset_ahead;
+          turn_active_next_q[u] <= run_ahead && current_ahead[u][6];
+          unit_enable_next_q[u] <= unit_enable_ahead[u];
+          issue_valid_next_q[u] <= issue_valid_ahead[u];
+          issue_tag_next_q[u] <= issue_tag_ahead[u];
+          remaining_next_q[u] <= remaining_ahead[u];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int u = 0; u < ROT_UNITS; u++) begin
+        turn_offset[6*u +: 6] = offset_next_q[u];
+        turn_active[u] = turn_active_next_q[u];
+        unit_enable[u] = unit_enable_next_q[u];
+        issue_valid[u] = issue_valid_next_q[u];
+        issue_tag[11*u +: 11] = issue_tag_next_q[u];
+      end
+    end
+  end else begin : gen_decoded_controls
+    always_comb begin
+      turn_offset = offset_q;
+      for (int u = 0; u < ROT_UNITS; u++) begin
+        turn_active[u] = state_q == RUN && current_q[u][6];
+        unit_enable[u] = rst || (state_q == RUN && (current_q[u][6] || (previous_q[u][6] && offset_q <= V_LAST_WRITE)));
+        issue_valid[u] = issue_valid_q[u];
+        issue_tag[11*u +: 11] = issue_tag_q[u];
+      end
+      if (state_q == DONE) begin
+        unit_enable[0] = rst || vread_enable;
+      end
     end
   end
 

@@ -1,4 +1,8 @@
 // One rotation unit of the Jacobi array: vectorings, coefficient generators and the element update.
+`ifndef ROT_UNITS
+`define ROT_UNITS 1
+`endif
+
 module ifd_rotation_unit (
   input  logic        clk,
   input  logic        rst,
@@ -26,12 +30,65 @@ module ifd_rotation_unit (
   localparam logic signed [25:0] G0 = 26'sd6186701;     // 2^24 / (K18 K12)
   localparam logic signed [25:0] G1 = 26'sd10188014;    // 2^24 / K12
   localparam logic signed [17:0] XK_GAIN = 18'sd107922; // K18 x 2^16
+  localparam int ROT_UNITS = `ROT_UNITS;
 
+  // CONTROL INPUTS
+  // With more than one unit the unit is a hardened partition, so the Jacobi
+  // control sends these a cycle early and they are registered at the pins.
+  // The pin registers run on the free clock, because they must follow the
+  // control while the unit's own clock is stopped. rst reaches the clock gate
+  // directly, so that a reset of one cycle, or one that arrives while the
+  // clock is stopped, clocks the unit in exactly the cycles that it is
+  // asserted. The one-unit product has no boundary and takes the inputs as
+  // they come.
+  logic        clock_enable;
+  logic [5:0]  offset;
+  logic        active;
+  logic        issue;
+  logic [10:0] tag;
+
+  if (ROT_UNITS > 1) begin : gen_pin_registers
+    logic [5:0]  turn_offset_q;
+    logic        turn_active_q;
+    logic        unit_enable_q;
+    logic        issue_valid_q;
+    logic [10:0] issue_tag_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        turn_offset_q <= '0;
+        turn_active_q <= 1'b0;
+        unit_enable_q <= 1'b0;
+        issue_valid_q <= 1'b0;
+        issue_tag_q <= '0;
+      end else begin
+        turn_offset_q <= turn_offset;
+        turn_active_q <= turn_active;
+        unit_enable_q <= unit_enable;
+        issue_valid_q <= issue_valid;
+        issue_tag_q <= issue_tag;
+      end
+    end
+
+    assign clock_enable = rst || unit_enable_q;
+    assign offset = turn_offset_q;
+    assign active = turn_active_q;
+    assign issue = issue_valid_q;
+    assign tag = issue_tag_q;
+  end else begin : gen_pin_wires
+    assign clock_enable = unit_enable;
+    assign offset = turn_offset;
+    assign active = turn_active;
+    assign issue = issue_valid;
+    assign tag = issue_tag;
+  end
+
+  // CLOCK GATE
   logic gclk;
 
   ifd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (unit_enable),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -173,17 +230,17 @@ module ifd_rotation_unit (
   logic angle_running;
   logic angle_generator_running;
 
-  assign at_prerotation = turn_offset == 6'd1;
-  assign at_difference = turn_offset == 6'd2;
-  assign at_gain = turn_offset == 6'd3;
-  assign at_angle_setup = turn_offset == 6'd11;
-  assign at_generator_setup = turn_offset == 6'd12;
-  assign at_coefficients = turn_offset == 6'd25;
-  assign at_conjugate = turn_offset == 6'd34;
-  assign phase_running = turn_offset >= 6'd2 && turn_offset <= 6'd10;
-  assign phase_generator_running = turn_offset >= 6'd3 && turn_offset <= 6'd11;
-  assign angle_running = turn_offset >= 6'd12 && turn_offset <= 6'd23;
-  assign angle_generator_running = turn_offset >= 6'd13 && turn_offset <= 6'd24;
+  assign at_prerotation = offset == 6'd1;
+  assign at_difference = offset == 6'd2;
+  assign at_gain = offset == 6'd3;
+  assign at_angle_setup = offset == 6'd11;
+  assign at_generator_setup = offset == 6'd12;
+  assign at_coefficients = offset == 6'd25;
+  assign at_conjugate = offset == 6'd34;
+  assign phase_running = offset >= 6'd2 && offset <= 6'd10;
+  assign phase_generator_running = offset >= 6'd3 && offset <= 6'd11;
+  assign angle_running = offset >= 6'd12 && offset <= 6'd23;
+  assign angle_generator_running = offset >= 6'd13 && offset <= 6'd24;
 
   // STEP INDICES
   // Each vectoring and generator keeps its own micro-rotation index, loaded and
@@ -318,7 +375,7 @@ module ifd_rotation_unit (
     if (rst) begin
       rot_mag_q <= '0;
       rot_skip_q <= 1'b0;
-    end else if (at_angle_setup && turn_active) begin
+    end else if (at_angle_setup && active) begin
       rot_mag_q <= rot_mag_d;
       rot_skip_q <= rot_mag_high_zero && rot_mag_low_zero;
     end
@@ -570,14 +627,14 @@ module ifd_rotation_unit (
       round_valid_q <= 1'b0;
       write_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= issue_valid && !rot_skip_q;
+      product_valid_q <= issue && !rot_skip_q;
       round_valid_q <= product_valid_q;
       write_valid_q <= round_valid_q;
     end
   end
 
   always_ff @(posedge gclk) begin
-    product_tag_q <= issue_tag;
+    product_tag_q <= tag;
     round_tag_q <= product_tag_q;
     write_tag_q <= round_tag_q;
   end
