@@ -5,15 +5,19 @@ UNIT_STAMPS := $(UNIT_BUILD)/stamps
 UNIT_FUNC_SDC := constraints/ifd_rotation_unit_func.sdc
 UNIT_SHIFT_SDC := constraints/ifd_rotation_unit_shift.sdc
 
+# The partition exists only where there are two units or more, and the unit builds its pin registers from the
+# define, so both the synthesis and the reference of its proof take the derivative's
+UNIT_DEFINE := ROT_UNITS=2
+
 .PHONY: unit-synth
 unit-synth: $(UNIT_BUILD)/synth.v
 
 $(UNIT_STAMPS)/synth: $(RTL) $(UNIT_FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),SYNTH_THREADS=$(SYNTH_THREADS))
+	$(call stamp,$(filter-out FORCE,$^),DEFINE=$(UNIT_DEFINE) SYNTH_THREADS=$(SYNTH_THREADS))
 
 $(UNIT_BUILD)/synth.v: $(UNIT_STAMPS)/synth
 	mkdir -p $(UNIT_BUILD)
-	gatesyn tools/synth.tcl out=$(UNIT_BUILD) top=ifd_rotation_unit threads=$(SYNTH_THREADS) sdc=$(UNIT_FUNC_SDC) \
+	gatesyn tools/synth.tcl out=$(UNIT_BUILD) top=ifd_rotation_unit define=$(UNIT_DEFINE) threads=$(SYNTH_THREADS) sdc=$(UNIT_FUNC_SDC) \
 	    2>&1 | tee $(UNIT_BUILD)/synth.log
 	test -s $@
 
@@ -36,7 +40,7 @@ unit-equiv-layout: $(UNIT_LAYOUT_EQUIV_DIR)/pass
 $(UNIT_EQUIV_DIR)/pass: $(UNIT_BUILD)/synth.v tools/unit_equiv.yaml
 	rm -rf $(UNIT_EQUIV_DIR)
 	mkdir -p $(UNIT_EQUIV_DIR)/in
-	gatesyn ref --top ifd_rotation_unit $(addprefix --lib ,$(SLOW_LIBS)) \
+	gatesyn ref --top ifd_rotation_unit -D $(UNIT_DEFINE) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --findings $(UNIT_EQUIV_DIR)/in/ref.findings -o $(UNIT_EQUIV_DIR)/in/ref.v $(sort $(RTL))
 	cp $(UNIT_BUILD)/synth.v $(UNIT_EQUIV_DIR)/in/synth.v
 	cp -r $(UNIT_BUILD)/synth/stages $(UNIT_EQUIV_DIR)/in/stages
