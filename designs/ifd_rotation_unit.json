@@ -5,6 +5,9 @@
     "rtl/ifd_rotation_unit.sv"
   ],
   "inc": [],
+  "defines": [
+    "ROT_UNITS=2"
+  ],
   "clocks": [
     {
       "port": "clk",
