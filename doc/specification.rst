@@ -1013,6 +1013,138 @@ hardened once and placed twice, on either side of the matrix store. Its
 operand and result pins lie on the south edge, so the instance under the
 store is placed R0 and the one over it MX.
 
+Boundary
+~~~~~~~~
+
+The unit has a boundary only where it is a partition, which is where
+``ROT_UNITS`` is 2 or more. There every input is registered at the unit's
+pin and every output leaves from a register, so that no path has logic on
+both sides of the boundary. The reads of the working matrix and the
+write-back still complete in one cycle, because the read data, operands,
+results and write enables were already registered on both sides of the
+store. In the one-unit product the unit is flattened into the one level
+with the rest of the block, so there is no boundary, and the unit takes its
+controls as release 1.2 does.
+
+The unit reads ``ROT_UNITS`` from the same define as the top, with the same
+default of 1, rather than from a parameter, because sign-off takes a
+hardened block's RTL as instantiated with no parameter override. The
+partition's design description and its synthesis define ``ROT_UNITS`` as 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - sent from, at two units or more
+     - registered in the unit
+   * - ``read_data_x``, ``read_data_y``
+     - in
+     - the store's read multiplexers, selected by registers
+     - ``operand_x_q``, ``operand_y_q``, ``operand_v_q``, ``diagonal_q``
+   * - ``turn_offset``
+     - in
+     - ``offset_next_q``, one copy for each unit
+     - ``turn_offset_q``
+   * - ``turn_active``
+     - in
+     - ``turn_active_next_q``, one copy for each unit
+     - ``turn_active_q``
+   * - ``unit_enable``
+     - in
+     - ``unit_enable_next_q``, one copy for each unit
+     - ``unit_enable_q``
+   * - ``issue_valid``, ``issue_tag``
+     - in
+     - ``issue_valid_next_q``, ``issue_tag_next_q``, one copy for each unit
+     - ``issue_valid_q``, ``issue_tag_q``
+   * - ``skip_enable``
+     - in
+     - ``CONTROL[4]``, a register of the register file
+     - not registered (below)
+   * - ``rst``, ``scan_en``
+     - in
+     - the core reset synchronizer, the ``scan_en`` pin
+     - not registered (below)
+   * - ``scan_in``
+     - in
+     - the previous scan flop of the top's chain
+     - the first scan flop of each of the unit's two chains
+   * - ``operand_x``, ``operand_y``
+     - out
+     - ``operand_x_q``, ``operand_y_q``
+     - \-
+   * - ``write_enable``, ``write_tag``, ``write_x``, ``write_y``
+     - out
+     - ``write_valid_q``, ``write_tag_q``, ``result_x_q``, ``result_y_q``
+     - \-
+   * - ``scan_out``
+     - out
+     - the last scan flop of each chain
+     - \-
+
+The pin registers run on the free clock, since they must follow the
+control while the unit's own clock is stopped, and the reset clears every
+one of them. The unit decodes its offset, samples ``turn_active`` and gates
+``issue_valid`` with the skip flag from these registers, so the logic
+behind them is that of the one-unit product. The 20 pin registers bring
+the partition's synthesis to 40,427 cells and 1,261 registers (447,722 um2,
+against 40,439 cells and 1,241 registers without them, ``make unit-synth``
+at 41327d8), which the outline below holds at about 61.9%.
+
+The Jacobi control therefore sends these controls one cycle early. Its
+registers for them load the state that the array will have two cycles
+later, in the same way as the read selects already load the next cycle's
+addresses. Each unit has its own copy, so that the layout can place the
+copy beside its unit and only one path from register to register crosses
+the distance. Where that state depends on the excess test, which is the
+case for unit 0's clock enable while the excess test reads V, the excess
+test supplies its read enable two cycles ahead and ``test_done`` one cycle
+ahead. Both are computed from its own registers through its clock gate's
+enable, and the one-unit product reads neither.
+
+We first built the boundary for every unit count. On the one-unit layout
+routed repair then ended at -0.040 ns, where release 1.2 ends at
++0.033 ns, and the one-unit synthesis could no longer be proved equal to
+release 1.2's RTL: the proof was undecided after 1,873 s, with 19
+registers left without a partner, because ``turn_active``,
+``unit_enable`` and the excess test's look-ahead had been combinational
+(run record "Partition boundary on the one-unit layout"). The one-unit
+product has no boundary to protect, so the pin registers cost it slack and
+its proof and bought it nothing. They are built only at two units or
+more, and the one-unit synthesis at cba18ab is the netlist of b727782,
+byte for byte.
+
+Reset, scan enable and skip enable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst`` goes straight to an OR with ``unit_enable_q`` ahead of the unit's
+clock gate, and to the synchronous reset of the pin registers and of the
+unit's control flops. A registered copy would run the unit's clock one
+cycle late. With the direct path the gated clock runs in exactly the
+cycles in which ``rst`` is asserted, including a reset of one cycle and a
+reset that arrives while the unit's clock is stopped. The pin registers
+are cleared in the same cycles as the control's registers that feed them,
+so the first enable after a reset comes in the same cycle as in the
+one-unit product, whose control ORs ``rst`` into the enable itself.
+
+``rst`` therefore has one ``clk`` period, less the uncertainty, from the
+core reset synchronizer at the top to the clock gate's enable in the
+farther instance, which the port budgets below split at the pin. It is a
+path from a register of the top to the gate inside the partition, so the
+flat timing across the hierarchy checks it in both instances.
+
+``scan_en`` feeds the clock gate's test enable and the scan multiplexers.
+The constraints hold it constant in each mode (0 in ``func``, 1 in
+``shift``), so no mode times it. At a change of mode it must settle at
+every gate and scan multiplexer of both instances within one 40 ns shift
+cycle, as it must at the top.
+
+Nothing reads ``skip_enable`` in the base revision. The respin's rotation
+skip takes it through two gates into ``rot_skip_q``, so it is a path from
+``CONTROL[4]`` to a register with almost all of its cycle outside the
+unit, and it takes the controls' budget.
+
 Outline
 ~~~~~~~
 
