@@ -679,8 +679,11 @@ die follows from it.
 - The monitor keep-out keeps its place, (1,400, 1,350) um with a 10 um
   halo. It lies inside the store band, outside both partitions, and the
   store's flops are kept out of it by the same blockage as in release 1.2.
-- Every partition has a 10 um halo and a 20 um channel outside it for the
-  top's nets, the scan pins' wires on the north side among them.
+- Every partition has a 10 um halo. The lower one has a 20 um channel
+  below it for the top's nets around it. The upper one lies a halo below
+  the core's top edge, since nothing needs a channel north of it: the first
+  placement's global route put its only overflow in the 62 um strip between
+  the keep-out and the upper partition, which now gains those 20 um.
 
 The region was first drawn with a provisional partition of 1,300 x 600 um
 (about 0.77 mm2 of core for its 40,342 synthesized cells and 447,085 um2,
@@ -725,7 +728,7 @@ floorplan abstract, 1,420.80 x 589.68 um
      - partition, mirrored about the x axis, pin edge north
    * - matrix store band
      - 902.83 to 2,599.92
-     - 974.68 to 1,562.72
+     - 974.68 to 1,582.72
      - matrix store, Jacobi control and the unit copies of its registers
    * - monitor keep-out
      - 1,390.00 to 1,560.00
@@ -733,11 +736,11 @@ floorplan abstract, 1,420.80 x 589.68 um
      - 150 um square and its 10 um halo
    * - west of unit 1
      - 902.83 to 1,134.00
-     - 1,562.72 to 2,192.40
+     - 1,582.72 to 2,192.40
      - free, given to no region
    * - rotation unit 1
      - 1,149.12 to 2,569.92
-     - 1,572.72 to 2,162.40
+     - 1,592.72 to 2,182.40
      - partition, upright, pin edge south
    * - east strip
      - 2,599.92 to 2,735.04
@@ -785,7 +788,7 @@ holds the Jacobi logic at 62% is 852 um high, and that gives a die of
 The outline is therefore not frozen. It is judged at the first placement
 with the partition's real outline, where the store's spread and the
 channel congestion decide between the two. Note that the pin edges lie
-608 um apart in the first outline and about 870 um apart in the second,
+628 um apart in the first outline and about 870 um apart in the second,
 which the boundary budgets must cover for the farther element.
 
 Clock structure

@@ -15,7 +15,7 @@ set partition_units {
     u_jacobi.gen_unit[1].u_unit R0
 }
 set partition_x 1149.12
-set partition_y {375.0 1572.72}
+set partition_y {375.0 1592.72}
 set partition_halo 10.0
 set loader_channel {902.83 1134.0}
 # The partition's chains as its layout stitched them, for the balance of the top's chains
@@ -32,3 +32,8 @@ set target_utilization_band 0.02
 # The partition's own tree reaches its registers 0.91 to 0.95 ns after its clk pin at the slow corner, so the
 # top drives that pin earlier than its own registers by the mean
 set partition_clock_lead 0.93
+
+# PLACEMENT
+# At the one-unit product's 0.68 the store band reached 90% after repair and the tree, and global routing
+# overflowed on 1,920 gcell edges; at 0.60 the same floorplan left one
+set place_density 0.60

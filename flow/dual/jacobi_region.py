@@ -103,7 +103,9 @@ def draw(lef_path):
     core_h = (TOP_CELL_AREA / TARGET_UTILIZATION + blocked) / core_w
     core_h = snap_up(core_h, ROW_HEIGHT)
     core_top = CORE_Y + core_h
-    north_top = core_top - CHANNEL - PARTITION_HALO
+    # The upper partition lies a halo below the core's top edge: nothing needs a channel north of it, and the
+    # first placement's only overflow stood in the strip between the keep-out and this partition
+    north_top = core_top - PARTITION_HALO
     north_y = north_top - part_h
     store_top = north_y - PARTITION_HALO
     die_h = core_top + CORE_Y
