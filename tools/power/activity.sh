@@ -10,9 +10,16 @@ threads=${POWER_SIM_THREADS:-4}
 rm -f "$out/workload.saif" "$out/workload.log"
 
 # SOURCES
-# The block and the locked testbench as sign-off lists them, under the activity bench
-python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
-    > "$out/sources.f" || { echo "FAIL  no source list in design.json"; exit 1; }
+# The block and the locked testbench as sign-off lists them, under the activity bench. POWER_DESIGN names another
+# design description (designs/ifd_dual.json), whose defines then go to the simulator with their quotes escaped,
+# because it strips bare quotes from a line of its file list.
+design=${POWER_DESIGN:-design.json}
+python3 - "$design" > "$out/sources.f" <<'SOURCES' || { echo "FAIL  no source list in $design"; exit 1; }
+import json, sys
+design = json.load(open(sys.argv[1]))
+defines = design.get("defines", []) + design["bench"].get("defines", [])
+print("\n".join(design["files"] + design["bench"]["files"] + ["+define+" + d.replace('"', '\\"') for d in defines]))
+SOURCES
 cat >> "$out/sources.f" <<SOURCES
 tools/power/ifd_power_tb.sv
 -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -28,7 +35,7 @@ SOURCES
 # WORKLOAD RUN
 # The whole run, reset included, at the design description's period, as sign-off's power check takes it. Only the block
 # is recorded, as toggle counts and times at each level, and its arrays too, since many registers are arrays.
-period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$design")
 start=$(date +%s)
 poppy sim -f "$out/sources.f" --top ifd_power_tb --seed 1 --threads "$threads" --build-threads "$threads" \
     --activity "$out/workload.saif" --activity-scope ifd_power_tb.bench.dut \
