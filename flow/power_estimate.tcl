@@ -434,6 +434,79 @@ while {[llength $front]} {
     set front [lsort -unique $front]
 }
 
+# UNITS INSIDE A UNIT
+# POWER_SCOPES may name instances inside a top-level unit (u_jacobi.u_store, say), which then count apart from
+# the rest of that unit. The top-level units stay as above: only the cells of a scope's own top-level unit vote
+# again, among neighbours of that unit, and the clock tree below a scope's gating cells counts with the scope.
+set scopes [expr {[info exists ::env(POWER_SCOPES)] ? $::env(POWER_SCOPES) : {}}]
+if {[llength $scopes]} {
+    set scope_parents [lsort -unique [lmap scope $scopes { lindex [split $scope .] 0 }]]
+    set scope_of [dict create]
+    dict for {name value} $unit {
+        if {$value ni $scope_parents} continue
+        set plain [regsub -all {\\} $name {}]
+        if {[string first $value. $plain] != 0} continue
+        set found $value
+        foreach scope $scopes {
+            if {[string first $scope. $plain] == 0 && [string length $scope] > [string length $found]} { set found $scope }
+        }
+        dict set scope_of $name $found
+    }
+    foreach scope $scopes {
+        if {[lsearch -exact [dict values $scope_of] $scope] < 0} { error "POWER_SCOPES: no cell of $stage lies in $scope" }
+    }
+
+    set front [lmap name [dict keys $unit] {
+        if {[dict get $unit $name] ni $scope_parents || [dict exists $scope_of $name]} continue
+        set name
+    }]
+    while {[llength $front]} {
+        set found [dict create]
+        foreach name $front {
+            if {[dict exists $scope_of $name] || ![dict exists $neighbours $name]} continue
+            set votes [dict create]
+            foreach other [dict get $neighbours $name] {
+                if {[dict exists $scope_of $other] && [dict get $unit $other] eq [dict get $unit $name]} {
+                    dict incr votes [dict get $scope_of $other]
+                }
+            }
+            if {[dict size $votes]} {
+                dict set found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            }
+        }
+        set front {}
+        dict for {name value} $found {
+            dict set scope_of $name $value
+            foreach other [dict get $neighbours $name] {
+                if {[dict exists $unit $other] && [dict get $unit $other] eq [dict get $unit $name]} { lappend front $other }
+            }
+        }
+        set front [lsort -unique $front]
+    }
+    dict for {name value} $scope_of { dict set unit $name $value }
+
+    set scope_tree [dict create]
+    foreach gate [dict keys $gate_cells] {
+        if {![dict exists $scope_of $gate] || [dict get $scope_of $gate] ni $scopes} continue
+        set front [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal] || ![dict exists $tree_cells [$inst getName]]} continue
+                    dict set scope_tree [$inst getName] [dict get $scope_of $gate]
+                    set output [expr {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]] ? "Y" : "X"}]
+                    lappend next [[$inst findITerm $output] getNet]
+                }
+            }
+            set front [lsearch -all -inline -not -exact $next NULL]
+        }
+    }
+    puts [format "scopes: %s, %d cells, %d clock tree cells below their gates" [join $scopes " "] \
+        [llength [lmap {name value} $scope_of { if {$value ni $scopes} continue; set name }]] [dict size $scope_tree]]
+}
+
 set report [open $::env(POWER_DIR)/power_$stage.tsv w]
 puts $report "instance\tcell\tclass\tunit\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set classes [dict create]
@@ -461,7 +534,9 @@ foreach cell [get_cells *] {
     }
     set power [sta::instance_power $cell [sta::cmd_scene]]
     set watts [lindex $power 3]
-    if {$class in {"clock tree" "spare cells" "fill and antenna cells"}} {
+    if {$class eq "clock tree" && [llength $scopes] && [dict exists $scope_tree $name]} {
+        set cell_unit "(clock tree of [dict get $scope_tree $name])"
+    } elseif {$class in {"clock tree" "spare cells" "fill and antenna cells"}} {
         set cell_unit "($class)"
     } elseif {[dict exists $unit $name]} {
         set cell_unit [dict get $unit $name]
