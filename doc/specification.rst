@@ -788,6 +788,151 @@ channel congestion decide between the two. Note that the pin edges lie
 608 um apart in the first outline and about 870 um apart in the second,
 which the boundary budgets must cover for the farther element.
 
+Two-unit derivative: power
+--------------------------
+
+The derivative draws at most 109 mW at its workload, of which at most
+14.5 mW is the top's clock power, both at the typical corner with ``clk``
+at 5.88 ns. These are the project's own goals (``power_mw`` and
+``clock_power_mw`` in the derivative's sign-off configuration), beside the
+one-unit product's 92 and 14.5 mW. The sign-off command counts each copy
+of the rotation unit partition with the power of the partition's own run,
+which measures the copy ``gen_unit[0]`` in the derivative's workload, so
+the total is the top's own cells plus twice that figure. The clock power
+is that of the top's own tree and clock gates, and each partition's tree
+and gate count in its own power.
+
+The workload is the bench's workload run at two units. It closes one
+window of 512 vectors on every channel, where the one-unit workload closes
+one of 1,024, so it takes 172,134 cycles (1.012 ms) against 341,913 and
+decomposes the same 24 channels in half the time:
+
+- The lanes, the ingest, the snapshot buffer and the memories see the
+  same vector stream at the same rate, and draw what they draw in
+  release 1.2.
+- Each unit's clock gate opens while the unit holds a pair or writes its
+  last elements of V (``unit_enable``). That is 35.0% of the cycles for
+  unit 0 and 34.5% for unit 1, against 34.9% for the one unit of release
+  1.2. A channel's work is split between the two units (2 x 2,529 unit
+  cycles against 4,993), but twice as many channels are decomposed in a
+  millisecond, so each unit draws the power of release 1.2's unit and the
+  second unit adds all of it.
+- The matrix store serves both units at once, so its reads, writes and
+  row gates double. The Jacobi control keeps one set of pair registers for
+  each unit (244 flops against 152), and they run on the free clock.
+- Unit 0 also clocks while the excess test reads V, and unit 1's toggle
+  rate is 0.984 of unit 0's. The partition's run, taken at unit 0,
+  therefore counts unit 1 about 0.15 mW high, and the budget keeps that.
+
+Each term of the top starts from release 1.2's sign-off power by instance
+(88.10 mW), split by unit and cell class, and is scaled by what the two
+workloads give on the RTL: the toggle rate of the unit's signals, the
+share of clock edges that its gates pass, and its flop count in synthesis.
+The partition is measured by the sign-off command's power check on its
+routed layout. The derivation is recorded in ``runs/power_budget_2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.2 (mW)
+     - derivative (mW)
+     - scaled by
+     - margin (mW)
+   * - accumulator lanes, with their 8 memories
+     - 50.52
+     - 50.37
+     - lane toggles 0.970 to 1.001, gates 0.993
+     - 1.00
+   * - ingest, accumulator control, snapshot buffer
+     - 7.62
+     - 7.62
+     - toggles 0.989 to 0.999
+     - 0.15
+   * - excess test, registers, register port, report FIFO, reset
+       synchronizers
+     - 0.64
+     - 0.76
+     - excess test's gates 1.96, its toggles 1.085
+     - 0.10
+   * - Jacobi control
+     - 1.20
+     - 1.93
+     - flops 152 to 244, toggles 1.61
+     - 0.30
+   * - matrix store and result registers
+     - 2.19
+     - 3.97
+     - row gates 1.70, toggles 2.00
+     - 1.00
+   * - registers of the partition boundary, not yet in the RTL
+     -
+     - 0.30
+     - about 50 flops on the free clock
+     - 0.20
+   * - top clock tree
+     - 12.85
+     - 13.77
+     - die span 1.14 on the upper levels and memory taps, row gates 1.70
+       below the store's gates
+     - 0.45
+   * - top spare cells
+     - 2.47
+     - 2.30
+     - area to cover, 4.40 against 4.72 mm2
+     - 0.17
+   * - top
+     - 77.49
+     - 81.02
+     -
+     - 3.37
+   * - rotation unit, each of two copies
+     - 10.60
+     - 11.63
+     - measured on the partition's layout
+     - 0.60
+   * - total
+     - 88.10
+     - 104.28
+     -
+     - 4.57
+
+The total with its margins is 108.85 mW, which gives the 109 mW goal. The
+top's clock power is its tree and its clock gates (0.25 mW), 14.01 mW,
+and with the tree's margin 14.46 mW, which gives 14.5 mW. Release 1.2's
+column counts the unit's own gated tree (1.27 mW) with the unit, so its
+top clock power is 13.03 mW of the 14.31 mW that it signed off.
+
+The rotation unit's 11.63 mW is 3.82 mW of flops, 3.80 mW of logic,
+1.43 mW of buffers and 1.10 mW of tree below its clock gate, all of which
+runs only while the gate is open. What the gate leaves running is 0.85 mW
+of tree from the partition's clock pin to the gate and to the spare flops,
+0.62 mW of spare cells and the gate itself. Leakage is 0.007 mW. In release
+1.2 the same unit drew 9.33 mW in its cells and 1.27 mW in the tree below
+its gate, and shared the rest of the tree and the spare cells with the
+whole block.
+
+The margins cover what the scaling does not see:
+
+- The lanes and the other unchanged units get 2% for the new top's repair
+  and the longer wires of a wider die.
+- The store gets 1.0 mW because its second set of read and write ports
+  adds about 13,000 cells, whose internal nodes have no signal in the RTL.
+  The power estimate at global placement, run on release 1.2's layout and
+  on the derivative's, each with its own workload, scales the store with
+  its result registers by 2.23 where the activity gives 1.81, which is
+  0.9 mW more.
+- The tree gets 0.25 mW for the taller of the two outlines under study
+  (2,471 um high, a die span of 1.20), and 0.2 mW for the branches to the
+  two partitions' clock pins.
+- Each partition gets 5% for its registered boundary and its final layout.
+
+The budget was derived at the typical corner only, and leaves out glitches,
+as the sign-off command's power check does. Only the partition's figure is
+measured. Every term of the top is an estimate until the top is routed and
+the sign-off command's power check runs on it. The respin changes only the
+wiring of spare cells, and its configuration carries the same two goals.
+
 Clock structure
 ---------------
 

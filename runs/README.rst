@@ -568,3 +568,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 6.071
      - ``floorplan_2.0.rst``
+   * - derivative's power budget: the partition's sign-off power (11.63 mW) and estimates of both tops at global placement
+     - 9943635
+     - sign-off power check of the partition's routed layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.838
+     - ``power_budget_2.0.rst``

@@ -19,6 +19,18 @@ lef = "build/ifd_rotation_unit/views/ifd_rotation_unit.lef"
 gds = "build/ifd_rotation_unit/final.gds"
 lib = { slow = "build/ifd_rotation_unit/views/ifd_rotation_unit_slow.lib", typical = "build/ifd_rotation_unit/views/ifd_rotation_unit_typ.lib", fast = "build/ifd_rotation_unit/views/ifd_rotation_unit_fast.lib" }
 
+# POWER GOALS
+# The project's own budget for the derivative at its own workload, typical corner (specification, section
+# Two-unit derivative: power). Each rotation unit counts with the power of its own run, so the clock goal holds
+# the top's tree and gates alone.
+[[goal]]
+figure = "power_mw"
+max = 109
+
+[[goal]]
+figure = "clock_power_mw"
+max = 14.5
+
 # MODES
 [[mode]]
 name = "func"
