@@ -797,7 +797,8 @@ at 5.88 ns. These are the project's own goals (``power_mw`` and
 ``clock_power_mw`` in the derivative's sign-off configuration), beside the
 one-unit product's 92 and 14.5 mW. The sign-off command counts each copy
 of the rotation unit partition with the power of the partition's own run,
-which measures the copy ``gen_unit[0]`` in the derivative's workload, so
+which measures the copy ``u_jacobi.gen_unit[0].u_unit`` in the
+derivative's workload, so
 the total is the top's own cells plus twice that figure. The clock power
 is that of the top's own tree and clock gates, and each partition's tree
 and gate count in its own power.
@@ -868,7 +869,7 @@ routed layout. The derivation is recorded in ``runs/power_budget_2.0.rst``.
    * - registers of the partition boundary, not yet in the RTL
      -
      - 0.30
-     - about 50 flops on the free clock
+     - about 40 flops in the control, on the free clock
      - 0.20
    * - top clock tree
      - 12.85
@@ -916,6 +917,8 @@ The margins cover what the scaling does not see:
 
 - The lanes and the other unchanged units get 2% for the new top's repair
   and the longer wires of a wider die.
+- The control gets 0.3 mW and the excess test with the registers 0.1 mW,
+  for the repair buffers that their new loads can need.
 - The store gets 1.0 mW because its second set of read and write ports
   adds about 13,000 cells, whose internal nodes have no signal in the RTL.
   The power estimate at global placement, run on release 1.2's layout and
@@ -925,6 +928,9 @@ The margins cover what the scaling does not see:
 - The tree gets 0.25 mW for the taller of the two outlines under study
   (2,471 um high, a die span of 1.20), and 0.2 mW for the branches to the
   two partitions' clock pins.
+- The boundary's registers get 0.2 mW, because their count is not yet
+  known from a synthesis.
+- The top's spare cells get up to release 1.2's 2.47 mW.
 - Each partition gets 5% for its registered boundary and its final layout.
 
 The budget was derived at the typical corner only, and leaves out glitches,

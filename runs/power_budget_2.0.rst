@@ -217,8 +217,8 @@ Not checked
 - The top's terms are estimates. They are checked only when the top is
   routed and the sign-off command's power check runs on it.
 - The registered partition boundary is not in the RTL yet. Its term
-  (0.30 mW for about 50 flops) and the partitions' 5% margins stand in for
-  it.
+  (0.30 mW for about 40 flops in the control, at release 1.2's 7 uW for a
+  flop on the free clock) and the partitions' 5% margins stand in for it.
 - Only the typical corner, as the sign-off command measures, and no
   glitches.
 - The clock tree of the top was scaled from release 1.2's by the die's
