@@ -240,3 +240,6 @@ include tools/rotation_unit.mk
 
 # TWO-UNIT DERIVATIVE
 include tools/dual.mk
+
+# FLAT TIMING OF THE DERIVATIVE
+include tools/flat_timing.mk

@@ -1,0 +1,81 @@
+# FLAT TIMING OF THE TWO-UNIT DERIVATIVE
+# laypnr times the top with both partition instances linked from their final netlist, one session for each
+# corner and mode, and the checker reads the six logs
+FLAT_BUILD ?= build/flat_timing
+FLAT_CORNERS := slow typ fast
+FLAT_MODES := func shift
+FLAT_INSTANCES ?= u_jacobi.gen_unit[0].u_unit u_jacobi.gen_unit[1].u_unit
+FLAT_SDC_func ?= $(DUAL_FUNC_SDC)
+FLAT_SDC_shift ?= $(DUAL_SHIFT_SDC)
+
+# SOURCES
+# By default each level's final netlist and its flow's extraction. FLAT_SIGNOFF_TOP and FLAT_SIGNOFF_UNIT name
+# the output folders of a sign-off run of each level, whose layout/final.v and parasitics/CORNER.spef are then
+# read. FLAT_TOP_PARASITICS=none times the top without parasitics, for a top that is not routed yet.
+FLAT_SIGNOFF_TOP ?=
+FLAT_SIGNOFF_UNIT ?=
+FLAT_TOP_PARASITICS ?= extracted
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+ifneq ($(FLAT_SIGNOFF_UNIT),)
+FLAT_UNIT_NETLIST ?= $(FLAT_SIGNOFF_UNIT)/layout/final.v
+flat_unit_spef = $(FLAT_SIGNOFF_UNIT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+else
+FLAT_UNIT_NETLIST ?= $(UNIT_BUILD)/final.v
+flat_unit_spef = $(if $(filter typ,$(1)),$(FLAT_BUILD)/unit_typ.spef,$(UNIT_BUILD)/extracted_$(1).spef)
+endif
+
+ifneq ($(FLAT_SIGNOFF_TOP),)
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
+flat_top_spef = $(FLAT_SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+else
+FLAT_TOP_NETLIST ?= $(DUAL_BUILD)/final.v
+flat_top_spef = $(if $(filter typ,$(1)),$(FLAT_BUILD)/top_typ.spef,$(DUAL_BUILD)/extracted_$(1).spef)
+endif
+ifeq ($(FLAT_TOP_PARASITICS),none)
+flat_top_spef = none
+endif
+
+# TYPICAL PARASITICS
+# The flows extract once at the nominal capacitance and write the slow and fast files with the unit scaled by
+# 1.12 and 0.88, so the typical file is the slow one with the unit put back. Only a file with the slow unit is
+# taken, so that no other extraction is changed this way.
+define flat_typical_spef
+	@mkdir -p $(@D)
+	head -20 $< | grep -qx '\*C_UNIT 1.12 PF' || { echo "FAIL  $< is not the flow's slow extraction"; exit 1; }
+	sed '1,20s/^\*C_UNIT 1.12 PF$$/*C_UNIT 1 PF/' $< > $@
+	head -20 $@ | grep -qx '\*C_UNIT 1 PF'
+endef
+
+$(FLAT_BUILD)/unit_typ.spef: $(UNIT_BUILD)/extracted_slow.spef
+	$(flat_typical_spef)
+
+$(FLAT_BUILD)/top_typ.spef: $(DUAL_BUILD)/extracted_slow.spef
+	$(flat_typical_spef)
+
+# SESSIONS
+# A failed session keeps its log for reading
+define flat_session
+$(FLAT_BUILD)/$(1)_$(2).log: $(filter-out none,$(call flat_unit_spef,$(1)) $(call flat_top_spef,$(1))) FORCE
+	@mkdir -p $$(@D)
+	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_TOP=ifd FLAT_PARTITION=$(PARTITION) \
+	    FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_UNIT_NETLIST) FLAT_PARTITION_SPEF=$(call flat_unit_spef,$(1)) \
+	    laypnr -exit flow/flat_timing.tcl > $$@ 2>&1; status=$$$$?; \
+	    grep -E '^flat_timing $(1) $(2) (clocks|top_parasitics|slack (setup|hold) all|resources)' $$@; \
+	    if [ $$$$status -ne 0 ]; then tail -20 $$@; exit $$$$status; fi
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
+
+FLAT_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/$(corner)_$(mode).log))
+.PRECIOUS: $(FLAT_LOGS)
+
+# CHECK
+.PHONY: flat-timing
+flat-timing: $(FLAT_LOGS)
+	python3 scripts/check_flat_timing.py $(FLAT_LOGS) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) \
+	    --instances $(foreach instance,$(FLAT_INSTANCES),'$(instance)') \
+	    $(if $(filter none,$(FLAT_TOP_PARASITICS)),--ideal-top) > $(FLAT_BUILD)/check.txt; \
+	    status=$$?; cat $(FLAT_BUILD)/check.txt; exit $$status
