@@ -80,7 +80,7 @@ proc pattern {name} {
 }
 set found [lsort [lmap cell [get_cells -hierarchical -quiet -filter "ref_name == $partition" *] { get_full_name $cell }]]
 if {[llength $instances] && $found ne [lsort $instances]} {
-    error "flat timing: the design holds $partition as {$found}, the list names {$instances}"
+    error "flat timing: the design holds $partition as [join $found ", "], the list names [join $instances ", "]"
 }
 
 # PARASITICS
@@ -98,19 +98,17 @@ foreach instance $instances {
 }
 
 # CONSTRAINTS
-# The port budgets count from the mean clock arrival once the top has a tree, so the tree is declared built only
-# with the top's parasitics. Without them the top's clock nets are unbuffered, and propagating through them would
-# give nanoseconds of latency, so the clocks stay ideal.
-set routed [expr {$top_spef ne "none"}]
-set ::clock_tree_built $routed
+# The clocks are propagated once the top has a tree, and the port budgets then count from the mean clock arrival.
+# A top before its tree has unbuffered clock nets, through which propagation would give nanoseconds of latency,
+# so its clocks stay ideal.
+set clocks $::env(FLAT_CLOCKS)
+if {$clocks ni {propagated ideal}} { error "flat timing: clocks must be propagated or ideal, not $clocks" }
+if {$clocks eq "propagated" && $top_spef eq "none"} { error "flat timing: no clock tree is timed without the top's parasitics" }
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
 require_file $::env(FLAT_SDC)
 read_sdc $::env(FLAT_SDC)
-if {$routed} {
-    set_propagated_clock [all_clocks]
-    result clocks propagated
-} else {
-    result clocks ideal
-}
+if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+result clocks $clocks
 
 # ANNOTATION
 # The extraction leaves out nets that have no load, such as the spare cells' outputs, so an unannotated driver

@@ -56,7 +56,7 @@ def read_sessions(paths, failures):
     return sessions
 
 
-def check_session(corner, mode, lines, instances, ideal_top, failures, results):
+def check_session(corner, mode, lines, instances, estimate, failures, results):
     where = f"{corner} {mode}"
     kinds = [kind for kind, _, _ in lines]
     for kind in ONCE:
@@ -75,14 +75,11 @@ def check_session(corner, mode, lines, instances, ideal_top, failures, results):
     top = first.get("top_parasitics")
     clocks = first.get("clocks")
     annotation = first.get("annotation")
-    if top and top["file"] == "none":
-        if not ideal_top:
-            failures.append(f"{where}: the top was timed without parasitics")
-        if clocks and clocks["clocks"] != "ideal":
-            failures.append(f"{where}: clocks propagated through a top without parasitics")
-    elif top:
-        if clocks and clocks["clocks"] != "propagated":
-            failures.append(f"{where}: clocks not propagated with the top's parasitics")
+    if top and top["file"] == "none" and not estimate:
+        failures.append(f"{where}: the top was timed without parasitics")
+    if clocks and clocks["clocks"] == "ideal" and not estimate:
+        failures.append(f"{where}: the clocks were ideal")
+    if top and top["file"] != "none":
         if annotation and (int(annotation["loaded"]) or int(annotation["partial"])):
             failures.append(
                 f"{where}: {annotation['loaded']} loaded nets without parasitics, "
@@ -126,8 +123,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--instances", nargs="*", default=[])
-    parser.add_argument("--ideal-top", action="store_true",
-                        help="accept a top timed without parasitics, whose figures are ideal-wire estimates")
+    parser.add_argument("--estimate", action="store_true",
+                        help="accept a top timed without parasitics or with ideal clocks, whose figures are estimates")
     args = parser.parse_args()
 
     failures = []
@@ -136,25 +133,27 @@ def main():
     wanted = [(corner, mode) for corner in args.corners for mode in args.modes]
     for key in sorted(set(sessions) - set(wanted)):
         failures.append(f"{' '.join(key)}: a session not asked for")
-    ideal = False
+    estimates = set()
     for corner, mode in wanted:
         lines = sessions.get((corner, mode))
         if not lines:
             failures.append(f"{corner} {mode}: no session")
             continue
-        check_session(corner, mode, lines, args.instances, args.ideal_top, failures, results)
+        check_session(corner, mode, lines, args.instances, args.estimate, failures, results)
         for kind, match, _ in lines:
             if kind == "resources":
                 print(f"time  {corner} {mode}  {match['seconds']} s, peak {match['peak']} MB")
             if kind == "top_parasitics" and match["file"] == "none":
-                ideal = True
+                estimates.add("the top has no parasitics, so its wires are ideal")
+            if kind == "clocks" and match["clocks"] == "ideal":
+                estimates.add("the clocks are ideal, so no skew is counted")
 
     for verdict, label, detail in results:
         print(f"{verdict:4}  {label}  {detail}")
     for failure in failures:
         print(f"FAIL  {failure}")
-    if ideal:
-        print("note  the top has no parasitics and ideal clocks: its figures are ideal-wire estimates")
+    for estimate in sorted(estimates):
+        print(f"note  {estimate}: the figures are estimates")
     missed = sum(verdict == "FAIL" for verdict, _, _ in results)
     failed = missed or failures
     print(f"flat timing {'FAIL' if failed else 'PASS'}: {len(results)} results, {missed} failing or without a path, "
