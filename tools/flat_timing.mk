@@ -11,31 +11,36 @@ FLAT_SDC_shift ?= $(DUAL_SHIFT_SDC)
 # SOURCES
 # By default each level's final netlist and its flow's extraction. FLAT_SIGNOFF_TOP and FLAT_SIGNOFF_UNIT name
 # the output folders of a sign-off run of each level, whose layout/final.v and parasitics/CORNER.spef are then
-# read. FLAT_TOP_PARASITICS=none times the top without parasitics, for a top that is not routed yet.
+# read, and FLAT_TOP_SPEF_slow (typ, fast) and FLAT_UNIT_SPEF_slow (typ, fast) name a file for one corner.
+# FLAT_TOP_PARASITICS=none times the top without parasitics, and FLAT_CLOCKS=ideal a top without a clock tree.
 FLAT_SIGNOFF_TOP ?=
 FLAT_SIGNOFF_UNIT ?=
 FLAT_TOP_PARASITICS ?= extracted
+FLAT_CLOCKS ?= propagated
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 ifneq ($(FLAT_SIGNOFF_UNIT),)
 FLAT_UNIT_NETLIST ?= $(FLAT_SIGNOFF_UNIT)/layout/final.v
-flat_unit_spef = $(FLAT_SIGNOFF_UNIT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+flat_unit_default = $(FLAT_SIGNOFF_UNIT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
 else
 FLAT_UNIT_NETLIST ?= $(UNIT_BUILD)/final.v
-flat_unit_spef = $(if $(filter typ,$(1)),$(FLAT_BUILD)/unit_typ.spef,$(UNIT_BUILD)/extracted_$(1).spef)
+flat_unit_default = $(if $(filter typ,$(1)),$(FLAT_BUILD)/unit_typ.spef,$(UNIT_BUILD)/extracted_$(1).spef)
 endif
+flat_unit_spef = $(or $(FLAT_UNIT_SPEF_$(1)),$(call flat_unit_default,$(1)))
 
 ifneq ($(FLAT_SIGNOFF_TOP),)
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
-flat_top_spef = $(FLAT_SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+flat_top_default = $(FLAT_SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
 else
 FLAT_TOP_NETLIST ?= $(DUAL_BUILD)/final.v
-flat_top_spef = $(if $(filter typ,$(1)),$(FLAT_BUILD)/top_typ.spef,$(DUAL_BUILD)/extracted_$(1).spef)
+flat_top_default = $(if $(filter typ,$(1)),$(FLAT_BUILD)/top_typ.spef,$(DUAL_BUILD)/extracted_$(1).spef)
 endif
+flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(call flat_top_default,$(1)))
 ifeq ($(FLAT_TOP_PARASITICS),none)
 flat_top_spef = none
+override FLAT_CLOCKS := ideal
 endif
 
 # TYPICAL PARASITICS
@@ -60,7 +65,7 @@ $(FLAT_BUILD)/top_typ.spef: $(DUAL_BUILD)/extracted_slow.spef
 define flat_session
 $(FLAT_BUILD)/$(1)_$(2).log: $(filter-out none,$(call flat_unit_spef,$(1)) $(call flat_top_spef,$(1))) FORCE
 	@mkdir -p $$(@D)
-	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_TOP=ifd FLAT_PARTITION=$(PARTITION) \
+	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP=ifd FLAT_PARTITION=$(PARTITION) \
 	    FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_UNIT_NETLIST) FLAT_PARTITION_SPEF=$(call flat_unit_spef,$(1)) \
 	    laypnr -exit flow/flat_timing.tcl > $$@ 2>&1; status=$$$$?; \
@@ -77,5 +82,5 @@ FLAT_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLA
 flat-timing: $(FLAT_LOGS)
 	python3 scripts/check_flat_timing.py $(FLAT_LOGS) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) \
 	    --instances $(foreach instance,$(FLAT_INSTANCES),'$(instance)') \
-	    $(if $(filter none,$(FLAT_TOP_PARASITICS)),--ideal-top) > $(FLAT_BUILD)/check.txt; \
+	    $(if $(filter none,$(FLAT_TOP_PARASITICS))$(filter ideal,$(FLAT_CLOCKS)),--estimate) > $(FLAT_BUILD)/check.txt; \
 	    status=$$?; cat $(FLAT_BUILD)/check.txt; exit $$status
