@@ -568,3 +568,23 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 6.071
      - ``floorplan_2.0.rst``
+   * - flat timing, synthesized top with both partition instances, ideal wires and clocks
+     - 00561ed (partition of b727782)
+     - synthesis (top), routed (partition)
+     - -0.040
+     -
+     - -0.821
+     -
+     -
+     - 6.071
+     - ``flat_timing_2.0.rst``
+   * - flat timing, top at its clock tree with placement estimates, both instances
+     - 00561ed (top of a0f867f)
+     - clock tree (top), routed (partition)
+     - +0.034
+     -
+     - +0.087
+     -
+     -
+     - 6.071
+     - ``flat_timing_2.0.rst``
