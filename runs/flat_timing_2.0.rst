@@ -419,8 +419,10 @@ Not checked and open
   instances of the synthesized top).
 - The port budgets count from the mean clock arrival, and in the flat
   session that mean takes the partitions' registers too, where sign-off's
-  top run sees the partitions as macros. How far the two means part was
-  not measured.
+  top run sees the partitions as macros. At the clock-tree stage (slow
+  corner) the mean of ``clk`` was 2.2132 ns flat against 2.2171 ns with the
+  partitions as their slow view, 4 ps apart, and that of ``reg_clk`` the
+  same in both. It has to be measured again on the routed top.
 - The ``shift`` setup difference to sign-off on the partition's scan
   output is not traced.
 - The figures at the clock-tree stage rest on placement estimates with
