@@ -21,8 +21,8 @@ proc require_file {path} {
 }
 
 # ONE CORNER
-# One corner is loaded in each session, because with several loaded a generated clock's latency mixes them and
-# the partition's views took the slow clock-to-output at the fast corner
+# Each session loads one corner's Liberty, as sign-off does, because with several loaded a clock's latency can
+# mix them
 set libraries {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ  {typ_1p20V_25C typ_1p20V_25C}
@@ -74,13 +74,13 @@ if {[llength $unlinked]} { error "flat timing: [llength $unlinked] cells are not
 
 # INSTANCES OF THE PARTITION
 # The list must name every instance of the partition exactly once, so that no copy is timed without its own
-# parasitics
+# parasitics. An empty list serves the partition timed alone.
 proc pattern {name} {
     string map {[ \\[ ] \\]} $name
 }
 set found [lsort [lmap cell [get_cells -hierarchical -quiet -filter "ref_name == $partition" *] { get_full_name $cell }]]
-if {[llength $instances] && $found ne [lsort $instances]} {
-    error "flat timing: the design holds $partition as [join $found ", "], the list names [join $instances ", "]"
+if {$found ne [lsort $instances]} {
+    error "flat timing: the design holds $partition as [join $found ", "], the list names [expr {[llength $instances] ? [join $instances ", "] : "none"}]"
 }
 
 # PARASITICS
