@@ -111,11 +111,10 @@ if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 result clocks $clocks
 
 # ANNOTATION
-# The extraction leaves out nets that have no load, such as the spare cells' outputs, so an unannotated driver
-# counts only where it has a load. A partial driver is a net whose parasitics stop at a level's edge.
-proc has_load {name} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} { error "flat timing: no pin $name" }
+# The extraction leaves out nets that have no load, such as the spare cells' outputs, and estimates leave out
+# constant nets, so an unannotated driver counts only where it has a load and switches. A partial driver is a
+# net whose parasitics stop at a level's edge.
+proc has_load {pin} {
     set others [$pin connected_pin_iterator]
     set loaded 0
     while {!$loaded && [$others has_next]} {
@@ -129,6 +128,7 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 set counts {}
 set kind ""
 set loaded 0
+set constant 0
 foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
         dict set counts unannotated $count
@@ -136,12 +136,16 @@ foreach line [split $annotation \n] {
     } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
         dict set counts partial $count
         set kind partial
-    } elseif {$kind eq "unannotated" && [regexp {^\s+(\S+)$} $line -> name] && [has_load $name]} {
-        incr loaded
+    } elseif {$kind eq "unannotated" && [regexp {^\s+(\S+)$} $line -> name]} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} { error "flat timing: no pin $name" }
+        if {![has_load $pin]} continue
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} { incr constant } else { incr loaded }
     }
 }
 if {[dict size $counts] != 2} { error "flat timing: no annotation counts in: [string range $annotation 0 200]" }
-result annotation unannotated=[dict get $counts unannotated] loaded_unannotated=$loaded partial=[dict get $counts partial]
+result annotation unannotated=[dict get $counts unannotated] loaded_unannotated=$loaded constant=$constant \
+    partial=[dict get $counts partial]
 
 # SLACK BY CLASS
 # Each class takes the worst of its path groups. A path into an instance passes one of its input pins and ends

@@ -15,7 +15,8 @@ LINES = {
     "instance": re.compile(rf"instance (?P<instance>{NAME}) spef=(?P<file>{NAME})"),
     "clocks": re.compile(r"clocks (?P<clocks>propagated|ideal)"),
     "annotation": re.compile(
-        r"annotation unannotated=(?P<unannotated>\d+) loaded_unannotated=(?P<loaded>\d+) partial=(?P<partial>\d+)"
+        r"annotation unannotated=(?P<unannotated>\d+) loaded_unannotated=(?P<loaded>\d+) constant=(?P<constant>\d+) "
+        r"partial=(?P<partial>\d+)"
     ),
     "slack": re.compile(
         rf"slack (?P<check>setup|hold) (?P<kind>all|inside|into|out|through) (?P<instance>{NAME}) "
@@ -154,9 +155,12 @@ def main():
         print(f"FAIL  {failure}")
     for estimate in sorted(estimates):
         print(f"note  {estimate}: the figures are estimates")
+    if args.estimate:
+        print("note  the top's figures were declared estimates (--estimate), not a sign-off")
     missed = sum(verdict == "FAIL" for verdict, _, _ in results)
     failed = missed or failures
-    print(f"flat timing {'FAIL' if failed else 'PASS'}: {len(results)} results, {missed} failing or without a path, "
+    verdict = "FAIL" if failed else "PASS as an estimate" if args.estimate else "PASS"
+    print(f"flat timing {verdict}: {len(results)} results, {missed} failing or without a path, "
           f"{len(failures)} faults in the logs")
     return 1 if failed else 0
 
