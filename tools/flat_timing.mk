@@ -13,6 +13,7 @@ FLAT_SDC_shift ?= $(DUAL_SHIFT_SDC)
 # the output folders of a sign-off run of each level, whose layout/final.v and parasitics/CORNER.spef are then
 # read, and FLAT_TOP_SPEF_slow (typ, fast) and FLAT_UNIT_SPEF_slow (typ, fast) name a file for one corner.
 # FLAT_TOP_PARASITICS=none times the top without parasitics, and FLAT_CLOCKS=ideal a top without a clock tree.
+# FLAT_TOP_PARASITICS=estimated marks the top's files as estimates, which the checker then accepts as such.
 FLAT_SIGNOFF_TOP ?=
 FLAT_SIGNOFF_UNIT ?=
 FLAT_TOP_PARASITICS ?= extracted
@@ -82,5 +83,21 @@ FLAT_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLA
 flat-timing: $(FLAT_LOGS)
 	python3 scripts/check_flat_timing.py $(FLAT_LOGS) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) \
 	    --instances $(foreach instance,$(FLAT_INSTANCES),'$(instance)') \
-	    $(if $(filter none,$(FLAT_TOP_PARASITICS))$(filter ideal,$(FLAT_CLOCKS)),--estimate) > $(FLAT_BUILD)/check.txt; \
-	    status=$$?; cat $(FLAT_BUILD)/check.txt; exit $$status
+	    $(if $(filter none estimated,$(FLAT_TOP_PARASITICS))$(filter ideal,$(FLAT_CLOCKS)),--estimate) \
+	    > $(FLAT_BUILD)/check.txt; status=$$?; cat $(FLAT_BUILD)/check.txt; exit $$status
+
+# BEFORE THE TOP IS ROUTED
+# laypnr writes the top's netlist and the placement's wire estimates from one of its layout stages, the clock
+# tree's by default, and the flat timing reads them as the top's with the slow file at the typical corner
+FLAT_ESTIMATE_STAGE ?= 5_cts
+FLAT_ESTIMATE := $(FLAT_BUILD)/estimate
+
+.PHONY: flat-timing-estimate
+flat-timing-estimate:
+	@mkdir -p $(FLAT_ESTIMATE)
+	BUILD_DIR=$(DUAL_BUILD) FLAT_ESTIMATE_DB=$(DUAL_BUILD)/$(FLAT_ESTIMATE_STAGE).odb FLAT_ESTIMATE_DIR=$(FLAT_ESTIMATE) \
+	    laypnr -exit flow/flat_estimate.tcl > $(FLAT_ESTIMATE)/estimate.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -20 $(FLAT_ESTIMATE)/estimate.log; exit $$status; fi
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/top.v FLAT_TOP_SPEF_slow=$(FLAT_ESTIMATE)/top_slow.spef \
+	    FLAT_TOP_SPEF_typ=$(FLAT_ESTIMATE)/top_slow.spef FLAT_TOP_SPEF_fast=$(FLAT_ESTIMATE)/top_fast.spef \
+	    FLAT_TOP_PARASITICS=estimated
