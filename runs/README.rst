@@ -579,7 +579,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 6.071
      - ``flat_timing_2.0.rst``
    * - flat timing, top at its clock tree with placement estimates, both instances
-     - 00561ed (top of a0f867f)
+     - c7c4603 (top of a0f867f)
      - clock tree (top), routed (partition)
      - +0.034
      -

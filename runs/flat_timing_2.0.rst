@@ -221,19 +221,28 @@ Top at its clock-tree stage
 ---------------------------
 
 The top's flow is being built on its own branch. Its clock-tree database
-(``5_cts.odb`` of branch dual-flow at a0f867f, where the partition's
-``clk`` pin is driven early by the partition's insertion delay) was read
-once to write its netlist and the placement's wire estimates as SPEF
-(``estimate_parasitics -placement -spef_file``, one session of 3.5 s), and
-the flat timing then ran with propagated clocks on those files
-(``FLAT_TOP_SPEF_slow`` and the like; the typical corner took the slow
-file). These are estimates from placement, not extraction, and the
-estimate file leaves out 4,077 loaded nets (those driven by 2,459 repair
-buffers and by 1,618 tie cells), which are then timed without wire.
-The checker fails every session on them, as it should::
+(``5_cts.odb``, built from branch dual-flow at a0f867f, where the
+partition's ``clk`` pin is driven early by the partition's insertion
+delay) was read by ``make flat-timing-estimate`` (``DUAL_BUILD`` pointed
+at that build folder), which writes the top's netlist and the placement's
+wire estimates as SPEF and runs the flat timing on them with propagated
+clocks. The typical corner takes the slow file, and the slow and fast
+files are the same estimate, without the extraction's corner scaling. These
+are estimates from placement, not extraction.
+
+The estimate file leaves out 4,077 loaded nets. A first run counted them
+as nets without parasitics and failed every session::
 
     FAIL  slow func: 4077 loaded nets without parasitics, 0 only partly annotated
-    flat timing FAIL: 108 results, 0 failing or without a path, 6 faults in the logs
+
+All 4,077 are constant after the constraints are read (1,325 at 0 and 2,752
+at 1): 1,618 tie cells (of the spares, the memories and two of the
+synthesis) and 2,459 buffers
+that repair put on tie nets. A constant net has no timing, so the script
+now counts such drivers apart (``constant=4077``), and the run passes as an
+estimate::
+
+    flat timing PASS as an estimate: 108 results, 0 failing or without a path, 0 faults in the logs
 
 Every class meets at every corner in both modes:
 
@@ -378,8 +387,10 @@ Each of these was seen to fail, on the synthesized top unless said:
   session cut before its last lines ("0 'done' lines"), a log given twice,
   and a list of one instance;
 - the top without parasitics and with ideal clocks, without ``--estimate``
-  (a fault in each session), and the estimate file above that lacks 4,077
-  nets.
+  (a fault in each session);
+- the clock-tree netlist with the estimate file of the top's global
+  placement, an earlier stage: 24,691 switching nets without parasitics
+  and 212 only partly annotated in each session.
 
 Run time and memory
 -------------------
@@ -400,9 +411,9 @@ Run time and memory
      - 590 MB
      - 23 s
    * - top at the clock-tree stage with both instances, 63 MB of top SPEF
-     - 5 to 7 s
+     - 4 to 7 s
      - 990 MB
-     - 39 s
+     - 32 s, with 2 s for the estimate
 
 All on 3 threads, one session at a time. The routed top's run time is not
 measured yet.
@@ -425,6 +436,6 @@ Not checked and open
   same in both. It has to be measured again on the routed top.
 - The ``shift`` setup difference to sign-off on the partition's scan
   output is not traced.
-- The figures at the clock-tree stage rest on placement estimates with
-  4,077 nets left out, and those of the synthesized top on ideal wires and
-  clocks; neither is a sign-off figure.
+- The figures at the clock-tree stage rest on placement estimates, and
+  those of the synthesized top on ideal wires and clocks; neither is a
+  sign-off figure.
