@@ -47,7 +47,8 @@ endif
 # TYPICAL PARASITICS
 # The flows extract once at the nominal capacitance and write the slow and fast files with the unit scaled by
 # 1.12 and 0.88, so the typical file is the slow one with the unit put back. Only a file with the slow unit is
-# taken, so that no other extraction is changed this way.
+# taken, so that no other extraction is changed this way. The copy is made again on every run, because the
+# source may change folder between runs.
 define flat_typical_spef
 	@mkdir -p $(@D)
 	head -20 $< | grep -qx '\*C_UNIT 1.12 PF' || { echo "FAIL  $< is not the flow's slow extraction"; exit 1; }
@@ -55,10 +56,10 @@ define flat_typical_spef
 	head -20 $@ | grep -qx '\*C_UNIT 1 PF'
 endef
 
-$(FLAT_BUILD)/unit_typ.spef: $(UNIT_BUILD)/extracted_slow.spef
+$(FLAT_BUILD)/unit_typ.spef: $(UNIT_BUILD)/extracted_slow.spef FORCE
 	$(flat_typical_spef)
 
-$(FLAT_BUILD)/top_typ.spef: $(DUAL_BUILD)/extracted_slow.spef
+$(FLAT_BUILD)/top_typ.spef: $(DUAL_BUILD)/extracted_slow.spef FORCE
 	$(flat_typical_spef)
 
 # SESSIONS
