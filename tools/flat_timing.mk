@@ -63,15 +63,18 @@ $(FLAT_BUILD)/top_typ.spef: $(DUAL_BUILD)/extracted_slow.spef FORCE
 	$(flat_typical_spef)
 
 # SESSIONS
-# A failed session keeps its log for reading
+# A failed session keeps its log for reading. A session that runs past FLAT_TIMEOUT seconds is stopped and fails.
+FLAT_TIMEOUT ?= 1800
+
 define flat_session
 $(FLAT_BUILD)/$(1)_$(2).log: $(filter-out none,$(call flat_unit_spef,$(1)) $(call flat_top_spef,$(1))) FORCE
 	@mkdir -p $$(@D)
 	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP=ifd FLAT_PARTITION=$(PARTITION) \
 	    FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_UNIT_NETLIST) FLAT_PARTITION_SPEF=$(call flat_unit_spef,$(1)) \
-	    laypnr -exit flow/flat_timing.tcl > $$@ 2>&1; status=$$$$?; \
+	    timeout $(FLAT_TIMEOUT) laypnr -exit flow/flat_timing.tcl > $$@ 2>&1; status=$$$$?; \
 	    grep -E '^flat_timing $(1) $(2) (clocks|top_parasitics|slack (setup|hold) all|resources)' $$@; \
+	    if [ $$$$status -eq 124 ]; then echo "FAIL  $(1) $(2) stopped after $(FLAT_TIMEOUT) s"; fi; \
 	    if [ $$$$status -ne 0 ]; then tail -20 $$@; exit $$$$status; fi
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
