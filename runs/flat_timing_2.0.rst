@@ -379,6 +379,10 @@ Each of these was seen to fail, on the synthesized top unless said:
   "No rule to make target";
 - a partition netlist without the partition's module: two unlinked cells,
   and the session stops;
+- a slow file without the flow's scaled capacitance unit (an estimate file
+  put in the partition's place): the typical copy is refused;
+- a session limit of 2 s (``FLAT_TIMEOUT``): the session is stopped and
+  fails;
 - the clock period cut to 3.0 ns in a copy of the ``func`` constraints: 17
   results fail, among them into the instances -0.408 and -0.421 ns and out
   of them -0.443 and -0.427 ns at the slow corner;
