@@ -86,8 +86,8 @@ equal sign-off's, but setup differs by up to 43 ps on the path to
 ``scan_out[1]`` (+28.116 against +28.159 ns at the slow corner, +28.764
 against +28.793 at typ, +29.150 against +29.154 at fast), with 28 ns of
 slack. We have not traced it; the path ends at an output whose budget
-counts from the mean clock arrival, which each tool computes with its own
-helper.
+counts from the mean clock arrival, which the two tools compute by procedures of
+their own.
 
 Synthesized top
 ---------------
