@@ -791,17 +791,16 @@ which the boundary budgets must cover for the farther element.
 Two-unit derivative: power
 --------------------------
 
-The derivative draws at most 109 mW at its workload, of which at most
-14.5 mW is the top's clock power, both at the typical corner with ``clk``
+The derivative draws at most 121 mW at its workload, of which at most
+16.3 mW is the top's clock power, both at the typical corner with ``clk``
 at 5.88 ns. These are the project's own goals (``power_mw`` and
 ``clock_power_mw`` in the derivative's sign-off configuration), beside the
 one-unit product's 92 and 14.5 mW. The sign-off command counts each copy
 of the rotation unit partition with the power of the partition's own run,
 which measures the copy ``u_jacobi.gen_unit[0].u_unit`` in the
-derivative's workload, so
-the total is the top's own cells plus twice that figure. The clock power
-is that of the top's own tree and clock gates, and each partition's tree
-and gate count in its own power.
+derivative's workload, so the total is the top's own cells plus twice that
+figure. The clock power is that of the top's own tree and clock gates, and
+each partition's tree and gate count in its own power.
 
 The workload is the bench's workload run at two units. It closes one
 window of 512 vectors on every channel, where the one-unit workload closes
@@ -809,28 +808,32 @@ one of 1,024, so it takes 172,134 cycles (1.012 ms) against 341,913 and
 decomposes the same 24 channels in half the time:
 
 - The lanes, the ingest, the snapshot buffer and the memories see the
-  same vector stream at the same rate, and draw what they draw in
-  release 1.2.
+  same vector stream at the same rate.
 - Each unit's clock gate opens while the unit holds a pair or writes its
   last elements of V (``unit_enable``). That is 35.0% of the cycles for
   unit 0 and 34.5% for unit 1, against 34.9% for the one unit of release
   1.2. A channel's work is split between the two units (2 x 2,529 unit
   cycles against 4,993), but twice as many channels are decomposed in a
-  millisecond, so each unit draws the power of release 1.2's unit and the
-  second unit adds all of it.
+  millisecond, so each unit draws about the power of release 1.2's unit
+  and the second unit adds all of it.
 - The matrix store serves both units at once, so its reads, writes and
-  row gates double. The Jacobi control keeps one set of pair registers for
-  each unit (244 flops against 152), and they run on the free clock.
+  row gates double. The Jacobi control keeps the pair registers and the
+  early copies of each unit (276 flops against 152), on the free clock.
 - Unit 0 also clocks while the excess test reads V, and unit 1's toggle
   rate is 0.984 of unit 0's. The partition's run, taken at unit 0,
   therefore counts unit 1 about 0.15 mW high, and the budget keeps that.
 
-Each term of the top starts from release 1.2's sign-off power by instance
-(88.10 mW), split by unit and cell class, and is scaled by what the two
-workloads give on the RTL: the toggle rate of the unit's signals, the
-share of clock edges that its gates pass, and its flop count in synthesis.
-The partition is measured by the sign-off command's power check on its
-routed layout. The derivation is recorded in ``runs/power_budget_2.0.rst``.
+Each term of the top starts from release 1.2's sign-off power by unit and
+cell class (88.10 mW in all). A unit whose RTL and surroundings are those
+of release 1.2 is scaled by what the two workloads give on the RTL: the
+toggle rate of its signals and the share of clock edges that its gates
+pass. The store, the control, the snapshot buffer's loader and the clock
+tree sit differently in the derivative's floorplan, so each of their
+classes is scaled by the power estimate of the derivative's first
+clock-tree layout against that of release 1.2's clock-tree stage, each
+with its own workload. The partition is measured by the sign-off
+command's power check on its routed layout. The derivation is recorded in
+``runs/power_budget_2.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -845,99 +848,101 @@ routed layout. The derivation is recorded in ``runs/power_budget_2.0.rst``.
      - 50.37
      - lane toggles 0.970 to 1.001, gates 0.993
      - 1.00
-   * - ingest, accumulator control, snapshot buffer
-     - 7.62
-     - 7.62
-     - toggles 0.989 to 0.999
-     - 0.15
+   * - ingest, accumulator control
+     - 4.02
+     - 4.02
+     - toggles 0.993 and 0.999
+     - 0.08
    * - excess test, registers, register port, report FIFO, reset
        synchronizers
      - 0.64
      - 0.76
-     - excess test's gates 1.96, its toggles 1.085
+     - excess test's gates 1.96, its toggles 1.086
      - 0.10
+   * - snapshot buffer
+     - 3.60
+     - 4.07
+     - clock-tree stage, its buffers 1.60 times
+     - 0.40
    * - Jacobi control
      - 1.20
-     - 1.93
-     - flops 152 to 244, toggles 1.61
-     - 0.30
-   * - matrix store and result registers
+     - 2.28
+     - clock-tree stage, flops 1.89 times
+     - 0.25
+   * - matrix store, result registers, buses to the partitions
      - 2.19
-     - 3.97
-     - row gates 1.70, toggles 2.00
-     - 1.00
-   * - registers of the partition boundary, not yet in the RTL
-     -
-     - 0.30
-     - about 40 flops in the control, on the free clock
-     - 0.20
+     - 10.89
+     - clock-tree stage, buffers 9.0 and logic 5.8 times
+     - 2.20
    * - top clock tree
      - 12.85
-     - 13.77
-     - die span 1.14 on the upper levels and memory taps, row gates 1.70
-       below the store's gates
-     - 0.45
+     - 15.26
+     - clock-tree stage, 1.15 and 2.15 below the store's gates
+     - 0.80
    * - top spare cells
      - 2.47
-     - 2.30
-     - area to cover, 4.40 against 4.72 mm2
-     - 0.17
+     - 2.17
+     - clock-tree stage, 0.88
+     - 0.30
    * - top
      - 77.49
-     - 81.02
+     - 89.82
      -
-     - 3.37
+     - 5.13
    * - rotation unit, each of two copies
      - 10.60
-     - 11.63
+     - 12.15
      - measured on the partition's layout
      - 0.60
    * - total
      - 88.10
-     - 104.28
+     - 114.13
      -
-     - 4.57
+     - 6.33
 
-The total with its margins is 108.85 mW, which gives the 109 mW goal. The
-top's clock power is its tree and its clock gates (0.25 mW), 14.01 mW,
-and with the tree's margin 14.46 mW, which gives 14.5 mW. Release 1.2's
-column counts the unit's own gated tree (1.27 mW) with the unit, so its
-top clock power is 13.03 mW of the 14.31 mW that it signed off.
+The total with its margins is 120.46 mW, which gives the 121 mW goal. The
+top's clock power is its tree and its clock gates (0.24 mW), 15.50 mW,
+and with the tree's margin 16.30 mW, which is the 16.3 mW goal. Release
+1.2's column counts the unit's own gated tree (1.27 mW) with the unit, so
+its top clock power is 13.03 mW of the 14.31 mW that it signed off.
 
-The rotation unit's 11.63 mW is 3.82 mW of flops, 3.80 mW of logic,
-1.43 mW of buffers and 1.10 mW of tree below its clock gate, all of which
-runs only while the gate is open. What the gate leaves running is 0.85 mW
-of tree from the partition's clock pin to the gate and to the spare flops,
-0.62 mW of spare cells and the gate itself. Leakage is 0.007 mW. In release
-1.2 the same unit drew 9.33 mW in its cells and 1.27 mW in the tree below
-its gate, and shared the rest of the tree and the spare cells with the
-whole block.
+Most of the growth is in the store. In release 1.2 the unit was placed
+among the store's elements. In the derivative every element is read and
+written over buses that run to the two partitions' pin edges, 608 um apart
+in the first outline, and the clock-tree stage repairs them with about
+10,000 more buffers than release 1.2's store has. Those buses carry both
+units' traffic, so the store's buffers draw 9.0 times and its logic 5.8
+times their release 1.2 figures. The tree grows with the die, whose upper
+levels draw 1.30 times release 1.2's, and with the store's gates.
+
+The rotation unit's 12.15 mW is 3.95 mW of flops (1,261, the pin
+registers of the boundary among them), 3.64 mW of logic, 1.50 mW of
+buffers and 1.17 mW of tree below its clock gate, most of which runs only
+while the gate is open. What the gate leaves running is 1.23 mW of tree
+from the partition's clock pin to the gate, the pin registers and the
+spare flops, 0.65 mW of spare cells and the gate itself. Leakage is
+0.007 mW. In release 1.2 the same unit drew 9.33 mW in its cells and
+1.27 mW in the tree below its gate, and shared the rest of the tree and
+the spare cells with the whole block.
 
 The margins cover what the scaling does not see:
 
 - The lanes and the other unchanged units get 2% for the new top's repair
   and the longer wires of a wider die.
-- The control gets 0.3 mW and the excess test with the registers 0.1 mW,
-  for the repair buffers that their new loads can need.
-- The store gets 1.0 mW because its second set of read and write ports
-  adds about 13,000 cells, whose internal nodes have no signal in the RTL.
-  The power estimate at global placement, run on release 1.2's layout and
-  on the derivative's, each with its own workload, scales the store with
-  its result registers by 2.23 where the activity gives 1.81, which is
-  0.9 mW more.
-- The tree gets 0.25 mW for the taller of the two outlines under study
-  (2,471 um high, a die span of 1.20), and 0.2 mW for the branches to the
-  two partitions' clock pins.
-- The boundary's registers get 0.2 mW, because their count is not yet
-  known from a synthesis.
+- The store gets 20%, because its band holds the Jacobi logic at 91% in
+  the first outline, and the outline is not frozen yet.
+- The snapshot buffer and the control get 10%, and the tree 5%, for the
+  same floorplan changes.
 - The top's spare cells get up to release 1.2's 2.47 mW.
-- Each partition gets 5% for its registered boundary and its final layout.
+- Each partition gets 5% for its final layout.
 
 The budget was derived at the typical corner only, and leaves out glitches,
 as the sign-off command's power check does. Only the partition's figure is
 measured. Every term of the top is an estimate until the top is routed and
-the sign-off command's power check runs on it. The respin changes only the
-wiring of spare cells, and its configuration carries the same two goals.
+the sign-off command's power check runs on it, and the clock-tree terms
+rest on a first layout of the top that will change with its floorplan.
+The respin changes only the wiring of spare cells, and its configuration
+carries the same two goals.
 
 Clock structure
 ---------------

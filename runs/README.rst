@@ -588,8 +588,8 @@ the clock tree the clocks are ideal. Area is the die.
      -
      - 6.071
      - ``flat_timing_2.0.rst``
-   * - derivative's power budget: the partition's sign-off power (11.63 mW) and estimates of both tops at global placement
-     - 9943635
+   * - derivative's power budget: the partition's sign-off power (12.15 mW) and the estimate of the top's clock-tree trial against release 1.2's
+     - c8d6cc7
      - sign-off power check of the partition's routed layout
      - 
      - 

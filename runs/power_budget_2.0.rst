@@ -1,12 +1,17 @@
 Power budget of the two-unit derivative
 =======================================
 
-The derivative's power goals (109 mW in all, 14.5 mW of top clock power,
+The derivative's power goals (121 mW in all, 16.3 mW of top clock power,
 the specification's section "Two-unit derivative: power") were derived from
 release 1.2's signed-off power, split finer than its power table, and
-scaled by the activity of the two workloads. The rotation unit partition
-was measured by the sign-off command itself. Everything below ran at
-9943635 and the commit that carries this record, with 2 threads.
+scaled by the activity of the two workloads and by the derivative's first
+clock-tree layout. The rotation unit partition was measured by the
+sign-off command itself. A first derivation from the RTL's activity alone
+gave 104.3 mW (goals 109 and 14.5 mW, a55bc70). The top's first clock-tree
+layout then read the top 8.8 mW higher, 6.9 mW of it in the store's
+buses and 1.5 mW in the tree, and the goals follow the layout. Every run below used 2
+threads, on the code of c8d6cc7 (main with the partition boundary) unless
+it says otherwise.
 
 Release 1.2's Jacobi array by part
 ----------------------------------
@@ -80,21 +85,21 @@ u_jacobi.gen_unit[1].u_unit`` and exit 1, before it writes a report.
 Activity of the two workloads
 -----------------------------
 
-The workload's activity of the derivative came from the same activity
-script with the derivative's design description
-(``POWER_DESIGN=designs/ifd_dual.json tools/power/activity.sh
-build/power_dual``), and was compared with the one-unit file by
-``scripts/activity_by_scope.py``. Some lines of its output::
+The derivative's workload activity came from the same activity script with
+the derivative's design description (``POWER_DESIGN=designs/ifd_dual.json
+tools/power/activity.sh build/power_dual2``), and was compared with the
+one-unit file by ``scripts/activity_by_scope.py``. Some lines of its
+output::
 
     length (us)                                      2010.4         1012.1
     clk cycles                                       341913         172134
     toggles per us, clocks aside                   one unit      two units    ratio
-    u_jacobi/gen_unit[0]/u_unit                     31778.0        31955.0    1.006
-    u_jacobi/gen_unit[1]/u_unit                           -        31445.2        -
+    u_jacobi/gen_unit[0]/u_unit                     31966.0        32327.8    1.011
+    u_jacobi/gen_unit[1]/u_unit                           -        31818.4        -
     u_jacobi/u_store                                24060.5        48223.5    2.004
-    u_jacobi/u_ctrl                                  1276.0         2056.2    1.611
+    u_jacobi/u_ctrl                                  1276.1         2924.6    2.292
     u_snapshot                                      14260.1        14106.3    0.989
-    u_excess                                         1762.9         1913.4    1.085
+    u_excess                                         1763.2         1913.9    1.086
     g_lane[3]                                       49724.7        48217.6    0.970
     gated clock, share of clk edges                one unit      two units
     u_jacobi/gen_unit[0]/u_unit/u_clock_gate         0.3491         0.3499
@@ -102,15 +107,15 @@ build/power_dual``), and was compared with the one-unit file by
     u_jacobi/u_store/gen_row[0]/u_a_gate             0.0235         0.0458
 
 Sign-off's own bench at two units (``signoff run signoff/ifd_dual.toml
---only design,bench --out build/so_dual_bench``) passed 16 of 16 items
-with ``bench_cycles=1.7213e+05``, the same run length.
+--only lock,design,bench --out build/so_dual_bench2``) passed 16 of 16
+items with ``bench_cycles=1.7213e+05``, the same run length.
 
 The derivative's workload is not the one-unit workload with two units. It
 closes windows of 512 vectors, the shortest at two units, so it
 decomposes the same 24 channels in half the time. Each unit is therefore
-as busy as release 1.2's one unit, and the units' power doubles. At the
-one-unit workload the two units would share each channel's work and draw
-about what the one unit draws. The goals follow the derivative's own
+about as busy as release 1.2's one unit, and the units' power doubles. At
+the one-unit workload the two units would share each channel's work and
+draw about what the one unit draws. The goals follow the derivative's own
 workload, because that is the run that the sign-off command measures.
 
 The script was seen to fail on a scope that neither file holds
@@ -122,68 +127,146 @@ stops on its unit check.
 The partition, measured
 -----------------------
 
-We built the partition in our own folder (``make unit-final``; its final
-DEF is byte for byte the one of main's CI run) and ran the sign-off
-command's power check alone::
+We built the partition in our own folder (``make unit-final``) and ran the
+sign-off command's power check alone, first on b727782 (before the
+boundary registers; its final DEF was byte for byte that of main's CI run)
+and again on c8d6cc7::
 
-    signoff run signoff/ifd_rotation_unit.toml --only power -j 2 --out build/so_unit_power
+    signoff run signoff/ifd_rotation_unit.toml --only power -j 2 --out build/so_unit_power2
 
 ::
 
-    PASS  power        3 of 3 items passed, 215 s
+    PASS  power        3 of 3 items passed
             note: activity comes from a run without cell delays, so glitch power is left out
-    figures: power_mw=11.628
+    figures: power_mw=12.154
 
-Its instance list splits the 11.63 mW into flops 3.82, logic 3.80,
-buffers 1.43, clock tree 1.95 (1.10 below the gate, traced from the gate's
-output in the final DEF, and 0.85 from the clock pin to the gate and the
-spare flops), spare cells 0.62 and the gate 0.005 mW. Leakage is
-0.007 mW. From release 1.2 the same copy was estimated at 11.25 mW
-(9.38 mW of cells scaled by the activity, 1.27 mW of gated tree and
-0.6 mW for 1,176 spare cells), 3% below the measurement.
-
-Cross-check of the store
-------------------------
-
-The store's second set of read and write ports is the term that the RTL's
-toggle rates see least. We built the derivative's top to global
-placement (``make dual-global``) and ran the estimate on it and on release
-1.2's global placement, each with its own workload::
-
-    POWER_SCOPES="u_jacobi.u_store u_jacobi.u_ctrl" make power-estimate STAGE=4_1_global \
-        BUILD=build/ifd_dual FUNC_SDC=constraints/ifd_dual_func.sdc \
-        ACTIVITY=build/power_dual/workload.saif POWER_DIR=build/xcheck_dual/make
-    POWER_SCOPES="u_jacobi.gen_unit[0].u_unit u_jacobi.u_store u_jacobi.u_ctrl" \
-        make power-estimate STAGE=4_1_global BUILD=build/rel12 POWER_DIR=build/xcheck_rel12/make
-
-.. list-table:: Estimate at global placement (mW)
+.. list-table:: Sign-off power of the partition ``u_jacobi.gen_unit[0].u_unit`` (mW)
    :header-rows: 1
 
    * - part
-     - release 1.2
-     - derivative
-     - ratio
-     - ratio used in the budget
-   * - matrix store, with the cells between it and the units
-     - 3.73 (46,813 cells)
-     - 8.33 (63,088 cells)
-     - 2.23
-     - 1.81
-   * - Jacobi control
-     - 0.79
-     - 1.25
-     - 1.58
-     - 1.61
-   * - lanes
-     - 51.45
-     - 51.62
-     - 1.003
-     - 0.997
+     - b727782
+     - c8d6cc7, registered boundary
+   * - flops
+     - 3.82 (1,241)
+     - 3.95 (1,261)
+   * - logic
+     - 3.80
+     - 3.64
+   * - repair and port buffers
+     - 1.43
+     - 1.50
+   * - tree below the clock gate
+     - 1.10
+     - 1.17
+   * - tree on the free clock
+     - 0.85
+     - 1.23
+   * - spare cells
+     - 0.62
+     - 0.65
+   * - total (sign-off's ``power_mw``)
+     - 11.63
+     - 12.15
 
-The estimate reads logic about twice as high as sign-off does (the
-estimate's own calibration), so only its ratios are used. Its store ratio
-applied to release 1.2's 2.19 mW would add 0.9 mW, which the store's
-1.0 mW margin holds.
+The two parts of the tree were split by tracing from the gate's output in
+the final DEF. The boundary's 20 pin registers run on the free clock,
+which is most of the tree's growth there. Leakage is 0.007 mW. From
+release 1.2's unit the copy had been estimated at 11.25 mW before the
+first measurement, 3% low.
+
+The top at its clock-tree stage
+-------------------------------
+
+The top is not routed. Its only clock-tree layout is a trial on the top's
+layout branch (f5748d0 with its work in progress, the same RTL as
+c8d6cc7), whose database we copied into ``build/dual_cts``. The estimate
+ran on it and on release 1.2's clock-tree stage, each with its own
+workload::
+
+    POWER_SCOPES="u_jacobi.u_store u_jacobi.u_ctrl" make power-estimate STAGE=5_cts \
+        BUILD=build/dual_cts FUNC_SDC=constraints/ifd_dual_func.sdc \
+        ACTIVITY=build/power_dual2/workload.saif POWER_DIR=build/dual_cts/estimate2
+    POWER_SCOPES="u_jacobi.gen_unit[0].u_unit u_jacobi.u_store u_jacobi.u_ctrl" \
+        make power-estimate STAGE=5_cts BUILD=build/rel12 POWER_DIR=build/rel12/cts
+
+The two-unit activity annotated all 13,066 register outputs of the trial.
+Each class of a changed unit takes the
+ratio of the two estimates, applied to release 1.2's sign-off figure of
+that class:
+
+.. list-table:: Estimate at the clock-tree stage (mW)
+   :header-rows: 1
+
+   * - part and class
+     - release 1.2
+     - derivative trial
+     - ratio
+     - release 1.2, sign-off
+     - derivative, budget
+   * - store and buses, repair buffers
+     - 0.35 (13,173 cells)
+     - 3.19 (23,346 cells)
+     - 9.0
+     - 0.60
+     - 5.38
+   * - store and buses, logic
+     - 0.46
+     - 2.65
+     - 5.8
+     - 0.64
+     - 3.72
+   * - store, gated flops
+     - 0.55
+     - 1.18
+     - 2.14
+     - 0.73
+     - 1.56
+   * - Jacobi control, flops on the free clock
+     - 0.59 (152)
+     - 1.11 (276)
+     - 1.89
+     - 1.07
+     - 2.02
+   * - snapshot buffer, repair buffers
+     - 0.62
+     - 0.99
+     - 1.60
+     - 0.64
+     - 1.03
+   * - clock tree, below the store's gates
+     - 0.54
+     - 1.16
+     - 2.15
+     - 0.43
+     - 0.93
+   * - clock tree, the rest
+     - 12.82
+     - 14.78
+     - 1.15
+     - 12.42
+     - 14.33
+   * - spare cells
+     - 1.25
+     - 1.10
+     - 0.88
+     - 2.47
+     - 2.17
+
+The rest of the tree splits into upper levels 5.09 and 6.62 mW (1.30),
+leaves 6.15 and 6.27, memory taps 1.48 and 1.59, and 0.18 mW of branches
+to the two partitions' clock pins. The unchanged units read 0.994 (lanes),
+0.89 (ingest) and 0.78 (accumulator control) of release 1.2 here. The
+budget keeps the RTL scaling for them, because the estimate gives a cell
+without a name the unit of its neighbours, and such cells move between
+small units from one netlist to the other.
+
+The first derivation had scaled the store by its toggle rate alone (3.97
+mW with its result registers) and the tree by the die's half-perimeter
+(13.77 mW). The power estimate at global placement (on b727782, ``make
+dual-global`` and both global placements with their own workloads) had
+already read the
+store 2.23 times release 1.2's, against 1.81 from the toggle rates, which
+that derivation took as its store margin.
 
 Budget
 ------
@@ -193,22 +276,41 @@ Budget
 
    * - 
      - release 1.2, signed off
-     - derivative, budget
+     - first derivation, RTL activity (a55bc70)
+     - budget, with the clock-tree layout
    * - top, without the rotation unit and its gated tree
      - 77.49
-     - 81.02, estimated
+     - 81.02
+     - 89.82
    * - rotation units
      - 10.60, one
-     - 23.26, two copies of the measured 11.63
+     - 23.26, two of 11.63
+     - 24.31, two of 12.15
    * - total
      - 88.10
-     - 104.28, goal 109 with 4.57 of margin
+     - 104.28
+     - 114.13
+   * - margins
+     -
+     - 4.57
+     - 6.33
+   * - goal ``power_mw``
+     - 92
+     - 109
+     - 121
    * - top clock power
      - 13.03 (of 14.31)
-     - 14.01, goal 14.5
+     - 14.01
+     - 15.50
+   * - goal ``clock_power_mw``
+     - 14.5
+     - 14.5
+     - 16.3
 
-The goals are in ``signoff/ifd_dual.toml``. ``signoff validate
-signoff/ifd_dual.toml`` accepted it. The respin's configuration does not
+The goals are in ``signoff/ifd_dual.toml``, and ``signoff validate
+signoff/ifd_dual.toml`` accepts it. ``make dual-early`` (the early run of
+CI on the top's synthesis) and ``signoff run signoff/ifd_dual.toml --only
+lock,design,bench`` pass with them. The respin's configuration does not
 exist yet and must carry the same block.
 
 Not checked
@@ -216,10 +318,8 @@ Not checked
 
 - The top's terms are estimates. They are checked only when the top is
   routed and the sign-off command's power check runs on it.
-- The registered partition boundary is not in the RTL yet. Its term
-  (0.30 mW for about 40 flops in the control, at release 1.2's 7 uW for a
-  flop on the free clock) and the partitions' 5% margins stand in for it.
+- The clock-tree terms rest on a trial layout that is not on main, in an
+  outline that is not frozen and a store band that is 91% full. They will
+  move with the top's floorplan and tree.
 - Only the typical corner, as the sign-off command measures, and no
   glitches.
-- The clock tree of the top was scaled from release 1.2's by the die's
-  half-perimeter. No tree has been built at the derivative's top.

@@ -25,11 +25,11 @@ lib = { slow = "build/ifd_rotation_unit/views/ifd_rotation_unit_slow.lib", typic
 # the top's tree and gates alone.
 [[goal]]
 figure = "power_mw"
-max = 109
+max = 121
 
 [[goal]]
 figure = "clock_power_mw"
-max = 14.5
+max = 16.3
 
 # MODES
 [[mode]]
