@@ -107,7 +107,7 @@ output::
     u_jacobi/u_store/gen_row[0]/u_a_gate             0.0235         0.0458
 
 Sign-off's own bench at two units (``signoff run signoff/ifd_dual.toml
---only lock,design,bench --out build/so_dual_bench2``) passed 16 of 16
+--only lock,design,bench --out build/so_dual_bench3``) passed 16 of 16
 items with ``bench_cycles=1.7213e+05``, the same run length.
 
 The derivative's workload is not the one-unit workload with two units. It
