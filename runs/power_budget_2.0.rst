@@ -168,8 +168,12 @@ and again on c8d6cc7::
      - 11.63
      - 12.15
 
-The two parts of the tree were split by tracing from the gate's output in
-the final DEF. The boundary's 20 pin registers run on the free clock,
+``scripts/partition_power_split.py FINAL.def INSTANCES.tsv`` made the
+split, tracing the tree below the gate from the gate's output in the final
+DEF (b727782's DEF is the copy of main's CI run, equal by checksum). It
+fails when the two files name different instances, as it did with
+b727782's instance list against c8d6cc7's layout, and on a DEF cut short.
+The boundary's 20 pin registers run on the free clock,
 which is most of the tree's growth there. Leakage is 0.007 mW. From
 release 1.2's unit the copy had been estimated at 11.25 mW before the
 first measurement, 3% low.
@@ -190,9 +194,8 @@ workload::
         make power-estimate STAGE=5_cts BUILD=build/rel12 POWER_DIR=build/rel12/cts
 
 The two-unit activity annotated all 13,066 register outputs of the trial.
-Each class of a changed unit takes the
-ratio of the two estimates, applied to release 1.2's sign-off figure of
-that class:
+Each class of a changed unit takes the ratio of the two estimates, applied
+to release 1.2's sign-off figure of that class:
 
 .. list-table:: Estimate at the clock-tree stage (mW)
    :header-rows: 1
