@@ -792,7 +792,7 @@ Two-unit derivative: power
 --------------------------
 
 The derivative draws at most 121 mW at its workload, of which at most
-16.3 mW is the top's clock power, both at the typical corner with ``clk``
+16.4 mW is the top's clock power, both at the typical corner with ``clk``
 at 5.88 ns. These are the project's own goals (``power_mw`` and
 ``clock_power_mw`` in the derivative's sign-off configuration), beside the
 one-unit product's 92 and 14.5 mW. The sign-off command counts each copy
@@ -833,7 +833,8 @@ classes is scaled by the power estimate of the derivative's first
 clock-tree layout against that of release 1.2's clock-tree stage, each
 with its own workload. The partition is measured by the sign-off
 command's power check on its routed layout. The derivation is recorded in
-``runs/power_budget_2.0.rst``.
+``runs/power_budget_2.0.rst``, and ``scripts/power_budget.py`` computes
+the table from its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -850,14 +851,14 @@ command's power check on its routed layout. The derivation is recorded in
      - 1.00
    * - ingest, accumulator control
      - 4.02
-     - 4.02
-     - toggles 0.993 and 0.999
+     - 4.00
+     - toggles 0.993 and 0.999, gates 0.993 and 0.995
      - 0.08
    * - excess test, registers, register port, report FIFO, reset
        synchronizers
-     - 0.64
-     - 0.76
-     - excess test's gates 1.96, its toggles 1.086
+     - 0.65
+     - 0.82
+     - gates 1.99 to 3.46, toggles 1.05 to 2.87
      - 0.10
    * - snapshot buffer
      - 3.60
@@ -866,7 +867,7 @@ command's power check on its routed layout. The derivation is recorded in
      - 0.40
    * - Jacobi control
      - 1.20
-     - 2.28
+     - 2.27
      - clock-tree stage, flops 1.89 times
      - 0.25
    * - matrix store, result registers, buses to the partitions
@@ -875,7 +876,7 @@ command's power check on its routed layout. The derivation is recorded in
      - clock-tree stage, buffers 9.0 and logic 5.8 times
      - 2.20
    * - top clock tree
-     - 12.85
+     - 12.86
      - 15.26
      - clock-tree stage, 1.15 and 2.15 below the store's gates
      - 0.80
@@ -885,8 +886,8 @@ command's power check on its routed layout. The derivation is recorded in
      - clock-tree stage, 0.88
      - 0.30
    * - top
-     - 77.49
-     - 89.82
+     - 77.50
+     - 89.85
      -
      - 5.13
    * - rotation unit, each of two copies
@@ -896,13 +897,13 @@ command's power check on its routed layout. The derivation is recorded in
      - 0.60
    * - total
      - 88.10
-     - 114.13
+     - 114.16
      -
      - 6.33
 
-The total with its margins is 120.46 mW, which gives the 121 mW goal. The
-top's clock power is its tree and its clock gates (0.24 mW), 15.50 mW,
-and with the tree's margin 16.30 mW, which is the 16.3 mW goal. Release
+The total with its margins is 120.49 mW, which gives the 121 mW goal. The
+top's clock power is its tree and its clock gates (0.29 mW), 15.55 mW,
+and with the tree's margin 16.35 mW, which gives the 16.4 mW goal. Release
 1.2's column counts the unit's own gated tree (1.27 mW) with the unit, so
 its top clock power is 13.03 mW of the 14.31 mW that it signed off.
 
@@ -933,6 +934,8 @@ The margins cover what the scaling does not see:
   the first outline, and the outline is not frozen yet.
 - The snapshot buffer and the control get 10%, and the tree 5%, for the
   same floorplan changes.
+- The excess test and the registers get 0.1 mW, because their toggle
+  counts are small and their gates pass few edges.
 - The top's spare cells get up to release 1.2's 2.47 mW.
 - Each partition gets 5% for its final layout.
 

@@ -1,7 +1,7 @@
 Power budget of the two-unit derivative
 =======================================
 
-The derivative's power goals (121 mW in all, 16.3 mW of top clock power,
+The derivative's power goals (121 mW in all, 16.4 mW of top clock power,
 the specification's section "Two-unit derivative: power") were derived from
 release 1.2's signed-off power, split finer than its power table, and
 scaled by the activity of the two workloads and by the derivative's first
@@ -284,7 +284,7 @@ Budget
    * - top, without the rotation unit and its gated tree
      - 77.49
      - 81.02
-     - 89.82
+     - 89.85
    * - rotation units
      - 10.60, one
      - 23.26, two of 11.63
@@ -292,7 +292,7 @@ Budget
    * - total
      - 88.10
      - 104.28
-     - 114.13
+     - 114.16
    * - margins
      -
      - 4.57
@@ -304,11 +304,43 @@ Budget
    * - top clock power
      - 13.03 (of 14.31)
      - 14.01
-     - 15.50
+     - 15.55
    * - goal ``clock_power_mw``
      - 14.5
      - 14.5
-     - 16.3
+     - 16.4
+
+``scripts/power_budget.py`` computes the budget from the files above and
+prints it with its margins::
+
+    python3 scripts/power_budget.py --release-classes build/rel12/make_scopes/power_6_4_final.tsv \
+        --release-power build/rel12/instances.tsv --release-stage build/rel12/cts/power_5_cts.tsv \
+        --derivative-stage build/dual_cts/estimate2/power_5_cts.tsv \
+        --release-activity build/power/workload.saif --derivative-activity build/power_dual2/workload.saif \
+        --partition build/so_unit_power2/report.json
+
+::
+
+    term                                                                         1.2     2.0  margin
+    accumulator lanes, with their 8 memories                                   50.52   50.37    1.00
+    ingest, accumulator control                                                 4.02    4.00    0.08
+    excess test, registers, register port, report FIFO, reset synchronizers     0.65    0.82    0.10
+    snapshot buffer                                                             3.60    4.07    0.40
+    Jacobi control                                                              1.20    2.27    0.25
+    matrix store, result registers, buses to the partitions                     2.19   10.89    2.20
+    top clock tree                                                             12.86   15.26    0.80
+    top spare cells                                                             2.47    2.17    0.30
+    top                                                                        77.50   89.85    5.13
+    rotation unit, each of two copies                                          10.60   12.15    0.60
+    total                                                                      88.10  114.16    6.33
+    total with margins 120.49 mW
+    top clock power: tree 15.26 and gates 0.29, 15.55 mW, with the tree's margin 16.35 mW
+
+It fails with exit 1 on a class report made without ``POWER_SCOPES``
+(``release 1.2 has no power in Jacobi control``), on a sign-off report
+without a power figure, and on an instance list of another layout. The
+tables above, worked by hand, agree with it within 0.07 mW a term, and
+the specification's table is its output.
 
 The goals are in ``signoff/ifd_dual.toml``, and ``signoff validate
 signoff/ifd_dual.toml`` accepts it. ``make dual-early`` (the early run of

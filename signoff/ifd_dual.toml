@@ -29,7 +29,7 @@ max = 121
 
 [[goal]]
 figure = "clock_power_mw"
-max = 16.3
+max = 16.4
 
 # MODES
 [[mode]]
