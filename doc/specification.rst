@@ -788,6 +788,165 @@ channel congestion decide between the two. Note that the pin edges lie
 608 um apart in the first outline and about 870 um apart in the second,
 which the boundary budgets must cover for the farther element.
 
+Two-unit derivative: power
+--------------------------
+
+The derivative draws at most 121 mW at its workload, of which at most
+16.4 mW is the top's clock power, both at the typical corner with ``clk``
+at 5.88 ns. These are the project's own goals (``power_mw`` and
+``clock_power_mw`` in the derivative's sign-off configuration), beside the
+one-unit product's 92 and 14.5 mW. The sign-off command counts each copy
+of the rotation unit partition with the power of the partition's own run,
+which measures the copy ``u_jacobi.gen_unit[0].u_unit`` in the
+derivative's workload, so the total is the top's own cells plus twice that
+figure. The clock power is that of the top's own tree and clock gates, and
+each partition's tree and gate count in its own power.
+
+The workload is the bench's workload run at two units. It closes one
+window of 512 vectors on every channel, where the one-unit workload closes
+one of 1,024, so it takes 172,134 cycles (1.012 ms) against 341,913 and
+decomposes the same 24 channels in half the time:
+
+- The lanes, the ingest, the snapshot buffer and the memories see the
+  same vector stream at the same rate.
+- Each unit's clock gate opens while the unit holds a pair or writes its
+  last elements of V (``unit_enable``). That is 35.0% of the cycles for
+  unit 0 and 34.5% for unit 1, against 34.9% for the one unit of release
+  1.2. A channel's work is split between the two units (2 x 2,529 unit
+  cycles against 4,993), but twice as many channels are decomposed in a
+  millisecond, so each unit draws about the power of release 1.2's unit
+  and the second unit adds all of it.
+- The matrix store serves both units at once, so its reads, writes and
+  row gates double. The Jacobi control keeps the pair registers and the
+  early copies of each unit (276 flops against 152), on the free clock.
+- Unit 0 also clocks while the excess test reads V, and unit 1's toggle
+  rate is 0.984 of unit 0's. The partition's run, taken at unit 0,
+  therefore counts unit 1 about 0.15 mW high, and the budget keeps that.
+
+Each term of the top starts from release 1.2's sign-off power by unit and
+cell class (88.10 mW in all). A unit whose RTL and surroundings are those
+of release 1.2 is scaled by what the two workloads give on the RTL: the
+toggle rate of its signals and the share of clock edges that its gates
+pass. The store, the control, the snapshot buffer's loader and the clock
+tree sit differently in the derivative's floorplan, so each of their
+classes is scaled by the power estimate of the derivative's first
+clock-tree layout against that of release 1.2's clock-tree stage, each
+with its own workload. The partition is measured by the sign-off
+command's power check on its routed layout. The derivation is recorded in
+``runs/power_budget_2.0.rst``, and ``scripts/power_budget.py`` computes
+the table from its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.2 (mW)
+     - derivative (mW)
+     - scaled by
+     - margin (mW)
+   * - accumulator lanes, with their 8 memories
+     - 50.52
+     - 50.37
+     - lane toggles 0.970 to 1.001, gates 0.993
+     - 1.00
+   * - ingest, accumulator control
+     - 4.02
+     - 4.00
+     - toggles 0.993 and 0.999, gates 0.993 and 0.995
+     - 0.08
+   * - excess test, registers, register port, report FIFO, reset
+       synchronizers
+     - 0.65
+     - 0.82
+     - gates 1.99 to 3.46, toggles 1.05 to 2.87
+     - 0.10
+   * - snapshot buffer
+     - 3.60
+     - 4.07
+     - clock-tree stage, its buffers 1.60 times
+     - 0.40
+   * - Jacobi control
+     - 1.20
+     - 2.27
+     - clock-tree stage, flops 1.89 times
+     - 0.25
+   * - matrix store, result registers, buses to the partitions
+     - 2.19
+     - 10.89
+     - clock-tree stage, buffers 9.0 and logic 5.8 times
+     - 2.20
+   * - top clock tree
+     - 12.86
+     - 15.26
+     - clock-tree stage, 1.15 and 2.15 below the store's gates
+     - 0.80
+   * - top spare cells
+     - 2.47
+     - 2.17
+     - clock-tree stage, 0.88
+     - 0.30
+   * - top
+     - 77.50
+     - 89.85
+     -
+     - 5.13
+   * - rotation unit, each of two copies
+     - 10.60
+     - 12.15
+     - measured on the partition's layout
+     - 0.60
+   * - total
+     - 88.10
+     - 114.16
+     -
+     - 6.33
+
+The total with its margins is 120.49 mW, which gives the 121 mW goal. The
+top's clock power is its tree and its clock gates (0.29 mW), 15.55 mW,
+and with the tree's margin 16.35 mW, which gives the 16.4 mW goal. Release
+1.2's column counts the unit's own gated tree (1.27 mW) with the unit, so
+its top clock power is 13.03 mW of the 14.31 mW that it signed off.
+
+Most of the growth is in the store. In release 1.2 the unit was placed
+among the store's elements. In the derivative every element is read and
+written over buses that run to the two partitions' pin edges, 608 um apart
+in the first outline, and the clock-tree stage repairs them with about
+10,000 more buffers than release 1.2's store has. Those buses carry both
+units' traffic, so the store's buffers draw 9.0 times and its logic 5.8
+times their release 1.2 figures. The tree grows with the die, whose upper
+levels draw 1.30 times release 1.2's, and with the store's gates.
+
+The rotation unit's 12.15 mW is 3.95 mW of flops (1,261, the pin
+registers of the boundary among them), 3.64 mW of logic, 1.50 mW of
+buffers and 1.17 mW of tree below its clock gate, most of which runs only
+while the gate is open. What the gate leaves running is 1.23 mW of tree
+from the partition's clock pin to the gate, the pin registers and the
+spare flops, 0.65 mW of spare cells and the gate itself. Leakage is
+0.007 mW. In release 1.2 the same unit drew 9.33 mW in its cells and
+1.27 mW in the tree below its gate, and shared the rest of the tree and
+the spare cells with the whole block.
+
+The margins cover what the scaling does not see:
+
+- The lanes and the other unchanged units get 2% for the new top's repair
+  and the longer wires of a wider die.
+- The store gets 20%, because its band holds the Jacobi logic at 91% in
+  the first outline, and the outline is not frozen yet.
+- The snapshot buffer and the control get 10%, and the tree 5%, for the
+  same floorplan changes.
+- The excess test and the registers get 0.1 mW, because their toggle
+  counts are small and their gates pass few edges.
+- The top's spare cells get up to release 1.2's 2.47 mW.
+- Each partition gets 5% for its final layout.
+
+The budget was derived at the typical corner only, and leaves out glitches,
+as the sign-off command's power check does. Only the partition's figure is
+measured. Every term of the top is an estimate until the top is routed and
+the sign-off command's power check runs on it, and the clock-tree terms
+rest on a first layout of the top that will change with its floorplan.
+The respin changes only the wiring of spare cells, and its configuration
+carries the same two goals.
+
 Clock structure
 ---------------
 
