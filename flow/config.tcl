@@ -33,6 +33,7 @@ set pin_pitch 4.2
 
 # Global routes use every track, and setup is repaired on them with a margin for extraction
 set route_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_overflow_allowed 0
 set route_setup_margin 0.05
 set antenna_margin 10
 set routed_setup_margin 0.02

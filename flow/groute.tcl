@@ -8,7 +8,8 @@ read_stage 5_cts
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -keep_to_tracks -verbose -congestion_report_file $build/6_1_congestion.rpt
+set congestion [expr {$route_overflow_allowed ? "-allow_congestion" : ""}]
+global_route -keep_to_tracks {*}$congestion -verbose -congestion_report_file $build/6_1_congestion.rpt
 estimate_parasitics -global_routing
 puts "global route"
 report_worst_slack -max -digits 3

@@ -37,3 +37,9 @@ set partition_clock_lead 0.93
 # At the one-unit product's 0.68 the store band reached 90% after repair and the tree, and global routing
 # overflowed on 1,920 gcell edges; at 0.60 the same floorplan left one
 set place_density 0.60
+
+# GLOBAL ROUTE
+# The top's global route ends with a few overflowing gcell edges, one of them on the keep-out's corner, which
+# the detailed router clears. The stage goes on, and scripts/check_overflow.py holds the count to
+# signoff/pending.
+set route_overflow_allowed 1

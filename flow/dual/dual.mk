@@ -108,9 +108,10 @@ dual-gds: $(DUAL_BUILD)/final.gds
 # Each memory's lead on its capture registers holds at every stage from the tree on. The routed top fails on a
 # router violation or negative hold slack, and on negative setup slack that signoff/pending does not list.
 .PHONY: dual-stage-check dual-route-check dual-early dual-early-placed dual-spares
-dual-stage-check: $(DUAL_BUILD)/placed.def $(DUAL_BUILD)/5_cts.odb
+dual-stage-check: $(DUAL_BUILD)/placed.def $(DUAL_BUILD)/5_cts.odb $(DUAL_BUILD)/6_1_groute.odb
 	python3 scripts/check_stage.py $(DUAL_BUILD)/4_4_placed.log ifd_dual_placed_setup --path-from rpt_ready
 	python3 scripts/check_stage.py $(DUAL_BUILD)/5_cts.log ifd_dual_cts_setup --memory-lead --path-from rpt_ready
+	python3 scripts/check_overflow.py $(DUAL_BUILD)/6_1_groute.log ifd_dual_groute_overflow
 
 dual-route-check: $(DUAL_BUILD)/final.def
 	python3 scripts/check_stage.py $(DUAL_BUILD)/6_4_final.log ifd_dual_routed_setup --memory-lead --path-from rpt_ready
@@ -129,12 +130,23 @@ dual-early: $(DUAL_BUILD)/synth.v unit-views
 dual-early-placed: $(DUAL_BUILD)/placed.def unit-views
 	signoff run signoff/ifd_dual.toml --early $(DUAL_BUILD)/placed.def --out build/signoff-early-dual-placed
 
+# FLAT TIMING
+# Both levels' final netlists and the flow's own extraction. A miss fails unless signoff/pending lists it.
+.PHONY: dual-flat-timing
+dual-flat-timing: $(DUAL_BUILD)/final.def $(UNIT_BUILD)/final.def
+	@if $(MAKE) flat-timing; then \
+	    if grep -q '^ifd_dual_flat_timing ' signoff/pending; then \
+	        echo "FAIL  ifd_dual_flat_timing is listed in signoff/pending but nothing fails: remove the row"; exit 1; fi; \
+	elif grep -q '^ifd_dual_flat_timing ' signoff/pending; then \
+	    echo "open  ifd_dual_flat_timing: flat timing fails, listed in signoff/pending"; \
+	else echo "FAIL  ifd_dual_flat_timing: flat timing fails, not listed in signoff/pending"; exit 1; fi
+
 # CI
 # The top is built through routing, after its partition, whose views it reads
 .PHONY: ci-dual
 ci-dual:
 	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 dual-early dual-early-placed dual-stage-check dual-route-check \
-	    dual-spares dual-gds
+	    dual-spares dual-gds dual-flat-timing
 
 # PROBE ROUTE
 # Not part of the flow: a global route of the legalized global placement, to judge the floorplan
