@@ -8,6 +8,11 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 memories = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
+# A level without memories (the rotation unit partition) is given -rd memory_layouts=none, so that nothing but
+# the cells' layouts is merged into it
+if globals().get("memory_layouts", "all") == "none":
+    memories = []
+
 
 def platform_view(folder, name):
     """The platform's view of a memory where it has one, else the kit's, as in the layout."""

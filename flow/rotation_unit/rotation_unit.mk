@@ -102,6 +102,23 @@ $(UNIT_STAMPS)/6_4_final: $(UNIT_STAMPS)/6_3_eco flow/rotation_unit/finish.tcl F
 $(UNIT_BUILD)/final.def: $(UNIT_STAMPS)/6_4_final | $(UNIT_BUILD)/6_3_eco.odb
 	$(call unit_step,flow/rotation_unit/finish.tcl,6_4_final)
 
+# GDS
+# The cells' drawn layouts merged under the routed DEF, as for the one-unit product, with no memory layout read
+.PHONY: unit-gds unit-gds-check
+unit-gds: $(UNIT_BUILD)/final.gds
+
+$(UNIT_STAMPS)/gds: $(UNIT_STAMPS)/6_4_final flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_BUILD)/final.gds: $(UNIT_STAMPS)/gds | $(UNIT_BUILD)/final.def
+	klayout -zz -r flow/gds.py -rd layout_def=$(UNIT_BUILD)/final.def -rd memory_layouts=none -rd out=$@ \
+	    > $(UNIT_BUILD)/gds.log 2>&1; status=$$?; tail -3 $(UNIT_BUILD)/gds.log; exit $$status
+
+# Every via of the DEF must come out in the GDS: a streamer that misses the technology LEF drops them with
+# warnings only
+unit-gds-check: $(UNIT_BUILD)/final.gds scripts/check_unit_gds.py
+	$(PYTHON_EXE) scripts/check_unit_gds.py --def $(UNIT_BUILD)/final.def --gds $<
+
 # VIEWS FOR THE TOP
 UNIT_VIEWS := $(UNIT_BUILD)/views
 UNIT_VIEW_FILES := ifd_rotation_unit.lef ifd_rotation_unit_pg.v ifd_rotation_unit.v ifd_rotation_unit_func.sdc \
