@@ -6,6 +6,132 @@ synth = "build/ifd_rotation_unit/synth.v"
 def = "build/ifd_rotation_unit/final.def"
 gds = "build/ifd_rotation_unit/final.gds"
 
+# SUPPLY SOURCES
+# Where the chip's TopMetal2 straps, VDD from y = 100 um and VSS from y = 200 um and each every 200 um of the
+# partition's own frame, cross its TopMetal1 straps of the same net. flow/power_sources.tcl finds them in the
+# routed layout (make build/ifd_rotation_unit/power_sources.toml), and they are copied here. In this frame VSS
+# has two crossings on each strap, the fewest that any placement of the partition under the chip's straps gives.
+[power]
+sources.VDD = [
+    ["TopMetal1", 1390.80, 100.00],
+    ["TopMetal1", 1390.80, 300.00],
+    ["TopMetal1", 1390.80, 500.00],
+    ["TopMetal1", 1330.32, 100.00],
+    ["TopMetal1", 1330.32, 300.00],
+    ["TopMetal1", 1330.32, 500.00],
+    ["TopMetal1", 1269.84, 100.00],
+    ["TopMetal1", 1269.84, 300.00],
+    ["TopMetal1", 1269.84, 500.00],
+    ["TopMetal1", 1209.36, 100.00],
+    ["TopMetal1", 1209.36, 300.00],
+    ["TopMetal1", 1209.36, 500.00],
+    ["TopMetal1", 1148.88, 100.00],
+    ["TopMetal1", 1148.88, 300.00],
+    ["TopMetal1", 1148.88, 500.00],
+    ["TopMetal1", 1088.40, 100.00],
+    ["TopMetal1", 1088.40, 300.00],
+    ["TopMetal1", 1088.40, 500.00],
+    ["TopMetal1", 1027.92, 100.00],
+    ["TopMetal1", 1027.92, 300.00],
+    ["TopMetal1", 1027.92, 500.00],
+    ["TopMetal1", 967.44, 100.00],
+    ["TopMetal1", 967.44, 300.00],
+    ["TopMetal1", 967.44, 500.00],
+    ["TopMetal1", 906.96, 100.00],
+    ["TopMetal1", 906.96, 300.00],
+    ["TopMetal1", 906.96, 500.00],
+    ["TopMetal1", 846.48, 100.00],
+    ["TopMetal1", 846.48, 300.00],
+    ["TopMetal1", 846.48, 500.00],
+    ["TopMetal1", 786.00, 100.00],
+    ["TopMetal1", 786.00, 300.00],
+    ["TopMetal1", 786.00, 500.00],
+    ["TopMetal1", 725.52, 100.00],
+    ["TopMetal1", 725.52, 300.00],
+    ["TopMetal1", 725.52, 500.00],
+    ["TopMetal1", 665.04, 100.00],
+    ["TopMetal1", 665.04, 300.00],
+    ["TopMetal1", 665.04, 500.00],
+    ["TopMetal1", 604.56, 100.00],
+    ["TopMetal1", 604.56, 300.00],
+    ["TopMetal1", 604.56, 500.00],
+    ["TopMetal1", 544.08, 100.00],
+    ["TopMetal1", 544.08, 300.00],
+    ["TopMetal1", 544.08, 500.00],
+    ["TopMetal1", 483.60, 100.00],
+    ["TopMetal1", 483.60, 300.00],
+    ["TopMetal1", 483.60, 500.00],
+    ["TopMetal1", 423.12, 100.00],
+    ["TopMetal1", 423.12, 300.00],
+    ["TopMetal1", 423.12, 500.00],
+    ["TopMetal1", 362.64, 100.00],
+    ["TopMetal1", 362.64, 300.00],
+    ["TopMetal1", 362.64, 500.00],
+    ["TopMetal1", 302.16, 100.00],
+    ["TopMetal1", 302.16, 300.00],
+    ["TopMetal1", 302.16, 500.00],
+    ["TopMetal1", 241.68, 100.00],
+    ["TopMetal1", 241.68, 300.00],
+    ["TopMetal1", 241.68, 500.00],
+    ["TopMetal1", 181.20, 100.00],
+    ["TopMetal1", 181.20, 300.00],
+    ["TopMetal1", 181.20, 500.00],
+    ["TopMetal1", 120.72, 100.00],
+    ["TopMetal1", 120.72, 300.00],
+    ["TopMetal1", 120.72, 500.00],
+    ["TopMetal1", 60.24, 100.00],
+    ["TopMetal1", 60.24, 300.00],
+    ["TopMetal1", 60.24, 500.00],
+]
+sources.VSS = [
+    ["TopMetal1", 1360.56, 200.00],
+    ["TopMetal1", 1360.56, 400.00],
+    ["TopMetal1", 1300.08, 200.00],
+    ["TopMetal1", 1300.08, 400.00],
+    ["TopMetal1", 1239.60, 200.00],
+    ["TopMetal1", 1239.60, 400.00],
+    ["TopMetal1", 1179.12, 200.00],
+    ["TopMetal1", 1179.12, 400.00],
+    ["TopMetal1", 1118.64, 200.00],
+    ["TopMetal1", 1118.64, 400.00],
+    ["TopMetal1", 1058.16, 200.00],
+    ["TopMetal1", 1058.16, 400.00],
+    ["TopMetal1", 997.68, 200.00],
+    ["TopMetal1", 997.68, 400.00],
+    ["TopMetal1", 937.20, 200.00],
+    ["TopMetal1", 937.20, 400.00],
+    ["TopMetal1", 876.72, 200.00],
+    ["TopMetal1", 876.72, 400.00],
+    ["TopMetal1", 816.24, 200.00],
+    ["TopMetal1", 816.24, 400.00],
+    ["TopMetal1", 755.76, 200.00],
+    ["TopMetal1", 755.76, 400.00],
+    ["TopMetal1", 695.28, 200.00],
+    ["TopMetal1", 695.28, 400.00],
+    ["TopMetal1", 634.80, 200.00],
+    ["TopMetal1", 634.80, 400.00],
+    ["TopMetal1", 574.32, 200.00],
+    ["TopMetal1", 574.32, 400.00],
+    ["TopMetal1", 513.84, 200.00],
+    ["TopMetal1", 513.84, 400.00],
+    ["TopMetal1", 453.36, 200.00],
+    ["TopMetal1", 453.36, 400.00],
+    ["TopMetal1", 392.88, 200.00],
+    ["TopMetal1", 392.88, 400.00],
+    ["TopMetal1", 332.40, 200.00],
+    ["TopMetal1", 332.40, 400.00],
+    ["TopMetal1", 271.92, 200.00],
+    ["TopMetal1", 271.92, 400.00],
+    ["TopMetal1", 211.44, 200.00],
+    ["TopMetal1", 211.44, 400.00],
+    ["TopMetal1", 150.96, 200.00],
+    ["TopMetal1", 150.96, 400.00],
+    ["TopMetal1", 90.48, 200.00],
+    ["TopMetal1", 90.48, 400.00],
+    ["TopMetal1", 30.00, 200.00],
+    ["TopMetal1", 30.00, 400.00],
+]
+
 # SPEED GRADE
 # The project's own goal, as for the one-unit product: the core clock closes at 170 MHz, within the
 # specification's longest period of 6.45 ns

@@ -119,6 +119,21 @@ $(UNIT_BUILD)/final.gds: $(UNIT_STAMPS)/gds | $(UNIT_BUILD)/final.def
 unit-gds-check: $(UNIT_BUILD)/final.gds scripts/check_unit_gds.py
 	$(PYTHON_EXE) scripts/check_unit_gds.py --def $(UNIT_BUILD)/final.def --gds $<
 
+# SUPPLY SOURCES
+# The flat flow's script finds where the chip's TopMetal2 straps cross the partition's TopMetal1 straps, in the
+# partition's own frame, and the list is copied into the partition's sign-off configuration
+.PHONY: unit-power-sources unit-power-check
+unit-power-sources: $(UNIT_BUILD)/power_sources.toml
+
+$(UNIT_STAMPS)/power_sources: $(UNIT_STAMPS)/6_4_final flow/power_sources.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/power_sources.toml: $(UNIT_STAMPS)/power_sources | $(UNIT_BUILD)/final.def
+	$(call unit_step,flow/power_sources.tcl,power_sources)
+
+unit-power-check: $(UNIT_BUILD)/power_sources.toml
+	python3 scripts/check_power_sources.py --config signoff/ifd_rotation_unit.toml --built $<
+
 # VIEWS FOR THE TOP
 UNIT_VIEWS := $(UNIT_BUILD)/views
 UNIT_VIEW_FILES := ifd_rotation_unit.lef ifd_rotation_unit_pg.v ifd_rotation_unit.v ifd_rotation_unit_func.sdc \
