@@ -4,6 +4,9 @@ UNIT_BUILD ?= build/ifd_rotation_unit
 UNIT_STAMPS := $(UNIT_BUILD)/stamps
 UNIT_FUNC_SDC := constraints/ifd_rotation_unit_func.sdc
 UNIT_SHIFT_SDC := constraints/ifd_rotation_unit_shift.sdc
+UNIT_ECO := build/ifd_rotation_unit_eco
+UNIT_ECO_SRC := $(UNIT_ECO)/src
+UNIT_ECO_STAMPS := $(UNIT_ECO)/stamps
 
 # The partition exists only where there are two units or more, and the unit builds its pin registers from the
 # define, so both the synthesis and the reference of its proof take the derivative's
@@ -59,5 +62,49 @@ $(UNIT_LAYOUT_EQUIV_DIR)/pass: $(UNIT_BUILD)/synth.v $(UNIT_BUILD)/final.def too
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
 	    tools/unit_equiv_layout.yaml > $(UNIT_LAYOUT_EQUIV_DIR)/job.yaml
 	cd `realpath $(UNIT_LAYOUT_EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -2 eqcheck.log; exit $$status
+	touch $@
+
+# RESPIN
+# The patched copy's partition through the same script and constraints, run inside the copy since the script
+# reads rtl/ from the folder that it runs in
+.PHONY: unit-eco-synth unit-eco-equiv
+unit-eco-synth: $(UNIT_ECO)/synth.v
+unit-eco-equiv: $(UNIT_ECO)/equiv/pass
+
+$(UNIT_ECO_STAMPS)/synth: $(UNIT_ECO_STAMPS)/src $(UNIT_FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(UNIT_ECO)/synth.v: $(UNIT_ECO_STAMPS)/synth | $(UNIT_ECO_STAMPS)/src.done
+	cd $(UNIT_ECO_SRC) && gatesyn $(CURDIR)/tools/synth.tcl out=$(CURDIR)/$(UNIT_ECO) top=ifd_rotation_unit \
+	    threads=$(SYNTH_THREADS) sdc=$(CURDIR)/$(UNIT_FUNC_SDC) > $(CURDIR)/$(UNIT_ECO)/synth.log 2>&1; \
+	    status=$$?; tail -3 $(CURDIR)/$(UNIT_ECO)/synth.log; exit $$status
+	test -s $@
+
+# Two proofs, as for the one-unit respin: the patched RTL's synthesis against the patched RTL, and the
+# respin's final netlist against that synthesis, with scan held off and scan_out a wire on both sides. The
+# change adds no register, so the second proof needs no hints.
+$(UNIT_ECO_STAMPS)/equiv: $(UNIT_ECO_STAMPS)/synth $(UNIT_ECO_STAMPS)/route tools/unit_equiv.yaml \
+        tools/unit_equiv_layout.yaml FORCE
+	$(call stamp,$(filter-out FORCE,$^),SYNTH_THREADS=$(SYNTH_THREADS))
+
+$(UNIT_ECO)/equiv/pass: $(UNIT_ECO_STAMPS)/equiv | $(UNIT_ECO)/synth.v $(UNIT_ECO)/final.def
+	rm -rf $(UNIT_ECO)/equiv
+	mkdir -p $(UNIT_ECO)/equiv/synth/in $(UNIT_ECO)/equiv/layout/in
+	gatesyn ref --top ifd_rotation_unit $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(UNIT_ECO)/equiv/synth/in/ref.findings -o $(UNIT_ECO)/equiv/synth/in/ref.v \
+	    $(addprefix $(UNIT_ECO_SRC)/,$(sort $(RTL)))
+	cp $(UNIT_ECO)/synth.v $(UNIT_ECO)/equiv/synth/in/synth.v
+	cp -r $(UNIT_ECO)/synth/stages $(UNIT_ECO)/equiv/synth/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/unit_equiv.yaml > $(UNIT_ECO)/equiv/synth/job.yaml
+	cd `realpath $(UNIT_ECO)/equiv/synth` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -2 eqcheck.log; exit $$status
+	$(UNIT_NO_SCAN_OUT) $(UNIT_ECO)/synth.v > $(UNIT_ECO)/equiv/layout/in/synth.v
+	$(UNIT_NO_SCAN_OUT) $(UNIT_ECO)/final.v > $(UNIT_ECO)/equiv/layout/in/net.v
+	! grep -Eq '^ *output .*scan_out;|[(,] *scan_out *[,)]' $(UNIT_ECO)/equiv/layout/in/synth.v $(UNIT_ECO)/equiv/layout/in/net.v
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/unit_equiv_layout.yaml > $(UNIT_ECO)/equiv/layout/job.yaml
+	cd `realpath $(UNIT_ECO)/equiv/layout` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -2 eqcheck.log; exit $$status
 	touch $@
