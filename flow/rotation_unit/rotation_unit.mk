@@ -216,3 +216,91 @@ unit-route-check: $(UNIT_BUILD)/final.def
 # The partition's part of CI, on 4 threads in its own build folder
 ci-unit:
 	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout
+
+.PHONY: unit-spares
+unit-spares: $(UNIT_BUILD)/final.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_BUILD)/spares.csv $<
+
+# RESPIN OF THE PARTITION
+# The rotation skip of the one-unit respin, made on the partition's own spares in its own folder. The sources
+# are a copy with every patch of eco/ applied, since the bench that tests the partition runs the whole RTL.
+.PHONY: unit-eco unit-eco-src unit-eco-route unit-eco-gds unit-eco-xor unit-eco-map unit-eco-check unit-eco-spares \
+    unit-eco-power-check
+unit-eco: $(UNIT_ECO)/final.gds $(UNIT_ECO)/synth.v
+unit-eco-src: $(UNIT_ECO_STAMPS)/src.done
+unit-eco-route: $(UNIT_ECO)/final.def
+unit-eco-gds: $(UNIT_ECO)/final.gds
+unit-eco-xor: $(UNIT_ECO)/xor.csv
+unit-eco-map: $(UNIT_ECO)/spare_map.csv
+
+$(UNIT_ECO_STAMPS)/src: $(ECO_SOURCES) scripts/apply_eco.sh FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_ECO_STAMPS)/src.done: $(UNIT_ECO_STAMPS)/src
+	scripts/apply_eco.sh $(UNIT_ECO_SRC)
+	touch $@
+
+$(UNIT_ECO_STAMPS)/route: $(UNIT_STAMPS)/6_4_final $(UNIT_FLOW_COMMON) flow/rotation_unit/eco.tcl flow/eco_gates.txt \
+        flow/clock_report.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_ECO_STAMPS)/gds: $(UNIT_ECO_STAMPS)/route flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+UNIT_ECO_START := $(UNIT_BUILD)/6_4_final.odb
+
+# One step on the base's final database, which writes the same final views as the base's last step
+$(UNIT_ECO)/final.def: private UNIT_BUILD = $(UNIT_ECO)
+$(UNIT_ECO)/final.def: private LAYOUT_MESSAGES := $(LAYOUT_MESSAGES)|^(change|endpoint|instances|nets|moved|zero test|skip_enable wire|tight nets|free spares)\b
+$(UNIT_ECO)/final.def: export ECO_BASE = $(UNIT_ECO_START)
+$(UNIT_ECO)/final.def: $(UNIT_ECO_STAMPS)/route | $(UNIT_BUILD)/final.def
+	$(call unit_step,flow/rotation_unit/eco.tcl,6_4_final)
+
+$(UNIT_ECO)/final.gds: $(UNIT_ECO_STAMPS)/gds | $(UNIT_ECO)/final.def
+	klayout -zz -r flow/gds.py -rd layout_def=$(UNIT_ECO)/final.def -rd memory_layouts=none -rd out=$@ \
+	    > $(UNIT_ECO)/gds.log 2>&1; status=$$?; tail -3 $(UNIT_ECO)/gds.log; exit $$status
+
+# RESPIN CHECKS
+# Base layers Activ through Cont of the two GDS must XOR empty
+$(UNIT_ECO_STAMPS)/xor: $(UNIT_STAMPS)/gds $(UNIT_ECO_STAMPS)/gds scripts/xor_base_layers.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_ECO)/xor.csv: $(UNIT_ECO_STAMPS)/xor | $(UNIT_BUILD)/final.gds $(UNIT_ECO)/final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --base $(UNIT_BUILD)/final.gds --respin $(UNIT_ECO)/final.gds \
+	    --top ifd_rotation_unit --report $@ > $(UNIT_ECO)/xor.log 2>&1; status=$$?; \
+	    grep -Ev "^(base layers|read both)" $(UNIT_ECO)/xor.log; exit $$status
+
+# The spare-cell map, with the partition's own names for the change's nets
+$(UNIT_ECO_STAMPS)/map: $(UNIT_STAMPS)/6_4_final $(UNIT_ECO_STAMPS)/route flow/rotation_unit/eco_changes.toml \
+        scripts/spare_map.py scripts/check_spares.py flow/config.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_ECO)/spare_map.csv: $(UNIT_ECO_STAMPS)/map | $(UNIT_BUILD)/final.def $(UNIT_ECO)/final.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_ECO)/base_spares.csv $(UNIT_BUILD)/final.def \
+	    > $(UNIT_ECO)/base_spares.log 2>&1 || { cat $(UNIT_ECO)/base_spares.log; exit 1; }
+	python3 scripts/spare_map.py --base $(UNIT_BUILD)/final.def --respin $(UNIT_ECO)/final.def \
+	    --changes flow/rotation_unit/eco_changes.toml --spares $(UNIT_ECO)/base_spares.csv --map $@ \
+	    > $(UNIT_ECO)/spare_map.log 2>&1; status=$$?; grep -Ev "^ +(rewired|removed net)" $(UNIT_ECO)/spare_map.log; \
+	    exit $$status
+
+# The base's spare check on the respin, where only the inputs of the mapped spares may have left their ties
+unit-eco-spares: $(UNIT_ECO)/spare_map.csv
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_ECO)/spares.csv $(UNIT_ECO)/final.def \
+	    > $(UNIT_ECO)/spares.log 2>&1; cat $(UNIT_ECO)/spares.log
+	python3 scripts/spare_map.py --base $(UNIT_BUILD)/final.def --respin $(UNIT_ECO)/final.def \
+	    --changes flow/rotation_unit/eco_changes.toml --spares $(UNIT_ECO)/base_spares.csv \
+	    --map $(UNIT_ECO)/spare_map_again.csv --spare-check $(UNIT_ECO)/spares.log > $(UNIT_ECO)/spare_map_again.log 2>&1; \
+	    status=$$?; grep -E "spare check|^[0-9]+ failed" $(UNIT_ECO)/spare_map_again.log; exit $$status
+
+# The respin's layout fails on a router violation, negative setup or hold slack, or a changed instance
+unit-eco-check: $(UNIT_ECO)/final.def
+	python3 scripts/check_stage.py $(UNIT_ECO)/6_4_final.log unit_respin_routed_setup
+	@if [ ! -f $(UNIT_ECO)/6_4_final_drc.rpt ]; then echo "FAIL  no router report $(UNIT_ECO)/6_4_final_drc.rpt"; exit 1; fi
+	@if [ -s $(UNIT_ECO)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(UNIT_ECO)/6_4_final_drc.rpt"; exit 1; fi
+	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
+	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' $(UNIT_ECO)/6_4_final.log
+	@grep -E "^instances .* changed 0$$" $(UNIT_ECO)/6_4_final.log || { echo "FAIL  the respin changed instances"; exit 1; }
+
+# The respin keeps the base's grid, so its sources are the base's
+unit-eco-power-check: $(UNIT_BUILD)/power_sources.toml
+	python3 scripts/check_power_sources.py --config signoff/ifd_rotation_unit_eco.toml --built $<
