@@ -40,8 +40,7 @@
     ],
     "inc": [],
     "defines": [
-      "ROT_UNITS=2",
-      "CASE_FOLDER=\"build/ifd_rotation_unit_eco/src/tests/cases/units_2\""
+      "CASE_FOLDER=\"build/ifd_rotation_unit_eco/src/tests/cases\""
     ],
     "data": [
       "build/ifd_rotation_unit_eco/src/tests/cases"
@@ -54,8 +53,8 @@
       "+test=reset_edges",
       "+test=tag_errors",
       "+test=backpressure",
-      "+test=saturation",
-      "+test=zero_offdiag",
+      "+test=saturation,overflow_flag",
+      "+test=zero_offdiag,rotation_skip",
       "+test=single_carrier",
       "+test=registers",
       "+test=overrun",

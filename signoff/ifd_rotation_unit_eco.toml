@@ -1,4 +1,7 @@
 include = "signoff/ifd_rotation_unit.limits.toml"
+# The bench tests the changed partition where it stands in the patched RTL at one rotation unit, since only
+# the one-unit cases were made for the respin. The two-unit cases are the base's, and their saturation case
+# reads STATUS without the overflow flag.
 design = "designs/ifd_rotation_unit_eco.json"
 
 # The respin's sources are the frozen RTL and bench with the patches of eco/ applied, in a copy that make
