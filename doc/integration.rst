@@ -347,9 +347,9 @@ Rotation unit partition
 -----------------------
 
 In the two-unit derivative the top places the hardened rotation unit
-(``ifd_rotation_unit``) twice. These notes are for the top's floorplan and
-timing. The outline, pin order and port budgets are derived in the
-specification's section on the partition.
+(``ifd_rotation_unit``) twice. These notes are for the top's floorplan,
+grid and timing. The outline, pin order and port budgets are derived in
+the specification's section on the partition.
 
 .. list-table::
    :header-rows: 1
@@ -368,24 +368,61 @@ specification's section on the partition.
    * - supply pins
      - TopMetal1 straps 2.2 um wide every 60.48 um for each net, VSS
        centered at 30.00 um plus a multiple of the pitch, VDD 30.24 um east
-       of it
+       of it, from y = 14.90 to 574.78 um
    * - signal layers
      - Metal1 to Metal5, closed over the die in the abstract
    * - scan chains
-     - two, ``scan_in[i]`` to ``scan_out[i]``, 662 and 663 flops in the
-       first layout
+     - two, ``scan_in[i]`` to ``scan_out[i]``, 662 and 663 flops
+   * - clock
+     - ``clk`` pin to registers 0.920 to 0.986 ns at the slow corner and
+       0.338 to 0.397 ns at the fast corner
+   * - GDS
+     - ``build/ifd_rotation_unit/final.gds``, the standard cells' layouts
+       alone (the partition holds no memory)
 
-The instance under the store is placed R0 at an x that is a multiple of
-60.48 um, and the one over it MX at the same kind of x, so that both sets
-of straps lie on the top's. The top's straps stop at the partition's edges,
-and the chip's TopMetal2 crossings feed the partition's straps.
+The pins face south, so the instance over the store is placed R0 and the
+one under it MX, both at an x that is a multiple of 60.48 um, so that both
+sets of straps lie on the top's. The top's straps stop at the partition's
+edges, and the chip's TopMetal2 crossings feed the partition's straps.
 
-The top's tree drives each instance's ``clk`` pin early by the partition's
-insertion delay. The clock builder gave 0.91 to 0.95 ns over the leaves of
-the first layout, while the final latency report spread from 0.34 to
-0.99 ns, which is still open. The views (``make unit-views``) hold the
-abstract with the pins' antenna gate and diffusion areas, a Liberty view for
-each corner written with only that corner loaded, the netlists, SPEF and
-SDC. The floorplan's abstract (``make unit-abstract-floorplan``) has the
-same outline and pins and lets the top start before the partition is
-routed.
+The clock figures come from the final layout's own report, one corner at a
+time. The first layout's record gave a spread of 0.34 to 0.99 ns, which
+was the fast corner's earliest pin beside the slow corner's latest. Within
+one corner the spread is 0.066 ns, and sign-off's clock check gives a skew
+of 0.067 ns and a mean latency of 0.905 ns. The top's tree drives each
+instance's ``clk`` pin early by that latency.
+
+Supply and static drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is signed off with the chip's straps at the one-unit block's
+positions, taken in the partition's own frame: VDD at y = 100 um and VSS at
+y = 200 um, each every 200 um. That gives 69 VDD and 46 VSS crossings
+(``make unit-power-sources``), with two VSS crossings on each strap, the
+fewest that any placement of the partition under a 200 um grid gives. The
+partition's share of the static drop is 1.5% on each rail, and it drops
+0.04% on VDD and 0.05% on VSS at 11.6 mW, the power of one instance at the
+two-unit workload. The top must give each instance at least two crossings
+of each net on every strap. Both instances of the derivative's current
+floorplan get three.
+
+Respin
+~~~~~~
+
+The respin's rotation skip is built inside the partition from its own
+spares (``make unit-eco``). The base reads nothing from ``skip_enable``.
+In the respin the pin feeds two spare repeaters along the 1,006 um from the
+pin to the skip logic, so the top drives it from ``CONTROL[4]`` in both
+revisions, and the same pin budget as the other controls (3.6 ns) applies.
+Both instances use the one changed partition. Its outline, pins, grid and
+base layers are those of the base, so the top's floorplan and abstract do
+not change.
+
+Views
+~~~~~
+
+The views (``make unit-views``) hold the abstract with the pins' antenna
+gate and diffusion areas, a Liberty view for each corner written with only
+that corner loaded, the netlists, SPEF and SDC. The floorplan's abstract
+(``make unit-abstract-floorplan``) has the same outline and pins and lets
+the top start before the partition is routed.

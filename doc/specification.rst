@@ -1169,8 +1169,8 @@ Rotation unit partition
 
 In the two-unit derivative the rotation unit (``ifd_rotation_unit``) is
 hardened once and placed twice, on either side of the matrix store. Its
-operand and result pins lie on the south edge, so the instance under the
-store is placed R0 and the one over it MX.
+operand and result pins lie on the south edge, so the instance over the
+store is placed R0 and the one under it MX.
 
 Boundary
 ~~~~~~~~
@@ -1412,3 +1412,25 @@ tree's leaves at the clock stage. The partition holds two scan chains,
 stitched by location after global placement, one over each half
 (``scan_in[i]`` to ``scan_out[i]``). The top stitches them into its own
 chains.
+
+Grid, spares and respin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's static drop limit is 1.5% on each rail, half of the
+specification's 3%, because its drop adds to the top's. Its TopMetal1
+straps are fed only where the chip's TopMetal2 straps cross them. The
+partition is judged with those straps at y = 100 um (VDD) and 200 um
+(VSS) in its own frame, each every 200 um, so each VSS strap has two feed
+points, the fewest that a 200 um grid gives over straps 560 um long.
+
+The partition holds its own spare clusters, because a metal change inside
+it can use no cell of the top. They are placed on the same grid and with
+the same mix as the one-unit block's, and must make up at least 2% of the
+partition's instances, with every standard cell within 150 um of a
+cluster's centre.
+
+The respin's rotation skip is made inside the partition, from ``skip_enable``
+and the unit's two zero tests, with the gates of the one-unit respin
+(two inverters and a NAND2) and a spare repeater for each 600 um of the
+wire from the pin, since the pin edge lies about 1,000 um from the skip
+logic. The overflow flag is the top's.
