@@ -73,11 +73,11 @@ unit-eco-synth: $(UNIT_ECO)/synth.v
 unit-eco-equiv: $(UNIT_ECO)/equiv/pass
 
 $(UNIT_ECO_STAMPS)/synth: $(UNIT_ECO_STAMPS)/src $(UNIT_FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),SYNTH_THREADS=$(SYNTH_THREADS))
+	$(call stamp,$(filter-out FORCE,$^),DEFINE=$(UNIT_DEFINE) SYNTH_THREADS=$(SYNTH_THREADS))
 
 $(UNIT_ECO)/synth.v: $(UNIT_ECO_STAMPS)/synth | $(UNIT_ECO_STAMPS)/src.done
 	cd $(UNIT_ECO_SRC) && gatesyn $(CURDIR)/tools/synth.tcl out=$(CURDIR)/$(UNIT_ECO) top=ifd_rotation_unit \
-	    threads=$(SYNTH_THREADS) sdc=$(CURDIR)/$(UNIT_FUNC_SDC) > $(CURDIR)/$(UNIT_ECO)/synth.log 2>&1; \
+	    define=$(UNIT_DEFINE) threads=$(SYNTH_THREADS) sdc=$(CURDIR)/$(UNIT_FUNC_SDC) > $(CURDIR)/$(UNIT_ECO)/synth.log 2>&1; \
 	    status=$$?; tail -3 $(CURDIR)/$(UNIT_ECO)/synth.log; exit $$status
 	test -s $@
 
@@ -86,12 +86,12 @@ $(UNIT_ECO)/synth.v: $(UNIT_ECO_STAMPS)/synth | $(UNIT_ECO_STAMPS)/src.done
 # change adds no register, so the second proof needs no hints.
 $(UNIT_ECO_STAMPS)/equiv: $(UNIT_ECO_STAMPS)/synth $(UNIT_ECO_STAMPS)/route tools/unit_equiv.yaml \
         tools/unit_equiv_layout.yaml FORCE
-	$(call stamp,$(filter-out FORCE,$^),SYNTH_THREADS=$(SYNTH_THREADS))
+	$(call stamp,$(filter-out FORCE,$^),DEFINE=$(UNIT_DEFINE) SYNTH_THREADS=$(SYNTH_THREADS))
 
 $(UNIT_ECO)/equiv/pass: $(UNIT_ECO_STAMPS)/equiv | $(UNIT_ECO)/synth.v $(UNIT_ECO)/final.def
 	rm -rf $(UNIT_ECO)/equiv
 	mkdir -p $(UNIT_ECO)/equiv/synth/in $(UNIT_ECO)/equiv/layout/in
-	gatesyn ref --top ifd_rotation_unit $(addprefix --lib ,$(SLOW_LIBS)) \
+	gatesyn ref --top ifd_rotation_unit -D $(UNIT_DEFINE) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --findings $(UNIT_ECO)/equiv/synth/in/ref.findings -o $(UNIT_ECO)/equiv/synth/in/ref.v \
 	    $(addprefix $(UNIT_ECO_SRC)/,$(sort $(RTL)))
 	cp $(UNIT_ECO)/synth.v $(UNIT_ECO)/equiv/synth/in/synth.v
