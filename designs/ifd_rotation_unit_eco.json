@@ -5,6 +5,9 @@
     "build/ifd_rotation_unit_eco/src/rtl/ifd_rotation_unit.sv"
   ],
   "inc": [],
+  "defines": [
+    "ROT_UNITS=2"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -36,14 +39,15 @@
       "build/ifd_rotation_unit_eco/src/rtl/ifd_reg_port.sv",
       "build/ifd_rotation_unit_eco/src/rtl/ifd_regs.sv",
       "build/ifd_rotation_unit_eco/src/rtl/ifd.sv",
-      "build/ifd_rotation_unit_eco/src/tb/ifd_tb.sv"
+      "tb/ifd_tb.sv"
     ],
     "inc": [],
     "defines": [
-      "CASE_FOLDER=\"build/ifd_rotation_unit_eco/src/tests/cases\""
+      "ROT_UNITS=2",
+      "CASE_FOLDER=\"tests/cases/units_2\""
     ],
     "data": [
-      "build/ifd_rotation_unit_eco/src/tests/cases"
+      "tests/cases"
     ],
     "instance": "dut.u_jacobi.gen_unit[0].u_unit",
     "plusargs": [
@@ -53,8 +57,8 @@
       "+test=reset_edges",
       "+test=tag_errors",
       "+test=backpressure",
-      "+test=saturation,overflow_flag",
-      "+test=zero_offdiag,rotation_skip",
+      "+test=saturation",
+      "+test=zero_offdiag",
       "+test=single_carrier",
       "+test=registers",
       "+test=overrun",

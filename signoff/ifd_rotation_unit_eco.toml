@@ -1,11 +1,10 @@
 include = "signoff/ifd_rotation_unit.limits.toml"
-# The bench tests the changed partition where it stands in the patched RTL at one rotation unit, since only
-# the one-unit cases were made for the respin. The two-unit cases are the base's, and their saturation case
-# reads STATUS without the overflow flag.
+# The changed partition is tested where it stands, by the derivative's bench with the base's two-unit cases.
+# Those never set CONTROL[4], so the skip itself is tested only by the one-unit respin's bench.
 design = "designs/ifd_rotation_unit_eco.json"
 
-# The respin's sources are the frozen RTL and bench with the patches of eco/ applied, in a copy that make
-# writes (make unit-eco-src)
+# The respin's RTL is the frozen RTL with the rotation skip's patch applied, in a copy that make writes
+# (make unit-eco-src)
 [files]
 synth = "build/ifd_rotation_unit_eco/synth.v"
 def = "build/ifd_rotation_unit_eco/final.def"

@@ -222,8 +222,9 @@ unit-spares: $(UNIT_BUILD)/final.def
 	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_BUILD)/spares.csv $<
 
 # RESPIN OF THE PARTITION
-# The rotation skip of the one-unit respin, made on the partition's own spares in its own folder. The sources
-# are a copy with every patch of eco/ applied, since the bench that tests the partition runs the whole RTL.
+# The rotation skip of the one-unit respin, made on the partition's own spares in its own folder. The
+# partition's respin is that patch alone, so its sources are a copy of the RTL with only that patch applied;
+# the overflow flag is the top's.
 .PHONY: unit-eco unit-eco-src unit-eco-route unit-eco-gds unit-eco-xor unit-eco-map unit-eco-check unit-eco-spares \
     unit-eco-power-check
 unit-eco: $(UNIT_ECO)/final.gds $(UNIT_ECO)/synth.v
@@ -233,11 +234,16 @@ unit-eco-gds: $(UNIT_ECO)/final.gds
 unit-eco-xor: $(UNIT_ECO)/xor.csv
 unit-eco-map: $(UNIT_ECO)/spare_map.csv
 
-$(UNIT_ECO_STAMPS)/src: $(ECO_SOURCES) scripts/apply_eco.sh FORCE
+$(UNIT_ECO_STAMPS)/src: $(RTL) eco/rotation_skip.patch FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
 
+# No fuzz is allowed, so that a hunk can never land on the wrong lines
 $(UNIT_ECO_STAMPS)/src.done: $(UNIT_ECO_STAMPS)/src
-	scripts/apply_eco.sh $(UNIT_ECO_SRC)
+	rm -rf $(UNIT_ECO_SRC)
+	mkdir -p $(UNIT_ECO_SRC)
+	cp -R rtl $(UNIT_ECO_SRC)/
+	patch -p1 -F 0 -N -s -d $(UNIT_ECO_SRC) -i $(CURDIR)/eco/rotation_skip.patch < /dev/null
+	! find $(UNIT_ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	touch $@
 
 $(UNIT_ECO_STAMPS)/route: $(UNIT_STAMPS)/6_4_final $(UNIT_FLOW_COMMON) flow/rotation_unit/eco.tcl flow/eco_gates.txt \
