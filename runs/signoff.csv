@@ -42,15 +42,15 @@ ifd_rotation_unit,bench_channel_cycles_ports,2535
 ifd_rotation_unit,bench_cycles,172134
 ifd_rotation_unit,bench_rotation_units,2
 ifd_rotation_unit,bench_vector_cycles,9
-ifd_rotation_unit,cell_area_um2,541201
+ifd_rotation_unit,cell_area_um2,543866
 ifd_rotation_unit,core_area_um2,778203
 ifd_rotation_unit,die_area_um2,837817
 ifd_rotation_unit,excepted_endpoints,0
 ifd_rotation_unit,exceptions,2
-ifd_rotation_unit,hold_slack_ns,0.106566
+ifd_rotation_unit,hold_slack_ns,0.100077
 ifd_rotation_unit,period_ns,5.88
-ifd_rotation_unit,power_mw,11.628
-ifd_rotation_unit,setup_slack_ns,0.044746
-ifd_rotation_unit,synth_cells,40439
-ifd_rotation_unit,timed_endpoints,5546
-ifd_rotation_unit,wire_length_um,1.74483e+06
+ifd_rotation_unit,power_mw,12.1541
+ifd_rotation_unit,setup_slack_ns,0.096648
+ifd_rotation_unit,synth_cells,40427
+ifd_rotation_unit,timed_endpoints,5632
+ifd_rotation_unit,wire_length_um,1.73175e+06
