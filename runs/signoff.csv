@@ -54,3 +54,20 @@ ifd_rotation_unit,setup_slack_ns,0.096648
 ifd_rotation_unit,synth_cells,40427
 ifd_rotation_unit,timed_endpoints,5632
 ifd_rotation_unit,wire_length_um,1.73175e+06
+ifd_rotation_unit_eco,bench_channel_cycles,2529
+ifd_rotation_unit_eco,bench_channel_cycles_ports,2535
+ifd_rotation_unit_eco,bench_cycles,172134
+ifd_rotation_unit_eco,bench_rotation_units,2
+ifd_rotation_unit_eco,bench_vector_cycles,9
+ifd_rotation_unit_eco,cell_area_um2,543866
+ifd_rotation_unit_eco,core_area_um2,778203
+ifd_rotation_unit_eco,die_area_um2,837817
+ifd_rotation_unit_eco,excepted_endpoints,0
+ifd_rotation_unit_eco,exceptions,2
+ifd_rotation_unit_eco,hold_slack_ns,0.100086
+ifd_rotation_unit_eco,period_ns,5.88
+ifd_rotation_unit_eco,power_mw,12.1547
+ifd_rotation_unit_eco,setup_slack_ns,0.096647
+ifd_rotation_unit_eco,synth_cells,40193
+ifd_rotation_unit_eco,timed_endpoints,5632
+ifd_rotation_unit_eco,wire_length_um,1.73285e+06
