@@ -372,10 +372,10 @@ the specification's section on the partition.
    * - signal layers
      - Metal1 to Metal5, closed over the die in the abstract
    * - scan chains
-     - two, ``scan_in[i]`` to ``scan_out[i]``, 662 and 663 flops
+     - two, ``scan_in[i]`` to ``scan_out[i]``, 674 flops each
    * - clock
-     - ``clk`` pin to registers 0.920 to 0.986 ns at the slow corner and
-       0.338 to 0.397 ns at the fast corner
+     - ``clk`` pin to registers 0.932 to 0.975 ns at the slow corner and
+       0.353 to 0.389 ns at the fast corner
    * - GDS
      - ``build/ifd_rotation_unit/final.gds``, the standard cells' layouts
        alone (the partition holds no memory)
@@ -388,8 +388,7 @@ edges, and the chip's TopMetal2 crossings feed the partition's straps.
 The clock figures come from the final layout's own report, one corner at a
 time. The first layout's record gave a spread of 0.34 to 0.99 ns, which
 was the fast corner's earliest pin beside the slow corner's latest. Within
-one corner the spread is 0.066 ns, and sign-off's clock check gives a skew
-of 0.067 ns and a mean latency of 0.905 ns. The top's tree drives each
+one corner the spread is 0.044 ns on the layout with the pin registers. The top's tree drives each
 instance's ``clk`` pin early by that latency.
 
 Supply and static drop
@@ -401,8 +400,9 @@ y = 200 um, each every 200 um. That gives 69 VDD and 46 VSS crossings
 (``make unit-power-sources``), with two VSS crossings on each strap, the
 fewest that any placement of the partition under a 200 um grid gives. The
 partition's share of the static drop is 1.5% on each rail, and it drops
-0.04% on VDD and 0.05% on VSS at 11.6 mW, the power of one instance at the
-two-unit workload. The top must give each instance at least two crossings
+0.049% on VDD and 0.056% on VSS at 12.2 mW, the power of one instance at
+the two-unit workload (run record "Rotation unit partition, whole sign-off
+runs"). The top must give each instance at least two crossings
 of each net on every strap. Both instances of the derivative's current
 floorplan get three.
 
@@ -411,7 +411,7 @@ Respin
 
 The respin's rotation skip is built inside the partition from its own
 spares (``make unit-eco``). The base reads nothing from ``skip_enable``.
-In the respin the pin feeds two spare repeaters along the 1,006 um from the
+In the respin the pin feeds two spare repeaters along the 876 um from the
 pin to the skip logic, so the top drives it from ``CONTROL[4]`` in both
 revisions, and the same pin budget as the other controls (3.6 ns) applies.
 Both instances use the one changed partition. Its outline, pins, grid and

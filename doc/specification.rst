@@ -1300,7 +1300,7 @@ every gate and scan multiplexer of both instances within one 40 ns shift
 cycle, as it must at the top.
 
 Nothing reads ``skip_enable`` in the base revision. The respin's rotation
-skip takes it through two gates into ``rot_skip_q``, so it is a path from
+skip takes it through two spare repeaters and two gates into ``rot_skip_q``, so it is a path from
 ``CONTROL[4]`` to a register with almost all of its cycle outside the
 unit, and it takes the controls' budget.
 

@@ -598,3 +598,23 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 0.838
      - ``power_budget_2.0.rst``
+   * - rotation unit partition, whole sign-off run (first layout)
+     - 22e7308
+     - SIGNOFF OPEN (mutants open)
+     - +0.045
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_signoff.rst``
+   * - rotation unit partition with pin registers, whole sign-off run
+     - c957e45
+     - SIGNOFF FAIL (the mutants' pending row is stale, all else passes)
+     - +0.097
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_signoff.rst``

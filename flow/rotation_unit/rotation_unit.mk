@@ -213,9 +213,11 @@ unit-route-check: $(UNIT_BUILD)/final.def
 	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' \
 	    $(UNIT_BUILD)/6_4_final.log
 
-# The partition's part of CI, on 4 threads in its own build folder
+# The partition's part of CI, on 4 threads in its own build folder, with its respin
 ci-unit:
-	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout \
+	    unit-gds-check unit-power-check unit-spares unit-eco-check unit-eco-xor unit-eco-spares unit-eco-power-check \
+	    unit-eco-equiv
 
 .PHONY: unit-spares
 unit-spares: $(UNIT_BUILD)/final.def
