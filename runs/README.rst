@@ -618,3 +618,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 0.838
      - ``rotation_unit_signoff.rst``
+   * - rotation unit partition respin, whole sign-off run
+     - 885de05
+     - SIGNOFF PASS ``ifd_rotation_unit_eco``
+     - +0.097
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_signoff.rst``

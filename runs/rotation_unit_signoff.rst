@@ -99,3 +99,91 @@ floorplan give three of each net, so they were not run.
 The GDS check was seen to fail on a GDS streamed without the technology
 LEF, which loses 8 of the 13 vias with warnings only, and the supply source
 check on a configuration with one point left out.
+
+Respin
+------
+
+The respin (``make unit-eco``) is the one-unit respin's rotation skip on
+the partition's own spares: the control bit enters on ``skip_enable``,
+which the base reads nowhere, and the gate that joins the two zero tests
+has its pin on the low half moved to the OR with the bit. On the base with
+pin registers the step took 9 s and wrote::
+
+    zero test _39913_/C (sg13g2_nand3_1) at 172.6 357.2, skip_enable pin at 722.9 0.4
+    skip_enable wire 876 um to enable_inv, 2 repeaters
+    change skip: 5 spare cells
+    instances 84102, base 84102, changed 0
+    nets with new wires: 11 rewired, 0 others
+
+Its RTL is a copy with only the rotation skip's patch, because the
+overflow flag is the top's. The bench tests it where it stands, at two
+units with the base's two-unit cases. Those cases never set
+``CONTROL[4]``, so the skip itself is exercised only by the one-unit
+respin's bench. The two-unit cases were made for the base alone, and their
+saturation case reads STATUS without the overflow flag, so the whole
+patch set cannot run there.
+
+The whole run (``signoff run signoff/ifd_rotation_unit_eco.toml -j 4``,
+after its recorded figures at 885de05) gave::
+
+    PASS  frozen       7 of 7 items passed, 145 s
+    PASS  mutants      2 of 2 items passed, 1180 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS ifd_rotation_unit_eco: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (814dabf)
+     - respin
+   * - setup, ``func`` (slow, typical, fast)
+     - +0.097, +1.109, +1.440 ns
+     - the same
+   * - hold, ``func`` (slow, typical, fast)
+     - +0.263, +0.185, +0.100 ns
+     - the same
+   * - slack at ``rot_skip_q``, the layout's own report
+     - +1.213 ns
+     - +0.547 ns (through ``skip_enable``)
+   * - static drop, VDD and VSS
+     - 0.049%, 0.056%
+     - the same
+   * - power
+     - 12.15 mW
+     - 12.15 mW
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (11 nets rerouted)
+   * - base layers Activ to Cont (``make unit-eco-xor``)
+     -
+     - all 17 XOR empty
+   * - spare cells used (``make unit-eco-map``)
+     -
+     - 5: 2 BUF4, 2 INV, 1 NAND2
+   * - proofs (``make unit-eco-equiv``)
+     -
+     - patched RTL against its synthesis, and the final netlist against
+       that synthesis, both EQUIVALENT (36 s)
+   * - mutants
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+
+The second proof was seen to fail on a bad input: the base's final
+netlist, which lacks the change, against the patched synthesis ended
+NOT-EQUIVALENT (exit 1) in 19 s, with ``rot_mag_q`` among the registers
+without a partner.
+
+Not checked here: the kit's extra DRC rules in a drc run of their own
+(the whole runs ran the command's own DRC selection), the flat timing of
+the respin in the top, and the skip at two units.
+
+CI
+--
+
+``ci-unit`` now also runs the GDS, supply source and spare checks and the
+respin with its checks and proofs. With the base layout built, the whole
+target took 2 min 21 s on 4 threads, the respin rebuilt from nothing. The
+one-unit product's GDS written by the changed ``flow/gds.py`` from main's
+CI layout (``build/ifd`` of ci-main) is equal to the one written by main's
+script in every record but the two time stamps.
