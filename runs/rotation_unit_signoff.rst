@@ -174,9 +174,11 @@ netlist, which lacks the change, against the patched synthesis ended
 NOT-EQUIVALENT (exit 1) in 19 s, with ``rot_mag_q`` among the registers
 without a partner.
 
-Not checked here: the kit's extra DRC rules in a drc run of their own
-(the whole runs ran the command's own DRC selection), the flat timing of
-the respin in the top, and the skip at two units.
+Both whole runs were made without the release bars, so their DRC ran the
+kit's extra rules too: 862 rules, no marker, on each GDS. Not checked
+here: a run with the release bars (the base's would fail on the stale
+mutant row), the flat timing of the respin in the top, and the skip at two
+units.
 
 CI
 --
