@@ -599,7 +599,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 0.838
      - ``power_budget_2.0.rst``
    * - rotation unit partition, whole sign-off run (first layout)
-     - 22e7308
+     - 50d8169
      - SIGNOFF OPEN (mutants open)
      - +0.045
      - 0
@@ -609,7 +609,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 0.838
      - ``rotation_unit_signoff.rst``
    * - rotation unit partition with pin registers, whole sign-off run
-     - c957e45
+     - 6f3ec1b
      - SIGNOFF FAIL (the mutants' pending row is stale, all else passes)
      - +0.097
      - 0
@@ -619,7 +619,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 0.838
      - ``rotation_unit_signoff.rst``
    * - rotation unit partition respin, whole sign-off run
-     - 885de05
+     - 169e33c
      - SIGNOFF PASS ``ifd_rotation_unit_eco``
      - +0.097
      - 0

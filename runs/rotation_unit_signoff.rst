@@ -14,7 +14,7 @@ First run, on the first layout
 On the RTL of b727782, before the pin registers of the partition boundary,
 the layout rebuilt from synthesis in 80 s with the first layout's figures
 exactly (+0.031 ns setup, +0.108 ns hold in the layout's own report). The
-first whole run (71a0ce5) failed on one check and left one open::
+first whole run (b1b3ed1) failed on one check and left one open::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for ifd_rotation_unit: run once with --record, and commit it
@@ -36,7 +36,7 @@ Run on the base with pin registers
 The partition boundary (the pin registers of review finding H1) then came
 to main, so the partition was rebased and rebuilt from synthesis
 (40,427 cells, 1,261 registers) in 86 s, the recorded figures were renewed
-(c957e45), and the whole run was repeated. Every check passed except the
+(6f3ec1b), and the whole run was repeated. Every check passed except the
 mutant check, which failed on its own pending row::
 
     FAIL  mutants      2 of 3 items passed, 1315 s
@@ -53,7 +53,7 @@ and is left for them to remove. With it removed, nothing else fails.
 
    * - item
      - first layout (b727782 RTL)
-     - with pin registers (814dabf)
+     - with pin registers (5d98c74)
    * - cells after synthesis, placed instances
      - 40,439, 47,726
      - 40,427, 49,101
@@ -124,7 +124,7 @@ saturation case reads STATUS without the overflow flag, so the whole
 patch set cannot run there.
 
 The whole run (``signoff run signoff/ifd_rotation_unit_eco.toml -j 4``,
-after its recorded figures at 885de05) gave::
+after its recorded figures at 169e33c) gave::
 
     PASS  frozen       7 of 7 items passed, 145 s
     PASS  mutants      2 of 2 items passed, 1180 s
@@ -135,7 +135,7 @@ after its recorded figures at 885de05) gave::
    :header-rows: 1
 
    * - item
-     - base (814dabf)
+     - base (5d98c74)
      - respin
    * - setup, ``func`` (slow, typical, fast)
      - +0.097, +1.109, +1.440 ns
