@@ -599,7 +599,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 0.838
      - ``power_budget_2.0.rst``
    * - rotation unit partition, whole sign-off run (first layout)
-     - 50d8169
+     - b727782 and this run's GDS, sources and record
      - SIGNOFF OPEN (mutants open)
      - +0.045
      - 0

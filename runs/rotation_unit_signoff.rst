@@ -14,7 +14,7 @@ First run, on the first layout
 On the RTL of b727782, before the pin registers of the partition boundary,
 the layout rebuilt from synthesis in 80 s with the first layout's figures
 exactly (+0.031 ns setup, +0.108 ns hold in the layout's own report). The
-first whole run (b1b3ed1) failed on one check and left one open::
+first whole run (on b727782, before the branch was rebased) failed on one check and left one open::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for ifd_rotation_unit: run once with --record, and commit it
