@@ -598,3 +598,33 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 0.838
      - ``power_budget_2.0.rst``
+   * - rotation unit partition, whole sign-off run (first layout)
+     - b727782 and this run's GDS, sources and record
+     - SIGNOFF OPEN (mutants open)
+     - +0.045
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_signoff.rst``
+   * - rotation unit partition with pin registers, whole sign-off run
+     - 6f3ec1b
+     - SIGNOFF FAIL (the mutants' pending row is stale, all else passes)
+     - +0.097
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_signoff.rst``
+   * - rotation unit partition respin, whole sign-off run
+     - 169e33c
+     - SIGNOFF PASS ``ifd_rotation_unit_eco``
+     - +0.097
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 0.838
+     - ``rotation_unit_signoff.rst``
