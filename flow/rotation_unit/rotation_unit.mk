@@ -102,6 +102,38 @@ $(UNIT_STAMPS)/6_4_final: $(UNIT_STAMPS)/6_3_eco flow/rotation_unit/finish.tcl F
 $(UNIT_BUILD)/final.def: $(UNIT_STAMPS)/6_4_final | $(UNIT_BUILD)/6_3_eco.odb
 	$(call unit_step,flow/rotation_unit/finish.tcl,6_4_final)
 
+# GDS
+# The cells' drawn layouts merged under the routed DEF, as for the one-unit product, with no memory layout read
+.PHONY: unit-gds unit-gds-check
+unit-gds: $(UNIT_BUILD)/final.gds
+
+$(UNIT_STAMPS)/gds: $(UNIT_STAMPS)/6_4_final flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_BUILD)/final.gds: $(UNIT_STAMPS)/gds | $(UNIT_BUILD)/final.def
+	klayout -zz -r flow/gds.py -rd layout_def=$(UNIT_BUILD)/final.def -rd memory_layouts=none -rd out=$@ \
+	    > $(UNIT_BUILD)/gds.log 2>&1; status=$$?; tail -3 $(UNIT_BUILD)/gds.log; exit $$status
+
+# Every via of the DEF must come out in the GDS: a streamer that misses the technology LEF drops them with
+# warnings only
+unit-gds-check: $(UNIT_BUILD)/final.gds scripts/check_unit_gds.py
+	$(PYTHON_EXE) scripts/check_unit_gds.py --def $(UNIT_BUILD)/final.def --gds $<
+
+# SUPPLY SOURCES
+# The flat flow's script finds where the chip's TopMetal2 straps cross the partition's TopMetal1 straps, in the
+# partition's own frame, and the list is copied into the partition's sign-off configuration
+.PHONY: unit-power-sources unit-power-check
+unit-power-sources: $(UNIT_BUILD)/power_sources.toml
+
+$(UNIT_STAMPS)/power_sources: $(UNIT_STAMPS)/6_4_final flow/power_sources.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_BUILD)/power_sources.toml: $(UNIT_STAMPS)/power_sources | $(UNIT_BUILD)/final.def
+	$(call unit_step,flow/power_sources.tcl,power_sources)
+
+unit-power-check: $(UNIT_BUILD)/power_sources.toml
+	python3 scripts/check_power_sources.py --config signoff/ifd_rotation_unit.toml --built $<
+
 # VIEWS FOR THE TOP
 UNIT_VIEWS := $(UNIT_BUILD)/views
 UNIT_VIEW_FILES := ifd_rotation_unit.lef ifd_rotation_unit_pg.v ifd_rotation_unit.v ifd_rotation_unit_func.sdc \
@@ -181,6 +213,116 @@ unit-route-check: $(UNIT_BUILD)/final.def
 	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' \
 	    $(UNIT_BUILD)/6_4_final.log
 
-# The partition's part of CI, on 4 threads in its own build folder
+# The partition's part of CI, on 4 threads in its own build folder, with its respin
 ci-unit:
-	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 unit-check unit-early unit-route-check unit-views unit-equiv unit-equiv-layout \
+	    unit-gds-check unit-power-check unit-spares unit-eco-check unit-eco-xor unit-eco-spares unit-eco-power-check \
+	    unit-eco-equiv
+
+.PHONY: unit-spares
+unit-spares: $(UNIT_BUILD)/final.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_BUILD)/spares.csv $<
+
+# RESPIN OF THE PARTITION
+# The rotation skip of the one-unit respin, made on the partition's own spares in its own folder. The
+# partition's respin is that patch alone, so its sources are a copy of the RTL with only that patch applied;
+# the overflow flag is the top's.
+.PHONY: unit-eco unit-eco-src unit-eco-route unit-eco-gds unit-eco-xor unit-eco-map unit-eco-check unit-eco-spares \
+    unit-eco-power-check
+unit-eco: $(UNIT_ECO)/final.gds $(UNIT_ECO)/synth.v
+unit-eco-src: $(UNIT_ECO_STAMPS)/src.done
+unit-eco-route: $(UNIT_ECO)/final.def
+unit-eco-gds: $(UNIT_ECO)/final.gds
+unit-eco-xor: $(UNIT_ECO)/xor.csv
+unit-eco-map: $(UNIT_ECO)/spare_map.csv
+
+$(UNIT_ECO_STAMPS)/src: $(RTL) eco/rotation_skip.patch FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+# No fuzz is allowed, so that a hunk can never land on the wrong lines
+$(UNIT_ECO_STAMPS)/src.done: $(UNIT_ECO_STAMPS)/src
+	rm -rf $(UNIT_ECO_SRC)
+	mkdir -p $(UNIT_ECO_SRC)
+	cp -R rtl $(UNIT_ECO_SRC)/
+	patch -p1 -F 0 -N -s -d $(UNIT_ECO_SRC) -i $(CURDIR)/eco/rotation_skip.patch < /dev/null
+	! find $(UNIT_ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	touch $@
+
+$(UNIT_ECO_STAMPS)/route: $(UNIT_STAMPS)/6_4_final $(UNIT_FLOW_COMMON) flow/rotation_unit/eco.tcl flow/eco_gates.txt \
+        flow/clock_report.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(UNIT_ECO_STAMPS)/gds: $(UNIT_ECO_STAMPS)/route flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+UNIT_ECO_START := $(UNIT_BUILD)/6_4_final.odb
+
+# One step on the base's final database, which writes the same final views as the base's last step
+$(UNIT_ECO)/final.def: private UNIT_BUILD = $(UNIT_ECO)
+$(UNIT_ECO)/final.def: private LAYOUT_MESSAGES := $(LAYOUT_MESSAGES)|^(change|endpoint|instances|nets|moved|zero test|skip_enable wire|tight nets|free spares)\b
+$(UNIT_ECO)/final.def: export ECO_BASE = $(UNIT_ECO_START)
+$(UNIT_ECO)/final.def: $(UNIT_ECO_STAMPS)/route | $(UNIT_BUILD)/final.def
+	$(call unit_step,flow/rotation_unit/eco.tcl,6_4_final)
+
+$(UNIT_ECO)/final.gds: $(UNIT_ECO_STAMPS)/gds | $(UNIT_ECO)/final.def
+	klayout -zz -r flow/gds.py -rd layout_def=$(UNIT_ECO)/final.def -rd memory_layouts=none -rd out=$@ \
+	    > $(UNIT_ECO)/gds.log 2>&1; status=$$?; tail -3 $(UNIT_ECO)/gds.log; exit $$status
+
+# RESPIN CHECKS
+# Base layers Activ through Cont of the two GDS must XOR empty
+$(UNIT_ECO_STAMPS)/xor: $(UNIT_STAMPS)/gds $(UNIT_ECO_STAMPS)/gds scripts/xor_base_layers.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_ECO)/xor.csv: $(UNIT_ECO_STAMPS)/xor | $(UNIT_BUILD)/final.gds $(UNIT_ECO)/final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --base $(UNIT_BUILD)/final.gds --respin $(UNIT_ECO)/final.gds \
+	    --top ifd_rotation_unit --report $@ > $(UNIT_ECO)/xor.log 2>&1; status=$$?; \
+	    grep -Ev "^(base layers|read both)" $(UNIT_ECO)/xor.log; exit $$status
+
+# The spare-cell map, with the partition's own names for the change's nets
+$(UNIT_ECO_STAMPS)/map: $(UNIT_STAMPS)/6_4_final $(UNIT_ECO_STAMPS)/route flow/rotation_unit/eco_changes.toml \
+        scripts/spare_map.py scripts/check_spares.py flow/config.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(UNIT_ECO)/spare_map.csv: $(UNIT_ECO_STAMPS)/map | $(UNIT_BUILD)/final.def $(UNIT_ECO)/final.def
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_ECO)/base_spares.csv $(UNIT_BUILD)/final.def \
+	    > $(UNIT_ECO)/base_spares.log 2>&1 || { cat $(UNIT_ECO)/base_spares.log; exit 1; }
+	python3 scripts/spare_map.py --base $(UNIT_BUILD)/final.def --respin $(UNIT_ECO)/final.def \
+	    --changes flow/rotation_unit/eco_changes.toml --spares $(UNIT_ECO)/base_spares.csv --map $@ \
+	    > $(UNIT_ECO)/spare_map.log 2>&1; status=$$?; grep -Ev "^ +(rewired|removed net)" $(UNIT_ECO)/spare_map.log; \
+	    exit $$status
+
+# The base's spare check on the respin, where only the inputs of the mapped spares may have left their ties
+unit-eco-spares: $(UNIT_ECO)/spare_map.csv
+	python3 scripts/check_spares.py --config flow/config.tcl --map $(UNIT_ECO)/spares.csv $(UNIT_ECO)/final.def \
+	    > $(UNIT_ECO)/spares.log 2>&1; cat $(UNIT_ECO)/spares.log
+	python3 scripts/spare_map.py --base $(UNIT_BUILD)/final.def --respin $(UNIT_ECO)/final.def \
+	    --changes flow/rotation_unit/eco_changes.toml --spares $(UNIT_ECO)/base_spares.csv \
+	    --map $(UNIT_ECO)/spare_map_again.csv --spare-check $(UNIT_ECO)/spares.log > $(UNIT_ECO)/spare_map_again.log 2>&1; \
+	    status=$$?; grep -E "spare check|^[0-9]+ failed" $(UNIT_ECO)/spare_map_again.log; exit $$status
+
+# The respin's layout fails on a router violation, negative setup or hold slack, or a changed instance
+unit-eco-check: $(UNIT_ECO)/final.def
+	python3 scripts/check_stage.py $(UNIT_ECO)/6_4_final.log unit_respin_routed_setup
+	@if [ ! -f $(UNIT_ECO)/6_4_final_drc.rpt ]; then echo "FAIL  no router report $(UNIT_ECO)/6_4_final_drc.rpt"; exit 1; fi
+	@if [ -s $(UNIT_ECO)/6_4_final_drc.rpt ]; then echo "FAIL  router violations in $(UNIT_ECO)/6_4_final_drc.rpt"; exit 1; fi
+	@awk '/^worst slack min/ { hold = $$4 } END { if (hold == "") { print "FAIL  no hold slack"; exit 1 } \
+	    printf "%s  hold %.3f ns\n", hold < 0 ? "FAIL" : "pass", hold; exit hold < 0 }' $(UNIT_ECO)/6_4_final.log
+	@grep -E "^instances .* changed 0$$" $(UNIT_ECO)/6_4_final.log || { echo "FAIL  the respin changed instances"; exit 1; }
+
+# The respin keeps the base's grid, so its sources are the base's
+unit-eco-power-check: $(UNIT_BUILD)/power_sources.toml
+	python3 scripts/check_power_sources.py --config signoff/ifd_rotation_unit_eco.toml --built $<
+
+# SIGN-OFF OF THE PARTITION AND ITS RESPIN
+# As for the one-unit product: each revision's recorded figures are renewed on its layout, then the whole run
+# follows with the release bars, and the own checks of each revision after it. Outside CI.
+.PHONY: unit-signoff
+unit-signoff: unit-gds-check unit-power-check unit-equiv unit-equiv-layout
+	$(MAKE) unit-check unit-route-check unit-spares
+	signoff run signoff/ifd_rotation_unit.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_unit_record
+	signoff run signoff/ifd_rotation_unit.toml --release --out build/signoff_unit
+	$(MAKE) unit-eco unit-eco-check unit-eco-power-check
+	signoff run signoff/ifd_rotation_unit_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record \
+	    --out build/signoff_unit_eco_record
+	signoff run signoff/ifd_rotation_unit_eco.toml --release --out build/signoff_unit_eco
+	$(MAKE) unit-eco-xor unit-eco-map unit-eco-spares unit-eco-equiv
