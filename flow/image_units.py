@@ -1,4 +1,4 @@
-# QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/image_units.py -rd layout_def=DEF -rd out=PNG
+# QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/image_units.py -rd layout_def=DEF -rd out=PNG [-rd blocks=LEF]
 import os
 import re
 import subprocess
@@ -111,15 +111,19 @@ def platform_view(folder, name):
     return path if os.path.exists(path) else os.path.join(kit, "sg13g2_sram", folder, name)
 
 
+# A hardened partition's abstract is given as -rd blocks=LEF[,LEF]; its instances are drawn as macros
+block_lefs = [path for path in globals().get("blocks", "").split(",") if path]
 memories = sorted({master for _, master, _, _, _ in components if master.startswith("RM_IHPSG13_")})
 sizes = {}
 for lef in [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
-        [platform_view("lef", name + ".lef") for name in memories]:
+        [platform_view("lef", name + ".lef") for name in memories] + block_lefs:
     with open(lef) as handle:
         for line in handle:
             words = line.split()
             if len(words) == 2 and words[0] in ("MACRO", "SITE"):
                 master = words[1]
+                if lef in block_lefs and words[0] == "MACRO":
+                    memories.append(master)
             elif words[:1] == ["SIZE"]:
                 sizes[master] = (float(words[1]), float(words[3]))
 

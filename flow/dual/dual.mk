@@ -104,6 +104,19 @@ $(DUAL_BUILD)/final.gds: $(DUAL_BUILD)/final.def flow/gds.py $(PARTITION_LEF) $(
 .PHONY: dual-gds
 dual-gds: $(DUAL_BUILD)/final.gds
 
+# PICTURE
+# The README's picture of the top, committed with this rule as its generator
+.PHONY: dual-image dual-doc-image
+dual-image: $(DUAL_BUILD)/layout.png
+
+$(DUAL_BUILD)/layout.png: $(DUAL_BUILD)/final.def flow/image_units.py $(PARTITION_LEF)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/image_units.py -rd layout_def=$(DUAL_BUILD)/final.def \
+	    -rd blocks=$(PARTITION_LEF) -rd out=$@ > $(DUAL_BUILD)/image.log 2>&1
+	test -s $@
+
+dual-doc-image: $(DUAL_BUILD)/layout.png
+	cp $< doc/images/ifd_dual_layout.png
+
 # CHECKS
 # Each memory's lead on its capture registers holds at every stage from the tree on. The routed top fails on a
 # router violation or negative hold slack, and on negative setup slack that signoff/pending does not list.
