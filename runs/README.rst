@@ -628,3 +628,33 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 0.838
      - ``rotation_unit_signoff.rst``
+   * - two-unit top, try 1: placement density 0.68, as drawn
+     - 536a4ef (merged into the top's branch)
+     - global route (stops on overflow)
+     - +0.215 (clock tree)
+     - 0
+     - +0.100
+     - 1,920
+     - not routed
+     - 6.071
+     - ``top_layout_2.0.rst``
+   * - two-unit top, try 2: density 0.60, upper partition a halo below the core edge
+     - d563728
+     - final
+     - -1.947
+     - -365.2
+     - +0.068
+     - 2
+     - 0
+     - 6.071
+     - ``top_layout_2.0.rst``
+   * - two-unit top, try 3: die 117 and 227 um taller (scratch settings, not committed)
+     - d43bf82
+     - detailed route, not converged
+     - -1.104 and -0.718 (global route, repaired)
+     - 
+     - 
+     - 631 and 11
+     - 988 and 105
+     - 6.393 and 6.694
+     - ``top_layout_2.0.rst``
