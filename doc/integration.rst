@@ -426,3 +426,47 @@ gate and diffusion areas, a Liberty view for each corner written with only
 that corner loaded, the netlists, SPEF and SDC. The floorplan's abstract
 (``make unit-abstract-floorplan``) has the same outline and pins and lets
 the top start before the partition is routed.
+
+Two-unit derivative
+-------------------
+
+The derivative ``ifd_dual`` is delivered as a top with two instances of
+the rotation unit partition inside it. Its ports, their edges and order,
+the port budgets, the monitor keep-out and the supply straps are those of
+the one-unit block; what differs is below. The figures come from the first
+full layout (``runs/top_layout_2.0.rst``), whose outline is not frozen
+and whose setup still fails, so they are for floorplanning only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - two-unit top
+   * - die
+     - 2,749.92 x 2,207.52 um (6.071 mm2), core 14.88, 15.12 to
+       2,735.04, 2,192.40 um, not frozen
+   * - partitions
+     - ``u_jacobi.gen_unit[0].u_unit`` at (1,149.12, 374.22) um mirrored
+       about the x axis, ``u_jacobi.gen_unit[1].u_unit`` at (1,149.12,
+       1,591.38) um upright, both pin edges facing the store between them
+   * - monitor keep-out
+     - (1,400, 1,350) to (1,550, 1,500) um with its 10 um halo, inside the
+       store band and outside both partitions
+   * - supply
+     - TopMetal1 straps, VSS centred at 30.00 um plus a multiple of
+       60.48 um and VDD 30.24 um east of it, over the whole die; over each
+       partition the straps are the partition's own, joined to the top's at
+       its edges
+   * - clock
+     - ``clk`` enters on the west edge as in the one-unit block; the top's
+       registers see 2.81 ns of latency (mean, slow corner) and 1.09 ns
+       (fast); each partition's ``clk`` pin is driven earlier by the
+       partition's 0.93 ns insertion delay
+   * - scan chains
+     - sixteen, ``scan_in[i]`` to ``scan_out[i]`` as in the one-unit block;
+       chains 7 to 10 pass through the partitions' chains (unit 0's chain 0
+       and 1, unit 1's chain 0 and 1); 1,061 to 1,264 flops, the register
+       chain 76
+   * - views
+     - merged GDS (``make dual-gds``), final netlist and the flow's SPEF;
+       no abstract or Liberty of the top yet
