@@ -487,10 +487,14 @@ Rows whose test or run has not passed yet are marked open.
        beside it. One set of budgets serves both instances, set for the
        farther one with a stated margin at the slow corner and a minimum
        at the fast corner.
-     - open: the budgets in the specification, and the flat timing
-       script's slack for each instance at every corner. A first RTL of
-       the fix missed the one-unit layout's routed setup by 0.040 ns and
-       its proof against release 1.2 was undecided
+     - the boundary is built where there is one, at two units and more
+       (cba18ab), and the one-unit product keeps release 1.2's netlist,
+       EQUIVALENT to its RTL; the budgets are in the specification. The
+       flat timing script gives each instance's slack at every corner
+       (``runs/top_layout_2.0.rst``): every class passes but the read paths
+       into the partitions, -1.953 and -1.560 ns at the slow corner, which
+       keep this open. A first RTL that registered the boundary at one unit
+       too missed the one-unit layout's routed setup by 0.040 ns
        (``runs/boundary_one_unit.rst``)
    * - H2
      - The bench reads cases made for one unit and fails every case whose
@@ -526,7 +530,10 @@ Rows whose test or run has not passed yet are marked open.
        instance is shifted by half a pitch, the top's straps stop at the
        partition's edges, and the chip's TopMetal2 crossings feed the
        partition's straps.
-     - open: sign-off's grid and ir checks at both levels
+     - sign-off's grid passes at the partition (with its drop of 0.049%
+       and 0.056%, ``runs/rotation_unit_signoff.rst``) and at the top's
+       first layout (7 of 7, ``runs/top_layout_2.0.rst``); the top's ir
+       check is open
    * - H5
      - On a 2,430 um die with release 1.2's column, snapshot band and east
        strip, the Jacobi region is about 1,377 x 2,070 um with the
@@ -539,5 +546,8 @@ Rows whose test or run has not passed yet are marked open.
        about 1,300 x 725 um with its pins on a long edge, a channel of at
        least 230 um above the loader gap, the store's flops clear of the
        keep-out, and the die sized from the drawing under 7 mm2.
-     - open: the drawing in the specification and the first placement's
-       congestion map
+     - the drawing is in the specification; the first placements'
+       congestion was read by global route and by routed track use, and
+       the drawing changed once (the upper partition a halo below the core
+       edge). The top routes with no violation at the drawn outline but
+       misses setup, so the outline is not frozen (``runs/top_layout_2.0.rst``)
