@@ -33,6 +33,7 @@ set pin_pitch 4.2
 
 # Global routes use every track, and setup is repaired on them with a margin for extraction
 set route_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_overflow_allowed 0
 set route_setup_margin 0.05
 set antenna_margin 10
 set routed_setup_margin 0.02
@@ -119,3 +120,8 @@ set cts_setup_margin 0.2
 # CHECKS
 set region_utilization_max 0.85
 set spare_share_least 0.02
+
+# HARDENED PARTITIONS
+# None in the one-unit product. A level's own settings, named by LEVEL_SETTINGS, come last and may list them.
+set partition_masters {}
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS) }
