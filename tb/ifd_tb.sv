@@ -1456,6 +1456,77 @@ module ifd_tb;
     reg_expect(OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after a write");
     reg_expect(STATUS, 32'd0, "STATUS after counter writes");
     $display("%0d stall cycles while vectors were offered back to back", stall_cycles - stalls_start);
+
+    run_probe();
+  endtask
+
+  // RUN: ROUNDING PROBE
+  // Part of the registers run. Each probe channel gets one window of vectors drawn from its seed, with
+  // K = 7 so that nothing can be reported, and its diagnostic window must equal the model's word for
+  // word. The seeds were picked so that a product that is a few units off below the rounding point
+  // changes the window, which the cases reach too seldom to show.
+  localparam int PROBE_DISTINCT = 8;
+  localparam int PROBE_PEAK     = 1000;
+
+  // PROBE TABLE (written by tb/make_probe.py)
+  localparam int PROBES = 2;
+  localparam logic [4:0] PROBE_CHANNEL [0:PROBES-1] = '{5'd5, 5'd14};
+  localparam logic [31:0] PROBE_SEED [0:PROBES-1] = '{32'd60, 32'd4};
+  localparam logic [31:0] PROBE_DIAG [0:PROBES-1][1:4][0:8] = '{
+    '{
+      '{32'h00001165, 32'h1D100AD5, 32'h3807A36B, 32'h2A049E1F, 32'h140435B5, 32'h0002207E, 32'h0E0155BD, 32'h37004FB3, 32'h260024A1},
+      '{32'h00001145, 32'h1D100ADB, 32'h3807A36C, 32'h2A049E1F, 32'h140435B7, 32'h0002207E, 32'h0E0155BF, 32'h37004FB5, 32'h260024A0},
+      '{32'h00001145, 32'h1D0AB949, 32'h38051C89, 32'h2A031533, 32'h1402CF23, 32'h00016D4D, 32'h0E00E208, 32'h3700354C, 32'h26001889},
+      '{32'h00001125, 32'h1D100ADB, 32'h3807A36B, 32'h2A049E22, 32'h140435B5, 32'h00022080, 32'h0E0155BF, 32'h37004FB5, 32'h260024A3}
+    },
+    '{
+      '{32'h0000116E, 32'h060F29F3, 32'h2908F1C9, 32'h1906763B, 32'h3F04EA5B, 32'h12026F9E, 32'h24010CC0, 32'h0D004D39, 32'h33000617},
+      '{32'h0000114E, 32'h060F29F3, 32'h2908F1C8, 32'h1906763D, 32'h3F04EA5E, 32'h12026FA0, 32'h24010CBF, 32'h0D004D39, 32'h33000616},
+      '{32'h0000112E, 32'h0614431D, 32'h290BEAC6, 32'h1908A983, 32'h3F069A66, 32'h12034456, 32'h240163B6, 32'h0D00671E, 32'h3300081C},
+      '{32'h0000112E, 32'h060F29F5, 32'h2908F1CC, 32'h1906763C, 32'h3F04EA5D, 32'h12026F9B, 32'h24010CC1, 32'h0D004D38, 32'h33000618}
+    }
+  };
+  // END OF PROBE TABLE
+
+  task automatic run_probe();
+    logic [199:0] vectors [0:PROBE_DISTINCT-1];
+    logic [31:0]  state;
+    int           part [0:1];
+    bit           taken;
+    longint       limit;
+
+    reg_write(CONTROL, 32'h0000_000F);
+    shadow_write(CONTROL, 32'h0000_000F);
+    for (int p = 0; p < PROBES; p++) begin
+      state = PROBE_SEED[p];
+      for (int d = 0; d < PROBE_DISTINCT; d++) begin
+        vectors[d] = '0;
+        vectors[d][196:192] = PROBE_CHANNEL[p];
+        for (int b = 0; b < 8; b++) begin
+          for (int h = 0; h < 2; h++) begin
+            state = state * 32'd1664525 + 32'd1013904223;
+            part[h] = int'((state >> 8) % 32'(2 * PROBE_PEAK + 1)) - PROBE_PEAK;
+          end
+          vectors[d][24*b +: 24] = {12'(part[1]), 12'(part[0])};
+        end
+      end
+
+      @(negedge clk);
+      for (int n = 0; n < window_min; n++) begin
+        vectors[n % PROBE_DISTINCT][199:197] = 3'($urandom);
+        taken = 1'b0;
+        while (!taken)
+          offer(vectors[n % PROBE_DISTINCT], 1'b0, taken);
+      end
+      idle_link();
+
+      limit = cycle + drain_cycles();
+      wait_diag(PROBE_DIAG[p][rot_units][0], 32'hFFFF_FFFF, limit);
+      for (int r = 0; r < 8; r++)
+        reg_expect(DIAG_RANK0 + 8'(r), PROBE_DIAG[p][rot_units][r + 1],
+                   $sformatf("probe on channel %0d, diagnostic rank %0d", PROBE_CHANNEL[p], r));
+    end
+    $display("rounding probe: %0d channels decomposed, diagnostic windows compared", PROBES);
   endtask
 
   // RUN: OVERRUN
