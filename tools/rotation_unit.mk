@@ -61,3 +61,31 @@ $(UNIT_LAYOUT_EQUIV_DIR)/pass: $(UNIT_BUILD)/synth.v $(UNIT_BUILD)/final.def too
 	cd `realpath $(UNIT_LAYOUT_EQUIV_DIR)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -2 eqcheck.log; exit $$status
 	touch $@
+
+# MUTANT PROOFS
+# A survivor of the partition's own draw that the verification notes argue equivalent is a patch of
+# tools/mutants/rotation_unit, applied to a copy of the RTL. The patched RTL is the golden and the partition's
+# synthesis the candidate, so a pass here and make unit-equiv together prove the mutant equal to the RTL at the
+# partition's ports, with scan held off as the mutant check holds it. UNIT_MUTANTS=control runs a patch that
+# lets a skipped rotation write, which must fail.
+UNIT_MUTANTS ?= 2
+UNIT_MUTANT_DIR = $(UNIT_BUILD)/mutants
+
+.PHONY: unit-mutant-proofs
+unit-mutant-proofs: $(UNIT_EQUIV_DIR)/pass $(foreach mutant,$(UNIT_MUTANTS),$(UNIT_MUTANT_DIR)/$(mutant)/pass)
+
+$(UNIT_MUTANT_DIR)/%/pass: $(UNIT_BUILD)/synth.v tools/mutants/rotation_unit/%.patch tools/mutants/unit_job.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/src $(@D)/in
+	cp -R rtl $(@D)/src/
+	patch -p1 -F 0 -N -s -d $(@D)/src -i $(CURDIR)/tools/mutants/rotation_unit/$*.patch < /dev/null
+	gatesyn ref --top ifd_rotation_unit $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(addprefix $(@D)/src/,$(sort $(RTL)))
+	cp $(UNIT_BUILD)/synth.v $(@D)/in/synth.v
+	cp -r $(UNIT_BUILD)/synth/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/mutants/unit_job.yaml > $(@D)/job.yaml
+	cd `realpath $(@D)` && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep -v 'search is at work' eqcheck.log | tail -4; echo "mutant $*: eqcheck exit $$status"; \
+	    exit $$status
+	touch $@

@@ -117,6 +117,48 @@ $(MUTANT_DIR)/%/pass: $(STAMPS)/mutant_% | $(BUILD)/synth.v
 	    exit $$status
 	touch $@
 
+# MUTANT PROOFS ON ONE MODULE
+# A survivor whose effect cannot leave the module that holds it is proved on that module alone, synthesized
+# with the derivative's parameters. Its inputs are free there, so an equivalent module is equivalent in any
+# design that holds it. Each proof is two runs: the module's synthesis against its RTL, and the same
+# synthesis against the patched RTL. MUTANT_SCOPE_NAME gives the module, its rotation units and optionally a
+# module inside it that both sides leave as an empty instance, compared at its pins, whose outputs are then
+# free as well. MODULE_MUTANTS=dual_control shortens unit 1's enable by one offset and must fail.
+MODULE_MUTANTS ?= dual_18
+MUTANT_SCOPE_dual_18 = ifd_jacobi_ctrl 2
+MUTANT_SCOPE_dual_control = ifd_jacobi_ctrl 2
+MODULE_MUTANT_DIR = build/mutants
+MUTANT_SCAN_MODULES = ifd_jacobi ifd_matrix_store ifd_rotation_unit
+
+.PHONY: module-mutant-proofs
+module-mutant-proofs: $(foreach mutant,$(MODULE_MUTANTS),$(MODULE_MUTANT_DIR)/$(mutant)/pass)
+
+$(MODULE_MUTANT_DIR)/%/pass: tools/mutants/%.patch tools/mutants/scoped_job.yaml tools/synth.tcl $(RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/mutant/src $(@D)/mutant/in $(@D)/rtl/in
+	gatesyn tools/synth.tcl out=$(@D)/synth top=$(word 1,$(MUTANT_SCOPE_$*)) rot_units=$(word 2,$(MUTANT_SCOPE_$*)) \
+	    $(if $(word 3,$(MUTANT_SCOPE_$*)),blackbox=$(word 3,$(MUTANT_SCOPE_$*))) \
+	    threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+	cp -R rtl $(@D)/mutant/src/
+	patch -p1 -F 0 -N -s -d $(@D)/mutant/src -i $(CURDIR)/tools/mutants/$*.patch < /dev/null
+	for side in rtl mutant; do \
+	    source=$$([ $$side = rtl ] && echo rtl || echo $(@D)/mutant/src/rtl); \
+	    gatesyn ref --top $(word 1,$(MUTANT_SCOPE_$*)) -G ROT_UNITS=$(word 2,$(MUTANT_SCOPE_$*)) \
+	        $(addprefix --blackbox ,$(word 3,$(MUTANT_SCOPE_$*))) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/$$side/in/ref.findings -o $(@D)/$$side/in/ref.v \
+	        $$(for file in $(sort $(notdir $(RTL))); do echo $$source/$$file; done) || exit 1; \
+	    cp $(@D)/synth/synth.v $(@D)/$$side/in/synth.v; \
+	    cp -r $(@D)/synth/synth/stages $(@D)/$$side/in/stages; \
+	    sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	        -e 's|@TOP@|$(word 1,$(MUTANT_SCOPE_$*))|' \
+	        -e 's|@CONSTANTS@|$(if $(filter $(word 1,$(MUTANT_SCOPE_$*)),$(MUTANT_SCAN_MODULES)),constants: {scan_en: 0})|' \
+	        tools/mutants/scoped_job.yaml > $(@D)/$$side/job.yaml; \
+	    (cd `realpath $(@D)/$$side` && eqcheck --config job.yaml > eqcheck.log 2>&1); \
+	    status=$$?; grep -v 'search is at work' $(@D)/$$side/eqcheck.log | grep -m 1 Verdict | cut -c 1-160; \
+	    echo "mutant $*, $$side: eqcheck exit $$status"; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+	touch $@
+
 # EQUIVALENCE OF THE ROUTED NETLIST
 # The base's final netlist against its synthesis. The final netlist holds the scan chains, so scan is held off
 # there, and scan_out, which the synthesis ties low and the chains drive, becomes a wire on both sides.
