@@ -53,7 +53,8 @@ diagnostic words and counters (``tests/cases/README.rst``).
        and FLOOR
    * - ``registers``
      - reset values, read-write and read-only bits, WINDOW clipping,
-       clear-on-read, unmapped addresses, ``chn_ready`` throttling
+       clear-on-read, unmapped addresses, ``chn_ready`` throttling; then
+       the rounding probe
    * - ``overrun``
      - channels closed twice before their load by repeated tags:
        OVERRUN_COUNT, STATUS[3], later reports exact
@@ -67,6 +68,47 @@ aeab8e3). The workload gives ``vector_cycles`` 9 and ``channel_cycles``
 4,993 (4,999 measured at the ports from the spacing of two channels'
 reports). Each check of the bench was seen to fail once on a deliberately
 wrong expectation in a scratch copy.
+
+Rounding probe
+--------------
+
+The element update rounds each sum of three products at 2^20, so a
+product that is wrong by a few units changes an element only near a
+rounding boundary, which the cases reach too seldom to show. The
+``registers`` run therefore ends with a probe. Each of two channels (5
+and 14) gets one window of the shortest length, eight distinct vectors
+repeated, drawn by a 32-bit linear congruential generator from the
+channel's seed, with samples within +/-1,000. CONTROL is 0x0F (K = 7), so
+nothing can be reported. After each decomposition the diagnostic window
+must equal the model's nine words for the unit count that CONFIG gives.
+
+``tb/make_probe.py`` draws the same vectors, runs the model, and keeps
+for each channel the first seed whose window changes under one fault of
+the element update, applied to a copy of the model's update:
+
+- channel 5: bit 2 of the sum after row 3 of ``c x_im`` inverted;
+- channel 14: the correction of a negative digit 2 lost in ``-u_r y_im``.
+
+The seeds are searched at two units, where the partition is drawn. With
+``--write`` the script writes the seeds and the windows for one to four
+units into the table of ``tb/ifd_tb.sv`` between its PROBE TABLE
+markers. It first checks its own digit products against the plain
+products. In a first search with samples within +/-1,500, 3 of 300 seeds
+showed the second fault at two units and 1 the first, and none of the
+same 300 showed either at one unit, so the probe is aimed at the
+partition's draw.
+
+The probe was seen to fail on the partition's mutants 22 and 29 (the two
+faults above), in a simulation of sign-off's mutated RTL of the partition with this
+bench (``BENCH FAIL probe on channel 14, diagnostic rank 3: register 14
+reads 3f04ea5f, expected 3f04ea5e`` and ``probe on channel 5, diagnostic
+rank 0: ... reads 1d100ada, expected 1d100adb``), and in the draw itself,
+where the ``registers`` run catches both. It passes at one unit in
+sign-off's bench (16 of 16 items, ``channel_cycles`` 4,993,
+``vector_cycles`` 9), at two units (``tools/bench/units.sh 2``, 11 of 11)
+and in the respin's bench (``tools/bench/eco.sh``, 12 of 12). The
+``registers`` run grows from 19,937 to 48,828 cycles at one unit and from
+18,502 to 33,206 at two.
 
 Case folders
 ------------
@@ -256,6 +298,12 @@ configuration and SDC (``flow/dual/config.tcl``,
 ``constraints/ifd_dual_func.sdc``) were not yet in the tree. With those two
 files added in a scratch copy, it passed 14 of 14.
 
+With the rounding probe in the ``registers`` run, the same command at
+4030444 gave the same figures: design 14 of 14, bench 12 of 12 runs (69 s
+on 4 cores), lines 99.7% and branches 98.3% as above, mutants 28 of 30
+with the same two survivors and 2 set aside, 20 of 20 in control logic
+(488 s).
+
 CI runs the same checks with the lock check added (``make signoff-ci``,
 which runs the one-unit product's checks first). In a scratch copy of
 commit 81ec31c with the derivative's two flow files, the derivative's step
@@ -268,45 +316,128 @@ The lines not reached are the two saturating arms of the rotation unit's
 rounding (``round_saturate``), which are not reached at one unit either. We
 have not shown that no input reaches them, so they carry no exclusion.
 
-Two mutants of the draw survived:
+Two mutants of the draw survived. Neither can be caught by a run, so
+neither got a new test:
 
-- Mutant 14 inverts the test enable of a clock gate in row 5 of the matrix
-  store, which leaves that row's clock running while scan is off. The row's
-  writes are enabled separately, so we expect no output to change, but the
-  proof was not decided and it counts as a survivor.
 - Mutant 18 inverts bit 1 of ``V_LAST_WRITE`` (12 becomes 14) in the
-  clock enable of unit 1, which keeps that unit's clock running for two
-  more offsets after its turn. We expect this to change power alone, but
-  neither a proof nor an analysis of the unit's registers in those two
-  cycles has been made, and no bench run was added for it.
+  clock enable of unit 1. That term of the enable matters only when the
+  unit has a V pass but no pair of its own, and at two units every turn
+  holds two pairs, so this happens only in the tail turn. The array leaves
+  RUN at offset 12 of the tail turn, so offsets 13 and 14 never come with
+  that term, and the enable is the same as the RTL's in every state that
+  can be reached. ``make module-mutant-proofs`` proves it on
+  ``ifd_jacobi_ctrl`` with two units, whose inputs are free there:
+  EQUIVALENT after 5 s (``tools/README.rst``, Mutant proofs). A control
+  patch that ends the same enable at offset 11 fails as NOT-EQUIVALENT.
+- Mutant 14 inverts the test enable of the A clock gate of row 5 of the
+  matrix store, so that row's clock runs while scan is off. Every element
+  flop of the row loads only on a row or column hit, and each hit comes
+  with a write of a unit port that also opens the gate, as long as no two
+  ports of one pass write the same bus. The control never issues two
+  pairs that share an index, so that holds in every state that can be
+  reached. With the store's inputs free it does not (two ports on one
+  column bus whose targets OR to 5), so the proof needs the units'
+  write tags and the control around the store. The attempt on
+  ``ifd_jacobi`` is in the project checks below.
 
 The partition's own draw
 ------------------------
 
 The rotation unit partition is tested where it stands, by the same bench
 at two units (``signoff/ifd_rotation_unit.toml``, both copies of the unit
-exercised). Its bench passes 15 of 15 items. Sign-off draws the
-partition's mutants from ``ifd_rotation_unit`` alone, so they are other
-mutants than the derivative's. ``signoff run
-signoff/ifd_rotation_unit.toml --only coverage,mutants`` at 882a4e3 gave
-coverage 3 of 3 items and mutants 25 of 30 caught (the bar is 26) and 18
-of 20 in control logic (the bar is 14), so the partition's mutant check
-fails and is listed in ``signoff/pending``. The survivors, none answered
-yet:
+exercised). Sign-off draws the partition's mutants from
+``ifd_rotation_unit`` alone, so they are other mutants than the
+derivative's. The first draw (882a4e3) caught 25 of 30, below the bar of
+26, and 18 of 20 in control logic. With the rounding probe (below),
+``signoff run signoff/ifd_rotation_unit.toml --only
+design,bench,coverage,mutants`` at 4030444 gave:
 
-- 1: the unit's clock gate test enable stuck at 1;
-- 2: bit 1 of the phase vectoring's start value ``start_y`` stuck at 0;
-- 13: one term of a coefficient's radix-4 digit encoding stuck at 1;
-- 22: bit 8 of ``u_re_digits_q`` stuck at 0 in one product;
-- 29: bit 2 of one row sum of the product ``c x_im`` inverted;
-- 101: ``at_gain`` inverted;
-- 105: the upper bound of ``angle_generator_running`` stuck true.
+.. list-table::
+   :header-rows: 1
 
-The arithmetic survivors (2, 13, 22, 29) change low-order bits or rare
-digits, which the cases' rounding may hide; each needs a case or a unit
-bench that reaches it, or a decided proof. Mutants 101 and 105 change
-registers in offsets where, by our reading, their value is reloaded before
-it is used; that is not proved.
+   * - check
+     - result
+   * - bench
+     - 15 of 15 items, 98 s on 4 cores
+   * - coverage
+     - 3 of 3 items
+   * - mutants, all modules
+     - 27 of 30 caught (bar 26), so the check passes
+   * - mutants, control logic
+     - 18 of 20 caught (bar 14)
+
+The seven survivors of the first draw, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 22
+     - the correction of a negative digit 2 of ``-u_r`` lost in the
+       product ``-u_r y_im``, so the product is 16 low
+     - caught by the rounding probe (``registers``)
+   * - 29
+     - bit 2 of the sum after row 3 of ``c x_im`` inverted, so the product
+       is 4 off
+     - caught by the rounding probe (``registers``)
+   * - 2
+     - bit 1 of the phase vectoring's ``start_y`` stuck at 0
+     - proved equivalent on the partition: every arm of ``start_y`` is a
+       24-bit value shifted left by 2, or its negation, so bit 1 is always 0
+   * - 13
+     - the "two" term of the top digit of ``c`` also set for the bits 101
+     - equivalent by argument, no decided proof
+   * - 101
+     - ``at_gain`` inverted
+     - equivalent by argument, no decided proof
+   * - 105
+     - the upper bound of ``angle_generator_running`` stuck true
+     - equivalent by argument, no decided proof
+   * - 1
+     - the unit's clock gate test enable stuck at 1
+     - equivalent by argument, no decided proof
+
+Mutants 22 and 29 move one product by a few units below the rounding
+point. The element changes only when the exact sum lies within 16 (or 4)
+of a rounding boundary of 2^20, which about one element update in
+100,000 meets, and the change must then reach an eigenvalue of a window
+that the bench compares. The cases meet both too seldom. The probe gives
+each its own channel with vectors whose decomposition is known to cross
+such a boundary (see the rounding probe below).
+
+Mutant 2 is proved with ``make unit-mutant-proofs`` (``tools/README.rst``,
+Mutant proofs): EQUIVALENT on the partition after 33 s, with ``make
+unit-equiv`` EQUIVALENT as the other half. The same target fails as
+NOT-EQUIVALENT on a control patch that lets a skipped rotation write.
+
+The other four change nothing that the partition's context can show, but
+each is visible at the partition's own ports when its inputs are free, so
+a proof on the partition cannot decide them:
+
+- Mutant 13 needs the rounded ``c`` to be negative (its top bits 101).
+  ``c`` is the cosine of the rotation angle, which the angle vectoring
+  keeps within 45 degrees (plus the last micro-rotation) of zero for any
+  matrix, so ``c`` is at least 0.7 x 2^20.
+- Mutant 101 loads ``gain_q`` in every offset but 3. ``difference_q``
+  changes only at offset 2, so from offset 5 on both versions hold the
+  product of the same difference, and ``gain_q`` is read only at offset
+  11. The unit's clock runs through every offset of a turn that holds a
+  pair for it.
+- Mutant 105 lets the coefficient generators run on after offset 24. The
+  coefficients are taken from them at offset 25, and offset 12 of the next
+  turn that holds a pair loads them again before their next use.
+- Mutant 1 keeps the unit's clock running. Every register that would then
+  change is either loaded again before it is read, or is the write
+  pipeline, which holds zeros once the last write of a rotation has left
+  (offset 12), or is unit 0's operand, which the excess test reads only in
+  the cycle after ``vread_enable``.
+
+A proof of 13, 101 and 105 needs the Jacobi control around the units
+(offsets in order, the clock enables of a turn), and one of mutant 1 also
+needs the excess test. The results of those attempts are in the project
+checks below.
 
 Coverage and mutants
 --------------------
@@ -330,6 +461,14 @@ Coverage and mutants
    * - mutants, control logic
      - 20 of 20 caught
      - same, in both revisions
+
+The bench with the rounding probe gives the same figures on the current
+RTL (``signoff run signoff/ifd.toml --only design,bench,coverage,mutants``
+at 4030444): bench 16 of 16 items with ``channel_cycles`` 4,993 and
+``vector_cycles`` 9, lines 99.3% and branches 97.8% as above, mutants 29
+of 30 caught with 1 proved equivalent (mutant 14, the store's row 5 gate,
+which the command proved at one unit) and 2 set aside, and 20 of 20 in
+control logic (447 s). The probe catches no further mutant there.
 
 On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
 value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's
@@ -400,13 +539,23 @@ No assertion of these invariants is in the bench. An assertion module
 bound to ``ifd_jacobi`` from the bench's own file fails sign-off's design
 check ("1 places where the bench reaches inside the design", the
 ``bind`` line), so such a module can only go in as an extra bench, which
-the bench check does not run. We tried a hold check on
-``result_sequence`` (it may change only at the last load beat) against a
-hand-made copy of mutant 109. In the ``workload`` and ``saturation`` runs
-it passed on both the RTL and the mutant. A trace of the copy showed no
-change of ``result_sequence`` after reset in either run, so the
-assertion was never put to the test. A run in which the sequence number
-advances between channels is still needed before it can catch the mutant.
+the bench check does not run. A hold check on ``result_sequence`` tried
+in the ``workload`` and ``saturation`` runs passed on the RTL and on a
+hand-made mutant 109, because the sequence does not change after reset in
+either run.
+
+The ``overrun`` run does advance it. It closes the burst channels'
+windows twice in a round, so its reports carry window sequences 1 and 2
+(27 of its 44 expected reports at one unit, 26 of 44 at two), compared
+word for word, and its last DIAG_HEAD is compared with its sequence. We
+checked this in scratch copies of ``ifd_jacobi.sv`` with the simulator at
+one unit: with ``result_sequence`` never loaded, ``overrun`` failed on 27
+reports with window 0 in place of 1 or 2 (the first ``report 5: expected
+000004012f683f25 (... window 1), got 000000012f683f25 (... window 0)``)
+and then on DIAG_HEAD (00001102, expected 00021002); with mutant 109's inverted load it
+passed, as the argument above says it must, since every read of the
+sequence falls between a last load beat and the next pop. No run kills
+109 on the current RTL either, and it stays listed.
 
 Branch coverage is below release 1.0's (98.1%, 363 of 370) because a
 register group behind a gate keeps its own load condition, and the branch
