@@ -123,17 +123,29 @@ $(MUTANT_DIR)/%/pass: $(STAMPS)/mutant_% | $(BUILD)/synth.v
 # design that holds it. Each proof is two runs: the module's synthesis against its RTL, and the same
 # synthesis against the patched RTL. MUTANT_SCOPE_NAME gives the module, its rotation units and optionally a
 # module inside it that both sides leave as an empty instance, compared at its pins, whose outputs are then
-# free as well. MODULE_MUTANTS=dual_control shortens unit 1's enable by one offset and must fail.
+# free as well. The top ifd takes the job of make mutant-proofs, with both clocks and scan held off. The
+# checker takes no parameters on an instance, so the netlist's empty instance loses them; its pins already have
+# their widths. MODULE_MUTANTS=dual_control shortens unit 1's enable by one offset and must fail.
 MODULE_MUTANTS ?= dual_18
 MUTANT_SCOPE_dual_18 = ifd_jacobi_ctrl 2
 MUTANT_SCOPE_dual_control = ifd_jacobi_ctrl 2
+MUTANT_SCOPE_dual_14 = ifd_jacobi 2
+MUTANT_SCOPE_unit_13 = ifd_jacobi 2 ifd_matrix_store
+MUTANT_SCOPE_unit_101 = ifd_jacobi 2 ifd_matrix_store
+MUTANT_SCOPE_unit_105 = ifd_jacobi 2 ifd_matrix_store
+MUTANT_SCOPE_32 = ifd_jacobi 1 ifd_rotation_unit
+MUTANT_SCOPE_32_control = ifd_jacobi 1 ifd_rotation_unit
+MUTANT_SCOPE_27 = ifd_jacobi 1 ifd_matrix_store
+MUTANT_SCOPE_109 = ifd 1 ifd_rotation_unit
 MODULE_MUTANT_DIR = build/mutants
 MUTANT_SCAN_MODULES = ifd_jacobi ifd_matrix_store ifd_rotation_unit
+MUTANT_BUDGET ?= 2400
 
 .PHONY: module-mutant-proofs
 module-mutant-proofs: $(foreach mutant,$(MODULE_MUTANTS),$(MODULE_MUTANT_DIR)/$(mutant)/pass)
 
-$(MODULE_MUTANT_DIR)/%/pass: tools/mutants/%.patch tools/mutants/scoped_job.yaml tools/synth.tcl $(RTL)
+$(MODULE_MUTANT_DIR)/%/pass: tools/mutants/%.patch tools/mutants/scoped_job.yaml tools/mutants/top_job.yaml tools/synth.tcl \
+    $(RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)/mutant/src $(@D)/mutant/in $(@D)/rtl/in
 	gatesyn tools/synth.tcl out=$(@D)/synth top=$(word 1,$(MUTANT_SCOPE_$*)) rot_units=$(word 2,$(MUTANT_SCOPE_$*)) \
@@ -146,12 +158,13 @@ $(MODULE_MUTANT_DIR)/%/pass: tools/mutants/%.patch tools/mutants/scoped_job.yaml
 	    gatesyn ref --top $(word 1,$(MUTANT_SCOPE_$*)) -G ROT_UNITS=$(word 2,$(MUTANT_SCOPE_$*)) \
 	        $(addprefix --blackbox ,$(word 3,$(MUTANT_SCOPE_$*))) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/$$side/in/ref.findings -o $(@D)/$$side/in/ref.v \
 	        $$(for file in $(sort $(notdir $(RTL))); do echo $$source/$$file; done) || exit 1; \
-	    cp $(@D)/synth/synth.v $(@D)/$$side/in/synth.v; \
+	    sed -E 's/^( *[A-Za-z_0-9]+) #\([^;]*\) ([A-Za-z_0-9]+ \()$$/\1 \2/' $(@D)/synth/synth.v > $(@D)/$$side/in/synth.v; \
 	    cp -r $(@D)/synth/synth/stages $(@D)/$$side/in/stages; \
 	    sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
-	        -e 's|@TOP@|$(word 1,$(MUTANT_SCOPE_$*))|' \
+	        -e 's|@TOP@|$(word 1,$(MUTANT_SCOPE_$*))|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' \
 	        -e 's|@CONSTANTS@|$(if $(filter $(word 1,$(MUTANT_SCOPE_$*)),$(MUTANT_SCAN_MODULES)),constants: {scan_en: 0})|' \
-	        tools/mutants/scoped_job.yaml > $(@D)/$$side/job.yaml; \
+	        $(if $(filter ifd,$(word 1,$(MUTANT_SCOPE_$*))),tools/mutants/top_job.yaml,tools/mutants/scoped_job.yaml) \
+	        > $(@D)/$$side/job.yaml; \
 	    (cd `realpath $(@D)/$$side` && eqcheck --config job.yaml > eqcheck.log 2>&1); \
 	    status=$$?; grep -v 'search is at work' $(@D)/$$side/eqcheck.log | grep -m 1 Verdict | cut -c 1-160; \
 	    echo "mutant $*, $$side: eqcheck exit $$status"; \
