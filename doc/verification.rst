@@ -108,7 +108,8 @@ sign-off's bench (16 of 16 items, ``channel_cycles`` 4,993,
 ``vector_cycles`` 9), at two units (``tools/bench/units.sh 2``, 11 of 11)
 and in the respin's bench (``tools/bench/eco.sh``, 12 of 12). The
 ``registers`` run grows from 19,937 to 48,828 cycles at one unit and from
-18,502 to 33,206 at two.
+18,502 to 33,206 at two, and takes 0.22 s of the simulator's time in
+sign-off's bench at one unit (all twelve runs 29.4 s; 18.8 s at two units).
 
 Case folders
 ------------
@@ -337,8 +338,11 @@ neither got a new test:
   pairs that share an index, so that holds in every state that can be
   reached. With the store's inputs free it does not (two ports on one
   column bus whose targets OR to 5), so the proof needs the units'
-  write tags and the control around the store. The attempt on
-  ``ifd_jacobi`` is in the project checks below.
+  write tags and the control around the store. On ``ifd_jacobi`` with two
+  units the checker found no relation between the registers within its
+  900 s (INCONCLUSIVE at 696 s), so 14 stays a survivor, within the bars.
+  The sign-off command proved the same change equivalent at one unit,
+  where it is mutant 14 of the one-unit draw too.
 
 The partition's own draw
 ------------------------
@@ -436,8 +440,10 @@ a proof on the partition cannot decide them:
 
 A proof of 13, 101 and 105 needs the Jacobi control around the units
 (offsets in order, the clock enables of a turn), and one of mutant 1 also
-needs the excess test. The results of those attempts are in the project
-checks below.
+needs the excess test. On ``ifd_jacobi`` with two units and the store
+left empty, the checker found no relation between the registers for 105
+within its 900 s (``INCONCLUSIVE (exit 2)`` at 742 s), so 105 stays a
+survivor.
 
 Coverage and mutants
 --------------------
@@ -472,14 +478,39 @@ control logic (447 s). The probe catches no further mutant there.
 
 On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
 value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's
-x read, with bit 0 set. We argue that it is equivalent. Before its first
-load the select reaches only ``operand_x_q`` of unit 0, whose clock runs
-in reset and in a turn. In a turn the operand is read only at offsets
-that follow a load of the select, and the excess test reads it only after
-the select has been loaded from the test's next addresses. The
-equivalence checker did not decide it (``make mutant-proofs``, undecided
-after 1,639 s on 4 threads), so it stays a survivor, within the bars, and
-no bench was added for it.
+x read, with bit 0 set. It is equivalent, and cannot be caught. The row
+select is always loaded together with its column select, which resets to
+0, and a read with no column selected gives 0 whatever row is selected.
+The checker did not decide it on the whole block (``make mutant-proofs``,
+undecided after 1,639 s on 4 threads), but it does on ``ifd_jacobi`` with
+one unit and the unit left empty, so that the unit's outputs are free
+(``make module-mutant-proofs MODULE_MUTANTS=32``): EQUIVALENT after about
+4.5 minutes on 4 threads (``tools/README.rst``, Mutant proofs). The store's
+read data, the only path from the select, goes to the unit's pins, which
+the proof compares. The same target fails as NOT-EQUIVALENT in 29 s when
+the column select resets to 1 as well. Mutant 32 therefore stays listed as
+a survivor of the draw, now with a decided proof, and no bench was added
+for it.
+
+Release 1.1's survivors 27 and 109 are not drawn from the current RTL, but
+their changes can be written into it (``tools/mutants/27.patch`` and
+``109.patch``). Their outcome on this RTL:
+
+- Mutant 27 (bit 2 of ``turn_offset`` set in ``turn_offset <= 24`` of the
+  angle generators) is no longer equivalent. The coefficients are now
+  taken at offset 25, from the generators' registers after the update of
+  offset 24, which the change drops. The checker finds a difference on
+  ``ifd_jacobi`` with one unit and the store empty (NOT-EQUIVALENT at the
+  unit's ``write_x`` in frame 70), and the ``workload`` run fails on it at
+  one unit in the simulator (``report 0: expected 000000005ad64520 ...
+  eigenvalue 11627 ..., got 000000005ad04520 ... eigenvalue 11624``). The
+  current draw does not hold it, but the bench would catch it, so it is no
+  longer listed.
+- Mutant 109 (the load of ``result_sequence`` inverted) is equivalent by
+  the argument below, and the ``overrun`` run, which advances the
+  sequence, passes on it. The checker did not decide it on the whole
+  block with the rotation unit left empty (INCONCLUSIVE at 724 s of a 900
+  s budget), so it stays listed with its argument.
 
 The paragraphs below are the history of release 1.0 and 1.1's draws.
 
@@ -623,6 +654,19 @@ Project checks
      - no answer for mutant 32 of the release 1.2 RTL, nor for 27 and 109
        of release 1.1's, which fails; fails as not equivalent on a
        changed ``chn_ready``
+   * - equivalence of a partition survivor and the partition's RTL
+     - ``make unit-mutant-proofs``
+     - equivalent for the partition's mutant 2; fails as not equivalent
+       when a skipped rotation writes
+   * - equivalence of a mutant and the RTL on the module that holds it
+     - ``make module-mutant-proofs``
+     - equivalent for the derivative's 18 (Jacobi control) and for 32
+       (Jacobi array, one unit, the unit empty); no answer within 900 s
+       for the partition's 105 (Jacobi array, two units, the store empty),
+       for the derivative's 14 (Jacobi array, two units) and for release
+       1.1's 109 on this RTL (the block, the unit empty); not equivalent
+       for release 1.1's 27 on this RTL; fails as not equivalent on the
+       two controls
 
 The sign-off command's gate simulation ran every bench run on the
 synthesized and the final netlists, from three random starts and from all
