@@ -99,17 +99,18 @@ same 300 showed either at one unit, so the probe is aimed at the
 partition's draw.
 
 The probe was seen to fail on the partition's mutants 22 and 29 (the two
-faults above), in a simulation of sign-off's mutated RTL of the partition with this
-bench (``BENCH FAIL probe on channel 14, diagnostic rank 3: register 14
-reads 3f04ea5f, expected 3f04ea5e`` and ``probe on channel 5, diagnostic
-rank 0: ... reads 1d100ada, expected 1d100adb``), and in the draw itself,
-where the ``registers`` run catches both. It passes at one unit in
-sign-off's bench (16 of 16 items, ``channel_cycles`` 4,993,
+faults above), in a simulation of sign-off's mutated RTL of the partition
+with this bench (``BENCH FAIL probe on channel 14, diagnostic rank 3:
+register 14 reads 3f04ea5f, expected 3f04ea5e`` and ``probe on channel 5,
+diagnostic rank 0: ... reads 1d100ada, expected 1d100adb``), and in the
+draw itself, where the ``registers`` run catches both. It passes at one
+unit in sign-off's bench (16 of 16 items, ``channel_cycles`` 4,993,
 ``vector_cycles`` 9), at two units (``tools/bench/units.sh 2``, 11 of 11)
 and in the respin's bench (``tools/bench/eco.sh``, 12 of 12). The
 ``registers`` run grows from 19,937 to 48,828 cycles at one unit and from
 18,502 to 33,206 at two, and takes 0.22 s of the simulator's time in
-sign-off's bench at one unit (all twelve runs 29.4 s; 18.8 s at two units).
+sign-off's bench at one unit (all twelve runs 29.4 s; 18.8 s at two
+units).
 
 Case folders
 ------------
@@ -474,7 +475,7 @@ at 4030444): bench 16 of 16 items with ``channel_cycles`` 4,993 and
 ``vector_cycles`` 9, lines 99.3% and branches 97.8% as above, mutants 29
 of 30 caught with 1 proved equivalent (mutant 14, the store's row 5 gate,
 which the command proved at one unit) and 2 set aside, and 20 of 20 in
-control logic (447 s). The probe catches no further mutant there.
+control logic (447 s).
 
 On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
 value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's
@@ -575,18 +576,18 @@ in the ``workload`` and ``saturation`` runs passed on the RTL and on a
 hand-made mutant 109, because the sequence does not change after reset in
 either run.
 
-The ``overrun`` run does advance it. It closes the burst channels'
-windows twice in a round, so its reports carry window sequences 1 and 2
-(27 of its 44 expected reports at one unit, 26 of 44 at two), compared
-word for word, and its last DIAG_HEAD is compared with its sequence. We
-checked this in scratch copies of ``ifd_jacobi.sv`` with the simulator at
-one unit: with ``result_sequence`` never loaded, ``overrun`` failed on 27
-reports with window 0 in place of 1 or 2 (the first ``report 5: expected
+The ``overrun`` run does advance it. It closes the burst channels' windows
+twice in a round, so its reports carry window sequences 1 and 2 (27 of its
+44 expected reports at one unit, 26 of 44 at two), compared word for word,
+and its last DIAG_HEAD is compared with its sequence. We checked this in
+scratch copies of ``ifd_jacobi.sv`` with the simulator at one unit: with
+``result_sequence`` never loaded, ``overrun`` failed on 27 reports with
+window 0 in place of 1 or 2 (the first ``report 5: expected
 000004012f683f25 (... window 1), got 000000012f683f25 (... window 0)``)
-and then on DIAG_HEAD (00001102, expected 00021002); with mutant 109's inverted load it
-passed, as the argument above says it must, since every read of the
-sequence falls between a last load beat and the next pop. No run kills
-109 on the current RTL either, and it stays listed.
+and then on DIAG_HEAD (00001102, expected 00021002); with mutant 109's
+inverted load it passed, as the argument above says it must, since every
+read of the sequence falls between a last load beat and the next pop. No
+run kills 109 on the current RTL either, and it stays listed.
 
 Branch coverage is below release 1.0's (98.1%, 363 of 370) because a
 register group behind a gate keeps its own load condition, and the branch
