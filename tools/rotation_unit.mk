@@ -79,7 +79,7 @@ $(UNIT_MUTANT_DIR)/%/pass: $(UNIT_BUILD)/synth.v tools/mutants/rotation_unit/%.p
 	mkdir -p $(@D)/src $(@D)/in
 	cp -R rtl $(@D)/src/
 	patch -p1 -F 0 -N -s -d $(@D)/src -i $(CURDIR)/tools/mutants/rotation_unit/$*.patch < /dev/null
-	gatesyn ref --top ifd_rotation_unit $(addprefix --lib ,$(SLOW_LIBS)) \
+	gatesyn ref --top ifd_rotation_unit -D $(UNIT_DEFINE) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(addprefix $(@D)/src/,$(sort $(RTL)))
 	cp $(UNIT_BUILD)/synth.v $(@D)/in/synth.v
 	cp -r $(UNIT_BUILD)/synth/stages $(@D)/in/stages

@@ -120,14 +120,15 @@ $(MUTANT_DIR)/%/pass: $(STAMPS)/mutant_% | $(BUILD)/synth.v
 # MUTANT PROOFS ON ONE MODULE
 # A survivor whose effect cannot leave the module that holds it is proved on that module alone, synthesized
 # with the derivative's parameters. Its inputs are free there, so an equivalent module is equivalent in any
-# design that holds it. Each proof is two runs: the module's synthesis against its RTL, and the same
-# synthesis against the patched RTL. MUTANT_SCOPE_NAME gives the module, its rotation units and optionally a
-# module inside it that both sides leave as an empty instance, compared at its pins, whose outputs are then
-# free as well. The top ifd takes the job of make mutant-proofs, with both clocks and scan held off. The
-# checker takes no parameters on an instance, so the netlist's empty instance loses them; its pins already have
-# their widths. MODULE_MUTANTS=dual_control shortens unit 1's enable by one offset and must fail.
-MODULE_MUTANTS ?= dual_18
-MUTANT_SCOPE_dual_18 = ifd_jacobi_ctrl 2
+# design that holds it. ROT_UNITS is given as a define too, which the unit reads for its pin registers. Each
+# proof is two runs: the module's synthesis against its RTL, and the same synthesis against the patched RTL.
+# MUTANT_SCOPE_NAME gives the module, its rotation units and optionally a module inside it that both sides
+# leave as an empty instance, compared at its pins, whose outputs are then free as well. The top ifd takes the
+# job of make mutant-proofs, with both clocks and scan held off. The checker takes no parameters on an
+# instance, so the netlist's empty instance loses them; its pins already have their widths.
+# MODULE_MUTANTS=dual_control ends the column pass's reads and issues one offset early and must fail.
+MODULE_MUTANTS ?= dual_24
+MUTANT_SCOPE_dual_24 = ifd_jacobi_ctrl 2
 MUTANT_SCOPE_dual_control = ifd_jacobi_ctrl 2
 MUTANT_SCOPE_dual_14 = ifd_jacobi 2
 MUTANT_SCOPE_unit_13 = ifd_jacobi 2 ifd_matrix_store
@@ -149,13 +150,13 @@ $(MODULE_MUTANT_DIR)/%/pass: tools/mutants/%.patch tools/mutants/scoped_job.yaml
 	rm -rf $(@D)
 	mkdir -p $(@D)/mutant/src $(@D)/mutant/in $(@D)/rtl/in
 	gatesyn tools/synth.tcl out=$(@D)/synth top=$(word 1,$(MUTANT_SCOPE_$*)) rot_units=$(word 2,$(MUTANT_SCOPE_$*)) \
-	    $(if $(word 3,$(MUTANT_SCOPE_$*)),blackbox=$(word 3,$(MUTANT_SCOPE_$*))) \
+	    define=ROT_UNITS=$(word 2,$(MUTANT_SCOPE_$*)) $(if $(word 3,$(MUTANT_SCOPE_$*)),blackbox=$(word 3,$(MUTANT_SCOPE_$*))) \
 	    threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
 	cp -R rtl $(@D)/mutant/src/
 	patch -p1 -F 0 -N -s -d $(@D)/mutant/src -i $(CURDIR)/tools/mutants/$*.patch < /dev/null
 	for side in rtl mutant; do \
 	    source=$$([ $$side = rtl ] && echo rtl || echo $(@D)/mutant/src/rtl); \
-	    gatesyn ref --top $(word 1,$(MUTANT_SCOPE_$*)) -G ROT_UNITS=$(word 2,$(MUTANT_SCOPE_$*)) \
+	    gatesyn ref --top $(word 1,$(MUTANT_SCOPE_$*)) -G ROT_UNITS=$(word 2,$(MUTANT_SCOPE_$*)) -D ROT_UNITS=$(word 2,$(MUTANT_SCOPE_$*)) \
 	        $(addprefix --blackbox ,$(word 3,$(MUTANT_SCOPE_$*))) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/$$side/in/ref.findings -o $(@D)/$$side/in/ref.v \
 	        $$(for file in $(sort $(notdir $(RTL))); do echo $$source/$$file; done) || exit 1; \
 	    sed -E 's/^( *[A-Za-z_0-9]+) #\([^;]*\) ([A-Za-z_0-9]+ \()$$/\1 \2/' $(@D)/synth/synth.v > $(@D)/$$side/in/synth.v; \
