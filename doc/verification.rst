@@ -318,8 +318,23 @@ The lines not reached are the two saturating arms of the rotation unit's
 rounding (``round_saturate``), which are not reached at one unit either. We
 have not shown that no input reaches them, so they carry no exclusion.
 
-Two mutants of the draw survived. Neither can be caught by a run, so
-neither got a new test:
+On the RTL with the partition's pin registers (0ae7535) the same command
+gave design 14 of 14, bench 12 of 12 runs (87 s), lines 99.7% (1,254 of
+1,258), branches 98.4% (433 of 440), mutants 28 of 30 caught with 2 set
+aside and 20 of 20 in control logic (534 s). Its survivors are 14, the
+same store gate as below, and 24: bit 1 of ``offset_d`` set in
+``offset_d <= COLUMN_LAST``, the upper bound of the column pass's read
+selects and issues. The offsets run from 0 to 43 (``LAST_OFFSET``), and
+setting bit 1 of any offset from 36 to 43 leaves it at most 43, so the
+bound decides the same in every state that can be reached. ``make
+module-mutant-proofs`` proves it on ``ifd_jacobi_ctrl`` with two units:
+EQUIVALENT in about 1 s, and a control that ends the column pass one
+offset early fails as NOT-EQUIVALENT. Mutant 18 below belongs to the RTL
+before the pin registers; its term now lies in the one-unit product's
+decode alone.
+
+Two mutants of the draw before the pin registers survived. Neither can be
+caught by a run, so neither got a new test:
 
 - Mutant 18 inverts bit 1 of ``V_LAST_WRITE`` (12 becomes 14) in the
   clock enable of unit 1. That term of the enable matters only when the
@@ -370,6 +385,21 @@ design,bench,coverage,mutants`` at 4030444 gave:
      - 27 of 30 caught (bar 26), so the check passes
    * - mutants, control logic
      - 18 of 20 caught (bar 14)
+
+The partition's inputs are now registered at its pins (the RTL of
+0ae7535), which changes its control logic and with it the draw. The same
+command on that RTL with the probe (``build/so_unit_mut2``) gave bench 15
+of 15 items (103 s), coverage 3 of 3, mutants 27 of 30 caught (bar 26)
+and 20 of 20 in control logic (213 s). Its survivors are 1 (the unit's
+clock gate test enable stuck at 1), 2 (``start_y[1]`` stuck at 0) and 15
+(the change that was 13 before). Its mutant 24 is the old 22, and the
+probe catches it (``probe on channel 14, diagnostic rank 3: register 14
+reads 3f04ea5f, expected 3f04ea5e``). The old 29, 101 and 105 are not
+drawn from this RTL. Mutant 2 is proved again on this RTL (EQUIVALENT
+after about 45 s, with the reference built with the pin registers); 1 and
+15 stand on the arguments below, which the pin registers do not change,
+since the unit's clock enable and offset are now taken from its pin
+registers one cycle later for every register alike.
 
 The seven survivors of the first draw, and what answers each:
 
@@ -475,7 +505,11 @@ at 4030444): bench 16 of 16 items with ``channel_cycles`` 4,993 and
 ``vector_cycles`` 9, lines 99.3% and branches 97.8% as above, mutants 29
 of 30 caught with 1 proved equivalent (mutant 14, the store's row 5 gate,
 which the command proved at one unit) and 2 set aside, and 20 of 20 in
-control logic (447 s).
+control logic (447 s). On the RTL with the partition's pin registers
+(0ae7535) the one-unit draw is the same: bench 16 of 16 items with
+``channel_cycles`` 4,993, lines 99.3% (1,175 of 1,183), branches 97.8%
+(404 of 413), mutants 29 of 30 with 1 proved and 2 set aside, the
+survivor again 32, and 20 of 20 in control logic (437 s).
 
 On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
 value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's
