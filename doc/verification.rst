@@ -523,8 +523,13 @@ one unit and the unit left empty, so that the unit's outputs are free
 4.5 minutes on 4 threads (``tools/README.rst``, Mutant proofs). The store's
 read data, the only path from the select, goes to the unit's pins, which
 the proof compares. The same target fails as NOT-EQUIVALENT in 29 s when
-the column select resets to 1 as well. Mutant 32 therefore stays listed as
-a survivor of the draw, now with a decided proof, and no bench was added
+the column select resets to 1 as well. Those two runs were on the RTL
+before the partition's pin registers (b727782). On the RTL with them
+(0ae7535), whose one-unit function ``make equiv-1.2`` holds to release
+1.2's, the same proof ended INCONCLUSIVE at 573 s of a 900 s budget
+(the control again NOT-EQUIVALENT), so on the current RTL mutant 32 has
+its argument and a proof on the RTL before, not a decided proof of its
+own. It stays listed as a survivor of the draw, and no bench was added
 for it.
 
 Release 1.1's survivors 27 and 109 are not drawn from the current RTL, but
