@@ -525,8 +525,7 @@ read data, the only path from the select, goes to the unit's pins, which
 the proof compares. The same target fails as NOT-EQUIVALENT in 29 s when
 the column select resets to 1 as well. Those two runs were on the RTL
 before the partition's pin registers (b727782). On the RTL with them
-(0ae7535), whose one-unit function ``make equiv-1.2`` holds to release
-1.2's, the same proof ended INCONCLUSIVE at 573 s of a 900 s budget
+(0ae7535) the same proof ended INCONCLUSIVE at 573 s of a 900 s budget
 (the control again NOT-EQUIVALENT), so on the current RTL mutant 32 has
 its argument and a proof on the RTL before, not a decided proof of its
 own. It stays listed as a survivor of the draw, and no bench was added
@@ -700,13 +699,14 @@ Project checks
        when a skipped rotation writes
    * - equivalence of a mutant and the RTL on the module that holds it
      - ``make module-mutant-proofs``
-     - equivalent for the derivative's 18 (Jacobi control) and for 32
+     - equivalent for the derivative's 24 (Jacobi control). On the RTL
+       before the pin registers: equivalent for that draw's 18 and for 32
        (Jacobi array, one unit, the unit empty); no answer within 900 s
-       for the partition's 105 (Jacobi array, two units, the store empty),
-       for the derivative's 14 (Jacobi array, two units) and for release
-       1.1's 109 on this RTL (the block, the unit empty); not equivalent
-       for release 1.1's 27 on this RTL; fails as not equivalent on the
-       two controls
+       for the partition's 105 (Jacobi array, two units, the store
+       empty), the derivative's 14 (Jacobi array, two units) and release
+       1.1's 109 (the block, the unit empty); not equivalent for release
+       1.1's 27. On the current RTL 32 had no answer within 900 s. Fails
+       as not equivalent on every control
 
 The sign-off command's gate simulation ran every bench run on the
 synthesized and the final netlists, from three random starts and from all
