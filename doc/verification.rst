@@ -534,8 +534,7 @@ for it.
 Release 1.1's survivors 27 and 109 are not drawn from the current RTL, but
 their changes can be written into it (``tools/mutants/27.patch`` and
 ``109.patch``). Their outcome, checked on the RTL before the pin
-registers (b727782), whose parts concerned are unchanged apart from
-the offset's name in the unit:
+registers (b727782) and not repeated on the current RTL:
 
 - Mutant 27 (bit 2 of ``turn_offset`` set in ``turn_offset <= 24`` of the
   angle generators) is no longer equivalent. The coefficients are now
