@@ -300,8 +300,8 @@ configuration and SDC (``flow/dual/config.tcl``,
 ``constraints/ifd_dual_func.sdc``) were not yet in the tree. With those two
 files added in a scratch copy, it passed 14 of 14.
 
-With the rounding probe in the ``registers`` run, the same command at
-4030444 gave the same figures: design 14 of 14, bench 12 of 12 runs (69 s
+With the rounding probe in the ``registers`` run, the same command on the
+RTL of b727782 gave the same figures: design 14 of 14, bench 12 of 12 runs (69 s
 on 4 cores), lines 99.7% and branches 98.3% as above, mutants 28 of 30
 with the same two survivors and 2 set aside, 20 of 20 in control logic
 (488 s).
@@ -370,7 +370,7 @@ exercised). Sign-off draws the partition's mutants from
 derivative's. The first draw (882a4e3) caught 25 of 30, below the bar of
 26, and 18 of 20 in control logic. With the rounding probe (below),
 ``signoff run signoff/ifd_rotation_unit.toml --only
-design,bench,coverage,mutants`` at 4030444 gave:
+design,bench,coverage,mutants`` on the RTL of b727782 gave:
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +499,9 @@ Coverage and mutants
      - 20 of 20 caught
      - same, in both revisions
 
-The bench with the rounding probe gives the same figures on the current
-RTL (``signoff run signoff/ifd.toml --only design,bench,coverage,mutants``
-at 4030444): bench 16 of 16 items with ``channel_cycles`` 4,993 and
+The bench with the rounding probe gives the same figures on the RTL of
+b727782 (``signoff run signoff/ifd.toml --only
+design,bench,coverage,mutants``): bench 16 of 16 items with ``channel_cycles`` 4,993 and
 ``vector_cycles`` 9, lines 99.3% and branches 97.8% as above, mutants 29
 of 30 caught with 1 proved equivalent (mutant 14, the store's row 5 gate,
 which the command proved at one unit) and 2 set aside, and 20 of 20 in
