@@ -619,9 +619,9 @@ The ``overrun`` run does advance it. It closes the burst channels' windows
 twice in a round, so its reports carry window sequences 1 and 2 (27 of its
 44 expected reports at one unit, 26 of 44 at two), compared word for word,
 and its last DIAG_HEAD is compared with its sequence. We checked this in
-scratch copies of ``ifd_jacobi.sv`` (b727782) with the simulator at one unit: with
-``result_sequence`` never loaded, ``overrun`` failed on 27 reports with
-window 0 in place of 1 or 2 (the first ``report 5: expected
+scratch copies of ``ifd_jacobi.sv`` (b727782) with the simulator at one
+unit: with ``result_sequence`` never loaded, ``overrun`` failed on 27
+reports with window 0 in place of 1 or 2 (the first ``report 5: expected
 000004012f683f25 (... window 1), got 000000012f683f25 (... window 0)``)
 and then on DIAG_HEAD (00001102, expected 00021002); with mutant 109's
 inverted load it passed, as the argument above says it must, since every
