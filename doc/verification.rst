@@ -301,9 +301,9 @@ configuration and SDC (``flow/dual/config.tcl``,
 files added in a scratch copy, it passed 14 of 14.
 
 With the rounding probe in the ``registers`` run, the same command on the
-RTL of b727782 gave the same figures: design 14 of 14, bench 12 of 12 runs (69 s
-on 4 cores), lines 99.7% and branches 98.3% as above, mutants 28 of 30
-with the same two survivors and 2 set aside, 20 of 20 in control logic
+RTL of b727782 gave the same figures: design 14 of 14, bench 12 of 12 runs
+(69 s on 4 cores), lines 99.7% and branches 98.3% as above, mutants 28 of
+30 with the same two survivors and 2 set aside, 20 of 20 in control logic
 (488 s).
 
 CI runs the same checks with the lock check added (``make signoff-ci``,
@@ -501,15 +501,15 @@ Coverage and mutants
 
 The bench with the rounding probe gives the same figures on the RTL of
 b727782 (``signoff run signoff/ifd.toml --only
-design,bench,coverage,mutants``): bench 16 of 16 items with ``channel_cycles`` 4,993 and
-``vector_cycles`` 9, lines 99.3% and branches 97.8% as above, mutants 29
-of 30 caught with 1 proved equivalent (mutant 14, the store's row 5 gate,
-which the command proved at one unit) and 2 set aside, and 20 of 20 in
-control logic (447 s). On the RTL with the partition's pin registers
-(0ae7535) the one-unit draw is the same: bench 16 of 16 items with
-``channel_cycles`` 4,993, lines 99.3% (1,175 of 1,183), branches 97.8%
-(404 of 413), mutants 29 of 30 with 1 proved and 2 set aside, the
-survivor again 32, and 20 of 20 in control logic (437 s).
+design,bench,coverage,mutants``): bench 16 of 16 items with
+``channel_cycles`` 4,993 and ``vector_cycles`` 9, lines 99.3% and branches
+97.8% as above, mutants 29 of 30 caught with 1 proved equivalent (mutant
+14, the store's row 5 gate, which the command proved at one unit) and 2
+set aside, and 20 of 20 in control logic (447 s). On the RTL with the
+partition's pin registers (0ae7535) the one-unit draw is the same: bench
+16 of 16 items with ``channel_cycles`` 4,993, lines 99.3% (1,175 of
+1,183), branches 97.8% (404 of 413), mutants 29 of 30 with 1 proved and 2
+set aside, the survivor again 32, and 20 of 20 in control logic (437 s).
 
 On the release 1.2 RTL the draw leaves one survivor, mutant 32: the reset
 value of ``row_x_q``, the Jacobi control's one-hot row select of unit 0's
