@@ -525,8 +525,9 @@ read data, the only path from the select, goes to the unit's pins, which
 the proof compares. The same target fails as NOT-EQUIVALENT in 29 s when
 the column select resets to 1 as well. Those two runs were on the RTL
 before the partition's pin registers (b727782). On the RTL with them
-(0ae7535) the same proof ended INCONCLUSIVE at 573 s of a 900 s budget
-(the control again NOT-EQUIVALENT), so on the current RTL mutant 32 has
+(0ae7535) the same proof ended INCONCLUSIVE at 573 s of a 900 s budget,
+and again after about 15 minutes of a 2,100 s budget (the control again
+NOT-EQUIVALENT), so on the current RTL mutant 32 has
 its argument and a proof on the RTL before, not a decided proof of its
 own. It stays listed as a survivor of the draw, and no bench was added
 for it.
