@@ -175,13 +175,18 @@ module ifd_snapshot (
   end
 
   // CHANNEL RECORDS
+  // A channel waits from the commit that queues it until the loader issues its last read. Its window's nine
+  // strip writes are consecutive, so a close that meets a waiting channel has overwritten words that the loader
+  // has not read yet, and the commit counts it as an overrun.
   logic [5:0]          exponent_table_q [CHANNELS];
   logic [11:0]         sequence_table_q [CHANNELS];
   logic [CHANNELS-1:0] saturated_table_q;
   logic [CHANNELS-1:0] waiting_q;
+  logic [11:0]         commit_sequence;
   logic                overrun;
   logic                queue_push;
 
+  assign commit_sequence = sequence_table_q[commit_channel_q] + 12'd1;
   assign overrun = commit_q & waiting_q[commit_channel_q];
   assign queue_push = commit_q & ~waiting_q[commit_channel_q];
 
@@ -199,7 +204,7 @@ module ifd_snapshot (
         sequence_table_q[channel] <= 12'hfff;
       end
     end else if (commit_q) begin
-      sequence_table_q[commit_channel_q] <= sequence_table_q[commit_channel_q] + 12'd1;
+      sequence_table_q[commit_channel_q] <= commit_sequence;
     end
   end
 
@@ -249,6 +254,8 @@ module ifd_snapshot (
     end
   end
 
+  logic last_read;
+
   always_ff @(posedge record_clk) begin
     if (rst) begin
       waiting_q <= '0;
@@ -256,7 +263,7 @@ module ifd_snapshot (
       for (int channel = 0; channel < CHANNELS; channel++) begin
         if (queue_push & (commit_channel_q == 5'(channel))) begin
           waiting_q[channel] <= 1'b1;
-        end else if (queue_pop & (head_channel == 5'(channel))) begin
+        end else if (last_read & (load_channel == 5'(channel))) begin
           waiting_q[channel] <= 1'b0;
         end
       end
@@ -272,10 +279,23 @@ module ifd_snapshot (
   logic [3:0] issued_slot_q;
   logic       captured_q;
   logic [3:0] captured_slot_q;
-  logic [7:0] head_base;
+  logic [4:0] start_channel;
+  logic [7:0] start_base;
+  logic       start_fresh;
+  logic       reload;
+  logic       read_hold;
 
-  assign read_issue = reading_q & ~strip_write_q;
-  assign head_base = {head_channel, 3'b000} + {3'b000, head_channel};
+  // An overrun of the channel being read restarts its load at slot 0 with the new window's exponent, saturation
+  // and sequence, so the new window takes the old one's place. Its reads wait from the close until that restart,
+  // because until the commit the fields and the shift still belong to the old window. A pop in the commit's
+  // cycle takes the fields from the commit, as the tables load only at its end.
+  assign reload = commit_q & reading_q & (commit_channel_q == load_channel);
+  assign read_hold = (final_valid_q & (final_channel_q == load_channel)) | (commit_q & (commit_channel_q == load_channel));
+  assign read_issue = reading_q & ~strip_write_q & ~read_hold;
+  assign last_read = read_issue & (read_slot_q == 4'(SLOTS - 1));
+  assign start_channel = queue_pop ? head_channel : load_channel;
+  assign start_base = {start_channel, 3'b000} + {3'b000, start_channel};
+  assign start_fresh = commit_q & (commit_channel_q == start_channel);
 
   always_ff @(posedge record_clk) begin
     if (rst) begin
@@ -286,14 +306,14 @@ module ifd_snapshot (
       load_exponent <= 6'd0;
       load_saturated <= 1'b0;
       load_sequence <= 12'd0;
-    end else if (queue_pop) begin
+    end else if (queue_pop | reload) begin
       reading_q <= 1'b1;
       read_slot_q <= 4'd0;
-      read_addr_q <= head_base;
-      load_channel <= head_channel;
-      load_exponent <= exponent_table_q[head_channel];
-      load_saturated <= saturated_table_q[head_channel];
-      load_sequence <= sequence_table_q[head_channel];
+      read_addr_q <= start_base;
+      load_channel <= start_channel;
+      load_exponent <= start_fresh ? exponent_q : exponent_table_q[head_channel];
+      load_saturated <= start_fresh ? commit_saturated_q : saturated_table_q[head_channel];
+      load_sequence <= start_fresh ? commit_sequence : sequence_table_q[head_channel];
     end else if (read_issue) begin
       reading_q <= read_slot_q != 4'(SLOTS - 1);
       read_slot_q <= read_slot_q + 4'd1;
