@@ -454,9 +454,21 @@ eco-power-check: $(BUILD)/power_sources.toml
 eco-bench: $(ECO)/design.json
 	tools/bench/eco.sh $(ECO_SRC) $(ECO)/bench
 
-# The whole sign-off command on the respin, with its own row in runs/signoff.csv
+# The whole sign-off command on the respin
 eco-signoff: eco
-	signoff run signoff/ifd_eco.toml --record --out build/signoff_eco
+	signoff run signoff/ifd_eco.toml --out build/signoff_eco
+
+# RECORDED FIGURES
+# Renews both revisions' rows of runs/signoff.csv from the checks that give the recorded figures. Run it only
+# after a change that moves those figures, and commit the file with that change: make signoff then holds every
+# later rebuild to it.
+SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+
+.PHONY: signoff-record
+signoff-record: gds
+	signoff run signoff/ifd.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_record
+	$(MAKE) eco
+	signoff run signoff/ifd_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_eco_record
 
 # MODEL
 model-check:
@@ -487,21 +499,17 @@ ci-derivative:
 
 # The whole sign-off command on the final layout, then the project's own checks of that layout. Outside CI.
 # The respin follows: its patches, its ECO and its own sign-off run, and then the checks across both revisions
-# and the own checks of the respin. A release run compares its figures with runs/signoff.csv and may not write
-# it, so each revision's rows are renewed first by a run of the checks that give the recorded figures, on the
-# same layout, and the whole run then follows with the release bars (nothing may be open). The release bars
-# leave the kit's extra DRC rules out on a block of this size, so each revision's GDS also gets a drc run of
-# its own without them. The two drc runs go side by side once both whole runs have ended: one of them (18 GB)
-# beside a whole run (23 GB) took more memory than the machine has, and the kernel stopped the whole run. The
-# respin's proofs come last.
-SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+# and the own checks of the respin. Each whole run has the release bars, so its record check holds the layout's
+# figures to the committed runs/signoff.csv, and nothing here writes that file. The release bars leave the kit's
+# extra DRC rules out on a block of this size, so each revision's GDS also gets a drc run of its own without
+# them. The two drc runs go side by side once both whole runs have ended: one of them (18 GB) beside a whole run
+# (23 GB) took more memory than the machine has, and the kernel stopped the whole run. The respin's proofs come
+# last.
 signoff: gds equiv equiv-1.2 equiv-layout power-check
 	$(MAKE) check stage-check route-check spares xcheck bench-acc-ctrl area-check
 	$(MAKE) scan-sim SCAN_LAYOUT=$(BUILD)/final.def
-	signoff run signoff/ifd.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_record
 	signoff run signoff/ifd.toml --release --out build/signoff
 	$(MAKE) eco eco-check eco-power-check
-	signoff run signoff/ifd_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_eco_record
 	signoff run signoff/ifd_eco.toml --release --out build/signoff_eco
 	$(MAKE) eco-xor eco-map eco-spares eco-bench eco-xcheck eco-scan-sim
 	$(call drc_start,signoff/ifd.toml,build/signoff_drc)

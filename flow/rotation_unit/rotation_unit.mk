@@ -314,15 +314,19 @@ unit-eco-power-check: $(UNIT_BUILD)/power_sources.toml
 	python3 scripts/check_power_sources.py --config signoff/ifd_rotation_unit_eco.toml --built $<
 
 # SIGN-OFF OF THE PARTITION AND ITS RESPIN
-# As for the one-unit product: each revision's recorded figures are renewed on its layout, then the whole run
-# follows with the release bars, and the own checks of each revision after it. Outside CI.
-.PHONY: unit-signoff
+# As for the one-unit product: each revision's whole run has the release bars and holds its figures to the
+# committed runs/signoff.csv, and the own checks of each revision follow it. Outside CI.
+.PHONY: unit-signoff unit-signoff-record
 unit-signoff: unit-gds-check unit-power-check unit-equiv unit-equiv-layout
 	$(MAKE) unit-check unit-route-check unit-spares
-	signoff run signoff/ifd_rotation_unit.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_unit_record
 	signoff run signoff/ifd_rotation_unit.toml --release --out build/signoff_unit
 	$(MAKE) unit-eco unit-eco-check unit-eco-power-check
-	signoff run signoff/ifd_rotation_unit_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record \
-	    --out build/signoff_unit_eco_record
 	signoff run signoff/ifd_rotation_unit_eco.toml --release --out build/signoff_unit_eco
 	$(MAKE) unit-eco-xor unit-eco-map unit-eco-spares unit-eco-equiv
+
+# Renews both revisions' rows of runs/signoff.csv, only after a change that moves the recorded figures
+unit-signoff-record: unit-gds-check
+	signoff run signoff/ifd_rotation_unit.toml --only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff_unit_record
+	$(MAKE) unit-eco
+	signoff run signoff/ifd_rotation_unit_eco.toml --only $(SIGNOFF_RECORD_CHECKS) --record \
+	    --out build/signoff_unit_eco_record
