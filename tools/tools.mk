@@ -59,13 +59,15 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv | $(BUILD)/synth.v
 
 # EQUIVALENCE WITH RELEASE 1.2
 # The derivative changes RTL that the one-unit product shares, so the one-unit product's function is held to
-# release 1.2's. The golden is the reference of release 1.2's RTL, taken from its commit, and the candidate the
-# synthesized netlist of the current RTL at its default of one rotation unit, which make equiv proves equal to
-# the current RTL.
+# release 1.2's with the repairs made since (rtl/patches/release_1.2_repairs.patch, the snapshot loader's
+# overrun and the sweep count, applied to release 1.2's RTL). The golden is the reference of that RTL, taken
+# from release 1.2's commit, and the candidate the synthesized netlist of the current RTL at its default of one
+# rotation unit, which make equiv proves equal to the current RTL.
 RELEASE_1_2 := 58528fd
+RELEASE_REPAIRS := rtl/patches/release_1.2_repairs.patch
 RELEASE_EQUIV_DIR = $(BUILD)/equiv_1.2
 
-$(STAMPS)/equiv_1.2: $(STAMPS)/synth tools/equiv.yaml FORCE
+$(STAMPS)/equiv_1.2: $(STAMPS)/synth tools/equiv.yaml $(RELEASE_REPAIRS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),RELEASE=$(RELEASE_1_2) ROT_UNITS=$(ROT_UNITS) SYNTH_THREADS=$(SYNTH_THREADS))
 
 .PHONY: equiv-1.2
@@ -76,6 +78,7 @@ $(RELEASE_EQUIV_DIR)/pass: $(STAMPS)/equiv_1.2 | $(BUILD)/synth.v
 	rm -rf $(RELEASE_EQUIV_DIR)
 	mkdir -p $(RELEASE_EQUIV_DIR)/in $(RELEASE_EQUIV_DIR)/release
 	git archive $(RELEASE_1_2) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/release
+	patch -p1 -F 0 -N -s -d $(RELEASE_EQUIV_DIR)/release -i $(CURDIR)/$(RELEASE_REPAIRS) < /dev/null
 	gatesyn ref --top ifd $(addprefix --lib ,$(SLOW_LIBS)) --findings $(RELEASE_EQUIV_DIR)/in/ref.findings \
 	    -o $(RELEASE_EQUIV_DIR)/in/ref.v $(RELEASE_EQUIV_DIR)/release/rtl/*.sv
 	cp $(BUILD)/synth.v $(RELEASE_EQUIV_DIR)/in/synth.v
