@@ -253,7 +253,9 @@ acknowledged exactly once.
 
 A reset takes effect on the second rising edge of its own clock after the
 pin falls, and the domain leaves reset on the second edge after the pin
-rises. An access may start in the first cycle after that.
+rises. An access may start in the first cycle after that. At power-up and
+after scan shift, ``reg_rst_n`` must be low for at least three
+``reg_clk`` cycles, with ``reg_clk`` running, before ``rst_n`` rises.
 
 Register map
 ------------

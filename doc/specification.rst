@@ -125,9 +125,9 @@ Datapath registers without a control function (operands, products, matrix
 elements) have no reset either. None of them reaches an output before the
 logic that uses it has written it.
 
-At power-up ``reg_rst_n`` must be held low for at least three ``reg_clk``
-cycles with the clock running before ``rst_n`` rises, so that the request
-level is known before the core leaves reset.
+At power-up and after scan shift ``reg_rst_n`` must be held low for at
+least three ``reg_clk`` cycles with the clock running before ``rst_n``
+rises, so that the request level is known before the core leaves reset.
 
 Ingest
 ------
