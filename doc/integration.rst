@@ -143,12 +143,12 @@ not balance the block's clock pin against the memories' own latency.
 
 Each domain has its own active-low reset, synchronized inside the block:
 ``rst_n`` for the ``clk`` domain and ``reg_rst_n`` for the register port.
-A reset takes effect on the second rising edge of its own clock after the
-pin falls, so the clock must run during reset. Either reset may be
-applied alone in operation. At power-up and after scan shift,
-``reg_rst_n`` must be low for at least three ``reg_clk`` cycles, with
-``reg_clk`` running, before ``rst_n`` rises. The outcomes for an access
-that a reset meets are in :doc:`interface` (section Register port).
+Each passes a two-flop synchronizer, so the clock must run during reset.
+Either reset may be applied alone in operation. At power-up and after
+scan shift, ``reg_rst_n`` must be low for at least three ``reg_clk``
+cycles, with ``reg_clk`` running, before ``rst_n`` rises. The edges on
+which each reset acts, and the outcomes for an access that a reset meets,
+are in :doc:`interface` (section Register port).
 
 In scan shift both clocks run at 40 ns with ``scan_mode`` and ``scan_en``
 at 1, every clock gate is open, and the 16 chains shift from ``scan_in``

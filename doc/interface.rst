@@ -247,15 +247,20 @@ acknowledged exactly once.
        no access until ``reg_req`` has fallen
    * - ``reg_ack`` and resets
      - ``reg_ack`` does not rise while the register domain is in reset, nor
-       from the third ``reg_clk`` edge after a core reset takes effect
-       until the cycle after that reset ends; the core's state reaches the
-       register domain through a two-flop synchronizer
+       from the third ``reg_clk`` edge after the core's synchronized reset
+       rises until the cycle after that reset ends; the core's state
+       reaches the register domain through a two-flop synchronizer
 
-A reset takes effect on the second rising edge of its own clock after the
-pin falls, and the domain leaves reset on the second edge after the pin
-rises. An access may start in the first cycle after that. At power-up and
-after scan shift, ``reg_rst_n`` must be low for at least three
-``reg_clk`` cycles, with ``reg_clk`` running, before ``rst_n`` rises.
+Each reset pin passes a two-flop synchronizer in its own domain. The
+synchronizer's output rises on the second rising edge after the pin falls,
+and the flops behind it clear on the third. The output falls on the second
+edge after the pin rises, and an access may start in the first cycle after
+that. ``chn_ready`` and ``rpt_valid`` are 0 from the third ``clk`` edge
+after ``rst_n`` falls until the third edge after it rises, and a vector
+taken up to the third edge is discarded with the open windows. The
+register domain is the same with ``reg_ack``. At power-up and after scan
+shift, ``reg_rst_n`` must be low for at least three ``reg_clk`` cycles,
+with ``reg_clk`` running, before ``rst_n`` rises.
 
 Register map
 ------------

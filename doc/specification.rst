@@ -69,10 +69,14 @@ buffer on the capture registers' clock.
 
 Each domain has an active-low reset pin (``rst_n``, ``reg_rst_n``) that
 passes a two-flop synchronizer (``ifd_reset_sync``) in its own domain.
-Control flops use the synchronized reset synchronously. A reset therefore
-takes effect on the second rising clock edge after the pin falls, and ends
-on the second edge after it rises. A reset of one domain alone does
-exactly this:
+Control flops use the synchronized reset synchronously. The synchronizer's
+output rises on the second rising edge after the pin falls, and the flops
+behind it clear on the third. The output falls on the second edge after
+the pin rises. ``chn_ready`` and ``rpt_valid`` are 0 from the third edge
+after the pin falls until the third edge after it rises, and a vector
+taken up to the third edge is discarded with the open windows. The
+register domain is the same with ``reg_ack``. A reset of one domain alone
+does exactly this:
 
 - Core reset: clears the accumulator control, window counts, snapshot
   flags, the Jacobi array, the excess test, the report FIFO, all
@@ -90,7 +94,7 @@ No port accepts a transfer while the logic behind it is in reset:
 ``chn_ready`` and ``rpt_valid`` are 0 during a core reset, and ``reg_ack``
 does not rise while the register domain is in reset, nor while the core
 domain's reset has been seen by the register domain (three ``reg_clk``
-edges after it takes effect, see :doc:`interface`).
+edges after its synchronizer's output rises, see :doc:`interface`).
 
 These flops of the register handshake have no reset, because a reset of
 one domain must not make the other side repeat or lose an access:
