@@ -109,7 +109,9 @@ Clocks and test
 ``clk`` enters at the west edge and is balanced over the whole block.
 ``reg_clk`` enters at the east edge and clocks only the register port's
 front end. The two clocks are asynchronous, and the chip may run
-``reg_clk`` at any rate up to 50 MHz.
+``reg_clk`` at any rate up to 50 MHz, and may stop it between accesses,
+with ``reg_req`` and ``reg_ack`` low, though not during the power-up
+reset.
 
 Each memory's clock pins have a tap of their own on the tree, so that its
 reads of up to 5.6 ns at the slow corner still reach the registers that
