@@ -245,6 +245,9 @@ acknowledged exactly once.
    * - register reset while ``reg_ack`` is 1
      - ``reg_ack`` clears; the access is not repeated, and the block takes
        no access until ``reg_req`` has fallen
+   * - core reset while ``reg_ack`` is 1
+     - ``reg_ack`` stays 1 until ``reg_req`` falls, and the access is not
+       repeated
    * - ``reg_ack`` and resets
      - ``reg_ack`` does not rise while the register domain is in reset, nor
        from the third ``reg_clk`` edge after the core's synchronized reset
