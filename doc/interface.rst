@@ -186,8 +186,9 @@ Report format
    * - 41
      - saturated: a sum of this channel saturated in this window
    * - 53 to 42
-     - window sequence: windows closed for this channel since the last
-       core reset, modulo 4096, starting at 0
+     - window sequence: the number of this channel's windows that closed
+       before this one since the last core reset, modulo 4096 (0 for the
+       first)
    * - 63 to 54
      - zero
 
@@ -269,7 +270,9 @@ Register map
 ------------
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
-Reserved bits read 0 unless marked read-write.
+Writes to registers marked r or rc are ignored, and only a read of
+DIAG_HEAD latches the diagnostic window. Reserved bits read 0 unless
+marked read-write.
 
 .. list-table::
    :header-rows: 1
