@@ -146,7 +146,8 @@ ignored.
   source that offers vectors faster sees ``chn_ready`` fall until a buffer
   is free.
 - A tag above 23 is a range error. The vector is dropped, the range
-  counter counts it and the range flag is set.
+  counter counts it and the range flag is set. Such a vector takes no
+  vector buffer, so range errors can be accepted in consecutive cycles.
 - Otherwise a tag that is not the previous accepted in-range tag plus one
   (modulo 24) is a sequence error. It is counted and flagged, and the
   vector is accumulated under its own tag. The first in-range vector after
@@ -155,7 +156,8 @@ ignored.
   every channel's window count is held at zero, so the first vector of
   each channel after enable starts a new window. Tag checks and counters
   run whether or not the block is enabled, and ``chn_ready`` throttles
-  the same way.
+  the same way. Windows that closed before the disable are still
+  decomposed and reported.
 - A vector is accumulated only if enable is 1 both when it enters the
   vector buffers and when its first slot starts. A vector that is accepted
   in the last cycles before a disable is therefore dropped. The reference
