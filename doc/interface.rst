@@ -193,7 +193,9 @@ Report format
      - zero
 
 The reports of one channel leave in ascending rank order. Channels leave
-in the order in which they are decomposed, 0 to 23 in each window.
+in the order in which their windows close (0 to 23 when all 24 close in
+one round). An overwriting window takes the place of the window that it
+overwrote.
 
 Register port
 -------------

@@ -318,7 +318,9 @@ Choices of the model
   The test is evaluated exactly as written, so residual eigenvalues
   above M x floor / 16 are flagged, negative ones included.
 - Channels are decomposed in the order their windows close. A sequence
-  error can change that order (as in ``tag_errors``).
+  error can change that order (as in ``tag_errors``). In the block an
+  overwriting window takes the place of the window that it overwrote.
+  The model has no overruns (see below).
 
 What the model leaves out
 -------------------------

@@ -257,7 +257,8 @@ Lane writes take priority over loader reads. During the closing round every
 snapshot macro is written in every cycle, so the first load waits up to
 about 207 cycles. A channel whose snapshot has not been loaded when its
 next window closes is overwritten. This is counted as an overrun and
-flagged. With window lengths that the block accepts it does not happen.
+flagged. An overwriting window takes the place of the window that it
+overwrote. With window lengths that the block accepts no overrun happens.
 
 Jacobi array
 ------------
