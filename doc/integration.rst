@@ -109,7 +109,9 @@ Clocks and test
 ``clk`` enters at the west edge and is balanced over the whole block.
 ``reg_clk`` enters at the east edge and clocks only the register port's
 front end. The two clocks are asynchronous, and the chip may run
-``reg_clk`` at any rate up to 50 MHz.
+``reg_clk`` at any rate up to 50 MHz, and may stop it between accesses,
+with ``reg_req`` and ``reg_ack`` low, though not during the power-up
+reset.
 
 Each memory's clock pins have a tap of their own on the tree, so that its
 reads of up to 5.6 ns at the slow corner still reach the registers that
@@ -143,10 +145,12 @@ not balance the block's clock pin against the memories' own latency.
 
 Each domain has its own active-low reset, synchronized inside the block:
 ``rst_n`` for the ``clk`` domain and ``reg_rst_n`` for the register port.
-A reset takes effect on the second rising edge of its own clock after the
-pin falls, so the clock must run during reset. Either reset may be
-applied alone. The outcomes for an access that a reset meets are in
-:doc:`interface` (section Register port).
+Each passes a two-flop synchronizer, so the clock must run during reset.
+Either reset may be applied alone in operation. At power-up and after
+scan shift, ``reg_rst_n`` must be low for at least three ``reg_clk``
+cycles, with ``reg_clk`` running, before ``rst_n`` rises. The edges on
+which each reset acts, and the outcomes for an access that a reset meets,
+are in :doc:`interface` (section Register port).
 
 In scan shift both clocks run at 40 ns with ``scan_mode`` and ``scan_en``
 at 1, every clock gate is open, and the 16 chains shift from ``scan_in``

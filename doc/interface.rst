@@ -186,13 +186,16 @@ Report format
    * - 41
      - saturated: a sum of this channel saturated in this window
    * - 53 to 42
-     - window sequence: windows closed for this channel since the last
-       core reset, modulo 4096, starting at 0
+     - window sequence: the number of this channel's windows that closed
+       before this one since the last core reset, modulo 4096 (0 for the
+       first)
    * - 63 to 54
      - zero
 
 The reports of one channel leave in ascending rank order. Channels leave
-in the order in which they are decomposed, 0 to 23 in each window.
+in the order in which their windows close (0 to 23 when all 24 close in
+one round). An overwriting window takes the place of the window that it
+overwrote.
 
 Register port
 -------------
@@ -245,21 +248,33 @@ acknowledged exactly once.
    * - register reset while ``reg_ack`` is 1
      - ``reg_ack`` clears; the access is not repeated, and the block takes
        no access until ``reg_req`` has fallen
+   * - core reset while ``reg_ack`` is 1
+     - ``reg_ack`` stays 1 until ``reg_req`` falls, and the access is not
+       repeated
    * - ``reg_ack`` and resets
      - ``reg_ack`` does not rise while the register domain is in reset, nor
-       from the third ``reg_clk`` edge after a core reset takes effect
-       until the cycle after that reset ends; the core's state reaches the
-       register domain through a two-flop synchronizer
+       from the third ``reg_clk`` edge after the core's synchronized reset
+       rises until the cycle after that reset ends; the core's state
+       reaches the register domain through a two-flop synchronizer
 
-A reset takes effect on the second rising edge of its own clock after the
-pin falls, and the domain leaves reset on the second edge after the pin
-rises. An access may start in the first cycle after that.
+Each reset pin passes a two-flop synchronizer in its own domain. The
+synchronizer's output rises on the second rising edge after the pin falls,
+and the flops behind it clear on the third. The output falls on the second
+edge after the pin rises, and an access may start in the first cycle after
+that. ``chn_ready`` and ``rpt_valid`` are 0 from the third ``clk`` edge
+after ``rst_n`` falls until the third edge after it rises, and a vector
+taken up to the third edge is discarded with the open windows. The
+register domain is the same with ``reg_ack``. At power-up and after scan
+shift, ``reg_rst_n`` must be low for at least three ``reg_clk`` cycles,
+with ``reg_clk`` running, before ``rst_n`` rises.
 
 Register map
 ------------
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
-Reserved bits read 0 unless marked read-write.
+Writes to registers marked r or rc are ignored, and only a read of
+DIAG_HEAD latches the diagnostic window. Reserved bits read 0 unless
+marked read-write.
 
 .. list-table::
    :header-rows: 1

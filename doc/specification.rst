@@ -69,10 +69,14 @@ buffer on the capture registers' clock.
 
 Each domain has an active-low reset pin (``rst_n``, ``reg_rst_n``) that
 passes a two-flop synchronizer (``ifd_reset_sync``) in its own domain.
-Control flops use the synchronized reset synchronously. A reset therefore
-takes effect on the second rising clock edge after the pin falls, and ends
-on the second edge after it rises. A reset of one domain alone does
-exactly this:
+Control flops use the synchronized reset synchronously. The synchronizer's
+output rises on the second rising edge after the pin falls, and the flops
+behind it clear on the third. The output falls on the second edge after
+the pin rises. ``chn_ready`` and ``rpt_valid`` are 0 from the third edge
+after the pin falls until the third edge after it rises, and a vector
+taken up to the third edge is discarded with the open windows. The
+register domain is the same with ``reg_ack``. A reset of one domain alone
+does exactly this:
 
 - Core reset: clears the accumulator control, window counts, snapshot
   flags, the Jacobi array, the excess test, the report FIFO, all
@@ -90,7 +94,7 @@ No port accepts a transfer while the logic behind it is in reset:
 ``chn_ready`` and ``rpt_valid`` are 0 during a core reset, and ``reg_ack``
 does not rise while the register domain is in reset, nor while the core
 domain's reset has been seen by the register domain (three ``reg_clk``
-edges after it takes effect, see :doc:`interface`).
+edges after its synchronizer's output rises, see :doc:`interface`).
 
 These flops of the register handshake have no reset, because a reset of
 one domain must not make the other side repeat or lose an access:
@@ -125,9 +129,9 @@ Datapath registers without a control function (operands, products, matrix
 elements) have no reset either. None of them reaches an output before the
 logic that uses it has written it.
 
-At power-up ``reg_rst_n`` must be held low for at least three ``reg_clk``
-cycles with the clock running before ``rst_n`` rises, so that the request
-level is known before the core leaves reset.
+At power-up and after scan shift ``reg_rst_n`` must be held low for at
+least three ``reg_clk`` cycles with the clock running before ``rst_n``
+rises, so that the request level is known before the core leaves reset.
 
 Ingest
 ------
@@ -142,7 +146,8 @@ ignored.
   source that offers vectors faster sees ``chn_ready`` fall until a buffer
   is free.
 - A tag above 23 is a range error. The vector is dropped, the range
-  counter counts it and the range flag is set.
+  counter counts it and the range flag is set. Such a vector takes no
+  vector buffer, so range errors can be accepted in consecutive cycles.
 - Otherwise a tag that is not the previous accepted in-range tag plus one
   (modulo 24) is a sequence error. It is counted and flagged, and the
   vector is accumulated under its own tag. The first in-range vector after
@@ -151,7 +156,8 @@ ignored.
   every channel's window count is held at zero, so the first vector of
   each channel after enable starts a new window. Tag checks and counters
   run whether or not the block is enabled, and ``chn_ready`` throttles
-  the same way.
+  the same way. Windows that closed before the disable are still
+  decomposed and reported.
 - A vector is accumulated only if enable is 1 both when it enters the
   vector buffers and when its first slot starts. A vector that is accepted
   in the last cycles before a disable is therefore dropped. The reference
@@ -251,7 +257,8 @@ Lane writes take priority over loader reads. During the closing round every
 snapshot macro is written in every cycle, so the first load waits up to
 about 207 cycles. A channel whose snapshot has not been loaded when its
 next window closes is overwritten. This is counted as an overrun and
-flagged. With window lengths that the block accepts it does not happen.
+flagged. An overwriting window takes the place of the window that it
+overwrote. With window lengths that the block accepts no overrun happens.
 
 Jacobi array
 ------------
@@ -507,9 +514,13 @@ waits for the excess test.
 
 A decomposition is LOAD (12 cycles), NTURNS turns of 44 cycles, and the
 tail: the last V writes end 12 cycles after the last turn, and the excess
-test follows. channel_cycles is counted from the first loader read to the
-last report of the channel entering the report FIFO (or to the end of the
-test, if there is none).
+test follows. channel_cycles is counted from the cycle in which the loader
+takes the channel from its queue, so a load that waits for lane writes (up
+to about 207 cycles for the first channel of a round) counts its wait. It
+ends when the last report of the channel enters the report FIFO (or at the
+end of the test, if there is none). With one unit that is 4,993 cycles,
+and 5,196 for the first channel of a round, whose load waits for the
+closing writes of the other 23 channels.
 
 Excess test and reports
 -----------------------
