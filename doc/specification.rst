@@ -258,7 +258,14 @@ snapshot macro is written in every cycle, so the first load waits up to
 about 207 cycles. A channel whose snapshot has not been loaded when its
 next window closes is overwritten. This is counted as an overrun and
 flagged. An overwriting window takes the place of the window that it
-overwrote. With window lengths that the block accepts no overrun happens.
+overwrote. A snapshot counts as loaded once the loader has issued the last
+of its nine reads: a close whose lane writes start earlier, even after the
+channel has left the queue, is an overrun. The loader then holds its reads
+of that channel until the new window's exponent is known, and starts the
+load again at the first word with the new window's exponent, saturated bit
+and sequence. In-sequence traffic at the window lengths that the block
+accepts never overruns, but sequence errors, which are accumulated under
+their own tag, can close a channel's windows faster than a round.
 
 Jacobi array
 ------------
