@@ -10,6 +10,8 @@ import reference
 import signals
 
 SWEEP_RANGE = range(3, 8)
+SPREAD_WINDOW = 1024
+RESET_THRESHOLD = 0x40                  # M = 4.0
 
 
 # TEST SET
@@ -111,7 +113,14 @@ def rank_one_exact(rng):
     return np.repeat(real, length, axis=0), np.repeat(imag, length, axis=0)
 
 
-def test_set(seed, size, rank_one):
+def spread_carriers(rng, index):
+    # K = 7 at most, because CONTROL holds three bits of K
+    sources = 4 + index % 5
+    real, imag = signals.spread_sources(int(rng.integers(1 << 32)), sources, SPREAD_WINDOW)
+    return (real, imag), min(sources, 7)
+
+
+def test_set(seed, size, rank_one, spread):
     rng = np.random.default_rng(seed)
     kinds = [
         ("full rank", full_rank, size),
@@ -132,21 +141,34 @@ def test_set(seed, size, rank_one):
             real, imag = made if isinstance(made, tuple) else signals.quantize(made)
             sums, clipped = signals.window_sums(real, imag)
             exponent = ifd_model.block_exponent(sums)
-            cases.append((kind, ifd_model.load_matrix(sums, exponent), clipped))
+            cases.append((kind, ifd_model.load_matrix(sums, exponent), clipped, None))
+
+    # spread carriers, the bench case first
+    spread_made = [(signals.spread_sources(signals.SPREAD_CASE_SEED, signals.SPREAD_CASE_SOURCES, SPREAD_WINDOW),
+                    signals.SPREAD_CASE_SOURCES)]
+    spread_made += [spread_carriers(rng, index) for index in range(spread)]
+    for (real, imag), wanted in spread_made:
+        sums, clipped = signals.window_sums(real, imag)
+        exponent = ifd_model.block_exponent(sums)
+        cases.append(("spread carriers", ifd_model.load_matrix(sums, exponent), clipped, wanted))
     return cases
 
 
 # FIXED-POINT RUNS
 def fixed_results(matrix, rot_units, sweep_counts):
     results = {}
-    if rot_units == 4:
-        # with four units every sweep is exactly 7 turns, so one run gives every sweep count
+    if 28 % rot_units == 0:
+        # Every sweep ends on a turn boundary here, so one run gives every sweep count. With three
+        # units the last turn of a shorter list is not full, and each count needs its own run.
+        turns_per_sweep = 28 // rot_units
+
         def observe(turn, work, vectors, rotations):
-            if (turn + 1) % 7 == 0 and (turn + 1) // 7 in sweep_counts:
+            sweeps = (turn + 1) // turns_per_sweep
+            if (turn + 1) % turns_per_sweep == 0 and sweeps in sweep_counts:
                 values = ifd_model.eigenvalues(work)
                 beams = [ifd_model.beam_of(vectors, column) for column in range(8)]
-                results[(turn + 1) // 7] = (values, beams)
-        ifd_model.decompose([row[:] for row in matrix], 4, max(sweep_counts), observe)
+                results[sweeps] = (values, beams)
+        ifd_model.decompose([row[:] for row in matrix], rot_units, max(sweep_counts), observe)
         return results
     for sweeps in sweep_counts:
         work, vectors = ifd_model.decompose([row[:] for row in matrix], rot_units, sweeps)
@@ -173,11 +195,17 @@ def clear_beams(reference_values, reference_vectors):
     return clear
 
 
+def flagged_ranks(sorted_values, k):
+    floor = max(sorted_values[7], ifd_model.FLOOR_DEFAULT)
+    return [rank for rank in range(k, 7) if 16 * sorted_values[rank] > RESET_THRESHOLD * floor]
+
+
 def evaluate(cases, rot_units, sweep_counts):
-    summary = {sweeps: {"pass": 0, "worst": 0.0, "worst_ratio": 0.0, "beams": 0, "agree": 0, "kinds": {}}
+    summary = {sweeps: {"pass": 0, "worst": 0.0, "worst_ratio": 0.0, "beams": 0, "agree": 0, "kinds": {},
+                        "decided": 0, "decisions_differ": 0}
                for sweeps in sweep_counts}
     residue = []
-    for kind, matrix, clipped in cases:
+    for kind, matrix, clipped, wanted in cases:
         reference_values, reference_vectors = reference.reference_decomposition(matrix)
         allowed = tolerance(reference_values)
         clear = clear_beams(reference_values, reference_vectors)
@@ -196,6 +224,10 @@ def evaluate(cases, rot_units, sweep_counts):
             for rank, beam in clear.items():
                 entry["beams"] += 1
                 entry["agree"] += beams[ranks[rank]] == beam
+            if wanted is not None:
+                entry["decided"] += 1
+                entry["decisions_differ"] += flagged_ranks(fixed_sorted, wanted) != \
+                    flagged_ranks(reference_values, wanted)
             if kind == "rank one exact" and sweeps == ifd_model.SWEEPS:
                 residue.extend(fixed_sorted[1:])
     return summary, residue
@@ -205,7 +237,7 @@ def double_precision(cases, rot_units):
     below = {sweeps: 0 for sweeps in SWEEP_RANGE}
     worst = {sweeps: 0.0 for sweeps in SWEEP_RANGE}
     turns_per_sweep = len(ifd_model.turn_schedule(rot_units, 1))
-    for _, matrix, _ in cases:
+    for _, matrix, _, _ in cases:
         reference_values, _ = reference.reference_decomposition(matrix)
         allowed = tolerance(reference_values)
         trace = max(abs(np.trace(reference.complex_matrix(matrix)).real), 1.0)
@@ -255,14 +287,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=40, help="cases of each main kind")
     parser.add_argument("--rank-one", type=int, default=400, help="noise-free rank-one cases")
+    parser.add_argument("--spread", type=int, default=160, help="spread-carrier cases besides the first")
     parser.add_argument("--variants", action="store_true", help="only compare angle steps and coefficient widths")
     arguments = parser.parse_args()
 
-    cases = test_set(arguments.seed, arguments.size, arguments.rank_one)
+    cases = test_set(arguments.seed, arguments.size, arguments.rank_one, arguments.spread)
     if arguments.variants:
         variants(cases)
         return 0
-    print(f"test set: {len(cases)} covariances, {sum(clipped for _, _, clipped in cases)} of them saturated")
+    print(f"test set: {len(cases)} covariances, {sum(case[2] for case in cases)} of them saturated")
 
     below, worst = double_precision([case for case in cases if case[0] != "rank one exact"], 4)
     print("\ndouble-precision Jacobi, same order, four units")
@@ -270,34 +303,48 @@ def main():
     for sweeps in SWEEP_RANGE:
         print(f"{sweeps:>6} {below[sweeps]:>24} {worst[sweeps]:>24.3g}")
 
-    summary, residue = evaluate(cases, 4, list(SWEEP_RANGE))
+    summaries = {}
+    residues = {}
+    for rot_units in (4, 1, 2, 3):
+        summaries[rot_units], residues[rot_units] = evaluate(cases, rot_units, list(SWEEP_RANGE))
+
     print("\nfixed point against eigh of the loaded matrix, four units")
-    print(f"{'sweeps':>6} {'pass':>9} {'worst (LSB)':>12} {'worst / tolerance':>18} {'beams agree':>12}")
+    print(f"{'sweeps':>6} {'pass':>9} {'worst (LSB)':>12} {'worst / tolerance':>18} {'beams agree':>12} "
+          f"{'decisions differ':>17}")
+    for sweeps in SWEEP_RANGE:
+        entry = summaries[4][sweeps]
+        print(f"{sweeps:>6} {entry['pass']:>4}/{len(cases):<4} {entry['worst']:>12.1f} {entry['worst_ratio']:>18.3f} "
+              f"{entry['agree']:>6}/{entry['beams']:<5} {entry['decisions_differ']:>8}/{entry['decided']:<8}")
+
+    print("\nevery ROT_UNITS: cases within tolerance, worst / tolerance, decisions differing from eigh's")
+    print(f"{'sweeps':>6} " + " ".join(f"{'ROT_UNITS ' + str(units):>24}" for units in (1, 2, 3, 4)))
     chosen = None
     for sweeps in SWEEP_RANGE:
-        entry = summary[sweeps]
-        print(f"{sweeps:>6} {entry['pass']:>4}/{len(cases):<4} {entry['worst']:>12.1f} {entry['worst_ratio']:>18.3f} "
-              f"{entry['agree']:>6}/{entry['beams']:<5}")
-        if chosen is None and entry["pass"] == len(cases):
+        cells = []
+        for rot_units in (1, 2, 3, 4):
+            entry = summaries[rot_units][sweeps]
+            cells.append(f"{entry['pass']:>4}/{len(cases):<4}{entry['worst_ratio']:>8.3f}{entry['decisions_differ']:>4}")
+        print(f"{sweeps:>6} " + " ".join(f"{cell:>24}" for cell in cells))
+        if chosen is None and all(summaries[units][sweeps]["pass"] == len(cases) for units in (1, 2, 3, 4)):
             chosen = sweeps
     for sweeps in SWEEP_RANGE:
-        failing = {kind: f"{count[0]}/{count[1]}" for kind, count in summary[sweeps]["kinds"].items() if count[0]}
-        if failing:
-            print(f"  failing at {sweeps} sweeps: {failing}")
-    print(f"smallest passing SWEEPS: {chosen}")
-    print(f"worst error / tolerance by kind at SWEEPS = {ifd_model.SWEEPS}:")
-    for kind, count in summary[ifd_model.SWEEPS]["kinds"].items():
-        print(f"  {kind:<16} {count[1]:>4} cases {count[2]:>7.3f}")
+        for rot_units in (1, 2, 3, 4):
+            failing = {kind: f"{count[0]}/{count[1]}" for kind, count in summaries[rot_units][sweeps]["kinds"].items()
+                       if count[0]}
+            if failing:
+                print(f"  failing at {sweeps} sweeps, ROT_UNITS {rot_units}: {failing}")
+    print(f"smallest sweep count within tolerance at every ROT_UNITS: {chosen} (model constant {ifd_model.SWEEPS})")
 
-    print(f"\nother ROT_UNITS at SWEEPS = {ifd_model.SWEEPS}")
-    residues = {4: residue}
-    all_pass = chosen is not None and chosen <= ifd_model.SWEEPS
-    for rot_units in (1, 2, 3):
-        result, residues[rot_units] = evaluate(cases, rot_units, [ifd_model.SWEEPS])
-        entry = result[ifd_model.SWEEPS]
-        all_pass &= entry["pass"] == len(cases)
-        print(f"  ROT_UNITS {rot_units}: {entry['pass']}/{len(cases)} pass, worst {entry['worst']:.1f} LSB, "
-              f"worst / tolerance {entry['worst_ratio']:.3f}, beams {entry['agree']}/{entry['beams']}")
+    print("\nworst error / tolerance by kind, worst over ROT_UNITS 1 to 4")
+    print(f"{'kind':<16} {'cases':>5} " + " ".join(f"{str(sweeps) + ' sweeps':>9}" for sweeps in SWEEP_RANGE))
+    for kind, count in summaries[4][ifd_model.SWEEPS]["kinds"].items():
+        ratios = [max(summaries[units][sweeps]["kinds"][kind][2] for units in (1, 2, 3, 4)) for sweeps in SWEEP_RANGE]
+        print(f"{kind:<16} {count[1]:>5} " + " ".join(f"{ratio:>9.3f}" for ratio in ratios))
+
+    print(f"\nbeams at SWEEPS = {ifd_model.SWEEPS}")
+    for rot_units in (1, 2, 3, 4):
+        entry = summaries[rot_units][ifd_model.SWEEPS]
+        print(f"  ROT_UNITS {rot_units}: {entry['agree']}/{entry['beams']} agree")
 
     print(f"\nnoise-free rank-one residue at SWEEPS = {ifd_model.SWEEPS}")
     for rot_units in (1, 2, 3, 4):
@@ -313,7 +360,7 @@ def main():
         cycles = ifd_model.channel_cycles(rot_units)
         print(f"{rot_units:>9} {turns:>7} {cycles:>15} {cycles * rot_units:>12} {8800:>6}")
 
-    return 0 if all_pass and floor_default == ifd_model.FLOOR_DEFAULT else 1
+    return 0 if chosen == ifd_model.SWEEPS and floor_default == ifd_model.FLOOR_DEFAULT else 1
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ ENTRIES = [(i, j) for i in range(BEAMS) for j in range(i, BEAMS)]
 ENTRY_INDEX = {pair: e for e, pair in enumerate(ENTRIES)}
 
 # SPECIFICATION CONSTANTS
-SWEEPS = 4
+SWEEPS = 5
 FLOOR_DEFAULT = 22
 REVISION = 0x01
 WINDOW_MAX = 4096

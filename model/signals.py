@@ -54,3 +54,54 @@ def window_sums(real, imag):
         saturated |= bool((clipped != total).any())
         total = clipped
     return [[int(a), int(b)] for a, b in total], saturated
+
+
+# SPREAD CARRIERS
+MASK64 = (1 << 64) - 1
+GOLDEN = 0x9E3779B97F4A7C15
+SPREAD_CASE_SEED = 11058                # the spread_carriers case, left unconverged by 4 sweeps
+SPREAD_CASE_SOURCES = 6
+
+
+class XorShift:
+    def __init__(self, seed):
+        self.state = (seed * GOLDEN + 1) & MASK64
+
+    def next(self):
+        s = self.state
+        s ^= (s << 13) & MASK64
+        s ^= s >> 7
+        s ^= (s << 17) & MASK64
+        self.state = s
+        return s
+
+    def uniform(self, limit):
+        return self.next() % (2 * limit + 1) - limit
+
+
+def spread_sources(seed, sources, length):
+    # Source k has amplitude 250 >> k (6 dB below the one before) and a random steering vector
+    # over all beams, sends one random QPSK symbol a vector, and every sample gets -1, 0 or +1
+    # of noise. Integer arithmetic only, so the vectors are the same on any machine.
+    rng = XorShift(seed)
+    steering_vectors = []
+    for k in range(sources):
+        amplitude = max(1, 250 >> k)
+        steering_vectors.append([(rng.uniform(amplitude), rng.uniform(amplitude)) for _ in range(BEAMS)])
+    real = np.zeros((length, BEAMS), dtype=np.int64)
+    imag = np.zeros((length, BEAMS), dtype=np.int64)
+    for n in range(length):
+        symbols = []
+        for _ in range(sources):
+            r = rng.next()
+            symbols.append((1 if r & 1 else -1, 1 if r & 2 else -1))
+        for beam in range(BEAMS):
+            i_sum = sum(re * sr - im * si for (sr, si), vector in zip(symbols, steering_vectors)
+                        for re, im in [vector[beam]])
+            q_sum = sum(re * si + im * sr for (sr, si), vector in zip(symbols, steering_vectors)
+                        for re, im in [vector[beam]])
+            i_sum += rng.next() % 3 - 1
+            q_sum += rng.next() % 3 - 1
+            real[n, beam] = min(max(i_sum, -2048), 2047)
+            imag[n, beam] = min(max(q_sum, -2048), 2047)
+    return real, imag

@@ -115,6 +115,25 @@ def test_turns_cover_each_pair_once_a_sweep():
     assert sorted(ifd_model.pair_list(1)) == [(p, q) for p in range(8) for q in range(p + 1, 8)]
 
 
+def test_spread_carriers_converge_at_sweeps():
+    real, imag = signals.spread_sources(signals.SPREAD_CASE_SEED, signals.SPREAD_CASE_SOURCES, 1024)
+    sums, clipped = signals.window_sums(real, imag)
+    exponent = ifd_model.block_exponent(sums)
+    matrix = ifd_model.load_matrix(sums, exponent)
+    assert (exponent, clipped) == (9, False)
+    assert matrix[0][0] == (354300, 0) and matrix[0][7] == (-182229, -202410) and matrix[7][7] == (252591, 0)
+    expected, _ = reference.reference_decomposition(matrix)
+    allowed = 2 ** -15 * expected[0] + 32
+    for units in (1, 2, 3, 4):
+        for sweeps, within in ((ifd_model.SWEEPS - 1, False), (ifd_model.SWEEPS, True)):
+            work, vectors = ifd_model.decompose([row[:] for row in matrix], units, sweeps)
+            values = ifd_model.eigenvalues(work)
+            error = np.abs(np.sort(values)[::-1] - expected).max()
+            assert (error <= allowed) == within
+            flagged = ifd_model.excess_test(values, vectors, 6, 0x40, ifd_model.FLOOR_DEFAULT)[2]
+            assert flagged == ([] if within else [6])
+
+
 # EXCESS TEST AND WORDS
 def test_sort_ties_and_floor_test():
     values = [5, 100, 5, -3, 100, 0, 40, 2]
