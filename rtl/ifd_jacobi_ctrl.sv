@@ -33,7 +33,7 @@ module ifd_jacobi_ctrl #(
 );
 
   // SCHEDULE CONSTANTS
-  localparam int SWEEPS = 4;
+  localparam int SWEEPS = 5;
   localparam int TURN_CYCLES = 44;
   localparam int LIST_PAIRS = 28 * SWEEPS;
   localparam int PAIR_BITS = 7;                          // valid, p, q

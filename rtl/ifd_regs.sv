@@ -35,7 +35,7 @@ module ifd_regs #(
   input  logic [255:0] diag_ranks
 );
 
-  localparam int          SWEEPS        = 4;
+  localparam int          SWEEPS        = 5;
   localparam logic [7:0]  REVISION      = 8'h01;
   localparam logic [23:0] FLOOR_DEFAULT = 24'd22;
   localparam logic [12:0] WINDOW_MIN    = 13'((1024 + ROT_UNITS - 1) / ROT_UNITS);
