@@ -15,12 +15,13 @@ CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 class Case:
-    def __init__(self, name, vectors, repeats, writes, reporting):
+    def __init__(self, name, vectors, repeats, writes, reporting, windows=CHANNELS):
         self.name = name
         self.vectors = vectors
         self.repeats = repeats
         self.writes = writes
         self.reporting = reporting              # channels that must report, where the case fixes them
+        self.windows = windows
 
 
 def case_rng(name, rot_units):
@@ -224,7 +225,19 @@ def high_k(rot_units):
     return Case("high_k", interleave(per_channel), length // count, writes, expected)
 
 
-CASES = [workload, saturation, zero_offdiag, single_carrier, tag_errors, high_k]
+# Six sources 6 dB apart with steering vectors over every beam, on channel 0 alone. One sweep fewer
+# leaves rank 6 near 220 and reports it, while its exact eigenvalue is 3.5.
+SPREAD_WINDOW = 1024
+SPREAD_K = 6
+
+
+def spread_carriers(rot_units):
+    real, imag = signals.spread_sources(signals.SPREAD_CASE_SEED, signals.SPREAD_CASE_SOURCES, SPREAD_WINDOW)
+    writes = [(ifd_model.WINDOW, SPREAD_WINDOW), (ifd_model.CONTROL, control_word(SPREAD_K))]
+    return Case("spread_carriers", interleave([(real, imag)], order=[0]), 1, writes, set(), windows=1)
+
+
+CASES = [workload, saturation, zero_offdiag, single_carrier, tag_errors, high_k, spread_carriers]
 
 
 # RESPIN CASES
@@ -343,7 +356,7 @@ def check(case, block):
     reported = {ifd_model.report_fields(word)["channel"] for word in block.reports}
     if case.reporting is not None and reported != case.reporting:
         problems.append(f"reports from {sorted(reported)}, expected {sorted(case.reporting)}")
-    if len(block.decompositions) != CHANNELS:
+    if len(block.decompositions) != case.windows:
         problems.append(f"{len(block.decompositions)} windows closed")
     by_channel = {result.snapshot.channel: result for result in block.decompositions}
     if case.name == "saturation":
@@ -363,6 +376,11 @@ def check(case, block):
             wanted = [rank for rank in (5, 6) if rank < HIGH_K_CARRIERS[ch]]
             if result.flagged != wanted:
                 problems.append(f"channel {ch} flags ranks {result.flagged}, expected {wanted}")
+    if case.name == "spread_carriers" and block.decompositions:
+        fewer = ifd_model.process_snapshot(block.decompositions[0].snapshot, block.rot_units, SPREAD_K, 0x40,
+                                           ifd_model.FLOOR_DEFAULT, block.sweeps - 1)
+        if fewer.flagged != [6]:
+            problems.append(f"with {block.sweeps - 1} sweeps the case flags ranks {fewer.flagged}, expected [6]")
     if case.name in ("skip_clear", "skip_set"):
         problems += check_skip(case, by_channel)
     return problems
