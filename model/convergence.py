@@ -347,11 +347,15 @@ def main():
         print(f"  ROT_UNITS {rot_units}: {entry['agree']}/{entry['beams']} agree")
 
     print(f"\nnoise-free rank-one residue at SWEEPS = {ifd_model.SWEEPS}")
-    for rot_units in (1, 2, 3, 4):
-        print(f"  ROT_UNITS {rot_units}: {min(residues[rot_units]):.0f} to {max(residues[rot_units]):.0f} LSB")
-    worst_residue = max(abs(value) for values in residues.values() for value in values)
-    floor_default = math.ceil(2 * worst_residue)
-    print(f"FLOOR_DEFAULT = 2 x {worst_residue:.0f} = {floor_default} (model constant {ifd_model.FLOOR_DEFAULT})")
+    floor_default = None
+    if all(residues.values()):
+        for rot_units in (1, 2, 3, 4):
+            print(f"  ROT_UNITS {rot_units}: {min(residues[rot_units]):.0f} to {max(residues[rot_units]):.0f} LSB")
+        worst_residue = max(abs(value) for values in residues.values() for value in values)
+        floor_default = math.ceil(2 * worst_residue)
+        print(f"FLOOR_DEFAULT = 2 x {worst_residue:.0f} = {floor_default} (model constant {ifd_model.FLOOR_DEFAULT})")
+    else:
+        print("  no noise-free rank-one cases, so FLOOR_DEFAULT is not checked")
 
     print("\nchannel_cycles = 12 + NTURNS x 44 + 120")
     print(f"{'ROT_UNITS':>9} {'NTURNS':>7} {'channel_cycles':>15} {'x ROT_UNITS':>12} {'limit':>6}")
