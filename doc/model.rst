@@ -20,12 +20,12 @@ it: the sweep count, the reset value of FLOOR and the turn count behind
    * - ``python3 model/make_cases.py 4``
      - the test cases in ``tests/cases/`` for the given number of rotation
        units, and a check of the properties each case was made to have
-     - 10 s
+     - 15 s
    * - ``python3 model/convergence.py``
      - the convergence tables, the smallest passing sweep count, the
        rank-one residue and the cycle table below; exits with 1 when a
        case fails at SWEEPS or FLOOR_DEFAULT no longer covers the residue
-     - 45 s
+     - 110 s
    * - ``python3 model/convergence.py --variants``
      - the comparison of generator rounding, angle steps and coefficient
        widths
@@ -67,7 +67,8 @@ each window as it closes. Each step of the specification is one function.
 
 Every register of the rotation unit is checked against its stated width,
 and an overflow stops the run rather than wrapping. No test covariance
-overflowed. The largest magnitudes seen are below.
+overflowed. The largest magnitudes seen are below, and the spread-carrier
+covariances raise none of them.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ overflowed. The largest magnitudes seen are below.
 Convergence
 -----------
 
-The test set has 630 covariances, each built from 12-bit samples and
+The test set has 791 covariances, each built from 12-bit samples and
 accumulated with sat32 exactly as the lanes do, with windows of 256 to
 4,096 vectors:
 
@@ -118,13 +119,28 @@ accumulated with sat32 exactly as the lanes do, with windows of 256 to
 - 30 saturated 4,096-vector windows (strong carriers, and full-scale
   corner samples);
 - 20 matrices with one to five dead beams (zero rows and columns);
-- 400 noise-free rank-one matrices (one integer vector repeated).
+- 400 noise-free rank-one matrices (one integer vector repeated);
+- 161 windows of 1,024 vectors with 4 to 8 sources, each 6 dB below the
+  last, whose steering vectors spread over all beams, the first of them
+  being the ``spread_carriers`` case.
+
+The spread sources come from an integer generator (``spread_sources`` in
+``model/signals.py``, a 64-bit xorshift), so every machine makes the same
+vectors. Source k has amplitude max(1, 250 >> k), a steering vector drawn
+uniformly within +/-amplitude in I and Q on each beam, and a random QPSK
+symbol on each vector, and every sample gets -1, 0 or +1 of noise. They
+were added because such a covariance was left unconverged at 4 sweeps,
+while the other kinds hold at most three carriers, and all but the strong
+flat ones have steering vectors that favour one beam.
 
 Each fixed-point result is compared with ``numpy.linalg.eigh`` of the
 loaded matrix A, sorted, against the specification's tolerance
 (2^-15 max|lambda_ref| + 32). Beams are compared for every eigenvalue
 whose gap to the others is at least 2^-6 of the largest and whose
-eigenvector has a clear largest component.
+eigenvector has a clear largest component. For the spread carriers the
+excess test is also applied to both sets of eigenvalues, with K equal to
+the number of sources (at most 7) and the reset THRESHOLD and FLOOR, and
+the decisions are compared.
 
 .. list-table:: Fixed point, four rotation units
    :header-rows: 1
@@ -134,33 +150,91 @@ eigenvector has a clear largest component.
      - worst error (LSB)
      - worst error / tolerance
      - beams agreeing
+     - decisions differing
    * - 3
-     - 606 / 630
+     - 703 / 791
      - 6,483
      - 97.6
-     - 1,010 / 1,010
+     - 1,404 / 1,405
+     - 30 / 161
    * - 4
-     - 630 / 630
-     - 32.1
-     - 0.220
-     - 1,010 / 1,010
+     - 789 / 791
+     - 215.5
+     - 2.91
+     - 1,405 / 1,405
+     - 1 / 161
    * - 5
-     - 630 / 630
+     - 791 / 791
      - 38.1
      - 0.292
-     - 1,010 / 1,010
+     - 1,405 / 1,405
+     - 0 / 161
    * - 6
-     - 630 / 630
+     - 791 / 791
      - 54.1
      - 0.371
-     - 1,010 / 1,010
+     - 1,405 / 1,405
+     - 0 / 161
    * - 7
-     - 630 / 630
+     - 791 / 791
      - 62.1
      - 0.454
-     - 1,010 / 1,010
+     - 1,405 / 1,405
+     - 0 / 161
 
-.. list-table:: Double precision, same pair order, 230 covariances without the noise-free ones
+.. list-table:: Worst error / tolerance by kind, worst over 1 to 4 units
+   :header-rows: 1
+
+   * - kind
+     - cases
+     - 4 sweeps
+     - 5 sweeps
+   * - full rank
+     - 40
+     - 0.178
+     - 0.197
+   * - rank one
+     - 40
+     - 0.183
+     - 0.182
+   * - rank two
+     - 40
+     - 0.193
+     - 0.237
+   * - near degenerate
+     - 20
+     - 0.186
+     - 0.196
+   * - saturated
+     - 20
+     - 0.207
+     - 0.252
+   * - equal carriers
+     - 20
+     - 0.204
+     - 0.263
+   * - strong flat
+     - 20
+     - 0.236
+     - 0.317
+   * - full scale
+     - 10
+     - 0.203
+     - 0.191
+   * - zero rows
+     - 20
+     - 0.158
+     - 0.158
+   * - rank one exact
+     - 400
+     - 0.212
+     - 0.235
+   * - spread carriers
+     - 161
+     - 2.98
+     - 0.270
+
+.. list-table:: Double precision, same pair order, 391 covariances without the noise-free ones
    :header-rows: 1
 
    * - SWEEPS
@@ -170,34 +244,52 @@ eigenvector has a clear largest component.
      - 47
      - 98
    * - 4
-     - 165
-     - 0.056
+     - 177
+     - 2.9
    * - 5
-     - 230
-     - 2.0e-8
+     - 360
+     - 0.078
    * - 6
-     - 230
+     - 389
+     - 2.0e-8
+   * - 7
+     - 391
      - 5.8e-11
 
-At 4 sweeps every case passes with every number of rotation units. The
-worst ratio is 0.236, 0.218, 0.232 and 0.220 for 1 to 4 units
-(``python3 model/convergence.py``).
+Every unit count gives the same picture. At 4 sweeps two spread-carrier
+covariances miss the tolerance with 1 to 4 units (worst 2.90, 2.94, 2.98
+and 2.91 times), and one of them, the ``spread_carriers`` case, changes
+its decision (a report at rank 6). At 5 sweeps every case passes with
+every number of rotation units. The worst ratio is 0.304, 0.317, 0.302
+and 0.292 for 1 to 4 units (``python3 model/convergence.py``).
 
-The smallest passing sweep count is 4, and the specification takes it:
-SWEEPS = 4. At 4 sweeps the ordering itself has not fully converged (165
-of 230 cases reach 2^-21 of the trace in double precision), but the
-eigenvalues meet the tolerance with a margin of four and a half, which is
-what the specification's rule asks. The fixed-point error grows slowly
-with each sweep past convergence, because the angle vectoring cannot
-produce a zero angle. Every converged rotation still turns by up to
-atan(2^-11), and its coefficients are rounded again, so more sweeps would
-not buy accuracy.
+The smallest sweep count at which every case passes at every unit count is
+5, and the specification takes it: SWEEPS = 5. The double-precision rows
+show that the misses at 4 sweeps come from the pair order, which has not
+converged for these covariances, and not from the arithmetic. At 5 sweeps
+the ordering itself has still not fully converged in 31 of 391 cases, but
+the eigenvalues meet the tolerance with a margin of three, which is what
+the specification's rule asks. The fixed-point error grows slowly with
+each sweep past convergence, because the angle vectoring cannot produce a
+zero angle. Every converged rotation still turns by up to atan(2^-11), and
+its coefficients are rounded again, so more sweeps would not buy accuracy.
+
+A wider scan of the class alone,
+``python3 model/convergence.py --size 0 --rank-one 0 --spread 3199``, takes
+3,200 spread-carrier covariances (about 12 minutes). At 4 sweeps 30 to 33
+of them miss the tolerance with 1 to 4 units (worst 16.7 times), and 8 or
+9 change a decision. At 5 sweeps none misses and no decision changes, but
+the worst ratio is 0.506, 0.657, 0.532 and 0.481 for 1 to 4 units, so the
+margin within this class is about one and a half. The double-precision
+Jacobi reaches 0.52 at 5 sweeps on the same set. The run exits 1 because
+it has no noise-free rank-one cases to check FLOOR_DEFAULT with.
 
 Arithmetic width
 ~~~~~~~~~~~~~~~~
 
 The coefficient width sets most of the error. The comparison below runs
-the 230 covariances without the noise-free ones.
+the 391 covariances without the noise-free ones
+(``python3 model/convergence.py --variants``).
 
 .. list-table:: Worst error / tolerance
    :header-rows: 1
@@ -213,8 +305,8 @@ the 230 covariances without the noise-free ones.
      - 12
      - 20
      - 4
-     - 0.612
-     - 0.743
+     - 0.613
+     - 0.795
      - 0.813
    * - rnd_i
      - 12
@@ -248,25 +340,27 @@ the 230 covariances without the noise-free ones.
      - 16
      - 22
      - 4
-     - 0.217
+     - 0.245
      - 0.248
-     - 0.249
+     - 0.270
 
 The specified arithmetic halves the worst error of the first one. Four
-more angle steps would take off another third, at 4 cycles a turn.
+more angle steps would take off a sixth at 5 sweeps, at 4 cycles a turn.
 
 Noise floor minimum
 -------------------
 
 For the noise-free rank-one matrices every eigenvalue but the largest
-should be 0. At 4 sweeps the residue is -9 to 11 LSB over 1 to 4 units
-(1,600 decompositions in the default run). We therefore set
+should be 0. At 5 sweeps the residue is -10 to 11 LSB over 1 to 4 units
+(1,600 decompositions in the default run), as at 4 sweeps (-9 to 11). We
+therefore keep
 
     FLOOR_DEFAULT = 2 x 11 = 22 (0x16)
 
 With M = 4.0 the smallest threshold is then 88, eight times the worst
 residue. The ``single_carrier`` case, with carriers 30 to 70 dB above the
-noise and the reset values of THRESHOLD and FLOOR, gives no report.
+noise and the reset values of THRESHOLD and FLOOR, gives no report, and
+so does ``spread_carriers``, whose exact eigenvalue at rank 6 is 3.5.
 
 Cycles
 ------
@@ -276,8 +370,11 @@ ROT_UNITS consecutive pairs of the list share no index. Each turn is
 therefore the next ROT_UNITS pairs of the list, and every turn but the
 last is full. The table uses channel_cycles = 12 + NTURNS x 44 + 120,
 where 120 is the budget for the tail (the last V writes, sort, beams and
-test). The RTL's tail is 13 + 38 = 51 cycles, and the bench measured
-4,993 cycles with one unit.
+test). The RTL's tail is 13 + 38 = 51 cycles, and the bench's workload
+measured 6,225, 3,145 and 1,605 cycles with 1, 2 and 4 units at 5 sweeps.
+The first channel of a round took 203 cycles more (6,428, 3,348 and
+1,808), because its load waits for the lane writes of the closing round.
+Even that one stays within 8,800 / ROT_UNITS.
 
 .. list-table::
    :header-rows: 1
@@ -288,24 +385,24 @@ test). The RTL's tail is 13 + 38 = 51 cycles, and the bench measured
      - channel_cycles x ROT_UNITS
      - limit
    * - 1
-     - 112
-     - 5,060
-     - 5,060
+     - 140
+     - 6,292
+     - 6,292
      - 8,800
    * - 2
-     - 56
-     - 2,596
-     - 5,192
+     - 70
+     - 3,212
+     - 6,424
      - 8,800
    * - 3
-     - 38
-     - 1,804
-     - 5,412
+     - 47
+     - 2,200
+     - 6,600
      - 8,800
    * - 4
-     - 28
-     - 1,364
-     - 5,456
+     - 35
+     - 1,672
+     - 6,688
      - 8,800
 
 Choices of the model

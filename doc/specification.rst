@@ -309,8 +309,8 @@ Each turn takes pairs from the head of the list, skipping any pair that
 shares an index with a pair already taken for the turn, until it has
 ROT_UNITS pairs or the list is exhausted. Skipped pairs stay at the head,
 in order, for the next turn. Rotation unit u takes the turn's pair u.
-With four units each turn is one step, and a decomposition has 28 turns.
-With three units every turn but the last is full (38 turns).
+With four units each turn is one step, and a decomposition has 35 turns.
+With three units every turn but the last is full (47 turns).
 
 A turn has two passes, separated by a barrier.
 
@@ -433,7 +433,7 @@ latency enters every turn twice (see Throughput).
 Sweeps and accuracy
 ~~~~~~~~~~~~~~~~~~~
 
-SWEEPS = 4. The eigenvalues are the real parts of the diagonal of A after
+SWEEPS = 5. The eigenvalues are the real parts of the diagonal of A after
 the last turn, and eigenvector j is column j of V.
 
 The reference model checks the fixed-point eigenvalues against a
@@ -444,13 +444,25 @@ the loader writes). The tolerance is
 
 for every sorted eigenvalue, over the model's test set of covariances,
 including saturated and rank-deficient ones. SWEEPS is the smallest sweep
-count that meets it in every case of that set. The model's set of 630
-covariances fails at 3 sweeps (worst error 98 times the tolerance) and
-passes at 4 (worst 0.22 times), for every ROT_UNITS from 1 to 4
-(:doc:`model`). The schedule was budgeted for 6 sweeps. Note that more
-sweeps do not make the eigenvalues more accurate here: the angle vectoring
-never produces an exactly zero angle, so each further sweep adds a little
-rounding error (0.37 times the tolerance at 6 sweeps).
+count that meets it in every case of that set, at every ROT_UNITS from 1
+to 4. The model's set has 791 covariances (:doc:`model`). It fails at 3
+sweeps (worst error 98 times the tolerance) and at 4, where two of its 161
+covariances of several carriers with steering vectors spread over all
+beams are still unconverged (worst 2.98 times). It passes at 5 (worst 0.32
+times). The double-precision Jacobi with the same pair order shows the
+same miss at 4 sweeps (2.91 times), so the pair order, not the arithmetic,
+sets the count.
+
+One such covariance is the test case ``spread_carriers`` (six sources 6 dB
+apart, K = 6). Its exact eigenvalue at rank 6 is 3.5, far below the reset
+threshold of 4.0 x 22. With 4 sweeps the model gives 218 to 224 at rank
+6 for 1 to 4 units, which is reported. With 5 sweeps it gives 5 to 12, and
+nothing is reported.
+
+The schedule was budgeted for 6 sweeps. Note that more sweeps do not make
+the eigenvalues more accurate once the order has converged, because the
+angle vectoring never produces an exactly zero angle and each further
+sweep adds a little rounding error (0.38 times the tolerance at 6 sweeps).
 
 Turn schedule
 ~~~~~~~~~~~~~
@@ -547,7 +559,7 @@ never waits.
 
 The reset value of F, FLOOR_DEFAULT = 22, is twice the worst rounding
 residue (11) that the model finds for noise-free rank-one matrices at
-SWEEPS = 4.
+SWEEPS = 5.
 
 Throughput
 ----------
@@ -564,11 +576,50 @@ Throughput
      - at most 8,800
 
 A decomposition takes 12 + NTURNS x 44 cycles plus the tail. With
-SWEEPS = 4 that is 28, 38, 56 and 112 turns for 4, 3, 2 and 1 units, so
-channel_cycles x ROT_UNITS is about 5,500 at any unit count, against
-8,800 (:doc:`model` gives the table). The shortest window is
-256 x 4 / ROT_UNITS vectors (rounded up), and a shorter programmed window
-is raised to it.
+SWEEPS = 5 that is 35, 47, 70 and 140 turns for 4, 3, 2 and 1 units. The
+shortest window is 256 x 4 / ROT_UNITS vectors (rounded up), and a shorter
+programmed window is raised to it. The windows of all channels close in
+one round, so the 24 decompositions must end within the shortest window's
+length of rounds of 216 cycles. With the tail budgeted at 120 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ROT_UNITS
+     - NTURNS
+     - channel_cycles
+     - channel_cycles x ROT_UNITS
+     - 24 decompositions
+     - shortest window
+   * - 1
+     - 140
+     - 6,292
+     - 6,292
+     - 151,008
+     - 1,024 x 216 = 221,184
+   * - 2
+     - 70
+     - 3,212
+     - 6,424
+     - 77,088
+     - 512 x 216 = 110,592
+   * - 3
+     - 47
+     - 2,200
+     - 6,600
+     - 52,800
+     - 342 x 216 = 73,872
+   * - 4
+     - 35
+     - 1,672
+     - 6,688
+     - 40,128
+     - 256 x 216 = 55,296
+
+The first decomposition of a round also waits for the snapshot macros
+(up to about 207 cycles, see Snapshot buffer), which the margin of at least
+a quarter of the window covers. At four units the budget of 2,200 cycles a
+channel is met with 528 cycles to spare.
 
 The turn is short because the two write-back latencies that it contains
 are four cycles each. A micro-rotation pipeline for 18 phase and 12 angle

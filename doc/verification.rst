@@ -69,6 +69,16 @@ aeab8e3). The workload gives ``vector_cycles`` 9 and ``channel_cycles``
 reports). Each check of the bench was seen to fail once on a deliberately
 wrong expectation in a scratch copy.
 
+With SWEEPS = 5 (commit 70e4f0b) sign-off's bench passes 16 of 16 items
+(``signoff run signoff/ifd.toml --only bench``, 49 s), and the workload
+gives ``channel_cycles`` 6,225 (6,231 at the ports) and ``vector_cycles``
+9. The count changed the bench in two places only: CONFIG's expected sweep
+count, and the probe's expected windows, which ``tb/make_probe.py --write``
+made again with the same seeds. Before that the ``registers`` run failed on
+the probe at 1, 2 and 4 units (``register 11 reads 1d100ad6, expected
+1d100ad5`` at one unit). The respin's bench (``make eco-bench``, with the
+bench patch rebased at commit 22576ad) passes 12 of 12 runs.
+
 Rounding probe
 --------------
 
@@ -198,8 +208,12 @@ Each call first makes the cases again and fails where they differ from the
 committed ones. It then runs every bench run except ``reset_edges``, which
 sends no vectors and behaves the same at any count, and fails on a run that
 does not end in ``BENCH PASS``, could not start, or shows another unit count
-than asked. Both counts take about 70 s together on one core. At commit
-6ec5ccc all 22 runs pass:
+than asked. Both counts take about 70 s together on one core. At SWEEPS = 5
+(commit 70e4f0b) all 22 runs pass, and the workload gives
+``channel_cycles`` 3,145 and 1,605 (3,151 and 1,611 at the ports), so
+``channel_cycles`` x ROT_UNITS is 6,290 and 6,420 against 6,225 at one unit.
+The table below is from commit 6ec5ccc, at 4 sweeps, where all 22 runs
+passed as well:
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +700,8 @@ Project checks
      - the placed -0.059 ns is listed; fails on an unlisted miss
    * - model against double precision, and the model's own tests
      - ``make model-check``
-     - pass at SWEEPS = 4 (worst 0.22 of the tolerance)
+     - pass at SWEEPS = 5 (worst 0.32 of the tolerance); fails at
+       SWEEPS = 4 on two spread-carrier covariances
    * - equivalence of the synthesized netlist and the RTL
      - ``make equiv``
      - equivalent, about 2 minutes
