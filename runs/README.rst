@@ -658,3 +658,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 988 and 105
      - 6.393 and 6.694
      - ``top_layout_2.0.rst``
+   * - sweep count 5 for spread carriers: model, cases and bench at 1, 2 and 4 units
+     - 70e4f0b
+     - bench (RTL), no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``sweeps_5.rst``
