@@ -205,9 +205,12 @@ Not run
 - The bench has no ``spread_carriers`` run yet. The case files exist for
   1, 2 and 4 units, and the scratch run above is the only simulation of it.
 - ROT_UNITS = 3 is not simulated.
-- Synthesis, layout, coverage, mutants, equivalence and power were not run
-  again. The turn table in the Jacobi control grows from 112 to 140 pairs
-  at one unit, and each channel keeps the rotation units busy for 28 more
-  turns, so cell count and power will change. The power figures of the
+- Layout, coverage, mutants, equivalence and power were not run again.
+  Synthesis alone (``make synth``, 4 threads) gave 122,094 cells with
+  14,183 registers, against 122,238 for 872243e with the same script, and
+  the same estimate of 0.02 ns short of 5.88 ns for both in the
+  synthesis log. The turn table in the Jacobi control grows from 112 to
+  140 pairs at one unit, and each channel keeps the rotation unit busy
+  for 28 more turns, so the power will change. The power figures of the
   releases were measured at 4 sweeps.
 - The derivative's sign-off at two units was not run again.
