@@ -32,9 +32,9 @@ with exponent 9, and its exact eigenvalues end in 2,714.7, 460.7, 3.5 and
 
 That is 2.9 times the tolerance, and the excess test reported rank 6
 (16 x 218 against 4.0 x 22 x 16), where the exact eigenvalues give no
-report. Double-precision Jacobi in the same pair order misses by about the
-same ratio at 4 sweeps, so the pair order had not converged. The
-arithmetic is not the cause.
+report. Double-precision Jacobi in the same pair order gives 246, 218.5
+and 2.4 after 4 sweeps (2.91 times) and the exact values after 5, so the
+pair order had not converged. The arithmetic is not the cause.
 
 Fix
 ---
