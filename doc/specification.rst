@@ -537,8 +537,8 @@ test follows. channel_cycles is counted from the cycle in which the loader
 takes the channel from its queue, so a load that waits for lane writes (up
 to about 207 cycles for the first channel of a round) counts its wait. It
 ends when the last report of the channel enters the report FIFO (or at the
-end of the test, if there is none). With one unit that is 4,993 cycles,
-and 5,196 for the first channel of a round, whose load waits for the
+end of the test, if there is none). With one unit that is 6,225 cycles,
+and 6,428 for the first channel of a round, whose load waits for the
 closing writes of the other 23 channels.
 
 Excess test and reports
