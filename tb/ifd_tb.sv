@@ -138,7 +138,7 @@ module ifd_tb;
   logic [31:0] floor_shadow;
 
   // REPORT CHECKER STATE
-  int          rpt_mode;                   // 0 none expected, 1 exact, 2 in order with gaps
+  int          rpt_mode;                   // 0 none expected, 1 exact, 2 in order with gaps, 3 kept for the run
   int          rpt_next;
   int          rpt_taken;
   int          rpt_skipped;
@@ -178,6 +178,7 @@ module ifd_tb;
           rpt_next = j + 1;
         end
       end
+      3: ;
       default: fail({"report where none is expected ", describe(r)});
     endcase
   endfunction
@@ -648,14 +649,18 @@ module ifd_tb;
   endtask
 
   // CASE RUNS
+  // Another case set, such as the two-unit cases or the respin's copy, is named by CASE_FOLDER
+  function automatic string case_base(input string name);
+`ifdef CASE_FOLDER
+    return {`CASE_FOLDER, "/", name};
+`else
+    return {"tests/cases/", name};
+`endif
+  endfunction
+
   task automatic load_case(input string name);
     string base;
-    // Another case set, such as the two-unit cases or the respin's copy, is named by CASE_FOLDER
-`ifdef CASE_FOLDER
-    base = {`CASE_FOLDER, "/", name};
-`else
-    base = {"tests/cases/", name};
-`endif
+    base = case_base(name);
     for (int n = 0; n < 5; n++)
       case_hdr[n] = 32'd0;
     $readmemh({base, ".hdr"}, case_hdr);
@@ -1730,6 +1735,294 @@ module ifd_tb;
     check_status(case_cnt[4]);
   endtask
 
+  // RUN: OVERRUN RACE
+  // A0, A1 and B close one window each in one round, so B's load begins two decompositions after its close.
+  // B then gets a second window alone, every vector a sequence error. D is the cycle in which the last vector
+  // of that window is taken minus the cycle in which A1's last report is taken, with rpt_ready held at 1.
+  // With the loader as first written, B leaves its queue at the fifth edge after that report.
+  // Times counted from the round's last vector repeat after every core reset, so a first pass with the
+  // vector well after the race finds the cycle of A1's last report, and every later pass offers the vector
+  // at that cycle plus D and checks that D was met. Each D must end in exactly one of two outcomes: the
+  // overrun, where window 0 is lost and counted once and window 1 is decomposed in its place, or window 0
+  // and then window 1 decomposed, with no overrun.
+  localparam int RACE_FIRST        = -26;
+  localparam int RACE_LAST         = 16;
+  localparam int RACE_CALIBRATION  = 64;
+  localparam int RACE_WINDOWS      = 4;     // A0, A1, then B's windows 0 and 1
+  localparam int RACE_LOST         = 2;     // B's window 0
+  localparam int RACE_REPORT_LINES = 3;   // report mismatches shown for one D
+
+  logic [31:0] race_window [0:9*RACE_WINDOWS-1];
+  logic [63:0] race_lost [0:RPT_MAX-1];
+  int          race_lost_count;
+  int          race_second_reports;
+  logic [4:0]  race_first;
+  logic [4:0]  race_second;
+  logic [4:0]  race_raced;
+  bit          race_polling;
+  bit          race_seen [0:RACE_WINDOWS-1];
+
+  // Reads DIAG_HEAD while a pass runs, and holds each new window to the model's window of that channel and
+  // sequence.
+  task automatic race_poll(input int d);
+    logic [31:0] head;
+    logic [31:0] last_head;
+    logic [31:0] rank;
+    int          match;
+    int          wrong;
+    int          first_wrong;
+    logic [31:0] first_rank;
+    last_head = 32'd0;
+    while (race_polling) begin
+      reg_read(DIAG_HEAD, head);
+      if (head[12] && head != last_head) begin
+        match = -1;
+        for (int w = 0; w < RACE_WINDOWS; w++)
+          if (head[4:0] == race_window[9 * w][4:0] && head[27:16] == race_window[9 * w][27:16])
+            match = w;
+        if (match < 0) begin
+          fail($sformatf("D %0d: DIAG_HEAD reads %08h, a window that was never closed", d, head));
+        end else begin
+          race_seen[match] = 1'b1;
+          if (head != race_window[9 * match])
+            fail($sformatf("D %0d: DIAG_HEAD reads %08h for channel %0d window %0d, expected %08h",
+                           d, head, head[4:0], head[27:16], race_window[9 * match]));
+          wrong = 0;
+          first_wrong = 0;
+          first_rank = 32'd0;
+          for (int r = 0; r < 8; r++) begin
+            reg_read(DIAG_RANK0 + 8'(r), rank);
+            if (rank != race_window[9 * match + r + 1]) begin
+              if (wrong == 0) begin
+                first_wrong = r;
+                first_rank = rank;
+              end
+              wrong++;
+            end
+          end
+          if (wrong > 0)
+            fail($sformatf("D %0d: diagnostic window of channel %0d window %0d has %0d wrong ranks, DIAG_RANK%0d reads %08h, expected %08h",
+                           d, head[4:0], head[27:16], wrong, first_wrong, first_rank,
+                           race_window[9 * match + first_wrong + 1]));
+        end
+        last_head = head;
+      end
+      repeat (50) @(negedge clk);
+    end
+  endtask
+
+  // Cycle at which A1's last report was taken, once all of its reports have passed.
+  function automatic longint race_second_done();
+    int count;
+    count = 0;
+    for (int n = 0; n < rpt_taken && n < RPT_MAX; n++)
+      if (rpt_got[n][4:0] == race_second) begin
+        count++;
+        if (count == race_second_reports)
+          return rpt_cycle[n];
+      end
+    return -1;
+  endfunction
+
+  task automatic race_compare(input int d, input logic [63:0] expected [], input int count, input string list);
+    int wrong;
+    wrong = 0;
+    for (int n = 0; n < count && n < rpt_taken; n++)
+      if (rpt_got[n] != expected[n]) begin
+        if (wrong < RACE_REPORT_LINES)
+          fail($sformatf("D %0d: report %0d against the %s list: expected %s, got %s",
+                         d, n, list, describe(expected[n]), describe(rpt_got[n])));
+        wrong++;
+      end
+    if (wrong > RACE_REPORT_LINES)
+      fail($sformatf("D %0d: %0d reports differ from the %s list", d, wrong, list));
+    if (rpt_taken != count)
+      fail($sformatf("D %0d: %0d reports, the %s list has %0d", d, rpt_taken, list, count));
+  endtask
+
+  function automatic bit race_matches(input logic [63:0] expected [], input int count);
+    if (rpt_taken != count)
+      return 1'b0;
+    for (int n = 0; n < count; n++)
+      if (rpt_got[n] != expected[n])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One pass after a reset. The outcome is 0 for both windows decomposed, 1 for the overrun, 2 for neither.
+  task automatic race_pass(input int d, input bit calibrate, inout longint report_offset, output int outcome);
+    int          window;
+    longint      round_end;
+    longint      target;
+    longint      report_cycle;
+    longint      taken_cycle;
+    longint      limit;
+    bit          taken;
+    logic [31:0] overruns;
+    logic [31:0] status;
+    logic [31:0] cycles_register;
+    logic [63:0] full [];
+    logic [63:0] lost [];
+    string       result;
+
+    window = int'(window_shadow);
+    watchdog_limit = cycle + longint'(window) * 4 * 12 + 40 * 8800 / rot_units;
+    rpt_taken = 0;
+    for (int w = 0; w < RACE_WINDOWS; w++)
+      race_seen[w] = 1'b0;
+    taken_cycle = 0;
+    report_cycle = -1;
+    race_polling = 1'b1;
+    fork
+      race_poll(d);
+      begin
+        // the round, then all but the last vector of B's second window
+        feed_case(0, 3 * window);
+        round_end = last_accept_cycle;
+        @(negedge clk);
+        for (int n = 3 * window; n < 4 * window - 1; n++) begin
+          taken = 1'b0;
+          while (!taken)
+            offer(case_vector(n), 1'b0, taken);
+        end
+        idle_link();
+
+        // the last vector D cycles after A1's last report
+        limit = cycle + 16 * 8800 / rot_units;
+        if (calibrate) begin
+          while (race_second_done() < 0 && cycle < limit)
+            @(negedge clk);
+          if (race_second_done() < 0)
+            fatal($sformatf("%0d of channel %0d's reports arrived", rpt_taken, race_second));
+          target = race_second_done() + longint'(d);
+        end else
+          target = round_end + report_offset + longint'(d);
+        if (cycle >= target)
+          fail($sformatf("D %0d: B's second window was not ready for its last vector by cycle %0d", d, target));
+        while (cycle < target - 1)
+          @(negedge clk);
+        taken = 1'b0;
+        while (!taken)
+          offer(case_vector(4 * window - 1), 1'b0, taken);
+        idle_link();
+        taken_cycle = last_accept_cycle;
+
+        // window 1 in the diagnostic window, then time for one more decomposition
+        while (!race_seen[RACE_WINDOWS - 1] && cycle < limit)
+          @(negedge clk);
+        if (!race_seen[RACE_WINDOWS - 1])
+          fail($sformatf("D %0d: channel %0d window 1 never reached the diagnostic window", d, race_raced));
+        reg_read(CHANNEL_CYCLES, cycles_register);
+        repeat (int'(cycles_register[15:0]) + 200) @(negedge clk);
+        race_polling = 1'b0;
+      end
+    join
+
+    // D as met
+    report_cycle = race_second_done();
+    if (report_cycle < 0)
+      fail($sformatf("D %0d: %0d of channel %0d's reports arrived", d, rpt_taken, race_second));
+    else if (calibrate)
+      report_offset = report_cycle - round_end;
+    else if (taken_cycle - report_cycle != longint'(d))
+      fail($sformatf("D %0d: the last vector was taken %0d cycles after A1's last report", d, taken_cycle - report_cycle));
+
+    // counters
+    reg_read(OVERRUN_COUNT, overruns);
+    reg_read(STATUS, status);
+    reg_expect(TAG_RANGE_COUNT, case_cnt[0], $sformatf("D %0d: TAG_RANGE_COUNT", d));
+    reg_expect(TAG_SEQUENCE_COUNT, case_cnt[1], $sformatf("D %0d: TAG_SEQUENCE_COUNT", d));
+    reg_expect(DROP_COUNT, case_cnt[2], $sformatf("D %0d: DROP_COUNT", d));
+
+    // outcome
+    full = new[case_reports];
+    foreach (full[n])
+      full[n] = case_rpt[n];
+    lost = new[race_lost_count];
+    foreach (lost[n])
+      lost[n] = race_lost[n];
+    if (overruns == 32'd0 && status == case_cnt[4] && race_seen[RACE_LOST] && race_matches(full, case_reports))
+      outcome = 0;
+    else if (overruns == 32'd1 && status == (case_cnt[4] | 32'h0000_0008) && !race_seen[RACE_LOST] &&
+             race_matches(lost, race_lost_count))
+      outcome = 1;
+    else begin
+      outcome = 2;
+      fail($sformatf("D %0d: OVERRUN_COUNT reads %0d, STATUS %08h, %0d reports, channel %0d window 0 %s in the diagnostic window",
+                     d, overruns, status, rpt_taken, race_raced, race_seen[RACE_LOST] ? "seen" : "not seen"));
+      if (overruns == 32'd0)
+        race_compare(d, full, case_reports, "no-overrun");
+      else
+        race_compare(d, lost, race_lost_count, "overrun");
+    end
+    case (outcome)
+      0:       result = "windows 0 and 1 decomposed";
+      1:       result = "overrun, window 1 decomposed in the place of window 0";
+      default: result = "wrong outcome";
+    endcase
+    $display("D %0d: %s", d, result);
+  endtask
+
+  task automatic run_overrun_race();
+    int     window;
+    longint report_offset;
+    int     outcome;
+    int     counts [0:2];
+    int     last_overrun;
+    int     first_decomposed;
+    real    rise_time;
+
+    start_case("overrun_race");
+    window = int'(window_shadow);
+    if (case_vectors != 4 * window || case_repeats != 1)
+      fatal($sformatf("the overrun_race case holds %0d vectors sent %0d times for a window of %0d", case_vectors,
+                      case_repeats, window));
+    race_first = case_vec[0][196:192];
+    race_second = case_vec[1][196:192];
+    race_raced = case_vec[2][196:192];
+    $readmemh({case_base("overrun_race"), ".win"}, race_window);
+    if (race_window[0][4:0] != race_first || race_window[9][4:0] != race_second ||
+        race_window[9 * RACE_LOST][4:0] != race_raced || race_window[9 * RACE_LOST + 9][4:0] != race_raced ||
+        race_window[9 * RACE_LOST + 9][27:16] != 12'd1)
+      fatal("the overrun_race windows are not A0, A1 and B's windows 0 and 1");
+    race_lost_count = 0;
+    race_second_reports = 0;
+    for (int n = 0; n < case_reports; n++) begin
+      if (case_rpt[n][4:0] == race_second)
+        race_second_reports++;
+      if (case_rpt[n][4:0] != race_raced || case_rpt[n][53:42] != 12'd0) begin
+        race_lost[race_lost_count] = case_rpt[n];
+        race_lost_count++;
+      end
+    end
+    if (race_second_reports == 0 || race_lost_count == case_reports)
+      fatal("the overrun_race case has no reports of A1 or of B's window 0");
+    rpt_mode = 3;
+
+    report_offset = 0;
+    race_pass(RACE_CALIBRATION, 1'b1, report_offset, outcome);
+    $display("A1's last report passes %0d cycles after the round's last vector", report_offset);
+    for (int n = 0; n < 3; n++)
+      counts[n] = 0;
+    last_overrun = RACE_FIRST - 1;
+    first_decomposed = RACE_LAST + 1;
+    for (int d = RACE_FIRST; d <= RACE_LAST; d++) begin
+      core_reset_pulse(20, rise_time);
+      wait_core_reset_end(rise_time);
+      idle_link();
+      reprogram_case();
+      race_pass(d, 1'b0, report_offset, outcome);
+      counts[outcome]++;
+      if (outcome == 1)
+        last_overrun = d;
+      if (outcome == 0 && d < first_decomposed)
+        first_decomposed = d;
+    end
+    $display("D from %0d to %0d: %0d overruns, %0d with both windows decomposed, %0d wrong", RACE_FIRST, RACE_LAST,
+             counts[1], counts[0], counts[2]);
+    $display("last overrun at D %0d, first D with both windows decomposed %0d", last_overrun, first_decomposed);
+  endtask
+
   // RUN SELECTION
   string test_name;
 
@@ -1751,6 +2044,8 @@ module ifd_tb;
       "registers":      run_registers();
       "overrun":        run_overrun();
       "high_k":         run_high_k();
+      "overrun_race":   run_overrun_race();
+      "spread_carriers": run_plain_case("spread_carriers", 1'b0);
       default:          fatal({"unknown run ", test_name});
     endcase
     repeat (20) @(negedge clk);
