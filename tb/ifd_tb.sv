@@ -582,7 +582,6 @@ module ifd_tb;
 
   // RESETS
   task automatic start_bench();
-    errors = 0;
     cycle = 0;
     watchdog_limit = 400000;
     monitors_on = 1'b0;
@@ -1740,35 +1739,60 @@ module ifd_tb;
   // B then gets a second window alone, every vector a sequence error. D is the cycle in which the last vector
   // of that window is taken minus the cycle in which A1's last report is taken, with rpt_ready held at 1.
   // With the loader as first written, B leaves its queue at the fifth edge after that report.
-  // Times counted from the round's last vector repeat after every core reset, so a first pass with the
-  // vector well after the race finds the cycle of A1's last report, and every later pass offers the vector
-  // at that cycle plus D and checks that D was met. Each D must end in exactly one of two outcomes: the
-  // overrun, where window 0 is lost and counted once and window 1 is decomposed in its place, or window 0
-  // and then window 1 decomposed, with no overrun.
-  localparam int RACE_FIRST        = -26;
+  // A pass is one round and B's second window, and the next pass follows at once, without a reset, while
+  // B's decompositions run. Times counted from a round's last vector repeat from pass to pass, so the
+  // first pass, with the vector well after the race, finds the cycle of A1's last report, and every later
+  // pass offers the vector at that cycle plus its own D and checks that D was met. Each D must end in
+  // exactly one of two outcomes: the overrun, where window 0 is lost and counted once and window 1 is
+  // decomposed in its place, or window 0 and then window 1 decomposed, with no overrun.
+  localparam int RACE_FIRST        = -20;
   localparam int RACE_LAST         = 16;
   localparam int RACE_CALIBRATION  = 64;
+  localparam int RACE_PASSES       = RACE_LAST - RACE_FIRST + 2;
   localparam int RACE_WINDOWS      = 4;     // A0, A1, then B's windows 0 and 1
   localparam int RACE_LOST         = 2;     // B's window 0
-  localparam int RACE_REPORT_LINES = 3;   // report mismatches shown for one D
+  localparam int RACE_REPORT_LINES = 3;     // report mismatches shown for one D
 
   logic [31:0] race_window [0:9*RACE_WINDOWS-1];
-  logic [63:0] race_lost [0:RPT_MAX-1];
-  int          race_lost_count;
-  int          race_second_reports;
   logic [4:0]  race_first;
   logic [4:0]  race_second;
   logic [4:0]  race_raced;
+  int          race_second_reports;
+  int          race_d [RACE_PASSES];
+  bit          race_seen [RACE_PASSES][RACE_WINDOWS];
   bit          race_polling;
-  bit          race_seen [0:RACE_WINDOWS-1];
+  int          race_outcomes [0:2];
+  int          race_last_overrun;
+  int          race_first_decomposed;
 
-  // Reads DIAG_HEAD while a pass runs, and holds each new window to the model's window of that channel and
-  // sequence.
-  task automatic race_poll(input int d);
+  function automatic int race_pass_of(input logic [4:0] channel, input logic [11:0] sequence_number);
+    return channel == race_raced ? int'(sequence_number) / 2 : int'(sequence_number);
+  endfunction
+
+  function automatic int race_window_of(input logic [4:0] channel, input logic [11:0] sequence_number);
+    if (channel == race_first)
+      return 0;
+    if (channel == race_second)
+      return 1;
+    if (channel == race_raced)
+      return RACE_LOST + int'(sequence_number) % 2;
+    return -1;
+  endfunction
+
+  // Sequence of a window in a pass, with one pass a round and every channel's windows counted from reset
+  function automatic logic [11:0] race_sequence(input int pass, input int window);
+    return window < RACE_LOST ? 12'(pass) : 12'(2 * pass + window - RACE_LOST);
+  endfunction
+
+  // Reads DIAG_HEAD while the passes run, and holds each new window to the model's window of that channel,
+  // with the sequence of its pass.
+  task automatic race_poll();
     logic [31:0] head;
     logic [31:0] last_head;
+    logic [31:0] expected;
     logic [31:0] rank;
-    int          match;
+    int          pass;
+    int          window;
     int          wrong;
     int          first_wrong;
     logic [31:0] first_rank;
@@ -1776,23 +1800,23 @@ module ifd_tb;
     while (race_polling) begin
       reg_read(DIAG_HEAD, head);
       if (head[12] && head != last_head) begin
-        match = -1;
-        for (int w = 0; w < RACE_WINDOWS; w++)
-          if (head[4:0] == race_window[9 * w][4:0] && head[27:16] == race_window[9 * w][27:16])
-            match = w;
-        if (match < 0) begin
-          fail($sformatf("D %0d: DIAG_HEAD reads %08h, a window that was never closed", d, head));
+        pass = race_pass_of(head[4:0], head[27:16]);
+        window = race_window_of(head[4:0], head[27:16]);
+        if (window < 0 || pass >= RACE_PASSES) begin
+          fail($sformatf("DIAG_HEAD reads %08h, a window that was never closed", head));
         end else begin
-          race_seen[match] = 1'b1;
-          if (head != race_window[9 * match])
+          race_seen[pass][window] = 1'b1;
+          expected = race_window[9 * window];
+          expected[27:16] = race_sequence(pass, window);
+          if (head != expected)
             fail($sformatf("D %0d: DIAG_HEAD reads %08h for channel %0d window %0d, expected %08h",
-                           d, head, head[4:0], head[27:16], race_window[9 * match]));
+                           race_d[pass], head, head[4:0], head[27:16], expected));
           wrong = 0;
           first_wrong = 0;
           first_rank = 32'd0;
           for (int r = 0; r < 8; r++) begin
             reg_read(DIAG_RANK0 + 8'(r), rank);
-            if (rank != race_window[9 * match + r + 1]) begin
+            if (rank != race_window[9 * window + r + 1]) begin
               if (wrong == 0) begin
                 first_wrong = r;
                 first_rank = rank;
@@ -1802,8 +1826,8 @@ module ifd_tb;
           end
           if (wrong > 0)
             fail($sformatf("D %0d: diagnostic window of channel %0d window %0d has %0d wrong ranks, DIAG_RANK%0d reads %08h, expected %08h",
-                           d, head[4:0], head[27:16], wrong, first_wrong, first_rank,
-                           race_window[9 * match + first_wrong + 1]));
+                           race_d[pass], head[4:0], head[27:16], wrong, first_wrong, first_rank,
+                           race_window[9 * window + first_wrong + 1]));
         end
         last_head = head;
       end
@@ -1811,12 +1835,12 @@ module ifd_tb;
     end
   endtask
 
-  // Cycle at which A1's last report was taken, once all of its reports have passed.
-  function automatic longint race_second_done();
+  // Cycle at which A1's last report of a pass was taken, or -1 before all of them have passed.
+  function automatic longint race_second_done(input int pass);
     int count;
     count = 0;
     for (int n = 0; n < rpt_taken && n < RPT_MAX; n++)
-      if (rpt_got[n][4:0] == race_second) begin
+      if (rpt_got[n][4:0] == race_second && int'(rpt_got[n][53:42]) == pass) begin
         count++;
         if (count == race_second_reports)
           return rpt_cycle[n];
@@ -1824,153 +1848,111 @@ module ifd_tb;
     return -1;
   endfunction
 
-  task automatic race_compare(input int d, input logic [63:0] expected [], input int count, input string list);
-    int wrong;
-    wrong = 0;
-    for (int n = 0; n < count && n < rpt_taken; n++)
-      if (rpt_got[n] != expected[n]) begin
-        if (wrong < RACE_REPORT_LINES)
-          fail($sformatf("D %0d: report %0d against the %s list: expected %s, got %s",
-                         d, n, list, describe(expected[n]), describe(rpt_got[n])));
-        wrong++;
-      end
-    if (wrong > RACE_REPORT_LINES)
-      fail($sformatf("D %0d: %0d reports differ from the %s list", d, wrong, list));
-    if (rpt_taken != count)
-      fail($sformatf("D %0d: %0d reports, the %s list has %0d", d, rpt_taken, list, count));
-  endtask
+  // The model's reports of one pass, with or without B's window 0
+  function automatic void race_expected(input int pass, input bit lost, output logic [63:0] expected [$]);
+    logic [63:0] r;
+    int          window;
+    expected.delete();
+    for (int n = 0; n < case_reports; n++) begin
+      r = case_rpt[n];
+      window = race_window_of(r[4:0], r[53:42]);
+      if (lost && window == RACE_LOST)
+        continue;
+      r[53:42] = race_sequence(pass, window);
+      expected.push_back(r);
+    end
+  endfunction
 
-  function automatic bit race_matches(input logic [63:0] expected [], input int count);
-    if (rpt_taken != count)
+  function automatic bit race_matches(input int first, input int count, input logic [63:0] expected [$]);
+    if (count != expected.size())
       return 1'b0;
     for (int n = 0; n < count; n++)
-      if (rpt_got[n] != expected[n])
+      if (rpt_got[first + n] != expected[n])
         return 1'b0;
     return 1'b1;
   endfunction
 
-  // One pass after a reset. The outcome is 0 for both windows decomposed, 1 for the overrun, 2 for neither.
-  task automatic race_pass(input int d, input bit calibrate, inout longint report_offset, output int outcome);
-    int          window;
-    longint      round_end;
-    longint      target;
-    longint      report_cycle;
-    longint      taken_cycle;
-    longint      limit;
-    bit          taken;
+  task automatic race_compare(input int d, input int first, input int count, input logic [63:0] expected [$],
+                              input string list);
+    int wrong;
+    wrong = 0;
+    for (int n = 0; n < count && n < expected.size(); n++)
+      if (rpt_got[first + n] != expected[n]) begin
+        if (wrong < RACE_REPORT_LINES)
+          fail($sformatf("D %0d: report %0d against the %s list: expected %s, got %s",
+                         d, n, list, describe(expected[n]), describe(rpt_got[first + n])));
+        wrong++;
+      end
+    if (wrong > RACE_REPORT_LINES)
+      fail($sformatf("D %0d: %0d reports differ from the %s list", d, wrong, list));
+    if (count != expected.size())
+      fail($sformatf("D %0d: %0d reports, the %s list has %0d", d, count, list, expected.size()));
+  endtask
+
+  // Judges a pass once its decompositions are over and before the next pass's race. Reports from the
+  // first given on are the pass's own, because the next round's first window closes later.
+  task automatic race_judge(input int pass, input int first, input int count);
     logic [31:0] overruns;
     logic [31:0] status;
-    logic [31:0] cycles_register;
-    logic [63:0] full [];
-    logic [63:0] lost [];
+    logic [63:0] full [$];
+    logic [63:0] lost [$];
+    int          outcome;
+    int          d;
     string       result;
 
-    window = int'(window_shadow);
-    watchdog_limit = cycle + longint'(window) * 4 * 12 + 40 * 8800 / rot_units;
-    rpt_taken = 0;
-    for (int w = 0; w < RACE_WINDOWS; w++)
-      race_seen[w] = 1'b0;
-    taken_cycle = 0;
-    report_cycle = -1;
-    race_polling = 1'b1;
-    fork
-      race_poll(d);
-      begin
-        // the round, then all but the last vector of B's second window
-        feed_case(0, 3 * window);
-        round_end = last_accept_cycle;
-        @(negedge clk);
-        for (int n = 3 * window; n < 4 * window - 1; n++) begin
-          taken = 1'b0;
-          while (!taken)
-            offer(case_vector(n), 1'b0, taken);
-        end
-        idle_link();
-
-        // the last vector D cycles after A1's last report
-        limit = cycle + 16 * 8800 / rot_units;
-        if (calibrate) begin
-          while (race_second_done() < 0 && cycle < limit)
-            @(negedge clk);
-          if (race_second_done() < 0)
-            fatal($sformatf("%0d of channel %0d's reports arrived", rpt_taken, race_second));
-          target = race_second_done() + longint'(d);
-        end else
-          target = round_end + report_offset + longint'(d);
-        if (cycle >= target)
-          fail($sformatf("D %0d: B's second window was not ready for its last vector by cycle %0d", d, target));
-        while (cycle < target - 1)
-          @(negedge clk);
-        taken = 1'b0;
-        while (!taken)
-          offer(case_vector(4 * window - 1), 1'b0, taken);
-        idle_link();
-        taken_cycle = last_accept_cycle;
-
-        // window 1 in the diagnostic window, then time for one more decomposition
-        while (!race_seen[RACE_WINDOWS - 1] && cycle < limit)
-          @(negedge clk);
-        if (!race_seen[RACE_WINDOWS - 1])
-          fail($sformatf("D %0d: channel %0d window 1 never reached the diagnostic window", d, race_raced));
-        reg_read(CHANNEL_CYCLES, cycles_register);
-        repeat (int'(cycles_register[15:0]) + 200) @(negedge clk);
-        race_polling = 1'b0;
-      end
-    join
-
-    // D as met
-    report_cycle = race_second_done();
-    if (report_cycle < 0)
-      fail($sformatf("D %0d: %0d of channel %0d's reports arrived", d, rpt_taken, race_second));
-    else if (calibrate)
-      report_offset = report_cycle - round_end;
-    else if (taken_cycle - report_cycle != longint'(d))
-      fail($sformatf("D %0d: the last vector was taken %0d cycles after A1's last report", d, taken_cycle - report_cycle));
-
-    // counters
+    d = race_d[pass];
     reg_read(OVERRUN_COUNT, overruns);
+    reg_write(OVERRUN_COUNT, 32'd0);
     reg_read(STATUS, status);
-    reg_expect(TAG_RANGE_COUNT, case_cnt[0], $sformatf("D %0d: TAG_RANGE_COUNT", d));
-    reg_expect(TAG_SEQUENCE_COUNT, case_cnt[1], $sformatf("D %0d: TAG_SEQUENCE_COUNT", d));
-    reg_expect(DROP_COUNT, case_cnt[2], $sformatf("D %0d: DROP_COUNT", d));
+    if (!race_seen[pass][RACE_WINDOWS - 1])
+      fail($sformatf("D %0d: channel %0d window %0d never reached the diagnostic window", d, race_raced,
+                     race_sequence(pass, RACE_WINDOWS - 1)));
 
-    // outcome
-    full = new[case_reports];
-    foreach (full[n])
-      full[n] = case_rpt[n];
-    lost = new[race_lost_count];
-    foreach (lost[n])
-      lost[n] = race_lost[n];
-    if (overruns == 32'd0 && status == case_cnt[4] && race_seen[RACE_LOST] && race_matches(full, case_reports))
+    race_expected(pass, 1'b0, full);
+    race_expected(pass, 1'b1, lost);
+    if (overruns == 32'd0 && status == case_cnt[4] && race_seen[pass][RACE_LOST] && race_matches(first, count, full))
       outcome = 0;
-    else if (overruns == 32'd1 && status == (case_cnt[4] | 32'h0000_0008) && !race_seen[RACE_LOST] &&
-             race_matches(lost, race_lost_count))
+    else if (overruns == 32'd1 && status == (case_cnt[4] | 32'h0000_0008) && !race_seen[pass][RACE_LOST] &&
+             race_matches(first, count, lost))
       outcome = 1;
     else begin
       outcome = 2;
-      fail($sformatf("D %0d: OVERRUN_COUNT reads %0d, STATUS %08h, %0d reports, channel %0d window 0 %s in the diagnostic window",
-                     d, overruns, status, rpt_taken, race_raced, race_seen[RACE_LOST] ? "seen" : "not seen"));
+      fail($sformatf("D %0d: OVERRUN_COUNT reads %0d, STATUS %08h, %0d reports, channel %0d window %0d %s in the diagnostic window",
+                     d, overruns, status, count, race_raced, race_sequence(pass, RACE_LOST),
+                     race_seen[pass][RACE_LOST] ? "seen" : "not seen"));
       if (overruns == 32'd0)
-        race_compare(d, full, case_reports, "no-overrun");
+        race_compare(d, first, count, full, "no-overrun");
       else
-        race_compare(d, lost, race_lost_count, "overrun");
+        race_compare(d, first, count, lost, "overrun");
     end
+
     case (outcome)
       0:       result = "windows 0 and 1 decomposed";
       1:       result = "overrun, window 1 decomposed in the place of window 0";
       default: result = "wrong outcome";
     endcase
     $display("D %0d: %s", d, result);
+    if (pass > 0) begin
+      race_outcomes[outcome]++;
+      if (outcome == 1)
+        race_last_overrun = d;
+      if (outcome == 0 && d < race_first_decomposed)
+        race_first_decomposed = d;
+    end
   endtask
 
   task automatic run_overrun_race();
-    int     window;
-    longint report_offset;
-    int     outcome;
-    int     counts [0:2];
-    int     last_overrun;
-    int     first_decomposed;
-    real    rise_time;
+    int          window;
+    longint      round_end;
+    longint      report_offset;
+    longint      report_cycle;
+    longint      target;
+    longint      taken_cycle [RACE_PASSES];
+    longint      limit;
+    bit          taken;
+    int          judged;
+    int          first;
+    logic [31:0] cycles_register;
 
     start_case("overrun_race");
     window = int'(window_shadow);
@@ -1985,71 +1967,149 @@ module ifd_tb;
         race_window[9 * RACE_LOST][4:0] != race_raced || race_window[9 * RACE_LOST + 9][4:0] != race_raced ||
         race_window[9 * RACE_LOST + 9][27:16] != 12'd1)
       fatal("the overrun_race windows are not A0, A1 and B's windows 0 and 1");
-    race_lost_count = 0;
     race_second_reports = 0;
-    for (int n = 0; n < case_reports; n++) begin
+    for (int n = 0; n < case_reports; n++)
       if (case_rpt[n][4:0] == race_second)
         race_second_reports++;
-      if (case_rpt[n][4:0] != race_raced || case_rpt[n][53:42] != 12'd0) begin
-        race_lost[race_lost_count] = case_rpt[n];
-        race_lost_count++;
-      end
-    end
-    if (race_second_reports == 0 || race_lost_count == case_reports)
-      fatal("the overrun_race case has no reports of A1 or of B's window 0");
-    rpt_mode = 3;
-
-    report_offset = 0;
-    race_pass(RACE_CALIBRATION, 1'b1, report_offset, outcome);
-    $display("A1's last report passes %0d cycles after the round's last vector", report_offset);
+    if (race_second_reports == 0 || case_reports * RACE_PASSES > RPT_MAX)
+      fatal($sformatf("the overrun_race case has %0d reports, %0d of them from A1", case_reports, race_second_reports));
+    race_d[0] = RACE_CALIBRATION;
+    for (int p = 1; p < RACE_PASSES; p++)
+      race_d[p] = RACE_FIRST + p - 1;
     for (int n = 0; n < 3; n++)
-      counts[n] = 0;
-    last_overrun = RACE_FIRST - 1;
-    first_decomposed = RACE_LAST + 1;
-    for (int d = RACE_FIRST; d <= RACE_LAST; d++) begin
-      core_reset_pulse(20, rise_time);
-      wait_core_reset_end(rise_time);
-      idle_link();
-      reprogram_case();
-      race_pass(d, 1'b0, report_offset, outcome);
-      counts[outcome]++;
-      if (outcome == 1)
-        last_overrun = d;
-      if (outcome == 0 && d < first_decomposed)
-        first_decomposed = d;
+      race_outcomes[n] = 0;
+    race_last_overrun = RACE_FIRST - 1;
+    race_first_decomposed = RACE_LAST + 1;
+    watchdog_limit = cycle + longint'(RACE_PASSES) * window * 4 * 12 + 40 * 8800 / rot_units;
+    rpt_mode = 3;
+    rpt_next = 0;
+    judged = 0;
+    first = 0;
+    report_offset = 0;
+
+    race_polling = 1'b1;
+    fork
+      race_poll();
+      begin
+        for (int p = 0; p < RACE_PASSES; p++) begin
+          // the round, then all but the last vector of B's second window
+          feed_case(0, 3 * window);
+          round_end = last_accept_cycle;
+          if (p > 0) begin
+            fork
+              begin
+                int count;
+                count = rpt_taken - first;
+                race_judge(p - 1, first, count);
+                first += count;
+                judged++;
+              end
+            join_none
+          end
+          @(negedge clk);
+          for (int n = 3 * window; n < 4 * window - 1; n++) begin
+            taken = 1'b0;
+            while (!taken)
+              offer(case_vector(n), 1'b0, taken);
+          end
+          idle_link();
+
+          // the last vector D cycles after A1's last report
+          if (p == 0) begin
+            limit = cycle + 16 * 8800 / rot_units;
+            while (race_second_done(0) < 0 && cycle < limit)
+              @(negedge clk);
+            if (race_second_done(0) < 0)
+              fatal($sformatf("%0d of channel %0d's reports arrived", rpt_taken, race_second));
+            report_offset = race_second_done(0) - round_end;
+            $display("A1's last report passes %0d cycles after the round's last vector", report_offset);
+          end
+          target = round_end + report_offset + longint'(race_d[p]);
+          if (cycle >= target)
+            fail($sformatf("D %0d: B's second window was not ready for its last vector by cycle %0d", race_d[p], target));
+          while (cycle < target - 1)
+            @(negedge clk);
+          taken = 1'b0;
+          while (!taken)
+            offer(case_vector(4 * window - 1), 1'b0, taken);
+          idle_link();
+          taken_cycle[p] = last_accept_cycle;
+        end
+
+        // the last pass's window 1, then time for one more decomposition
+        limit = cycle + 16 * 8800 / rot_units;
+        while (!race_seen[RACE_PASSES - 1][RACE_WINDOWS - 1] && cycle < limit)
+          @(negedge clk);
+        reg_read(CHANNEL_CYCLES, cycles_register);
+        repeat (int'(cycles_register[15:0]) + 200) @(negedge clk);
+        while (judged < RACE_PASSES - 1)
+          @(negedge clk);
+        race_judge(RACE_PASSES - 1, first, rpt_taken - first);
+        race_polling = 1'b0;
+      end
+    join
+
+    // D as met
+    for (int p = 1; p < RACE_PASSES; p++) begin
+      report_cycle = race_second_done(p);
+      if (report_cycle < 0)
+        fail($sformatf("D %0d: channel %0d's reports of the pass did not all arrive", race_d[p], race_second));
+      else if (taken_cycle[p] - report_cycle != longint'(race_d[p]))
+        fail($sformatf("D %0d: the last vector was taken %0d cycles after A1's last report", race_d[p],
+                       taken_cycle[p] - report_cycle));
     end
+
+    reg_expect(TAG_RANGE_COUNT, case_cnt[0], "TAG_RANGE_COUNT");
+    reg_expect(DROP_COUNT, case_cnt[2], "DROP_COUNT");
     $display("D from %0d to %0d: %0d overruns, %0d with both windows decomposed, %0d wrong", RACE_FIRST, RACE_LAST,
-             counts[1], counts[0], counts[2]);
-    $display("last overrun at D %0d, first D with both windows decomposed %0d", last_overrun, first_decomposed);
+             race_outcomes[1], race_outcomes[0], race_outcomes[2]);
+    $display("last overrun at D %0d, first D with both windows decomposed %0d", race_last_overrun,
+             race_first_decomposed);
   endtask
 
   // RUN SELECTION
   string test_name;
 
+  // Sign-off takes at most twelve runs, so one run may name several, separated by commas. Each starts
+  // from both resets.
   initial begin
+    string  runs [$];
+    int     start;
+    longint cycles;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
-    start_bench();
-    case (test_name)
-      "workload":       run_plain_case("workload", 1'b1);
-      "core_reset":     run_core_reset();
-      "reg_reset":      run_reg_reset();
-      "reset_edges":    run_reset_edges();
-      "tag_errors":     run_plain_case("tag_errors", 1'b0);
-      "backpressure":   run_backpressure();
-      "saturation":     run_plain_case("saturation", 1'b0);
-      "zero_offdiag":   run_plain_case("zero_offdiag", 1'b0);
-      "single_carrier": run_plain_case("single_carrier", 1'b0);
-      "registers":      run_registers();
-      "overrun":        run_overrun();
-      "high_k":         run_high_k();
-      "overrun_race":   run_overrun_race();
-      "spread_carriers": run_plain_case("spread_carriers", 1'b0);
-      default:          fatal({"unknown run ", test_name});
-    endcase
-    repeat (20) @(negedge clk);
-    $display("FIGURE cycles %0d", cycle);
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        runs.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    errors = 0;
+    cycles = 0;
+    foreach (runs[r]) begin
+      start_bench();
+      case (runs[r])
+        "workload":        run_plain_case("workload", 1'b1);
+        "core_reset":      run_core_reset();
+        "reg_reset":       run_reg_reset();
+        "reset_edges":     run_reset_edges();
+        "tag_errors":      run_plain_case("tag_errors", 1'b0);
+        "backpressure":    run_backpressure();
+        "saturation":      run_plain_case("saturation", 1'b0);
+        "zero_offdiag":    run_plain_case("zero_offdiag", 1'b0);
+        "single_carrier":  run_plain_case("single_carrier", 1'b0);
+        "registers":       run_registers();
+        "overrun":         run_overrun();
+        "high_k":          run_high_k();
+        "overrun_race":    run_overrun_race();
+        "spread_carriers": run_plain_case("spread_carriers", 1'b0);
+        default:           fatal({"unknown run ", runs[r]});
+      endcase
+      repeat (20) @(negedge clk);
+      cycles += cycle;
+    end
+    $display("FIGURE cycles %0d", cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else

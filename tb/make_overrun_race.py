@@ -100,11 +100,13 @@ def write_files(rot_units, directory):
 
 def main():
     parser = argparse.ArgumentParser(description="expected words of the overrun race run")
-    parser.add_argument("--units", type=int, choices=sorted(FOLDERS), help="one unit count only")
+    parser.add_argument("--units", type=int, choices=[1, 2, 3, 4], help="one unit count only")
     parser.add_argument("--out", type=pathlib.Path, help="folder for the one unit count")
     arguments = parser.parse_args()
     if arguments.out is not None and arguments.units is None:
         parser.error("--out needs --units")
+    if arguments.out is None and arguments.units is not None and arguments.units not in FOLDERS:
+        parser.error(f"{arguments.units} units have no case folder, so --out is needed")
     units = [arguments.units] if arguments.units else sorted(FOLDERS)
     failed = False
     for rot_units in units:
