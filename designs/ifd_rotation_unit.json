@@ -59,9 +59,9 @@
       "+test=backpressure",
       "+test=saturation",
       "+test=zero_offdiag",
-      "+test=single_carrier",
+      "+test=single_carrier,spread_carriers",
       "+test=registers",
-      "+test=overrun",
+      "+test=overrun,overrun_race",
       "+test=high_k"
     ]
   },
