@@ -10,7 +10,8 @@ cd "$root" || exit 2
 out=${2:-build/units/units_$units}
 cases=${3:-tests/cases/units_$units}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-runs="workload core_reset reg_reset tag_errors backpressure saturation zero_offdiag single_carrier registers overrun high_k"
+runs="workload core_reset reg_reset tag_errors backpressure saturation zero_offdiag single_carrier registers overrun high_k
+    overrun_race spread_carriers"
 failed=0
 
 if [ ! -s "$cases/workload.hdr" ]; then
@@ -26,6 +27,8 @@ cases=$(cd "$cases" && pwd)
 # Committed cases must equal what the model makes now, or the runs check an old model.
 python3 model/make_cases.py "$units" --out "$out/model" > "$out/make_cases.log" 2>&1 || {
     tail -5 "$out/make_cases.log"; echo "FAIL  the model could not make the cases"; failed=1; }
+python3 tb/make_overrun_race.py --units "$units" --out "$out/model" >> "$out/make_cases.log" 2>&1 || {
+    tail -5 "$out/make_cases.log"; echo "FAIL  the model could not make the overrun_race case"; failed=1; }
 stale=0
 for made in "$out"/model/*; do
     cmp "$made" "$cases/${made##*/}" >> "$out/cases.diff" 2>&1 || stale=1
