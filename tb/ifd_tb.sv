@@ -1998,9 +1998,9 @@ module ifd_tb;
           if (p > 0) begin
             fork
               begin
-                int count;
-                count = rpt_taken - first;
-                race_judge(p - 1, first, count);
+                automatic int pass = p - 1;
+                automatic int count = rpt_taken - first;
+                race_judge(pass, first, count);
                 first += count;
                 judged++;
               end
