@@ -61,6 +61,18 @@ diagnostic words and counters (``tests/cases/README.rst``).
    * - ``high_k``
      - K = 5 with six and seven carriers, and the report FIFO filled at a
        chosen entry without a drop
+   * - ``overrun_race``
+     - a channel's next window closing at every cycle from 20 before to 16
+       after its load begins: the overrun or both windows decomposed, and
+       nothing else (see Overrun race)
+   * - ``spread_carriers``
+     - one channel of spread carriers with K = 6 and the reset values of
+       THRESHOLD and FLOOR: no report, and the model's diagnostic window
+
+Sign-off takes at most twelve runs, so one ``+test`` may name several,
+separated by commas, and each starts from both resets. The design
+descriptions pair ``overrun`` with ``overrun_race`` and ``single_carrier``
+with ``spread_carriers``.
 
 With ROT_UNITS = 1 the twelve runs take 20.4 s of simulation in sign-off
 (``signoff run signoff/ifd.toml --only lock,design,bench``, commit
@@ -111,6 +123,44 @@ and in the respin's bench (``tools/bench/eco.sh``, 12 of 12). The
 18,502 to 33,206 at two, and takes 0.22 s of the simulator's time in
 sign-off's bench at one unit (all twelve runs 29.4 s; 18.8 s at two
 units).
+
+Overrun race
+------------
+
+Channels A0, A1 and B close one window each in one round, so B's load
+begins two decompositions after its close. B then gets a second window
+alone, and the run takes its last vector D cycles after A1's last report
+at the port, with ``rpt_ready`` at 1. Before the loader's repair, B left
+its queue five cycles after that report. THRESHOLD and FLOOR are 0 and K is 0, so
+each decomposition reports all seven residual eigenvalues. Every D from
+-20 to 16 gets its own pass, and passes follow each other without a reset.
+A first pass with D = 64 measures when A1's last report arrives, and
+each later pass checks that its D was met. Every pass must end in exactly
+one of two ways:
+
+- overrun: OVERRUN_COUNT is 1 and STATUS[3] is set, window 0 of B is
+  never decomposed, and window 1 is decomposed once in its place;
+- no overrun: window 0 and then window 1 are decomposed, and neither
+  counter nor flag moves.
+
+Each report, and each diagnostic window read while the pass runs, must
+equal the model's for that window decomposed alone, with the pass's window
+sequence. ``tb/make_overrun_race.py`` makes the case's files for 1, 2 and 4
+units (``tests/cases/README.rst``). At one unit the run takes 1,446,226
+cycles, 11.7 s in the simulator (``tools/bench/units.sh 1 build/units/units_1
+tests/cases``) and 10.4 s in Verilator built as sign-off builds the bench,
+on the repaired loader. A pass costs about 38,000 cycles, because the next
+round overlaps B's decompositions. With a core reset before each pass, a
+first version took 2,399,963 cycles for 44 passes, about 54,500 each.
+
+Before the loader's repair, D from -12 to 7 fails at 1, 2 and 4 units, 20 of
+the 37 values. At D = -12 the overrun is counted, but window 0's number and
+exponent carry window 1's sums, and no report or diagnostic window ever
+carries window 1. From -11 to -1 window 0 is decomposed from all of window
+1's sums, and from 0 to 7 from a mix of both windows, and window 1 is then
+decomposed again under its own number. With the loader that restarts on an
+overrun, the run passes at 1, 2 and 4 units, with the overrun up to D = 7
+and both windows decomposed from D = 8.
 
 Case folders
 ------------
