@@ -895,6 +895,10 @@ decomposes the same 24 channels in half the time:
   rate is 0.984 of unit 0's. The partition's run, taken at unit 0,
   therefore counts unit 1 about 0.15 mW high, and the budget keeps that.
 
+These activity figures were measured at four sweeps, and five sweeps
+lengthen each decomposition by a quarter, so the budget is to be derived
+again.
+
 Each term of the top starts from release 1.2's sign-off power by unit and
 cell class (88.10 mW in all). A unit whose RTL and surroundings are those
 of release 1.2 is scaled by what the two workloads give on the RTL: the
