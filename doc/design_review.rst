@@ -221,7 +221,8 @@ way before the RTL was trusted.
      - medium
      - Rounded shifts in both generators and 22-bit coefficients (error
        -1.5 at 6 sweeps in the same case).
-     - ``model/convergence.py`` (worst 0.22 of the tolerance at 4 sweeps)
+     - ``model/convergence.py`` (worst 0.317 of the tolerance at 5 sweeps
+       over 1 to 4 units, ``python3 model/convergence.py`` at e43eba7)
    * - A4
      - ROT_UNITS = 3 and WINDOW left at 256 after reset: 24 decompositions
        of at least 2,519 cycles overran channels 22 and 23 every window.
