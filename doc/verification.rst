@@ -56,8 +56,10 @@ diagnostic words and counters (``tests/cases/README.rst``).
        clear-on-read, unmapped addresses, ``chn_ready`` throttling; then
        the rounding probe
    * - ``overrun``
-     - channels closed twice before their load by repeated tags:
-       OVERRUN_COUNT, STATUS[3], later reports exact
+     - two rounds, each followed by bursts of repeated tags that close four
+       queued channels again: one overrun for each burst and none for the
+       rounds' own closes (OVERRUN_COUNT, STATUS[3]), every report exact
+       with its window sequence
    * - ``high_k``
      - K = 5 with six and seven carriers, and the report FIFO filled at a
        chosen entry without a drop
@@ -716,7 +718,9 @@ missing.
 Known weak spots of the bench:
 
 - the load queue's waiting flags are set by a test for 8 of the 24
-  channels, and the full FIFO is tested at entries 0 and 10 only;
+  channels, an overrun while the loader reads a channel is made on
+  channel 2 only (``overrun_race``), and the full FIFO is tested at
+  entries 0 and 10 only;
 - counter saturation at 0xFFFF, a STATUS flag set in the cycle of its
   clearing read, and a count in the cycle of a clearing write are
   checked in a unit bench of the register block, not at the top;
