@@ -127,14 +127,14 @@ faults above), in a simulation of sign-off's mutated RTL of the partition
 with this bench (``BENCH FAIL probe on channel 14, diagnostic rank 3:
 register 14 reads 3f04ea5f, expected 3f04ea5e`` and ``probe on channel 5,
 diagnostic rank 0: ... reads 1d100ada, expected 1d100adb``), and in the
-draw itself, where the ``registers`` run catches both. It passes at one
-unit in sign-off's bench (16 of 16 items, ``channel_cycles`` 4,993,
-``vector_cycles`` 9), at two units (``tools/bench/units.sh 2``, 11 of 11)
-and in the respin's bench (``tools/bench/eco.sh``, 12 of 12). The
-``registers`` run grows from 19,937 to 48,828 cycles at one unit and from
-18,502 to 33,206 at two, and takes 0.22 s of the simulator's time in
-sign-off's bench at one unit (all twelve runs 29.4 s; 18.8 s at two
-units).
+draw itself, where the ``registers`` run catches both. When the probe was
+added (commit 57c1b62, at 4 sweeps), it passed at one unit in sign-off's
+bench (16 of 16 items, ``channel_cycles`` 4,993, ``vector_cycles`` 9), at
+two units (``tools/bench/units.sh 2``, 11 of 11) and in the respin's bench
+(``tools/bench/eco.sh``, 12 of 12). The ``registers`` run grew from 19,937
+to 48,828 cycles at one unit and from 18,502 to 33,206 at two, and took
+0.22 s of the simulator's time in sign-off's bench at one unit (all twelve
+runs 29.4 s; 18.8 s at two units).
 
 Overrun race
 ------------
@@ -331,9 +331,11 @@ ROT_UNITS = 3 is not simulated.
 Sign-off at two rotation units
 ------------------------------
 
-The derivative ``ifd_dual`` runs the same twelve runs through its own design
-description, with ``ROT_UNITS`` = 2 and the cases of ``tests/cases/units_2``.
-Every run has a case there, so none had to be dropped.
+The derivative ``ifd_dual`` runs the same twelve ``+test`` entries
+(fourteen runs) through its own design description, with ``ROT_UNITS`` = 2
+and the cases of ``tests/cases/units_2``. Every run has a case there, so
+none had to be dropped. Before ``overrun_race`` and ``spread_carriers``
+were added, and at 4 sweeps,
 ``signoff run signoff/ifd_dual.toml --only design,bench,coverage,mutants``
 (commit 81ec31c, with the bench of 00e81c7) gave:
 
