@@ -337,8 +337,9 @@ marked read-write.
      - OVERRUN_COUNT
      - rw
      - 0
-     - [15:0] snapshots overwritten before their load, saturating; a write
-       clears it
+     - [15:0] windows that closed while the channel's previous snapshot
+       was queued or not yet read in full by the loader, saturating; a
+       write clears it
    * - 0x09
      - CONFIG
      - r
