@@ -427,8 +427,11 @@ What the model leaves out
   array's count.
 - Back-pressure on either link. ``chn_ready`` is taken as always 1, and
   reports as taken at once, so DROP_COUNT stays 0.
-- Overruns. They cannot occur with the windows that the block accepts,
-  and OVERRUN_COUNT stays 0.
+- Overruns. The model decomposes every window as it closes, so
+  OVERRUN_COUNT stays 0. In the block, in-sequence traffic never
+  overruns, but sequence errors can. The bench's ``overrun`` and
+  ``overrun_race`` runs build their expected results from windows that
+  the model decomposes alone.
 - Resets in mid-run, the register-port handshake and its reset cases.
 - The respin, unless the block is made with ``respin=True``
   (``make_cases.py --respin``). Without it ``CONTROL[4]`` reads back but
