@@ -52,7 +52,9 @@ First review
      - One pair list across steps and sweeps, each turn taking up to
        ROT_UNITS pairs that share no index.
      - cycle table of ``model/convergence.py``; bench figures
-       ``channel_cycles`` (4,993) and ``rotation_units`` (1)
+       ``channel_cycles`` (6,225 at 5 sweeps) and ``rotation_units`` (1),
+       from ``signoff run signoff/ifd.toml --only lock,design,bench`` at
+       e43eba7
    * - R3
      - Three vectoring micro-rotations a cycle need 7.8 ns against 5.1 ns
        at the slow corner, and 6 sweeps at 50 cycles a turn came to 2,212
@@ -297,8 +299,10 @@ Reading of the first full pass
      - medium
      - Bench runs on the RTL at ROT_UNITS = 2 and 4 against cases made by
        the model for each count.
-     - the eleven runs at 2 and 4 units (22 pass at commit 6ec5ccc), which
-       fail 10 of 11 at each count on that store
+     - the runs at 2 and 4 units: at commit 6ec5ccc 22 of 22 passed, and
+       10 of 11 failed at each count on that store; with ``overrun_race``
+       and ``spread_carriers`` added, 26 of 26 pass at e43eba7
+       (``tools/bench/units.sh 2`` and ``4``)
    * - P3
      - Placement timed the memories' reads with ideal clocks, so it
        repaired against a tree without the lead that the clock stage gives
