@@ -93,6 +93,14 @@ the probe at 1, 2 and 4 units (``register 11 reads 1d100ad6, expected
 1d100ad5`` at one unit). The respin's bench (``make eco-bench``, with the
 bench patch rebased at commit 22576ad) passes 12 of 12 runs.
 
+With ``overrun_race`` and ``spread_carriers`` added (commit e43eba7),
+``signoff run signoff/ifd.toml --only lock,design,bench`` passes design
+14 of 14 and bench 16 of 16 items in 314 s, the build included. The
+workload gives ``channel_cycles`` 6,225 (6,231 at the ports),
+``vector_cycles`` 9 and 371,481 cycles, and the ``registers`` run takes
+51,311 cycles. The lock check was not applicable, because the checkout
+had no lock beside it.
+
 Rounding probe
 --------------
 
@@ -260,12 +268,13 @@ Each call first makes the cases again and fails where they differ from the
 committed ones. It then runs every bench run except ``reset_edges``, which
 sends no vectors and behaves the same at any count, and fails on a run that
 does not end in ``BENCH PASS``, could not start, or shows another unit count
-than asked. Both counts take about 70 s together on one core. At SWEEPS = 5
-(commit 70e4f0b) all 22 runs pass, and the workload gives
-``channel_cycles`` 3,145 and 1,605 (3,151 and 1,611 at the ports), so
-``channel_cycles`` x ROT_UNITS is 6,290 and 6,420 against 6,225 at one unit.
-The table below is from commit 6ec5ccc, at 4 sweeps, where all 22 runs
-passed as well:
+than asked. At e43eba7 that is 13 runs at each count, and all 26 pass in
+101 s for both counts together on one core. The workload gives
+``channel_cycles`` 3,145 and 1,605, as at commit 70e4f0b (SWEEPS = 5),
+where the 22 runs of the list then passed (3,151 and 1,611 at the ports). ``channel_cycles`` x ROT_UNITS is thus 6,290 and 6,420 against
+6,225 at one unit. ``overrun_race`` takes 774,893 cycles at two units and
+390,577 at four. The table below is from commit 6ec5ccc, at 4 sweeps, where
+all 22 runs passed as well:
 
 .. list-table::
    :header-rows: 1
