@@ -765,8 +765,9 @@ Project checks
      - the placed -0.059 ns is listed; fails on an unlisted miss
    * - model against double precision, and the model's own tests
      - ``make model-check``
-     - pass at SWEEPS = 5 (worst 0.32 of the tolerance); fails at
-       SWEEPS = 4 on two spread-carrier covariances
+     - pass at SWEEPS = 5 (worst 0.317 of the tolerance, and the model's
+       16 tests, at e43eba7); fails at SWEEPS = 4 on two spread-carrier
+       covariances
    * - equivalence of the synthesized netlist and the RTL
      - ``make equiv``
      - equivalent, about 2 minutes
