@@ -1235,8 +1235,8 @@ cells and the overflow flag 22 (10 of them BUF4), against the limit of 30
 for each (run record Respin, section Gate count and spare-cell map).
 
 The patched RTL elaborates and synthesizes with the base's script. With
-both patches it gives 126,130 cells against the base's 125,954, one
-register more. That difference comes from the synthesis mapping the
+both patches it gave 126,130 cells against the base's 125,954, one
+register more, at four sweeps (run record Respin). That difference comes from the synthesis mapping the
 datapath again, and not from the change itself, which the layout makes
 with the cells above.
 
