@@ -1236,9 +1236,9 @@ for each (run record Respin, section Gate count and spare-cell map).
 
 The patched RTL elaborates and synthesizes with the base's script. With
 both patches it gave 126,130 cells against the base's 125,954, one
-register more, at four sweeps (run record Respin). That difference comes from the synthesis mapping the
-datapath again, and not from the change itself, which the layout makes
-with the cells above.
+register more, at four sweeps (run record Respin). That difference comes
+from the synthesis mapping the datapath again, and not from the change
+itself, which the layout makes with the cells above.
 
 Rotation unit partition
 -----------------------

@@ -271,10 +271,11 @@ does not end in ``BENCH PASS``, could not start, or shows another unit count
 than asked. At e43eba7 that is 13 runs at each count, and all 26 pass in
 101 s for both counts together on one core. The workload gives
 ``channel_cycles`` 3,145 and 1,605, as at commit 70e4f0b (SWEEPS = 5),
-where the 22 runs of the list then passed (3,151 and 1,611 at the ports). ``channel_cycles`` x ROT_UNITS is thus 6,290 and 6,420 against
+where the 22 runs of the list then passed (3,151 and 1,611 at the
+ports). ``channel_cycles`` x ROT_UNITS is thus 6,290 and 6,420 against
 6,225 at one unit. ``overrun_race`` takes 774,893 cycles at two units and
-390,577 at four. The table below is from commit 6ec5ccc, at 4 sweeps, where
-all 22 runs passed as well:
+390,577 at four. The table below is from commit 6ec5ccc, at 4 sweeps,
+where all 22 runs passed as well:
 
 .. list-table::
    :header-rows: 1
