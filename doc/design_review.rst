@@ -509,10 +509,12 @@ Rows whose test or run has not passed yet are marked open.
      - A bench define names the case folder (``tests/cases/units_2`` for
        ``ifd_dual``), with the default unchanged, and the one-unit runs
        are shown unchanged.
-     - sign-off's bench, coverage and mutants of ``ifd_dual`` pass (12 of
-       12 runs, ``channel_cycles`` 2,529, mutants 28 of 30 and 20 of 20),
-       and the one-unit runs are unchanged (verification notes); gate
-       simulation of ``ifd_dual`` is open
+     - sign-off's bench, coverage and mutants of ``ifd_dual`` passed at
+       81ec31c and 4 sweeps (12 of 12 runs, ``channel_cycles`` 2,529,
+       mutants 28 of 30 and 20 of 20), and the one-unit runs are
+       unchanged (verification notes); at e43eba7 its bench passes 16 of
+       16 items with ``channel_cycles`` 3,145; gate simulation of
+       ``ifd_dual`` is open
    * - H3
      - The derivative changes RTL that the one-unit product shares: the
        partition's ports and the ``ROT_UNITS`` define, with which the

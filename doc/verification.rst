@@ -378,6 +378,13 @@ configuration and SDC (``flow/dual/config.tcl``,
 ``constraints/ifd_dual_func.sdc``) were not yet in the tree. With those two
 files added in a scratch copy, it passed 14 of 14.
 
+At e43eba7, with ``overrun_race`` and ``spread_carriers`` in the twelve
+entries, ``signoff run signoff/ifd_dual.toml --only design,bench`` passes
+design 14 of 14 and bench 16 of 16 items in 308 s, the build included,
+with ``bench_channel_cycles`` 3,145 (3,151 at the ports) and
+``bench_cycles`` 186,920. Coverage and mutants were not run again at 5
+sweeps.
+
 With the rounding probe in the ``registers`` run, the same command on the
 RTL of b727782 gave the same figures: design 14 of 14, bench 12 of 12 runs
 (69 s on 4 cores), lines 99.7% and branches 98.3% as above, mutants 28 of
