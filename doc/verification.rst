@@ -65,8 +65,9 @@ diagnostic words and counters (``tests/cases/README.rst``).
        chosen entry without a drop
    * - ``overrun_race``
      - a channel's next window closing at every cycle from 20 before to 16
-       after its load begins: the overrun or both windows decomposed, and
-       nothing else (see Overrun race)
+       after the last report of the decomposition ahead of its load: the
+       overrun or both windows decomposed, and nothing else (see Overrun
+       race)
    * - ``spread_carriers``
      - one channel of spread carriers with K = 6 and the reset values of
        THRESHOLD and FLOOR: no report, and the model's diagnostic window
