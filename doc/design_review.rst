@@ -52,7 +52,9 @@ First review
      - One pair list across steps and sweeps, each turn taking up to
        ROT_UNITS pairs that share no index.
      - cycle table of ``model/convergence.py``; bench figures
-       ``channel_cycles`` (4,993) and ``rotation_units`` (1)
+       ``channel_cycles`` (6,225 at 5 sweeps) and ``rotation_units`` (1),
+       from ``signoff run signoff/ifd.toml --only lock,design,bench`` at
+       e43eba7
    * - R3
      - Three vectoring micro-rotations a cycle need 7.8 ns against 5.1 ns
        at the slow corner, and 6 sweeps at 50 cycles a turn came to 2,212
@@ -221,7 +223,8 @@ way before the RTL was trusted.
      - medium
      - Rounded shifts in both generators and 22-bit coefficients (error
        -1.5 at 6 sweeps in the same case).
-     - ``model/convergence.py`` (worst 0.22 of the tolerance at 4 sweeps)
+     - ``model/convergence.py`` (worst 0.317 of the tolerance at 5 sweeps
+       over 1 to 4 units, ``python3 model/convergence.py`` at e43eba7)
    * - A4
      - ROT_UNITS = 3 and WINDOW left at 256 after reset: 24 decompositions
        of at least 2,519 cycles overran channels 22 and 23 every window.
@@ -296,8 +299,10 @@ Reading of the first full pass
      - medium
      - Bench runs on the RTL at ROT_UNITS = 2 and 4 against cases made by
        the model for each count.
-     - the eleven runs at 2 and 4 units (22 pass at commit 6ec5ccc), which
-       fail 10 of 11 at each count on that store
+     - the runs at 2 and 4 units: at commit 6ec5ccc 22 of 22 passed, and
+       10 of 11 failed at each count on that store; with ``overrun_race``
+       and ``spread_carriers`` added, 26 of 26 pass at e43eba7
+       (``tools/bench/units.sh 2`` and ``4``)
    * - P3
      - Placement timed the memories' reads with ideal clocks, so it
        repaired against a tree without the lead that the clock stage gives
@@ -504,10 +509,12 @@ Rows whose test or run has not passed yet are marked open.
      - A bench define names the case folder (``tests/cases/units_2`` for
        ``ifd_dual``), with the default unchanged, and the one-unit runs
        are shown unchanged.
-     - sign-off's bench, coverage and mutants of ``ifd_dual`` pass (12 of
-       12 runs, ``channel_cycles`` 2,529, mutants 28 of 30 and 20 of 20),
-       and the one-unit runs are unchanged (verification notes); gate
-       simulation of ``ifd_dual`` is open
+     - sign-off's bench, coverage and mutants of ``ifd_dual`` passed at
+       81ec31c and 4 sweeps (12 of 12 runs, ``channel_cycles`` 2,529,
+       mutants 28 of 30 and 20 of 20), and the one-unit runs are
+       unchanged (verification notes); at e43eba7 its bench passes 16 of
+       16 items with ``channel_cycles`` 3,145; gate simulation of
+       ``ifd_dual`` is open
    * - H3
      - The derivative changes RTL that the one-unit product shares: the
        partition's ports and the ``ROT_UNITS`` define, with which the

@@ -895,6 +895,10 @@ decomposes the same 24 channels in half the time:
   rate is 0.984 of unit 0's. The partition's run, taken at unit 0,
   therefore counts unit 1 about 0.15 mW high, and the budget keeps that.
 
+These activity figures were measured at four sweeps, and five sweeps
+lengthen each decomposition by a quarter, so the budget is to be derived
+again.
+
 Each term of the top starts from release 1.2's sign-off power by unit and
 cell class (88.10 mW in all). A unit whose RTL and surroundings are those
 of release 1.2 is scaled by what the two workloads give on the RTL: the
@@ -1231,10 +1235,10 @@ cells and the overflow flag 22 (10 of them BUF4), against the limit of 30
 for each (run record Respin, section Gate count and spare-cell map).
 
 The patched RTL elaborates and synthesizes with the base's script. With
-both patches it gives 126,130 cells against the base's 125,954, one
-register more. That difference comes from the synthesis mapping the
-datapath again, and not from the change itself, which the layout makes
-with the cells above.
+both patches it gave 126,130 cells against the base's 125,954, one
+register more, at four sweeps (run record Respin). That difference comes
+from the synthesis mapping the datapath again, and not from the change
+itself, which the layout makes with the cells above.
 
 Rotation unit partition
 -----------------------

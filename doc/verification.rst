@@ -56,15 +56,18 @@ diagnostic words and counters (``tests/cases/README.rst``).
        clear-on-read, unmapped addresses, ``chn_ready`` throttling; then
        the rounding probe
    * - ``overrun``
-     - channels closed twice before their load by repeated tags:
-       OVERRUN_COUNT, STATUS[3], later reports exact
+     - two rounds, each followed by bursts of repeated tags that close four
+       queued channels again: one overrun for each burst and none for the
+       rounds' own closes (OVERRUN_COUNT, STATUS[3]), every report exact
+       with its window sequence
    * - ``high_k``
      - K = 5 with six and seven carriers, and the report FIFO filled at a
        chosen entry without a drop
    * - ``overrun_race``
      - a channel's next window closing at every cycle from 20 before to 16
-       after its load begins: the overrun or both windows decomposed, and
-       nothing else (see Overrun race)
+       after the last report of the decomposition ahead of its load: the
+       overrun or both windows decomposed, and nothing else (see Overrun
+       race)
    * - ``spread_carriers``
      - one channel of spread carriers with K = 6 and the reset values of
        THRESHOLD and FLOOR: no report, and the model's diagnostic window
@@ -90,6 +93,14 @@ made again with the same seeds. Before that the ``registers`` run failed on
 the probe at 1, 2 and 4 units (``register 11 reads 1d100ad6, expected
 1d100ad5`` at one unit). The respin's bench (``make eco-bench``, with the
 bench patch rebased at commit 22576ad) passes 12 of 12 runs.
+
+With ``overrun_race`` and ``spread_carriers`` added (commit e43eba7),
+``signoff run signoff/ifd.toml --only lock,design,bench`` passes design
+14 of 14 and bench 16 of 16 items in 314 s, the build included. The
+workload gives ``channel_cycles`` 6,225 (6,231 at the ports),
+``vector_cycles`` 9 and 371,481 cycles, and the ``registers`` run takes
+51,311 cycles. The lock check was not applicable, because the checkout
+had no lock beside it.
 
 Rounding probe
 --------------
@@ -125,14 +136,14 @@ faults above), in a simulation of sign-off's mutated RTL of the partition
 with this bench (``BENCH FAIL probe on channel 14, diagnostic rank 3:
 register 14 reads 3f04ea5f, expected 3f04ea5e`` and ``probe on channel 5,
 diagnostic rank 0: ... reads 1d100ada, expected 1d100adb``), and in the
-draw itself, where the ``registers`` run catches both. It passes at one
-unit in sign-off's bench (16 of 16 items, ``channel_cycles`` 4,993,
-``vector_cycles`` 9), at two units (``tools/bench/units.sh 2``, 11 of 11)
-and in the respin's bench (``tools/bench/eco.sh``, 12 of 12). The
-``registers`` run grows from 19,937 to 48,828 cycles at one unit and from
-18,502 to 33,206 at two, and takes 0.22 s of the simulator's time in
-sign-off's bench at one unit (all twelve runs 29.4 s; 18.8 s at two
-units).
+draw itself, where the ``registers`` run catches both. When the probe was
+added (commit 57c1b62, at 4 sweeps), it passed at one unit in sign-off's
+bench (16 of 16 items, ``channel_cycles`` 4,993, ``vector_cycles`` 9), at
+two units (``tools/bench/units.sh 2``, 11 of 11) and in the respin's bench
+(``tools/bench/eco.sh``, 12 of 12). The ``registers`` run grew from 19,937
+to 48,828 cycles at one unit and from 18,502 to 33,206 at two, and took
+0.22 s of the simulator's time in sign-off's bench at one unit (all twelve
+runs 29.4 s; 18.8 s at two units).
 
 Overrun race
 ------------
@@ -258,12 +269,14 @@ Each call first makes the cases again and fails where they differ from the
 committed ones. It then runs every bench run except ``reset_edges``, which
 sends no vectors and behaves the same at any count, and fails on a run that
 does not end in ``BENCH PASS``, could not start, or shows another unit count
-than asked. Both counts take about 70 s together on one core. At SWEEPS = 5
-(commit 70e4f0b) all 22 runs pass, and the workload gives
-``channel_cycles`` 3,145 and 1,605 (3,151 and 1,611 at the ports), so
-``channel_cycles`` x ROT_UNITS is 6,290 and 6,420 against 6,225 at one unit.
-The table below is from commit 6ec5ccc, at 4 sweeps, where all 22 runs
-passed as well:
+than asked. At e43eba7 that is 13 runs at each count, and all 26 pass in
+101 s for both counts together on one core. The workload gives
+``channel_cycles`` 3,145 and 1,605, as at commit 70e4f0b (SWEEPS = 5),
+where the 22 runs of the list then passed (3,151 and 1,611 at the
+ports). ``channel_cycles`` x ROT_UNITS is thus 6,290 and 6,420 against
+6,225 at one unit. ``overrun_race`` takes 774,893 cycles at two units and
+390,577 at four. The table below is from commit 6ec5ccc, at 4 sweeps,
+where all 22 runs passed as well:
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +342,11 @@ ROT_UNITS = 3 is not simulated.
 Sign-off at two rotation units
 ------------------------------
 
-The derivative ``ifd_dual`` runs the same twelve runs through its own design
-description, with ``ROT_UNITS`` = 2 and the cases of ``tests/cases/units_2``.
-Every run has a case there, so none had to be dropped.
+The derivative ``ifd_dual`` runs the same twelve ``+test`` entries
+(fourteen runs) through its own design description, with ``ROT_UNITS`` = 2
+and the cases of ``tests/cases/units_2``. Every run has a case there, so
+none had to be dropped. Before ``overrun_race`` and ``spread_carriers``
+were added, and at 4 sweeps,
 ``signoff run signoff/ifd_dual.toml --only design,bench,coverage,mutants``
 (commit 81ec31c, with the bench of 00e81c7) gave:
 
@@ -363,6 +378,13 @@ The design check failed in that run because the derivative's flow
 configuration and SDC (``flow/dual/config.tcl``,
 ``constraints/ifd_dual_func.sdc``) were not yet in the tree. With those two
 files added in a scratch copy, it passed 14 of 14.
+
+At e43eba7, with ``overrun_race`` and ``spread_carriers`` in the twelve
+entries, ``signoff run signoff/ifd_dual.toml --only design,bench`` passes
+design 14 of 14 and bench 16 of 16 items in 308 s, the build included,
+with ``bench_channel_cycles`` 3,145 (3,151 at the ports) and
+``bench_cycles`` 186,920. Coverage and mutants were not run again at 5
+sweeps.
 
 With the rounding probe in the ``registers`` run, the same command on the
 RTL of b727782 gave the same figures: design 14 of 14, bench 12 of 12 runs
@@ -716,7 +738,9 @@ missing.
 Known weak spots of the bench:
 
 - the load queue's waiting flags are set by a test for 8 of the 24
-  channels, and the full FIFO is tested at entries 0 and 10 only;
+  channels, an overrun while the loader reads a channel is made on
+  channel 2 only (``overrun_race``), and the full FIFO is tested at
+  entries 0 and 10 only;
 - counter saturation at 0xFFFF, a STATUS flag set in the cycle of its
   clearing read, and a count in the cycle of a clearing write are
   checked in a unit bench of the register block, not at the top;
@@ -750,8 +774,9 @@ Project checks
      - the placed -0.059 ns is listed; fails on an unlisted miss
    * - model against double precision, and the model's own tests
      - ``make model-check``
-     - pass at SWEEPS = 5 (worst 0.32 of the tolerance); fails at
-       SWEEPS = 4 on two spread-carrier covariances
+     - pass at SWEEPS = 5 (worst 0.317 of the tolerance, and the model's
+       16 tests, at e43eba7); fails at SWEEPS = 4 on two spread-carrier
+       covariances
    * - equivalence of the synthesized netlist and the RTL
      - ``make equiv``
      - equivalent, about 2 minutes
