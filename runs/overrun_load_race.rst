@@ -81,5 +81,5 @@ On the repaired RTL with five sweeps (e43eba7):
   ns hold at 5.88 ns; the respin's ECO on it: +0.043 and +0.060 ns, 276,117
   instances, 0 changed; the respin's bench 12 of 12.
 
-Synthesis gives 122,094 cells at five sweeps, against 122,238 before the
-repairs.
+Synthesis gives 122,568 cells (14,183 registers) with both repairs,
+against 122,238 before them.
