@@ -1538,8 +1538,8 @@ module ifd_tb;
   // its own tag, so that its window closes a second time while its first snapshot still waits in
   // the load queue. The bursts go to queue positions 5, 11, 17 and 23, and the k-th burst of a
   // round closes its window about k x 9 x 1,024 = 9,216 k cycles after the round, while the load at
-  // position p cannot start before p decompositions of at least 12 + 112 x 44 = 4,940 cycles with
-  // one unit. Each burst thus closes in less than 1/2.6 of the time its load needs. The second
+  // position p cannot start before p decompositions of at least 12 + 140 x 44 = 6,172 cycles with
+  // one unit. Each burst thus closes in less than 1/3.3 of the time its load needs. The second
   // round starts at channel 3 and closes every window after its load, so it must count no overrun,
   // and it puts other channels at the burst positions. Burst sums equal the first window's, so the
   // model's reports hold, with the window sequence counting every close.
