@@ -668,3 +668,33 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 
      - ``sweeps_5.rst``
+   * - repaired loader and five sweeps: one-unit base and respin, flow's own reports
+     - e43eba7
+     - final, respin ECO
+     - +0.043
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 4.721
+     - ``overrun_load_race.rst``
+   * - repaired RTL, record run (``make signoff-record``), base and respin
+     - e43eba7 (record committed in 99829c5)
+     - sign-off, 10 recording checks each
+     - +0.068
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 4.721
+     - ``overrun_load_race.rst``
+   * - two-unit top on the repaired RTL, CI's build
+     - e43eba7
+     - global route
+     - -2.092 (placement), -1.398 (clock tree), -2.596 (global route, repaired)
+     - -198.6 (placement)
+     - -0.466 (global route)
+     - 52,438
+     - 
+     - 6.071
+     - ``top_layout_2.0.rst``

@@ -185,6 +185,46 @@ passes, the worst hold being +0.026 ns (fast corner, a path to
 Spares (``make dual-spares``): 3,113 spare cells in 283 clusters, 2.44% of
 127,643 instances, every standard cell within 123.3 um of a cluster.
 
+On the repaired RTL
+-------------------
+
+The two repairs of the shared RTL (the snapshot loader's overrun and five
+sweeps, ``overrun_load_race.rst`` and ``sweeps_5.rst``) change the top's
+netlist in the Jacobi control and the snapshot buffer. CI's build of the
+top at e43eba7, with the floorplan and settings above unchanged, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 872243e (four sweeps)
+     - e43eba7 (repaired RTL)
+   * - placement, before timing repair
+     - -2.657 ns
+     - -3.459 ns
+   * - placement, repaired
+     - +0.128 ns
+     - -2.092 ns (TNS -198.6)
+   * - clock tree
+     - +0.145 ns
+     - -1.398 ns
+   * - global route: demand, overflowing edges
+     - 1,490,838, 2 edges (16.5% of the die over 100%)
+     - 2,090,057, 52,438 edges (42.9%)
+
+The worst path is the class that was open before: a read select of the
+Jacobi control (``column_y_q``) through the store's read multiplexer to a
+partition's ``read_data`` pin, which needs a period of 7.97 ns at
+placement. It starts 0.8 ns worse after global placement. The placement's
+repair then took the target to be out of reach and stopped early
+(``RSZ-9960``), and the clock stage's repair rebuilt the same paths with
+27,574 new buffers and 115,780 resized cells, which raised the global
+route's demand by 40%. At 631 overflowing edges a taller die had left the
+detailed router unconverged, so the top is not routed on the repaired RTL,
+and CI builds it through global route while ``signoff/pending`` lists
+``ifd_dual_not_routed``. The fix of this path class is the one named
+below; it was not tried here.
+
 What is open
 ------------
 
