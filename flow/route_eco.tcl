@@ -10,6 +10,21 @@ read_stage 6_2_route
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args $extraction \
     -fill_share [expr {$routed_capacitance_share / 10.0}]
+
+# WIRES ROUTED AGAIN
+# Sign-off's extraction reads the router's wire of each listed net in two parts, although LVS finds the net
+# whole; routed again from its global route, the net extracts whole
+if {[llength $reroute_nets]} {
+    global_route -start_incremental
+    foreach name $reroute_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "net $name of reroute_nets is not in the layout" }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route
+    puts "routed again: [join $reroute_nets {, }]"
+}
 detailed_route -check_only -output_drc $build/6_3_eco_drc.rpt
 check_antennas
 write_stage 6_3_eco

@@ -43,3 +43,6 @@ set place_density 0.60
 # the detailed router clears. The stage goes on, and scripts/check_overflow.py holds the count to
 # signoff/pending.
 set route_overflow_allowed 1
+
+# ROUTED STAGE
+set reroute_nets {}
