@@ -462,7 +462,7 @@ eco-signoff: eco
 # Renews both revisions' rows of runs/signoff.csv from the checks that give the recorded figures. Run it only
 # after a change that moves those figures, and commit the file with that change: make signoff then holds every
 # later rebuild to it.
-SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+SIGNOFF_RECORD_CHECKS = design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions,goals
 
 .PHONY: signoff-record
 signoff-record: gds

@@ -39,8 +39,8 @@ set antenna_margin 10
 set routed_setup_margin 0.02
 set routed_hold_margin 0.05
 set routed_capacitance_share 0.12
-# The routed stage's list of nets to route again (flow/route_eco.tcl), from the sign-off run's parasitics check
-set reroute_nets {spare_252_tielo_net_1}
+# The routed stage's nets to route again (flow/route_eco.tcl), by block, from the sign-off run's parasitics check
+set reroute_nets {ifd {spare_252_tielo_net_1}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID

@@ -14,16 +14,18 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
 # WIRES ROUTED AGAIN
 # Sign-off's extraction reads the router's wire of each listed net in two parts, although LVS finds the net
 # whole; routed again from its global route, the net extracts whole
-if {[llength $reroute_nets]} {
+set top [[ord::get_db_block] getName]
+set names [expr {[dict exists $reroute_nets $top] ? [dict get $reroute_nets $top] : {}}]
+if {[llength $names]} {
     global_route -start_incremental
-    foreach name $reroute_nets {
+    foreach name $names {
         set net [[ord::get_db_block] findNet $name]
         if {$net eq "NULL"} { error "net $name of reroute_nets is not in the layout" }
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
     detailed_route
-    puts "routed again: [join $reroute_nets {, }]"
+    puts "routed again: [join $names {, }]"
 }
 detailed_route -check_only -output_drc $build/6_3_eco_drc.rpt
 check_antennas

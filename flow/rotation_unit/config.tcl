@@ -25,6 +25,3 @@ set abstract_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # SPARE CELLS
 # The partition has its own spares, since a metal change inside it can use no cell of the top
 set spare_flop_count 1
-
-# ROUTED STAGE
-set reroute_nets {}
