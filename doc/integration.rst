@@ -296,11 +296,11 @@ which here are the bounds between ``clk`` and ``reg_clk``.
   and 10 fF on every output
 - an output has no clock-to-output arc
 
-The base of release 1.2 gave these figures in ``make views`` on its final
-layout (af30828; the release run's final DEF is byte for byte the one the
-views were made from), at its period of 5.88 ns. The arcs are the late
-ones at 10 fF from an ideal clock edge, and the slacks those of the views'
-own sessions.
+The base gave these figures in ``make views`` on the release 1.3 layout,
+built at commit 6b158bb (the release run's final DEF is byte for byte the
+one the views were made from), at its period of 5.88 ns. The arcs are the
+late ones at 10 fF from an ideal clock edge, and the slacks those of the
+views' own sessions.
 
 .. list-table::
    :header-rows: 1
@@ -312,37 +312,37 @@ own sessions.
      - ``reg_clk`` to ``reg_ack``
      - ``clk`` minimum period
    * - slow
-     - 0.033 ns
-     - 0.194 ns
-     - 2.889 ns
-     - 0.749 ns
-     - 5.847 ns
+     - 0.043 ns
+     - 0.202 ns
+     - 3.485 ns
+     - 1.797 ns
+     - 5.842 ns
    * - typ
-     - 1.187 ns
-     - 0.124 ns
-     - 1.837 ns
-     - 0.476 ns
-     - 3.685 ns
+     - 1.027 ns
+     - 0.129 ns
+     - 2.176 ns
+     - 1.085 ns
+     - 3.653 ns
    * - fast
-     - 1.525 ns
-     - 0.066 ns
-     - 1.244 ns
-     - 0.326 ns
-     - 2.465 ns
+     - 1.434 ns
+     - 0.058 ns
+     - 1.441 ns
+     - 0.688 ns
+     - 2.442 ns
 
-The slow view's minimum period of 5.847 ns is the period that the block
-meets; a chip that runs ``clk`` at any period from 5.88 ns to 6.45 ns
-(155 MHz) keeps every budget of :doc:`interface`, since the budgets are
-in ns. Release 1.1's base gave a minimum period of 6.42 ns at the slow
-corner, and ``clk`` to ``rpt_valid`` in 2.60 ns, where release 1.2 takes
-2.889 ns within the same output budget.
+The slow view's minimum period of 5.842 ns is the period that the block
+meets (release 1.2 gave 5.847 ns). A chip that runs ``clk`` at any period
+from 5.88 ns to 6.45 ns (155 MHz) keeps every budget of :doc:`interface`,
+since the budgets are in ns.
 
 The respin's views, from the same ``make views`` on the respin of that
-base, differ from the base's by at most 17 ps in the arcs (``clk`` to
-``chn_ready``, 3.647 ns against 3.630 ns at the slow corner) and 3 ps in
-the minimum period (2.462 ns at the fast corner). Their slacks are
-+0.033 ns setup and +0.193 ns hold at the slow corner, +1.186 and +0.124
-ns at the typical corner, and +1.525 and +0.066 ns at the fast corner.
+base, differ from the base's in two of the clock-to-output arcs that the
+check lists. ``clk`` to ``chn_ready`` is up to 19 ps longer (3.204 ns
+against 3.185 ns at the slow corner) and ``clk`` to ``scan_out[0]`` up to
+18 ps (2.559 ns against 2.541 ns). The minimum period differs by 1 ps, at
+the typical corner only (3.654 ns). Their slacks are +0.043 ns setup and
++0.202 ns hold at the slow corner, +1.029 and +0.142 ns at the typical
+corner, and +1.432 and +0.058 ns at the fast corner.
 
 No setup arc reaches ``scan_en`` and ``scan_mode``, which ``func`` holds
 at 0, nor the unread bits ``chn_data[199:197]`` and ``reg_wdata[31:24]``.
