@@ -6,7 +6,7 @@ ifd,bench_rotation_units,1
 ifd,bench_vector_cycles,9
 ifd,cell_area_um2,2.24143e+06
 ifd,core_area_um2,4.5915e+06
-ifd,decomposition_work,4993
+ifd,decomposition_work,6225
 ifd,die_area_um2,4.72096e+06
 ifd,excepted_endpoints,280
 ifd,exceptions,16
@@ -25,7 +25,7 @@ ifd_eco,bench_rotation_units,1
 ifd_eco,bench_vector_cycles,9
 ifd_eco,cell_area_um2,2.24143e+06
 ifd_eco,core_area_um2,4.5915e+06
-ifd_eco,decomposition_work,4993
+ifd_eco,decomposition_work,6225
 ifd_eco,die_area_um2,4.72096e+06
 ifd_eco,excepted_endpoints,280
 ifd_eco,exceptions,16
