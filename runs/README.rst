@@ -698,3 +698,13 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 6.071
      - ``top_layout_2.0.rst``
+   * - release 1.3 (``make signoff``), base and respin
+     - 4252989
+     - sign-off, SIGNOFF PASS in both revisions
+     - +0.068 (respin +0.046)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 4.721
+     - ``release_1.3.rst``
