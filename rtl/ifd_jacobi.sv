@@ -37,16 +37,20 @@ module ifd_jacobi #(
   input  logic         rot_skip_enable
 );
 
+  // Groups of element bits in the store, each with its own read selects and
+  // row clock gates
+  localparam int BIT_GROUPS = ROT_UNITS > 1 ? 8 : 1;
+
   logic [6*ROT_UNITS-1:0] turn_offset;
   logic [7:0] init_identity;
   logic [ROT_UNITS-1:0] unit_enable;
   logic [ROT_UNITS-1:0] turn_active;
   logic [ROT_UNITS-1:0] issue_valid;
   logic [11*ROT_UNITS-1:0] issue_tag;
-  logic [8*ROT_UNITS-1:0] read_row_x;
-  logic [16*ROT_UNITS-1:0] read_column_x;
-  logic [8*ROT_UNITS-1:0] read_row_y;
-  logic [16*ROT_UNITS-1:0] read_column_y;
+  logic [8*ROT_UNITS*BIT_GROUPS-1:0] read_row_x;
+  logic [16*ROT_UNITS*BIT_GROUPS-1:0] read_column_x;
+  logic [8*ROT_UNITS*BIT_GROUPS-1:0] read_row_y;
+  logic [16*ROT_UNITS*BIT_GROUPS-1:0] read_column_y;
   logic [48*ROT_UNITS-1:0] read_data_x;
   logic [48*ROT_UNITS-1:0] read_data_y;
   logic [48*ROT_UNITS-1:0] operand_x;
@@ -58,7 +62,8 @@ module ifd_jacobi #(
 
   // CONTROL
   ifd_jacobi_ctrl #(
-    .ROT_UNITS (ROT_UNITS)
+    .ROT_UNITS     (ROT_UNITS),
+    .SELECT_COPIES (BIT_GROUPS)
   ) u_ctrl (
     .clk                (clk),
     .rst                (rst),
@@ -89,7 +94,8 @@ module ifd_jacobi #(
 
   // MATRICES
   ifd_matrix_store #(
-    .ROT_UNITS (ROT_UNITS)
+    .ROT_UNITS  (ROT_UNITS),
+    .BIT_GROUPS (BIT_GROUPS)
   ) u_store (
     .clk           (clk),
     .rst           (rst),

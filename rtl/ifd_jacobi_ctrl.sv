@@ -1,6 +1,7 @@
 // Turn schedule of the Jacobi array: load handshake, pair table, read addresses and element issues.
 module ifd_jacobi_ctrl #(
-  parameter int ROT_UNITS = 4
+  parameter int ROT_UNITS = 4,
+  parameter int SELECT_COPIES = 1
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -26,10 +27,10 @@ module ifd_jacobi_ctrl #(
   output logic [ROT_UNITS-1:0]     turn_active,
   output logic [ROT_UNITS-1:0]     issue_valid,
   output logic [11*ROT_UNITS-1:0]  issue_tag,
-  output logic [8*ROT_UNITS-1:0]   read_row_x,
-  output logic [16*ROT_UNITS-1:0]  read_column_x,
-  output logic [8*ROT_UNITS-1:0]   read_row_y,
-  output logic [16*ROT_UNITS-1:0]  read_column_y
+  output logic [8*ROT_UNITS*SELECT_COPIES-1:0]  read_row_x,
+  output logic [16*ROT_UNITS*SELECT_COPIES-1:0] read_column_x,
+  output logic [8*ROT_UNITS*SELECT_COPIES-1:0]  read_row_y,
+  output logic [16*ROT_UNITS*SELECT_COPIES-1:0] read_column_y
 );
 
   // SCHEDULE CONSTANTS
@@ -427,13 +428,51 @@ module ifd_jacobi_ctrl #(
     end
   end
 
-  // UNIT OUTPUTS
-  always_comb begin
-    for (int u = 0; u < ROT_UNITS; u++) begin
-      read_row_x[8*u +: 8] = row_x_q[u];
-      read_column_x[16*u +: 16] = column_x_q[u];
-      read_row_y[8*u +: 8] = row_y_q[u];
-      read_column_y[16*u +: 16] = column_y_q[u];
+  // SELECT COPIES
+  // With two or more units the store is about twice the band between the
+  // partitions, and one select register would reach 384 gates of its port
+  // across all of it. Each group of element bits then reads its selects from
+  // a copy of its own, placed beside that group. Copy 0 is the register
+  // above, and every copy loads exactly as it does.
+  for (genvar u = 0; u < ROT_UNITS; u++) begin : gen_select_unit
+    assign read_row_x[8*SELECT_COPIES*u +: 8] = row_x_q[u];
+    assign read_column_x[16*SELECT_COPIES*u +: 16] = column_x_q[u];
+    assign read_row_y[8*SELECT_COPIES*u +: 8] = row_y_q[u];
+    assign read_column_y[16*SELECT_COPIES*u +: 16] = column_y_q[u];
+
+    for (genvar c = 1; c < SELECT_COPIES; c++) begin : gen_copy
+      logic [7:0] row_x_copy_q;
+      logic [15:0] column_x_copy_q;
+      logic [7:0] row_y_copy_q;
+      logic [15:0] column_y_copy_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          row_x_copy_q <= '0;
+          column_x_copy_q <= '0;
+          row_y_copy_q <= '0;
+          column_y_copy_q <= '0;
+        end else if (u == 0 && state_d == DONE) begin
+          row_x_copy_q <= 8'd1 << vread_next_a[5:3];
+          column_x_copy_q <= 16'd1 << {1'b1, vread_next_a[2:0]};
+          row_y_copy_q <= 8'd1 << vread_next_b[5:3];
+          column_y_copy_q <= 16'd1 << {1'b1, vread_next_b[2:0]};
+        end else begin
+          if (load_x_d[u]) begin
+            row_x_copy_q <= 8'd1 << address_x_d[u][5:3];
+            column_x_copy_q <= 16'd1 << {address_x_d[u][6], address_x_d[u][2:0]};
+          end
+          if (load_y_d[u]) begin
+            row_y_copy_q <= 8'd1 << address_y_d[u][5:3];
+            column_y_copy_q <= 16'd1 << {address_y_d[u][6], address_y_d[u][2:0]};
+          end
+        end
+      end
+
+      assign read_row_x[8*(SELECT_COPIES*u + c) +: 8] = row_x_copy_q;
+      assign read_column_x[16*(SELECT_COPIES*u + c) +: 16] = column_x_copy_q;
+      assign read_row_y[8*(SELECT_COPIES*u + c) +: 8] = row_y_copy_q;
+      assign read_column_y[16*(SELECT_COPIES*u + c) +: 16] = column_y_copy_q;
     end
   end
 

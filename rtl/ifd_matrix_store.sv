@@ -1,6 +1,7 @@
 // Working matrix A and eigenvector matrix V of the Jacobi array, with loader, read paths and write-back.
 module ifd_matrix_store #(
-  parameter int ROT_UNITS = 4
+  parameter int ROT_UNITS = 4,
+  parameter int BIT_GROUPS = 1
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -11,10 +12,10 @@ module ifd_matrix_store #(
   input  logic [191:0]             load_entry,
   input  logic [7:0]               init_identity,
 
-  input  logic [8*ROT_UNITS-1:0]   read_row_x,
-  input  logic [16*ROT_UNITS-1:0]  read_column_x,
-  input  logic [8*ROT_UNITS-1:0]   read_row_y,
-  input  logic [16*ROT_UNITS-1:0]  read_column_y,
+  input  logic [8*ROT_UNITS*BIT_GROUPS-1:0]  read_row_x,
+  input  logic [16*ROT_UNITS*BIT_GROUPS-1:0] read_column_x,
+  input  logic [8*ROT_UNITS*BIT_GROUPS-1:0]  read_row_y,
+  input  logic [16*ROT_UNITS*BIT_GROUPS-1:0] read_column_y,
   output logic [48*ROT_UNITS-1:0]  read_data_x,
   output logic [48*ROT_UNITS-1:0]  read_data_y,
 
@@ -227,18 +228,36 @@ module ifd_matrix_store #(
       .gclk        (v_row_clock)
     );
 
+    // A row's elements lie spread over the store bit by bit. With more than
+    // one bit group each group has its own pair of gates on the row's
+    // enables, so that a gated branch of the clock tree stays beside its bits.
+    // Group 0 takes the gates above.
+    logic [BIT_GROUPS-1:0] a_group_clock;
+    logic [BIT_GROUPS-1:0] v_group_clock;
+
+    assign a_group_clock[0] = a_row_clock;
+    assign v_group_clock[0] = v_row_clock;
+
+    for (genvar g = 1; g < BIT_GROUPS; g++) begin : gen_group_gate
+      ifd_clock_gate u_a_gate (
+        .clk         (clk),
+        .enable      (a_row_enable),
+        .test_enable (scan_en),
+        .gclk        (a_group_clock[g])
+      );
+
+      ifd_clock_gate u_v_gate (
+        .clk         (clk),
+        .enable      (v_row_enable),
+        .test_enable (scan_en),
+        .gclk        (v_group_clock[g])
+      );
+    end
+
     for (genvar j = 0; j < 8; j++) begin : gen_column
       logic [47:0] a_q;
       logic [47:0] v_q;
       logic [47:0] v_column_data;
-
-      always_ff @(posedge a_row_clock) begin
-        if (a_hit_row[j]) begin
-          a_q <= row_data[i];
-        end else if (a_hit_column[j]) begin
-          a_q <= column_data[j];
-        end
-      end
 
       if (i == j) begin : gen_diagonal
         assign v_column_data = init_identity[i] ? V_ONE : column_data[j];
@@ -246,9 +265,22 @@ module ifd_matrix_store #(
         assign v_column_data = column_data[j];
       end
 
-      always_ff @(posedge v_row_clock) begin
-        if (v_hit[j]) begin
-          v_q <= v_column_data;
+      for (genvar g = 0; g < BIT_GROUPS; g++) begin : gen_group
+        localparam int LOW = 48 * g / BIT_GROUPS;
+        localparam int HIGH = 48 * (g + 1) / BIT_GROUPS - 1;
+
+        always_ff @(posedge a_group_clock[g]) begin
+          if (a_hit_row[j]) begin
+            a_q[HIGH:LOW] <= row_data[i][HIGH:LOW];
+          end else if (a_hit_column[j]) begin
+            a_q[HIGH:LOW] <= column_data[j][HIGH:LOW];
+          end
+        end
+
+        always_ff @(posedge v_group_clock[g]) begin
+          if (v_hit[j]) begin
+            v_q[HIGH:LOW] <= v_column_data[HIGH:LOW];
+          end
         end
       end
 
@@ -264,6 +296,30 @@ module ifd_matrix_store #(
   // selects. The selects reach every bit of the 128 elements, which lie
   // spread over the store bit by bit, so no select of one element is formed
   // and sent across it; each row and column select gets a tree of its own.
+  // Bit b takes the select copy of its group of 48 / BIT_GROUPS bits, so that
+  // each copy reaches only the bits placed beside it.
+  logic [47:0] row_x_mask [ROT_UNITS][8];
+  logic [47:0] column_x_mask [ROT_UNITS][16];
+  logic [47:0] row_y_mask [ROT_UNITS][8];
+  logic [47:0] column_y_mask [ROT_UNITS][16];
+
+  always_comb begin
+    for (int u = 0; u < ROT_UNITS; u++) begin
+      for (int b = 0; b < 48; b++) begin
+        int copy;
+        copy = BIT_GROUPS * u + b * BIT_GROUPS / 48;
+        for (int i = 0; i < 8; i++) begin
+          row_x_mask[u][i][b] = read_row_x[8*copy + i];
+          row_y_mask[u][i][b] = read_row_y[8*copy + i];
+        end
+        for (int j = 0; j < 16; j++) begin
+          column_x_mask[u][j][b] = read_column_x[16*copy + j];
+          column_y_mask[u][j][b] = read_column_y[16*copy + j];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int u = 0; u < ROT_UNITS; u++) begin
       logic [47:0] row_x [8];
@@ -274,11 +330,11 @@ module ifd_matrix_store #(
         row_x[i] = '0;
         row_y[i] = '0;
         for (int j = 0; j < 8; j++) begin
-          row_x[i] = row_x[i] | ({48{read_column_x[16*u + j]}} & a_element[8*i + j]) | ({48{read_column_x[16*u + 8 + j]}} & v_element[8*i + j]);
-          row_y[i] = row_y[i] | ({48{read_column_y[16*u + j]}} & a_element[8*i + j]) | ({48{read_column_y[16*u + 8 + j]}} & v_element[8*i + j]);
+          row_x[i] = row_x[i] | (column_x_mask[u][j] & a_element[8*i + j]) | (column_x_mask[u][8 + j] & v_element[8*i + j]);
+          row_y[i] = row_y[i] | (column_y_mask[u][j] & a_element[8*i + j]) | (column_y_mask[u][8 + j] & v_element[8*i + j]);
         end
-        read_data_x[48*u +: 48] = read_data_x[48*u +: 48] | ({48{read_row_x[8*u + i]}} & row_x[i]);
-        read_data_y[48*u +: 48] = read_data_y[48*u +: 48] | ({48{read_row_y[8*u + i]}} & row_y[i]);
+        read_data_x[48*u +: 48] = read_data_x[48*u +: 48] | (row_x_mask[u][i] & row_x[i]);
+        read_data_y[48*u +: 48] = read_data_y[48*u +: 48] | (row_y_mask[u][i] & row_y[i]);
       end
     end
   end
