@@ -6,14 +6,15 @@ read_stage 4_3_stitched
 # The clock stage hangs the memories from an earlier point of the tree than the registers. The ideal clock
 # carries that lead at the memories' clock pins here, so that repair sees the read paths with their gain and
 # the write paths with their loss, as the routed design will have them. The tree builder reads no latency.
-# A partition's pin leads by the partition's own insertion delay.
+# A partition's pin gets none: its timing view's clock tree path already puts the partition's registers at the
+# top's ideal clock edge, and a lead on the pin as well took 0.93 ns from every path into a partition and gave it
+# to every path out of one.
 set block [ord::get_db_block]
 foreach iterm [[$block findNet clk] getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        set lead $macro_clock_lead
-        if {[[$inst getMaster] getName] in $partition_masters} { set lead $partition_clock_lead }
-        set_clock_latency -[expr {$lead}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[[$inst getMaster] getName] in $partition_masters} continue
+        set_clock_latency -$macro_clock_lead [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
 }
 
