@@ -39,9 +39,8 @@ set partition_clock_lead 0.93
 set place_density 0.60
 
 # GLOBAL ROUTE
-# The top's global route ends with a few overflowing gcell edges, one of them on the keep-out's corner, which
-# the detailed router clears. The stage goes on, and scripts/check_overflow.py holds the count to
-# signoff/pending.
+# The stage goes on past an overflow, so that scripts/check_overflow.py reports its count against
+# signoff/pending rather than the router stopping at the first try
 set route_overflow_allowed 1
 
 # ROUTED STAGE

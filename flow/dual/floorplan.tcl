@@ -98,6 +98,16 @@ foreach {name orientation} $partition_units {
 }
 
 source flow/keepout.tcl
+
+# The strip between the snapshot band and the lower partition's halo is the channel for the top's nets around
+# that partition. Placed there, about 1,400 cells reached the store band only around the partition, and the
+# global router sent some of those nets across it.
+set lower [[$block findInst [lindex $partition_units 0]] getBBox]
+set halo [dbu $partition_halo]
+set snapshot_top [expr {$snapshot_y + 2 * $single_height + $snapshot_channel}]
+odb::dbBlockage_create $block [expr {[$lower xMin] - $halo}] [dbu $snapshot_top] [[$block getCoreArea] xMax] \
+    [expr {[$lower yMin] - $halo}]
+
 source flow/pins.tcl
 source flow/dual/pdn.tcl
 
