@@ -155,15 +155,11 @@ dual-flat-timing: $(DUAL_BUILD)/final.def $(UNIT_BUILD)/final.def
 	else echo "FAIL  ifd_dual_flat_timing: flat timing fails, not listed in signoff/pending"; exit 1; fi
 
 # CI
-# The top is built through routing, after its partition, whose views it reads. While signoff/pending lists
-# ifd_dual_not_routed, its global route overflows far beyond what the detailed router clears, so the top stops
-# there and the run says so.
+# The top is built through routing, after its partition, whose views it reads
 .PHONY: ci-dual
 ci-dual:
-	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 dual-early dual-early-placed dual-stage-check
-	@if grep -q '^ifd_dual_not_routed ' signoff/pending; then \
-	    echo "open  ifd_dual_not_routed: the top stops after global route, listed in signoff/pending"; \
-	else $(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 dual-route-check dual-spares dual-gds dual-flat-timing; fi
+	$(MAKE) LAYOUT_THREADS=4 SYNTH_THREADS=4 dual-early dual-early-placed dual-stage-check dual-route-check \
+	    dual-spares dual-gds dual-flat-timing
 
 # PROBE ROUTE
 # Not part of the flow: a global route of the legalized global placement, to judge the floorplan
