@@ -496,9 +496,9 @@ Rows whose test or run has not passed yet are marked open.
        (cba18ab), and the one-unit product keeps release 1.2's netlist,
        EQUIVALENT to its RTL; the budgets are in the specification. The
        flat timing script gives each instance's slack at every corner
-       (``runs/top_layout_2.0.rst``): every class passes but the read paths
-       into the partitions, -1.953 and -1.560 ns at the slow corner, which
-       keep this open. A first RTL that registered the boundary at one unit
+       (``runs/top_layout_2.0.rst``): every class passes, the tightest
+       being the read paths into the partitions at +0.021 and +0.025 ns at
+       the slow corner (1512e31). A first RTL that registered the boundary at one unit
        too missed the one-unit layout's routed setup by 0.040 ns
        (``runs/boundary_one_unit.rst``)
    * - H2

@@ -749,7 +749,9 @@ die follows from it.
   halo. It lies inside the store band, outside both partitions, and the
   store's flops are kept out of it by the same blockage as in release 1.2.
 - Every partition has a 10 um halo. The lower one has a 20 um channel
-  below it for the top's nets around it. The upper one lies a halo below
+  below it for the top's nets around it. That channel and the strip below
+  it down to the snapshot band hold no cells, because cells there reach the
+  store band only around the partition. The upper one lies a halo below
   the core's top edge, since nothing needs a channel north of it: the first
   placement's global route put its only overflow in the 62 um strip between
   the keep-out and the upper partition, which now gains those 20 um.
@@ -787,6 +789,10 @@ floorplan abstract, 1,420.80 x 589.68 um
      - 100.00 to 902.83
      - 1,985.76 to 2,192.40
      - free, given to no region
+   * - channel under unit 0
+     - 1,139.12 to 2,735.04
+     - 322.56 to 365.00
+     - the top's nets around the lower partition, no cells
    * - loader channel
      - 902.83 to 1,134.00
      - 345.00 to 974.68
@@ -840,20 +846,22 @@ in release 1.2:
 - blocked: 3,354,953 um2;
 - core 2,720.16 x 2,177.28 um, die 2,749.92 x 2,207.52 um (6.071 mm2,
   under the specification's 7 mm2), aspect 1.25;
-- starting utilization 61.8%.
+- starting utilization 61.8%, and 63.0% with the 49,071 um2 of the
+  channel under the lower partition also kept free of cells (Jacobi
+  region, above).
 
 An aspect of 1.25 is less square than the specification asks for. It
 comes from the partition's long edge, which sets the width, while the
 cell area sets the height.
 
 The outline meets the target on average, but the store band holds the
-Jacobi array's 878,100 um2 in 969,057 um2, which is 91% and more than a
+Jacobi array's 878,100 um2 in 1,002,999 um2, which is 87.5% and more than a
 region can be placed at. Its logic has no other room near both pin edges,
 because the free area left over lies in the north-west corner above the
 accumulator column (about 0.17 mm2), west of the upper unit (about 0.15 mm2)
 and in the loader channel. A band that
 holds the Jacobi logic at 62% is 852 um high, and that gives a die of
-2,749.92 x 2,471.05 um (6.795 mm2) and a start of 48.3%, below the target.
+2,749.92 x 2,451.05 um (6.740 mm2) and a start of 49.1%, below the target.
 The outline is therefore not frozen. It is judged at the first placement
 with the partition's real outline, where the store's spread and the
 channel congestion decide between the two. Note that the pin edges lie
@@ -1349,6 +1357,32 @@ product has no boundary to protect, so the pin registers cost it slack and
 its proof and bought it nothing. They are built only at two units or
 more, and the one-unit synthesis at cba18ab is the netlist of b727782,
 byte for byte.
+
+Store reads at two units
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+At two units the store takes about twice the area of the band between the
+partitions, and placement spreads it bit by bit: the real bits of the 128
+elements lie mostly east and the imaginary bits west, out into the loader
+channel. A read select of one port drives a gate in every bit of 16
+elements, 384 gates across the whole store, and the gated clock of a row
+reaches every bit of its eight elements. Both therefore span the store.
+At two units or more the store is split into 8 groups of 6 element bits
+(bits 6g to 6g + 5), and each group has its own copy of every read select
+register and its own pair of row clock gates:
+
+- The Jacobi control holds 8 copies of ``row_x_q``, ``column_x_q``,
+  ``row_y_q`` and ``column_y_q`` for each unit. Copy 0 is the register
+  itself, and every copy loads from the same next address in the same
+  cycles, so the copies always hold the same value. Each copy drives 48
+  gates of its group.
+- Each row of A and of V has 8 gates on the same enable. Group 0 uses the
+  row's own gate, and the group's flops of every element of that row take
+  their clock from the group's gate.
+
+Neither changes what is read or written in any cycle, and the bench at two
+and four units runs against the same model. The one-unit product has one
+group, and its synthesis is the release 1.3 netlist byte for byte.
 
 Reset, scan enable and skip enable
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -698,6 +698,26 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 6.071
      - ``top_layout_2.0.rst``
+   * - two-unit top, read path trials: pin orders, density, lane fences and blockages, 4 select copies and gate groups (scratch, not committed)
+     - afc79e8 and scratch settings
+     - global route (one detailed route stopped at 1,318 violations)
+     - -3.219 to -0.372 (global route, repaired)
+     - 
+     - -0.785 to +0.072
+     - 1 to 44,975
+     - 
+     - 6.071
+     - ``top_layout_2.0.rst``
+   * - two-unit top, 8 bit groups in the store, no lead on the partitions' pins, channel under unit 0 blocked
+     - 1512e31
+     - routed stage, flat timing, spares, GDS
+     - +0.027 (placement +0.186, clock tree -0.010, global route +0.129)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 6.071
+     - ``top_layout_2.0.rst``
    * - release 1.3 (``make signoff``), base and respin
      - 4252989
      - sign-off, SIGNOFF PASS in both revisions

@@ -144,8 +144,8 @@ latency rose from 2.50 to 2.81 ns between the tree and the final stage,
 while unit 0's pin tap rose less, so unit 0 captures 0.37 ns early against
 its aim (unit 1 is on its aim).
 
-The layout picture (``doc/images/ifd_dual_layout.png``, ``make
-dual-doc-image``) shows where the logic went: the store fills the band and
+The layout picture of this try (``make dual-doc-image``, since replaced by
+the picture of the layout below) showed where the logic went: the store fills the band and
 runs on into the east strip and the loader column, the excess test and
 report FIFO sit at the north-west and south corners far from the report
 pins on the east edge, and the corner east of the snapshot band is empty,
@@ -225,15 +225,213 @@ and CI builds it through global route while ``signoff/pending`` lists
 ``ifd_dual_not_routed``. The fix of this path class is the one named
 below; it was not tried here.
 
+Read paths repaired
+-------------------
+
+We looked at the repaired RTL's top at each stage before changing it, on
+CI's build at afc79e8 and on scratch runs from its databases (four
+threads to global route, 4 to 7 minutes each).
+
+- Placement timed every path into a partition 0.93 ns short. With ideal
+  clocks the timer already places the partition's registers at the top's
+  clock edge from the timing view's clock tree path: a read path into
+  unit 0 was required at a clk pin of -0.76 ns with no latency set, and at
+  -1.69 ns with the flow's lead of -0.93 ns on the pin. Without the lead
+  the placement starts at -3.43 ns and repairs to -1.70 ns, still on the
+  store's reads, so the lead was not the whole cause.
+- The store (60,000 cells at two units) is about twice the band between
+  the partitions, and placement spreads it bit by bit: in CI's build the
+  mean place of each real bit lies at x = 1,100 to 2,420 um and of each
+  imaginary bit at 470 to 1,530 um, across the loader channel and into the
+  lane channels. One select register then drives 384 gates over the whole
+  store (1.2 ns of buffers at placement, 2.3 ns routed at 872243e), and one
+  row's gated clock spans it too. In one trial a row's gated branch reached its flops at 5.57 ns,
+  2.8 ns after the other registers, on a global route of 0.67 pF, which
+  failed setup from those elements by 1.65 ns and hold into them by
+  0.79 ns (5,517 hold buffers at the global route stage).
+- Placement put 1,200 to 1,500 cells into the strip between the snapshot
+  band and the lower partition in every trial, 1,233 in the last routed
+  top at 872243e. They reach the store only around the partition, and in
+  two trials global routing sent their nets across it.
+
+The trials, all at the repaired RTL with the top's settings unchanged but
+for the column named, and none committed except the last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed (ns)
+     - clock tree (ns)
+     - global route, repaired (ns)
+     - hold (ns)
+     - overflow (edges)
+     - die above capacity
+   * - no lead on the partitions' clk pins
+     - -1.703
+     - -2.044
+     - -2.264
+     - -0.474
+     - 44,975
+     - 38.6%
+   * - and the partition's pins ordered by element bit (x, y, writes and
+       operands of each bit together)
+     - +0.114
+     - +0.334
+     - -2.355
+     - +0.019
+     - 1,028
+     - 16.9%
+   * - the same pins, placement density 0.64
+     - +0.266
+     - +0.216
+     - -1.379
+     - +0.057
+     - 1,709
+     - 16.8%
+   * - pins split by component (imaginary bits west, real bits east)
+     - +0.251
+     - -0.455
+     - -1.670
+     - +0.016
+     - 3,075
+     - 16.2%
+   * - the partition's own pin order, 4 select copies
+     - +0.188
+     - +0.344
+     - -1.564
+     - -0.785
+     - 155
+     - 16.2%
+   * - 4 select copies and 4 gate groups
+     - +0.219
+     - -0.314
+     - -2.263
+     - +0.027
+     - 5,963
+     - 19.1%
+   * - lanes fenced into the accumulator column during global placement
+     - +0.076
+     - +0.261
+     - -1.907
+     - +0.005
+     - 12,490
+     - 26.7%
+   * - east part of the lane channels blocked, soft and hard
+     - +0.267, +0.250
+     - +0.298, -0.848
+     - -3.219, -2.233
+     - -0.186, -0.188
+     - 9,439, 11,775
+     - 24.5%, 25.4%
+   * - 4 groups, channel under unit 0 blocked
+     - +0.182
+     - +0.256
+     - -1.611
+     - +0.019
+     - 1,326
+     - 20.5%
+   * - 8 groups
+     - +0.213
+     - +0.066
+     - -0.372
+     - +0.072
+     - 1
+     - 10.5%
+   * - 8 groups, channel under unit 0 blocked (the flow now)
+     - +0.186
+     - -0.010
+     - +0.129
+     - +0.096
+     - 0
+     - 7.8%
+
+The pin orders and the lane-channel blockages moved the congestion
+elsewhere without shortening the reads, and the detailed route of the
+trial with 155 overflowing edges stood at 1,318 violations after
+36 minutes at eight threads, most at the lower partition's north-west
+corner, so it was stopped. Eight groups settled the store: each select
+copy and each row gate then reaches 48 gates or 48 flops of one group, and
+the routes of the store band fell by about half (7.8% of the die above
+capacity against 16.5% at 872243e).
+
+The fix, in three commits:
+
+- ``rtl/ifd_matrix_store.sv``, ``rtl/ifd_jacobi_ctrl.sv``: at two units
+  or more, 8 groups of 6 element bits, each with its own copy of every
+  read select and its own pair of gates on each row's enables
+  (specification, section Store reads at two units). The one-unit
+  synthesis is unchanged byte for byte.
+- ``flow/place.tcl``: no ideal lead on a partition's clk pin.
+- ``flow/dual/floorplan.tcl``: no cells in the strip between the snapshot
+  band and the lower partition's halo (49,071 um2; the drawing's start
+  rises from 61.8% to 63.0%).
+
+Result
+~~~~~~
+
+``make LAYOUT_THREADS=4`` at 1512e31, as CI builds it (the final DEF is
+the same as the scratch run's, compared with ``cmp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 872243e (four sweeps)
+     - afc79e8 (repaired RTL)
+     - now
+   * - placement, repaired
+     - +0.128 ns
+     - -2.092 ns
+     - +0.186 ns
+   * - clock tree
+     - +0.145 ns
+     - -1.398 ns
+     - -0.010 ns (from ``rpt_ready``)
+   * - global route: overflow, repaired setup
+     - 2 edges, -0.950 ns
+     - 52,438 edges, not routed
+     - 0, +0.129 ns
+   * - detailed route
+     - 0 violations, -1.948 ns
+     - \-
+     - 0 violations in 421 s, -0.959 ns (TNS -30.2 ns)
+   * - routed stage, final
+     - -1.947 ns (TNS -365 ns), hold +0.068 ns
+     - \-
+     - +0.027 ns (TNS 0), hold +0.061 ns
+   * - flat timing, slow corner ``func``
+     - into unit 1 -1.953 ns, into unit 0 -1.560 ns
+     - \-
+     - into unit 1 +0.021 ns, into unit 0 +0.025 ns, out of them +0.279 and
+       +0.146 ns; all 108 results pass
+   * - spares
+     - 2.44%, worst 123.3 um
+     - \-
+     - 3,003 in 273 clusters, 2.41% of 124,843 instances, worst 123.1 um
+
+The final report's worst path is now a read into unit 1
+(``read_data_x[1]``, +0.027 ns). The memories lead their capture
+registers by 0.811 ns or more at the clock stage and 0.881 ns or more at
+the end. The clock stage's one miss is the report link's ready: the
+report FIFO's ``rpt_data`` registers lie at x = 963 to 1,093 um, beside
+the excess test, about 1.7 mm from the ``rpt_*`` pins, and
+``rpt_ready`` reaches them 10 ps late (+0.130 ns once routed). It stays in
+``signoff/pending`` as ``ifd_dual_cts_setup``. ``signoff run --early`` on
+the synthesized and the placed top passes its three checks, and CI builds
+the top again through detailed routing, its route check, spares, GDS and
+flat timing.
+
+Not run here: the sign-off command's own slack, clocks and electrical
+checks on the new layout, and its whole run.
+
 What is open
 ------------
 
-- Setup at the top (-1.95 ns) and the report FIFO's outputs and clock
-  slew. The next try should shorten the read path itself rather than the
-  outline: the selects copied beside the store's columns (each copy
-  loading an eighth of the store), and the excess test and report FIFO
-  kept near their pins, with the blocked corner east of the snapshot band
-  given back to them.
-- Whether the outline of 6.071 mm2 at 61.8% can close; it is not frozen.
+- The report FIFO's place far from its pins: ``rpt_ready`` at the clock
+  stage (-0.010 ns), and the output paths and clock slew that sign-off's
+  slack and clocks checks failed on the first layout, which were not run
+  on this one.
+- Whether the outline of 6.071 mm2 can be frozen; its start is now 63.0%.
 - The whole sign-off run of the top, its supply sources and IR drop, its
   hand-off views and its respin.

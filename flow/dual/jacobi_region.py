@@ -112,6 +112,13 @@ def draw(lef_path):
 
     free = core_w * core_h - blocked
     utilization = TOP_CELL_AREA / free
+
+    # The channel between the snapshot band and the lower partition's halo holds no cells either, where the east
+    # corner does not already cover it. It is left out of the height above, so it raises the start.
+    channel_bottom = south_y - PARTITION_HALO
+    channel_area = ((core_right - part_x + PARTITION_HALO) * (channel_bottom - band_top)
+                    - (core_right - band_east) * (ACCUMULATOR_Y - band_top))
+    utilization_with_channel = TOP_CELL_AREA / (free - channel_area)
     store_area = (east_x - strip_right) * (store_top - store_y) - monitor_area
 
     # The store band that would hold the Jacobi logic at the target, and what that does to the start
@@ -132,6 +139,8 @@ def draw(lef_path):
          "four snapshot macros and their channel, as in release 1.2"),
         ("north-west corner", (ACCUMULATOR_X, column_top + MACRO_HALO, strip_right, core_top),
          "free, given to no region"),
+        ("channel under unit 0", (part_x - PARTITION_HALO, band_top, core_right, channel_bottom),
+         "the top's nets around the lower partition, no cells"),
         ("loader channel", (strip_right, ACCUMULATOR_Y, loader_right, store_y),
          "the loader's registered reads up from the loader gap"),
         ("rotation unit 0", (part_x, south_y, part_x + part_w, south_y + part_h),
@@ -162,6 +171,8 @@ def draw(lef_path):
         "blocked": blocked,
         "free": free,
         "utilization": utilization,
+        "channel_area": channel_area,
+        "utilization_with_channel": utilization_with_channel,
         "store_area": store_area,
         "store_utilization": JACOBI_CELL_AREA / store_area,
         "pin_edge_gap": north_y - (south_y + part_h),
@@ -185,6 +196,8 @@ def table(regions, figures):
               f"core {figures['core'][0]:.2f} {figures['core'][1]:.2f} {figures['core'][2]:.2f} {figures['core'][3]:.2f}",
               f"blocked {figures['blocked']:,.0f} um2, free {figures['free']:,.0f} um2, "
               f"starting utilization {100 * figures['utilization']:.1f}%",
+              f"channel under unit 0 {figures['channel_area']:,.0f} um2 without cells, starting utilization "
+              f"{100 * figures['utilization_with_channel']:.1f}% with it",
               f"store band {figures['store_area']:,.0f} um2 without the keep-out, Jacobi logic at "
               f"{100 * figures['store_utilization']:.1f}% of it",
               f"pin edges {figures['pin_edge_gap']:,.2f} um apart",
