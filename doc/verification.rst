@@ -419,6 +419,19 @@ offset early fails as NOT-EQUIVALENT. Mutant 18 below belongs to the RTL
 before the pin registers; its term now lies in the one-unit product's
 decode alone.
 
+On the RTL with the store's bit groups (1512e31, five sweeps),
+``signoff run signoff/ifd_dual.toml --only design,bench,coverage,mutants``
+gave design 14 of 14, bench 16 of 16 items (``bench_channel_cycles``
+3,145), lines 99.7% (1,280 of 1,284), branches 98.5% (448 of 455), mutants
+28 of 30 caught with 2 set aside and 20 of 20 in control logic (659 s). Its
+survivors are of the same two kinds as above. Survivor 27 is mutant 24's
+change, and ``make module-mutant-proofs MODULE_MUTANTS="dual_24
+dual_control"`` on this RTL proves it EQUIVALENT and fails the control as
+NOT-EQUIVALENT. Survivor 14 inverts the test enable of a group gate (group
+1 of row 0 of A), the same argument as mutant 14 below, with no decided
+proof. The one-unit draw on the same RTL is the release 1.3 figure: lines
+99.3%, branches 97.9%, 30 of 30 and 20 of 20.
+
 Two mutants of the draw before the pin registers survived. Neither can be
 caught by a run, so neither got a new test:
 
