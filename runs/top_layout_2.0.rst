@@ -345,6 +345,14 @@ for the column named, and none committed except the last:
      - +0.096
      - 0
      - 7.8%
+   * - and the report FIFO's head fenced beside the ``rpt_*`` pins
+       during global placement
+     - +0.191
+     - +0.317
+     - -2.099
+     - +0.049
+     - 4
+     - 13.9%
 
 The pin orders and the lane-channel blockages moved the congestion
 elsewhere without shortening the reads, and the detailed route of the
@@ -416,7 +424,11 @@ registers by 0.811 ns or more at the clock stage and 0.881 ns or more at
 the end. The clock stage's one miss is the report link's ready: the
 report FIFO's ``rpt_data`` registers lie at x = 963 to 1,093 um, beside
 the excess test, about 1.7 mm from the ``rpt_*`` pins, and
-``rpt_ready`` reaches them 10 ps late (+0.130 ns once routed). It stays in
+``rpt_ready`` reaches them 10 ps late (+0.130 ns once routed). Fencing
+the head registers and the two levels of cells ahead of them beside the
+pins during global placement (the last trial above) gave ``rpt_ready``
++0.404 ns at the clock stage, but the store's reads into unit 0 fell to
+-2.099 ns at global route, so it was not taken. The miss stays in
 ``signoff/pending`` as ``ifd_dual_cts_setup``. ``signoff run --early`` on
 the synthesized and the placed top passes its three checks, and CI builds
 the top again through detailed routing, its route check, spares, GDS and
