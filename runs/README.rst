@@ -698,7 +698,7 @@ the clock tree the clocks are ideal. Area is the die.
      - 
      - 6.071
      - ``top_layout_2.0.rst``
-   * - two-unit top, read path trials: pin orders, density, lane fences and blockages, 4 select copies and gate groups (scratch, not committed)
+   * - two-unit top, read path trials: pin orders, density, lane fences and blockages, 4 select copies and gate groups, report head fence (scratch, not committed)
      - afc79e8 and scratch settings
      - global route (one detailed route stopped at 1,318 violations)
      - -3.219 to -0.372 (global route, repaired)
