@@ -1065,7 +1065,8 @@ in the cycles whose value is read later. The gated groups are these:
        loader; load entry
      - a final OR, a commit, a pop or a loader read; captured read data
    * - Jacobi array
-     - each row of A and of V; load beats
+     - each row of A and of V (at two units or more, each of its 8 bit
+       groups on the row's enable); load beats
      - the row is written; a beat arrives
    * - rotation unit
      - the unit
