@@ -434,16 +434,31 @@ the synthesized and the placed top passes its three checks, and CI builds
 the top again through detailed routing, its route check, spares, GDS and
 flat timing.
 
-Not run here: the sign-off command's own slack, clocks and electrical
-checks on the new layout, and its whole run.
+Sign-off's own view of the final layout (``signoff run
+signoff/ifd_dual.toml --only routing,grid,slack,clocks,electrical,macros``,
+no whole run)::
+
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.011998 ns (at least 0), u_jacobi.u_ctrl.gen_select_unit[1].gen_copy[5].column_x_copy_q[5]$_SDFFE_PP0P_/Q to u_jacobi.gen_unit[1].u_unit/read_data_x[30]; 2 of 28844 endpoints miss, by 0.01603 ns in all
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: wire_length_um=9.4377e+06 period_ns=5.88 setup_slack_ns=-0.011998 hold_slack_ns=0.070547
+
+Sign-off's extraction reads the read paths 0.04 ns worse than the flow's
+(+0.027 ns), so two endpoints miss by 12 and 4 ps; the row
+``ifd_dual:slack:setup/func/slow_1p08V_125C`` in ``signoff/pending``
+states it. The report FIFO's output paths and its clock slew, which failed
+on the first layout, pass. The whole sign-off run of the top was not made.
 
 What is open
 ------------
 
 - The report FIFO's place far from its pins: ``rpt_ready`` at the clock
-  stage (-0.010 ns), and the output paths and clock slew that sign-off's
-  slack and clocks checks failed on the first layout, which were not run
-  on this one.
+  stage (-0.010 ns).
+- Sign-off's setup on two read paths into unit 1 (-0.012 ns).
 - Whether the outline of 6.071 mm2 can be frozen; its start is now 63.0%.
 - The whole sign-off run of the top, its supply sources and IR drop, its
   hand-off views and its respin.
