@@ -434,6 +434,13 @@ the synthesized and the placed top passes its three checks, and CI builds
 the top again through detailed routing, its route check, spares, GDS and
 flat timing.
 
+``.ci/run`` on a clean clone of 011d459 passed in 1,974 s and built the
+same top (its final DEF equal to the one above), with the stage checks,
+route check, spares, GDS and flat timing. In the same run the one-unit
+product's synthesized netlist and final DEF were byte for byte those of
+the release 1.3 release run (sha256 975a50d0c034 and 0506e180c35b), so
+the one-unit product needs no new layout.
+
 Sign-off's own view of the final layout (``signoff run
 signoff/ifd_dual.toml --only routing,grid,slack,clocks,electrical,macros``,
 no whole run)::
