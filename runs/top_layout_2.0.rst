@@ -428,8 +428,11 @@ the excess test, about 1.7 mm from the ``rpt_*`` pins, and
 the head registers and the two levels of cells ahead of them beside the
 pins during global placement (the last trial above) gave ``rpt_ready``
 +0.404 ns at the clock stage, but the store's reads into unit 0 fell to
--2.099 ns at global route, so it was not taken. The miss stays in
-``signoff/pending`` as ``ifd_dual_cts_setup``. ``signoff run --early`` on
+-2.099 ns at global route, so it was not taken. A clock-stage repair
+margin of 0.3 ns in place of 0.2 ns, from the same placement, left
+``rpt_ready`` at -0.050 ns at the clock stage (+0.050 ns routed), so it was
+not taken either. The miss stays in ``signoff/pending`` as
+``ifd_dual_cts_setup``. ``signoff run --early`` on
 the synthesized and the placed top passes its three checks, and CI builds
 the top again through detailed routing, its route check, spares, GDS and
 flat timing.
