@@ -431,8 +431,12 @@ pins during global placement (the last trial above) gave ``rpt_ready``
 -2.099 ns at global route, so it was not taken. A clock-stage repair
 margin of 0.3 ns in place of 0.2 ns, from the same placement, left
 ``rpt_ready`` at -0.050 ns at the clock stage (+0.050 ns routed), so it was
-not taken either. The miss stays in ``signoff/pending`` as
-``ifd_dual_cts_setup``. ``signoff run --early`` on
+not taken either. Fencing only the 65 head registers beside the pins
+gave +0.268 ns at the clock stage (``rpt_ready`` +0.430 ns) and a global
+route with no overflow at -0.050 ns, but its detailed route still had
+3,935 violations after 12 minutes on four threads, against none in 7
+minutes for the flow, and was stopped. The miss stays in
+``signoff/pending`` as ``ifd_dual_cts_setup``. ``signoff run --early`` on
 the synthesized and the placed top passes its three checks, and CI builds
 the top again through detailed routing, its route check, spares, GDS and
 flat timing.
