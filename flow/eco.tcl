@@ -658,7 +658,9 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # TIMING
+# Port budgets taken again on the extraction, as at the base's last step (flow/finish.tcl)
 extract_corners
+read_constraints
 puts "final"
 report_clock_tree_summary
 report_worst_slack -max -digits 3

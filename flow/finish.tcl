@@ -18,7 +18,11 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # TIMING
+# The port budgets count from a register near the mean clock arrival. Read with the stage, before any
+# extraction, they take one whose latency without wires is near the mean, so they are read again once the
+# extraction is loaded.
 extract_corners
+read_constraints
 puts "final"
 report_clock_tree_summary
 report_worst_slack -max -digits 3
