@@ -31,6 +31,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_pitch 4.2
 
+# Wire estimates: the platform's, in the one-unit product. A level may give its own (flow/setup.tcl,
+# level_wire_rc) as a dict of layers {LAYER {ohm/um fF/um}}, signal and clock {ohm/um fF/um}.
+set estimate_rc {}
+
 # Global routes use every track, and setup is repaired on them with a margin for extraction
 set route_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set route_overflow_allowed 0

@@ -40,6 +40,7 @@ proc read_constraints {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     source $::platform/setRC.tcl
     kit_via_resistance
+    level_wire_rc
 }
 
 # PARASITICS
@@ -50,6 +51,25 @@ proc kit_via_resistance {} {
     foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         [[ord::get_db_tech] findLayer $via] setResistance $ohms
         set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
+# A level may replace the platform's wire estimates by its own (estimate_rc in its settings), fitted to its
+# routed extraction at nominal. The slow corner then takes 12% more capacitance and the fast one 12% less, as
+# the extraction does.
+proc level_wire_rc {} {
+    if {![info exists ::estimate_rc] || ![dict size $::estimate_rc]} return
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        dict for {layer rc} [dict get $::estimate_rc layers] {
+            lassign $rc ohms femtofarads
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms / 1000.0}] \
+                -capacitance [expr {$femtofarads / 1000.0 * $scale}]
+        }
+        foreach kind {signal clock} {
+            lassign [dict get $::estimate_rc $kind] ohms femtofarads
+            set_wire_rc -corner $corner -$kind -resistance [expr {$ohms / 1000.0}] \
+                -capacitance [expr {$femtofarads / 1000.0 * $scale}]
+        }
     }
 }
 

@@ -43,5 +43,26 @@ set place_density 0.60
 # signoff/pending rather than the router stopping at the first try
 set route_overflow_allowed 1
 
+# WIRE ESTIMATES
+# Fitted by scripts/fit_wire_rc.py to the extraction of a routed trial of this top with signals on Metal2 to
+# Metal5 (10,578 nets of 200 um or more, median error 7.6%); Metal1, which that trial did not route, takes
+# Metal2's. The platform's own estimates give Metal1 no capacitance, Metal5 half of it and every layer 1.4 to
+# 12 times its resistance, and global routes read 0.18 of their capacitance short of the routed nets (median),
+# 0.31 on the nets into the partitions (runs/top_layout_2.0.rst, section Estimates and routes).
+set estimate_rc {
+    layers {
+        Metal1 {0.438 0.2088}
+        Metal2 {0.438 0.2088}
+        Metal3 {0.439 0.1925}
+        Metal4 {0.439 0.1896}
+        Metal5 {0.439 0.1716}
+    }
+    signal {0.440 0.1888}
+    clock {0.442 0.1597}
+}
+
 # ROUTED STAGE
 set reroute_nets {}
+# Sign-off's extraction reads the top's routed read paths into the partitions 0.04 to 0.09 ns slower than the
+# flow's (about 6% more capacitance on their nets), so the routed repair keeps 0.1 ns in hand, not 0.02
+set routed_setup_margin 0.10

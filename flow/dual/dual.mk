@@ -143,6 +143,14 @@ dual-early: $(DUAL_BUILD)/synth.v unit-views
 dual-early-placed: $(DUAL_BUILD)/placed.def unit-views
 	signoff run signoff/ifd_dual.toml --early $(DUAL_BUILD)/placed.def --out build/signoff-early-dual-placed
 
+# WIRE ESTIMATES
+# The fit of wire resistance and capacitance per layer to the routed top's extraction, from which the top's
+# estimate_rc (flow/dual/config.tcl) was taken; it prints the figures and writes nothing
+.PHONY: dual-wire-fit
+dual-wire-fit: $(DUAL_BUILD)/final.def
+	python3 scripts/fit_wire_rc.py $(DUAL_BUILD)/final.def $(DUAL_BUILD)/extracted_slow.spef \
+	    --layers "Metal1 Metal2 Metal3 Metal4 Metal5"
+
 # FLAT TIMING
 # Both levels' final netlists and the flow's own extraction. A miss fails unless signoff/pending lists it.
 .PHONY: dual-flat-timing
