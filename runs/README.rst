@@ -718,6 +718,26 @@ the clock tree the clocks are ideal. Area is the die.
      - 0
      - 6.071
      - ``top_layout_2.0.rst``
+   * - two-unit top, estimate and route trials T1 to T8: a delayed report FIFO branch, no Metal1 tracks for global routes, signals on Metal2 to Metal5, fitted wire estimates (scratch, not committed)
+     - 1512e31 and scratch settings
+     - routed stage (T5 stopped in detailed route)
+     - -1.125 to +0.050 (routed, repaired)
+     - 
+     - +0.033 to +0.079
+     - 0
+     - 0 (T5: 5)
+     - 6.071
+     - ``top_layout_2.0.rst``
+   * - two-unit top, fitted wire estimates, port budgets after extraction, routed repair margin 0.1 ns
+     - df3bec6
+     - routed stage, flat timing, spares, GDS, sign-off's slack (+0.065)
+     - +0.119 (placement +0.286, clock tree +0.293, global route -0.594)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 6.071
+     - ``top_layout_2.0.rst``
    * - release 1.3 (``make signoff``), base and respin
      - 4252989
      - sign-off, SIGNOFF PASS in both revisions

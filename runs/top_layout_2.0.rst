@@ -435,8 +435,9 @@ not taken either. Fencing only the 65 head registers beside the pins
 gave +0.268 ns at the clock stage (``rpt_ready`` +0.430 ns) and a global
 route with no overflow at -0.050 ns, but its detailed route still had
 3,935 violations after 12 minutes on four threads, against none in 7
-minutes for the flow, and was stopped. The miss stays in
-``signoff/pending`` as ``ifd_dual_cts_setup``. ``signoff run --early`` on
+minutes for the flow, and was stopped. The miss stood in
+``signoff/pending`` as ``ifd_dual_cts_setup`` until the change of the
+section Estimates and routes. ``signoff run --early`` on
 the synthesized and the placed top passes its three checks, and CI builds
 the top again through detailed routing, its route check, spares, GDS and
 flat timing.
@@ -467,12 +468,235 @@ Sign-off's extraction reads the read paths 0.04 ns worse than the flow's
 states it. The report FIFO's output paths and its clock slew, which failed
 on the first layout, pass. The whole sign-off run of the top was not made.
 
+Estimates and routes
+--------------------
+
+The clock stage's miss on ``rpt_ready`` (-0.010 ns at 1512e31) was the
+last stage check of the top to fail. We looked at how the stages' figures
+follow each other before changing the flow, on scratch runs of the top
+from 1512e31's databases and then whole runs of ``make dual-final`` at
+four threads, each 10 to 20 minutes. The routed figures below are the
+flow's own after the routed repair.
+
+- **Port budgets read before extraction.** The constraints count the
+  port budgets from a register near the mean clock arrival, and the
+  stages after the tree read them right after the database, before any
+  extraction or estimate is loaded: the register is then chosen by
+  latencies without wires. On 1512e31's routed top, ``rpt_ready`` read
+  +0.130 ns so, and +0.028 ns with the constraints read again once the
+  extraction is loaded; the worst slack (+0.027 ns) and hold (+0.061 ns)
+  did not move. On release 1.3's one-unit layout the same reading moves
+  ``rpt_ready`` from +0.277 to +0.334 ns (respin +0.277 to +0.331 ns), and
+  the partition's hold from +0.103 to +0.100 ns; no other worst figure
+  moves.
+- **Wires on Metal1 priced at nothing.** A trial that clocks the report
+  FIFO's branch one buffer late (+0.085 ns, T1 below) passed the clock
+  stage at +0.048 ns, but routed at -1.195 ns (TNS -69.7 ns) and repaired
+  only to -1.125 ns. Its worst path ran into unit 1's ``read_data_x[31]``
+  through an inverter of size 1 that drives 864 um of routed wire
+  (0.164 pF); at global route that net was estimated at 0.009 pF. Global
+  routing had led it 734 um along Metal1, whose capacitance the
+  platform's wire estimates set to 1e-10 pF/um; the detailed router does
+  not keep such routes. On that trial 224 of the nets of 400 um or more
+  ran over 100 um on Metal1 at global route, and all 53 that were
+  estimated under 30% of their routed capacitance were among them.
+- **Wire estimates short of the extraction.** On T1, over the nets of
+  400 um or more, the global-route estimate of wire capacitance was 0.82 of the
+  routed extraction at the slow corner (median of 3,342 nets), and 0.69
+  for the 303 nets into the partitions. ``scripts/fit_wire_rc.py`` fits
+  the extraction of a routed trial by layer (T3 below: 10,578 nets of
+  200 um or more, median error 7.6%). Against the platform's estimates,
+  Metal2 to Metal5 have 0.209, 0.193, 0.190 and 0.172 fF/um (platform
+  0.169, 0.183, 0.166 and 0.086) and 0.44 ohm/um on every layer (platform
+  2.54, 1.54, 0.63 and 0.68); unrouted signal wires 0.189 fF/um and
+  0.44 ohm/um (platform 0.173 and 2.07). The slow corner's extraction
+  adds 12% of capacitance, which the estimates did not.
+
+The trials, none committed but the last (``make dual-final`` at four
+threads; T2, T3 and T5 start from an earlier trial's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed (ns)
+     - clock stage (ns)
+     - global route, before and after repair (ns); die above capacity
+     - routed, and after routed repair (ns)
+   * - 1512e31 (the flow before)
+     - +0.186
+     - -0.010
+     - -1.064, +0.129; 7.8%
+     - -0.959, +0.027
+   * - T1: the report FIFO's branch clocked one buffer late
+     - +0.186
+     - +0.048
+     - -1.056, +0.064; 7.9%
+     - -1.195, -1.125
+   * - T2: T1's clock stage, global routes given no Metal1 tracks
+     - \-
+     - \-
+     - -1.326, +0.056; 8.2%
+     - -0.684, -0.323
+   * - T3: T1's clock stage, signals on Metal2 to Metal5 only
+     - \-
+     - \-
+     - -1.810, +0.035; 12.6%
+     - -0.598, -0.270
+   * - T4: signals on Metal2 to Metal5, fitted estimates, T1's branch
+       delay
+     - +0.278
+     - +0.144
+     - -1.230, -0.629; 14.5%
+     - -0.296, +0.026 (final -0.008 on ``rpt_data[13]``, an output of
+       the delayed branch)
+   * - T5: T4's placement without the branch delay
+     - \-
+     - +0.165
+     - -1.248, -0.640; 14.6%
+     - detailed route left 5 violations after 10 rounds (579 s) and 216
+       antenna violations; stopped
+   * - T6: global routes given no Metal1 tracks, fitted estimates
+     - +0.286
+     - +0.293
+     - -0.734, -1.415; 9.0%
+     - -0.829, -0.764 (the lanes' products)
+   * - T7: Metal1 tracks kept and priced as Metal2, fitted estimates
+     - +0.286
+     - +0.293
+     - -0.872, -0.594; 8.8%
+     - -0.175, +0.050
+   * - T8: T7 with the estimates fitted again on T7's routed layout
+       (Metal1 0.69 ohm/um and 0.143 fF/um over its 138.5 mm)
+     - +0.460
+     - +0.277
+     - -1.440, -1.410; 8.2%
+     - -0.488, -0.508
+   * - T9: T7 with a routed repair margin of 0.1 ns (the flow now,
+       df3bec6)
+     - +0.286
+     - +0.293
+     - -0.872, -0.594; 8.8%
+     - -0.175, +0.119
+
+With the fitted estimates the global routes' wire capacitance is 0.98 of
+the routed extraction (median of 3,498 nets of 400 um or more in T4, 0.99
+for the 236 into the partitions, against 0.82 and 0.69 before), and the
+clock stage reads ``rpt_ready`` at +0.22 to +0.31 ns in every trial
+without the branch delay: most of the 10 ps miss was the estimates'
+resistance on the 1.7 mm from the pins. The global route stage now reads
+worse than the routed one, since its routes detour round the crowded
+places (the loader channel beside the lower partition's west edge, 129 to
+143% of what detailed routing can fill), and its repair stops early when
+it judges the target out of reach (its words are in ``tools/logs/estimates.txt``). The
+routed result of the trials swings from -1.125 to +0.119 ns with changes
+as small as T7 to T8, so the next change to the top may move it again.
+
+Sign-off reads the routed read paths into the partitions slower than the
+flow: by 0.04 ns at 1512e31 and by 0.083 ns on T7, where its extraction
+gives those nets about 6% more capacitance (a 48 fF load of a four-input
+NAND gate of size 1: 48.4 fF against 45.4 fF, 0.816 ns against
+0.777 ns). On T7 sign-off's slack was -0.033 ns (3 of 28,844 endpoints,
+TNS -0.075 ns, ``column_y_q[1][0]`` to unit 1's ``read_data_y[4]``)
+against the flow's +0.050 ns; the routed repair's margin of 0.02 ns is
+therefore 0.1 ns at the top (T9).
+
+The changes, all in the flow (af98c1e, df3bec6):
+
+- ``flow/finish.tcl``, and the same two lines in ``flow/eco.tcl`` and
+  ``flow/rotation_unit/finish.tcl``: the constraints are read again once
+  the extraction is loaded, before the final report. The layouts they
+  write are unchanged; only the report's port budgets move.
+- ``flow/setup.tcl`` and ``flow/config.tcl``: a level may give its own
+  wire estimates (``estimate_rc``), with 12% more capacitance at the slow
+  corner and 12% less at the fast one, as the extraction has. The one-unit
+  product and the partition keep the platform's.
+- ``flow/dual/config.tcl``: the top's estimates as fitted on T3, with
+  Metal1, which T3 did not route, priced as Metal2; and the routed
+  repair's margin of 0.1 ns.
+- ``scripts/fit_wire_rc.py`` and ``make dual-wire-fit``: the fit, on the
+  routed top in the build. On the top as it is now it gives the values of
+  T8, which routed worse, so the committed values stay those of T3.
+
+Result
+~~~~~~
+
+``make LAYOUT_THREADS=4`` with the settings of df3bec6, as CI builds it
+(T9; its final DEF is the same as the scratch run's of the margin,
+compared with ``cmp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 1512e31
+     - now
+   * - placement, repaired
+     - +0.186 ns (``rpt_ready`` +0.186 ns)
+     - +0.286 ns (``rpt_ready`` +0.410 ns)
+   * - clock tree
+     - -0.010 ns (TNS -0.021 ns, from ``rpt_ready``)
+     - +0.293 ns (``rpt_ready`` +0.308 ns)
+   * - global route: overflow, repaired setup
+     - 0, +0.129 ns
+     - 0, -0.594 ns (TNS -111.8 ns); 8.8% of the die above 100%
+   * - detailed route
+     - 0 violations in 421 s, -0.959 ns (TNS -30.2 ns)
+     - 0 violations in 367 s, -0.175 ns (TNS -1.8 ns)
+   * - routed stage, final
+     - +0.027 ns, hold +0.061 ns
+     - +0.119 ns, hold +0.079 ns; ``rpt_ready`` +0.212 ns
+   * - memory leads, clock stage and final
+     - 0.811 and 0.881 ns or more
+     - 0.811 and 0.727 ns or more (least 0.7 ns; ``g_lane[3]``'s
+       imaginary sums at the end)
+   * - flat timing, slow corner ``func``
+     - into unit 1 +0.021 ns, into unit 0 +0.025 ns, out of unit 1
+       +0.279 ns, out of unit 0 +0.146 ns
+     - into unit 1 +0.118 ns, into unit 0 +0.114 ns, out of unit 1
+       +0.251 ns, out of unit 0 +0.354 ns; all 108 results pass
+   * - spares
+     - 3,003 in 273 clusters, 2.41%, worst 123.1 um
+     - 3,003 in 273 clusters, 2.41% of 124,746 instances, worst 122.1 um
+   * - sign-off's slack
+     - setup -0.012 ns (2 endpoints), hold +0.071 ns
+     - setup +0.065 ns, hold +0.076 ns
+
+Two figures are worse than at 1512e31 and still pass: the memories' lead
+at the end (0.727 ns against 0.881 ns, over the least of 0.7 ns) and flat
+timing out of unit 1 (+0.251 ns against +0.279 ns). The report FIFO's
+``rpt_data`` registers still lie far from the ``rpt_*`` pins, at x = 867
+to 1,155 um and y = 87 to 378 um.
+
+Sign-off's own view of the final layout (``signoff run
+signoff/ifd_dual.toml --only routing,grid,slack,clocks,electrical,macros``,
+then ``--only slack`` again once the pending row was gone; no whole run)::
+
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  macros       15 of 15 items passed, 56 s
+    PASS  electrical   19 of 19 items passed, 183 s
+    PASS  clocks       16 of 16 items passed, 369 s
+    PASS  routing      6 of 6 items passed, 503 s
+    PASS  slack        36 of 36 items passed, 195 s
+            setup/func/slow_1p08V_125C 0.064512 ns (at least 0), u_jacobi.u_ctrl.gen_select_unit[1].gen_copy[2].column_y_copy_q[2]$_SDFFE_PP0P_/Q to u_jacobi.gen_unit[1].u_unit/read_data_y[16]
+    figures: period_ns=5.88 setup_slack_ns=0.064512 hold_slack_ns=0.075659
+
+The first of the two runs failed its slack check only on the pending row
+``ifd_dual:slack:setup/func/slow_1p08V_125C``, under which nothing failed
+any more; the row was removed. Sign-off's worst setup slack is 0.054 ns
+under the flow's +0.119 ns. ``signoff/pending`` is now empty. The
+whole sign-off run of the top was not made.
+
 What is open
 ------------
 
-- The report FIFO's place far from its pins: ``rpt_ready`` at the clock
-  stage (-0.010 ns).
-- Sign-off's setup on two read paths into unit 1 (-0.012 ns).
+- The top's routed result moves by up to 1.2 ns between trials with
+  small changes (section Estimates and routes), since its global routes
+  detour round the loader channel and the repair at global route stops
+  early.
+- The layout scripts' port budgets at global route and at the routed
+  repair are still read before any estimate or extraction is loaded; at
+  the final report they are not.
 - Whether the outline of 6.071 mm2 can be frozen; its start is now 63.0%.
 - The whole sign-off run of the top, its supply sources and IR drop, its
   hand-off views and its respin.
