@@ -17,6 +17,9 @@ LAYOUT_MESSAGES := |GRT-9011|ANT-000|DRT-9903|DRT-9910
 
 # One layout step
 LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) laypnr -exit
+# The layout scripts' steps that use laypnr's own commands and options, for every script that flow/setup.tcl
+# starts, in every level
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # SYNTHESIS
 $(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
