@@ -26,8 +26,7 @@ puts "memory clock pins [llength $memory_pins]"
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock nets too, and the tree's root wires keep the default rule
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -apply_ndr none \
-    -buf_list $clock_cells
+build_clock_tree $clock_fanout $clock_max_skew $clock_cells
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

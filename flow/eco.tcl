@@ -613,7 +613,7 @@ global_route -end_incremental
 # Antennas are cured by bridges on upper metal alone, because a diode would add a cell. The tight nets keep
 # their wires where they can.
 set route_start [clock seconds]
-detailed_route -bridge_antennas -first_nets $tight_nets -output_drc $build/6_4_route_drc.rpt
+route_with_bridges $tight_nets $build/6_4_route_drc.rpt
 puts "detailed route [expr {[clock seconds] - $route_start}] s"
 foreach net $held_nets { $net setDoNotTouch 1 }
 foreach inst $held_cells { $inst setDoNotTouch 1 }
@@ -649,7 +649,7 @@ puts "nets with new wires: $rewired rewired, [llength $others] others"
 
 # CHECKS
 check_placement
-detailed_route -check_only -output_drc $build/6_4_final_drc.rpt
+check_routes $build/6_4_final_drc.rpt
 check_antennas
 
 # FINAL VIEWS

@@ -9,7 +9,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion [expr {$route_overflow_allowed ? "-allow_congestion" : ""}]
-global_route -keep_to_tracks {*}$congestion -verbose -congestion_report_file $build/6_1_congestion.rpt
+route_on_tracks {*}$congestion -verbose -congestion_report_file $build/6_1_congestion.rpt
 estimate_parasitics -global_routing
 puts "global route"
 report_worst_slack -max -digits 3

@@ -8,8 +8,7 @@ read_stage 6_2_route
 # they touch are routed and extracted again, and a round that loses is taken back. The repair extracts at
 # nominal capacitance, so it keeps sign-off's 12% of wire capacitance in hand.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -extract_args $extraction \
-    -fill_share [expr {$routed_capacitance_share / 10.0}]
+repair_routed $routed_setup_margin $routed_hold_margin $extraction [expr {$routed_capacitance_share / 10.0}]
 
 # WIRES ROUTED AGAIN
 # Sign-off's extraction reads the router's wire of each listed net in two parts, although LVS finds the net
@@ -27,7 +26,7 @@ if {[llength $names]} {
     detailed_route
     puts "routed again: [join $names {, }]"
 }
-detailed_route -check_only -output_drc $build/6_3_eco_drc.rpt
+check_routes $build/6_3_eco_drc.rpt
 check_antennas
 write_stage 6_3_eco
 

@@ -5,6 +5,14 @@ set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bi
 
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 
+# TOOL HOOKS
+# The steps that the layout tool does with commands or options of its own are procedures in the file that
+# LAYOUT_HOOKS names: build_clock_tree, route_on_tracks, route_with_bridges, check_routes and repair_routed
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+    error "LAYOUT_HOOKS names no file of layout hooks"
+}
+source $::env(LAYOUT_HOOKS)
+
 # VIEWS
 # Sign-off reads the platform's views of the cells, and of a memory where the platform has one, so the layout
 # is made with the same

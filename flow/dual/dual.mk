@@ -4,7 +4,7 @@
 dual-floorplan: $(DUAL_BUILD)/2_floorplan.odb
 dual-global: $(DUAL_BUILD)/4_1_global.odb
 
-$(DUAL_STAMPS)/2_floorplan: $(DUAL_STAMPS)/synth $(DUAL_FUNC_SDC) flow/setup.tcl flow/config.tcl flow/dual/config.tcl \
+$(DUAL_STAMPS)/2_floorplan: $(DUAL_STAMPS)/synth $(DUAL_FUNC_SDC) flow/setup.tcl flow/config.tcl $(LAYOUT_HOOKS) flow/dual/config.tcl \
         flow/dual/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl flow/dual/pdn.tcl $(PARTITION_LEF) \
         $(PARTITION_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))

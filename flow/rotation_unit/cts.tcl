@@ -6,8 +6,7 @@ read_stage 4_4_placed
 # Liberty's fanout limit of 8 holds on the clock nets too. The skew bound keeps the builder from spending skew
 # on timing, so that the insertion delay that the top's tree allows for is one figure for every register.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -apply_ndr none \
-    -buf_list $clock_cells
+build_clock_tree $clock_fanout $clock_max_skew $clock_cells
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

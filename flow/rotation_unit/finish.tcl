@@ -9,7 +9,7 @@ read_stage 6_3_eco
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -check_only -output_drc $build/6_4_final_drc.rpt
+check_routes $build/6_4_final_drc.rpt
 check_antennas
 
 # FINAL VIEWS

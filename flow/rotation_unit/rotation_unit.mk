@@ -1,5 +1,5 @@
 # LAYOUT OF THE ROTATION UNIT PARTITION
-UNIT_FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/rotation_unit/config.tcl
+UNIT_FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/rotation_unit/config.tcl $(LAYOUT_HOOKS)
 
 .PHONY: unit-floorplan unit-abstract-floorplan
 unit-floorplan: $(UNIT_BUILD)/2_floorplan.odb
