@@ -687,6 +687,15 @@ any more; the row was removed. Sign-off's worst setup slack is 0.054 ns
 under the flow's +0.119 ns. ``signoff/pending`` is now empty. The
 whole sign-off run of the top was not made.
 
+``.ci/run`` on a clean clone of cc6ce15 passed in 1,834 s and built the
+same top (final DEF sha256 850c5789a471, T9's). In the same run the
+one-unit product's synthesized netlist and final DEF were release 1.3's
+(975a50d0c034 and 0506e180c35b). With the layout tool's own commands and
+options moved into hooks (46eeaa3, 447d4c7), ``.ci/run`` on a clean clone
+of 447d4c7 passed in 1,828 s, and every final DEF was the same as in the
+run before: the one-unit base and respin (0506e180c35b, e021bd5bec44),
+the partition and its respin (21c0e2d75b13, 3257b8465567) and the top.
+
 What is open
 ------------
 
